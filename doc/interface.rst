@@ -1,0 +1,196 @@
+driftwood-demod interface guide
+===============================
+
+This guide tells you what driftwood_demod shows at its ports and registers.
+It is written so that you can verify the block from it. The arithmetic that
+turns a frame of chips into decided bits is given in the plan.
+
+Ports
+-----
+
+=================  ====  =====  ========  ==============================================
+port               dir   width  clock     function
+=================  ====  =====  ========  ==============================================
+clk                in    1                core clock, 115 MHz
+rst_n              in    1      async     core reset, active low
+west_valid         in    1      clk       west beat offered
+west_ready         out   1      clk       west beat accepted when both are high
+west_data          in    64     clk       chip or estimate beat
+west_kind          in    2      clk       beat kind
+west_first         in    1      clk       first beat of a frame
+east_valid         out   1      clk       east word offered
+east_ready         in    1      clk       east word accepted when both are high
+east_data          out   32     clk       decided bits
+east_last          out   1      clk       last word of a frame
+reg_clk            in    1                register-port clock, 50 MHz
+reg_rst_n          in    1      async     register-port reset, active low
+reg_req            in    1      reg_clk   access request
+reg_ack            out   1      reg_clk   access acknowledge
+reg_write          in    1      reg_clk   1 for a write, 0 for a read
+reg_addr           in    8      reg_clk   register address
+reg_wdata          in    32     reg_clk   write data
+reg_rdata          out   32     reg_clk   read data, valid while reg_ack is high
+test_mode          in    1      static    0 in operation, 1 in scan shift
+scan_en            in    1      clk       scan shift enable, 0 in operation
+scan_in            in    8      clk       scan chain inputs
+scan_out           out   8      clk       scan chain outputs
+=================  ====  =====  ========  ==============================================
+
+Chain 7 of the scan ports is clocked by reg_clk, the other seven by clk.
+
+West stream
+-----------
+
+A beat is transferred on a rising edge of clk where west_valid and west_ready
+are both high. The source must hold west_valid, west_data, west_kind and
+west_first stable until the beat is transferred. It may leave gaps between
+beats at any point, also in the middle of a symbol, and the block may hold
+west_ready low at any point.
+
+=========  ======================================================
+west_kind  beat
+=========  ======================================================
+0          estimate beat
+1          chip beat of finger 0
+2          chip beat of finger 1
+3          chip beat of finger 2
+=========  ======================================================
+
+A chip beat carries chips 4b to 4b + 3 of a symbol in its beat b (0 to 15).
+Chip i of the four has its I sample in bits 16i + 7 to 16i and its Q sample in
+bits 16i + 15 to 16i + 8. An estimate beat carries finger f's coarse estimate,
+I in bits 16f + 7 to 16f and Q in bits 16f + 15 to 16f + 8, and finger f's
+lock bit in bit 48 + f. Bits 63 to 51 are ignored. The base revision ignores
+the lock bits.
+
+Each of the 96 symbols of a frame is one estimate beat followed by 16 chip
+beats of finger 0, 16 of finger 1 and 16 of finger 2. west_first is high on
+the first beat of the frame and low on every other beat.
+
+Beat order errors
+~~~~~~~~~~~~~~~~~
+
+The block checks every beat against the order above. A beat is an error when
+
+- it has west_first high and is not an estimate beat,
+- it has west_first low while no frame is in progress,
+- it has west_first low and a kind other than the one expected next.
+
+A beat with west_first high while a frame is in progress is an estimate beat
+that starts a new frame. The unfinished frame is abandoned, which also counts
+as one error.
+
+Every beat is accepted, errors included. An erroneous beat is dropped, the
+frame in progress is abandoned, and the block waits for the next beat with
+west_first high. Each error increments ERROR_COUNT and sets STATUS.west_error.
+An abandoned frame produces no output.
+
+When the west side opens
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+west_ready is high while the block can take beats of a frame: after reset
+while CONTROL.enable is 1, and for the next frame once the current frame's
+last front pass has ended. Once a frame's last beat has been transferred,
+west_ready stays low until the block can take the next frame. With CONTROL.enable
+at 0 the block takes no new frame: west_ready stays low once the frame in
+progress, if any, has been taken, and the frames already taken are completed.
+
+East stream
+-----------
+
+A word is transferred on a rising edge of clk where east_valid and east_ready
+are both high. Once east_valid is high, the block holds it and east_data and
+east_last stable until the word is transferred. east_ready may be held low for
+any time, and no word is lost or repeated.
+
+A frame's 220 decided bits are sent as seven words. Word i carries bits 32i to
+32i + 31 with bit 32i in bit 0. Word 6 carries bits 192 to 219 in bits 27 to 0,
+and bits 31 to 28 are zero. east_last is high on word 6 only.
+
+Frames come out in the order they came in. With east_ready held high, the last
+word of a frame is sent at most 40,000 cycles after its first beat was
+transferred, and the block takes frames back to back at least every 47,916
+cycles.
+
+Register port
+-------------
+
+The register port is a four-phase handshake, sampled on reg_clk.
+
+1. You set reg_write, reg_addr and, for a write, reg_wdata, and raise reg_req.
+2. The block raises reg_ack when the access is done. For a read, reg_rdata is
+   valid while reg_ack is high.
+3. You lower reg_req. reg_write, reg_addr and reg_wdata must stay stable until
+   then.
+4. The block lowers reg_ack. You may raise reg_req again after that.
+
+The local registers are answered in the reg_clk domain within four reg_clk
+cycles. A core register is answered through the clock-domain crossing, in
+about 12 reg_clk cycles while the core is running.
+
+================  ===========  ======  ==========================================
+register          address      kind    function
+================  ===========  ======  ==========================================
+ID                0x00         local   read only, 0x4457_0100
+SCRATCH           0x01         local   read and write, reset 0
+CONTROL           0x10         core    read and write
+STATUS            0x11         core    read, write 1 to clear
+FRAME_COUNT       0x12         core    read only
+ERROR_COUNT       0x13         core    read only
+LAST_LATENCY      0x14         core    read only
+================  ===========  ======  ==========================================
+
+Addresses 0x00 to 0x0F are local and 0x10 to 0xFF are core registers. A read
+of an unassigned address returns 0, and a write to one is acknowledged and has
+no effect.
+
+================  ======  =====  =======================================================
+field             bits    reset  function
+================  ======  =====  =======================================================
+CONTROL.enable    0       1      the block takes new frames while 1
+STATUS.busy       0       0      read only, a frame is taken or being decoded
+STATUS.west_error 1       0      a beat order error has occurred, write 1 to clear
+FRAME_COUNT       15:0    0      frames whose last word was transferred, wraps
+ERROR_COUNT       15:0    0      beat order errors, stops at 65,535
+LAST_LATENCY      15:0    0      first beat to last word of the last frame, in clk cycles
+================  ======  =====  =======================================================
+
+Bits that the table does not name read as 0 and ignore writes.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+- A register write takes effect in the core cycle in which the crossing
+  delivers it. CONTROL.enable at 0 stops the next frame from being taken, and
+  never stops a frame that is already taken.
+- A write of 1 to STATUS.west_error in the same core cycle as a new beat order
+  error leaves the bit set.
+- A read returns the register's value in the core cycle in which the crossing
+  delivers it. A count that changes in that cycle is read with its old value.
+- Register accesses never stall or change the streams.
+
+Resets
+------
+
+A reset of either domain alone leaves the other domain running.
+
+================================  =====================================================================
+event                             outcome
+================================  =====================================================================
+rst_n low                         west_ready, east_valid and reg_ack of core accesses go low at once.
+                                  Every core register returns to its reset value, and the frames taken
+                                  so far are dropped. The local registers keep their values. A core
+                                  access that has not been acknowledged waits, and is carried out and
+                                  acknowledged after the core reset ends.
+rst_n released                    The core is ready 16 core cycles after its reset synchronizer
+                                  releases. west_ready rises once it is ready and CONTROL.enable is 1,
+                                  and the first beat taken must have west_first high.
+reg_rst_n low                     reg_ack goes low at once, and SCRATCH returns to 0. The access in
+                                  progress is abandoned. The core, its registers and both streams are
+                                  not disturbed.
+reg_rst_n released                The port takes a new access from the second reg_clk edge after release.
+================================  =====================================================================
+
+An access abandoned by reg_rst_n takes effect in the core once or not at all,
+never in part and never twice. A core access that rst_n interrupts is carried
+out after the core reset ends, and only that result is acknowledged.
