@@ -1,0 +1,363 @@
+# Receiver arithmetic
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from turbo_code import (CHIPS, INFO_BITS, NEXT_STATE, PARITY, PI, PREDECESSOR, PREDECESSOR_INPUT,
+                        SYMBOL_FIELD, SYMBOL_WORD, WALSH, WORDS, symbol_bits, trellis_words,
+                        walsh_index)
+
+COMBINE_SHIFT = 5
+ESTIMATE_SHIFT = 3
+LLR_SHIFT = 5
+ITERATIONS = 6
+METRIC_BITS = 12
+METRIC_START = -512
+DISTANCE_LIMIT = 255
+STATES = 8
+
+
+class WidthError(AssertionError):
+    pass
+
+
+# Largest magnitude seen of every checked quantity, for the width report
+PEAKS = {}
+
+
+def sat(values, bits):
+    limit = (1 << (bits - 1)) - 1
+    return np.clip(values, -limit, limit)
+
+
+def _record(name, values):
+    values = np.asarray(values)
+    peak = int(np.abs(values).max()) if values.size else 0
+    PEAKS[name] = max(PEAKS.get(name, 0), peak)
+    return values
+
+
+def check_width(name, values, bits):
+    """Raise WidthError unless every value fits a signed field of bits."""
+    values = _record(name, values)
+    if values.size and (values.min() < -(1 << (bits - 1)) or values.max() >= 1 << (bits - 1)):
+        raise WidthError(f"{name} does not fit {bits} bits: {values.min()} to {values.max()}")
+
+
+def check_range(name, values, low, high):
+    values = _record(name, values)
+    if values.size and (values.min() < low or values.max() > high):
+        raise WidthError(f"{name} leaves {low} to {high}: {values.min()} to {values.max()}")
+
+
+# Front pass
+
+def decided_symbols(decisions):
+    """Walsh index and sign (+1 or -1) of every symbol (..., 96) from decision bits (..., 226, 3)."""
+    bits = symbol_bits(decisions)
+    return walsh_index(bits), 1 - 2 * bits[..., 6]
+
+
+def correlate(chips, index, sign):
+    """C(n) of every finger (..., 3, 96) from chips (..., 3, 96, 64) and the decided symbols."""
+    reference = sign[..., None] * WALSH[index]
+    sums = (chips * reference[..., None, :, :]).sum(axis=-1)
+    check_width("correlation C", sums, 15)
+    return sums
+
+
+def stored_estimate(sums):
+    return sat(sums >> ESTIMATE_SHIFT, 8)
+
+
+def smooth(estimates):
+    """h(n) over three symbols (..., 96), repeating the end symbols."""
+    padded = np.concatenate([estimates[..., :1], estimates, estimates[..., -1:]], axis=-1)
+    weights = (padded[..., :-2] + 2 * padded[..., 1:-1] + padded[..., 2:]) >> 2
+    check_range("weight h", weights, -127, 127)
+    return weights
+
+
+def combine(chips_i, chips_q, weight_i, weight_q):
+    """z (..., 96, 64) from chips (..., 3, 96, 64) and weights (..., 3, 96)."""
+    products = weight_i[..., None] * chips_i + weight_q[..., None] * chips_q
+    check_width("lane product", products, 17)
+    total = products.sum(axis=-3)
+    check_width("combiner sum", total, 18)
+    return sat(total >> COMBINE_SHIFT, 12)
+
+
+def transform(combined):
+    """R(m) = sum over c of W(m, c) z(c), by butterflies (..., 96, 64)."""
+    values = np.array(combined, dtype=np.int64)
+    shape = values.shape
+    half = 1
+    while half < CHIPS:
+        pairs = values.reshape(shape[:-1] + (CHIPS // (2 * half), 2, half))
+        upper = pairs[..., 0, :] + pairs[..., 1, :]
+        lower = pairs[..., 0, :] - pairs[..., 1, :]
+        values = np.stack([upper, lower], axis=-2).reshape(shape)
+        half *= 2
+    check_width("transform R", values, 18)
+    return values
+
+
+_INDEX_BIT = (np.arange(CHIPS)[None, :] >> np.arange(6)[:, None]) & 1
+
+
+def demap(correlations):
+    """Channel LLRs (..., 96, 7) from R (..., 96, 64), positive for 0."""
+    magnitude = np.abs(correlations)
+    differences = []
+    for bit in range(6):
+        clear = np.where(_INDEX_BIT[bit] == 0, magnitude, -1).max(axis=-1)
+        set_ = np.where(_INDEX_BIT[bit] == 1, magnitude, -1).max(axis=-1)
+        differences.append(clear - set_)
+    differences.append(correlations.max(axis=-1) + correlations.min(axis=-1))
+    return sat(np.stack(differences, axis=-1) >> LLR_SHIFT, 8)
+
+
+# Decoder
+
+def _to_metric(values):
+    return ((values + 2048) & 4095) - 2048
+
+
+def _greater_equal(first, second, wrap):
+    if wrap:
+        return _to_metric(first - second) >= 0
+    return first >= second
+
+
+def _best(candidates, wrap):
+    """Best of the last axis by a chain of pairwise compares."""
+    best = candidates[..., 0]
+    for index in range(1, candidates.shape[-1]):
+        other = candidates[..., index]
+        best = np.where(_greater_equal(best, other, wrap), best, other)
+    return best
+
+
+def distances(metrics, wrap=False):
+    """Distance of every state below the best, limited to 255."""
+    best = _best(metrics, wrap)[..., None]
+    below = best - metrics
+    if wrap:
+        below = below & 4095
+    return np.minimum(below, DISTANCE_LIMIT)
+
+
+def _check_metrics(name, metrics, candidates, wrap):
+    if wrap:
+        return
+    check_range(f"{name} metric spread", metrics.max(axis=-1) - metrics.min(axis=-1), 0, 2047)
+    check_range(f"{name} compared difference", candidates[..., 0] - candidates[..., 1], -2048, 2047)
+
+
+def _start_metrics(shape, wrap):
+    metrics = np.full(shape + (STATES,), METRIC_START, dtype=np.int64)
+    metrics[..., 0] = 0
+    return metrics & 4095 if wrap else metrics
+
+
+def siso(systematic, parity, wrap=False):
+    """Max-log-MAP over one code of 223 steps.
+
+    systematic and parity are X and Lp (..., 223). Returns the passed-on
+    extrinsics e (..., 220), the forward distances (..., 223, 8) and the
+    backward distances (..., 223, 8), which are those of B(k + 1).
+    With wrap the metrics are kept in 12 bits and compared by the sign of
+    their difference, as in the hardware, and no width is checked.
+    """
+    systematic = np.asarray(systematic, dtype=np.int64)
+    parity = np.asarray(parity, dtype=np.int64)
+    shape = systematic.shape[:-1]
+    steps = systematic.shape[-1]
+    input_zero = np.array([1, 0])
+    branch = (input_zero[None, :] * systematic[..., None, None]
+              + (PARITY == 0)[None, :, :] * parity[..., None, None])
+    branch = np.broadcast_to(branch, shape + (steps, STATES, 2))
+
+    # Forward recursion
+    metrics = _start_metrics(shape, wrap)
+    forward = np.zeros(shape + (steps, STATES), dtype=np.int64)
+    for step in range(steps):
+        forward[..., step, :] = distances(metrics, wrap)
+        candidates = metrics[..., PREDECESSOR] + branch[..., step, PREDECESSOR, PREDECESSOR_INPUT]
+        _check_metrics("forward", metrics, candidates, wrap)
+        if wrap:
+            candidates = candidates & 4095
+        metrics = _best(candidates, wrap)
+
+    # Backward recursion and extrinsics
+    metrics = _start_metrics(shape, wrap)
+    backward = np.zeros(shape + (steps, STATES), dtype=np.int64)
+    extrinsic = np.zeros(shape + (INFO_BITS,), dtype=np.int64)
+    parity_term = (PARITY == 0)[None, :, :] * parity[..., None, None]
+    for step in reversed(range(steps)):
+        backward[..., step, :] = distances(metrics, wrap)
+        if step < INFO_BITS:
+            sums = (-forward[..., step, :, None] + parity_term[..., step, :, :]
+                    - backward[..., step, NEXT_STATE])
+            difference = sums[..., 0].max(axis=-1) - sums[..., 1].max(axis=-1)
+            check_width("extrinsic E", difference, 12)
+            extrinsic[..., step] = sat((3 * difference) >> 2, 8)
+        candidates = metrics[..., NEXT_STATE] + branch[..., step, :, :]
+        _check_metrics("backward", metrics, candidates, wrap)
+        if wrap:
+            candidates = candidates & 4095
+        metrics = _best(candidates, wrap)
+    return extrinsic, forward, backward
+
+
+@dataclass
+class DecoderResult:
+    extrinsic: np.ndarray
+    forward: list = field(default_factory=list)
+    backward: list = field(default_factory=list)
+
+
+def decoder_pass(llr, extrinsic, first_iteration, wrap=False):
+    """Code 1 then code 2.
+
+    llr holds the channel LLR fields (..., 226, 3) and extrinsic the two
+    extrinsic fields (..., 220, 2), index 0 for field 1 and 1 for field 2.
+    """
+    channel = llr[..., :INFO_BITS, 0]
+    apriori = np.zeros_like(channel) if first_iteration else extrinsic[..., 1]
+
+    # Code 1
+    systematic = np.concatenate([channel + apriori, llr[..., 220:223, 0]], axis=-1)
+    parity = np.concatenate([llr[..., :INFO_BITS, 1], llr[..., 220:223, 1]], axis=-1)
+    extrinsic1, forward1, backward1 = siso(systematic, parity, wrap)
+    field1 = sat(channel + extrinsic1, 8)
+
+    # Code 2
+    systematic = np.concatenate([field1[..., PI], llr[..., 223:226, 0]], axis=-1)
+    parity = np.concatenate([llr[..., :INFO_BITS, 2], llr[..., 223:226, 2]], axis=-1)
+    extrinsic2, forward2, backward2 = siso(systematic, parity, wrap)
+    field2 = np.zeros_like(field1)
+    field2[..., PI] = extrinsic2
+
+    return DecoderResult(np.stack([field1, field2], axis=-1),
+                         [forward1, forward2], [backward1, backward2])
+
+
+def decide(extrinsic):
+    total = extrinsic[..., 0] + extrinsic[..., 1]
+    check_width("total LLR", total, 9)
+    return (total < 0).astype(np.int64)
+
+
+# Iterations
+
+@dataclass
+class Memories:
+    """Block memory contents that a frame leaves to the next one."""
+    llr: np.ndarray
+    decisions: np.ndarray
+    extrinsic: np.ndarray
+
+    @classmethod
+    def empty(cls, batch=()):
+        return cls(np.zeros(batch + (WORDS, 3), dtype=np.int64),
+                   np.zeros(batch + (WORDS, 3), dtype=np.int64),
+                   np.zeros(batch + (INFO_BITS, 2), dtype=np.int64))
+
+
+@dataclass
+class IterationTrace:
+    weight_i: np.ndarray
+    weight_q: np.ndarray
+    sums_i: np.ndarray = None
+    sums_q: np.ndarray = None
+    estimate_i: np.ndarray = None
+    estimate_q: np.ndarray = None
+    llr: np.ndarray = None
+    llr_decisions: np.ndarray = None
+    extrinsic: np.ndarray = None
+    forward: list = None
+    backward: list = None
+    decisions: np.ndarray = None
+
+
+def front_pass(frame, memories, first_iteration, trace=None):
+    """Weights, combiner, transform and demapper. Writes the LLR fields."""
+    if first_iteration:
+        weight_i = frame.estimate_i
+        weight_q = frame.estimate_q
+        step = IterationTrace(weight_i, weight_q)
+    else:
+        index, sign = decided_symbols(memories.decisions)
+        sums_i = correlate(frame.chips_i, index, sign)
+        sums_q = correlate(frame.chips_q, index, sign)
+        estimate_i = stored_estimate(sums_i)
+        estimate_q = stored_estimate(sums_q)
+        weight_i = smooth(estimate_i)
+        weight_q = smooth(estimate_q)
+        step = IterationTrace(weight_i, weight_q, sums_i, sums_q, estimate_i, estimate_q)
+
+    combined = combine(frame.chips_i, frame.chips_q, weight_i, weight_q)
+    llrs = demap(transform(combined))
+    memories.llr[..., SYMBOL_WORD, SYMBOL_FIELD] = llrs
+    if trace is not None:
+        step.llr = memories.llr.copy()
+        step.llr_decisions = memories.decisions.copy()
+        trace.append(step)
+
+
+def decode_frame(frame, memories=None, trace=None, iterations=ITERATIONS):
+    """Run the iterations on one frame, or a batch of frames.
+
+    Returns the decided information bits after every iteration
+    (iterations, ..., 220). memories carries the memory contents from frame
+    to frame, and trace, a list, receives an IterationTrace an iteration.
+    """
+    if memories is None:
+        memories = Memories.empty(frame.estimate_i.shape[:-2])
+    decided_by_iteration = []
+    for iteration in range(iterations):
+        front_pass(frame, memories, iteration == 0, trace)
+
+        result = decoder_pass(memories.llr, memories.extrinsic, iteration == 0)
+        memories.extrinsic = result.extrinsic
+
+        decided = decide(memories.extrinsic)
+        memories.decisions = trellis_words(decided)
+        decided_by_iteration.append(decided)
+        if trace is not None:
+            trace[-1].extrinsic = memories.extrinsic.copy()
+            trace[-1].forward = result.forward
+            trace[-1].backward = result.backward
+            trace[-1].decisions = memories.decisions.copy()
+    return np.stack(decided_by_iteration)
+
+
+# Memory words
+
+def llr_word(llr, decisions):
+    """Channel LLR memory words (..., 226) from the fields and decision bits."""
+    word = (llr[..., 0] & 0xFF) | ((llr[..., 1] & 0xFF) << 8) | ((llr[..., 2] & 0xFF) << 16)
+    return word | (decisions[..., 0] << 24) | (decisions[..., 1] << 25) | (decisions[..., 2] << 26)
+
+
+def extrinsic_word(extrinsic):
+    return (extrinsic[..., 0] & 0xFF) | ((extrinsic[..., 1] & 0xFF) << 8)
+
+
+def metric_word(distance):
+    """64-bit metric words from distances (..., 8), state s in bits 8s + 7 to 8s."""
+    word = np.zeros(distance.shape[:-1], dtype=np.uint64)
+    for state in range(STATES):
+        word |= distance[..., state].astype(np.uint64) << np.uint64(8 * state)
+    return word
+
+
+def estimate_word(values_i, values_q):
+    """48-bit words (..., 96) of 8-bit I and Q a finger, from (..., 3, 96)."""
+    word = np.zeros(values_i.shape[:-2] + values_i.shape[-1:], dtype=np.int64)
+    for finger in range(3):
+        word |= (values_i[..., finger, :] & 0xFF) << (16 * finger)
+        word |= (values_q[..., finger, :] & 0xFF) << (16 * finger + 8)
+    return word
