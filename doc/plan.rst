@@ -220,12 +220,28 @@ frame's values, or unknown values after reset. N is 223 for both codes.
 Decisions
 ~~~~~~~~~
 
-After code 2, the total LLR of information bit k is field 1 plus field 2 of
-extrinsic word k, in 9 bits, and the decision is 1 where it is negative. Both
-encoders run again on the decisions, with the same tail steps, which gives the
-decided value of every coded bit. These are written into the decision bits of
-the trellis words, and the next iteration's estimator reads them. After the
-last iteration the 220 decided information bits are the frame's output.
+The estimator needs a decided value of every coded bit. Each is decided from
+its own a posteriori LLR, so that one wrong information bit cannot spoil the
+rest of the frame, as re-encoding the decided information bits through the
+recursive encoders would.
+
+- An information bit k is decided from the total LLR, field 1 plus field 2 of
+  extrinsic word k, in 9 bits. The decision is 1 where it is negative.
+- A parity bit of code 1 or code 2 at step k is decided in that code's
+  backward recursion from
+
+      P = max over branches with p = 0 of (a(s) + g(s, u) + b(s'))
+        - max over branches with p = 1 of the same,
+
+  with the full branch metric g and the normalized metrics a and b of the
+  extrinsic. P needs 11 bits. The decision is 1 where P is negative.
+- A tail bit is decided in its code's backward recursion, 1 where X + E is
+  negative.
+
+A tie decides 0. The parity and tail decisions are held in the decoder until
+the decision pass writes them into the decision bits of the trellis words, and
+the next iteration's estimator reads them there. After the last iteration the
+220 decided information bits are the frame's output.
 
 Memories
 --------
@@ -294,7 +310,7 @@ combiner             combiner            sums the three weighted fingers in each
 transform            hadamard_transform  64-point fast Hadamard transform, LANES samples a cycle
 demapper             demapper            max-log LLRs of 7 bits, channel deinterleaving, LLR writes
 decoder              siso_decoder        max-log-MAP, one trellis step a cycle, both codes in turn
-re-encoder           symbol_encoder      decisions, re-encoding, decision writes, output words
+decision pass        symbol_encoder      decision writes, output words                   
 sequencer            frame_sequencer     frame and iteration control, core registers, counters
 register port        register_port       reg_clk side of the register port and its crossing
 output               output_unit         east stream
@@ -322,14 +338,16 @@ pass.
 - The decoder pass runs the SISO over code 1 and then code 2, each as a
   forward recursion that stores the forward metrics and a backward recursion
   that produces the extrinsics.
-- The re-encoding pass reads both extrinsic fields at step k through port A
-  and at pi(k) through port B, decides, re-encodes, and writes one masked
-  decision write a trellis word, 226 in all. In the last iteration it also
-  sends the decisions east, and it stalls when the east side does.
+- The decision pass writes one masked decision word a trellis word, 226 in
+  all, from the total LLR of extrinsic word k (read through port A) and the
+  parity and tail decisions that the decoder holds. In the last iteration no
+  decision words are needed, and it sends the decided information bits east
+  instead, stalling when the east side does.
 
 The schedules of the passes are given cycle by cycle in the sections below.
 
 .. include:: plan/front_pass.rst
+.. include:: plan/transform_pass.rst
 .. include:: plan/decoder_pass.rst
 .. include:: plan/sequencing.rst
 
@@ -342,7 +360,7 @@ step                                                          cycles, LANES = 2
 frame input, one beat a cycle                                 4,704
 front pass, 98 windows of 32 cycles plus the pipeline's fill   about 3,170
 decoder pass, 2 x (223 + 223) plus fill                       about 950
-re-encoding pass, 226 steps plus fill                         about 230
+decision pass, 226 steps plus fill                            about 230
 one iteration                                                 about 4,350
 six iterations                                                about 26,100
 output of 7 words after the last decisions                    under 250
@@ -356,7 +374,7 @@ takes about 49,500 cycles, so one lane misses both.
 
 Frames do not overlap in the chip banks, which hold one frame. The west side
 opens for the next frame once the last iteration's front pass has ended, so
-the next frame's input overlaps the last decoder pass, the last re-encoding
+the next frame's input overlaps the last decoder pass, the last decision
 pass and the output. A frame's first front pass starts only after the previous
 frame's last output beat has been accepted, so a long stall on the east side
 cannot let a new frame overwrite decisions that are still being sent. The
@@ -404,3 +422,7 @@ it holds every SRAM enable low. scan_en is 0 in the functional mode. In scan
 shift it selects the scan path and opens every clock gate. There are eight
 scan chains. Seven hold the clk flops, balanced in length, and one holds the
 reg_clk flops, so no chain crosses a domain.
+
+.. include:: plan/performance.rst
+.. include:: plan/size.rst
+.. include:: plan/physical.rst

@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it and who worked concrete cases through it. A
+second reading of the plan added three cases on the register port's resets and
+on the channel LLR memory's layout. Every finding below was fixed in the plan
+before its RTL was written, and no requirement was eased. The last column
+names the testbench run, unit test or flow run that covers the finding. The
+testbench runs are described in the verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The weight of symbol n needs the correlation of symbol n + 1, which the
+       estimator reader finished in the very cycle the combiner started symbol
+       n. The loop through the estimates memory and the smoothing takes 10 to
+       13 cycles, so every symbol of iterations 2 to 6 got a late weight or
+       stalled. At four lanes the two readers also met on one bank.
+     - serious
+     - The estimator reader takes its symbol in a burst of 16 reads once the
+       combiner reader has left that bank, which leaves about 14 cycles for
+       the loop. The front pass schedule is fixed cycle by cycle. At four
+       lanes the window stays at 32 cycles, so the stall is counted in the
+       frame timing.
+     - Testbench runs noisy and workload (bit-exact output, where iterations 2
+       to 6 change the result), the top's assertion of one access a cycle on
+       every chip bank, the latency figure of the workload run.
+   * - DR-2
+     - Code 2 needed the systematic LLR at word pi(k) and its parity LLR at
+       word k in the same cycle, and the decision writes and the re-encoder's
+       reads came on top, which is two or three accesses a step on a
+       single-port macro.
+     - serious
+     - Code 1 writes Ls + e into field 1 of the two-port extrinsic memory, so
+       code 2 reads only word k of the LLR memory. Decisions are written in the
+       decision pass as one masked word a step.
+     - Bit-exact output in every testbench run, the decoder's unit test, and
+       the top's assertion of at most one access a cycle on each single-port
+       macro.
+   * - DR-3
+     - With Ls = 60, La = 60 and Lp = 20 two branches differ by 140, which an
+       8-bit modulo compare reads as -116, so the recursion kept the wrong
+       survivor. 223 steps of eight 11-bit metrics did not fit the 256x64
+       macro either.
+     - serious
+     - 12-bit recursions with modulo compare. Stored forward metrics are the
+       distances below the step's best, limited to 8 bits, and the backward
+       metrics are normalized the same way before the LLR sums.
+     - Testbench run clean (a converging frame with saturated LLRs and a
+       priori values), the decoder's unit test at the metric extremes, and the
+       model's width assertions.
+   * - DR-4
+     - In iteration 1 of a frame, code 1 read the previous frame's final
+       extrinsics, so the early decisions followed the previous frame's bits,
+       and after reset it read unknown SRAM contents.
+     - serious
+     - The a priori input of code 1 is forced to zero in the first iteration.
+     - Testbench run opposite (back-to-back frames with complementary data)
+       and the gate-level runs from random starts.
+   * - DR-5
+     - With the west side open after the last front pass, an east stall of
+       more than about 6,800 cycles let the next frame's first decoder pass
+       overwrite decisions that were still being sent.
+     - serious
+     - A frame's first front pass starts only after the previous frame's last
+       output word is accepted, and the last decision pass stalls with the
+       east side.
+     - Testbench run east_stall (east_ready low for longer than a frame, every
+       word checked).
+   * - DR-6
+     - After a core reset alone the cleared acknowledge toggle matched the next
+       request toggle, so reg_ack rose for an access the core never made, or
+       the access ran twice. A register-port reset alone made the core run an
+       access nobody issued.
+     - serious
+     - Each side takes the other's reset as a synchronized level, one stage
+       ahead of the toggle, and clears its toggles synchronously while it is
+       low. Core accesses stay pending across a core reset and are sent again.
+       reg_ack of a core register rises only for the outstanding sending.
+     - Testbench runs core_reset and port_reset, and the register port's unit
+       test.
+   * - DR-7
+     - With tie cells and mapping overhead the two-lane count lands above
+       31,000 cells, and one lane comes nearer but gives about 49,500 cycles of
+       latency and a 48,070-cycle interval.
+     - serious
+     - LANES is 2 or 4 only, and 4 only if it comes nearer 31,000 cells with the
+       latency met. Otherwise the planned size is corrected to the count.
+     - The first synthesis's cell counts (plan, section Size) and the
+       workload run's latency and interval figures.
+   * - DR-8
+     - With clock leaves of eight sinks and the kit's fanout limit of eight on
+       clocks, each of the finger-lock change's three flops would make a leaf of
+       nine, or join a far leaf behind another unit's gate.
+     - serious
+     - Leaf clusters hold at most seven sinks, so every leaf keeps a free slot.
+     - The clock tree report of sinks per leaf and the electrical check of the
+       change's sign-off run.
+   * - DR-9
+     - scan_en held constant in both modes fails sign-off's check of an
+       inserted enable, and the scan_en net went untimed with no hold repair.
+     - serious
+     - test_mode is held (0 in func, 1 in shift), and scan_en is 0 in func and
+       a timed input in shift. test_mode bypasses the reset synchronizers and
+       holds the SRAM enables low, and scan_en opens the clock gates.
+     - Sign-off in shift mode (constrained, slack) and the scan shift
+       simulation through every chain.
+   * - DR-10
+     - The macros' constant pins take about 2,400 tie cells, which the size
+       estimate left out.
+     - minor
+     - Added to the size estimate.
+     - The first synthesis's cell counts.
+   * - DR-11
+     - A register-port reset alone clears the port's request toggle and the
+       core's synchronizer stages at unrelated times, and a core clock edge in
+       between sees a pending request while the address and data may be
+       clearing, so the running core can take a false or partial write.
+     - serious
+     - The core takes the port's reset as a level through two stages and the
+       request through three, blocks accesses while the level is low and then
+       clears its stages synchronously. The held address and data registers
+       have no reset.
+     - Register port unit test (port reset with both toggles at 1 while the
+       core runs) and testbench run port_reset.
+   * - DR-12
+     - A core reset during a register access cleared both toggles, so a port
+       that compares toggles acknowledged a write that never happened, and a
+       port that waits for an edge hung. An access begun during a core reset
+       failed the same way.
+     - serious
+     - The access stays pending in the reg_clk domain and is sent only while
+       the synchronized core-ready flag is high, and again after any core
+       reset. The flag rises 16 core cycles after the core reset ends, so the
+       port cannot miss a short reset.
+     - Register port unit test (core reset in mid-access, access during core
+       reset, short pulses) and testbench run core_reset.
+   * - DR-13
+     - Each code's three tail steps send their own systematic and parity bits,
+       so 672 coded bits do not fit 223 words of three fields, and code 2's
+       tail bits had no place.
+     - serious
+     - The LLR memory holds 226 trellis words: 220 information words, code 1's
+       tail in words 220 to 222 and code 2's tail with its own systematic bits
+       in words 223 to 225. The decision pass writes 226 decision words.
+     - Bit-exact output in every testbench run, the decoder's and re-encoder's
+       unit tests, and the model's self-test of the coded bit order.
+   * - DR-14
+     - Found by the reference model after the plan was fixed. Decided coded
+       bits formed by re-encoding the decided information bits through the
+       recursive encoders differ from the sent ones for the rest of the block
+       after one wrong bit. In a frame with residual errors most decided
+       symbols were then wrong, and iterations 2 to 6 raised the frame error
+       rate at 4.5 dB to 0.267, against 0.013 with the coarse weights kept.
+     - serious
+     - Every coded bit is decided from its own a posteriori LLR. The decoder
+       forms the parity and tail decisions in its backward recursions and
+       holds them for the decision pass. At 4.5 dB the frame error rate after
+       six iterations is then 0.009 (4,000 frames, plan section Performance).
+     - The model's error rate run, its self-tests, and bit-exact output of the
+       testbench runs noisy and workload.
