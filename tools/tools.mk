@@ -1,0 +1,26 @@
+# Synthesis and equivalence
+
+SYNTH_DIR := build/synth
+SYNTH_FILES ?= rtl/rtl.f
+SYNTH_NETLIST := $(SYNTH_DIR)/driftwood_demod.v
+PLACED_NETLIST ?=
+
+.PHONY: synth equiv
+
+synth: $(SYNTH_NETLIST)
+
+# Synthesize at the slow corner, with the layout constraints, stages and reports beside the netlist
+$(SYNTH_NETLIST): SHELL := /bin/bash
+$(SYNTH_NETLIST): .SHELLFLAGS := -o pipefail -c
+$(SYNTH_NETLIST): $(SYNTH_FILES) $(shell cat $(SYNTH_FILES) 2>/dev/null) $(wildcard constraints/*.sdc) tools/synth.tcl
+	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	mkdir -p $(SYNTH_DIR)
+	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/cells.tsv
+
+# Prove the synthesized netlist, and a placed one if PLACED_NETLIST names it
+equiv: $(SYNTH_NETLIST)
+	tools/equiv.sh synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(SYNTH_FILES)
+ifneq ($(PLACED_NETLIST),)
+	tools/equiv.sh placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(SYNTH_FILES)
+endif
