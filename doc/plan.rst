@@ -69,7 +69,7 @@ u(pi(219)), where
 This is an almost regular permutation. The address is computed one a cycle in
 either direction with no table: a base register steps by +129 or -129 modulo
 220, and the offset for k mod 4 is added modulo 220. Its spread (the least
-value of |pi(i) - pi(j)| + |i - j| over pairs with |i - j| < 24) is 20.
+value of abs(pi(i) - pi(j)) + abs(i - j) over pairs with abs(i - j) < 24) is 20.
 
 Coded bits and the trellis word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,8 +165,8 @@ sign bit 0 and -R(m) for sign bit 1. The max-log LLR of a bit is the best
 metric with the bit at 0 minus the best with the bit at 1, so that a positive
 LLR favours 0:
 
-- for index bit i (0 to 5), L(i) = max |R(m)| over m with bit i of m clear,
-  minus max |R(m)| over m with bit i set,
+- for index bit i (0 to 5), L(i) = max abs(R(m)) over m with bit i of m clear,
+  minus max abs(R(m)) over m with bit i set,
 - for the sign bit, L(6) = max R(m) + min R(m).
 
 The channel LLR of bit b is sat(L(b) >>> LLR_SHIFT, 8). The demapper writes it
