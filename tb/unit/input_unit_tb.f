@@ -1,0 +1,3 @@
+--timescale 1ns/1ps
+rtl/input_unit.sv
+tb/unit/input_unit_tb.sv

@@ -1,0 +1,3 @@
+--timescale 1ns/1ps
+rtl/output_unit.sv
+tb/unit/output_unit_tb.sv

@@ -1,0 +1,6 @@
+--timescale 1ns/1ps
+rtl/reset_sync.sv
+tb/unit/register_sync_random.sv
+rtl/register_port.sv
+rtl/frame_sequencer.sv
+tb/unit/register_port_tb.sv
