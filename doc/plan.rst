@@ -77,13 +77,13 @@ Coded bits and the trellis word
 The coded bits are arranged in 226 trellis words. Word w holds up to three
 fields, numbered 0 to 2.
 
-=========  ============================  =============  =============  =============
-words      meaning                       field 0        field 1        field 2
-=========  ============================  =============  =============  =============
-0 to 219   information step k = w        u(k)           p1(k)          p2(k)
-220 to 222 tail step t = w - 220, code 1 tail bit u     tail parity    unused
-223 to 225 tail step t = w - 223, code 2 tail bit u     unused         tail parity
-=========  ============================  =============  =============  =============
+===========  ===============================  ============  ============  ============
+words        meaning                          field 0       field 1       field 2
+===========  ===============================  ============  ============  ============
+0 to 219     information step k = w           u(k)          p1(k)         p2(k)
+220 to 222   code 1 tail step t = w - 220     tail bit u    tail parity   unused
+223 to 225   code 2 tail step t = w - 223     tail bit u    unused        tail parity
+===========  ===============================  ============  ============  ============
 
 p1(k) is encoder 1's parity for input u(k), and p2(k) is encoder 2's parity for
 its input u(pi(k)). The coded bit index j numbers the fields in this order:
@@ -202,15 +202,34 @@ the extrinsic LLR of step k is
 
 which needs 12 bits, and the value passed on is e = sat((3 E) >>> 2, 8).
 
-============  ===========  ============================  ============================  ==========================
-code          steps        X                             Lp                            result written
-============  ===========  ============================  ============================  ==========================
-code 1        k = 0..219   Ls(k) + La(k)                 p1 LLR of word k              field 1 of extrinsic word k: sat(Ls(k) + e, 8)
-code 1 tail   k = 220..222 tail bit LLR of word k        tail parity LLR of word k     nothing
-code 2        k = 0..219   field 1 of extrinsic word     p2 LLR of word k              field 2 of extrinsic word
-                           pi(k)                                                       pi(k): e
-code 2 tail   k = 220..222 tail bit LLR of word k + 3    tail parity LLR of word k + 3 nothing
-============  ===========  ============================  ============================  ==========================
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - steps
+     - X
+     - Lp
+     - result written
+   * - code 1
+     - k = 0 to 219
+     - Ls(k) + La(k)
+     - p1 LLR of word k
+     - field 1 of extrinsic word k: sat(Ls(k) + e, 8)
+   * - code 1 tail
+     - k = 220 to 222
+     - tail bit LLR of word k
+     - tail parity LLR of word k
+     - nothing
+   * - code 2
+     - k = 0 to 219
+     - field 1 of extrinsic word pi(k)
+     - p2 LLR of word k
+     - field 2 of extrinsic word pi(k): e
+   * - code 2 tail
+     - k = 220 to 222
+     - tail bit LLR of word k + 3
+     - tail parity LLR of word k + 3
+     - nothing
 
 Ls(k) is the systematic LLR in field 0 of trellis word k, and La(k) is field 2
 of extrinsic word k, which code 2 wrote in the previous iteration. In the first
@@ -414,7 +433,10 @@ domain is reset alone.
   pending. It sends the access when the flag is high, and again after any core
   reset that came before the acknowledge.
 - reg_ack rises for a core register only on the acknowledge of the sending
-  that is outstanding.
+  that is outstanding. The port also takes rst_n through a reset synchronizer
+  of its own on reg_clk, which clears its core acknowledge at once and makes
+  it ignore an acknowledge of any sending made before the core reset. The
+  ready flag alone would arrive two reg_clk edges too late for that.
 
 test_mode is 0 in the functional mode and 1 in scan shift. It bypasses both
 reset synchronizers, so that the reset pins control the flops during scan, and
