@@ -434,7 +434,10 @@ module driftwood_demod #(
     .front_done              (front_done)
   );
 
-  // Decoder and re-encoder
+  // Decoder and decision pass
+  logic [7:0] decision_index;
+  logic [2:0] held_decisions;
+
   siso_decoder u_decoder (
     .clk                      (decoder_clk),
     .reset_n                  (core_reset_n),
@@ -463,7 +466,9 @@ module driftwood_demod #(
     .ext_decoder_b_address    (ext_decoder_b_address),
     .ext_decoder_b_write_data (ext_decoder_b_write_data),
     .ext_decoder_b_write_mask (ext_decoder_b_write_mask),
-    .ext_b_read_data          (ext_b_read_data)
+    .ext_b_read_data          (ext_b_read_data),
+    .decision_index           (decision_index),
+    .held_decisions           (held_decisions)
   );
 
   symbol_encoder u_encoder (
@@ -492,7 +497,9 @@ module driftwood_demod #(
     .word_valid               (word_valid),
     .word_ready               (word_ready),
     .word_data                (word_data),
-    .word_last                (word_last)
+    .word_last                (word_last),
+    .decision_index           (decision_index),
+    .held_decisions           (held_decisions)
   );
 
   // Shared memories
