@@ -25,42 +25,25 @@ module demapper #(
   localparam int LAST_SYMBOL = 95;
 
   // Take the magnitudes
-  logic        magnitude_valid;
-  logic        magnitude_first;
-  logic        magnitude_last;
+  logic               magnitude_valid;
+  logic               magnitude_first;
+  logic               magnitude_last;
   logic [5:LANE_BITS] magnitude_index;
-  logic [17:0] magnitude [LANES];
-  logic signed [17:0] lane_value [LANES];
-  logic signed [17:0] lane_largest;
-  logic signed [17:0] lane_smallest;
-  logic signed [17:0] largest_candidate;
-  logic signed [17:0] smallest_candidate;
+  logic [17:0]        magnitude [LANES];
+  logic signed [17:0] sample [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_magnitude
-    assign lane_value[l] = transform_value[18*l +: 18];
+    logic signed [17:0] lane_value;
+
+    assign lane_value = transform_value[18*l +: 18];
 
     always_ff @(posedge clk) begin
-      magnitude[l] <= lane_value[l][17] ? 18'(-lane_value[l]) : 18'(lane_value[l]);
-    end
-  end
-
-  // Find the extremes of R across the lanes
-  always_comb begin
-    lane_largest = lane_value[0];
-    lane_smallest = lane_value[0];
-    for (int l = 1; l < LANES; l++) begin
-      if (lane_value[l] > lane_largest) begin
-        lane_largest = lane_value[l];
-      end
-      if (lane_value[l] < lane_smallest) begin
-        lane_smallest = lane_value[l];
-      end
+      magnitude[l] <= lane_value[17] ? 18'(-lane_value) : 18'(lane_value);
+      sample[l] <= lane_value;
     end
   end
 
   always_ff @(posedge clk) begin
-    largest_candidate <= lane_largest;
-    smallest_candidate <= lane_smallest;
     magnitude_index <= transform_index[5:LANE_BITS];
   end
 
@@ -76,9 +59,118 @@ module demapper #(
     end
   end
 
+  // Reduce the lanes to the extremes of the cycle. Every register step takes
+  // one compare, so four lanes need a step for the lane pairs first.
+  logic               offer_valid;
+  logic               offer_first;
+  logic               offer_last;
+  logic [5:LANE_BITS] offer_index;
+  logic [17:0]        cycle_largest;
+  logic signed [17:0] cycle_high;
+  logic signed [17:0] cycle_low;
+
+  if (LANES == 1) begin : g_one_lane
+    assign offer_valid = magnitude_valid;
+    assign offer_first = magnitude_first;
+    assign offer_last = magnitude_last;
+    assign offer_index = magnitude_index;
+    assign cycle_largest = magnitude[0];
+    assign cycle_high = sample[0];
+    assign cycle_low = sample[0];
+  end else begin : g_lanes
+    logic [17:0]        lane_half [LANE_BITS][2];
+    logic signed [17:0] lane_high [2];
+    logic signed [17:0] lane_low [2];
+    logic               half_valid;
+    logic               half_first;
+    logic               half_last;
+    logic [5:LANE_BITS] half_index;
+    logic [17:0]        half_largest [LANE_BITS][2];
+    logic signed [17:0] half_high [2];
+    logic signed [17:0] half_low [2];
+    logic [17:0]        lane_offer [LANE_BITS][2];
+
+    // Split the lanes in halves by each lane bit. The extremes of R are
+    // split by bit 0 only.
+    always_comb begin
+      for (int i = 0; i < LANE_BITS; i++) begin
+        for (int v = 0; v < 2; v++) begin
+          lane_half[i][v] = magnitude[v << i];
+          for (int l = 0; l < LANES; l++) begin
+            if (((l >> i) & 1) == v && l != (v << i) && magnitude[l] > lane_half[i][v]) begin
+              lane_half[i][v] = magnitude[l];
+            end
+          end
+        end
+      end
+      for (int v = 0; v < 2; v++) begin
+        lane_high[v] = sample[v];
+        lane_low[v] = sample[v];
+        for (int l = v + 2; l < LANES; l += 2) begin
+          if (sample[l] > lane_high[v]) begin
+            lane_high[v] = sample[l];
+          end
+          if (sample[l] < lane_low[v]) begin
+            lane_low[v] = sample[l];
+          end
+        end
+      end
+    end
+
+    if (LANE_BITS > 1) begin : g_pairs
+      always_ff @(posedge clk) begin
+        half_largest <= lane_half;
+        half_high <= lane_high;
+        half_low <= lane_low;
+        half_index <= magnitude_index;
+      end
+
+      always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+          half_valid <= 1'b0;
+          half_first <= 1'b0;
+          half_last <= 1'b0;
+        end else begin
+          half_valid <= magnitude_valid;
+          half_first <= magnitude_first;
+          half_last <= magnitude_last;
+        end
+      end
+    end else begin : g_no_pairs
+      assign half_largest = lane_half;
+      assign half_high = lane_high;
+      assign half_low = lane_low;
+      assign half_valid = magnitude_valid;
+      assign half_first = magnitude_first;
+      assign half_last = magnitude_last;
+      assign half_index = magnitude_index;
+    end
+
+    // Join the halves
+    always_ff @(posedge clk) begin
+      cycle_largest <= half_largest[0][1] > half_largest[0][0] ? half_largest[0][1] : half_largest[0][0];
+      cycle_high <= half_high[1] > half_high[0] ? half_high[1] : half_high[0];
+      cycle_low <= half_low[1] < half_low[0] ? half_low[1] : half_low[0];
+      lane_offer <= half_largest;
+      offer_index <= half_index;
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        offer_valid <= 1'b0;
+        offer_first <= 1'b0;
+        offer_last <= 1'b0;
+      end else begin
+        offer_valid <= half_valid;
+        offer_first <= half_first;
+        offer_last <= half_last;
+      end
+    end
+  end
+
   // Accumulate the per-bit maxima. A bit that no lane carries this cycle
   // offers zero, which is neutral because the magnitudes are never negative.
-  logic [17:0] best [6][2];
+  logic [17:0]        best [6][2];
   logic signed [17:0] largest;
   logic signed [17:0] smallest;
 
@@ -87,29 +179,13 @@ module demapper #(
       logic [17:0] offer;
 
       if (i < LANE_BITS) begin : g_lane_bit
-        always_comb begin
-          offer = '0;
-          for (int l = 0; l < LANES; l++) begin
-            if (((l >> i) & 1) == v && magnitude[l] > offer) begin
-              offer = magnitude[l];
-            end
-          end
-        end
+        assign offer = g_lanes.lane_offer[i][v];
       end else begin : g_cycle_bit
-        always_comb begin
-          offer = '0;
-          if (magnitude_index[i] == 1'(v)) begin
-            for (int l = 0; l < LANES; l++) begin
-              if (magnitude[l] > offer) begin
-                offer = magnitude[l];
-              end
-            end
-          end
-        end
+        assign offer = offer_index[i] == 1'(v) ? cycle_largest : 18'd0;
       end
 
       always_ff @(posedge clk) begin
-        if (magnitude_valid && (magnitude_first || offer > best[i][v])) begin
+        if (offer_valid && (offer_first || offer > best[i][v])) begin
           best[i][v] <= offer;
         end
       end
@@ -117,11 +193,11 @@ module demapper #(
   end
 
   always_ff @(posedge clk) begin
-    if (magnitude_valid && (magnitude_first || largest_candidate > largest)) begin
-      largest <= largest_candidate;
+    if (offer_valid && (offer_first || cycle_high > largest)) begin
+      largest <= cycle_high;
     end
-    if (magnitude_valid && (magnitude_first || smallest_candidate < smallest)) begin
-      smallest <= smallest_candidate;
+    if (offer_valid && (offer_first || cycle_low < smallest)) begin
+      smallest <= cycle_low;
     end
   end
 
@@ -132,7 +208,7 @@ module demapper #(
     if (!reset_n) begin
       symbol_complete <= 1'b0;
     end else begin
-      symbol_complete <= magnitude_valid & magnitude_last;
+      symbol_complete <= offer_valid & offer_last;
     end
   end
 

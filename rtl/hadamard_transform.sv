@@ -23,39 +23,52 @@ module hadamard_transform #(
   logic                          cross_first;
   logic signed [CROSS_WIDTH-1:0] cross_value [LANES];
 
-  // Form the butterflies across the lanes
+  // Form the butterflies across the lanes, one lane bit a register step
   if (LANE_BITS == 0) begin : g_no_cross
     assign cross_valid = combined_valid;
     assign cross_first = combined_first;
     assign cross_value[0] = combined;
   end else begin : g_cross
     for (genvar b = 0; b <= LANE_BITS; b++) begin : g_level
+      logic                          valid;
+      logic                          first;
       logic signed [CROSS_WIDTH-1:0] value [LANES];
 
-      for (genvar l = 0; l < LANES; l++) begin : g_lane
-        if (b == 0) begin : g_input
+      if (b == 0) begin : g_input
+        assign valid = combined_valid;
+        assign first = combined_first;
+
+        for (genvar l = 0; l < LANES; l++) begin : g_lane
           assign value[l] = CROSS_WIDTH'($signed(combined[12*l +: 12]));
-        end else if (((l >> (b - 1)) & 1) == 0) begin : g_sum
-          assign value[l] = g_level[b-1].value[l] + g_level[b-1].value[l + (1 << (b - 1))];
-        end else begin : g_difference
-          assign value[l] = g_level[b-1].value[l - (1 << (b - 1))] - g_level[b-1].value[l];
+        end
+      end else begin : g_butterfly
+        for (genvar l = 0; l < LANES; l++) begin : g_lane
+          if (((l >> (b - 1)) & 1) == 0) begin : g_sum
+            always_ff @(posedge clk) begin
+              value[l] <= g_level[b-1].value[l] + g_level[b-1].value[l + (1 << (b - 1))];
+            end
+          end else begin : g_difference
+            always_ff @(posedge clk) begin
+              value[l] <= g_level[b-1].value[l - (1 << (b - 1))] - g_level[b-1].value[l];
+            end
+          end
+        end
+
+        always_ff @(posedge clk or negedge reset_n) begin
+          if (!reset_n) begin
+            valid <= 1'b0;
+            first <= 1'b0;
+          end else begin
+            valid <= g_level[b-1].valid;
+            first <= g_level[b-1].first;
+          end
         end
       end
     end
 
-    always_ff @(posedge clk) begin
-      cross_value <= g_level[LANE_BITS].value;
-    end
-
-    always_ff @(posedge clk or negedge reset_n) begin
-      if (!reset_n) begin
-        cross_valid <= 1'b0;
-        cross_first <= 1'b0;
-      end else begin
-        cross_valid <= combined_valid;
-        cross_first <= combined_first;
-      end
-    end
+    assign cross_valid = g_level[LANE_BITS].valid;
+    assign cross_first = g_level[LANE_BITS].first;
+    assign cross_value = g_level[LANE_BITS].value;
   end
 
   // Each stage pairs chips DELAY cycles apart. A symbol must arrive in
@@ -71,7 +84,9 @@ module hadamard_transform #(
     logic signed [IN_WIDTH-1:0]  in_value [LANES];
     logic [COUNT_WIDTH-1:0]      count;
     logic [COUNT_WIDTH-1:0]      position;
-    logic                        second_half;
+    logic [COUNT_WIDTH-1:0]      next_count;
+    logic                        take_sum [LANES];
+    logic                        store_difference [LANES];
     logic [DELAY-1:0]            valid_line;
     logic [DELAY-1:0]            first_line;
     logic                        out_valid;
@@ -90,13 +105,28 @@ module hadamard_transform #(
 
     // Track the position within the symbol
     assign position = in_first ? '0 : count;
-    assign second_half = in_valid & position[COUNT_WIDTH-1];
+    assign next_count = in_valid ? position + 1'b1 : count;
 
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         count <= '0;
-      end else if (in_valid) begin
-        count <= position + 1'b1;
+      end else begin
+        count <= next_count;
+      end
+    end
+
+    // Decode the second half a cycle ahead, with a copy for each lane and
+    // use to keep the loads small. The top bit of the count equals that of
+    // the position only while symbols arrive unbroken, as checked below.
+    for (genvar l = 0; l < LANES; l++) begin : g_select
+      always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+          take_sum[l] <= 1'b0;
+          store_difference[l] <= 1'b0;
+        end else begin
+          take_sum[l] <= next_count[COUNT_WIDTH-1];
+          store_difference[l] <= next_count[COUNT_WIDTH-1];
+        end
       end
     end
 
@@ -134,8 +164,8 @@ module hadamard_transform #(
         for (int i = DELAY - 1; i > 0; i--) begin
           line[i] <= line[i-1];
         end
-        line[0] <= second_half ? difference : sample;
-        out_value[l] <= second_half ? sum : line[DELAY-1];
+        line[0] <= store_difference[l] ? difference : sample;
+        out_value[l] <= take_sum[l] ? sum : line[DELAY-1];
       end
     end
 

@@ -24,13 +24,20 @@ Transform
 The transform splits the six bits of the chip index between the lanes and
 time. Chip LANES i + l arrives in lane l of the symbol's i-th cycle, so the
 low log2(LANES) bits select the lane. Their butterflies are formed across the
-lanes and registered. The remaining bits are taken by a streaming radix-2
-pipeline with one stage a bit, highest bit first. The stage for a bit that
-pairs samples D cycles apart holds D samples a lane in a delay line. While the
-first D samples of a block pass, it stores them and sends on what the line
-held. When the next D arrive, it sends their sums with the stored samples and
-stores the differences, which leave in the D cycles after. Every stage ends in
-a register, and the delay lines shift in every cycle.
+lanes, one register step for each lane bit. The remaining bits are taken by a
+streaming radix-2 pipeline with one stage a bit, highest bit first. The stage
+for a bit that pairs samples D cycles apart holds D samples a lane in a delay
+line. While the first D samples of a block pass, it stores them and sends on
+what the line held. When the next D arrive, it sends their sums with the
+stored samples and stores the differences, which leave in the D cycles after.
+Every stage ends in a register, and the delay lines shift in every cycle.
+
+Each stage counts the cycles of the block, and the top bit of the count
+selects the second half. The select is decoded one cycle ahead into its own
+registers, one for the sums and one for the differences of every lane, so
+that the adders start from a register with a small load. The top bit of the
+count equals that of the position in the symbol only while symbols arrive
+unbroken, which the assertion below checks.
 
 =====  ==========  ==============  ================  ====================
 step   chip bit    delay (cycles)  width (bits)      registers, 2 lanes
@@ -44,7 +51,7 @@ cross  0           none            13                26
 =====  ==========  ==============  ================  ====================
 
 The table is for two lanes. At four lanes the cross step takes bits 0 and 1
-and the delays are 8, 4, 2 and 1. At one lane there is no cross step and the
+in two register steps, and the delays are 8, 4, 2 and 1. At one lane there is no cross step and the
 delays run from 32 down to 1.
 
 The transform does not scale. Each step adds one bit, and the largest
@@ -60,20 +67,27 @@ shifting.
 R leaves in natural order. Lane l of the i-th output cycle carries R(m) for
 m = LANES i + l, with m in its lane of transform_index. transform_first and
 transform_last mark the first and the last of the 64 / LANES cycles. R(0)
-leaves 37 cycles after z(0) enters at two lanes, 20 at four lanes and 69 at
+leaves 37 cycles after z(0) enters at two lanes, 21 at four lanes and 69 at
 one lane.
 
 Demapper
 ~~~~~~~~
 
-The demapper works in three registered steps.
+The demapper works in registered steps, each with at most one 18-bit compare,
+because two compares in a row do not fit the clock at the slow corner.
 
 1. It takes the magnitude of every lane's R in 18 unsigned bits, which also
-   holds 131,072, and the largest and the smallest R of the cycle's lanes.
-2. It keeps twelve running maxima of the magnitude, one for each index bit and
+   holds 131,072, and registers R beside it.
+2. It reduces the lanes of the cycle to their largest magnitude, their
+   largest R and their smallest R. For each index bit that selects the lane,
+   it also keeps the largest magnitude among the lanes with either bit value.
+   This takes one step at two lanes and two at four lanes, where the first
+   step joins the lanes in pairs. At one lane there is nothing to reduce and
+   the step is left out.
+3. It keeps twelve running maxima of the magnitude, one for each index bit and
    bit value, and the running maximum and minimum of R. Each maximum restarts
    on the first cycle of a symbol.
-3. After the last cycle it forms the seven differences L(b) in 19 bits,
+4. After the last cycle it forms the seven differences L(b) in 19 bits,
    shifts them right by LLR_SHIFT and saturates them to 8 bits, into a buffer
    of 56 bits.
 
@@ -134,29 +148,28 @@ that cycle on.
 Latency and slot use
 ~~~~~~~~~~~~~~~~~~~~
 
-The table counts cycles from the first lane product of a symbol, at two
-lanes.
+The table counts cycles from the first lane product of a symbol. The unit
+benches check the latency of R(0) and of every write against it.
 
-=====================================  ======
-event                                  cycle
-=====================================  ======
-z(0) and z(1) leave the combiner       1
-R(0) and R(1) leave the transform      38
-R(62) and R(63) leave the transform    69
-the seven LLRs are in the buffer       72
-first write at the macro               73
-seventh write at the macro             79
-=====================================  ======
+=====================================  =======  =======  =======
+event                                  1 lane   2 lanes  4 lanes
+=====================================  =======  =======  =======
+first z leaves the combiner            1        1        1
+R(0) leaves the transform              70       38       22
+R(63) leaves the transform             133      69       37
+the seven LLRs are in the buffer       136      73       42
+first write at the macro               137      74       43
+seventh write at the macro             143      80       49
+front_done, after symbol 95            144      81       50
+=====================================  =======  =======  =======
 
 The seventh write comes up to 8 cycles later when the writes must wait out
-slots 0 to 7. At four lanes the first write comes at cycle 40 and at one lane
-at cycle 137.
+slots 0 to 7.
 
 The first lane product of symbol n comes in slot 9 of window n at every lane
-count, so its writes take slots 18 to 24 of window n + 2 at one and two lanes,
-and slots 17 to 23 of window n + 1 at four lanes.
-front_done follows 80 cycles after the first lane product of symbol 95 at two
-lanes, 3,210 cycles after front_start.
+count, so its writes take slots 18 to 24 of window n + 2 at one lane, slots
+19 to 25 of window n + 2 at two lanes and slots 20 to 26 of window n + 1 at
+four lanes. front_done comes 3,211 cycles after front_start at two lanes.
 
 The buffer holds one symbol. The seven writes of a symbol need at most
 15 cycles, and the next symbol's LLRs come one window later, at least
@@ -183,29 +196,34 @@ channel LLR                        8       -127 to 127
 Size and timing
 ~~~~~~~~~~~~~~~
 
-Each unit was synthesized alone at the slow corner, with the core clock, its
-260 ps setup uncertainty and a 5% derate. Inputs were given 1 ns after the
-clock and outputs were required 1 ns before it. The slack rests on the
-synthesis estimate of the layout, not on a placed design. Synthesis gives
-spare time back as area, so small slacks are expected. A build for speed
-would leave about 4 ns in every unit.
+Each unit was synthesized alone with the settings of the block's synthesis
+(every register kept, the same cells barred), at the slow corner, with the
+core clock, its 260 ps setup uncertainty and a 5% derate. Inputs were given
+1 ns after the clock and outputs were required 1 ns before it. The first slack
+is the synthesis estimate after layout. The second times the netlist as it
+stands, with ideal clocks and wires estimated from fan-out, which is how the
+block's synthesis reports its paths. Synthesis gives spare time back as area,
+so neither figure shows how fast a unit can be built.
 
-==================  =====  ======  ==========  =============  ===========
-unit                lanes  cells   registers   planned cells  slack
-==================  =====  ======  ==========  =============  ===========
-combiner            2      304     26          600            0.64 ns
-hadamard_transform  2      3,159   1,200       4,000          0.18 ns
-demapper            2      2,898   459         2,500          0.15 ns
-combiner            4      605     50                         0.72 ns
-hadamard_transform  4      4,692   1,316                      0.10 ns
-demapper            4      3,747   494                        0.10 ns
-==================  =====  ======  ==========  =============  ===========
+==================  =====  ======  ==========  =============  ========  =======
+unit                lanes  cells   registers   planned cells  estimate  netlist
+==================  =====  ======  ==========  =============  ========  =======
+combiner            2      297     26          600            0.33 ns   -0.30 ns
+hadamard_transform  2      3,262   1,221       4,000          1.69 ns   1.16 ns
+demapper            2      3,089   557         2,500          1.97 ns   1.50 ns
+combiner            4      593     50                         0.40 ns   -0.34 ns
+hadamard_transform  4      4,983   1,409                      1.87 ns   1.51 ns
+demapper            4      3,954   814                        1.75 ns   1.34 ns
+==================  =====  ======  ==========  =============  ========  =======
 
 The transform's registers take three quarters of its area, and 920 of them
-are the delay lines at two lanes. Its worst path runs from the tags of one
-stage through the sum or difference of the next into its output register. The
-demapper's worst path runs through the lane compare and the running maximum
-in step 2.
+are the delay lines at two lanes. Its worst path runs from a select register
+through the 18-bit sum of the last stage. The demapper's worst path runs from
+the running maxima through a difference and its saturation into the buffer,
+and the compare of a lane maximum with a running maximum keeps 2.5 ns. The
+combiner's worst path starts at its inputs, so its netlist slack depends on
+the 1 ns given to them. In the block they come from the product registers of
+the finger units, 0.4 ns after the clock.
 
 Unit benches
 ~~~~~~~~~~~~
@@ -220,11 +238,12 @@ bench                    checks
 =======================  ============================================================
 combiner_tb              z of every chip, with idle cycles inside and between symbols
 hadamard_transform_tb    R(m), index and marks of every output, symbols back to back
-                         and with random gaps, constant latency
+                         and with random gaps, the latency of R(0)
 demapper_tb              every write, its slot and mask, the idle request and
                          front_done, with shifted and reordered transform cycles
 demapper_chain_tb        the three units together in the front timing, z, R, every
-                         write and its slot, the latency to the writes
+                         write and its slot, the latency to the writes and to
+                         front_done
 =======================  ============================================================
 
 The vectors come in three cases of 96 symbols.

@@ -11,6 +11,7 @@ module demapper_chain_tb;
   localparam int FIRST_SLOT = 8;
   localparam int LEAD = 16;
   localparam int PASS_CYCLES = LEAD + (SYMBOLS + 2) * WINDOW + 400;
+  localparam int FIRST_WRITE = (LANES == 1) ? 137 : (LANES == 2) ? 74 : 43;
 
   logic clk;
   logic reset_n;
@@ -302,6 +303,17 @@ module demapper_chain_tb;
     end
     if (combined_cycles != SYMBOLS * CYCLES || transform_cycles != SYMBOLS * CYCLES) begin
       report($sformatf("%0d combined and %0d transform cycles", combined_cycles, transform_cycles));
+    end
+
+    // Check the latency from the first lane product to the writes
+    if (first_write_latency != FIRST_WRITE || shortest_latency != FIRST_WRITE + 6
+        || longest_latency != FIRST_WRITE + 6) begin
+      report($sformatf("writes %0d and %0d to %0d cycles after the first lane product, expected %0d and %0d",
+                       first_write_latency, shortest_latency, longest_latency, FIRST_WRITE, FIRST_WRITE + 6));
+    end
+    if (done_cycle - first_feed_cycle[SYMBOLS-1] != FIRST_WRITE + 7) begin
+      report($sformatf("front_done %0d cycles after the first lane product of the last symbol, expected %0d",
+                       done_cycle - first_feed_cycle[SYMBOLS-1], FIRST_WRITE + 7));
     end
     $display("case %s: %0d z, %0d R and %0d writes checked, %0d errors", name, combined_cycles * LANES,
              transform_cycles * LANES, write_count, errors - start_errors);

@@ -6,6 +6,7 @@ module hadamard_transform_tb;
 
   localparam int CYCLES = 64 / LANES;
   localparam int SYMBOLS = 96;
+  localparam int LATENCY = (LANES == 1) ? 69 : (LANES == 2) ? 37 : 21;
 
   logic clk;
   logic reset_n;
@@ -75,6 +76,9 @@ module hadamard_transform_tb;
       if (symbol < SYMBOLS) begin
         if (latency < 0) begin
           latency = cycle - input_first_cycle[symbol];
+          if (latency != LATENCY) begin
+            report($sformatf("latency %0d cycles, expected %0d", latency, LATENCY));
+          end
         end else if (cycle - input_first_cycle[symbol] != latency) begin
           report($sformatf("symbol %0d took %0d cycles, the first %0d", symbol,
                            cycle - input_first_cycle[symbol], latency));
