@@ -22,7 +22,7 @@ CASES = {
     "workload": dict(seed=1101, frames=4, ebn0_db=6.0),
     "clean": dict(seed=2202, frames=1, ebn0_db=40.0),
     "opposite": dict(seed=3303, frames=2, ebn0_db=6.0),
-    "noisy": dict(seed=4420, frames=1, ebn0_db=4.6),
+    "noisy": dict(seed=4427, frames=1, ebn0_db=4.6),
 }
 
 
@@ -64,8 +64,9 @@ def write_trace(directory, seed, trace):
         for code in (0, 1):
             write_hex(folder / f"forward{code + 1}.hex", seed, metric_word(step.forward[code]), 16)
             write_hex(folder / f"backward{code + 1}.hex", seed, metric_word(step.backward[code]), 16)
-        decisions = step.decisions[..., 0] | (step.decisions[..., 1] << 1) | (step.decisions[..., 2] << 2)
-        write_hex(folder / "decisions.hex", seed, decisions, 1)
+        if step.decisions is not None:
+            decisions = step.decisions[..., 0] | (step.decisions[..., 1] << 1) | (step.decisions[..., 2] << 2)
+            write_hex(folder / "decisions.hex", seed, decisions, 1)
 
 
 def case_information(rng, name, frames):
@@ -76,8 +77,17 @@ def case_information(rng, name, frames):
     return info
 
 
-def make_case(name, seed, frames, ebn0_db, with_trace=True):
-    directory = CASES_DIRECTORY / name
+def purpose_fault(name, errors):
+    """Why a frame's bit errors by iteration do not serve its case, or None."""
+    if errors[-1] != 0:
+        return f"{errors[-1]} bit errors remain after the last iteration"
+    if name == "noisy" and errors[0] == 0:
+        return "no bit errors after iteration 1 for the later iterations to remove"
+    return None
+
+
+def make_case(name, seed, frames, ebn0_db, with_trace=True, output=CASES_DIRECTORY):
+    directory = output / name
     print(f"{name}: {frames} frame(s) at Eb/N0 {ebn0_db} dB, seed {seed}", flush=True)
     if directory.exists():
         shutil.rmtree(directory)
@@ -100,6 +110,9 @@ def make_case(name, seed, frames, ebn0_db, with_trace=True):
         decided = decode_frame(frame, memories, trace)
         errors = (decided != info[index]).sum(axis=-1)
         print(f"  frame {index}: bit errors by iteration {' '.join(map(str, errors))}", flush=True)
+        fault = purpose_fault(name, errors)
+        if fault is not None:
+            sys.exit(f"{name} frame {index} does not serve its case: {fault}")
 
         beats.extend(frame_values)
         expected.extend(output_words(decided[-1]))
@@ -122,11 +135,18 @@ def main():
     parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
     parser.add_argument("names", nargs="*", default=list(CASES), help="cases to write")
     parser.add_argument("--no-trace", action="store_true", help="skip the trace files")
+    parser.add_argument("--output", type=Path, default=CASES_DIRECTORY, help="folder of the case folders")
+    parser.add_argument("--seed", type=int, help="seed in place of the listed one, for a single case")
     arguments = parser.parse_args()
+    if arguments.seed is not None and len(arguments.names) != 1:
+        sys.exit("--seed needs exactly one case name")
     for name in arguments.names:
         if name not in CASES:
             sys.exit(f"unknown case {name}")
-        make_case(name, **CASES[name], with_trace=not arguments.no_trace)
+        settings = dict(CASES[name])
+        if arguments.seed is not None:
+            settings["seed"] = arguments.seed
+        make_case(name, **settings, with_trace=not arguments.no_trace, output=arguments.output)
 
     print("largest magnitudes seen:", flush=True)
     for quantity, peak in sorted(PEAKS.items()):

@@ -5,8 +5,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from turbo_code import (CHIPS, INFO_BITS, NEXT_STATE, PARITY, PI, PREDECESSOR, PREDECESSOR_INPUT,
-                        SYMBOL_FIELD, SYMBOL_WORD, WALSH, WORDS, symbol_bits, trellis_words,
-                        walsh_index)
+                        SYMBOL_FIELD, SYMBOL_WORD, WALSH, WORDS, symbol_bits, walsh_index)
 
 COMBINE_SHIFT = 5
 ESTIMATE_SHIFT = 3
@@ -161,22 +160,40 @@ def _start_metrics(shape, wrap):
     return metrics & 4095 if wrap else metrics
 
 
-def siso(systematic, parity, wrap=False):
-    """Max-log-MAP over one code of 223 steps.
+def _best_with_parity(values, parity_bit):
+    """Best of the branches (..., 8, 2) whose parity bit is parity_bit."""
+    return np.where(PARITY == parity_bit, values, -(1 << 30)).max(axis=(-2, -1))
 
-    systematic and parity are X and Lp (..., 223). Returns the passed-on
-    extrinsics e (..., 220), the forward distances (..., 223, 8) and the
-    backward distances (..., 223, 8), which are those of B(k + 1).
+
+@dataclass
+class CodeResult:
+    """One code's SISO outputs.
+
+    extrinsic holds the passed-on e (..., 220), forward and backward the
+    distances (..., 223, 8), the backward ones those of B(k + 1), parity_llr
+    the parity posterior P of every step (..., 223) and tail_llr X + E of the
+    three tail steps (..., 3).
+    """
+    extrinsic: np.ndarray
+    forward: np.ndarray
+    backward: np.ndarray
+    parity_llr: np.ndarray
+    tail_llr: np.ndarray
+
+
+def siso(systematic, parity, wrap=False):
+    """Max-log-MAP over one code of 223 steps, with X and Lp (..., 223).
+
     With wrap the metrics are kept in 12 bits and compared by the sign of
-    their difference, as in the hardware, and no width is checked.
+    their difference, as in the hardware, and no metric width is checked.
     """
     systematic = np.asarray(systematic, dtype=np.int64)
     parity = np.asarray(parity, dtype=np.int64)
     shape = systematic.shape[:-1]
     steps = systematic.shape[-1]
     input_zero = np.array([1, 0])
-    branch = (input_zero[None, :] * systematic[..., None, None]
-              + (PARITY == 0)[None, :, :] * parity[..., None, None])
+    parity_term = (PARITY == 0)[None, :, :] * parity[..., None, None]
+    branch = input_zero[None, :] * systematic[..., None, None] + parity_term
     branch = np.broadcast_to(branch, shape + (steps, STATES, 2))
 
     # Forward recursion
@@ -190,32 +207,51 @@ def siso(systematic, parity, wrap=False):
             candidates = candidates & 4095
         metrics = _best(candidates, wrap)
 
-    # Backward recursion and extrinsics
+    # Backward recursion, extrinsics and decisions
     metrics = _start_metrics(shape, wrap)
     backward = np.zeros(shape + (steps, STATES), dtype=np.int64)
     extrinsic = np.zeros(shape + (INFO_BITS,), dtype=np.int64)
-    parity_term = (PARITY == 0)[None, :, :] * parity[..., None, None]
+    parity_llr = np.zeros(shape + (steps,), dtype=np.int64)
+    tail_llr = np.zeros(shape + (steps - INFO_BITS,), dtype=np.int64)
     for step in reversed(range(steps)):
         backward[..., step, :] = distances(metrics, wrap)
+        ends = -forward[..., step, :, None] - backward[..., step, NEXT_STATE]
+
+        sums = ends + parity_term[..., step, :, :]
+        difference = sums[..., 0].max(axis=-1) - sums[..., 1].max(axis=-1)
+        check_width("extrinsic E", difference, 12)
         if step < INFO_BITS:
-            sums = (-forward[..., step, :, None] + parity_term[..., step, :, :]
-                    - backward[..., step, NEXT_STATE])
-            difference = sums[..., 0].max(axis=-1) - sums[..., 1].max(axis=-1)
-            check_width("extrinsic E", difference, 12)
             extrinsic[..., step] = sat((3 * difference) >> 2, 8)
+        else:
+            total = systematic[..., step] + difference
+            check_width("tail X + E", total, 12)
+            tail_llr[..., step - INFO_BITS] = total
+
+        sums = ends + branch[..., step, :, :]
+        posterior = _best_with_parity(sums, 0) - _best_with_parity(sums, 1)
+        check_width("parity P", posterior, 11)
+        parity_llr[..., step] = posterior
+
         candidates = metrics[..., NEXT_STATE] + branch[..., step, :, :]
         _check_metrics("backward", metrics, candidates, wrap)
         if wrap:
             candidates = candidates & 4095
         metrics = _best(candidates, wrap)
-    return extrinsic, forward, backward
+    return CodeResult(extrinsic, forward, backward, parity_llr, tail_llr)
 
 
 @dataclass
 class DecoderResult:
     extrinsic: np.ndarray
-    forward: list = field(default_factory=list)
-    backward: list = field(default_factory=list)
+    codes: list = field(default_factory=list)
+
+    @property
+    def forward(self):
+        return [code.forward for code in self.codes]
+
+    @property
+    def backward(self):
+        return [code.backward for code in self.codes]
 
 
 def decoder_pass(llr, extrinsic, first_iteration, wrap=False):
@@ -230,24 +266,44 @@ def decoder_pass(llr, extrinsic, first_iteration, wrap=False):
     # Code 1
     systematic = np.concatenate([channel + apriori, llr[..., 220:223, 0]], axis=-1)
     parity = np.concatenate([llr[..., :INFO_BITS, 1], llr[..., 220:223, 1]], axis=-1)
-    extrinsic1, forward1, backward1 = siso(systematic, parity, wrap)
-    field1 = sat(channel + extrinsic1, 8)
+    code1 = siso(systematic, parity, wrap)
+    field1 = sat(channel + code1.extrinsic, 8)
 
     # Code 2
     systematic = np.concatenate([field1[..., PI], llr[..., 223:226, 0]], axis=-1)
     parity = np.concatenate([llr[..., :INFO_BITS, 2], llr[..., 223:226, 2]], axis=-1)
-    extrinsic2, forward2, backward2 = siso(systematic, parity, wrap)
+    code2 = siso(systematic, parity, wrap)
     field2 = np.zeros_like(field1)
-    field2[..., PI] = extrinsic2
+    field2[..., PI] = code2.extrinsic
 
-    return DecoderResult(np.stack([field1, field2], axis=-1),
-                         [forward1, forward2], [backward1, backward2])
+    return DecoderResult(np.stack([field1, field2], axis=-1), [code1, code2])
 
 
 def decide(extrinsic):
+    """Information bits (..., 220) from the total LLR. A tie decides 0."""
     total = extrinsic[..., 0] + extrinsic[..., 1]
     check_width("total LLR", total, 9)
     return (total < 0).astype(np.int64)
+
+
+def decision_words(decided, result):
+    """Decision bits (..., 226, 3) of the decision pass, unused fields 0.
+
+    decided holds the information bits and result the decoder pass whose
+    parity and tail decisions are written.
+    """
+    code1, code2 = result.codes
+    parity1 = (code1.parity_llr < 0).astype(np.int64)
+    parity2 = (code2.parity_llr < 0).astype(np.int64)
+    words = np.zeros(decided.shape[:-1] + (WORDS, 3), dtype=np.int64)
+    words[..., :INFO_BITS, 0] = decided
+    words[..., :INFO_BITS, 1] = parity1[..., :INFO_BITS]
+    words[..., :INFO_BITS, 2] = parity2[..., :INFO_BITS]
+    words[..., 220:223, 0] = code1.tail_llr < 0
+    words[..., 220:223, 1] = parity1[..., INFO_BITS:]
+    words[..., 223:226, 0] = code2.tail_llr < 0
+    words[..., 223:226, 2] = parity2[..., INFO_BITS:]
+    return words
 
 
 # Iterations
@@ -322,15 +378,20 @@ def decode_frame(frame, memories=None, trace=None, iterations=ITERATIONS):
 
         result = decoder_pass(memories.llr, memories.extrinsic, iteration == 0)
         memories.extrinsic = result.extrinsic
-
         decided = decide(memories.extrinsic)
-        memories.decisions = trellis_words(decided)
         decided_by_iteration.append(decided)
+
+        # Write the decision words, except in the last iteration
+        written = None
+        if iteration != ITERATIONS - 1:
+            memories.decisions = decision_words(decided, result)
+            written = memories.decisions.copy()
+
         if trace is not None:
             trace[-1].extrinsic = memories.extrinsic.copy()
             trace[-1].forward = result.forward
             trace[-1].backward = result.backward
-            trace[-1].decisions = memories.decisions.copy()
+            trace[-1].decisions = written
     return np.stack(decided_by_iteration)
 
 

@@ -9,38 +9,34 @@ samples and coarse estimates with a phase and amplitude error. Eb/N0 counts
 the energy of all three fingers per information bit.
 
 You can repeat the run with ``python3 model/error_rate.py`` from the
-repository root. It takes about two minutes on one thread. It uses seed 5505,
-and each point draws its frames from the seed and 100 times its Eb/N0. Every
-point has 1,000 frames of 220 bits.
+repository root. It uses seed 5505, and each point draws its frames from the
+seed and 100 times its Eb/N0. Every point has 12,000 frames of 220 bits. The
+script runs two points at a time in two processes and takes about 15 CPU
+minutes, a little over 9 minutes on two threads.
 
-=========  =============  =============  =============  =============
-Eb/N0, dB  BER, iter. 1   FER, iter. 1   BER, iter. 6   FER, iter. 6
-=========  =============  =============  =============  =============
-3.0        1.5e-1         0.983          4.3e-1         0.981
-4.0        3.6e-2         0.623          2.0e-1         0.606
-4.5        1.0e-2         0.295          6.4e-2         0.258
-5.0        2.2e-3         0.073          1.3e-2         0.057
-5.5        2.4e-4         0.016          2.1e-3         0.011
-6.0        9.1e-6         0.002          4.1e-4         0.001
-6.5        0              0              0              0
-7.0        0              0              0              0
-=========  =============  =============  =============  =============
+=========  ============  ============  ============  ============  ===================
+Eb/N0, dB  BER, iter. 1  FER, iter. 1  BER, iter. 6  FER, iter. 6  frames in error,
+                                                                   iter. 6
+=========  ============  ============  ============  ============  ===================
+4.0        3.3e-2        0.616         8.2e-3        0.064         772
+4.5        9.3e-3        0.286         8.2e-4        0.0078        94
+5.0        2.0e-3        0.083         5.7e-5        0.0007        8
+5.5        2.8e-4        0.015         0             0             0
+6.0        5.4e-5        0.0028        0             0             0
+=========  ============  ============  ============  ============  ===================
 
-The decoder reaches a frame error rate of 1% at about 5.5 dB after six
-iterations. No frame was in error at 6.5 dB and above, so the rate there is
-below about 0.003 at 95% confidence.
+After six iterations the frame error rate is below 1% from 4.5 dB on. No frame
+was in error after six iterations at 5.5 dB and 6.0 dB, so the rate there is
+below 2.5e-4 at 95% confidence.
 
-The iterations after the first lower the frame error rate only a little, and
-they raise the bit error rate of the frames that stay in error. The cause is
-the estimator's decided symbols. They are re-encoded from the decided
-information bits, and both constituent encoders are recursive, so one wrong
-information bit changes the parity bits for the rest of the block. A single
-wrong bit early in the block changes up to 80 of the 96 decided symbols. The
-estimator then correlates those symbols with the wrong Walsh row, the weights
-shrink towards zero, and the frame loses the rest of its bits. A frame that
-leaves iteration 1 with a few errors can still recover, when the second
-decoder pass corrects them before the weights degrade. The noisy test case is
-such a frame (7 errors after iteration 1, none after iteration 2).
+Every iteration removes errors. At 4.5 dB the frames in error after
+iterations 1 to 6 are 3,437, 477, 192, 140, 115 and 94. Iteration 1 weights
+the fingers with the coarse estimates, and from iteration 2 on the estimator
+correlates the chips with the symbols decided in the iteration before. Each
+coded bit of those symbols is decided from its own LLR, so a few wrong
+information bits spoil only a few decided symbols. The noisy test case is such
+a frame. Its 7 wrong information bits after iteration 1 leave 22 of the 96
+decided symbols wrong, and iteration 2 removes every error.
 
 The figures do not cover frames whose fingers fade within the frame faster
 than the drift above, coarse estimates that are worse than the stated errors,
