@@ -1,0 +1,33 @@
+# Floorplan settings
+
+# Outline
+export CORE_UTILIZATION = 50
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 10
+
+# Routing layers and tracks
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# Scan flops
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# Macros and keep-outs
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_HALO = 20
+export MACRO_SIDE_HALO = 10
+export BANK_GAP = 60
+export CORRIDOR_MIN = 150
+export CHANNEL_A_SHARE = 0.34
+
+# Leave the keep-outs to the macro script alone. The macro placer, which the
+# flow runs after it, would else add soft halos of 40 um around every macro.
+export MACRO_PLACE_HALO = 0 0
+
+# Unit regions
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
