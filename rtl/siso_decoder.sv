@@ -49,6 +49,7 @@ module siso_decoder (
   // and 222 reach the memory before the backward recursion reads them.
   localparam logic [8:0] LAST_STEP = 9'd222;
   localparam logic [8:0] LAST_INFO = 9'd219;
+  localparam logic [8:0] LAST_WORD = 9'd225;
   localparam logic [8:0] BACKWARD_BASE = 9'd447;
 
   // stage delays from the issue cycle
@@ -94,6 +95,57 @@ module siso_decoder (
     logic [11:0] difference;
     difference = upper - lower;
     return (difference[11:8] != 4'd0) ? 8'd255 : difference[7:0];
+  endfunction
+
+  // Synthesis builds a plain difference as a ripple chain when it expects
+  // layout to mend the path, which the recursion and the normalization
+  // cannot afford. The two functions below spell out a carry tree of four
+  // levels instead.
+
+  // Sign bit of first + second + third + 1, modulo 4096, from one
+  // carry-save level and a tree for the carry into bit 11
+  function automatic logic sign_of_sum(logic [11:0] first, logic [11:0] second, logic [11:0] third);
+    logic [11:0] partial;
+    logic [11:0] carry;
+    logic [10:0] group_generate;
+    logic [10:0] group_propagate;
+    partial = first ^ second ^ third;
+    carry = {(first[10:0] & second[10:0]) | (first[10:0] & third[10:0]) | (second[10:0] & third[10:0]),
+             1'b1};
+    group_generate = partial[10:0] & carry[10:0];
+    group_propagate = partial[10:0] | carry[10:0];
+    for (int width = 1; width < 11; width = 2 * width) begin
+      for (int low = 0; low + width < 11; low = low + 2 * width) begin
+        group_generate[low] = group_generate[low + width]
+                              | (group_propagate[low + width] & group_generate[low]);
+        group_propagate[low] = group_propagate[low + width] & group_propagate[low];
+      end
+    end
+    return partial[11] ^ carry[11] ^ group_generate[0];
+  endfunction
+
+  // Difference upper - lower, modulo 4096, with every carry from a
+  // prefix tree
+  function automatic logic [11:0] difference_tree(logic [11:0] upper, logic [11:0] lower);
+    logic [11:0] half_sum;
+    logic [11:0] carry_generate;
+    logic [11:0] carry_propagate;
+    logic [3:0]  below;
+    half_sum = upper ^ ~lower;
+    carry_generate = upper & ~lower;
+    carry_propagate = upper | ~lower;
+    carry_generate[0] = carry_propagate[0];
+    for (int level = 0; level < 4; level++) begin
+      for (int bit_index = 11; bit_index >= 0; bit_index--) begin
+        if (((bit_index >> level) & 1) == 1) begin
+          below = 4'(((bit_index >> level) << level) - 1);
+          carry_generate[bit_index] = carry_generate[bit_index]
+                                      | (carry_propagate[bit_index] & carry_generate[below]);
+          carry_propagate[bit_index] = carry_propagate[bit_index] & carry_propagate[below];
+        end
+      end
+    end
+    return half_sum ^ {carry_generate[10:0], 1'b1};
   endfunction
 
   function automatic logic [7:0] add_255(logic [7:0] first, logic [7:0] second);
@@ -320,12 +372,17 @@ module siso_decoder (
   logic signed [7:0] branch_parity;
   logic signed [9:0] branch_sum;
   logic signed [9:0] branch_difference;
+  logic signed [9:0] branch_sum_negated;
+  logic signed [9:0] branch_difference_negated;
 
+  // Negate the compare offsets here, so that the recursion only adds them
   always_ff @(posedge clk) begin
     branch_systematic <= systematic;
     branch_parity <= parity_llr;
     branch_sum <= 10'(systematic) + 10'(parity_llr);
     branch_difference <= 10'(systematic) - 10'(parity_llr);
+    branch_sum_negated <= -10'(systematic) - 10'(parity_llr);
+    branch_difference_negated <= 10'(parity_llr) - 10'(systematic);
   end
 
   // Delay the branch inputs to the extrinsic and decision stages
@@ -354,11 +411,15 @@ module siso_decoder (
   logic [11:0] parity_wide;
   logic [11:0] sum_wide;
   logic [11:0] difference_wide;
+  logic [11:0] sum_negated_wide;
+  logic [11:0] difference_negated_wide;
 
   assign systematic_wide = 12'(branch_systematic);
   assign parity_wide = 12'(branch_parity);
   assign sum_wide = 12'(branch_sum);
   assign difference_wide = 12'(branch_difference);
+  assign sum_negated_wide = 12'(branch_sum_negated);
+  assign difference_negated_wide = 12'(branch_difference_negated);
 
   // Butterfly m joins states 2m and 2m + 1 to states m and m + 4, and the
   // backward recursion runs the same butterflies, because the two branch
@@ -374,6 +435,7 @@ module siso_decoder (
     logic [11:0] straight;
     logic [11:0] crossed;
     logic [11:0] offset;
+    logic [11:0] offset_negated;
     logic        first_lower_0;
     logic        first_lower_1;
     logic [11:0] survivor_0;
@@ -389,22 +451,26 @@ module siso_decoder (
       assign straight = sum_wide;
       assign crossed = 12'd0;
       assign offset = sum_wide;
+      assign offset_negated = sum_negated_wide;
     end else if (m == 1) begin : g_metrics
       assign straight = parity_wide;
       assign crossed = systematic_wide;
-      assign offset = -difference_wide;
+      assign offset = difference_negated_wide;
+      assign offset_negated = difference_wide;
     end else if (m == 2) begin : g_metrics
       assign straight = systematic_wide;
       assign crossed = parity_wide;
       assign offset = difference_wide;
+      assign offset_negated = difference_negated_wide;
     end else begin : g_metrics
       assign straight = 12'd0;
       assign crossed = sum_wide;
-      assign offset = -sum_wide;
+      assign offset = sum_negated_wide;
+      assign offset_negated = sum_wide;
     end
 
-    assign first_lower_0 = 1'((metric_0 - metric_1 + offset) >> 11);
-    assign first_lower_1 = 1'((metric_0 - metric_1 - offset) >> 11);
+    assign first_lower_0 = sign_of_sum(metric_0, ~metric_1, offset);
+    assign first_lower_1 = sign_of_sum(metric_0, ~metric_1, offset_negated);
 
     // Keep the four sums apart, so that synthesis does not share one adder
     // behind the select, which would put a second carry chain in the loop.
@@ -438,10 +504,12 @@ module siso_decoder (
     end
   end
 
-  // Normalization keeps no copy of the metrics. Each level of the best-of-8
-  // tree passes on the larger metric and the distance of every state below
-  // it, limited to 255, and the three distances of a state add up to its
-  // distance below the best, limited the same way.
+  // Normalization keeps no copy of the metrics. The first stage passes on
+  // the better metric of each pair and the distance of the other below it.
+  // The second compares the four pair maxima with each other at once and
+  // finds the distance of each below the best. The last adds the two
+  // distances of every state, limited to 255, which equals its limited
+  // distance below the best.
 
   // Normalization, best of each pair
   logic [11:0] pair_best [4];
@@ -461,47 +529,61 @@ module siso_decoder (
     end
   end
 
-  logic [7:0] pair_below [8];
+  // Normalization, distance of each pair below the best. A pair leads when
+  // no other pair lies above it. Pairs that tie for the lead give the same
+  // distances, so their terms can be merged by OR.
+  logic [11:0] pair_difference [4][4];
+  logic        pair_leads [4];
+  logic [7:0]  pair_distance [4];
+  logic        pair_lower_late [4];
+  logic [7:0]  pair_loser_late [4];
 
-  for (genvar i = 0; i < 4; i++) begin : g_pair_below
-    assign pair_below[2*i] = pair_first_lower[i] ? pair_loser_below[i] : 8'd0;
-    assign pair_below[2*i+1] = pair_first_lower[i] ? 8'd0 : pair_loser_below[i];
-  end
-
-  // Normalization, best of each half
-  logic [11:0] half_best [2];
-  logic [7:0]  half_below [8];
-
-  for (genvar j = 0; j < 2; j++) begin : g_half
-    logic       first_lower;
-    logic [7:0] first_pair_below;
-    logic [7:0] second_pair_below;
-
-    assign first_lower = 1'((pair_best[2*j] - pair_best[2*j+1]) >> 11);
-    assign first_pair_below = first_lower ? below_255(pair_best[2*j+1], pair_best[2*j]) : 8'd0;
-    assign second_pair_below = first_lower ? 8'd0 : below_255(pair_best[2*j], pair_best[2*j+1]);
-
-    always_ff @(posedge clk) begin
-      half_best[j] <= first_lower ? pair_best[2*j+1] : pair_best[2*j];
-      for (int s = 4 * j; s < 4 * j + 2; s++) begin
-        half_below[s] <= add_255(pair_below[s], first_pair_below);
-        half_below[s+2] <= add_255(pair_below[s+2], second_pair_below);
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      pair_leads[i] = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        pair_difference[i][j] = 12'd0;
+        if (j != i) begin
+          pair_difference[i][j] = difference_tree(pair_best[i], pair_best[j]);
+          pair_leads[i] = pair_leads[i] & !pair_difference[i][j][11];
+        end
       end
     end
   end
 
+  for (genvar i = 0; i < 4; i++) begin : g_pair_distance
+    logic [7:0] terms [4];
+
+    // Take the distance below each leading pair, limited to 255
+    for (genvar j = 0; j < 4; j++) begin : g_term
+      if (j == i) begin : g_same
+        assign terms[j] = 8'd0;
+      end else begin : g_other
+        assign terms[j] = !pair_leads[j] ? 8'd0
+                        : (pair_difference[j][i][11:8] != 4'd0) ? 8'd255 : pair_difference[j][i][7:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pair_distance[i] <= terms[0] | terms[1] | terms[2] | terms[3];
+      pair_lower_late[i] <= pair_first_lower[i];
+      pair_loser_late[i] <= pair_loser_below[i];
+    end
+  end
+
   // Normalization, distances below the best
-  logic       first_half_lower;
-  logic [7:0] first_half_below;
-  logic [7:0] second_half_below;
   logic [63:0] distance;
 
-  assign first_half_lower = 1'((half_best[0] - half_best[1]) >> 11);
-  assign first_half_below = first_half_lower ? below_255(half_best[1], half_best[0]) : 8'd0;
-  assign second_half_below = first_half_lower ? 8'd0 : below_255(half_best[0], half_best[1]);
-
   for (genvar s = 0; s < 8; s++) begin : g_distance
-    assign distance[8*s +: 8] = add_255(half_below[s], (s < 4) ? first_half_below : second_half_below);
+    logic [7:0] within_pair;
+
+    if (s % 2 == 0) begin : g_first
+      assign within_pair = pair_lower_late[s/2] ? pair_loser_late[s/2] : 8'd0;
+    end else begin : g_second
+      assign within_pair = pair_lower_late[s/2] ? 8'd0 : pair_loser_late[s/2];
+    end
+
+    assign distance[8*s +: 8] = add_255(within_pair, pair_distance[s/2]);
   end
 
   logic [63:0] backward_distance;
@@ -617,20 +699,32 @@ module siso_decoder (
     end
   end
 
-  // Read the held decisions of one trellis word
-  logic [7:0] code_2_tail_index;
-  logic [1:0] tail_index;
+  // Read the held decisions of one trellis word. The vectors are padded
+  // with zeros, so that an index past the last word reads 0 and never an
+  // unknown value.
+  logic [255:0] parity_1_padded;
+  logic [255:0] parity_2_padded;
+  logic [3:0]   tail_1_padded;
+  logic [3:0]   tail_2_padded;
+  logic [7:0]   code_2_tail_index;
+  logic [1:0]   tail_index;
 
+  assign parity_1_padded = {33'd0, held_parity_1};
+  assign parity_2_padded = {33'd0, held_parity_2};
+  assign tail_1_padded = {1'b0, held_tail_1};
+  assign tail_2_padded = {1'b0, held_tail_2};
   assign code_2_tail_index = decision_index - 8'd3;
   assign tail_index = 2'(decision_index - ((decision_index > 8'd222) ? 8'd223 : 8'd220));
 
   always_comb begin
     if (decision_index <= LAST_INFO[7:0]) begin
-      held_decisions = {held_parity_2[decision_index], held_parity_1[decision_index], 1'b0};
+      held_decisions = {parity_2_padded[decision_index], parity_1_padded[decision_index], 1'b0};
     end else if (decision_index <= LAST_STEP[7:0]) begin
-      held_decisions = {1'b0, held_parity_1[decision_index], held_tail_1[tail_index]};
+      held_decisions = {1'b0, parity_1_padded[decision_index], tail_1_padded[tail_index]};
+    end else if (decision_index <= LAST_WORD[7:0]) begin
+      held_decisions = {parity_2_padded[code_2_tail_index], 1'b0, tail_2_padded[tail_index]};
     end else begin
-      held_decisions = {held_parity_2[code_2_tail_index], 1'b0, held_tail_2[tail_index]};
+      held_decisions = 3'd0;
     end
   end
 

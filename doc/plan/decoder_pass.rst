@@ -39,9 +39,11 @@ d      stage            work
 =====  ===============  ===========================================================
 0      issue            step, LLR and extrinsic addresses into the request registers
 1, 2   memory           macro access, read data registered at the pins
-3      branch           X, Lp, X + Lp and X - Lp from the read data
-4      ACS              one trellis step, and the first normalization level
-5      normalization    best of each half of the states
+3      branch           X, Lp, X + Lp and X - Lp, and the negations of the last
+                        two, from the read data
+4      ACS              one trellis step, and the better state of each pair
+5      normalization    the four pair maxima against each other, and the distance
+                        of each pair below the best
 6      normalization    distances below the best, to the metric write (forward) or
                         the backward distance register (backward)
 7      backward 1       16 sums a(s) + b(s'), with the forward distances read back
@@ -120,23 +122,25 @@ For metrics M0 and M1 of the two input states the outputs are
 max(M0 + straight, M1 + crossed) and max(M0 + crossed, M1 + straight). The
 compare takes the sign bit of M0 - M1 + (straight - crossed) or
 M0 - M1 - (straight - crossed), in 12 bits, and the branch stage supplies the
-difference, so the compare runs beside the four sums and not after them. The
-select then picks one of two sums. The four sums are kept apart in synthesis,
-so that no adder is shared behind the select.
+difference with either sign, so the compare runs beside the four sums and not
+after them. The select then picks one of two sums. The four sums are kept
+apart in synthesis, so that no adder is shared behind the select.
 
 The backward recursion keeps state 4 (r mod 2) + r div 2 in register r. Both
 directions then read registers 2m and 2m + 1, and only the write of the
 result is switched between them. The loop is therefore one register, one
-carry-save level, one 12-bit carry chain to the sign bit, the select with its
-fan-out of 12, the direction multiplexer and the load gate.
+carry-save level, a carry tree of four levels to the sign bit, the select with
+its fan-out of 12, the direction multiplexer and the load gate. The RTL writes
+the carry tree out gate by gate, because synthesis builds a plain 12-bit
+compare as a ripple chain, with which the loop missed the clock by 0.5 ns.
 
 The loop must close in 8.695 ns less the 0.26 ns setup uncertainty, with cell
-and wire delays derated by 5%. A synthesis of the unit alone at the slow
-corner (1.08 V, 125 C), aimed at 90% of the period, puts the loop's data at the
-register in 7.00 ns, with 1.21 ns of slack. The recursion runs in every cycle,
-also outside a recursion, and a load of the start metrics (0 for state 0 and
--512 for the others) in the cycle before the first step replaces whatever it
-left.
+and wire delays derated by 5%. In the whole-block synthesis at the slow corner
+(1.08 V, 125 C), timed before layout with ideal clocks, the loop has 2.4 ns of
+slack and every other path of the decoder at least 1.2 ns. The recursion runs
+in every cycle, also outside a recursion, and a load of the start metrics (0
+for state 0 and -512 for the others) in the cycle before the first step
+replaces whatever it left.
 
 The modulo compare is exact while two metrics lie less than 2048 apart. The
 spread of one step is at most 3 x 381 = 1,143, and the widest spread in the
@@ -145,13 +149,17 @@ unit test cases is 766.
 Normalization and backward stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The normalization finds the best of the eight metrics in three levels, one
-compare a stage, and keeps no copy of the metrics. Each level passes on the
-larger metric and the distance of the smaller one below it, limited to 255.
-The distance of a state below the best is the sum of its three distances,
-limited to 255, which equals the limited exact distance. In the backward
-recursion the distances go to a register in the order of the ACS registers,
-and the backward stages take them from there.
+The normalization keeps no copy of the metrics. In the ACS stage each pair of
+states 2i and 2i + 1 passes on its larger metric and the distance of the
+smaller one below it, limited to 255. The next stage compares the four pair
+maxima with each other at once, in twelve differences with carry trees. A pair
+leads when no other pair lies above it, and the distance of a pair below the
+best is its difference to a leading pair, limited to 255. Pairs that tie for
+the lead give the same distances, so their terms are merged by OR. The last
+stage adds the two distances of each state, limited to 255, which equals the
+limited exact distance. In the backward recursion the distances go to a
+register in the order of the ACS registers, and the backward stages take them
+from there.
 
 The backward stages sort the 16 branches of a step into four classes by their
 input u and parity bit p, with four branches each. Within a class the branch
@@ -181,7 +189,7 @@ port                    direction  bits  function
 ======================  =========  ====  ==============================================
 decision_index          in         8     trellis word w, from symbol_encoder
 held_decisions          out        3     decisions of fields 2, 1 and 0 of word w, read
-                                         without a register
+                                         without a register, and 0 for w above 225
 ======================  =========  ====  ==============================================
 
 =============  ===================  ===================  ===================
@@ -220,8 +228,9 @@ The bench loads the LLR and extrinsic memories through bench requests merged
 by OR, as at the top, runs a pass for each case and checks every forward
 metric write, every extrinsic write address and mask, the interleaved read
 addresses of code 2, the final extrinsic memory, the held decisions of all
-226 words and the pass length of 922 cycles. It asserts in every cycle that
-no single-port memory and no port of the extrinsic memory has two requests,
+226 words and the zeros above them, and the pass length of 922 cycles. It
+asserts in every cycle that no single-port memory and no port of the extrinsic
+memory has two requests,
 that the two extrinsic ports never meet on one address, that every request
 bundle is known and zero while its enable is low, and that the decoder
 touches no memory outside its pass.

@@ -314,6 +314,15 @@ module siso_decoder_tb;
         check(1, "");
       end
     end
+
+    // Check that an index past the last word reads zeros
+    for (int word = WORDS; word < 256; word++) begin
+      @(negedge clk);
+      decision_index = 8'(word);
+      #1;
+      check(held_decisions === 3'b000, $sformatf("%s: held decisions at index %0d are %03b, expected 000", name,
+                                                 word, held_decisions));
+    end
     $display("siso_decoder_tb: %s: %0d held decision words differ", name, mismatches);
   endtask
 
