@@ -24,3 +24,7 @@ equiv: $(SYNTH_NETLIST)
 ifneq ($(PLACED_NETLIST),)
 	tools/equiv.sh placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(SYNTH_FILES)
 endif
+
+# Simulator for the project's own scan shift and four-state checks
+SIMULATE = poppy sim --threads 4
+SIMULATE_NETLIST = poppy sim -nospecify --threads 4
