@@ -58,7 +58,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=1",
@@ -67,10 +67,11 @@
       "+test=opposite",
       "+test=clean",
       "+test=noisy",
-      "+test=core_reset +seed=1",
-      "+test=port_reset +seed=1",
-      "+test=registers +seed=1",
-      "+test=protocol +seed=1"
+      "+test=marginal",
+      "+test=core_reset",
+      "+test=port_reset",
+      "+test=registers",
+      "+test=protocol"
     ],
     "timescale": "1ns/1ps"
   },

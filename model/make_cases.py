@@ -23,6 +23,8 @@ CASES = {
     "clean": dict(seed=2202, frames=1, ebn0_db=40.0),
     "opposite": dict(seed=3303, frames=2, ebn0_db=6.0),
     "noisy": dict(seed=4427, frames=1, ebn0_db=4.6),
+    "marginal": dict(seed=5530, frames=2, ebn0_db=4.2,
+                     channel=dict(estimate_phase_error=0.9, estimate_amplitude_error=0.4)),
 }
 
 
@@ -79,6 +81,11 @@ def case_information(rng, name, frames):
 
 def purpose_fault(name, errors):
     """Why a frame's bit errors by iteration do not serve its case, or None."""
+    # Leave errors in the marginal case, so that a small change of any LLR shows in the output
+    if name == "marginal":
+        if errors[-1] == 0 or errors[-1] == errors[0]:
+            return "the iterations must change the output and leave some errors"
+        return None
     if errors[-1] != 0:
         return f"{errors[-1]} bit errors remain after the last iteration"
     if name == "noisy" and errors[0] == 0:
@@ -86,7 +93,7 @@ def purpose_fault(name, errors):
     return None
 
 
-def make_case(name, seed, frames, ebn0_db, with_trace=True, output=CASES_DIRECTORY):
+def make_case(name, seed, frames, ebn0_db, channel=None, with_trace=True, output=CASES_DIRECTORY):
     directory = output / name
     print(f"{name}: {frames} frame(s) at Eb/N0 {ebn0_db} dB, seed {seed}", flush=True)
     if directory.exists():
@@ -94,7 +101,7 @@ def make_case(name, seed, frames, ebn0_db, with_trace=True, output=CASES_DIRECTO
     directory.mkdir(parents=True)
 
     rng = np.random.default_rng(seed)
-    settings = ChannelSettings(ebn0_db=ebn0_db)
+    settings = ChannelSettings(ebn0_db=ebn0_db, **(channel or {}))
     info = case_information(rng, name, frames)
     memories = Memories.empty()
     beats = []

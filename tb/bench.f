@@ -1,0 +1,2 @@
+tb/tb_port_checker.sv
+tb/driftwood_demod_tb.sv
