@@ -30,9 +30,10 @@ testbench runs are described in the verification plan.
        the loop. The front pass schedule is fixed cycle by cycle. At four
        lanes the window stays at 32 cycles, so the stall is counted in the
        frame timing.
-     - Testbench runs noisy and workload (bit-exact output, where iterations 2
-       to 6 change the result), the top's assertion of one access a cycle on
-       every chip bank, the latency figure of the workload run.
+     - Testbench runs noisy, marginal and workload (bit-exact output, where
+       iterations 2 to 6 change the result), the front pass unit test
+       (weights and correlations of every symbol), the assertions of one
+       access a cycle on every chip bank, and the workload run's latency.
    * - DR-2
      - Code 2 needed the systematic LLR at word pi(k) and its parity LLR at
        word k in the same cycle, and the decision writes and the re-encoder's
@@ -55,8 +56,8 @@ testbench runs are described in the verification plan.
        distances below the step's best, limited to 8 bits, and the backward
        metrics are normalized the same way before the LLR sums.
      - Testbench run clean (a converging frame with saturated LLRs and a
-       priori values), the decoder's unit test at the metric extremes, and the
-       model's width assertions.
+       priori values), the decoder's unit test cases clean_saturated and
+       widest_spread, and the model's width assertions.
    * - DR-4
      - In iteration 1 of a frame, code 1 read the previous frame's final
        extrinsics, so the early decisions followed the previous frame's bits,
@@ -74,7 +75,7 @@ testbench runs are described in the verification plan.
        output word is accepted, and the last decision pass stalls with the
        east side.
      - Testbench run east_stall (east_ready low for longer than a frame, every
-       word checked).
+       word checked) and the sequencer's unit test.
    * - DR-6
      - After a core reset alone the cleared acknowledge toggle matched the next
        request toggle, so reg_ack rose for an access the core never made, or
@@ -86,7 +87,7 @@ testbench runs are described in the verification plan.
        low. Core accesses stay pending across a core reset and are sent again.
        reg_ack of a core register rises only for the outstanding sending.
      - Testbench runs core_reset and port_reset, and the register port's unit
-       test.
+       test with a synchronizer that resolves late at random.
    * - DR-7
      - With tie cells and mapping overhead the two-lane count lands above
        31,000 cells, and one lane comes nearer but gives about 49,500 cycles of

@@ -308,7 +308,8 @@ to 0 and field 2 in bits 15 to 8. The forward metric memory holds step k at
 address k.
 
 Single-port macros see at most one access a cycle. The units that share a
-macro use it in turns, and the testbench asserts this on every macro.
+macro use it in turns, and assertions in the top and in every chip bank check
+this in simulation.
 
 Units
 -----
