@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_DIR) NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC))
 
-.PHONY: floorplan place picture check-floorplan cts route gds FORCE
+.PHONY: floorplan place picture check-floorplan cts route gds layout FORCE
 
 # Stage inputs are hashed, so that a stage is redone when their content changes
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) tools/layout.mk flow/config.mk flow/floorplan.mk \
@@ -88,9 +88,122 @@ check-floorplan: $(LAYOUT_DIR)/place/driftwood_demod.odb
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/place/driftwood_demod.def \
 	  --netlist $(SYNTH_NETLIST) --flow flow --self-test
 
-# Later stages
-cts route gds:
-	@echo "$@: not built yet"
-	@exit 1
+# Clock tree with its trunks, SRAM branch and timing repair
+CTS_INPUTS = $(LAYOUT_DIR)/place/driftwood_demod.odb tools/layout.mk tools/hooks/repair.tcl flow/cts.mk \
+  flow/bands.tcl flow/clock_trunks.tcl flow/clock_post.tcl flow/clock_util.tcl flow/report_clock.tcl \
+  flow/report_cts.tcl
+$(LAYOUT_DIR)/cts.sha256: INPUTS = $(CTS_INPUTS)
+$(LAYOUT_DIR)/cts.sha256: $(CTS_INPUTS)
+
+cts: $(LAYOUT_DIR)/cts/driftwood_demod.odb
+
+$(LAYOUT_DIR)/cts/driftwood_demod.odb: $(LAYOUT_DIR)/cts.sha256
+	@echo "cts: $(LAYOUT_DIR)/place/driftwood_demod.odb"
+	mkdir -p $(@D) $(ORFS_RESULTS)
+	cp $(LAYOUT_DIR)/place/driftwood_demod.odb $(ORFS_RESULTS)/3_place.odb
+	cp $(LAYOUT_DIR)/place/driftwood_demod.sdc $(ORFS_RESULTS)/3_place.sdc
+	$(ORFS) $(LAYOUT_TOOL_VARS) do-cts
+	$(ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/report_cts.tcl) RUN_LOG_NAME_STEM=4_report \
+	  | tee $(@D)/report.log
+	$(call export_stage,4_cts,cts)
+	@echo "cts: written to $(@D)"
+
+# Global route with repair and antenna diodes, stopped where timing is far from met
+GRT_INPUTS = $(LAYOUT_DIR)/cts/driftwood_demod.odb flow/route.mk flow/route_pre.tcl flow/fastroute.tcl \
+  flow/report_route.tcl
+$(LAYOUT_DIR)/grt.sha256: INPUTS = $(GRT_INPUTS)
+$(LAYOUT_DIR)/grt.sha256: $(GRT_INPUTS)
+
+$(LAYOUT_DIR)/grt/driftwood_demod.odb: $(LAYOUT_DIR)/grt.sha256
+	@echo "grt: $(LAYOUT_DIR)/cts/driftwood_demod.odb"
+	mkdir -p $(@D) $(ORFS_RESULTS)
+	cp $(LAYOUT_DIR)/cts/driftwood_demod.odb $(ORFS_RESULTS)/4_cts.odb
+	cp $(LAYOUT_DIR)/cts/driftwood_demod.sdc $(ORFS_RESULTS)/4_cts.sdc
+	rm -f $(ORFS_REPORTS)/congestion.rpt
+	$(ORFS) $(LAYOUT_TOOL_VARS) do-5_1_grt
+	if [ -f $(ORFS_REPORTS)/congestion.rpt ]; then cp $(ORFS_REPORTS)/congestion.rpt $(@D)/congestion.rpt; \
+	else echo "no gcell over capacity" > $(@D)/congestion.rpt; fi
+	$(ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/report_route.tcl) RUN_LOG_NAME_STEM=5_1_report \
+	  REPORT_STAGE=grt REPORT_ODB=5_1_grt.odb REPORT_SDC=5_1_grt.sdc | tee $(@D)/report.log
+	$(call export_stage,5_1_grt,grt)
+	@echo "grt: written to $(@D)"
+
+# Detailed route with antenna repair, then fill cells
+route: $(LAYOUT_DIR)/route/driftwood_demod.odb
+
+ROUTE_INPUTS = $(LAYOUT_DIR)/grt/driftwood_demod.odb flow/route.mk
+$(LAYOUT_DIR)/route.sha256: INPUTS = $(ROUTE_INPUTS)
+$(LAYOUT_DIR)/route.sha256: $(ROUTE_INPUTS)
+
+$(LAYOUT_DIR)/route/driftwood_demod.odb: $(LAYOUT_DIR)/route.sha256
+	@echo "route: $(LAYOUT_DIR)/grt/driftwood_demod.odb"
+	mkdir -p $(@D) $(ORFS_RESULTS)
+	cp $(LAYOUT_DIR)/grt/driftwood_demod.odb $(ORFS_RESULTS)/5_1_grt.odb
+	cp $(LAYOUT_DIR)/grt/driftwood_demod.sdc $(ORFS_RESULTS)/5_1_grt.sdc
+	$(ORFS) $(LAYOUT_TOOL_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_REPORTS)/5_route_drc.rpt $(@D)/drc.rpt
+	@echo "route: $$(grep -c 'violation type' $(@D)/drc.rpt || true) router violations left"
+	$(call export_stage,5_route,route)
+	@echo "route: written to $(@D)"
+
+# Final database, DEF, netlist and constraints, extraction and the GDS
+gds: $(LAYOUT_DIR)/final/driftwood_demod.gds
+
+FINAL_INPUTS = $(LAYOUT_DIR)/route/driftwood_demod.odb flow/finish.mk flow/report_route.tcl \
+  flow/report_clock.tcl flow/clock_util.tcl
+$(LAYOUT_DIR)/final.sha256: INPUTS = $(FINAL_INPUTS)
+$(LAYOUT_DIR)/final.sha256: $(FINAL_INPUTS)
+
+$(LAYOUT_DIR)/final/driftwood_demod.gds: $(LAYOUT_DIR)/final.sha256
+	@echo "final: $(LAYOUT_DIR)/route/driftwood_demod.odb"
+	mkdir -p $(@D) $(ORFS_RESULTS)
+	cp $(LAYOUT_DIR)/route/driftwood_demod.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(LAYOUT_DIR)/route/driftwood_demod.sdc $(ORFS_RESULTS)/5_route.sdc
+	$(ORFS) $(LAYOUT_TOOL_VARS) do-finish
+	$(ORFS) do-gds
+	$(ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/report_route.tcl) RUN_LOG_NAME_STEM=6_2_report \
+	  REPORT_STAGE=final REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc \
+	  REPORT_SPEF=$(ORFS_RESULTS)/6_final.spef | tee $(@D)/report.log
+	for kind in odb def v sdc spef; do cp $(ORFS_RESULTS)/6_final.$$kind $(@D)/driftwood_demod.$$kind; done
+	cp $(ORFS_RESULTS)/6_final.gds $@
+	@echo "final: written to $(@D)"
+
+# Every layout stage from the netlist to the GDS
+layout: $(LAYOUT_DIR)/final/driftwood_demod.gds
 
 FORCE:
+
+# Scan shift through every chain, and control outputs after reset in four states
+# The simulator commands SIMULATE and SIMULATE_NETLIST come from the tools' make include.
+.PHONY: scan-sim x-check
+
+scan-sim: $(LAYOUT_DIR)/place/driftwood_demod.odb
+	python3 scripts/scan_shift.py --simulator "$(SIMULATE_NETLIST)" --chains $(LAYOUT_DIR)/place/scan_chains.txt \
+	  --work build/scan_sim --self-test \
+	  $(LAYOUT_DIR)/place/driftwood_demod.v $(wildcard $(LAYOUT_DIR)/final/driftwood_demod.v)
+
+x-check: $(SYNTH_NETLIST)
+	python3 scripts/control_x_check.py --simulator "$(SIMULATE)" --netlist-simulator "$(SIMULATE_NETLIST)" \
+	  --work build/x_check --self-test $(SYNTH_NETLIST) $(wildcard $(LAYOUT_DIR)/final/driftwood_demod.v)
+
+# Placement checks that stop the flow: names that match nothing, unconstrained endpoints,
+# illegal macros or cells, and supply pins on no net
+.PHONY: check-place
+check-place: $(LAYOUT_DIR)/place/driftwood_demod.odb
+	cp $(LAYOUT_DIR)/place/driftwood_demod.odb $(ORFS_RESULTS)/3_place.odb
+	cp $(LAYOUT_DIR)/place/driftwood_demod.sdc $(ORFS_RESULTS)/3_place.sdc
+	$(ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=3_check \
+	  | tee $(LAYOUT_DIR)/place/check.log
+
+# Continuous integration: the model, the function checks, the flow through placement
+# with its checks, equivalence of the placed netlist and the early sign-off run
+.PHONY: ci
+ci:
+	python3 -m pytest -q model
+	signoff run signoff/driftwood_demod.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) place
+	$(MAKE) check-place
+	$(MAKE) check-floorplan
+	$(MAKE) equiv PLACED_NETLIST=$(LAYOUT_DIR)/place/driftwood_demod.v
+	signoff run signoff/driftwood_demod.toml --early $(LAYOUT_DIR)/place/driftwood_demod.def \
+	  --out build/signoff/ci_early
