@@ -374,18 +374,20 @@ The schedules of the passes are given cycle by cycle in the sections below.
 Frame timing
 ------------
 
-============================================================  ==================
-step                                                          cycles, LANES = 2
-============================================================  ==================
-frame input, one beat a cycle                                 4,704
-front pass, 98 windows of 32 cycles plus the pipeline's fill   about 3,170
-decoder pass, 2 x (223 + 223) plus fill                       about 950
-decision pass, 226 steps plus fill                            about 230
-one iteration                                                 about 4,350
-six iterations                                                about 26,100
-output of 7 words after the last decisions                    under 250
-first input beat to last output beat                          about 31,050
-============================================================  ==================
+The table gives the planned cycle counts and those measured in the
+testbench's workload run at two lanes.
+
+==============================================  ===========  ==========
+step                                            planned      measured
+==============================================  ===========  ==========
+frame input, one beat a cycle                   4,704        4,704
+front pass, 98 windows of 32 cycles and fill    3,170        3,211
+decoder pass, 2 x (223 + 223) and fill          950          922
+decision pass, 226 steps and fill               230          231
+one iteration                                   4,350        4,364
+first input beat to last output beat            31,050       30,902
+interval between frames at full rate            30,000       29,756
+==============================================  ===========  ==========
 
 The limit is 40,000 cycles from a frame's first input beat to its last output
 beat, with the east side ready, and 47,916 cycles between frames for 48
