@@ -346,7 +346,8 @@ Each iteration has three passes, run one after the other by the frame
 sequencer. A pass starts on a one-cycle start pulse and ends with a one-cycle
 done pulse, and a unit is idle, with every memory request low, whenever its
 pass is not running. The clock of each pass's units is gated off outside the
-pass.
+pass, and it also runs while the core is in reset, so that those units reset
+even when the reset synchronizer starts at 0 and its output never falls.
 
 - The front pass reads every chip twice. The estimator reader of each finger
   correlates symbol n + 2 with the decided symbol of the previous iteration,

@@ -217,10 +217,16 @@ module channel_estimator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    field_tag[0] <= decision_field;
-    field_tag[1] <= field_tag[0];
-    field_tag[2] <= field_tag[1];
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      field_tag[0] <= '0;
+      field_tag[1] <= '0;
+      field_tag[2] <= '0;
+    end else begin
+      field_tag[0] <= decision_field;
+      field_tag[1] <= field_tag[0];
+      field_tag[2] <= field_tag[1];
+    end
   end
 
   assign llr_estimator_write = 1'b0;
@@ -363,7 +369,7 @@ module channel_estimator #(
   end
 
   // The finger units run in lockstep, so every correlation lands in one slot.
-  correlation_in_slot : assert property (@(posedge clk)
+  correlation_in_slot : assert property (@(posedge clk) disable iff (!reset_n)
     |correlation_valid |-> correlation_valid == 3'b111 && slot == CORRELATION_ARRIVES);
 
 endmodule

@@ -1,6 +1,7 @@
 // Chip bank port
 module chip_bank (
   input  logic        clk,
+  input  logic        reset_n,
   input  logic        test_mode,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
@@ -19,13 +20,20 @@ module chip_bank (
 
   // The requesters share their address buses with the other banks, so each
   // address is gated by its own enable before the merge.
-  always_ff @(posedge clk) begin
-    request_enable <= write_enable | combiner_read_enable | estimator_read_enable;
-    request_write <= write_enable;
-    request_address <= ({9{write_enable}} & write_address)
-                     | ({9{combiner_read_enable}} & combiner_read_address)
-                     | ({9{estimator_read_enable}} & estimator_read_address);
-    request_write_data <= write_data;
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      request_enable <= 1'b0;
+      request_write <= 1'b0;
+      request_address <= '0;
+      request_write_data <= '0;
+    end else begin
+      request_enable <= write_enable | combiner_read_enable | estimator_read_enable;
+      request_write <= write_enable;
+      request_address <= ({9{write_enable}} & write_address)
+                       | ({9{combiner_read_enable}} & combiner_read_address)
+                       | ({9{estimator_read_enable}} & estimator_read_address);
+      request_write_data <= write_data;
+    end
   end
 
   sram_512x64 u_sram (
@@ -39,7 +47,7 @@ module chip_bank (
   );
 
   // Check one request a cycle
-  one_request : assert property (@(posedge clk)
+  one_request : assert property (@(posedge clk) disable iff (!reset_n)
     $countones({write_enable, combiner_read_enable, estimator_read_enable}) <= 1);
 
 endmodule

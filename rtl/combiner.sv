@@ -58,7 +58,7 @@ module combiner #(
   end
 
   // Check that the fingers run in lockstep
-  lanes_aligned: assert property (@(posedge clk)
+  lanes_aligned: assert property (@(posedge clk) disable iff (!reset_n)
     lane_valid == 3'b000 || (lane_valid == 3'b111 && (lane_first == 3'b000 || lane_first == 3'b111)));
 
 endmodule

@@ -384,16 +384,16 @@ module demapper #(
 
   // Check that the lanes carry consecutive indexes
   for (genvar l = 0; l < LANES; l++) begin : g_index_check
-    lane_index: assert property (@(posedge clk)
+    lane_index: assert property (@(posedge clk) disable iff (!reset_n)
       transform_valid |-> transform_index[6*l +: 6] == 6'(LANES * transform_index[5:LANE_BITS] + l));
   end
 
   // Check that the writes keep to their slots
-  slot_kept: assert property (@(posedge clk)
+  slot_kept: assert property (@(posedge clk) disable iff (!reset_n)
     llr_demapper_enable |-> front_slot >= 6'(FIRST_SLOT));
 
   // Check that a symbol never overtakes the writes of the last one
-  writes_in_time: assert property (@(posedge clk)
+  writes_in_time: assert property (@(posedge clk) disable iff (!reset_n)
     symbol_complete |-> !pending || (issue && symbol_end));
 
 endmodule

@@ -201,24 +201,36 @@ module driftwood_demod #(
     .reset_n_out (core_reset_port_n)
   );
 
+  // Open the pass clocks during core reset
+  // A reset that is already low when a simulation starts gives the pass units
+  // no falling edge, and they would keep their start state until their pass.
+  // These clock edges apply the reset to them instead.
+  logic front_clock_enable;
+  logic decoder_clock_enable;
+  logic encoder_clock_enable;
+
+  assign front_clock_enable = front_phase | ~core_reset_n;
+  assign decoder_clock_enable = decoder_phase | ~core_reset_n;
+  assign encoder_clock_enable = encoder_phase | ~core_reset_n;
+
   // Gate the pass clocks
   clock_gate u_front_clock_gate (
     .clk       (clk),
-    .enable    (front_phase),
+    .enable    (front_clock_enable),
     .scan_en   (scan_en),
     .gated_clk (front_clk)
   );
 
   clock_gate u_decoder_clock_gate (
     .clk       (clk),
-    .enable    (decoder_phase),
+    .enable    (decoder_clock_enable),
     .scan_en   (scan_en),
     .gated_clk (decoder_clk)
   );
 
   clock_gate u_encoder_clock_gate (
     .clk       (clk),
-    .enable    (encoder_phase),
+    .enable    (encoder_clock_enable),
     .scan_en   (scan_en),
     .gated_clk (encoder_clk)
   );
@@ -312,6 +324,7 @@ module driftwood_demod #(
     for (genvar bank = 0; bank < 3; bank++) begin : g_bank
       chip_bank u_chip_bank (
         .clk                    (clk),
+        .reset_n                (core_reset_n),
         .test_mode              (test_mode),
         .write_enable           (bank_write_enable[3*finger+bank]),
         .write_address          (bank_write_address),
@@ -577,5 +590,46 @@ module driftwood_demod #(
 
   extrinsics_port_b_single_user: assert property (@(posedge clk) disable iff (!core_reset_n)
     $onehot0({ext_decoder_b_enable, ext_encoder_b_enable}));
+
+  // Check that idle bundles are zero
+  // A field left set while its enable is low reaches the macro through the OR
+  // and corrupts the access of another user.
+  estimate_load_idle: assert property (@(posedge clk) disable iff (!core_reset_n)
+    !estimate_load_enable |-> !(|{estimate_load_write, estimate_load_address, estimate_load_write_data}));
+
+  estimate_idle: assert property (@(posedge clk) disable iff (!core_reset_n)
+    !estimate_enable |-> !(|{estimate_write, estimate_address, estimate_write_data}));
+
+  llr_estimator_idle: assert property (@(posedge clk) disable iff (!core_reset_n)
+    !llr_estimator_enable |-> !(|{llr_estimator_write, llr_estimator_address,
+                                  llr_estimator_write_data, llr_estimator_write_mask}));
+
+  llr_demapper_idle: assert property (@(posedge clk) disable iff (!core_reset_n)
+    !llr_demapper_enable |-> !(|{llr_demapper_write, llr_demapper_address,
+                                 llr_demapper_write_data, llr_demapper_write_mask}));
+
+  llr_decoder_idle: assert property (@(posedge clk) disable iff (!core_reset_n)
+    !llr_decoder_enable |-> !(|{llr_decoder_write, llr_decoder_address,
+                                llr_decoder_write_data, llr_decoder_write_mask}));
+
+  llr_encoder_idle: assert property (@(posedge clk) disable iff (!core_reset_n)
+    !llr_encoder_enable |-> !(|{llr_encoder_write, llr_encoder_address,
+                                llr_encoder_write_data, llr_encoder_write_mask}));
+
+  ext_decoder_a_idle: assert property (@(posedge clk) disable iff (!core_reset_n)
+    !ext_decoder_a_enable |-> !(|{ext_decoder_a_write, ext_decoder_a_address,
+                                  ext_decoder_a_write_data, ext_decoder_a_write_mask}));
+
+  ext_decoder_b_idle: assert property (@(posedge clk) disable iff (!core_reset_n)
+    !ext_decoder_b_enable |-> !(|{ext_decoder_b_write, ext_decoder_b_address,
+                                  ext_decoder_b_write_data, ext_decoder_b_write_mask}));
+
+  ext_encoder_a_idle: assert property (@(posedge clk) disable iff (!core_reset_n)
+    !ext_encoder_a_enable |-> !(|{ext_encoder_a_write, ext_encoder_a_address,
+                                  ext_encoder_a_write_data, ext_encoder_a_write_mask}));
+
+  ext_encoder_b_idle: assert property (@(posedge clk) disable iff (!core_reset_n)
+    !ext_encoder_b_enable |-> !(|{ext_encoder_b_write, ext_encoder_b_address,
+                                  ext_encoder_b_write_data, ext_encoder_b_write_mask}));
 
 endmodule

@@ -299,16 +299,20 @@ module finger_unit #(
       for (int chip = 0; chip < 4; chip++) begin
         estimator_flip[chip] <= beat_flip ^ (^(decided_current_index[1:0] & 2'(chip)));
       end
-      estimator_first <= estimator_tag_beat[2] == 4'd0;
-      estimator_last <= estimator_tag_beat[2] == 4'(BEATS - 1);
     end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       estimator_live <= 1'b0;
+      estimator_first <= 1'b0;
+      estimator_last <= 1'b0;
     end else begin
       estimator_live <= estimator_arrives;
+      if (estimator_arrives) begin
+        estimator_first <= estimator_tag_beat[2] == 4'd0;
+        estimator_last <= estimator_tag_beat[2] == 4'(BEATS - 1);
+      end
     end
   end
 
@@ -335,16 +339,20 @@ module finger_unit #(
       end
       beat_sum_i <= total_i;
       beat_sum_q <= total_q;
-      beat_first <= estimator_first;
-      beat_last <= estimator_last;
     end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       beat_valid <= 1'b0;
+      beat_first <= 1'b0;
+      beat_last <= 1'b0;
     end else begin
       beat_valid <= estimator_live;
+      if (estimator_live) begin
+        beat_first <= estimator_first;
+        beat_last <= estimator_last;
+      end
     end
   end
 

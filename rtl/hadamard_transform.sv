@@ -171,10 +171,10 @@ module hadamard_transform #(
 
     // Check that each symbol arrives unbroken
     if (s == 0) begin : g_check
-      symbol_unbroken: assert property (@(posedge clk)
+      symbol_unbroken: assert property (@(posedge clk) disable iff (!reset_n)
         count != '0 |-> in_valid && !in_first);
 
-      symbol_aligned: assert property (@(posedge clk)
+      symbol_aligned: assert property (@(posedge clk) disable iff (!reset_n)
         in_valid && count == '0 |-> in_first);
     end
   end

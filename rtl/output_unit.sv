@@ -57,10 +57,17 @@ module output_unit (
     end
   end
 
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      spare_last <= 1'b0;
+    end else if (word_taken) begin
+      spare_last <= word_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (word_taken) begin
       spare_data <= word_data;
-      spare_last <= word_last;
     end
   end
 

@@ -158,6 +158,7 @@ module front_pass_tb;
     for (genvar bank = 0; bank < 3; bank++) begin : g_bank
       chip_bank u_bank (
         .clk                    (clk),
+        .reset_n                (reset_n),
         .test_mode              (1'b0),
         .write_enable           (bank_write_enable[3 * finger + bank]),
         .write_address          (bank_write_address),
