@@ -234,10 +234,11 @@ module channel_estimator #(
   assign llr_estimator_write_mask = '0;
 
   // Gather the seven bits of the decided symbol
-  logic [2:0] decision_fields;
+  logic [3:0] decision_fields;
   logic [6:0] decided_bits;
 
-  assign decision_fields = llr_read_data[DECISION_BIT +: 3];
+  // Pad to four entries, so that no field tag reads past the end
+  assign decision_fields = {1'b0, llr_read_data[DECISION_BIT +: 3]};
 
   always_ff @(posedge clk) begin
     if (gather_window && slot >= GATHER_FIRST_DATA && slot <= GATHER_LAST_DATA) begin

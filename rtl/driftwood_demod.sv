@@ -193,10 +193,15 @@ module driftwood_demod #(
   );
 
   // The register port also takes rst_n on reg_clk, so that it can drop a
-  // core acknowledge while the core is in reset.
+  // core acknowledge while the core is in reset. Its own reset joins before
+  // the synchronizer.
+  logic crossing_reset_in_n;
+
+  assign crossing_reset_in_n = rst_n & reg_rst_n;
+
   reset_sync u_core_reset_port_sync (
     .clk         (reg_clk),
-    .reset_n_in  (rst_n),
+    .reset_n_in  (crossing_reset_in_n),
     .test_mode   (test_mode),
     .reset_n_out (core_reset_port_n)
   );

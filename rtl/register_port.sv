@@ -45,11 +45,12 @@ module register_port (
   logic [31:0] local_read_data;
 
   // Withdraw a core acknowledge as soon as the core enters reset
-  // The core_reset_n input is rst_n through a reset synchronizer on reg_clk,
-  // so it asserts at once and releases on a reg_clk edge. It also marks any
-  // acknowledge still on its way as stale, because that access must run again
-  // after the core reset.
-  assign crossing_reset_n = reset_n & core_reset_n;
+  // The core_reset_n input is rst_n and reg_rst_n together through one reset
+  // synchronizer on reg_clk, so it asserts at once and releases on a reg_clk
+  // edge, with no gate between two synchronizers that could pulse. It also
+  // marks any acknowledge still on its way as stale, because that access must
+  // run again after the core reset.
+  assign crossing_reset_n = core_reset_n;
 
   assign reg_ack = local_ack | core_ack;
 

@@ -82,7 +82,7 @@ module register_port_tb;
 
   reset_sync u_core_reset_port_sync (
     .clk         (reg_clk),
-    .reset_n_in  (rst_n),
+    .reset_n_in  (rst_n & reg_rst_n),
     .test_mode   (test_mode),
     .reset_n_out (core_reset_port_n)
   );
