@@ -86,8 +86,11 @@ Clocks, resets and stimulus
 ---------------------------
 
 clk runs at +period_ns and reg_clk at 20 ns, started 3.1 ns late so that the
-edges of the two clocks do not line up. Both resets start high and fall at 1 ns,
-so that their falling edge clears a gate-level netlist's random start state.
+edges of the two clocks do not line up. Both resets start high and fall at 1 ns.
+A falling edge alone does not clear every random start state, because a reset
+synchronizer can start at 0, so that its output never falls. The block opens
+its pass clocks during core reset for that reason, and the clean run passes
+from 40 random starts in each simulator.
 rst_n is released after 8 clk cycles and reg_rst_n after 3 further reg_clk
 cycles. test_mode, scan_en and scan_in are held at 0.
 
@@ -243,9 +246,10 @@ DR-7      workload prints the latency and interval figures
 ========  ===============================================================================
 
 The rules of at most one access a cycle on each single-port macro and chip bank
-(DR-1, DR-2) are asserted inside the RTL, in the top and in chip_bank. Those
-assertions fail any bench run in which they fire, but the bench itself sees
-only the ports.
+(DR-1, DR-2) are asserted inside the RTL, in the top and in chip_bank, and so
+is the rule that every memory request is all zero while its enable is low,
+because the top combines the users' requests by OR. Those assertions fail any
+bench run in which they fire, but the bench itself sees only the ports.
 
 How the bench reads the interface guide
 ---------------------------------------
