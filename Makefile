@@ -83,13 +83,19 @@ doc/layout_placed.png: $(LAYOUT_DIR)/place/driftwood_demod.odb flow/picture.tcl
 	  RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=3_picture \
 	  PICTURE_DEF=$(abspath $(LAYOUT_DIR)/place/driftwood_demod.def) PICTURE=$(abspath $@)
 
+# Final layout picture, drawn by OpenROAD from the final DEF
+doc/layout_final.png: $(LAYOUT_DIR)/final/driftwood_demod.gds flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$$(command -v openroad) \
+	  RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=6_picture \
+	  PICTURE_DEF=$(abspath $(LAYOUT_DIR)/final/driftwood_demod.def) PICTURE=$(abspath $@)
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_DIR)/place/driftwood_demod.odb
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/place/driftwood_demod.def \
 	  --netlist $(SYNTH_NETLIST) --flow flow --self-test
 
 # Clock tree with its trunks, SRAM branch and timing repair
-CTS_INPUTS = $(LAYOUT_DIR)/place/driftwood_demod.odb tools/layout.mk tools/hooks/repair.tcl flow/cts.mk \
+CTS_INPUTS = $(LAYOUT_DIR)/place/driftwood_demod.odb tools/layout.mk flow/cts.mk \
   flow/bands.tcl flow/clock_trunks.tcl flow/clock_post.tcl flow/clock_util.tcl flow/report_clock.tcl \
   flow/report_cts.tcl
 $(LAYOUT_DIR)/cts.sha256: INPUTS = $(CTS_INPUTS)
@@ -109,8 +115,8 @@ $(LAYOUT_DIR)/cts/driftwood_demod.odb: $(LAYOUT_DIR)/cts.sha256
 	@echo "cts: written to $(@D)"
 
 # Global route with repair and antenna diodes, stopped where timing is far from met
-GRT_INPUTS = $(LAYOUT_DIR)/cts/driftwood_demod.odb flow/route.mk flow/route_pre.tcl flow/fastroute.tcl \
-  flow/report_route.tcl
+GRT_INPUTS = $(LAYOUT_DIR)/cts/driftwood_demod.odb tools/hooks/overflow.tcl flow/route.mk flow/route_pre.tcl \
+  flow/fastroute.tcl flow/bands.tcl flow/report_route.tcl
 $(LAYOUT_DIR)/grt.sha256: INPUTS = $(GRT_INPUTS)
 $(LAYOUT_DIR)/grt.sha256: $(GRT_INPUTS)
 

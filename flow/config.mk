@@ -31,3 +31,6 @@ export CORNERS = slow fast
 # Stages
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/finish.mk

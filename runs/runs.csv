@@ -7,3 +7,9 @@ place_03,2026-12-21,e636622-dirty,placement,35540,,-0.137,-0.137,-0.675,714,,syn
 place_03b,2026-12-21,e636622-dirty,placement,35599,2329482,-0.014,-0.014,-0.678,6,,synth_01 netlist with 60 um gaps and functional WNS +0.963 (worst flow path a scan enable)
 synth_02,2026-12-21,1c88b22,synthesis,31147,2219816.8,0.099,0,,,,decoder compare as a carry tree and pipelined demapper maxima; every unit positive before layout; proved equal to the RTL
 place_04,2026-12-21,66c50f5,placement,37611,2344536,0.669,0,-0.681,0,,CI run in a clean clone; functional WNS +1.321; hold before the clock tree
+cts_01,2026-12-21,84feb2f-dirty,clock tree,36789,2346096,1.141,0,0.100,,,synth_01 netlist on place_03b; trunks in the corridor and SRAM branch 1.44 ns ahead (slow) behind a delay cell on the register tree; 188 hold buffers
+route_01,2026-12-21,84feb2f-dirty,GDS,36969,2348431,1.413,0,0.090,0,0,synth_01 netlist; Metal2 cut by 30% over the rows F2 and F1 band took the global route from 83 tracks of overflow to none; sign-off slack +1.977 / hold +0.096 on an earlier build
+cts_02,2026-12-21,84feb2f-dirty,clock tree,39267,2397478,1.094,0,0.100,,,working tree with uncommitted resets; 1133 leaves of at most 7 sinks; SRAM branch 1.40 ns (slow) and 0.59 ns (fast) ahead behind sg13g2_dlygate4sd3_1
+route_02,2026-12-21,84feb2f-dirty,GDS,39610,2401399,1.789,0,0.079,0,0,sign-off slack electrical clocks placement macros grid routing antenna pass; DRC stopped with M2.b and NW.b1 where rows F2 and F1 abut
+cts_02b,2026-12-21,387b349-dirty,clock tree,38951,2396299,2.201,0,0.100,,,RTL of ff2f471 on its placement; 1061 leaves of at most 7 sinks; SRAM branch 1.36 ns (slow) and 0.57 ns (fast) ahead behind sg13g2_dlygate4sd3_1
+route_02b,2026-12-21,387b349-dirty,GDS,39247,2398311,2.317,0,0.072,0,0,layout in build/layout/final; sign-off slack +2.317 / hold +0.072 (fast) with slack electrical clocks passing

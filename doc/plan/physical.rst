@@ -143,24 +143,94 @@ each unit stays compact beside its macros.
 Clock tree
 ~~~~~~~~~~
 
-clk enters on the west edge at the middle of channel B. Its trunk reaches
-channel A through the west corridor. Leaves hold at most seven sinks, so that
-every leaf keeps one free slot under the kit's fanout limit of eight for the
-three flops of the finger-lock revision (design review DR-8). The 6,728 flops
-need at least 962 leaves.
+You build the tree with ``make cts``, which reads the placed database and
+writes ``build/layout/cts/``. Its ``report.log`` gives the sinks of every leaf,
+the clock arrival of each group of sinks at both corners, the paths into and
+out of the SRAMs and the timing after repair.
 
-The 13 SRAM clock pins hang on a branch of their own that arrives 0.6 ns
-ahead of the register leaves. At the slow corner the macros' input hold is up
-to 0.97 ns on data, address and enables and 1.22 ns on the bit masks of the
-LLR and extrinsic memories, while the earliest data arrives 0.31 ns after the
-edge. The offset covers all but 0.1 to 0.4 ns of that, which a delay cell or
-two on the worst pins provides. It adds 0.6 ns to the read paths, which have
-1.3 ns of slack at placement, and takes 0.6 ns from the macro input paths,
-which have more than 5 ns. At the fast corner the input hold is 0.48 ns at
-most, which the offset covers alone.
+clk enters on the west edge at the middle of channel B. The tree builder works
+from the port with leaves of at most seven sinks, so that every leaf keeps one
+free slot under the kit's fanout limit of eight for the three flops of the
+finger-lock revision (design review DR-8). Its skew is bounded to 0.15 ns, so
+that it spends no skew on timing and the port registers stay near the mean
+arrival, and it copies no clock gate. The three pass clock gates
+(sg13g2_slgcp_1) stand in channel B beside the sequencer, and the builder
+balances their branches with the free clock's.
 
-reg_clk has a small tree of its own in the north-west corner for the 122
-register-port flops.
+Before the tree is built, a trunk buffer (sg13g2_buf_16) is placed at the west
+end of channel A, inside the corridor, for each clock net that reaches
+registers in channel A. These are the free clock and front_clk. Their sinks in
+channel A hang on the trunks, which the builder keeps in place and balances
+like clock gates. The tree therefore reaches channel A through the corridor,
+and no clock wire crosses the gaps between the banks, which the data wires
+need.
+
+=================================  =====  ===============  ===============
+sinks                              count  slow (ns)        fast (ns)
+=================================  =====  ===============  ===============
+free clock, channel B                813  2.373 to 2.448   1.035 to 1.144
+free clock, corridor                 246  2.388 to 2.433   1.057 to 1.112
+free clock, channel A                833  2.374 to 2.440   1.153 to 1.230
+front_clk, channel B and corridor   2604  2.373 to 2.428   1.077 to 1.127
+front_clk, channel A                 931  2.377 to 2.442   1.141 to 1.191
+decoder_clk                         1491  2.381 to 2.446   1.102 to 1.148
+encoder_clk                          170  2.392 to 2.452   1.135 to 1.162
+SRAM clock pins                       14  1.026 to 1.079   0.508 to 0.635
+reg_clk                              122  0.390 to 0.394   0.169 to 0.174
+=================================  =====  ===============  ===============
+
+The arrivals are the mean of early and late, as the port budgets count them,
+after clock tree repair on estimated wires (run cts_02b). The 7,210 flops and
+three gates sit on 1,061 leaves, 940 of them with seven sinks and none with
+more.
+
+SRAM branch
+^^^^^^^^^^^
+
+The 13 SRAMs have 14 clock pins, because the extrinsic memory has two ports.
+They are taken off the clock before the tree is built and get a branch of
+their own. Its root is a buffer beside the clock port, and its own trunk in
+the corridor serves the six banks that face channel A. The builder makes the
+trunk's side first and then balances the root's side with it.
+
+The branch arrives ahead of the register leaves, so that the macros' input
+hold is met with few delay cells. That hold is up to 0.97 ns on data, address
+and enables and 1.22 ns on the bit masks at the slow corner, and up to 0.48 ns
+at the fast corner. The branch alone leads by 0.66 ns at the slow corner but
+only 0.26 ns at the fast, because its long wires speed up less from corner to
+corner than the cells of the deeper register tree. At the fast corner that
+lead leaves hundreds of macro inputs short of hold. The register tree
+therefore starts behind one delay cell at the port. The flow tries no cell,
+sg13g2_buf_1 and the kit's three delay cells in turn and keeps the first that
+puts the branch at least 0.55 ns ahead at the fast corner (``SRAM_CLOCK_OFFSET``
+in ``flow/cts.mk``). With the present netlist that is sg13g2_dlygate4sd3_1.
+
+=======================  ======================  ======================
+routed and extracted     slow corner             fast corner
+=======================  ======================  ======================
+lead of the SRAM branch  1.39 ns                 0.59 ns
+macro input hold         up to 0.97 (1.22) ns    up to 0.48 ns
+SRAM input setup slack   4.75 ns                 6.88 ns
+SRAM input hold slack    0.51 ns                 0.19 ns
+read path setup slack    2.47 ns                 6.31 ns
+read path hold slack     3.40 ns                 1.12 ns
+=======================  ======================  ======================
+
+The lead adds its full amount to the read paths, which bind at the slow
+corner, and takes the same from the macro input paths, which keep over 4 ns.
+At the fast corner it covers the input hold of all but seven of the 3,398
+macro inputs, which get a hold cell each. Hold repair aims 0.1 ns past zero
+(``HOLD_SLACK_MARGIN``). Of its 237 cells, 160 delay scan paths and 70 other
+paths between registers.
+
+reg_clk has a tree of its own for the 122 register-port flops in the
+north-west corner of the corridor, with 18 leaves and 0.39 ns of latency at
+the slow corner. A clock that the builder leaves without a tree, which it may
+do for ten sinks or fewer, gets a buffer after the tree.
+
+After the tree the flow sets ``clock_tree_built``, reads the constraints again
+so that the port budgets take their reference pins from the tree, repairs
+setup and hold at both corners and legalizes the placement.
 
 Scan
 ~~~~
@@ -182,6 +252,39 @@ scan_en reaches the 6,728 scan enables and the three clock gates through a
 tree of buffers with at most eight loads each (842, 106, 14 and 2 buffers).
 It is built after timing repair, which would else string its buffers into
 chains.
+
+Routing
+~~~~~~~
+
+You route with ``make route`` and finish with ``make gds``, or build every
+stage from the netlist with ``make layout``. Each stage keeps its database,
+DEF, netlist and constraints in ``build/layout/STAGE/`` (``grt``, ``route``
+and ``final``), and is redone only when the content of its inputs changes.
+
+Signals use Metal2 to Metal5, with Metal1 for pin access. Global routing cuts
+the capacity of Metal2 by 65%, of Metal3 by 50% and of the layers above by
+15%, to leave Metal2 and Metal3 to the pins of the cells. Over the blocked band
+of rows F2 and F1, where no cell can stand, Metal2 is cut by 30% alone. The
+gaps between the banks carry the data wires between the channels, and with
+the full cut there the global route overflowed in the eastern gap and at the
+mouths of the band (run route_01). The band's own share lifts a gap's capacity
+from 2.5 to 3.2 vertical tracks a micron.
+
+The global route must end without overflow, and its timing on global route
+wires must lie within 0.05 ns of being met in the functional mode at the slow
+corner and for hold at both corners (``ROUTE_SLACK_FLOOR``). The flow stops
+before detailed routing otherwise. Global routing repairs slew, capacitance,
+setup and hold, and then antennas with diodes. Detailed routing repairs the
+remaining antenna violations with bridges and diodes and reroutes, up to three
+times.
+
+The rows are then filled with sg13g2_fill_1, _2, _4 and _8 alone, because
+the decap cells break rule M1.b. No metal fill is added. The final stage writes
+``build/layout/final/driftwood_demod.def`` from the routed database before
+extraction, the netlist without fill cells and the constraints beside it, and
+streams ``driftwood_demod.gds`` with the kit's cell and SRAM layouts. It then
+extracts the wires and reports timing in ``report.log``. You can draw the
+result with ``make doc/layout_final.png``.
 
 Checks
 ~~~~~~
