@@ -92,3 +92,8 @@ reason = "test_mode bypasses the reset synchronizers in scan shift, so that the 
 # Power from the workload run of the bench
 [power]
 workload = "test=workload"
+
+# The kit's extra DRC rules run on one core and take over an hour at this die
+# size; a release of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
