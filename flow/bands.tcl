@@ -30,14 +30,15 @@ foreach name $row_m_masters {
 }
 
 # Split the height left by the macro rows between the two channels
-set free_height [expr {$core_height - $row_m_height - 3 * $bank_height}]
+set bank_row_gap $::env(BANK_ROW_GAP)
+set free_height [expr {$core_height - $row_m_height - 3 * $bank_height - $bank_row_gap}]
 set channel_a_height [expr {$row_height * round($::env(CHANNEL_A_SHARE) * $free_height / $row_height)}]
 set channel_b_height [expr {$free_height - $channel_a_height}]
 
 # Band bottoms from south to north
 set row_m_y $core_lly
 set row_f2_y [expr {$core_lly + $row_height * floor(($row_m_height + $channel_b_height) / $row_height)}]
-set row_f1_y [expr {$row_f2_y + $bank_height}]
+set row_f1_y [expr {$row_f2_y + $bank_height + $bank_row_gap}]
 set row_f0_y [expr {$core_ury - $bank_height}]
 set channel_b_top $row_f2_y
 set channel_a_bottom [expr {$row_f1_y + $bank_height}]

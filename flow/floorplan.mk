@@ -19,6 +19,11 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_HALO = 20
 export MACRO_SIDE_HALO = 10
 export BANK_GAP = 60
+
+# Leave one row between bank rows F2 and F1. Their facing edges carry Metal2 and
+# n-well shapes 0.025 um inside the outline, which broke M2.b and NW.b1 where
+# the rows abutted.
+export BANK_ROW_GAP = 3.78
 export CORRIDOR_MIN = 150
 export CHANNEL_A_SHARE = 0.34
 

@@ -218,8 +218,9 @@ class Check:
             faults.append("row F0 does not touch the north edge")
         f1_bottom = min(m[1][2] for m in banks if abs(m[1][2] - heights[1]) < TOLERANCE)
         f2_top = max(m[1][4] for m in banks if abs(m[1][2] - heights[2]) < TOLERANCE)
-        if abs(f1_bottom - f2_top) > TOLERANCE:
-            faults.append("rows F1 and F2 do not abut")
+        row_gap = float(self.settings["BANK_ROW_GAP"])
+        if abs(f1_bottom - f2_top - row_gap) > TOLERANCE:
+            faults.append(f"rows F1 and F2 lie {f1_bottom - f2_top:.2f} um apart, wanted {row_gap} um")
         corridor = min(m[1][1] for m in banks) - llx
         if corridor < float(self.settings["CORRIDOR_MIN"]):
             faults.append(f"corridor of {corridor:.1f} um")

@@ -53,7 +53,8 @@ channel A  317.5        finger units 0 and 1
 row F0     191.34       finger 0, banks 0 to 2                                 R0, pins south
 =========  ===========  =====================================================  ===========
 
-The four macro rows take 710.99 um of the height. Of the 937.1 um left,
+The four macro rows and the gap between rows F2 and F1 take 714.77 um of the
+height. Of the 933.3 um left,
 channel A gets 34%, because it holds two finger units and faces the pins of
 six banks, and channel B the rest, because it holds two thirds of the logic
 and faces seven macros.
@@ -61,7 +62,10 @@ and faces seven macros.
 Row M is 2,405.55 um of macros. It spans the core, flush with both edges, with
 three gaps of 78.8 um between the macros in which cells may be placed. The
 bank rows are 3 x 784.48 um of macros with two gaps of 60 um, 2,473.44 um in
-all, against the east edge. Rows F2 and F1 abut back to back. The west
+all, against the east edge. Rows F2 and F1 stand back to back, one cell row
+(3.78 um) apart, because their facing edges carry Metal2 and n-well shapes
+0.025 um inside the outline, which broke the kit's rules M2.b and NW.b1 where
+the rows abutted (run route_02). The west
 corridor that they leave is 168.0 um wide and runs from row M to the north
 edge. It holds the input unit beside the west stream pins and the register
 port in its north-west corner, and it carries the bank write bus to rows F0
