@@ -13,3 +13,4 @@ cts_02,2026-12-21,84feb2f-dirty,clock tree,39267,2397478,1.094,0,0.100,,,working
 route_02,2026-12-21,84feb2f-dirty,GDS,39610,2401399,1.789,0,0.079,0,0,sign-off slack electrical clocks placement macros grid routing antenna pass; DRC stopped with M2.b and NW.b1 where rows F2 and F1 abut
 cts_02b,2026-12-21,387b349-dirty,clock tree,38951,2396299,2.201,0,0.100,,,RTL of ff2f471 on its placement; 1061 leaves of at most 7 sinks; SRAM branch 1.36 ns (slow) and 0.57 ns (fast) ahead behind sg13g2_dlygate4sd3_1
 route_02b,2026-12-21,387b349-dirty,GDS,39247,2398311,2.317,0,0.072,0,0,layout in build/layout/final; sign-off slack +2.317 / hold +0.072 (fast) with slack electrical clocks passing
+signoff_01,2026-12-21,2f95426,signoff,39234,754019,2.317,0,0.072,0,0,whole sign-off on route_02b: 28 pass; rtl fails on register pairing in the transform; record has no row
