@@ -213,3 +213,77 @@ ci:
 	$(MAKE) equiv PLACED_NETLIST=$(LAYOUT_DIR)/place/driftwood_demod.v
 	signoff run signoff/driftwood_demod.toml --early $(LAYOUT_DIR)/place/driftwood_demod.def \
 	  --out build/signoff/ci_early
+
+# Hand-off views of the routed block. Every run keeps its logs in
+# build/views/work/, so that nothing here writes into the layout's folders.
+# The sessions run one at a time, each on VIEWS_THREADS threads.
+.PHONY: views
+.NOTPARALLEL: views
+
+VIEWS_DIR = build/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_THREADS = 4
+VIEWS_RUN = WORK_HOME=$(abspath $(VIEWS_WORK)) NUM_CORES=$(VIEWS_THREADS)
+VIEW_FINAL = $(LAYOUT_DIR)/final/driftwood_demod
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/driftwood_demod_$(corner).lib)
+VIEW_SDCS = $(VIEWS_DIR)/driftwood_demod.func.sdc $(VIEWS_DIR)/driftwood_demod.shift.sdc
+VIEW_FILES = $(VIEWS_DIR)/driftwood_demod.gds $(VIEWS_DIR)/driftwood_demod.lef $(VIEW_MODELS) \
+  $(VIEWS_DIR)/driftwood_demod.v $(VIEWS_DIR)/driftwood_demod.spef $(VIEW_SDCS)
+
+# Stop where the final stage has not run
+$(VIEW_FINAL).odb $(VIEW_FINAL).def $(VIEW_FINAL).sdc $(VIEW_FINAL).spef:
+	@echo "views: $@ is missing, so there is no routed block to hand off (make gds builds it)"
+	@exit 1
+
+# Copy the GDS and the parasitics as the final stage wrote them
+$(VIEWS_DIR)/driftwood_demod.gds: $(VIEW_FINAL).odb
+	mkdir -p $(@D)
+	cp $(VIEW_FINAL).gds $@
+
+$(VIEWS_DIR)/driftwood_demod.spef: $(VIEW_FINAL).spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# Abstract and netlist
+$(VIEWS_DIR)/driftwood_demod.lef $(VIEWS_DIR)/driftwood_demod.v &: $(VIEW_FINAL).odb flow/views_abstract.tcl
+	mkdir -p $(VIEWS_WORK)
+	$(ORFS) $(VIEWS_RUN) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/views_abstract.tcl) \
+	  RUN_LOG_NAME_STEM=views_abstract VIEW_ODB=$(abspath $(VIEW_FINAL).odb) \
+	  VIEW_LEF=$(abspath $(VIEWS_DIR)/driftwood_demod.lef) VIEW_NETLIST=$(abspath $(VIEWS_DIR)/driftwood_demod.v)
+
+# Constraints of each mode, resolved on the routed block
+$(VIEWS_DIR)/driftwood_demod.%.sdc: $(VIEW_FINAL).odb $(VIEW_FINAL).spef constraints/driftwood_demod.%.sdc \
+  constraints/driftwood_demod.common.sdc flow/views_constraints.tcl
+	mkdir -p $(VIEWS_WORK)
+	$(ORFS) $(VIEWS_RUN) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/views_constraints.tcl) \
+	  RUN_LOG_NAME_STEM=views_$* VIEW_ODB=$(abspath $(VIEW_FINAL).odb) VIEW_SPEF=$(abspath $(VIEW_FINAL).spef) \
+	  VIEW_MODE_SDC=$(abspath constraints/driftwood_demod.$*.sdc) VIEW_SDC=$(abspath $@)
+
+# Leave the port drivers out of the models' constraints, because the timing
+# model would count a driving cell into every arc of its port
+$(VIEWS_WORK)/model.sdc: $(VIEW_FINAL).sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# Timing model of each corner, in a session of its own
+$(VIEWS_DIR)/driftwood_demod_%.lib: $(VIEW_FINAL).odb $(VIEW_FINAL).spef $(VIEWS_WORK)/model.sdc flow/views_model.tcl
+	$(ORFS) $(VIEWS_RUN) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/views_model.tcl) \
+	  RUN_LOG_NAME_STEM=views_$* VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEW_ODB=$(abspath $(VIEW_FINAL).odb) \
+	  VIEW_SDC=$(abspath $(VIEWS_WORK)/model.sdc) VIEW_SPEF=$(abspath $(VIEW_FINAL).spef) VIEW_LIB=$(abspath $@)
+
+# Check every view against the routed block, then list them
+views: $(VIEW_FILES)
+	$(ORFS) $(VIEWS_RUN) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(abspath flow/check_views_abstract.tcl) \
+	  RUN_LOG_NAME_STEM=check_abstract VIEW_LEF=$(abspath $(VIEWS_DIR)/driftwood_demod.lef) \
+	  VIEW_DEF=$(abspath $(VIEW_FINAL).def)
+	$(ORFS) $(VIEWS_RUN) run OPENROAD_EXE=$$(command -v sta) RUN_SCRIPT=$(abspath flow/check_views_models.tcl) \
+	  RUN_LOG_NAME_STEM=check_models VIEW_NETLIST=$(abspath $(VIEWS_DIR)/driftwood_demod.v) \
+	  VIEW_LIBS="$(abspath $(VIEW_MODELS))" VIEW_WORK=$(abspath $(VIEWS_WORK))
+	$(ORFS) $(VIEWS_RUN) run OPENROAD_EXE=$$(command -v sta) RUN_SCRIPT=$(abspath flow/check_views_netlist.tcl) \
+	  RUN_LOG_NAME_STEM=check_netlist VIEW_NETLIST=$(abspath $(VIEWS_DIR)/driftwood_demod.v) \
+	  VIEW_SPEF=$(abspath $(VIEWS_DIR)/driftwood_demod.spef) VIEW_SDCS="$(abspath $(VIEW_SDCS))"
+	cmp $(VIEW_FINAL).gds $(VIEWS_DIR)/driftwood_demod.gds
+	@echo "gds: the final stage's GDS, unchanged"
+	@echo "views: written to $(VIEWS_DIR)"
+	@du -h --apparent-size $(VIEW_FILES)

@@ -320,3 +320,80 @@ scan chains     eight chains from scan_in[i] to scan_out[i], seven balanced on c
 With ``--self-test`` the check also damages copies of the DEF (a bank turned,
 west_valid moved to the east edge, a keep-out removed, a chain cut) and fails
 unless each copy fails its own check.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The block goes to chip integration as a hard block. You build its views with
+``make views``, which reads the final stage in ``build/layout/final/`` and
+writes ``build/views/``. It writes nothing into the layout's folders, and it
+stops with a message when the final database is missing. Every run of the
+layout tool or of a checker keeps its log in ``build/views/work/``.
+
+=================================================  ======================================================
+file                                               how it is made
+=================================================  ======================================================
+``driftwood_demod.gds``                            the final stage's GDS, copied unchanged
+``driftwood_demod.lef``                            abstract of the routed database, with every port as
+                                                   a pin on its own layer and boxes, the die blocked on
+                                                   Metal1 to TopMetal1, and VDD and VSS as pins on their
+                                                   TopMetal2 straps
+``driftwood_demod_slow_1p08V_125C.lib``            timing model of the routed database with the
+``driftwood_demod_typ_1p20V_25C.lib``              extracted parasitics, one session for each corner
+``driftwood_demod_fast_1p32V_m40C.lib``            with only that corner's libraries loaded
+``driftwood_demod.v``                              netlist of the routed database without fill cells
+``driftwood_demod.spef``                           the final stage's extraction, copied unchanged
+``driftwood_demod.func.sdc``                       the mode's constraints read on the routed database
+``driftwood_demod.shift.sdc``                      with the tree built, written out with every port
+                                                   budget resolved to its reference register
+=================================================  ======================================================
+
+The timing models are written from the final stage's constraints with the
+``set_driving_cell`` lines taken out, because the model would otherwise count
+the port's driving cell into every arc. In those constraints test_mode is 0 and
+scan_en is free, so the models hold the functional arcs and the scan shift
+arcs. They carry the block's 5% on-chip variation, so the top must not derate
+the block's instance again. The model leaves out the exceptions that name
+``-through`` or ``-to`` points. All but one lie between registers inside the
+block. The other is the layout's false path from scan_en to reg_clk, so the
+models hold scan_en arcs against reg_clk as well, which scan shift needs. Each
+corner has a session of its own, because with several corners loaded the fast
+model gets the slow corner's minimum period.
+
+The flow extracts one nominal RC corner, so the one parasitics file serves all
+three timing corners. Sign-off extracts its own at the RC corners it needs.
+The written constraints hold no comments, so the reason for each exception
+stays in ``constraints/``.
+
+The abstract leaves TopMetal2 free. Its only shapes in the block are the
+supply straps, and these are the pins, so the top can lay its own straps onto
+them. The netlist keeps the four antenna diodes (sg13g2_antennanp), which the
+final stage's netlist leaves out, because the parasitics name their pins.
+
+Each run of ``make views`` checks the views against the routed block and
+prints the result. It fails unless all of these hold.
+
+=============  ================================================================================
+view           rule
+=============  ================================================================================
+abstract       reads in OpenROAD with the kit's technology LEF alone, is the size of the die,
+               has a pin for every port of the final DEF with its direction, use, layers and
+               boxes, VDD and VSS on TopMetal2 alone, obstructions on every routing layer but
+               TopMetal2, and every TopMetal2 shape of the block inside a supply pin
+models         each reads in OpenSTA and has every port of the netlist with its direction, and
+               the fast model's clk to east_valid time (at 20 fF) and minimum clk period are at
+               most 75% of the slow model's
+netlist        links with the kit's slow libraries, takes the parasitics with every name found
+               and every loaded driver annotated
+constraints    both modes read on the netlist with every name found
+GDS            equals the final stage's
+=============  ================================================================================
+
+With the present layout the checks read these figures.
+
+=====================  ===============  =============  ===============
+figure                 slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
+=====================  ===============  =============  ===============
+clk to east_valid      2.826 ns         1.811 ns       1.231 ns
+minimum clk period     6.221 ns         3.983 ns       2.742 ns
+=====================  ===============  =============  ===============
