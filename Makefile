@@ -287,3 +287,11 @@ views: $(VIEW_FILES)
 	@echo "gds: the final stage's GDS, unchanged"
 	@echo "views: written to $(VIEWS_DIR)"
 	@du -h --apparent-size $(VIEW_FILES)
+
+# Whole build and sign-off: every stage to GDS, the hand-off views, the project's
+# own scan shift and four-state checks, then the sign-off command
+.PHONY: signoff
+signoff: layout views
+	$(MAKE) scan-sim
+	$(MAKE) x-check
+	signoff run signoff/driftwood_demod.toml
