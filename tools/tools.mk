@@ -12,7 +12,15 @@ synth: $(SYNTH_NETLIST)
 # Synthesize at the slow corner, with the layout constraints, stages and reports beside the netlist
 $(SYNTH_NETLIST): SHELL := /bin/bash
 $(SYNTH_NETLIST): .SHELLFLAGS := -o pipefail -c
-$(SYNTH_NETLIST): $(SYNTH_FILES) $(shell cat $(SYNTH_FILES) 2>/dev/null) $(wildcard constraints/*.sdc) tools/synth.tcl
+# Redo synthesis when the content of its inputs changes, not their dates
+SYNTH_INPUTS = $(SYNTH_FILES) $(shell cat $(SYNTH_FILES) 2>/dev/null) $(wildcard constraints/*.sdc) tools/synth.tcl
+
+$(SYNTH_DIR).sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR).sha256
 	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	mkdir -p $(SYNTH_DIR)
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
