@@ -14,3 +14,5 @@ route_02,2026-12-21,84feb2f-dirty,GDS,39610,2401399,1.789,0,0.079,0,0,sign-off s
 cts_02b,2026-12-21,387b349-dirty,clock tree,38951,2396299,2.201,0,0.100,,,RTL of ff2f471 on its placement; 1061 leaves of at most 7 sinks; SRAM branch 1.36 ns (slow) and 0.57 ns (fast) ahead behind sg13g2_dlygate4sd3_1
 route_02b,2026-12-21,387b349-dirty,GDS,39247,2398311,2.317,0,0.072,0,0,layout in build/layout/final; sign-off slack +2.317 / hold +0.072 (fast) with slack electrical clocks passing
 signoff_01,2026-12-21,2f95426,signoff,39234,754019,2.317,0,0.072,0,0,whole sign-off on route_02b: 28 pass; rtl fails on register pairing in the transform; record has no row
+route_03,2026-12-21,d5cf5ed,route,39947,758619,1.717,0,0.060,0,0,clean checkout; bank rows F2 and F1 one cell row apart; flow figures
+signoff_02,2026-12-21,d5cf5ed,signoff,39934,758619,1.954,0,0.082,0,0,SIGNOFF PASS; scan shift and four-state checks pass
