@@ -85,3 +85,16 @@ lanes move away from the target. The block therefore stays at two lanes, and
 its planned size is corrected to the count above: 29,168 synthesized cells
 and about 33,400 placed. The frame latency and interval at two lanes are
 given in the section on frame timing and measured by the testbench.
+
+Size at sign-off
+~~~~~~~~~~~~~~~~
+
+The block that signed off (run signoff_02) was synthesized from the frozen
+RTL with 31,154 cells, 7,210 of them flops, and 29,816 logic cells as
+sign-off counts them. The flop count grew from the first synthesis with the
+decoder's held parity and tail decisions and with the reset of every control
+register. Placed, it has 39,934 cells in 0.76 mm2 of standard cells, at
+54.2% of the core with the macros. The clock tree alone has 1,061 leaves of
+at most seven sinks, and tie cells, the scan enable and reset trees and the
+hold and setup repair make up most of the rest. The planned size is therefore
+corrected to about 40,000 placed cells, with the function unchanged.
