@@ -103,8 +103,9 @@ testbench runs are described in the verification plan.
        nine, or join a far leaf behind another unit's gate.
      - serious
      - Leaf clusters hold at most seven sinks, so every leaf keeps a free slot.
-     - The clock tree report of sinks per leaf and the electrical check of the
-       change's sign-off run.
+     - The clock tree report of sinks per leaf (run cts_02: 1,061 leaves,
+       none over seven sinks) and the electrical check of the finger-lock
+       revision's sign-off run, which is not built yet.
    * - DR-9
      - scan_en held constant in both modes fails sign-off's check of an
        inserted enable, and the scan_en net went untimed with no hold repair.
