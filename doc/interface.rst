@@ -144,16 +144,16 @@ Addresses 0x00 to 0x0F are local and 0x10 to 0xFF are core registers. A read
 of an unassigned address returns 0, and a write to one is acknowledged and has
 no effect.
 
-================  ======  =====  =======================================================
-field             bits    reset  function
-================  ======  =====  =======================================================
-CONTROL.enable    0       1      the block takes new frames while 1
-STATUS.busy       0       0      read only, a frame is taken or being decoded
-STATUS.west_error 1       0      a beat order error has occurred, write 1 to clear
-FRAME_COUNT       15:0    0      frames whose last word was transferred, wraps
-ERROR_COUNT       15:0    0      beat order errors, stops at 65,535
-LAST_LATENCY      15:0    0      first beat to last word of the last frame, in clk cycles
-================  ======  =====  =======================================================
+==================  ======  =====  =======================================================
+field               bits    reset  function
+==================  ======  =====  =======================================================
+CONTROL.enable      0       1      the block takes new frames while 1
+STATUS.busy         0       0      read only, a frame is taken or being decoded
+STATUS.west_error   1       0      a beat order error has occurred, write 1 to clear
+FRAME_COUNT         15:0    0      frames whose last word was transferred, wraps
+ERROR_COUNT         15:0    0      beat order errors, stops at 65,535
+LAST_LATENCY        15:0    0      first beat to last word of the last frame, in clk cycles
+==================  ======  =====  =======================================================
 
 Bits that the table does not name read as 0 and ignore writes.
 
