@@ -351,17 +351,33 @@ cycle from 1 ns after rst_n first falls, and reg_ack in the middle of every
 reg_clk cycle from 1 ns after reg_rst_n first falls. Any unknown bit fails the
 run. Data outputs are not judged here, because the main bench compares them.
 
-=======================  ==========  ========================  ========  ======
-design                   clk cycles  last word of the frame    unknowns  result
-=======================  ==========  ========================  ========  ======
-RTL                      32,318      cycle 31,003              0         pass
-synthesized (synth_01)   32,277      cycle 30,963              0         pass
-=======================  ==========  ========================  ========  ======
+===========================  ==========  ========  ======
+design                       clk cycles  unknowns  result
+===========================  ==========  ========  ======
+RTL                          32,316      0         pass
+synthesized, run signoff_02  32,316      0         pass
+final, run signoff_02        32,316      0         pass
+===========================  ==========  ========  ======
 
-The synthesized netlist predates the last changes to the demapper and the
-decoder, and its frame ends 40 cycles earlier than the RTL's. This check does
-not judge that difference, which the main bench and the equivalence check
-cover once the netlist is rebuilt. With ``--self-test`` the script also
+With ``--self-test`` the script also
 runs a copy of the RTL in which output_unit has lost the reset of east_valid.
 east_valid is then unknown at every clk cycle in reset, and the run fails with
 11 unknowns.
+
+Mutants and coverage
+--------------------
+
+The sign-off command draws its mutants from the RTL and runs all twelve bench
+runs on each. In run signoff_02 the bench caught 27 of 30 mutants over all
+modules and 19 of 20 in control logic, against bars of 26 and 14, and a second
+draw (``--seed 2``) caught 27 of 30 and 20 of 20. The runs reach 99.5% of the
+RTL's lines and 99.2% of its branches.
+
+The survivors are these. A mutant that sends the register port to its idle
+state, in place of its core state, after a core reset took an acknowledge
+back resends the access two cycles later, which no port shows. An inverted
+test enable on a pass clock gate keeps the clock running in operation, which
+costs power only. The SRAM wrappers' test-mode hold and the reset
+synchronizers' test-mode bypass act only with test_mode at 1, which no bench
+run sets, and the read data of a write acknowledge, which the interface guide
+leaves open, is not checked.
