@@ -47,7 +47,15 @@ utilization                                    54.1%       54.2%
 rtl check                                      fail        pass
 =============================  ==============  ==========  ==========
 
-Left unchecked: the kit's extra DRC rules and density, the inside of the
+The kit's extra DRC rules, which the whole run leaves out as a release of
+this size does, were run once more on the same GDS with the only change in a
+scratch copy of the configuration (extra_rules = true, ``--only drc``). They
+took 46 minutes and found nothing, so the M2.b and NW.b1 markers of run
+route_02 are gone with the gap between rows F2 and F1::
+
+    PASS  drc          3 of 3 items passed, 2785 s
+
+Left unchecked: the kit's density rules, the inside of the
 SRAMs (black boxes in DRC and LVS), and IR drop with the chip's own feed
 points, since the block is fed at its TopMetal2 pins as ideal supplies.
 96 compare points of the finger units' multipliers rest on random cycles in
