@@ -61,7 +61,10 @@ Chip i of the four has its I sample in bits 16i + 7 to 16i and its Q sample in
 bits 16i + 15 to 16i + 8. An estimate beat carries finger f's coarse estimate,
 I in bits 16f + 7 to 16f and Q in bits 16f + 15 to 16f + 8, and finger f's
 lock bit in bit 48 + f. Bits 63 to 51 are ignored. The base revision ignores
-the lock bits.
+the lock bits. In the finger-lock revision (driftwood_demod_eco), a clear lock
+bit sets that finger's weight to zero for the symbol and holds its estimate, as
+the plan's section Finger-lock revision gives it. Both revisions have the same
+ports and registers, and with every lock bit set they give the same output.
 
 Each of the 96 symbols of a frame is one estimate beat followed by 16 chip
 beats of finger 0, 16 of finger 1 and 16 of finger 2. west_first is high on

@@ -387,6 +387,7 @@ core        2,664.96      1,663.20      4,432,361
 .. include:: plan/transform_pass.rst
 .. include:: plan/decoder_pass.rst
 .. include:: plan/sequencing.rst
+.. include:: plan/finger_lock.rst
 
 Frame timing
 ------------

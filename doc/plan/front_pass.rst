@@ -77,9 +77,9 @@ slot      chip banks                    estimates memory            LLR memory a
 ========  ============================  ==========================  ============================
 
 Slot 24 of the estimates memory is kept free in every window of every
-iteration. The finger-lock revision reads the estimate word of symbol n + 1
-there, lock bits included, and its data arrives in slot 26, two cycles ahead
-of the smoothing. In iteration 1 the only access of the estimator is a read of
+iteration. The finger-lock revision reads the estimate word of symbol n + 2
+there, lock bits included, and moves the write of c(n + 2) and the weight by
+two slots (section Finger-lock revision). In iteration 1 the only access of the estimator is a read of
 the estimate word of symbol n + 1 in slot 26, whose fields are sent as the
 weight in slot 29. The input unit never writes the chip banks or the estimates
 memory during a front pass, because the west side opens only after the last
