@@ -372,16 +372,8 @@ RTL freeze
 
 The RTL is frozen at commit ff2f471. From there on an RTL change needs a
 reason from a report, a review finding or a failing test, and it is recorded
-in the run records. The outline that 50% starting utilization and the 1.6:1
-ratio gave at the first full synthesis is kept from then on, so that it can
-join the limits as a goal on the die area.
-
-==========  ============  ============  ================
-outline     width (um)    height (um)   area (um2)
-==========  ============  ============  ================
-die         2,685.425     1,685.890     4,527,331
-core        2,664.96      1,663.20      4,432,361
-==========  ============  ============  ================
+in the run records. The outline is frozen with it, as the physical section
+Outline derives it.
 
 .. include:: plan/front_pass.rst
 .. include:: plan/transform_pass.rst

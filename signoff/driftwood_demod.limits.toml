@@ -1,7 +1,7 @@
 # driftwood_demod: the specification's limits for the block
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                      # ceiling: twice the planned 31,000 placed cells
+cells = 31000                      # planned size: about 31,000 cells as placed
 
 [limits]
 ir_drop_pct = 3                    # static drop on each supply net
@@ -78,3 +78,8 @@ max = 40000
 [[goal]]
 figure = "bench_frame_interval_cycles"    # 48 channels per 20 ms at 115 MHz: 2,300,000 / 48
 max = 47916
+
+# Outline at RTL freeze: 1.6:1, 50% starting utilization (die 2,685.425 x 1,685.890 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4528000

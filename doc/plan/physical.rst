@@ -13,12 +13,21 @@ Outline
 ~~~~~~~
 
 The core area is twice the area of the synthesized cells and the macros, and
-its width is 1.6 times its height. With the first full synthesis (0.537 mm2
-of cells and 1.644 mm2 of macros) that is 4.36 mm2, or 2,642 um by 1,651 um.
-The flow rounds the height to whole rows of 3.78 um, which gives a core of
-2,641.9 um by 1,648.1 um at 50.1% utilization, inside a die with a margin of
-10 um for the pins. The outline follows the netlist: a new synthesis moves
-every size below with it.
+its width is 1.6 times its height. The outline was frozen with the RTL, from
+the synthesis of run synth_02: 0.576 mm2 of cells and 1.644 mm2 of macros give
+4.440 mm2, or 2,665.2 um by 1,665.8 um. The flow rounds the height down to 440
+rows of 3.78 um and the width down to 5,552 sites of 0.48 um, and adds a margin
+of about 10 um for the pins on every side.
+
+==========  ============  ============  ================
+outline     width (um)    height (um)   area (um2)
+==========  ============  ============  ================
+die         2,685.425     1,685.890     4,527,331
+core        2,664.96      1,663.20      4,432,361
+==========  ============  ============  ================
+
+The starting utilization is 50.1%. Later netlists keep this outline, and the
+die area is held to it by a goal of the limits.
 
 The macros set the rest.
 
