@@ -54,16 +54,16 @@ From south to north the core holds these bands.
 band       height (um)  contents                                               orientation
 =========  ===========  =====================================================  ===========
 row M      136.97       estimates, channel LLRs, extrinsics, forward metrics   MX, pins north
-channel B  619.6        finger unit 2, estimator, combiner, transform,
+channel B  626.59       finger unit 2, estimator, combiner, transform,
                         demapper, decoder, re-encoder, sequencer, output
 row F2     191.34       finger 2, banks 0 to 2 from west to east               R0, pins south
 row F1     191.34       finger 1, banks 0 to 2                                 MX, pins north
-channel A  317.5        finger units 0 and 1
+channel A  321.84       finger units 0 and 1
 row F0     191.34       finger 0, banks 0 to 2                                 R0, pins south
 =========  ===========  =====================================================  ===========
 
 The four macro rows and the gap between rows F2 and F1 take 714.77 um of the
-height. Of the 933.3 um left,
+height. Of the 948.43 um left,
 channel A gets 34%, because it holds two finger units and faces the pins of
 six banks, and channel B the rest, because it holds two thirds of the logic
 and faces seven macros.
