@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it and who worked concrete cases through it. A
 second reading of the plan added three cases on the register port's resets and
-on the channel LLR memory's layout. Every finding below was fixed in the plan
-before its RTL was written, and no requirement was eased. The last column
+on the channel LLR memory's layout. A later reading, after the base revision
+was built, took the decision rule of DR-14 and the plan of the finger-lock
+revision, and added DR-15. Every finding below was fixed in the plan before
+its RTL was written, and no requirement was eased. The last column
 names the testbench run, unit test or flow run that covers the finding. The
 testbench runs are described in the verification plan.
 
@@ -169,3 +171,33 @@ testbench runs are described in the verification plan.
        six iterations is then 0.009 (4,000 frames, plan section Performance).
      - The model's error rate run, its self-tests, and bit-exact output of the
        testbench runs noisy and workload.
+   * - DR-15
+     - Finger-lock revision, iteration 2, finger 1: c(39) = c(40) = c(42) =
+       c(43) = 20, and the finger loses lock on symbol 41 only, with a
+       correlation of -127. As first planned, the lock bits were read with
+       the estimate word of symbol n + 1, after c(n + 2) had been written and
+       smoothed, so h(40) and h(42) became -17 instead of 20, and the unlocked
+       finger was subtracted on its locked neighbours.
+     - serious
+     - The estimator reads the estimate word of symbol n + 2 in the free slot
+       24, writes c(n + 2) in slot 27 with the held value of c(n + 1) for
+       each unlocked finger, keeps the lock bits in the stored word and sends
+       the weight in slot 31. The held value before symbol 0 is zero (plan
+       section Finger-lock revision).
+     - Finger-lock testbench runs lock_dr15, lock_edges, lock_finger and
+       lock_symbol, bit-exact against the model, and the model's self-tests
+       of the lock rule.
+
+Reading of DR-14
+----------------
+
+The decision rule of DR-14 changed the architecture after the first review,
+so it was read again by a reviewer with no part in it, against the
+requirements, the plan, the model and the RTL. Nothing was run for that
+reading, and it found no fault. It checked the map of the 452 held decision
+bits against the coded-bit order (code 2's parity in word k, its tail in words
+223 to 225), the iteration and code that every decision comes from, that every
+held bit is rewritten in every pass, the order of the decision writes against
+the estimator's reads, that the decision pass adds no second access to a
+single-port macro, the pass lengths of 922 and 231 cycles with the frame
+figures, and the widths of C, P and X + E.
