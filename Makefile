@@ -215,26 +215,43 @@ ci:
 	  --out build/signoff/ci_early
 	@echo "ci: 7 passed, 0 failed"
 
-# Hand-off views of the routed block. Every run keeps its logs in
-# build/views/work/, so that nothing here writes into the layout's folders.
-# The sessions run one at a time, each on VIEWS_THREADS threads.
-.PHONY: views
-.NOTPARALLEL: views
+# Hand-off views of each revision, built by the same rules from the revision's
+# final folder: the base revision's from the layout, and the finger-lock
+# revision's from the ECO's once it has been built. Every run keeps its logs in
+# the revision's work folder, so that nothing here writes into the layout's
+# folders. The sessions run one at a time, each on VIEWS_THREADS threads.
+.PHONY: views views-eco views-revision
+.NOTPARALLEL: views views-eco views-revision
 
-VIEWS_DIR = build/views
+VIEW_REVISION ?= base
+VIEW_SOURCE ?= $(LAYOUT_DIR)/final
+VIEW_ECO_SOURCE = build/eco/layout/final
+VIEWS_DIR = build/views/$(VIEW_REVISION)
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_THREADS = 4
 VIEWS_RUN = WORK_HOME=$(abspath $(VIEWS_WORK)) NUM_CORES=$(VIEWS_THREADS)
-VIEW_FINAL = $(LAYOUT_DIR)/final/driftwood_demod
+VIEW_FINAL = $(VIEW_SOURCE)/driftwood_demod
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/driftwood_demod_$(corner).lib)
 VIEW_SDCS = $(VIEWS_DIR)/driftwood_demod.func.sdc $(VIEWS_DIR)/driftwood_demod.shift.sdc
 VIEW_FILES = $(VIEWS_DIR)/driftwood_demod.gds $(VIEWS_DIR)/driftwood_demod.lef $(VIEW_MODELS) \
   $(VIEWS_DIR)/driftwood_demod.v $(VIEWS_DIR)/driftwood_demod.spef $(VIEW_SDCS)
 
-# Stop where the final stage has not run
+# Build the base revision, and the finger-lock revision where its layout exists
+views:
+	$(MAKE) --no-print-directory views-revision VIEW_REVISION=base VIEW_SOURCE=$(LAYOUT_DIR)/final
+	@if [ -d $(VIEW_ECO_SOURCE) ]; then $(MAKE) --no-print-directory views-eco; \
+	else echo "views: no ECO layout in $(VIEW_ECO_SOURCE), so only the base revision's views are built"; fi
+
+views-eco:
+	@if [ ! -d $(VIEW_ECO_SOURCE) ]; then \
+	  echo "views-eco: $(VIEW_ECO_SOURCE) is missing, so there is no finger-lock revision to hand off (the ECO flow builds it)"; \
+	  exit 1; fi
+	$(MAKE) --no-print-directory views-revision VIEW_REVISION=eco VIEW_SOURCE=$(VIEW_ECO_SOURCE)
+
+# Stop where the revision's final stage has not run
 $(VIEW_FINAL).odb $(VIEW_FINAL).def $(VIEW_FINAL).sdc $(VIEW_FINAL).spef:
-	@echo "views: $@ is missing, so there is no routed block to hand off (make gds builds it)"
+	@echo "views: $@ is missing, so the $(VIEW_REVISION) revision has no routed block to hand off"
 	@exit 1
 
 # Copy the GDS and the parasitics as the final stage wrote them
@@ -273,8 +290,8 @@ $(VIEWS_DIR)/driftwood_demod_%.lib: $(VIEW_FINAL).odb $(VIEW_FINAL).spef $(VIEWS
 	  RUN_LOG_NAME_STEM=views_$* VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEW_ODB=$(abspath $(VIEW_FINAL).odb) \
 	  VIEW_SDC=$(abspath $(VIEWS_WORK)/model.sdc) VIEW_SPEF=$(abspath $(VIEW_FINAL).spef) VIEW_LIB=$(abspath $@)
 
-# Check every view against the routed block, then list them
-views: $(VIEW_FILES)
+# Check every view of the revision against its routed block, then list them
+views-revision: $(VIEW_FILES)
 	$(ORFS) $(VIEWS_RUN) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(abspath flow/check_views_abstract.tcl) \
 	  RUN_LOG_NAME_STEM=check_abstract VIEW_LEF=$(abspath $(VIEWS_DIR)/driftwood_demod.lef) \
 	  VIEW_DEF=$(abspath $(VIEW_FINAL).def)
@@ -286,8 +303,68 @@ views: $(VIEW_FILES)
 	  VIEW_SPEF=$(abspath $(VIEWS_DIR)/driftwood_demod.spef) VIEW_SDCS="$(abspath $(VIEW_SDCS))"
 	cmp $(VIEW_FINAL).gds $(VIEWS_DIR)/driftwood_demod.gds
 	@echo "gds: the final stage's GDS, unchanged"
-	@echo "views: written to $(VIEWS_DIR)"
+	@echo "views: the $(VIEW_REVISION) revision written to $(VIEWS_DIR) from $(VIEW_SOURCE)"
 	@du -h --apparent-size $(VIEW_FILES)
+
+# Run record figures of a routed layout and its sign-off output, one text file
+# for each part in build/record. A part fails where its input or a section of
+# the sign-off output is missing or cannot be read. The sign-off output must be
+# of the same final DEF.
+.PHONY: record record-timing record-congestion record-utilization record-clocks record-ir
+.NOTPARALLEL: record
+
+RECORD_LAYOUT ?= $(LAYOUT_DIR)
+RECORD_SIGNOFF ?= build/signoff/driftwood_demod
+RECORD_NETLIST ?= $(SYNTH_NETLIST)
+RECORD_PLACE ?= $(RECORD_LAYOUT)/place/driftwood_demod.def
+RECORD_DIR = build/record
+RECORD_WORK = $(RECORD_DIR)/work
+RECORD_THREADS = 4
+RECORD_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+RECORD_FINAL = $(RECORD_LAYOUT)/final/driftwood_demod
+RECORD_RUN = $(ORFS) WORK_HOME=$(abspath $(RECORD_WORK)) NUM_CORES=$(RECORD_THREADS) $(LAYOUT_TOOL_VARS) run
+RECORD = python3 scripts/record_figures.py
+
+record: record-timing record-congestion record-utilization record-clocks record-ir
+	@echo "record: written to $(RECORD_DIR)"
+
+# Worst paths from the sign-off command's reports
+record-timing:
+	mkdir -p $(RECORD_DIR)
+	$(RECORD) timing --signoff $(RECORD_SIGNOFF) --def $(RECORD_FINAL).def --out $(RECORD_DIR)/timing.txt
+
+# Congestion of the global route and detours, by band
+record-congestion:
+	mkdir -p $(RECORD_WORK)
+	rm -f $(RECORD_WORK)/route.tsv
+	$(RECORD_RUN) RUN_SCRIPT=$(abspath flow/report_record_route.tcl) RUN_LOG_NAME_STEM=record_route \
+	  RECORD_ODB=$(abspath $(RECORD_FINAL).odb) RECORD_TABLE=$(abspath $(RECORD_WORK)/route.tsv)
+	$(RECORD) congestion --table $(RECORD_WORK)/route.tsv --odb $(RECORD_FINAL).odb --out $(RECORD_DIR)/congestion.txt
+
+# Utilization at placement and at the end
+record-utilization:
+	mkdir -p $(RECORD_DIR)
+	$(RECORD) utilization --signoff $(RECORD_SIGNOFF) --def $(RECORD_FINAL).def \
+	  --place $(RECORD_PLACE) --netlist $(RECORD_NETLIST) --out $(RECORD_DIR)/utilization.txt
+
+# Clock arrivals, one corner a session with sign-off's parasitics of it
+record-clocks:
+	mkdir -p $(RECORD_WORK)
+	for corner in $(RECORD_CORNERS); do \
+	  rm -f $(RECORD_WORK)/clock_$$corner.tsv; \
+	  $(RECORD_RUN) RUN_SCRIPT=$(abspath flow/report_record_clock.tcl) RUN_LOG_NAME_STEM=record_clock_$$corner \
+	    RECORD_CORNER=$${corner%%_*} RECORD_ODB=$(abspath $(RECORD_FINAL).odb) \
+	    RECORD_SPEF=$(abspath $(RECORD_SIGNOFF))/parasitics/$$corner.spef \
+	    RECORD_SDC=$(abspath constraints/driftwood_demod.func.sdc) \
+	    RECORD_TABLE=$(abspath $(RECORD_WORK))/clock_$$corner.tsv || exit 1; \
+	done
+	$(RECORD) clocks --signoff $(RECORD_SIGNOFF) --def $(RECORD_FINAL).def \
+	  --tables $(foreach corner,$(RECORD_CORNERS),$(RECORD_WORK)/clock_$(corner).tsv) --out $(RECORD_DIR)/clocks.txt
+
+# Static IR drop of each rail
+record-ir:
+	mkdir -p $(RECORD_DIR)
+	$(RECORD) ir --signoff $(RECORD_SIGNOFF) --def $(RECORD_FINAL).def --out $(RECORD_DIR)/ir.txt
 
 # Whole build and sign-off: every stage to GDS, the hand-off views, the project's
 # own scan shift and four-state checks, then the sign-off command

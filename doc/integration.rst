@@ -1,0 +1,224 @@
+driftwood-demod integration guide
+=================================
+
+driftwood_demod reaches the chip as one hard block in IHP SG13G2. It sits
+between the finger front end on its west side and the frame processor on its
+east side, and the register port leaves it on the north edge. This guide tells
+you how to place it, feed it, clock it and time it. Every figure names the run
+that produced it. Unless a figure says otherwise it comes from run signoff_02,
+the whole sign-off run on the block built from commit d5cf5ed, which gave
+``SIGNOFF PASS``.
+
+Placing the block
+-----------------
+
+The abstract (``driftwood_demod.lef``) is a block of 2,685.425 um by
+1,685.890 um. Place it unrotated, so that its west edge faces the front end.
+The core lies about 10 um inside the outline on every side, and the pins sit on
+the outline itself.
+
+Every signal pin is a single rectangle on the edge named below. Positions are
+in um from the lower-left corner of the block, along the edge.
+
+===================================================  =====  =========  ======================
+ports                                                edge   layer      position (um)
+===================================================  =====  =========  ======================
+scan_in[6:0], scan_out[0], [2], [3], [5]             west   Metal3     y 168.4 to 176.8
+scan_en, test_mode                                   west   Metal3     y 205.4, 215.5
+scan_out[1], [4], [6]                                west   Metal3     y 434.7 to 436.4
+rst_n, clk                                           west   Metal3     y 447.3, 475.9
+west_data[63:0]                                      west   Metal3     y 775.7 to 828.7
+west_first, west_kind[1:0], west_ready, west_valid   west   Metal3     y 829.5 to 832.9
+scan_in[7], scan_out[7]                              west   Metal3     y 1,614.9, 1,664.5
+reg_wdata[31:0], reg_addr[7:0]                       north  Metal2     x 20.6 to 59.0
+reg_write, reg_req, reg_rst_n                        north  Metal2     x 58.1, 60.0, 62.9
+reg_clk, reg_ack                                     north  Metal2     x 71.5, 79.2
+reg_rdata[31:0]                                      north  Metal2     x 85.0 to 114.7
+east_data[31:0], east_valid, east_ready, east_last   east   Metal3     y 168.4 to 197.0
+VDD, VSS                                             face   TopMetal2  22 straps each
+===================================================  =====  =========  ======================
+
+The positions were read from the final DEF of run signoff_02, and ``make
+views`` checks that the abstract has the same pins with the same shapes. The
+functions of the ports are given in the interface guide.
+
+Supply
+------
+
+VDD and VSS are 22 straps each on TopMetal2, 2.2 um wide, running east to west
+from x = 10.08 um to x = 2,675.04 um. They alternate every 37.8 um, with the
+lowest VSS strap at y = 23.84 um to 26.04 um and the lowest VDD strap at
+y = 61.64 um to 63.84 um. Lay your own TopMetal2 straps onto every one of them.
+The supply is 1.2 V, and the timing corners use 1.08 V and 1.32 V.
+
+The specification allows a static IR drop of 3% on each rail, and that limit is
+shared between the block and the chip, because the drops add. The block's own
+drop was measured at the workload's power of 45.8 mW (typical corner) with
+every strap fed as an ideal supply.
+
+======  ======================  ================  ==========================
+rail    block's worst drop      share of the 3%   left for the chip's grid
+======  ======================  ================  ==========================
+VDD     1.00 mV (0.084%)        2.8%              2.916% (35.0 mV)
+VSS     0.95 mV (0.079%)        2.6%              2.921% (35.0 mV)
+======  ======================  ================  ==========================
+
+Your grid must therefore hold its own drop to the block's TopMetal2 straps
+within 2.916% of the supply on VDD and 2.921% on VSS. If you feed only some of
+the straps, the block's share grows, because its figure assumes all of them.
+
+Routing over the block
+----------------------
+
+The block's signals use Metal2 to Metal5. Its grid uses Metal1 rails, Metal5
+straps over the SRAMs, TopMetal1 straps running north to south and the
+TopMetal2 supply straps. No layer above the block is free. The abstract blocks
+Metal1 to TopMetal1 over the whole outline and leaves TopMetal2 open but for
+the supply pins. You can therefore route over the block only on TopMetal2,
+east to west, in the 35.6 um between neighbouring straps, which holds eight
+tracks at the layer's pitch of 4.0 um.
+
+Clocks and resets
+-----------------
+
+=========  =====  ===============================  ==========
+clock      edge   functional period                scan shift
+=========  =====  ===============================  ==========
+clk        west   8.695 ns (115 MHz)               40 ns
+reg_clk    north  20 ns (50 MHz)                   40 ns
+=========  =====  ===============================  ==========
+
+The two clocks are asynchronous. The block's constraints give the outside of
+every port path a budget, counted from the mean clock arrival at the block's
+own registers. Your neighbours' registers should therefore see their clock at
+that arrival, or the difference comes out of the budget.
+
+================================================  =======  ==========  ==========
+ports                                             clock    functional  scan shift
+================================================  =======  ==========  ==========
+west_valid, west_data, west_kind, west_first      clk      3.5 ns      10 ns
+west_ready                                        clk      3.5 ns      10 ns
+east_ready                                        clk      4.3 ns      10 ns
+east_valid, east_data, east_last                  clk      4.3 ns      10 ns
+reg_req, reg_write, reg_addr, reg_wdata           reg_clk  9 ns        10 ns
+reg_ack, reg_rdata                                reg_clk  9 ns        10 ns
+scan_in[6:0], scan_out[6:0], scan_en, test_mode   clk      3.5 ns      10 ns
+scan_in[7], scan_out[7]                           reg_clk  3.5 ns      10 ns
+================================================  =======  ==========  ==========
+
+The hold budget of every port is 0 ns. The inputs are timed with the drive of
+sg13g2_buf_4, and the outputs with a load of 10 fF, or 20 fF on the east
+stream.
+
+The arrivals below were measured with ``make record`` on the output of run
+signoff_02, one corner at a time with sign-off's parasitics and 5% OCV. They
+are the mean of early and late, and the skew is the spread over the sinks.
+
+==============================  =====  ======================  ======================
+sinks                           count  slow, mean and skew     fast, mean and skew
+==============================  =====  ======================  ======================
+clk registers                   7,088  2.306 ns, 0.232 ns      1.003 ns, 0.099 ns
+clk SRAM clock pins                14  0.970 ns, 0.048 ns      0.453 ns, 0.087 ns
+reg_clk registers                 122  0.411 ns, 0.009 ns      0.181 ns, 0.003 ns
+==============================  =====  ======================  ======================
+
+rst_n resets the core and reg_rst_n the register port. Both are asynchronous
+and active low, and each is released through a reset synchronizer in its own
+domain. At power-up, proceed as follows.
+
+1. Hold test_mode and scan_en at 0. They stay at 0 in operation.
+2. Start clk and reg_clk with rst_n and reg_rst_n held low. The clocks must
+   run during the reset, because the block opens its pass clock gates during
+   a core reset so that the units behind them are reset.
+3. Release rst_n after at least 8 clk cycles and 3 further reg_clk cycles,
+   and reg_rst_n after it. This is the sequence that the testbench runs.
+4. The register port takes an access from the second reg_clk edge after
+   reg_rst_n is released. The core is ready 16 clk cycles after its reset
+   synchronizer releases, and west_ready then rises, because CONTROL.enable
+   resets to 1. A core register access made earlier waits and is
+   acknowledged once the core is ready.
+
+A reset of one domain alone leaves the other running, so either reset can also
+be asserted and released on its own later. What each reset does at the ports
+is given in the interface guide's section Resets.
+
+For scan shift, set test_mode to 1, which bypasses both reset synchronizers,
+and scan_en to 1. Chain 7 (scan_in[7] to scan_out[7]) is clocked by reg_clk,
+chains 0 to 6 by clk.
+
+Views
+-----
+
+``make views`` writes each revision's views into a folder of its own, the base
+revision's into ``build/views/base/`` and the finger-lock revision's into
+``build/views/eco/``, and checks them against the routed block. Both folders
+hold the same files.
+
+=========================================  ====================================================
+file                                       use
+=========================================  ====================================================
+``driftwood_demod.lef``                    placement and routing of the chip
+``driftwood_demod.gds``                    the chip's GDS merge and its DRC, LVS and density
+``driftwood_demod_slow_1p08V_125C.lib``    setup in both modes at the slow corner
+``driftwood_demod_fast_1p32V_m40C.lib``    hold in both modes at the fast corner
+``driftwood_demod_typ_1p20V_25C.lib``      power and typical timing
+``driftwood_demod.v``                      flat timing of the chip and gate-level simulation
+``driftwood_demod.spef``                   parasitics of that netlist
+``driftwood_demod.func.sdc``               the block's own constraints in the functional mode
+``driftwood_demod.shift.sdc``              the block's own constraints in scan shift
+=========================================  ====================================================
+
+Use the slow model for setup and the fast one for hold. Each was written in a
+session of its own corner, so the fast model holds fast figures. The models
+already carry the block's 5% on-chip variation, so do not derate the
+block's instance again. They hold the functional arcs and the scan shift arcs,
+so the same model serves both modes. The one parasitics file is the layout
+flow's nominal extraction and serves every corner. For flat timing at the
+chip's sign-off, extract the block's wires afresh at each RC corner, as the
+block's own sign-off did.
+
+With the views of run signoff_02's layout, the checks of ``make views`` read
+the models' clk to east_valid time at 20 fF as 2.769 ns (slow), 1.766 ns
+(typical) and 1.195 ns (fast), and the minimum clk period as 6.655 ns, 4.268
+ns and 2.918 ns. The block's worst setup slack in run signoff_02 is +1.954 ns
+at the slow corner, on a reset recovery path, and its worst hold slack +0.082
+ns at the fast corner.
+
+Fill and density
+----------------
+
+The block is not filled. Its rows hold filler cells only, and its GDS carries
+no metal fill and no fill keep-out shapes. You fill the chip, the block's area
+included, and the density rules then run on the chip's merged GDS. That run
+needs the block's full GDS, not its abstract, because the density windows over
+the block see its own wires and SRAMs. The kit's density rules were not run on
+the block alone (run signoff_02), so its own density is unchecked.
+
+Fill inside the block is not in its parasitics or timing models. If your fill
+step places shapes over the block, time the block flat with that fill
+extracted. If you would rather keep fill out of it, draw the kit's fill
+keep-out layers over its outline in the chip and give the density run those
+shapes too. The windows over the block then rest on its own density, which is
+unchecked.
+
+Revisions
+---------
+
+The two revisions share the outline, the pins, the supply straps, the macros
+and the clock tree, and their views carry the same cell name.
+
+====================  ======================  ==============================================
+revision              views                   state
+====================  ======================  ==============================================
+driftwood_demod       ``build/views/base``    signed off in run signoff_02 (commit d5cf5ed),
+                                              ignores the lock bits
+driftwood_demod_eco   ``build/views/eco``     the finger-lock ECO on the routed base, uses
+                                              the lock bits
+====================  ======================  ==============================================
+
+Take the base revision until the front end's owner approves the lock flag.
+Because the outline, pins and straps are the same, you can then swap the
+folder without touching the chip's floorplan, grid or pin routing. With every
+lock bit set, the two revisions give the same output. The finger-lock revision
+must first have its own ``SIGNOFF PASS`` with the same limits, and ``make
+views-eco`` stops with a message while its layout does not exist.
