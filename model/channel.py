@@ -17,12 +17,19 @@ class Frame:
     """One frame as the front end delivers it.
 
     Chips are (..., 3, 96, 64) and estimates (..., 3, 96), indexed by finger,
-    symbol and chip, in 8-bit two's complement values.
+    symbol and chip, in 8-bit two's complement values. lock holds the lock
+    bit of every finger and symbol (..., 3, 96), 1 for locked, and is all 1
+    when it is not given.
     """
     chips_i: np.ndarray
     chips_q: np.ndarray
     estimate_i: np.ndarray
     estimate_q: np.ndarray
+    lock: np.ndarray = None
+
+    def __post_init__(self):
+        if self.lock is None:
+            self.lock = np.ones(np.shape(self.estimate_i), dtype=np.int64)
 
 
 @dataclass
@@ -116,11 +123,20 @@ def _byte(value):
     return int(value) & 0xFF
 
 
-def frame_beats(frame, lock=0b111):
-    """West beats of one frame as 68-bit values {0, first, kind, data}."""
+def frame_beats(frame, lock=None):
+    """West beats of one frame as 68-bit values {0, first, kind, data}.
+
+    The estimate beats carry the frame's lock bits, or lock, three bits, in
+    every estimate beat when it is given.
+    """
     beats = []
     for symbol in range(SYMBOLS):
-        data = lock << 48
+        if lock is None:
+            data = 0
+            for finger in range(FINGERS):
+                data |= (int(frame.lock[finger, symbol]) & 1) << (48 + finger)
+        else:
+            data = lock << 48
         for finger in range(FINGERS):
             data |= _byte(frame.estimate_i[finger, symbol]) << (16 * finger)
             data |= _byte(frame.estimate_q[finger, symbol]) << (16 * finger + 8)
@@ -148,6 +164,7 @@ def beats_frame(beats):
     chips_q = np.zeros_like(chips_i)
     estimate_i = np.zeros((FINGERS, SYMBOLS), dtype=np.int64)
     estimate_q = np.zeros_like(estimate_i)
+    lock = np.zeros_like(estimate_i)
     for position, value in enumerate(beats):
         symbol, offset = divmod(position, BEATS_PER_SYMBOL)
         kind = (value >> 64) & 3
@@ -159,6 +176,7 @@ def beats_frame(beats):
             for finger in range(FINGERS):
                 estimate_i[finger, symbol] = _signed_byte((data >> (16 * finger)) & 0xFF)
                 estimate_q[finger, symbol] = _signed_byte((data >> (16 * finger + 8)) & 0xFF)
+                lock[finger, symbol] = (data >> (48 + finger)) & 1
             continue
 
         finger, beat = divmod(offset - 1, CHIPS // 4)
@@ -166,4 +184,4 @@ def beats_frame(beats):
         for lane in range(4):
             chips_i[finger, symbol, 4 * beat + lane] = _signed_byte((data >> (16 * lane)) & 0xFF)
             chips_q[finger, symbol, 4 * beat + lane] = _signed_byte((data >> (16 * lane + 8)) & 0xFF)
-    return Frame(chips_i, chips_q, estimate_i, estimate_q)
+    return Frame(chips_i, chips_q, estimate_i, estimate_q, lock)

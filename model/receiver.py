@@ -70,6 +70,18 @@ def stored_estimate(sums):
     return sat(sums >> ESTIMATE_SHIFT, 8)
 
 
+def held_estimates(estimates, lock):
+    """Stored c (..., 96) of the finger-lock revision from the raw ones and the lock bits.
+
+    An unlocked symbol stores the stored value of the symbol before it, and
+    the value held before symbol 0 is 0.
+    """
+    position = np.where(lock == 1, np.arange(estimates.shape[-1]), -1)
+    last_locked = np.maximum.accumulate(position, axis=-1)
+    held = np.take_along_axis(estimates, np.maximum(last_locked, 0), axis=-1)
+    return np.where(last_locked >= 0, held, 0)
+
+
 def smooth(estimates):
     """h(n) over three symbols (..., 96), repeating the end symbols."""
     padded = np.concatenate([estimates[..., :1], estimates, estimates[..., -1:]], axis=-1)
@@ -338,8 +350,12 @@ class IterationTrace:
     decisions: np.ndarray = None
 
 
-def front_pass(frame, memories, first_iteration, trace=None):
-    """Weights, combiner, transform and demapper. Writes the LLR fields."""
+def front_pass(frame, memories, first_iteration, trace=None, finger_lock=False):
+    """Weights, combiner, transform and demapper. Writes the LLR fields.
+
+    finger_lock selects the finger-lock revision, which holds the stored
+    estimate of an unlocked finger and gives it weight 0 for the symbol.
+    """
     if first_iteration:
         weight_i = frame.estimate_i
         weight_q = frame.estimate_q
@@ -350,9 +366,19 @@ def front_pass(frame, memories, first_iteration, trace=None):
         sums_q = correlate(frame.chips_q, index, sign)
         estimate_i = stored_estimate(sums_i)
         estimate_q = stored_estimate(sums_q)
+        if finger_lock:
+            estimate_i = held_estimates(estimate_i, frame.lock)
+            estimate_q = held_estimates(estimate_q, frame.lock)
         weight_i = smooth(estimate_i)
         weight_q = smooth(estimate_q)
         step = IterationTrace(weight_i, weight_q, sums_i, sums_q, estimate_i, estimate_q)
+
+    # Mask the unlocked fingers
+    if finger_lock:
+        weight_i = np.where(frame.lock == 1, weight_i, 0)
+        weight_q = np.where(frame.lock == 1, weight_q, 0)
+        step.weight_i = weight_i
+        step.weight_q = weight_q
 
     combined = combine(frame.chips_i, frame.chips_q, weight_i, weight_q)
     llrs = demap(transform(combined))
@@ -363,18 +389,20 @@ def front_pass(frame, memories, first_iteration, trace=None):
         trace.append(step)
 
 
-def decode_frame(frame, memories=None, trace=None, iterations=ITERATIONS):
+def decode_frame(frame, memories=None, trace=None, iterations=ITERATIONS, finger_lock=False):
     """Run the iterations on one frame, or a batch of frames.
 
     Returns the decided information bits after every iteration
     (iterations, ..., 220). memories carries the memory contents from frame
     to frame, and trace, a list, receives an IterationTrace an iteration.
+    finger_lock selects the finger-lock revision, and without it the lock
+    bits are ignored, as in the base revision.
     """
     if memories is None:
         memories = Memories.empty(frame.estimate_i.shape[:-2])
     decided_by_iteration = []
     for iteration in range(iterations):
-        front_pass(frame, memories, iteration == 0, trace)
+        front_pass(frame, memories, iteration == 0, trace, finger_lock)
 
         result = decoder_pass(memories.llr, memories.extrinsic, iteration == 0)
         memories.extrinsic = result.extrinsic

@@ -1,14 +1,16 @@
 # Reference model checks
 
+
 import numpy as np
 import pytest
 
+import make_cases
 import receiver
-from channel import ChannelSettings, beats_frame, frame_beats, make_frame
-from receiver import (ITERATIONS, Memories, WidthError, decide, decision_words, decode_frame, decoder_pass,
-                      demap, front_pass, siso, transform)
-from turbo_code import (CODED_BITS, FIELD_USED, INFO_BITS, PI, POSITION_BIT, STEPS, WALSH, WORDS,
-                        coded_bit_index, rsc_encode, symbol_chips, trellis_words,
+from channel import ChannelSettings, Frame, beats_frame, frame_beats, make_frame
+from receiver import (ITERATIONS, Memories, WidthError, combine, decide, decided_symbols, decision_words,
+                      decode_frame, decoder_pass, demap, front_pass, siso, stored_estimate, transform)
+from turbo_code import (CODED_BITS, FIELD_USED, INFO_BITS, PI, POSITION_BIT, STEPS, SYMBOL_FIELD, SYMBOL_WORD,
+                        WALSH, WORDS, coded_bit_index, rsc_encode, symbol_chips, trellis_words,
                         walsh_index)
 
 
@@ -219,9 +221,28 @@ def test_last_iteration_writes_no_decisions(rng):
 def test_beats_round_trip(rng):
     info = rng.integers(0, 2, INFO_BITS)
     frame, _ = make_frame(info, ChannelSettings(ebn0_db=3.0), rng)
+    frame.lock = rng.integers(0, 2, (3, 96))
     copy = beats_frame(frame_beats(frame))
-    for name in ("chips_i", "chips_q", "estimate_i", "estimate_q"):
-        assert np.array_equal(getattr(copy, name), getattr(frame, name))
+    for name in ("chips_i", "chips_q", "estimate_i", "estimate_q", "lock"):
+        assert np.array_equal(getattr(copy, name), getattr(frame, name)), name
+
+
+def test_lock_bits_in_estimate_beats(rng):
+    info = rng.integers(0, 2, INFO_BITS)
+    frame, _ = make_frame(info, ChannelSettings(ebn0_db=3.0), rng)
+    assert np.all(frame.lock == 1)
+    frame.lock = rng.integers(0, 2, (3, 96))
+    beats = frame_beats(frame)
+    for symbol in range(96):
+        beat = beats[49 * symbol]
+        assert (beat >> 64) & 3 == 0
+        assert (beat >> 51) & 0x1FFF == 0
+        for finger in range(3):
+            assert (beat >> (48 + finger)) & 1 == frame.lock[finger, symbol]
+
+    # Send three fixed lock bits, as the front pass vectors do
+    fixed = frame_beats(frame, 0b101)
+    assert all((fixed[49 * symbol] >> 48) & 7 == 0b101 for symbol in range(96))
 
 
 @pytest.mark.parametrize("ebn0_db", [np.inf, 40.0, 6.0, 2.0, -2.0])
@@ -243,3 +264,167 @@ def test_widths_hold(rng, ebn0_db):
 def test_width_check_fires():
     with pytest.raises(WidthError):
         receiver.check_width("probe", np.array([1 << 17]), 18)
+
+
+# Finger-lock revision
+
+def random_frame(rng, lock=None):
+    """Frame of random chips and coarse estimates, locked unless lock is given."""
+    chips_i = rng.integers(-40, 41, (3, 96, 64))
+    chips_q = rng.integers(-40, 41, (3, 96, 64))
+    estimate_i = rng.integers(-127, 128, (3, 96))
+    estimate_q = rng.integers(-127, 128, (3, 96))
+    return Frame(chips_i, chips_q, estimate_i, estimate_q, lock)
+
+
+def later_pass(frame, decisions, finger_lock):
+    """Trace of a front pass of iterations 2 to 6 under the given decision bits."""
+    memories = Memories.empty()
+    memories.decisions = decisions
+    trace = []
+    front_pass(frame, memories, False, trace, finger_lock)
+    return trace[0], memories
+
+
+def dr15_frame(rng):
+    """Frame and decision bits with the DR-15 correlations on finger 1, lock clear on symbol 41."""
+    decisions = trellis_words(rng.integers(0, 2, INFO_BITS))
+    index, sign = decided_symbols(decisions)
+    lock = np.ones((3, 96), dtype=np.int64)
+    lock[1, 41] = 0
+    frame = random_frame(rng, lock)
+    for symbol, target in make_cases.DR15_SUMS.items():
+        reference = sign[symbol] * WALSH[index[symbol]]
+        frame.chips_i[1, symbol] = make_cases.force_sum(frame.chips_i[1, symbol], reference, target)
+        frame.chips_q[1, symbol] = make_cases.force_sum(frame.chips_q[1, symbol], reference, target)
+    return frame, decisions
+
+
+def test_lock_dr15_numbers(rng):
+    frame, decisions = dr15_frame(rng)
+    step, _ = later_pass(frame, decisions, True)
+    for sums, stored, weight in ((step.sums_i, step.estimate_i, step.weight_i),
+                                 (step.sums_q, step.estimate_q, step.weight_q)):
+        print(f"raw {stored_estimate(sums[1, 39:44]).tolist()}, stored {stored[1, 39:44].tolist()}, "
+              f"weights {weight[1, 39:44].tolist()}")
+        assert stored_estimate(sums[1, 39:44]).tolist() == [20, 20, -127, 20, 20]
+        assert stored[1, 39:44].tolist() == [20, 20, 20, 20, 20]
+        assert weight[1, 40] == 20 and weight[1, 42] == 20
+        assert weight[1, 41] == 0
+
+    # The base smooths the raw -127 into its neighbours
+    step, _ = later_pass(frame, decisions, False)
+    for weight in (step.weight_i, step.weight_q):
+        assert weight[1, 40] == -17 and weight[1, 42] == -17
+        assert weight[1, 41] == -54
+
+
+def test_lock_flawed_rule_is_caught(rng, monkeypatch):
+    frame, decisions = dr15_frame(rng)
+    monkeypatch.setattr(receiver, "held_estimates", make_cases.flawed_estimates)
+    step, _ = later_pass(frame, decisions, True)
+    assert step.estimate_i[1, 41] == -127
+    assert step.weight_i[1, 40] == -17 and step.weight_i[1, 42] == -17
+    assert step.weight_i[1, 41] == 0
+
+
+def test_lock_edges(rng):
+    lock = np.ones((3, 96), dtype=np.int64)
+    lock[0, 0] = lock[1, 0] = lock[1, 95] = lock[2, 95] = 0
+    frame = random_frame(rng, lock)
+    decisions = trellis_words(rng.integers(0, 2, INFO_BITS))
+    step, _ = later_pass(frame, decisions, True)
+    for sums, stored, weight in ((step.sums_i, step.estimate_i, step.weight_i),
+                                 (step.sums_q, step.estimate_q, step.weight_q)):
+        raw = stored_estimate(sums)
+        print(f"raw c(0) {raw[:, 0].tolist()}, c(94) {raw[:, 94].tolist()}, c(95) {raw[:, 95].tolist()}")
+        for finger in (0, 1):
+            assert raw[finger, 0] != 0
+            assert stored[finger, 0] == 0
+            assert weight[finger, 0] == 0
+            assert weight[finger, 1] == (2 * stored[finger, 1] + stored[finger, 2]) >> 2
+        for finger in (1, 2):
+            assert raw[finger, 95] != raw[finger, 94]
+            assert stored[finger, 95] == stored[finger, 94] == raw[finger, 94]
+            assert weight[finger, 95] == 0
+            assert weight[finger, 94] == (stored[finger, 93] + 3 * stored[finger, 94]) >> 2
+        assert np.array_equal(stored[:, 1:95], raw[:, 1:95])
+        assert np.array_equal(stored[2, :95], raw[2, :95]) and np.array_equal(stored[0, 1:], raw[0, 1:])
+
+
+def test_lock_hold_chains(rng):
+    lock = np.ones((3, 96), dtype=np.int64)
+    lock[2, 0:3] = 0
+    lock[2, 50:54] = 0
+    frame = random_frame(rng, lock)
+    decisions = trellis_words(rng.integers(0, 2, INFO_BITS))
+    step, _ = later_pass(frame, decisions, True)
+    raw = stored_estimate(step.sums_i[2])
+    stored = step.estimate_i[2]
+    assert stored[0:3].tolist() == [0, 0, 0]
+    assert stored[50:54].tolist() == [raw[49]] * 4
+    assert raw[49] not in (raw[50], raw[51], raw[52], raw[53])
+    assert step.weight_i[2, 49] == (raw[48] + 3 * raw[49]) >> 2
+    assert step.weight_i[2, 54] == (raw[49] + 2 * raw[54] + raw[55]) >> 2
+
+
+def test_finger_unlocked_everywhere(rng):
+    info = rng.integers(0, 2, INFO_BITS)
+    frame, _ = make_frame(info, ChannelSettings(ebn0_db=6.0), rng)
+    frame.lock[2] = 0
+    trace = []
+    decided = decode_frame(frame, trace=trace, finger_lock=True)
+    print(f"bit errors by iteration {(decided != info).sum(axis=-1).tolist()}")
+    for iteration, step in enumerate(trace):
+        assert not step.weight_i[2].any() and not step.weight_q[2].any(), f"iteration {iteration + 1}"
+        assert step.weight_i[:2].any()
+        if iteration > 0:
+            assert not step.estimate_i[2].any() and not step.estimate_q[2].any(), f"iteration {iteration + 1}"
+            assert stored_estimate(step.sums_i[2]).any()
+
+
+def test_all_fingers_unlocked_on_one_symbol(rng):
+    info = rng.integers(0, 2, INFO_BITS)
+    frame, _ = make_frame(info, ChannelSettings(ebn0_db=40.0), rng)
+    frame.lock[:, 57] = 0
+    trace = []
+    decided = decode_frame(frame, trace=trace, finger_lock=True)
+    fields = (SYMBOL_WORD[57], SYMBOL_FIELD[57])
+    for iteration, step in enumerate(trace):
+        combined = combine(frame.chips_i, frame.chips_q, step.weight_i, step.weight_q)
+        assert not combined[57].any() and combined[56].any(), f"iteration {iteration + 1}"
+        assert not transform(combined[57]).any()
+        assert not step.llr[fields].any(), f"iteration {iteration + 1}"
+        assert step.llr[SYMBOL_WORD[56], SYMBOL_FIELD[56]].all()
+
+    # The decoder carries on over the seven erasures
+    assert np.array_equal(decided[-1], info)
+
+
+def test_every_lock_bit_set_equals_base(rng):
+    info = rng.integers(0, 2, (6, INFO_BITS))
+    frame, _ = make_frame(info, ChannelSettings(ebn0_db=4.3), rng)
+    traces = ([], [])
+    decided = [decode_frame(frame, trace=trace, finger_lock=finger_lock)
+               for trace, finger_lock in zip(traces, (False, True))]
+    print(f"bit errors by iteration {(decided[0] != info).sum(axis=-1).T.tolist()}")
+    assert np.array_equal(decided[0], decided[1])
+    for base, locked in zip(*traces):
+        for name in ("weight_i", "weight_q", "sums_i", "sums_q", "estimate_i", "estimate_q", "llr",
+                     "extrinsic"):
+            assert np.array_equal(getattr(base, name), getattr(locked, name)), name
+
+
+def case_files(directory):
+    return sorted(path.relative_to(directory) for path in directory.rglob("*") if path.is_file())
+
+
+@pytest.mark.parametrize("name", list(make_cases.CASES))
+def test_case_reproduced(name, tmp_path):
+    """Every file of the case folder, written again into a scratch folder, must be identical."""
+    make_cases.make_case(name, **make_cases.CASES[name], output=tmp_path)
+    committed = make_cases.CASES_DIRECTORY / name
+    written = tmp_path / name
+    assert case_files(written) == case_files(committed)
+    for path in case_files(committed):
+        assert (written / path).read_bytes() == (committed / path).read_bytes(), str(path)
