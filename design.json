@@ -64,14 +64,13 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=east_stall",
-      "+test=opposite",
-      "+test=clean",
-      "+test=noisy",
-      "+test=marginal",
+      "+test=case +case=opposite,clean,noisy,marginal",
       "+test=core_reset",
       "+test=port_reset",
       "+test=registers",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=test_mode",
+      "+test=case +case=lock_random"
     ],
     "timescale": "1ns/1ps"
   },

@@ -122,7 +122,8 @@ The register port is a four-phase handshake, sampled on reg_clk.
 
 1. You set reg_write, reg_addr and, for a write, reg_wdata, and raise reg_req.
 2. The block raises reg_ack when the access is done. For a read, reg_rdata is
-   valid while reg_ack is high.
+   valid while reg_ack is high. For a write, reg_rdata is 0 while reg_ack is
+   high, at every address.
 3. You lower reg_req. reg_write, reg_addr and reg_wdata must stay stable until
    then.
 4. The block lowers reg_ack. You may raise reg_req again after that.
@@ -180,11 +181,11 @@ A reset of either domain alone leaves the other domain running.
 ================================  =====================================================================
 event                             outcome
 ================================  =====================================================================
-rst_n low                         west_ready, east_valid and reg_ack of core accesses go low at once.
-                                  Every core register returns to its reset value, and the frames taken
-                                  so far are dropped. The local registers keep their values. A core
-                                  access that has not been acknowledged waits, and is carried out and
-                                  acknowledged after the core reset ends.
+rst_n low                         west_ready and east_valid go low at once. Every core register returns
+                                  to its reset value, and the frames taken so far are dropped. The local
+                                  registers keep their values. A core access that has not been
+                                  acknowledged waits, and is carried out and acknowledged after the core
+                                  reset ends. reg_ack of a core access is taken back as given below.
 rst_n released                    The core is ready 16 core cycles after its reset synchronizer
                                   releases. west_ready rises once it is ready and CONTROL.enable is 1,
                                   and the first beat taken must have west_first high.
@@ -197,3 +198,19 @@ reg_rst_n released                The port takes a new access from the second re
 An access abandoned by reg_rst_n takes effect in the core once or not at all,
 never in part and never twice. A core access that rst_n interrupts is carried
 out after the core reset ends, and only that result is acknowledged.
+
+If rst_n falls while reg_ack is high for a core register, reg_ack falls at
+once, with no edge of reg_clk. The register port takes rst_n through a reset
+synchronizer of its own on reg_clk, which asserts as rst_n falls and clears the
+acknowledge. reg_ack of a local register is not affected. What happens next
+depends on reg_req:
+
+- If you lower reg_req while rst_n is still low, the access ends there and is
+  not carried out again.
+- If you hold reg_req high, the access is carried out a second time once the
+  core is ready, and reg_ack rises again with that result. A write then takes
+  effect again after the reset, and a read returns the value after the reset.
+- Do not lower reg_req after rst_n has risen and before reg_ack has risen
+  again. In that window the register port can raise reg_ack once more after
+  reg_req has fallen, or answer your next access, local or core, with the
+  result of this one.

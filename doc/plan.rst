@@ -447,9 +447,10 @@ domain is reset alone.
   reset that came before the acknowledge.
 - reg_ack rises for a core register only on the acknowledge of the sending
   that is outstanding. The port also takes rst_n through a reset synchronizer
-  of its own on reg_clk, which clears its core acknowledge at once and makes
-  it ignore an acknowledge of any sending made before the core reset. The
-  ready flag alone would arrive two reg_clk edges too late for that.
+  of its own on reg_clk, which makes it ignore an acknowledge of any sending
+  made before the core reset and takes reg_ack back as the interface guide's
+  section Resets gives it. The ready flag alone would arrive two reg_clk edges
+  too late for that.
 
 test_mode is 0 in the functional mode and 1 in scan shift. It bypasses both
 reset synchronizers, so that the reset pins control the flops during scan, and

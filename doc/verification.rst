@@ -35,6 +35,9 @@ plusargs. Its command is given in ``tools/README.rst``.
 plusarg         meaning
 ==============  =============================================================
 +test=NAME      the run, one of the names in the table of runs below
++case=NAMES     for +test=case, the cases to play, separated by commas
++expected=FILE  for +test=case, the file of east words in each case folder,
+                expected.hex by default
 +seed=N         seed of the bench's own random generator, 1 by default
 +period_ns=P    clk period in ns, 8.695 by default
 ==============  =============================================================
@@ -51,36 +54,59 @@ The sign-off configuration lists these runs::
     +test=backpressure +seed=1
     +test=backpressure +seed=2
     +test=east_stall
-    +test=opposite
-    +test=clean
-    +test=noisy
-    +test=marginal
+    +test=case +case=opposite,clean,noisy,marginal
     +test=core_reset
     +test=port_reset
     +test=registers
     +test=protocol
+    +test=test_mode
+    +test=case +case=lock_random
+
+Sign-off allows twelve runs. The first ten are the base revision's own, and
+the last plays a lock-bit case against the base revision's words, which ignore
+the lock bits. One slot is left free.
 
 Test cases
 ----------
 
 The bench reads the model's cases from ``tests/cases/NAME/beats.hex`` and
-``expected.hex`` with ``$readmemh``. A beat line holds 17 hex digits, with the
-first flag in bit 66 and the kind in bits 65 to 64, and an expected line holds
-one 32-bit east word, seven a frame. Before a test starts, the bench checks that
-the files hold whole frames of 4,704 beats, seven words a frame, the beat order
-of the interface guide, and zeros in bits 31 to 28 of every seventh word. A
-missing or short file fails the run.
+``expected.hex`` (or the file that +expected names) with ``$readmemh``. A beat
+line holds 17 hex digits, with the first flag in bit 66 and the kind in bits 65
+to 64, and an expected line holds one 32-bit east word, seven a frame. Before a
+test starts, the bench checks that the files hold whole frames of 4,704 beats,
+seven words a frame, the beat order of the interface guide, and zeros in bits
+31 to 28 of every seventh word. A missing or short file fails the run.
 
 ============  ======  ====================================================
 case          frames  use
 ============  ======  ====================================================
-workload      4       moderate SNR, used by every run but the four below
+workload      4       moderate SNR, used by every run but the ones below
 opposite      2       the second frame carries the complement of the first
 clean         1       very high SNR, saturated LLRs
 noisy         1       low SNR, bit errors after the first iteration only
 marginal      2       lower SNR, with errors left in, so that a change of
-                      any LLR in any iteration shows in the words
+                      any LLR in any iteration shows in the words, also in
+                      the test_mode run
+lock_random   3       random lock bits, expected.hex for the base revision
+                      and expected_lock.hex for the finger-lock revision
 ============  ======  ====================================================
+
+The other lock-bit cases (lock_dr15, lock_edges, lock_finger, lock_symbol)
+belong to the finger-lock revision's bench.
+
+The case run
+~~~~~~~~~~~~
+
+``+test=case`` plays each case that +case names, in turn. For each case it
+resets both domains, sends every frame back to back at full rate with
+east_ready held high, and compares every east word with the case's expected
+file, so the checks of every run (the latency limit among them) apply. The
+first word that differs fails the run with the case, the frame and the word::
+
+    BENCH FAIL at 526981.9 ns, cycle 60600: case marginal frame 1 word 3 is de0536f2, expected de0536e2
+
+A +case that is missing or holds an empty name fails the run, and so does a
+case whose files are missing.
 
 Clocks, resets and stimulus
 ---------------------------
@@ -89,10 +115,10 @@ clk runs at +period_ns and reg_clk at 20 ns, started 3.1 ns late so that the
 edges of the two clocks do not line up. Both resets start high and fall at 1 ns.
 A falling edge alone does not clear every random start state, because a reset
 synchronizer can start at 0, so that its output never falls. The block opens
-its pass clocks during core reset for that reason, and the clean run passes
-from 40 random starts in each simulator.
+its pass clocks during core reset for that reason, and the clean case passed
+from 40 random starts in each simulator, when it was a run of its own.
 rst_n is released after 8 clk cycles and reg_rst_n after 3 further reg_clk
-cycles. test_mode, scan_en and scan_in are held at 0.
+cycles. test_mode, scan_en and scan_in are held at 0 in every run but test_mode.
 
 The bench drives every input on a falling edge of its clock and samples on the
 rising edge. In Verilator a value that a task assigns on a rising edge reaches
@@ -127,9 +153,11 @@ four-phase order                           reg_ack rises only after reg_req was 
                                            reg_req fell (a core reset may drop a core acknowledge)
 known values                               west_ready, east_valid, reg_ack, offered east words and read
                                            data carry no unknown bits after reset
+write acknowledge                          reg_rdata is 0 in every reg_clk cycle in which reg_ack is high
+                                           for a write
 latency limit                              every frame sent at full rate with east_ready high ends at most
-                                           40,000 cycles after its first beat (all runs but backpressure
-                                           and east_stall)
+                                           40,000 cycles after its first beat (all runs but backpressure,
+                                           east_stall and test_mode)
 watchdog                                   every run has a clk cycle limit, and every wait has a time-out
 =========================================  ===============================================================
 
@@ -139,33 +167,39 @@ from the beats and words it sees, and compares register reads with it.
 Runs
 ----
 
-The cycle counts and times below were measured in Verilator on the RTL, one
-run at a time, at a frame latency of 30,902 cycles. The backpressure row gives
-each of its two runs, and the total counts both. The build takes about a minute
-and is not included.
+The cycle counts and times below are those of the bench-only sign-off run on
+the working tree of 2026-12-21 (Verilator on the RTL, one run at a time, on a
+machine shared with other jobs), at a frame latency of 30,902 cycles. The
+backpressure row gives each of its two runs, and the total counts both. Sign-off
+adds up 4.7 s of simulation for that run. The build takes under half a minute
+on four threads and is not included.
 
-==========================  ==============================================================  ==========  =======  ======
-run                         what it checks                                                  finding     cycles   time
-==========================  ==============================================================  ==========  =======  ======
-workload                    four frames back to back at full rate with east_ready high,     DR-1, DR-7  120,500  0.7 s
+==========================  ==============================================================  ================  =========  ======
+run                         what it checks                                                  finding           cycles     time
+==========================  ==============================================================  ================  =========  ======
+workload                    four frames back to back at full rate with east_ready high,     DR-1, DR-7        120,500    0.6 s
                             every word, the latency and interval limits, FRAME_COUNT,
                             ERROR_COUNT and LAST_LATENCY, and both figures
-backpressure (seeds 1, 2)   two frames with random gaps on west_valid (35 % of cycles,                  66,400   0.4 s
+backpressure (seeds 1, 2)   two frames with random gaps on west_valid (35 % of cycles,                        66,400     0.3 s
                             also in mid-symbol), east_ready random with bursts low of 20
                             to 320 cycles, and random register accesses throughout
-east_stall                  east_ready low until 32,000 cycles after the first word is      DR-5        89,300   0.5 s
+east_stall                  east_ready low until 32,000 cycles after the first word is      DR-5              89,300     0.3 s
                             offered, the second frame taken during the stall, then every
                             word of both frames
-opposite                    two back-to-back frames of opposite data                        DR-4        60,900   0.4 s
-clean                       one converging frame with saturated LLRs                        DR-3        31,100   0.2 s
-noisy                       one low-SNR frame, bit-exact after six iterations               DR-1        31,100   0.2 s
-marginal                    two frames whose decisions change in every iteration            DR-1        60,900   0.3 s
-core_reset                  see below                                                       DR-6        43,800   0.3 s
-port_reset                  see below                                                       DR-6        60,900   0.4 s
-registers                   see below                                                                   97,000   0.5 s
-protocol                    see below                                                                   99,400   0.6 s
-total                                                                                                   827,700  5.1 s
-==========================  ==============================================================  ==========  =======  ======
+case (four cases)           opposite, clean, noisy and marginal in turn, each after a       DR-1, DR-3, DR-4  183,500    0.6 s
+                            reset of both domains: two back-to-back frames of opposite
+                            data, one converging frame with saturated LLRs, one low-SNR
+                            frame bit-exact after six iterations, two frames whose
+                            decisions change in every iteration
+core_reset                  see below                                                       DR-6              44,100     0.3 s
+port_reset                  see below                                                       DR-6              60,900     0.4 s
+registers                   see below                                                                         97,000     0.7 s
+protocol                    see below                                                                         99,400     0.4 s
+test_mode                   see below                                                                         125,400    0.7 s
+case (lock_random)          three frames with random lock bits, against the base                              90,600     0.5 s
+                            revision's words
+total                                                                                                         1,043,500  5.0 s
+==========================  ==============================================================  ================  =========  ======
 
 The workload run prints two figures. ``FIGURE frame_latency_cycles`` is the
 worst frame's count of clk cycles from its first beat transferred to its last
@@ -186,6 +220,12 @@ reset it reads ID and writes SCRATCH. It releases rst_n together with a CONTROL
 read, which must return 1, checks every core register for its reset value, and
 decodes the next frame bit-exact with FRAME_COUNT at 1 and LAST_LATENCY
 matching.
+
+Last, it writes 0 to CONTROL and asserts rst_n while reg_ack of the write is
+high, and holds reg_req high through the reset. reg_ack must be low 10 ps after
+rst_n falls and rise again after the reset ends, because the port carries the
+write out a second time. CONTROL must then read 0, not its reset value, and
+west_ready must stay low for 200 cycles until CONTROL.enable is set again.
 
 port_reset
 ~~~~~~~~~~
@@ -228,17 +268,64 @@ sends 2,000 beats of a frame and restarts it with west_first, which must count
 one error, and the restarted frame must decode bit-exact. Finally it sends
 65,539 erroneous beats, and ERROR_COUNT must read 65,535.
 
+test_mode
+~~~~~~~~~
+
+The plan's section Clocks, resets and modes gives test_mode two effects: it
+bypasses the reset synchronizers, and it holds every SRAM enable low. The run
+checks both at the ports, in three parts. It changes test_mode only on a
+falling edge of clk, and takes scan_en high only while both resets are low,
+because in the final netlist scan_en selects the scan path of every flop, and
+a shift with the resets high would scramble the state that the run goes on to
+check.
+
+1. Reset release. The run asserts both resets and releases rst_n, counting clk
+   edges until west_ready rises, then releases reg_rst_n together with an ID
+   read, counting reg_clk edges until reg_ack rises. It does this with
+   test_mode low, then with test_mode high, and again with test_mode high after
+   1,000 cycles of shift (scan_en high, random scan_in) with both resets low.
+   With test_mode high both counts must be exactly two edges shorter (19
+   against 21 clk edges, 4 against 6 reg_clk edges), because each
+   synchronizer releases on the second edge of its clock. CONTROL and SCRATCH
+   must then answer with test_mode high.
+2. Extrinsic memory. The run sends workload frame 0 and raises test_mode when
+   west_ready rises again, which the interface guide ties to the end of the
+   last front pass, so the last decoder pass has just begun. It lowers
+   test_mode when the first east word is offered. In between no memory is
+   written or read. The extrinsics of the fifth iteration therefore stay in
+   the memory, and words 2 to 6 must equal the expected words, because the
+   model decides this frame without error from the fifth iteration on. Word 0
+   is decided in the last decision pass from reads that test_mode held off,
+   so it comes from the one read word that the macro holds, and it must be
+   all zeros or all ones. Word 1 holds the boundary and is not judged.
+3. Chip banks and estimates. The run stalls the east side under marginal
+   frame 0 until its decision pass waits, raises test_mode, and sends marginal
+   frame 1, which is taken but not stored. It lowers test_mode once the frame
+   is taken, and releases the east side. Frame 0 must complete bit-exact, and
+   frame 1 must decode to frame 0's words, from frame 0's chips and estimates.
+   A last frame 1 in functional mode must decode bit-exact.
+
+reset_window
+~~~~~~~~~~~~
+
+This run is not in the sign-off list, because the frozen register port fails
+it. For each delay from 0 to 20 reg_clk cycles, it acknowledges a CONTROL read,
+asserts rst_n while reg_ack is high, holds reg_req through the reset, lowers it
+that many cycles after rst_n rises (sooner if reg_ack rises again), and then
+reads ID, which must return 0x4457_0100. See the open findings below.
+
 Review findings
 ---------------
 
 ========  ===============================================================================
 finding   coverage
 ========  ===============================================================================
-DR-1      noisy and marginal compare the final words, which iterations 2 to 6 change,
-          and workload measures the latency
-DR-3      clean compares a converging frame with saturated LLRs
-DR-4      opposite sends back-to-back frames of opposite data, and every run's first
-          frame decodes from random memory contents in gate-level simulation
+DR-1      the case run's noisy and marginal cases compare the final words, which
+          iterations 2 to 6 change, and workload measures the latency
+DR-3      the case run's clean case compares a converging frame with saturated LLRs
+DR-4      the case run's opposite case sends back-to-back frames of opposite data, and
+          every run's first frame decodes from random memory contents in gate-level
+          simulation
 DR-5      east_stall holds east_ready low for longer than a frame
 DR-6      core_reset and port_reset, each reset alone, in mid-frame and during an access,
           with an access in the first cycle after the reset ends
@@ -256,22 +343,38 @@ How the bench reads the interface guide
 
 Where the interface guide leaves room, the bench takes the reading below.
 
-================================================  =============================================================
-text                                              reading
-================================================  =============================================================
-rst_n low, "reg_ack of core accesses go low at    reg_ack of a core access is low 10 ps after rst_n falls
-once"
-"ready 16 core cycles after its reset             west_ready is low at the first 15 clk edges after rst_n is
-synchronizer releases"                            released
-west_first high on a chip beat in mid-frame       one error, as for a chip beat with west_first high at any
-                                                  time (the bench never sends this beat)
-STATUS.busy, "a frame is taken"                   read only when no frame is partly received
-an access abandoned by reg_rst_n                  it never takes effect after a later access
-"Register accesses never stall or change the      a frame with port resets and register accesses has the same
-streams"                                          latency, within 4 cycles, as an undisturbed one
-LAST_LATENCY                                      within 4 cycles of the bench's count, because the guide does
-                                                  not fix the counted edges
-================================================  =============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - text
+     - reading
+   * - reg_ack of a core register "falls at once, with no edge of reg_clk" as
+       rst_n falls
+     - reg_ack is low 10 ps after rst_n falls
+   * - write acknowledge, "reg_rdata is 0 while reg_ack is high"
+     - checked in every reg_clk cycle in which reg_ack is high and reg_write is 1
+   * - test_mode "bypasses both reset synchronizers" (plan)
+     - west_ready rises two clk edges, and a local access begun with the release
+       of reg_rst_n is acknowledged two reg_clk edges, sooner than with test_mode
+       low
+   * - test_mode "holds every SRAM enable low" (plan)
+     - no beat taken is stored, no pass writes a memory, and a read returns the
+       word that the macro last read
+   * - "ready 16 core cycles after its reset synchronizer releases"
+     - west_ready is low at the first 15 clk edges after rst_n is released
+   * - west_first high on a chip beat in mid-frame
+     - one error, as for a chip beat with west_first high at any time (the bench
+       never sends this beat)
+   * - STATUS.busy, "a frame is taken"
+     - read only when no frame is partly received
+   * - an access abandoned by reg_rst_n
+     - it never takes effect after a later access
+   * - "Register accesses never stall or change the streams"
+     - a frame with port resets and register accesses has the same latency,
+       within 4 cycles, as an undisturbed one
+   * - LAST_LATENCY
+     - within 4 cycles of the bench's count, because the guide does not fix the
+       counted edges
 
 Not checked
 -----------
@@ -281,6 +384,56 @@ cycle as a new error, because the crossing gives the bench no control of that
 cycle. It does not wrap FRAME_COUNT, which would take 65,536 frames. The lock
 bits of the estimate beat belong to the finger-lock revision, and the scan ports
 have their own shift simulation.
+
+The test_mode run leaves three things unchecked.
+
+- The test-mode hold of the channel LLR and forward metric memories. Their
+  contents reach the ports only through a later pass that writes the
+  extrinsics or the decisions. Showing a write that test_mode held off would
+  need test_mode to fall at a boundary between two passes that no port marks,
+  such as the end of a decision pass before the next front pass. A copy of the
+  RTL without the hold on either memory passes the test_mode run.
+- A shift with both resets high, as a tester shifts. In the RTL, scan_en only
+  opens the pass clocks, while in the final netlist it scrambles every flop, so
+  no port result is the same in both. The scan shift simulation covers the
+  chains.
+- The register port's own rst_n synchronizer when test_mode only stops its
+  bypass. It releases two reg_clk edges later than the bypass would, but no
+  core access can be sent before the core-ready flag has passed the port's
+  two stages, 16 core cycles after the core's release. A copy of the RTL with
+  that synchronizer's test_mode tied low passes the run. Tied so that it holds
+  the port in reset, it fails (CONTROL is never acknowledged).
+
+The bench has no monitor of the pass clocks, because it may not reach inside
+dut. A pass clock that runs while its pass is idle changes no port. The decoder
+holds its parity and tail decisions, and the re-encoder its counters and
+output word, under enables that only the running pass raises, and the
+registers that run freely, such as the decoder's metrics and pipeline, are
+reloaded before the next pass uses them. The cost is power only. A copy of the
+RTL with the test enable of all three clock gates inverted, so that every pass
+clock runs in operation, passes every run, and its logs of the workload,
+registers and test_mode runs match the RTL's line for line.
+
+Open findings
+-------------
+
+A core access whose acknowledge rst_n took back is sent again once the core is
+ready, while the master holds reg_req. If reg_req falls after that second
+sending but before its acknowledge, the register port stays in its core state
+with the access it holds. The acknowledge then completes the master's next
+request, local or core, with the first access's result, and that request is
+never carried out. If reg_req falls one cycle before the acknowledge, the port
+raises reg_ack once after reg_req fell. The run reset_window shows both. On the
+frozen RTL it fails at its first such point::
+
+    BENCH FAIL at 14333.1 ns, cycle 1648: ID reads 00000001 after reg_req fell 9 reg_clk cycles after rst_n rose
+
+A copy of the run that only prints its failures found the stale result at
+delays of 9 to 12 reg_clk cycles and at 14, where reg_ack also rose once after
+reg_req fell. Delays of 0 to 8 and 13 pass, and that copy stopped at 14 on the
+port checker. The interface guide therefore asks the master not to lower
+reg_req in that window. Lifting that rule needs a change of the register port,
+which the RTL freeze allows on this failing run.
 
 Scan shift and control outputs after reset
 ------------------------------------------
@@ -367,17 +520,127 @@ east_valid is then unknown at every clk cycle in reset, and the run fails with
 Mutants and coverage
 --------------------
 
-The sign-off command draws its mutants from the RTL and runs all twelve bench
-runs on each. In run signoff_02 the bench caught 27 of 30 mutants over all
-modules and 19 of 20 in control logic, against bars of 26 and 14, and a second
-draw (``--seed 2``) caught 27 of 30 and 20 of 20. The runs reach 99.5% of the
-RTL's lines and 99.2% of its branches.
+The sign-off command draws its mutants from the RTL and runs all eleven bench
+runs on each. The figures below come from the bench-only sign-off run with the
+default draw and the one with ``--seed 2``, both on the working tree of
+2026-12-21 (``--only design,bench,coverage,mutants``). The bars are 26 of 30
+over all modules and 14 of 20 in control logic, and 90% of lines and branches.
 
-The survivors are these. A mutant that sends the register port to its idle
-state, in place of its core state, after a core reset took an acknowledge
-back resends the access two cycles later, which no port shows. An inverted
-test enable on a pass clock gate keeps the clock running in operation, which
-costs power only. The SRAM wrappers' test-mode hold and the reset
-synchronizers' test-mode bypass act only with test_mode at 1, which no bench
-run sets, and the read data of a write acknowledge, which the interface guide
-leaves open, is not checked.
+====================  ===========================  ==============  ======  ========
+draw                  all modules                  control logic   lines   branches
+====================  ===========================  ==============  ======  ========
+default               28 of 30 (1 proved           20 of 20        99.5%   99.4%
+                      equivalent and redrawn)
+``--seed 2``          29 of 30 (1 set aside and    20 of 20        99.5%   99.4%
+                      redrawn)
+====================  ===========================  ==============  ======  ========
+
+Run signoff_02 had caught 27 of 30 and 19 of 20 with the default draw, and 27
+of 30 and 20 of 20 with ``--seed 2``. The mutants that survived there are now
+answered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - draw
+     - answer
+   * - extrinsic memory, ``~test_mode`` stuck at 0 in port A's enable
+     - both
+     - caught by test_mode (word 0 not one held bit)
+   * - extrinsic memory, the same in port B's enable
+     - both
+     - caught by test_mode (word 2 wrong)
+   * - core reset synchronizer, reset_n_in stuck at 0 in its test-mode bypass
+     - seed 2
+     - caught by test_mode (west_ready never rises)
+   * - register port, a constant bit of a local write acknowledge's read data
+       inverted
+     - seed 2
+     - caught by core_reset (write acknowledge check)
+   * - register port, its done state sends the port to idle in place of its
+       core state after a core reset (line 157)
+     - default
+     - survives, equivalent at the ports (below)
+   * - decoder clock gate, test enable inverted
+     - default
+     - survives, power only (below)
+   * - re-encoder clock gate, test enable inverted
+     - seed 2
+     - survives, power only (below)
+
+The register-port mutant changes nothing at any port or register. After a
+core reset has taken back an acknowledge while reg_req is high, the port goes
+through its idle and lookup states to its core state, two reg_clk cycles later
+than the RTL, and captures the same address and data, which the master holds
+stable. Either way it then waits in its core state until the core-ready flag
+returns, which takes at least 16 core cycles after the core's reset
+synchronizer releases plus two port stages, so the access is sent on the same
+edge. A sending that the RTL makes in the first edge of the reset, before the
+flag has fallen at the port, is cleared when the flag falls, and the core
+ignores it while it is not ready. A scratch bench compared reg_ack, reg_rdata,
+west_ready and east_valid of the RTL and of a copy with this change over 1,200
+core resets with random lengths (some shorter than a reg_clk cycle) and
+phases, reg_req lowered before, during or after each reset, and test_mode at 0
+and 1. The traces were identical, and the copy also passes the repeated write
+of the core_reset run.
+
+The clock-gate mutants keep a pass clock running while its pass is idle. The
+section Not checked gives why no port shows this.
+
+A run that passes on the RTL must also pass on the netlists, which is why the
+test_mode run shifts only with both resets low. A gate-level sign-off run
+(``--only gatesim``) on the same working tree passed all eleven runs on the
+synthesized and on the final netlist, from three random starts and from all
+ones. In the final netlist scan_en selects the scan path of 7,210 flops.
+
+How the new checks were seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check below was run against a bad input and failed with the line shown.
+The bad RTL was a copy outside the repository with one change.
+
+=====================================  ==========================================  ====================================================
+check                                  bad input                                   failure
+=====================================  ==========================================  ====================================================
+case run, word compare                 marginal with one bit of frame 1 word 3     case marginal frame 1 word 3 is de0536f2, expected
+                                       flipped, in a copy of expected.hex that     de0536e2
+                                       +expected named
+case run, case names                   no +case; ``clean,,noisy``;                 +test=case needs +case=NAME; empty case name in
+                                       ``clean,nonexistent``                       +case=clean,,noisy; tests/cases/nonexistent/beats.hex
+                                                                                   holds 0 beats, not whole frames of 4704
+write acknowledge                      a local write acknowledged with read data   reg_rdata is 00000200 while a write to 00 is
+                                       0x200 (as mutant 7 of ``--seed 2``)         acknowledged (registers run)
+write acknowledge                      a core write acknowledged with the core's   reg_rdata is 00000002 while a write to 11 is
+                                       read data                                   acknowledged (registers run)
+reg_ack falls with rst_n               the core acknowledge cleared on a reg_clk   reg_ack of a FRAME_COUNT read still high as rst_n
+                                       edge, not by its reset                      falls (core_reset run)
+repeated write after a core reset      the done state kept after a core reset      reg_ack not 1 for address 10 in 400 reg_clk cycles
+                                       took the acknowledge back                   (core_reset run)
+core synchronizer bypass               its test_mode tied low                      west_ready 21 clk edges after rst_n with test_mode
+                                                                                   high, 21 without
+core synchronizer bypass               its input held low with test_mode high      west_ready not high 200 cycles after rst_n was
+                                                                                   released
+port synchronizer bypass               its test_mode tied low                      reg_ack 6 reg_clk edges after reg_rst_n with
+                                                                                   test_mode high, 6 without
+port synchronizer bypass               its input held low with test_mode high      ID read begun at the release of reg_rst_n not
+                                                                                   acknowledged in 50 cycles
+port's rst_n synchronizer bypass       its input held low with test_mode high      reg_ack not 1 for address 10 in 400 reg_clk cycles
+extrinsic hold, port A                 port A's enable without test_mode           word 0 decided in test mode is 17abede6, not one
+                                                                                   held bit
+extrinsic hold, port B                 port B's enable without test_mode           case workload frame 0 word 2 is 00000000, expected
+                                                                                   7b64d31b
+chip bank hold                         all nine banks, or only finger 2 bank 1,    case marginal frame 0 word 0 is 670caacc (all),
+                                       or only finger 0 bank 2, without test_mode  bece8dae (finger 2 bank 1), bafd0dae (finger 0
+                                                                                   bank 2), expected bfce8dae
+estimates hold                         the estimates memory without test_mode      case marginal frame 0 word 0 is 77babeae, expected
+                                                                                   bfce8dae
+reset_window                           the frozen RTL                              ID reads 00000001 after reg_req fell 9 reg_clk
+                                                                                   cycles after rst_n rose
+=====================================  ==========================================  ====================================================
+
+The same test_mode run passed on copies without the hold of the channel LLR
+or forward metric memory, and without the bypass of the register port's own
+rst_n synchronizer (test_mode tied low there), as the section Not checked
+explains. The copy with every pass clock gate's test enable inverted passed
+every run.

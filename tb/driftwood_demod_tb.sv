@@ -165,8 +165,11 @@ module driftwood_demod_tb;
     return (offset == 0) ? 0 : 1 + (offset - 1) / 16;
   endfunction
 
+  string case_name;
+  int case_frames;
+
   // Load a case and check its format against the frame order
-  task automatic load_case(input string name, input int frames_needed);
+  task automatic load_case(input string name, input int frames_needed, input string expected_file = "expected.hex");
     string beat_file;
     string word_file;
     int beats;
@@ -174,7 +177,7 @@ module driftwood_demod_tb;
     int frames;
 
     beat_file = {"tests/cases/", name, "/beats.hex"};
-    word_file = {"tests/cases/", name, "/expected.hex"};
+    word_file = {"tests/cases/", name, "/", expected_file};
 
     // Mark every entry so that a short or missing file shows
     foreach (beat_memory[i])
@@ -209,7 +212,9 @@ module driftwood_demod_tb;
       if (word_memory[frame * WORDS_PER_FRAME + 6][31:28] != 4'd0)
         fail($sformatf("%s frame %0d has bits set above bit 219", word_file, frame));
     end
-    note($sformatf("case %s loaded, %0d frames", name, frames));
+    case_name = name;
+    case_frames = frames;
+    note($sformatf("case %s loaded, %0d frames, words from %s", name, frames, expected_file));
   endtask
 
   // West source
@@ -316,12 +321,19 @@ module driftwood_demod_tb;
   int frame_count;
   longint last_latency;
   int taken_frame [$];
+  int taken_judged_from [$];
   longint taken_start [$];
   longint frame_starts [$];
   longint frame_latencies [$];
   int east_word;
   int frames_done;
   bit latency_limited;
+
+  // Frames taken in test mode are decoded from other data, and their first
+  // words may be left unjudged. The test then judges those words itself.
+  int expected_override;
+  int words_unjudged;
+  logic [31:0] unjudged_words [$];
 
   function automatic void count_error(input string reason);
     if (expected_errors < ERROR_COUNT_MAX)
@@ -359,11 +371,14 @@ module driftwood_demod_tb;
         frame_open = 1'b0;
         if (!frame_matches)
           fail("a frame that matches no case frame was taken");
-        taken_frame.push_back(frame_base / BEATS_PER_FRAME);
+        taken_frame.push_back(expected_override >= 0 ? expected_override : frame_base / BEATS_PER_FRAME);
+        taken_judged_from.push_back(words_unjudged);
         taken_start.push_back(frame_start);
         frame_starts.push_back(frame_start);
         frames_taken++;
         note($sformatf("case frame %0d taken, first beat at cycle %0d", frame_base / BEATS_PER_FRAME, frame_start));
+        if (expected_override >= 0)
+          note($sformatf("its words must be those of case frame %0d", expected_override));
       end
     end
   endfunction
@@ -372,6 +387,7 @@ module driftwood_demod_tb;
     int frame;
     logic [31:0] expected;
     longint latency;
+    int judged_from;
 
     if (taken_frame.size() == 0) begin
       fail($sformatf("east word %h sent with no frame taken", east_data));
@@ -379,8 +395,10 @@ module driftwood_demod_tb;
     end
     frame = taken_frame[0];
     expected = word_memory[frame * WORDS_PER_FRAME + east_word][31:0];
-    if (east_data !== expected)
-      fail($sformatf("case frame %0d word %0d is %h, expected %h", frame, east_word, east_data, expected));
+    if (east_word < taken_judged_from[0])
+      unjudged_words.push_back(east_data);
+    else if (east_data !== expected)
+      fail($sformatf("case %s frame %0d word %0d is %h, expected %h", case_name, frame, east_word, east_data, expected));
     if (east_last !== (east_word == WORDS_PER_FRAME - 1))
       fail($sformatf("east_last is %b on word %0d of case frame %0d", east_last, east_word, frame));
 
@@ -390,14 +408,19 @@ module driftwood_demod_tb;
     end
 
     latency = cycle - taken_start[0];
+    judged_from = taken_judged_from[0];
     void'(taken_frame.pop_front());
+    void'(taken_judged_from.pop_front());
     void'(taken_start.pop_front());
     east_word = 0;
     frames_done++;
     frame_count = (frame_count + 1) % 65536;
     last_latency = latency;
     frame_latencies.push_back(latency);
-    note($sformatf("case frame %0d decoded bit-exact, latency %0d cycles", frame, latency));
+    if (judged_from > 0)
+      note($sformatf("case frame %0d words %0d to 6 bit-exact, latency %0d cycles", frame, judged_from, latency));
+    else
+      note($sformatf("case frame %0d decoded bit-exact, latency %0d cycles", frame, latency));
     if (latency_limited && latency > LATENCY_LIMIT)
       fail($sformatf("frame latency %0d cycles is over %0d", latency, LATENCY_LIMIT));
   endfunction
@@ -410,6 +433,7 @@ module driftwood_demod_tb;
       frame_count = 0;
       last_latency = 0;
       taken_frame.delete();
+      taken_judged_from.delete();
       taken_start.delete();
       east_word = 0;
     end else begin
@@ -576,6 +600,7 @@ module driftwood_demod_tb;
     @(negedge clk);
     west_abort = 1'b1;
     rst_n = 1'b0;
+    #0.01;
     note("rst_n asserted");
   endtask
 
@@ -686,14 +711,44 @@ module driftwood_demod_tb;
     wait_frames_done(2, FRAME_TIMEOUT);
   endtask
 
-  task automatic run_case(input string name, input int frames);
-    load_case(name, frames);
-    watchdog_limit = FRAME_TIMEOUT * (longint'(frames) + 1);
+  // Play every frame of a case back to back at full rate, east_ready high
+  task automatic play_case(input string name, input string expected_file);
+    int done_before;
+
+    load_case(name, 1, expected_file);
+    watchdog_limit = cycle + FRAME_TIMEOUT * (longint'(case_frames) + 1);
     reset_both();
+    done_before = frames_done;
     fork
-      send_frames(0, frames);
+      send_frames(0, case_frames);
     join_none
-    wait_frames_done(frames, FRAME_TIMEOUT * longint'(frames));
+    wait_frames_done(done_before + case_frames, FRAME_TIMEOUT * longint'(case_frames));
+    note($sformatf("case %s played, %0d frames", name, case_frames));
+  endtask
+
+  // Play the cases named by +case, separated by commas
+  task automatic run_case_player();
+    string names;
+    string expected_file;
+    int start;
+
+    if (!$value$plusargs("case=%s", names))
+      fail("+test=case needs +case=NAME");
+    if (!$value$plusargs("expected=%s", expected_file))
+      expected_file = "expected.hex";
+    start = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names[index] == ",") begin
+        if (index == start)
+          fail($sformatf("empty case name in +case=%s", names));
+
+        // Reset for the next case on a falling edge, as every input is driven
+        if (start > 0)
+          @(negedge clk);
+        play_case(names.substr(start, index - 1), expected_file);
+        start = index + 1;
+      end
+    end
   endtask
 
   task automatic run_core_reset();
@@ -737,6 +792,9 @@ module driftwood_demod_tb;
     if (reg_rdata !== 32'd0)
       fail($sformatf("FRAME_COUNT reads %h during the first frame", reg_rdata));
     assert_core_reset();
+    if (reg_ack !== 1'b0)
+      fail("reg_ack of a FRAME_COUNT read still high as rst_n falls");
+    note("reg_ack of the FRAME_COUNT read fell with rst_n");
     @(negedge reg_clk);
     reg_req = 1'b0;
     wait_ack(1'b0);
@@ -765,6 +823,31 @@ module driftwood_demod_tb;
     wait_frames_done(1, FRAME_TIMEOUT);
     register_expect(ADDRESS_FRAME_COUNT, 32'd1, "FRAME_COUNT");
     expect_last_latency();
+
+    // Hold reg_req through a core reset that takes back a write's acknowledge
+    // The port carries the write out again once the core is ready, so
+    // CONTROL.enable is 0 after the reset and the west side stays shut.
+    @(negedge reg_clk);
+    register_begin(1'b1, ADDRESS_CONTROL, 32'd0);
+    wait_ack(1'b1);
+    assert_core_reset();
+    if (reg_ack !== 1'b0)
+      fail("reg_ack of a CONTROL write still high as rst_n falls");
+    wait_cycles(20);
+    release_core_reset();
+    wait_ack(1'b1);
+    note("CONTROL write acknowledged again after the core reset");
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    wait_ack(1'b0);
+    register_expect(ADDRESS_CONTROL, 32'd0, "CONTROL after the repeated write");
+    repeat (200) begin
+      @(posedge clk);
+      if (west_ready !== 1'b0)
+        fail("west_ready high after CONTROL.enable was written 0 again");
+    end
+    register_write(ADDRESS_CONTROL, 32'd1);
+    wait_west_ready(1'b1);
   endtask
 
   task automatic run_port_reset();
@@ -979,6 +1062,207 @@ module driftwood_demod_tb;
     expect_errors();
   endtask
 
+  // Lower reg_req at each point after a core reset took back a CONTROL read's
+  // acknowledge, then read ID. The frozen register port fails this run, so it
+  // stays out of the sign-off list.
+  task automatic run_reset_window();
+    logic [31:0] value;
+
+    load_case("workload", 1);
+    watchdog_limit = 100000;
+    reset_both();
+    for (int delay = 0; delay <= 20; delay++) begin
+      @(negedge reg_clk);
+      register_begin(1'b0, ADDRESS_CONTROL, 32'd0);
+      wait_ack(1'b1);
+      assert_core_reset();
+      wait_cycles(20);
+      release_core_reset();
+
+      // Lower reg_req unless the access was acknowledged again first
+      repeat (delay) begin
+        @(negedge reg_clk);
+        if (reg_ack === 1'b1)
+          break;
+      end
+      @(negedge reg_clk);
+      reg_req = 1'b0;
+      note($sformatf("reg_req lowered %0d reg_clk cycles after rst_n rose, reg_ack %b", delay, reg_ack));
+      wait_ack(1'b0);
+
+      register_read(ADDRESS_ID, value);
+      if (value !== ID_VALUE)
+        fail($sformatf("ID reads %h after reg_req fell %0d reg_clk cycles after rst_n rose", value, delay));
+      wait_cycles(100);
+    end
+  endtask
+
+  // Assert both resets, shift if asked, then release each alone and count
+  // the edges to its first answer
+  task automatic time_release(input int shift_cycles, output int core_edges, output int port_edges);
+    logic [31:0] value;
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    wait_cycles(8);
+
+    // Shift random bits with both resets held
+    // The resets must keep every flop that has one at its reset value, so
+    // the port checker's reset rules judge the outputs meanwhile.
+    if (shift_cycles > 0) begin
+      @(negedge clk);
+      scan_en = 1'b1;
+      repeat (shift_cycles) begin
+        @(negedge clk);
+        scan_in = 8'(random_below(256));
+      end
+      scan_en = 1'b0;
+      scan_in = '0;
+      note($sformatf("%0d cycles shifted with both resets low", shift_cycles));
+    end
+
+    // Count clk edges from the release of rst_n to west_ready
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_edges = 0;
+    do begin
+      @(posedge clk);
+      core_edges++;
+      if (core_edges > 200)
+        fail("west_ready not high 200 cycles after rst_n was released");
+    end while (west_ready !== 1'b1);
+
+    // Count reg_clk edges from the release of reg_rst_n to the acknowledge of an ID read
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    register_begin(1'b0, ADDRESS_ID, 32'd0);
+    port_edges = 0;
+    do begin
+      @(posedge reg_clk);
+      port_edges++;
+      if (port_edges > 50)
+        fail("ID read begun at the release of reg_rst_n not acknowledged in 50 cycles");
+    end while (reg_ack !== 1'b1);
+    value = reg_rdata;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    wait_ack(1'b0);
+    if (value !== ID_VALUE)
+      fail($sformatf("ID reads %h after the reset", value));
+    note($sformatf("test_mode %b: west_ready after %0d clk edges, reg_ack after %0d reg_clk edges",
+                   test_mode, core_edges, port_edges));
+  endtask
+
+  task automatic set_test_mode(input logic mode);
+    @(negedge clk);
+    test_mode = mode;
+    note($sformatf("test_mode %b", mode));
+  endtask
+
+  task automatic wait_west_ready(input logic level);
+    int waited;
+    waited = 0;
+    while (west_ready !== level) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2 * LATENCY_LIMIT)
+        fail($sformatf("west_ready not %b after %0d cycles", level, waited));
+    end
+  endtask
+
+  task automatic wait_east_valid();
+    int waited;
+    waited = 0;
+    while (east_valid !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2 * LATENCY_LIMIT)
+        fail($sformatf("no east word offered after %0d cycles", waited));
+    end
+  endtask
+
+  task automatic run_test_mode();
+    int core_functional;
+    int port_functional;
+    int core_test;
+    int port_test;
+
+    load_case("workload", 1);
+    watchdog_limit = 200000;
+    latency_limited = 1'b0;
+    reset_both();
+
+    // Compare the reset release with and without the synchronizers, in
+    // capture and after a shift
+    time_release(0, core_functional, port_functional);
+    set_test_mode(1'b1);
+    for (int shift = 0; shift < 2; shift++) begin
+      time_release(shift * 1000, core_test, port_test);
+      if (core_functional - core_test != 2)
+        fail($sformatf("west_ready %0d clk edges after rst_n with test_mode high, %0d without",
+                       core_test, core_functional));
+      if (port_functional - port_test != 2)
+        fail($sformatf("reg_ack %0d reg_clk edges after reg_rst_n with test_mode high, %0d without",
+                       port_test, port_functional));
+      register_expect(ADDRESS_CONTROL, 32'd1, "CONTROL in test mode");
+      register_write(ADDRESS_SCRATCH, 32'h7e57_0000 + shift);
+      register_expect(ADDRESS_SCRATCH, 32'h7e57_0000 + shift, "SCRATCH in test mode");
+    end
+    set_test_mode(1'b0);
+    reset_both();
+
+    // Hold the last decoder pass of frame 0 off the memories
+    // test_mode rises as the west side reopens after the last front pass and
+    // falls on the first east word. No extrinsic is written in between, so
+    // words 2 to 6 show the fifth iteration's decisions, which are the
+    // sixth's in this case, and word 0 is decided from one held read.
+    words_unjudged = 2;
+    fork
+      send_frames(0, 1);
+    join_none
+    wait_frames_taken(1, 20000);
+    words_unjudged = 0;
+    wait_west_ready(1'b0);
+    wait_west_ready(1'b1);
+    set_test_mode(1'b1);
+    wait_east_valid();
+    set_test_mode(1'b0);
+    wait_frames_done(1, FRAME_TIMEOUT);
+    if (unjudged_words[0] !== 32'h0000_0000 && unjudged_words[0] !== 32'hffff_ffff)
+      fail($sformatf("word 0 decided in test mode is %h, not one held bit", unjudged_words[0]));
+    note($sformatf("word 0 decided in test mode is %h", unjudged_words[0]));
+
+    // Load marginal frame 1 in test mode while frame 0 waits on the east side
+    // Nothing is stored, so frame 1 decodes from frame 0's chips and estimates.
+    // This case changes its words for any changed LLR, so one chip bank
+    // written in test mode shows.
+    load_case("marginal", 2);
+    east_mode = EAST_STALLED;
+    fork
+      send_frames(0, 1);
+    join_none
+    wait_frames_taken(2, 20000);
+    wait_east_valid();
+    wait_cycles(300);
+    set_test_mode(1'b1);
+    expected_override = 0;
+    send_frames(1, 1);
+    expected_override = -1;
+    set_test_mode(1'b0);
+    if (frames_taken != 3 || frames_done != 1)
+      fail($sformatf("%0d frames taken and %0d done after the load in test mode", frames_taken, frames_done));
+    east_mode = EAST_READY;
+    wait_frames_done(3, 2 * FRAME_TIMEOUT);
+
+    // Decode the same frame in functional mode
+    send_frames(1, 1);
+    wait_frames_done(4, FRAME_TIMEOUT);
+    register_expect(ADDRESS_FRAME_COUNT, 32'd4, "FRAME_COUNT");
+    register_expect(ADDRESS_ERROR_COUNT, 32'd0, "ERROR_COUNT");
+  endtask
+
   // Test selection
   initial begin
     int seed;
@@ -1020,6 +1304,10 @@ module driftwood_demod_tb;
     east_word = 0;
     frames_done = 0;
     latency_limited = 1'b1;
+    expected_override = -1;
+    words_unjudged = 0;
+    case_name = "";
+    case_frames = 0;
     traffic_stop = 1'b0;
     traffic_running = 1'b0;
 
@@ -1038,14 +1326,13 @@ module driftwood_demod_tb;
       "workload":     run_workload();
       "backpressure": run_backpressure();
       "east_stall":   run_east_stall();
-      "opposite":     run_case("opposite", 2);
-      "clean":        run_case("clean", 1);
-      "noisy":        run_case("noisy", 1);
-      "marginal":     run_case("marginal", 2);
+      "case":         run_case_player();
       "core_reset":   run_core_reset();
       "port_reset":   run_port_reset();
       "registers":    run_registers();
       "protocol":     run_protocol();
+      "test_mode":    run_test_mode();
+      "reset_window": run_reset_window();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -143,6 +143,8 @@ module tb_port_checker (
         fail("reg_ack fell while reg_req was still high");
       if (reg_ack && !ack_previous && !reg_write && $isunknown(reg_rdata))
         fail("reg_rdata unknown on a read acknowledge");
+      if (reg_ack && reg_write && reg_rdata !== 32'd0)
+        fail($sformatf("reg_rdata is %h while a write to %h is acknowledged", reg_rdata, reg_addr));
       if (!rst_n && access_is_core && reg_ack)
         fail("reg_ack of a core access high while rst_n is low");
 
