@@ -67,6 +67,7 @@
       "+test=case +case=opposite,clean,noisy,marginal",
       "+test=core_reset",
       "+test=port_reset",
+      "+test=reset_window",
       "+test=registers",
       "+test=protocol",
       "+test=test_mode",

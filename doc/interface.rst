@@ -210,7 +210,7 @@ depends on reg_req:
 - If you hold reg_req high, the access is carried out a second time once the
   core is ready, and reg_ack rises again with that result. A write then takes
   effect again after the reset, and a read returns the value after the reset.
-- Do not lower reg_req after rst_n has risen and before reg_ack has risen
-  again. In that window the register port can raise reg_ack once more after
-  reg_req has fallen, or answer your next access, local or core, with the
-  result of this one.
+- If you lower reg_req after rst_n has risen and before reg_ack has risen
+  again, the access ends there. It may still be carried out once more in the
+  core, but it is not acknowledged, reg_ack does not rise after reg_req has
+  fallen, and your next access is carried out and answered on its own.

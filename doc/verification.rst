@@ -57,14 +57,15 @@ The sign-off configuration lists these runs::
     +test=case +case=opposite,clean,noisy,marginal
     +test=core_reset
     +test=port_reset
+    +test=reset_window
     +test=registers
     +test=protocol
     +test=test_mode
     +test=case +case=lock_random
 
-Sign-off allows twelve runs. The first ten are the base revision's own, and
+Sign-off allows twelve runs. The first eleven are the base revision's own, and
 the last plays a lock-bit case against the base revision's words, which ignore
-the lock bits. One slot is left free.
+the lock bits.
 
 Test cases
 ----------
@@ -308,11 +309,11 @@ check.
 reset_window
 ~~~~~~~~~~~~
 
-This run is not in the sign-off list, because the frozen register port fails
-it. For each delay from 0 to 20 reg_clk cycles, it acknowledges a CONTROL read,
-asserts rst_n while reg_ack is high, holds reg_req through the reset, lowers it
-that many cycles after rst_n rises (sooner if reg_ack rises again), and then
-reads ID, which must return 0x4457_0100. See the open findings below.
+For each delay from 0 to 20 reg_clk cycles, the run acknowledges a CONTROL
+read, asserts rst_n while reg_ack is high, holds reg_req through the reset,
+lowers it that many cycles after rst_n rises (sooner if reg_ack rises again),
+and then reads ID, which must return 0x4457_0100. The port checker fails any
+reg_ack that rises while reg_req is low.
 
 Review findings
 ---------------
@@ -414,26 +415,31 @@ RTL with the test enable of all three clock gates inverted, so that every pass
 clock runs in operation, passes every run, and its logs of the workload,
 registers and test_mode runs match the RTL's line for line.
 
-Open findings
--------------
+Register port after a core reset
+--------------------------------
 
-A core access whose acknowledge rst_n took back is sent again once the core is
-ready, while the master holds reg_req. If reg_req falls after that second
-sending but before its acknowledge, the register port stays in its core state
-with the access it holds. The acknowledge then completes the master's next
-request, local or core, with the first access's result, and that request is
-never carried out. If reg_req falls one cycle before the acknowledge, the port
-raises reg_ack once after reg_req fell. The run reset_window shows both. On the
-frozen RTL it fails at its first such point::
+The run reset_window found a fault in the register port of the frozen RTL. A
+core access whose acknowledge rst_n took back is sent again once the core is
+ready, while the master holds reg_req. If reg_req fell after that second
+sending but before its acknowledge, the port stayed in its core state with
+the access it held. The acknowledge then completed the master's next request,
+local or core, with the first access's result, and that request was never
+carried out. If reg_req fell in the cycle of the acknowledge, the port raised
+reg_ack once after reg_req fell. On the frozen RTL the run fails at its first
+such point::
 
     BENCH FAIL at 14333.1 ns, cycle 1648: ID reads 00000001 after reg_req fell 9 reg_clk cycles after rst_n rose
 
 A copy of the run that only prints its failures found the stale result at
 delays of 9 to 12 reg_clk cycles and at 14, where reg_ack also rose once after
-reg_req fell. Delays of 0 to 8 and 13 pass, and that copy stopped at 14 on the
-port checker. The interface guide therefore asks the master not to lower
-reg_req in that window. Lifting that rule needs a change of the register port,
-which the RTL freeze allows on this failing run.
+reg_req fell. The port now notes a request that falls while a core access is
+outstanding and drops that access's acknowledge, and it raises a core
+acknowledge only while reg_req itself is high, so the interface guide's rule
+holds with no restriction on the master. The run passes on the changed RTL at
+every delay and is in the sign-off list. A first version of the change, which
+looked only at the registered request, still failed at a delay of 14 with
+``reg_ack rose with no request``. The change and its reason are recorded in
+the run records (run bench_01).
 
 Scan shift and control outputs after reset
 ------------------------------------------
@@ -520,7 +526,7 @@ east_valid is then unknown at every clk cycle in reset, and the run fails with
 Mutants and coverage
 --------------------
 
-The sign-off command draws its mutants from the RTL and runs all eleven bench
+The sign-off command draws its mutants from the RTL and runs all the bench
 runs on each. The figures below come from the bench-only sign-off run with the
 default draw and the one with ``--seed 2``, both on the working tree of
 2026-12-21 (``--only design,bench,coverage,mutants``). The bars are 26 of 30

@@ -34,6 +34,7 @@ module register_port (
   logic        local_ack;
   logic        core_ack;
   logic        awaiting;
+  logic        withdrawn;
   logic        sent_since_reset;
   logic [31:0] scratch;
   logic        ready_synced;
@@ -106,8 +107,16 @@ module register_port (
       request_toggle <= 1'b0;
       acknowledge_stage <= 1'b0;
       awaiting <= 1'b0;
+      withdrawn <= 1'b0;
     end else begin
       request_seen <= reg_req;
+
+      // Note a request that falls while a core access is outstanding.
+      // After a core reset took the acknowledge back, the master may lower
+      // reg_req while the access is sent again. That sending's result must
+      // not answer the master's next access, and the acknowledge also looks
+      // at reg_req itself, so that it never rises after reg_req has fallen.
+      withdrawn <= state == STATE_CORE && (withdrawn || !request_seen);
 
       case (state)
         STATE_IDLE: begin
@@ -139,7 +148,7 @@ module register_port (
             end
           end else if (acknowledged) begin
             awaiting <= 1'b0;
-            if (request_seen) begin
+            if (reg_req && request_seen && !withdrawn) begin
               reg_rdata <= access_write ? 32'd0 : access_read_data;
               state <= STATE_DONE;
             end else begin
@@ -179,7 +188,7 @@ module register_port (
       if (state == STATE_CORE && !awaiting && request_seen && ready_synced) begin
         sent_since_reset <= 1'b1;
       end
-      if (state == STATE_CORE && acknowledged && request_seen) begin
+      if (state == STATE_CORE && acknowledged && reg_req && request_seen && !withdrawn) begin
         core_ack <= 1'b1;
       end else if (!request_seen) begin
         core_ack <= 1'b0;

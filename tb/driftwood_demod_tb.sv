@@ -1063,8 +1063,7 @@ module driftwood_demod_tb;
   endtask
 
   // Lower reg_req at each point after a core reset took back a CONTROL read's
-  // acknowledge, then read ID. The frozen register port fails this run, so it
-  // stays out of the sign-off list.
+  // acknowledge, then read ID
   task automatic run_reset_window();
     logic [31:0] value;
 
