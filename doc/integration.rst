@@ -132,8 +132,8 @@ domain. At power-up, proceed as follows.
    a core reset so that the units behind them are reset.
 3. Release rst_n after at least 8 clk cycles and 3 further reg_clk cycles,
    and reg_rst_n after it. This is the sequence that the testbench runs.
-4. The register port takes an access from the second reg_clk edge after
-   reg_rst_n is released. The core is ready 16 clk cycles after its reset
+4. The register port first samples reg_req on the third reg_clk edge after
+   reg_rst_n rises. The core is ready 16 clk cycles after its reset
    synchronizer releases, and west_ready then rises, because CONTROL.enable
    resets to 1. A core register access made earlier waits and is
    acknowledged once the core is ready.

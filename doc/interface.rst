@@ -192,7 +192,8 @@ rst_n released                    The core is ready 16 core cycles after its res
 reg_rst_n low                     reg_ack goes low at once, and SCRATCH returns to 0. The access in
                                   progress is abandoned. The core, its registers and both streams are
                                   not disturbed.
-reg_rst_n released                The port takes a new access from the second reg_clk edge after release.
+reg_rst_n released                The port first samples reg_req on the third reg_clk edge after reg_rst_n
+                                  rises (the first with test_mode at 1).
 ================================  =====================================================================
 
 An access abandoned by reg_rst_n takes effect in the core once or not at all,

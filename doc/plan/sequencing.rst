@@ -145,8 +145,9 @@ rst_n                pin       port      reset synchronizer      clears the port
 
 reg_ack of a local register rises on the second reg_clk edge after the edge
 that first samples reg_req high. A core register takes 9 to 11 reg_clk cycles
-in the unit bench. The port takes a new request on the second reg_clk edge after its reset
-synchronizer releases, which is the fourth edge after reg_rst_n rises.
+in the unit bench. After a port reset the port first samples reg_req on the third reg_clk edge
+after reg_rst_n rises, one edge after its reset synchronizer releases, and leaves its idle state
+on the fourth. With test_mode at 1 both come two edges sooner.
 
 Why the crossing is safe
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -175,23 +176,15 @@ The ready flag reaches the port two reg_clk edges late, and an acknowledge that
 the core sent just before its reset could complete in that window with a
 result that the reset has erased. The port therefore also takes rst_n through
 its own reset synchronizer on reg_clk. While it is low the core acknowledge
-register is cleared, so reg_ack of a core access falls at once, and any
-acknowledge of a request sent before the reset is ignored. The access is then
-sent again after the reset, and only that result is acknowledged. If the
-acknowledge was withdrawn before reg_req fell, the port runs the access again.
-If reg_req has already fallen, the port goes idle.
-
-=================  =========================================================================
-reset alone        effect
-=================  =========================================================================
-rst_n              Core registers return to their reset values, frames are dropped,
-                   west_ready, east_valid and the core reg_ack fall at once. A core access
-                   that is not acknowledged is carried out and acknowledged after the
-                   core is ready. ID, SCRATCH and local accesses are not disturbed.
-reg_rst_n          reg_ack falls at once and SCRATCH returns to 0. An access in progress is
-                   abandoned and reaches the core once or not at all. The core, its
-                   registers and both streams are not disturbed.
-=================  =========================================================================
+register is cleared, and any acknowledge of a request sent before the reset
+is ignored. The access is then sent again after the reset, and only that
+result is acknowledged. If the acknowledge was withdrawn before reg_req fell,
+the port runs the access again. If reg_req has already fallen, the port goes
+idle. If reg_req falls while the access is sent again, the port notes it and
+drops that sending's acknowledge, and it raises a core acknowledge only while
+reg_req is high, so the result never answers the master's next access. What
+reg_ack does at the port is given once, in the interface guide's section
+Resets.
 
 Unit benches
 ~~~~~~~~~~~~
