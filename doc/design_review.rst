@@ -32,8 +32,8 @@ testbench runs are described in the verification plan.
        the loop. The front pass schedule is fixed cycle by cycle. At four
        lanes the window stays at 32 cycles, so the stall is counted in the
        frame timing.
-     - Testbench runs noisy, marginal and workload (bit-exact output, where
-       iterations 2 to 6 change the result), the front pass unit test
+     - Testbench run workload and the case run's cases noisy and marginal
+       (bit-exact output, where iterations 2 to 6 change the result), the front pass unit test
        (weights and correlations of every symbol), the assertions of one
        access a cycle on every chip bank, and the workload run's latency.
    * - DR-2
@@ -57,7 +57,7 @@ testbench runs are described in the verification plan.
      - 12-bit recursions with modulo compare. Stored forward metrics are the
        distances below the step's best, limited to 8 bits, and the backward
        metrics are normalized the same way before the LLR sums.
-     - Testbench run clean (a converging frame with saturated LLRs and a
+     - The testbench case run's case clean (a converging frame with saturated LLRs and a
        priori values), the decoder's unit test cases clean_saturated and
        widest_spread, and the model's width assertions.
    * - DR-4
@@ -66,7 +66,7 @@ testbench runs are described in the verification plan.
        and after reset it read unknown SRAM contents.
      - serious
      - The a priori input of code 1 is forced to zero in the first iteration.
-     - Testbench run opposite (back-to-back frames with complementary data)
+     - The testbench case run's case opposite (back-to-back frames with complementary data)
        and the gate-level runs from random starts.
    * - DR-5
      - With the west side open after the last front pass, an east stall of
@@ -88,8 +88,9 @@ testbench runs are described in the verification plan.
        ahead of the toggle, and clears its toggles synchronously while it is
        low. Core accesses stay pending across a core reset and are sent again.
        reg_ack of a core register rises only for the outstanding sending.
-     - Testbench runs core_reset and port_reset, and the register port's unit
-       test with a synchronizer that resolves late at random.
+     - Testbench runs core_reset, port_reset and reset_window, and the
+       register port's unit test with a synchronizer that resolves late at
+       random.
    * - DR-7
      - With tie cells and mapping overhead the two-lane count lands above
        31,000 cells, and one lane comes nearer but gives about 49,500 cycles of
@@ -146,7 +147,7 @@ testbench runs are described in the verification plan.
        reset. The flag rises 16 core cycles after the core reset ends, so the
        port cannot miss a short reset.
      - Register port unit test (core reset in mid-access, access during core
-       reset, short pulses) and testbench run core_reset.
+       reset, short pulses) and testbench runs core_reset and reset_window.
    * - DR-13
      - Each code's three tail steps send their own systematic and parity bits,
        so 672 coded bits do not fit 223 words of three fields, and code 2's
@@ -170,7 +171,7 @@ testbench runs are described in the verification plan.
        holds them for the decision pass. At 4.5 dB the frame error rate after
        six iterations is then 0.009 (4,000 frames, plan section Performance).
      - The model's error rate run, its self-tests, and bit-exact output of the
-       testbench runs noisy and workload.
+       testbench's workload run and of the case run's case noisy.
    * - DR-15
      - Finger-lock revision, iteration 2, finger 1: c(39) = c(40) = c(42) =
        c(43) = 20, and the finger loses lock on symbol 41 only, with a
