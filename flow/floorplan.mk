@@ -1,9 +1,10 @@
 # Floorplan settings
 
-# Outline
-export CORE_UTILIZATION = 50
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 10
+# Outline, frozen with the RTL
+# The first full synthesis sized it at 50% utilization and 1.6:1, on the row
+# and site grid, so that a later netlist keeps the same die.
+export DIE_AREA = 0 0 2685.425 1685.890
+export CORE_AREA = 10.08 11.34 2675.04 1674.54
 
 # Routing layers and tracks
 export MIN_ROUTING_LAYER = Metal2

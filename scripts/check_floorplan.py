@@ -17,6 +17,8 @@ MACRO_COUNTS = {BANK: 9, WIDE: 2, LLRS: 1, EXTRINSICS: 1}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 REPEATERS = {"sg13g2_buf_": "X", "sg13g2_dlygate": "X", "sg13g2_inv_": "Y"}
 TOLERANCE = 1.0
+CORE_RATIO = 1.6
+START_UTILIZATION = 50.0
 
 
 def log(text):
@@ -151,9 +153,12 @@ class Check:
         llx, lly, urx, ury = self.core
         width, height = urx - llx, ury - lly
         ratio = width / height
-        wanted = 1 / float(self.settings["CORE_ASPECT_RATIO"])
-        ok = abs(ratio - wanted) < 0.02 and width > height
-        return ok, f"core {width:.1f} x {height:.1f} um, width {ratio:.3f} times the height (wanted {wanted:.2f})"
+        frozen = [float(value) for value in self.settings["CORE_AREA"].split()]
+        ok = all(abs(have - want) < 0.01 for have, want in zip(self.core, frozen))
+        ok = ok and abs(ratio - CORE_RATIO) < 0.02
+        return ok, (f"core {llx:.2f} {lly:.2f} {urx:.2f} {ury:.2f} um, {width:.2f} x {height:.2f} um, "
+                    f"width {ratio:.3f} times the height (frozen {' '.join(f'{v:.2f}' for v in frozen)}, "
+                    f"ratio {CORE_RATIO})")
 
     def utilization(self):
         llx, lly, urx, ury = self.core
@@ -166,9 +171,8 @@ class Check:
             if cell and not cell["block"] and not master.startswith(("sg13g2_fill", "sg13g2_decap")):
                 placed_area += cell["width"] * cell["height"]
         placed = 100 * (placed_area + macro_area) / core_area
-        wanted = float(self.settings["CORE_UTILIZATION"])
-        ok = abs(start - wanted) < 1.5
-        return ok, (f"synthesized cells and macros fill {start:.1f} % of the core (wanted {wanted:.0f} %), "
+        ok = abs(start - START_UTILIZATION) < 1.5
+        return ok, (f"synthesized cells and macros fill {start:.1f} % of the core (wanted {START_UTILIZATION:.0f} %), "
                     f"placed ones {placed:.1f} %")
 
     def placed(self):
@@ -484,6 +488,11 @@ def run_checks(text, settings, cells, area, quiet=False):
     return results
 
 
+def grow_core(text):
+    bottom = min(int(y) for y in re.findall(r"^ROW \S+ \S+ \S+ (\d+)", text, re.M))
+    return re.sub(rf"^(ROW \S+ \S+ \S+ ){bottom} ", rf"\g<1>{bottom - 3780} ", text, flags=re.M)
+
+
 def turn_macro(text):
     return re.sub(rf"(- \S+ {BANK} \+ FIXED \( \S+ \S+ \) )N ;", r"\1FS ;", text, count=1)
 
@@ -502,6 +511,7 @@ def break_chain(text):
 
 
 MUTANTS = [
+    ("a core one row taller", grow_core, "outline"),
     ("a bank turned", turn_macro, "macro_rows"),
     ("west_valid on the east edge", move_pin, "pin_sides"),
     ("one keep-out removed", open_halo, "keep_outs"),
