@@ -9,7 +9,7 @@ file_list=$4
 top=driftwood_demod
 
 # Work in the real folder, with every input one level below
-work=$(realpath -m build)/equiv/$name
+work=$(realpath -m "${EQUIV_DIR:-build/equiv}")/$name
 rm -rf "$work"
 mkdir -p "$work/in"
 echo "equiv $name: $netlist against the RTL of $file_list in $work"

@@ -15,6 +15,9 @@ $(SYNTH_NETLIST): .SHELLFLAGS := -o pipefail -c
 # Redo synthesis when the content of its inputs changes, not their dates
 SYNTH_INPUTS = $(SYNTH_FILES) $(shell cat $(SYNTH_FILES) 2>/dev/null) $(wildcard constraints/*.sdc) tools/synth.tcl
 
+# Synthesis of a file list into a folder, with its run record and log
+synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) 2>&1 | tee $(1)/synth.log
+
 $(SYNTH_DIR).sha256: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(SYNTH_INPUTS) > $@.new
@@ -23,7 +26,7 @@ $(SYNTH_DIR).sha256: FORCE
 $(SYNTH_NETLIST): $(SYNTH_DIR).sha256
 	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	mkdir -p $(SYNTH_DIR)
-	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_FILES))
 	cat $(SYNTH_DIR)/cells.tsv
 
 # Prove the synthesized netlist, and a placed one if PLACED_NETLIST names it
