@@ -373,3 +373,5 @@ signoff: layout views
 	$(MAKE) scan-sim
 	$(MAKE) x-check
 	signoff run signoff/driftwood_demod.toml
+
+include flow/eco.mk

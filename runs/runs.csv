@@ -16,3 +16,6 @@ route_02b,2026-12-21,387b349-dirty,GDS,39247,2398311,2.317,0,0.072,0,0,layout in
 signoff_01,2026-12-21,2f95426,signoff,39234,754019,2.317,0,0.072,0,0,whole sign-off on route_02b: 28 pass; rtl fails on register pairing in the transform; record has no row
 route_03,2026-12-21,d5cf5ed,route,39947,758619,1.717,0,0.060,0,0,clean checkout; bank rows F2 and F1 one cell row apart; flow figures
 signoff_02,2026-12-21,d5cf5ed,signoff,39934,758619,1.954,0,0.082,0,0,SIGNOFF PASS; scan shift and four-state checks pass
+eco_synth_01,2026-12-21,2e409f2,synthesis,31211,2221179.8,0.145,0,,,,patched RTL of the finger-lock ECO with the base's script; 110 registers change and 6 are new; proved equal to the patched RTL
+eco_01,2026-12-21,2e409f2-dirty,ECO route,40077,760098,1.993,0,0.060,0,0,ECO on the route_03 database: 238 cells added (264 dead cells rewired in place) and 108 removed; no base cell moved; 1290 nets rerouted; flow figures after extraction
+eco_signoff_01,2026-12-21,2e409f2-dirty,signoff,40064,760098,1.953,0,0.082,0,0,whole sign-off of driftwood_demod_eco on eco_01: 30 pass; record fails for want of a recorded row; scan shift and equivalence pass

@@ -1,0 +1,124 @@
+# Finger-lock ECO
+
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH_FILES = $(ECO_SRC)/rtl/rtl.f
+ECO_NETLIST = $(ECO_SYNTH_DIR)/driftwood_demod.v
+
+.PHONY: eco-tree eco-synth eco-equiv eco eco-scan-sim eco-timing
+
+# Patched copy of the committed RTL, bench and design description. The committed content is
+# hashed by its blob names, so that edits in the work tree leave the copy alone.
+eco-tree: $(ECO_SRC)/design.json
+
+$(ECO_DIR)/src.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ git ls-tree -r HEAD -- rtl tb design.json; sha256sum $(ECO_PATCHES) scripts/eco_tree.py; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-tree: inputs changed"; fi
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/src.sha256
+	python3 scripts/eco_tree.py --tree $(ECO_SRC) $(ECO_PATCHES)
+
+# Synthesis of the patched RTL with the base's script. The file list is read
+# when the recipe runs, because the copy may not exist when make starts.
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_SYNTH_DIR).sha256: $(ECO_SRC)/design.json FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_SYNTH_FILES) $$(cat $(ECO_SYNTH_FILES)) constraints/*.sdc tools/synth.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-synth: inputs changed"; fi
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR).sha256
+	rm -rf $@ $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/hints
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_SYNTH_FILES))
+	cat $(ECO_SYNTH_DIR)/cells.tsv
+
+# Stage input hashes
+$(ECO_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco $*: inputs changed"; fi
+
+# Layout flow of the ECO, in a folder and variant of its own
+ECO_LAYOUT = $(ECO_DIR)/layout
+ECO_THREADS = 8
+ECO_ORFS_DIR = $(abspath $(ECO_LAYOUT))/orfs
+ECO_RESULTS = $(ECO_ORFS_DIR)/results/ihp-sg13g2/driftwood_demod/eco
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_ORFS_DIR) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
+  SYNTH_NETLIST=$(abspath $(ECO_NETLIST)) FLOW_SDC=$(abspath $(LAYOUT_DIR)/final/driftwood_demod.sdc)
+
+# Patch of the routed base: the registers whose next state changes, the new ones, and the
+# logic to copy from the ECO netlist. The base's final stage is brought up to date first.
+ECO_BASE = $(LAYOUT_DIR)/final/driftwood_demod.gds
+ECO_PATCH_DIR = $(ECO_LAYOUT)/patch
+ECO_PATCH_INPUTS = $(SYNTH_NETLIST) $(ECO_NETLIST) $(LAYOUT_DIR)/final/driftwood_demod.v scripts/eco_diff.py
+$(ECO_DIR)/patch.sha256: INPUTS = $(ECO_PATCH_INPUTS)
+$(ECO_DIR)/patch.sha256: $(ECO_BASE) $(ECO_PATCH_INPUTS)
+
+$(ECO_PATCH_DIR)/patch.tsv: $(ECO_DIR)/patch.sha256
+	python3 scripts/eco_diff.py --self-test --base $(SYNTH_NETLIST) --eco $(ECO_NETLIST) \
+	  --layout $(LAYOUT_DIR)/final/driftwood_demod.v --out $(ECO_PATCH_DIR)
+
+# ECO stage on the routed base database: logic and placement edits, clock leaves, scan
+# chains and incremental global route, then repair, detailed route and fill
+ECO_FINAL = $(ECO_LAYOUT)/final
+ECO_REPORT_DIR = $(abspath $(ECO_LAYOUT)/report)
+ECO_STAGE_INPUTS = $(LAYOUT_DIR)/final/driftwood_demod.odb $(LAYOUT_DIR)/final/driftwood_demod.sdc \
+  $(LAYOUT_DIR)/place/scan_chains.txt $(ECO_PATCH_DIR)/patch.tsv flow/eco.mk flow/eco_edit.tcl flow/eco_place.tcl \
+  flow/eco_route.tcl flow/eco_report.tcl flow/route_pre.tcl flow/fastroute.tcl flow/bands.tcl flow/clock_util.tcl \
+  flow/cts.mk flow/route.mk tools/layout.mk
+$(ECO_DIR)/layout.sha256: INPUTS = $(ECO_STAGE_INPUTS)
+$(ECO_DIR)/layout.sha256: $(ECO_BASE) $(ECO_STAGE_INPUTS)
+ECO_VARS = ECO_PATCH=$(abspath $(ECO_PATCH_DIR)/patch.tsv) ECO_REPORT_DIR=$(ECO_REPORT_DIR) \
+  ECO_CHAINS_IN=$(abspath $(LAYOUT_DIR)/place/scan_chains.txt) ECO_CHAINS_OUT=$(abspath $(ECO_FINAL)/scan_chains.txt)
+
+eco: $(ECO_FINAL)/driftwood_demod.gds
+
+$(ECO_FINAL)/driftwood_demod.gds: $(ECO_DIR)/layout.sha256
+	@echo "eco: $(LAYOUT_DIR)/final/driftwood_demod.odb"
+	rm -rf $(ECO_RESULTS) $(ECO_REPORT_DIR) $(ECO_FINAL)
+	mkdir -p $(ECO_RESULTS) $(ECO_FINAL) $(ECO_REPORT_DIR)
+	cp $(LAYOUT_DIR)/final/driftwood_demod.odb $(ECO_RESULTS)/6_eco_base.odb
+	cp $(LAYOUT_DIR)/final/driftwood_demod.sdc $(ECO_RESULTS)/6_eco_base.sdc
+	$(ECO_ORFS) $(LAYOUT_TOOL_VARS) $(ECO_VARS) run RUN_SCRIPT=$(abspath flow/eco_edit.tcl) RUN_LOG_NAME_STEM=6_eco_edit
+	$(ECO_ORFS) $(LAYOUT_TOOL_VARS) $(ECO_VARS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=6_eco_route
+	$(ECO_ORFS) $(LAYOUT_TOOL_VARS) do-6_report
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-gds
+	for kind in odb def v sdc spef gds; do \
+	  cp $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL)/driftwood_demod.$$kind || exit 1; \
+	done
+	cp $(ECO_PATCH_DIR)/summary.json $(ECO_REPORT_DIR)/patch.json
+	cp $(ECO_ORFS_DIR)/logs/ihp-sg13g2/driftwood_demod/eco/*.log $(ECO_REPORT_DIR)/
+	$(MAKE) --no-print-directory eco-timing
+	@echo "eco: written to $(ECO_FINAL)"
+
+# Timing of the base and the ECO in both modes, on their extracted parasitics
+eco-timing:
+	rm -f $(ECO_REPORT_DIR)/timing.txt
+	for label in base eco; do \
+	  final=$$([ $$label = base ] && echo $(LAYOUT_DIR)/final || echo $(ECO_FINAL)); \
+	  for mode in func shift; do \
+	    $(ECO_ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) \
+	      RUN_LOG_NAME_STEM=6_eco_timing_$${label}_$$mode REPORT_LABEL=$$label \
+	      REPORT_ODB=$(abspath $$final/driftwood_demod.odb) REPORT_SPEF=$(abspath $$final/driftwood_demod.spef) \
+	      REPORT_MODE_SDC=$(abspath constraints/driftwood_demod.$$mode.sdc) \
+	      REPORT_SUMMARY=$(ECO_REPORT_DIR)/timing.txt > /dev/null || exit 1; \
+	  done; \
+	done
+	cat $(ECO_REPORT_DIR)/timing.txt
+
+# Equivalence of the ECO's netlists with the patched RTL
+eco-equiv: $(ECO_NETLIST) $(ECO_FINAL)/driftwood_demod.gds
+	EQUIV_DIR=$(ECO_DIR)/equiv tools/equiv.sh synth $(ECO_NETLIST) $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_FILES)
+	EQUIV_DIR=$(ECO_DIR)/equiv tools/equiv.sh final $(ECO_FINAL)/driftwood_demod.v $(ECO_SYNTH_DIR)/stages \
+	  $(ECO_SYNTH_FILES)
+
+# Scan shift through every chain of the ECO's netlist, in the chain order that the ECO wrote
+eco-scan-sim: $(ECO_FINAL)/driftwood_demod.gds
+	python3 scripts/scan_shift.py --simulator "$(SIMULATE_NETLIST)" --chains $(ECO_FINAL)/scan_chains.txt \
+	  --work $(ECO_DIR)/scan_sim --self-test $(ECO_FINAL)/driftwood_demod.v

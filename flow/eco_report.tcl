@@ -1,0 +1,29 @@
+# ECO timing by mode
+
+# Load both corners, the routed database and its extracted parasitics
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(REPORT_ODB)
+read_spef $::env(REPORT_SPEF)
+source [file join [file dirname [info script]] clock_util.tcl]
+
+# Read the mode's constraints behind the built tree
+set ::clock_tree_built 1
+read_sdc $::env(REPORT_MODE_SDC)
+set_propagated_clock [all_clocks]
+
+# Setup at the slow corner and hold at both, with the worst paths
+report_checks -path_delay max -corner slow -group_path_count 3 -format end -digits 3
+report_checks -path_delay min -corner fast -group_path_count 3 -format end -digits 3
+report_checks -path_delay max -corner slow -digits 3
+set line [format "%s %s: setup %.3f ns, TNS %.3f ns, hold %.3f ns slow, %.3f ns fast" \
+  $::env(REPORT_LABEL) [file rootname [file tail $::env(REPORT_MODE_SDC)]] [sta::worst_slack -max] \
+  [sta::total_negative_slack -max] [corner_slack min slow] [corner_slack min fast]]
+puts "ECO timing: $line"
+set summary [open $::env(REPORT_SUMMARY) a]
+puts $summary $line
+close $summary

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""ECO source tree"""
+
+import argparse
+import io
+import json
+import os
+import shutil
+import subprocess
+import sys
+import tarfile
+
+PATCHED_FOLDERS = ("rtl", "tb")
+
+
+def log(text):
+    print(text, flush=True)
+
+
+def committed_files(tree, paths):
+    """Unpack the committed content of the given paths into the tree, leaving the work tree aside"""
+    archive = subprocess.run(["git", "archive", "--format=tar", "HEAD", "--", *paths], check=True,
+                             capture_output=True)
+    with tarfile.open(fileobj=io.BytesIO(archive.stdout)) as files:
+        members = [member for member in files.getmembers() if member.isfile()]
+        files.extractall(tree, members=members)
+    return [member.name for member in members]
+
+
+def moved(path, tree):
+    if path.split("/")[0] in PATCHED_FOLDERS:
+        return f"{tree}/{path}"
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tree", default="build/eco/src", help="folder of the patched copy")
+    parser.add_argument("patches", nargs="*", help="patches for patch -p1, applied in the order given")
+    args = parser.parse_args()
+
+    # Copy the committed RTL, bench and design description
+    shutil.rmtree(args.tree, ignore_errors=True)
+    os.makedirs(args.tree)
+    files = committed_files(args.tree, [*PATCHED_FOLDERS, "design.json"])
+    log(f"eco-tree: {len(files)} committed files copied to {args.tree}")
+
+    # Apply every patch, stopping on the first that does not fit
+    for patch in args.patches:
+        with open(patch) as handle:
+            result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch",
+                                     "-r", "-", "-d", args.tree], stdin=handle, capture_output=True, text=True)
+        for line in result.stdout.splitlines():
+            log(f"  {line}")
+        if result.returncode != 0:
+            log(f"eco-tree: {patch} does not apply")
+            return 1
+        log(f"eco-tree: {patch} applied")
+
+    # Point the design description and the synthesis file list into the copy
+    description_path = os.path.join(args.tree, "design.json")
+    with open(description_path) as handle:
+        description = json.load(handle)
+    for section in (description, description["bench"]):
+        section["files"] = [moved(path, args.tree) for path in section["files"]]
+        section["inc"] = [moved(path, args.tree) for path in section.get("inc", [])]
+    with open(description_path, "w") as handle:
+        json.dump(description, handle, indent=2)
+        handle.write("\n")
+    file_list = os.path.join(args.tree, "rtl", "rtl.f")
+    with open(file_list) as handle:
+        lines = [moved(line.strip(), args.tree) for line in handle if line.strip()]
+    with open(file_list, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    # Stop where a listed file is missing
+    listed = description["files"] + description["bench"]["files"] + lines
+    missing = [path for path in listed if not os.path.isfile(path)]
+    if missing:
+        log(f"eco-tree: {len(missing)} listed files are missing, first {missing[0]}")
+        return 1
+    if sorted(description["files"]) != sorted(lines):
+        log("eco-tree: design.json and rtl/rtl.f list different RTL files")
+        return 1
+    log(f"eco-tree: {description_path} lists {len(description['files'])} RTL and "
+        f"{len(description['bench']['files'])} bench files in the copy")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,130 @@
+include = "signoff/driftwood_demod.limits.toml"
+name = "driftwood_demod_eco"
+design = "build/eco/src/design.json"
+patience = 3
+
+[files]
+synth = "build/eco/synth/driftwood_demod.v"
+def = "build/eco/layout/final/driftwood_demod.def"
+gds = "build/eco/layout/final/driftwood_demod.gds"
+
+# The ECO keeps the base's ports, pin shapes and order, outline and clock tree. Its cells,
+# placement and wires differ where the new logic stands.
+[frozen]
+start = "build/layout/final/driftwood_demod.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = [
+  "u_estimates.read_data[48]$_DFF_P_",
+  "u_estimates.read_data[49]$_DFF_P_",
+  "u_estimates.read_data[50]$_DFF_P_",
+  "u_estimator.estimate_middle[48]$_DFFE_PP_",
+  "u_estimator.estimate_middle[49]$_DFFE_PP_",
+  "u_estimator.estimate_middle[50]$_DFFE_PP_",
+]
+reason = "The finger-lock revision is built on the routed base, whose ports, pins, outline and clock tree the specification freezes. Its six new flops (the lock bits of the estimate read data and of the held middle estimate) join existing clock leaves that had a free slot, without a new clock cell, so the tree's cells and places stay and only these sinks are added."
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/driftwood_demod.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/driftwood_demod.shift.sdc"]
+
+# Scan, added in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Layout swaps every flop for its scan twin and stitches eight chains between scan_in and scan_out, and scan_en is 0 in operation."
+
+# Register port into the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_toggle"]
+to = ["u_sequencer.u_request_sync.first_stage"]
+stages = 3
+gated_by = ["u_sequencer.u_port_level_sync.q", "u_sequencer.core_ready"]
+reason = "The request toggle passes three core stages, and the third is cleared while the port level is low or the core is not ready."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port_reset_sync.second_stage"]
+to = ["u_sequencer.u_port_level_sync.first_stage"]
+stages = 2
+reason = "The port level passes two core stages, one fewer than the request toggle, so that it never arrives behind the toggle."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.access_write", "u_register_port.access_address", "u_register_port.access_write_data"]
+reason = "The held access has no reset and does not change while a request is outstanding, and the core reads it only when the synchronized request toggle differs from its acknowledge toggle."
+
+# Core into the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.acknowledge_toggle"]
+to = ["u_register_port.u_acknowledge_sync.first_stage"]
+stages = 3
+gated_by = ["u_register_port.u_ready_sync.q"]
+reason = "The acknowledge toggle passes three port stages, and the third is cleared while the synchronized ready flag is low."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.core_ready"]
+to = ["u_register_port.u_ready_sync.first_stage"]
+stages = 2
+reason = "The core-ready flag passes two port stages, so that the port sees a core reset before the acknowledge toggle."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.access_read_data"]
+reason = "The read data has no reset and is held from before the acknowledge toggle until the next access, and the port takes it only on an acknowledge that its synchronized toggle shows."
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "Each reset pin asserts at once and is released through a reset synchronizer in every domain that it resets: rst_n on clk and on reg_clk, reg_rst_n on reg_clk."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in scan shift, so that the reset pins drive the flops directly. The tester holds both resets high while it shifts."
+
+# Register pairing of the RTL check
+[[retimed]]
+registers = ["u_transform.*"]
+reason = "Synthesis names the transform's per-lane stage registers (out_value and the delay lines, unpacked arrays) by another flattening than the RTL reader does, so this check pairs 124 of them with nothing and finds 28 next states that differ. The equivalence checker proves the routed netlist equal to the RTL, these registers included (make equiv with the final netlist)."
+
+# Power from the workload run of the bench
+[power]
+workload = "test=workload"
+
+# The kit's extra DRC rules run on one core and take over an hour at this die
+# size; a release of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
+
+# Disturbance, from the specification's ECO limits. The base DEF holds 179,834 components, of
+# which 139,887 are fill cells, so its 39,947 instances allow 798 moved cells at 2%.
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 798
