@@ -84,7 +84,9 @@ Budget and layout
 
 The change lies in the channel estimator: the write data's hold multiplexers,
 the weight's zeroing, the extra read and three flops that keep the lock bits
-of c(n + 1). It is about 120 cells. The three flops join existing clock leaves
-of the free clock, since every leaf has a free slot (design review DR-8), and
-the nearest scan chains. The ECO adds at most 300 cells and moves at most 2% of
-the base's instances.
+of c(n + 1). It is about 120 cells. Three more flops come back in the
+estimates memory's wrapper, which registers bits 50 to 48 of the read data:
+the base's synthesis removed them because nothing read those bits. The six
+flops join existing clock leaves of their clocks, since every leaf has a free
+slot (design review DR-8), and the nearest scan chains. The ECO adds at most
+300 cells and moves at most 2% of the base's instances.
