@@ -104,6 +104,22 @@ block_cells [expr {$bank_x(0) - $side_halo}] [expr {$row_f2_y - $halo}] \
   $core_urx [expr {$row_f1_y + $bank_height + $halo}]
 block_cells [expr {$bank_x(0) - $side_halo}] [expr {$row_f0_y - $halo}] $core_urx $core_ury
 
+# Thin out the cells at the mouths of the gaps between the banks, where the
+# banks' read data turn from the gaps into the channels. The placer packs the
+# cells right up to the band's keep-out there, and the turning wires then run
+# short of horizontal tracks.
+set mouth 40
+foreach column {1 2} {
+  set gap_west [expr {$bank_x([expr {$column - 1}]) + $bank_width - $mouth}]
+  set gap_east [expr {$bank_x($column) + $mouth}]
+  foreach {south north} [list \
+    [expr {$row_f2_y - $halo - $mouth}] [expr {$row_f2_y - $halo}] \
+    [expr {$row_f1_y + $bank_height + $halo}] [expr {$row_f1_y + $bank_height + $halo + $mouth}] \
+    [expr {$row_f0_y - $halo - $mouth}] [expr {$row_f0_y - $halo}]] {
+    [block_cells $gap_west $south $gap_east $north] setMaxDensity 50
+  }
+}
+
 # Block row M macro by macro, so that cells may use the gaps
 foreach inst $row_m {
   set box [$inst getBBox]

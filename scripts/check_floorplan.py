@@ -101,7 +101,7 @@ def read_def(text):
     blockages = []
     if "\nBLOCKAGES" in text:
         section = text[text.index("\nBLOCKAGES"):text.index("END BLOCKAGES")]
-        for match in re.finditer(r"- PLACEMENT( \+ SOFT)?.*?RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", section):
+        for match in re.finditer(r"- PLACEMENT( \+ (?:SOFT|PARTIAL))?.*?RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", section):
             if not match.group(1):
                 blockages.append([float(v) / scale for v in match.groups()[1:]])
     design["blockages"] = blockages
