@@ -202,7 +202,8 @@ check-place: $(LAYOUT_DIR)/place/driftwood_demod.odb
 	  | tee $(LAYOUT_DIR)/place/check.log
 
 # Continuous integration: the model, the function checks, the flow through placement
-# with its checks, equivalence of the placed netlist and the early sign-off run
+# with its checks, equivalence of the placed netlist, the early sign-off run, and the
+# function checks of the finger-lock revision on its patched copy
 .PHONY: ci
 ci:
 	python3 -m pytest -q model
@@ -213,7 +214,9 @@ ci:
 	$(MAKE) equiv PLACED_NETLIST=$(LAYOUT_DIR)/place/driftwood_demod.v
 	signoff run signoff/driftwood_demod.toml --early $(LAYOUT_DIR)/place/driftwood_demod.def \
 	  --out build/signoff/ci_early
-	@echo "ci: 7 passed, 0 failed"
+	$(MAKE) eco-tree
+	signoff run signoff/driftwood_demod_eco.toml --only lock,design,bench --out build/signoff/ci_eco
+	@echo "ci: 9 passed, 0 failed"
 
 # Hand-off views of each revision, built by the same rules from the revision's
 # final folder: the base revision's from the layout, and the finger-lock
@@ -366,12 +369,23 @@ record-ir:
 	mkdir -p $(RECORD_DIR)
 	$(RECORD) ir --signoff $(RECORD_SIGNOFF) --def $(RECORD_FINAL).def --out $(RECORD_DIR)/ir.txt
 
-# Whole build and sign-off: every stage to GDS, the hand-off views, the project's
-# own scan shift and four-state checks, then the sign-off command
+# Whole build and sign-off of both levels: every stage to GDS, the finger-lock ECO on
+# the routed base, the hand-off views of both revisions, the project's own scan shift,
+# four-state and equivalence checks, then the sign-off command on each level. Both
+# levels are signed even where the first fails. SIGNOFF_ARGS can add --record.
 .PHONY: signoff
-signoff: layout views
+SIGNOFF_ARGS ?=
+
+signoff: layout eco
+	$(MAKE) views
 	$(MAKE) scan-sim
 	$(MAKE) x-check
-	signoff run signoff/driftwood_demod.toml
+	$(MAKE) eco-equiv
+	$(MAKE) eco-scan-sim
+	$(MAKE) eco-x-check
+	signoff run signoff/driftwood_demod.toml $(SIGNOFF_ARGS); base=$$?; \
+	signoff run signoff/driftwood_demod_eco.toml $(SIGNOFF_ARGS); eco=$$?; \
+	echo "signoff: driftwood_demod exit $$base, driftwood_demod_eco exit $$eco"; \
+	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
 
 include flow/eco.mk

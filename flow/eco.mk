@@ -7,7 +7,7 @@ ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_SYNTH_FILES = $(ECO_SRC)/rtl/rtl.f
 ECO_NETLIST = $(ECO_SYNTH_DIR)/driftwood_demod.v
 
-.PHONY: eco-tree eco-synth eco-equiv eco eco-scan-sim eco-timing
+.PHONY: eco-tree eco-synth eco-equiv eco eco-scan-sim eco-timing eco-x-check
 
 # Patched copy of the committed RTL, bench and design description. The committed content is
 # hashed by its blob names, so that edits in the work tree leave the copy alone.
@@ -122,3 +122,9 @@ eco-equiv: $(ECO_NETLIST) $(ECO_FINAL)/driftwood_demod.gds
 eco-scan-sim: $(ECO_FINAL)/driftwood_demod.gds
 	python3 scripts/scan_shift.py --simulator "$(SIMULATE_NETLIST)" --chains $(ECO_FINAL)/scan_chains.txt \
 	  --work $(ECO_DIR)/scan_sim --self-test $(ECO_FINAL)/driftwood_demod.v
+
+# Control outputs after reset in four states, on the patched RTL and the ECO's netlists
+eco-x-check: $(ECO_NETLIST) $(ECO_FINAL)/driftwood_demod.gds
+	python3 scripts/control_x_check.py --rtl $(ECO_SYNTH_FILES) --simulator "$(SIMULATE)" \
+	  --netlist-simulator "$(SIMULATE_NETLIST)" --work $(ECO_DIR)/x_check --self-test \
+	  $(ECO_NETLIST) $(ECO_FINAL)/driftwood_demod.v
