@@ -315,6 +315,56 @@ lowers it that many cycles after rst_n rises (sooner if reg_ack rises again),
 and then reads ID, which must return 0x4457_0100. The port checker fails any
 reg_ack that rises while reg_req is low.
 
+Finger-lock revision
+--------------------
+
+The finger-lock revision's bench is this bench with the revision's test patch
+(``eco/bench.patch``), which make applies to a copy of the tree with the RTL
+patch. It changes only the last run, which plays the five lock-bit cases
+against the revision's words::
+
+    +test=case +case=lock_dr15,lock_edges,lock_finger,lock_symbol,lock_random +expected=expected_lock.hex
+
+Every other run keeps its cases, whose lock bits are all set, so it expects the
+same words on both revisions. The workload run prints the revision's own
+latency and interval figures. The model writes both expected files of each
+lock case, and its own tests check the lock rule at the level of the weights,
+DR-15's numbers among them.
+
+============  ======  ==================================================  ==============
+case          frames  lock bits clear                                     words differ
+                                                                          from the base
+============  ======  ==================================================  ==============
+lock_dr15     1       finger 1 on symbol 41, with c(39) = c(40) = c(42)   yes
+                      = c(43) = 20 and a correlation of -127 on 41 in
+                      iteration 2 (DR-15)
+lock_edges    1       symbol 0 on fingers 0 and 1, symbol 95 on fingers   yes
+                      1 and 2
+lock_finger   1       finger 0 on every symbol                            yes
+lock_symbol   1       all three fingers on symbol 57                      yes
+lock_random   3       15% of the bits, changing from symbol to symbol,    frames 0 and 2
+                      frames back to back at full rate
+============  ======  ==================================================  ==============
+
+The lock_dr15 frame is chosen so that its words also differ from those of a
+revision that smooths the unlocked correlation into its neighbours and zeroes
+only the unlocked symbol's own weight. The run was seen to fail on two bad
+designs, each a copy outside the repository:
+
+- the base RTL, which ignores the lock bits::
+
+    BENCH FAIL at 269023.8 ns, cycle 30936: case lock_edges frame 0 word 6 is 0ddbe1cf, expected 0dcbe1cf
+
+- the revision's RTL with the hold taken out of the stored word, which is the
+  schedule of DR-15's failing case::
+
+    BENCH FAIL at 267945.5 ns, cycle 30812: case lock_dr15 frame 0 word 2 is ad4df7a1, expected 2dcdf3a5
+
+The front pass unit bench checks the base's slots and vectors, and was not run
+on the revision, whose weights leave the estimator two slots later. The
+revision's timing of the estimator is covered by the bit-exact runs and by the
+loop budget of the plan's section Finger-lock revision.
+
 Review findings
 ---------------
 
@@ -331,6 +381,10 @@ DR-5      east_stall holds east_ready low for longer than a frame
 DR-6      core_reset and port_reset, each reset alone, in mid-frame and during an access,
           with an access in the first cycle after the reset ends
 DR-7      workload prints the latency and interval figures
+DR-11     port_reset resets the register port alone while the core runs
+DR-12     core_reset and reset_window, a core reset during an access, with reg_req held
+          or lowered at every point after the reset
+DR-15     the finger-lock revision's lock-bit run, case lock_dr15
 ========  ===============================================================================
 
 The rules of at most one access a cycle on each single-port macro and chip bank
