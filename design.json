@@ -64,7 +64,7 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=east_stall",
-      "+test=case +case=opposite,clean,noisy,marginal",
+      "+test=case +case=opposite,clean,noisy,marginal,dominant",
       "+test=core_reset",
       "+test=port_reset",
       "+test=reset_window",

@@ -54,7 +54,7 @@ The sign-off configuration lists these runs::
     +test=backpressure +seed=1
     +test=backpressure +seed=2
     +test=east_stall
-    +test=case +case=opposite,clean,noisy,marginal
+    +test=case +case=opposite,clean,noisy,marginal,dominant
     +test=core_reset
     +test=port_reset
     +test=reset_window
@@ -88,6 +88,9 @@ noisy         1       low SNR, bit errors after the first iteration only
 marginal      2       lower SNR, with errors left in, so that a change of
                       any LLR in any iteration shows in the words, also in
                       the test_mode run
+dominant      3       one finger carries 80% of the power, a different one in
+                      each frame, so that a fault in one finger unit's
+                      combiner reader shows in the words
 lock_random   3       random lock bits, expected.hex for the base revision
                       and expected_lock.hex for the finger-lock revision
 ============  ======  ====================================================

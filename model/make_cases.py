@@ -4,7 +4,7 @@
 import argparse
 import shutil
 import sys
-from dataclasses import asdict
+from dataclasses import asdict, replace
 from pathlib import Path
 from unittest import mock
 
@@ -27,6 +27,8 @@ CASES = {
     "noisy": dict(seed=4427, frames=1, ebn0_db=4.6),
     "marginal": dict(seed=5530, frames=2, ebn0_db=4.2,
                      channel=dict(estimate_phase_error=0.9, estimate_amplitude_error=0.4)),
+    "dominant": dict(seed=6606, frames=3, ebn0_db=6.0, channel=dict(finger_power=(0.8, 0.1, 0.1)), rotate=True,
+                     with_trace=False),
     "lock_dr15": dict(seed=383, frames=1, ebn0_db=4.0, lock="dr15"),
     "lock_edges": dict(seed=70, frames=1, ebn0_db=4.3, lock="edges"),
     "lock_finger": dict(seed=14, frames=1, ebn0_db=6.5, lock="finger"),
@@ -274,7 +276,20 @@ def lock_purpose_fault(pattern, records):
     return None
 
 
-def make_case(name, seed, frames, ebn0_db, channel=None, lock=None, with_trace=True, output=CASES_DIRECTORY):
+def reader_fault(frame, finger, info):
+    """Bit errors when one finger's combiner reads the chips of the symbol three earlier, as a
+    reader that keeps its first row would for most symbols."""
+    chips_i = frame.chips_i.copy()
+    chips_q = frame.chips_q.copy()
+    chips_i[finger] = np.roll(frame.chips_i[finger], 3, axis=0)
+    chips_q[finger] = np.roll(frame.chips_q[finger], 3, axis=0)
+    scrambled = replace(frame, chips_i=chips_i, chips_q=chips_q)
+    decided = receiver.decode_frame(scrambled, Memories.empty())
+    return int((decided[-1] != info).sum())
+
+
+def make_case(name, seed, frames, ebn0_db, channel=None, lock=None, rotate=False, with_trace=True,
+              output=CASES_DIRECTORY):
     directory = output / name
     print(f"{name}: {frames} frame(s) at Eb/N0 {ebn0_db} dB, seed {seed}", flush=True)
     if directory.exists():
@@ -292,7 +307,12 @@ def make_case(name, seed, frames, ebn0_db, channel=None, lock=None, with_trace=T
     report = []
     records = []
     for index in range(frames):
-        frame = case_frame(info[index], settings, lock, rng)
+        # Give each frame in turn the strongest finger
+        if rotate:
+            frame_settings = replace(settings, finger_power=tuple(np.roll(settings.finger_power, index)))
+        else:
+            frame_settings = settings
+        frame = case_frame(info[index], frame_settings, lock, rng)
         frame_values = frame_beats(frame)
 
         # Decode what the testbench sends, not the arrays behind it
@@ -307,6 +327,17 @@ def make_case(name, seed, frames, ebn0_db, channel=None, lock=None, with_trace=T
                 sys.exit(f"{name} frame {index} does not serve its case: {fault}")
         else:
             report += lock_report(index, frame.lock)
+        if rotate:
+            strongest = int(np.argmax(frame_settings.finger_power))
+            reader_errors = reader_fault(frame, strongest, info[index])
+            print(f"  frame {index}: finger {strongest} strongest, {reader_errors} bit errors if its combiner "
+                  f"reads the wrong row", flush=True)
+            if reader_errors == 0:
+                sys.exit(f"{name} frame {index} does not serve its case: a wrong row of finger {strongest} "
+                         f"leaves no bit error")
+            report.append(f"frame {index} strongest finger {strongest}, finger power "
+                          f"{' '.join(f'{p:.1f}' for p in frame_settings.finger_power)}, {reader_errors} bit "
+                          f"errors if its combiner reads the chips of the symbol three earlier")
 
         beats.extend(frame_values)
         expected.extend(output_words(decided[-1]))
@@ -381,7 +412,8 @@ def main():
             settings["seed"] = arguments.seed
         if arguments.lock is not None:
             settings["lock"] = arguments.lock
-        make_case(name, **settings, with_trace=not arguments.no_trace, output=arguments.output)
+        with_trace = settings.pop("with_trace", True) and not arguments.no_trace
+        make_case(name, **settings, with_trace=with_trace, output=arguments.output)
 
     print("largest magnitudes seen:", flush=True)
     for quantity, peak in sorted(PEAKS.items()):
