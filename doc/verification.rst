@@ -584,19 +584,27 @@ Mutants and coverage
 --------------------
 
 The sign-off command draws its mutants from the RTL and runs all the bench
-runs on each. The figures below come from the bench-only sign-off run with the
-default draw and the one with ``--seed 2``, both on the working tree of
-2026-12-21 (``--only design,bench,coverage,mutants``). The bars are 26 of 30
-over all modules and 14 of 20 in control logic, and 90% of lines and branches.
+runs on each. The bars are 26 of 30 over all modules and 14 of 20 in control
+logic, and 90% of lines and branches. Each revision was checked with the
+default draw, in its whole sign-off run, and with ``--seed 2``, in a run of
+``--only design,bench,coverage,mutants`` at commit beac0b5. The finger-lock
+revision's draws take their mutants from its patched RTL, the estimator's
+lock logic among them.
 
-====================  ===========================  ==============  ======  ========
-draw                  all modules                  control logic   lines   branches
-====================  ===========================  ==============  ======  ========
-default               28 of 30 (1 proved           20 of 20        99.5%   99.4%
-                      equivalent and redrawn)
-``--seed 2``          29 of 30 (1 set aside and    20 of 20        99.5%   99.4%
-                      redrawn)
-====================  ===========================  ==============  ======  ========
+===========  ============  ===================  ===========  ==============  ======  ========
+revision     draw          run                  all modules  control logic   lines   branches
+===========  ============  ===================  ===========  ==============  ======  ========
+base         default       signoff_03           28 of 30     20 of 20        99.7%   99.6%
+base         ``--seed 2``  bench-only, beac0b5  28 of 30     20 of 20        99.7%   99.6%
+finger-lock  default       eco_02               28 of 30     20 of 20        99.7%   99.6%
+finger-lock  ``--seed 2``  bench-only, beac0b5  28 of 30     20 of 20        99.7%   99.6%
+===========  ============  ===================  ===========  ==============  ======  ========
+
+Both revisions leave the same survivors: the register port's idle state in
+place of its core state (default draw), the test enable of a pass clock gate
+inverted (the decoder's gate in the default draw, the re-encoder's with
+``--seed 2``), and, with ``--seed 2``, a row bit of finger 2's combiner reader.
+Each is answered below.
 
 Run signoff_02 had caught 27 of 30 and 19 of 20 with the default draw, and 27
 of 30 and 20 of 20 with ``--seed 2``. The mutants that survived there are now
@@ -646,10 +654,25 @@ west_ready and east_valid of the RTL and of a copy with this change over 1,200
 core resets with random lengths (some shorter than a reg_clk cycle) and
 phases, reg_req lowered before, during or after each reset, and test_mode at 0
 and 1. The traces were identical, and the copy also passes the repeated write
-of the core_reset run.
+of the core_reset run. The scratch comparison was run before the change of
+run bench_01. That change does not alter the argument, because the port notes a fallen request
+only in its core state, which the RTL and the mutant enter with the same
+request, and a request that falls during the two extra cycles sends both to
+idle.
 
 The clock-gate mutants keep a pass clock running while its pass is idle. The
 section Not checked gives why no port shows this.
+
+The finger-unit mutant of ``--seed 2`` clears bit 0 of finger 2's combiner
+row on the path that holds the row while the window number is negative. The
+sign-off report names the line of the bank test, but the mutated netlist puts
+the change on the multiplexer of ``if (!window[7])``. The row is cleared
+while the front pass is not active and advances only in windows 0 to 95, so it
+is 0 in windows -2 and -1 and the mutant changes nothing. A copy of the RTL in
+which finger 2's row really loses bit 0 at every advance fails the case run
+on the case dominant (frame 2, word 0 is 2ed4ae99, expected 8cc683df), which
+was added for this mutant. The proof of the sign-off command did not decide
+the mutant within its time.
 
 A run that passes on the RTL must also pass on the netlists, which is why the
 test_mode run shifts only with both resets low. A gate-level sign-off run
