@@ -119,12 +119,12 @@ workload = "test=workload"
 [decks]
 extra_rules = false
 
-# Disturbance, from the specification's ECO limits. The base DEF holds 179,834 components, of
-# which 139,887 are fill cells, so its 39,947 instances allow 798 moved cells at 2%.
+# Disturbance, from the specification's ECO limits. The base DEF of run signoff_03 holds 177,622
+# components, of which 137,589 are fill cells, so its 40,033 instances allow 800 moved cells at 2%.
 [[goal]]
 figure = "cells_added"
 max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 798
+max = 800
