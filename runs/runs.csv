@@ -19,3 +19,10 @@ signoff_02,2026-12-21,d5cf5ed,signoff,39934,758619,1.954,0,0.082,0,0,SIGNOFF PAS
 eco_synth_01,2026-12-21,2e409f2,synthesis,31211,2221179.8,0.145,0,,,,patched RTL of the finger-lock ECO with the base's script; 110 registers change and 6 are new; proved equal to the patched RTL
 eco_01,2026-12-21,2e409f2-dirty,ECO route,40077,760098,1.993,0,0.060,0,0,ECO on the route_03 database: 238 cells added (264 dead cells rewired in place) and 108 removed; no base cell moved; 1290 nets rerouted; flow figures after extraction
 eco_signoff_01,2026-12-21,2e409f2-dirty,signoff,40064,760098,1.953,0,0.082,0,0,whole sign-off of driftwood_demod_eco on eco_01: 30 pass; record fails for want of a recorded row; scan shift and equivalence pass
+signoff_03a,2026-12-21,2e409f2,signoff,39934,758619,1.954,0,0.082,0,0,clean checkout; SIGNOFF PASS under the updated limits on the layout of signoff_02
+bench_01,2026-12-21,aac0914,bench,,,,,,,,reset_window fails on the frozen register port (ID reads 00000001); the port is changed in 733778d
+signoff_03b,2026-12-21,733778d,signoff,,757030,2.068,0,0.034,0,0,clean checkout after the register port change; goals fail on a die of 4530124 um2 and record on 4504 excepted endpoints
+grt_04,2026-12-21,89260dc,global route,,,,,,2,,frozen outline; 2 tracks of overflow north of row F1's east gap; detailed route not started
+signoff_03,2026-12-21,4a70ddb,signoff,40020,759257,1.470,0,0.078,0,0,clean checkout; gap mouths at 50% density; SIGNOFF PASS with --record; scan shift and four-state checks pass
+eco_02,2026-12-21,4a70ddb,ECO route,40162,760807,1.613,0,0.090,0,0,ECO on signoff_03's database: 275 cells added (228 dead cells rewired in place) and 133 removed; no base cell moved; flow figures
+eco_signoff_02,2026-12-21,4a70ddb,signoff,40162,760807,1.481,0,0.079,0,0,SIGNOFF PASS for driftwood_demod_eco with --record; equivalence, scan shift and four-state checks pass
