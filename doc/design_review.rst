@@ -107,8 +107,9 @@ testbench runs are described in the verification plan.
      - serious
      - Leaf clusters hold at most seven sinks, so every leaf keeps a free slot.
      - The clock tree report of sinks per leaf (run cts_02: 1,061 leaves,
-       none over seven sinks) and the electrical check of the finger-lock
-       revision's sign-off run, which is not built yet.
+       none over seven sinks), the ECO's report of each new flop's leaf, and
+       the electrical and frozen checks of run eco_02, in which the six new
+       flops joined leaves that then hold at most eight sinks.
    * - DR-9
      - scan_en held constant in both modes fails sign-off's check of an
        inserted enable, and the scan_en net went untimed with no hold repair.
@@ -185,8 +186,9 @@ testbench runs are described in the verification plan.
        each unlocked finger, keeps the lock bits in the stored word and sends
        the weight in slot 31. The held value before symbol 0 is zero (plan
        section Finger-lock revision).
-     - Finger-lock testbench runs lock_dr15, lock_edges, lock_finger and
-       lock_symbol, bit-exact against the model, and the model's self-tests
+     - The finger-lock revision's lock-bit testbench run, with the cases
+       lock_dr15, lock_edges, lock_finger, lock_symbol and lock_random,
+       bit-exact against the model (run eco_02), and the model's self-tests
        of the lock rule.
 
 Reading of DR-14
