@@ -102,6 +102,12 @@ um from its other edges. Each bank row is blocked whole, gaps included, so
 that the gaps stay free for wires. The keep-outs leave room for the 348
 signal pins of a bank to fan out on Metal2 and Metal3 before they meet cells.
 
+The mouths of the gaps are kept at half density. Beyond each gap's end, in
+channels A and B, a partial blockage 40 um deep and 40 um wider than the gap on
+either side lets the placer fill only half the rows, because the banks' read
+data turn there from the gaps into the channels and need horizontal tracks
+(run signoff_03).
+
 Pins
 ~~~~
 
