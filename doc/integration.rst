@@ -5,9 +5,9 @@ driftwood_demod reaches the chip as one hard block in IHP SG13G2. It sits
 between the finger front end on its west side and the frame processor on its
 east side, and the register port leaves it on the north edge. This guide tells
 you how to place it, feed it, clock it and time it. Every figure names the run
-that produced it. Unless a figure says otherwise it comes from run signoff_02,
-the whole sign-off run on the block built from commit d5cf5ed, which gave
-``SIGNOFF PASS``.
+that produced it. Unless a figure says otherwise it comes from run signoff_04,
+the release run that built both revisions from a clean checkout of commit
+3fda879 and gave ``SIGNOFF PASS``.
 
 Placing the block
 -----------------
@@ -23,22 +23,18 @@ in um from the lower-left corner of the block, along the edge.
 ===================================================  =====  =========  ======================
 ports                                                edge   layer      position (um)
 ===================================================  =====  =========  ======================
-scan_in[6:0], scan_out[0], [2], [3], [5]             west   Metal3     y 168.4 to 176.8
-scan_en, test_mode                                   west   Metal3     y 205.4, 215.5
-scan_out[1], [4], [6]                                west   Metal3     y 434.7 to 436.4
+scan_in[6:0], scan_out[6:0], scan_en, test_mode      west   Metal3     y 168.4 to 436.4
 rst_n, clk                                           west   Metal3     y 447.3, 475.9
 west_data[63:0]                                      west   Metal3     y 775.7 to 828.7
 west_first, west_kind[1:0], west_ready, west_valid   west   Metal3     y 829.5 to 832.9
 scan_in[7], scan_out[7]                              west   Metal3     y 1,614.9, 1,664.5
-reg_wdata[31:0], reg_addr[7:0]                       north  Metal2     x 20.6 to 59.0
-reg_write, reg_req, reg_rst_n                        north  Metal2     x 58.1, 60.0, 62.9
-reg_clk, reg_ack                                     north  Metal2     x 71.5, 79.2
-reg_rdata[31:0]                                      north  Metal2     x 85.0 to 114.7
+reg_clk, reg_rst_n, reg_req, reg_write, reg_addr,    north  Metal2     x 20.6 to 109.0
+reg_wdata, reg_ack, reg_rdata
 east_data[31:0], east_valid, east_ready, east_last   east   Metal3     y 168.4 to 197.0
 VDD, VSS                                             face   TopMetal2  22 straps each
 ===================================================  =====  =========  ======================
 
-The positions were read from the final DEF of run signoff_02, and ``make
+The positions were read from the final DEF of run signoff_04, and ``make
 views`` checks that the abstract has the same pins with the same shapes. The
 functions of the ports are given in the interface guide.
 
@@ -53,18 +49,18 @@ The supply is 1.2 V, and the timing corners use 1.08 V and 1.32 V.
 
 The specification allows a static IR drop of 3% on each rail, and that limit is
 shared between the block and the chip, because the drops add. The block's own
-drop was measured at the workload's power of 45.8 mW (typical corner) with
+drop was measured at the workload's power of 46.3 mW (typical corner) with
 every strap fed as an ideal supply.
 
 ======  ======================  ================  ==========================
 rail    block's worst drop      share of the 3%   left for the chip's grid
 ======  ======================  ================  ==========================
-VDD     1.00 mV (0.084%)        2.8%              2.916% (35.0 mV)
+VDD     1.69 mV (0.141%)        4.7%              2.859% (34.3 mV)
 VSS     0.95 mV (0.079%)        2.6%              2.921% (35.0 mV)
 ======  ======================  ================  ==========================
 
 Your grid must therefore hold its own drop to the block's TopMetal2 straps
-within 2.916% of the supply on VDD and 2.921% on VSS. If you feed only some of
+within 2.859% of the supply on VDD and 2.921% on VSS. If you feed only some of
 the straps, the block's share grows, because its figure assumes all of them.
 
 Routing over the block
@@ -111,15 +107,15 @@ sg13g2_buf_4, and the outputs with a load of 10 fF, or 20 fF on the east
 stream.
 
 The arrivals below were measured with ``make record`` on the output of run
-signoff_02, one corner at a time with sign-off's parasitics and 5% OCV. They
+signoff_04, one corner at a time with sign-off's parasitics and 5% OCV. They
 are the mean of early and late, and the skew is the spread over the sinks.
 
 ==============================  =====  ======================  ======================
 sinks                           count  slow, mean and skew     fast, mean and skew
 ==============================  =====  ======================  ======================
-clk registers                   7,088  2.306 ns, 0.232 ns      1.003 ns, 0.099 ns
-clk SRAM clock pins                14  0.970 ns, 0.048 ns      0.453 ns, 0.087 ns
-reg_clk registers                 122  0.411 ns, 0.009 ns      0.181 ns, 0.003 ns
+clk registers                   7,088  2.408 ns, 0.145 ns      1.043 ns, 0.102 ns
+clk SRAM clock pins                14  0.970 ns, 0.025 ns      0.450 ns, 0.071 ns
+reg_clk registers                 123  0.393 ns, 0.008 ns      0.168 ns, 0.006 ns
 ==============================  =====  ======================  ======================
 
 rst_n resets the core and reg_rst_n the register port. Both are asynchronous
@@ -177,11 +173,11 @@ flow's nominal extraction and serves every corner. For flat timing at the
 chip's sign-off, extract the block's wires afresh at each RC corner, as the
 block's own sign-off did.
 
-With the views of run signoff_02's layout, the checks of ``make views`` read
-the models' clk to east_valid time at 20 fF as 2.769 ns (slow), 1.766 ns
-(typical) and 1.195 ns (fast), and the minimum clk period as 6.655 ns, 4.268
-ns and 2.918 ns. The block's worst setup slack in run signoff_02 is +1.954 ns
-at the slow corner, on a reset recovery path, and its worst hold slack +0.082
+With the base revision's views of run signoff_04, the checks of ``make views``
+read the models' clk to east_valid time at 20 fF as 2.855 ns (slow), 1.827 ns
+(typical) and 1.245 ns (fast), and the minimum clk period as 7.091 ns, 4.516
+ns and 3.066 ns. The block's worst setup slack in that run is +1.470 ns
+at the slow corner, on a reset recovery path, and its worst hold slack +0.078
 ns at the fast corner.
 
 Fill and density
@@ -192,7 +188,7 @@ no metal fill and no fill keep-out shapes. You fill the chip, the block's area
 included, and the density rules then run on the chip's merged GDS. That run
 needs the block's full GDS, not its abstract, because the density windows over
 the block see its own wires and SRAMs. The kit's density rules were not run on
-the block alone (run signoff_02), so its own density is unchecked.
+the block alone (run signoff_04), so its own density is unchecked.
 
 Fill inside the block is not in its parasitics or timing models. If your fill
 step places shapes over the block, time the block flat with that fill
@@ -210,15 +206,15 @@ and the clock tree, and their views carry the same cell name.
 ====================  ======================  ==============================================
 revision              views                   state
 ====================  ======================  ==============================================
-driftwood_demod       ``build/views/base``    signed off in run signoff_02 (commit d5cf5ed),
+driftwood_demod       ``build/views/base``    signed off in run signoff_04 (commit 3fda879),
                                               ignores the lock bits
-driftwood_demod_eco   ``build/views/eco``     the finger-lock ECO on the routed base, uses
+driftwood_demod_eco   ``build/views/eco``     signed off in run signoff_04 (commit 3fda879),
+                                              the finger-lock ECO on the routed base, uses
                                               the lock bits
 ====================  ======================  ==============================================
 
 Take the base revision until the front end's owner approves the lock flag.
 Because the outline, pins and straps are the same, you can then swap the
 folder without touching the chip's floorplan, grid or pin routing. With every
-lock bit set, the two revisions give the same output. The finger-lock revision
-must first have its own ``SIGNOFF PASS`` with the same limits, and ``make
-views-eco`` stops with a message while its layout does not exist.
+lock bit set, the two revisions give the same output. ``make views-eco`` stops
+with a message while the revision's layout does not exist.

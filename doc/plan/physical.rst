@@ -339,11 +339,14 @@ unless each copy fails its own check.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-The block goes to chip integration as a hard block. You build its views with
-``make views``, which reads the final stage in ``build/layout/final/`` and
-writes ``build/views/``. It writes nothing into the layout's folders, and it
-stops with a message when the final database is missing. Every run of the
-layout tool or of a checker keeps its log in ``build/views/work/``.
+The block goes to chip integration as a hard block, in two revisions. You
+build their views with ``make views``, which reads the base's final stage in
+``build/layout/final/`` and writes ``build/views/base/``, and then, where the
+ECO has been built, reads ``build/eco/layout/final/`` and writes
+``build/views/eco/`` by the same rules. It writes nothing into the layout's
+folders, and it stops with a message when a final database is missing. Every
+run of the layout tool or of a checker keeps its log in the revision's
+``work`` folder.
 
 =================================================  ======================================================
 file                                               how it is made
@@ -404,11 +407,12 @@ constraints    both modes read on the netlist with every name found
 GDS            equals the final stage's
 =============  ================================================================================
 
-With the present layout the checks read these figures.
+With the base revision's layout of the release run (signoff_04) the checks
+read these figures.
 
 =====================  ===============  =============  ===============
 figure                 slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
 =====================  ===============  =============  ===============
-clk to east_valid      2.826 ns         1.811 ns       1.231 ns
-minimum clk period     6.221 ns         3.983 ns       2.742 ns
+clk to east_valid      2.855 ns         1.827 ns       1.245 ns
+minimum clk period     7.091 ns         4.516 ns       3.066 ns
 =====================  ===============  =============  ===============
