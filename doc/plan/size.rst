@@ -89,12 +89,13 @@ given in the section on frame timing and measured by the testbench.
 Size at sign-off
 ~~~~~~~~~~~~~~~~
 
-The block that signed off (run signoff_02) was synthesized from the frozen
-RTL with 31,154 cells, 7,210 of them flops, and 29,816 logic cells as
-sign-off counts them. The flop count grew from the first synthesis with the
-decoder's held parity and tail decisions and with the reset of every control
-register. Placed, it has 39,934 cells in 0.76 mm2 of standard cells, at
-54.2% of the core with the macros. The clock tree alone has 1,061 leaves of
-at most seven sinks, and tie cells, the scan enable and reset trees and the
-hold and setup repair make up most of the rest. The planned size is therefore
-corrected to about 40,000 placed cells, with the function unchanged.
+The block of release 1.0 (run signoff_04) was synthesized from the frozen
+RTL, with the register port's change of run bench_01, into 31,277 cells,
+7,211 of them flops, and 29,968 logic cells as sign-off counts them. The flop
+count grew from the first synthesis with the decoder's held parity and tail
+decisions and with the reset of every control register. Placed, it has 40,020
+cells in 0.76 mm2 of standard cells, at 54.2% of the core with the macros. The
+clock tree alone has 1,176 leaves of at most seven sinks, and tie cells, the
+scan enable and reset trees and the hold and setup repair make up most of the
+rest. The planned size is therefore corrected to about 40,000 placed cells,
+with the function unchanged.
