@@ -203,7 +203,8 @@ check-place: $(LAYOUT_DIR)/place/driftwood_demod.odb
 
 # Continuous integration: the model, the function checks, the flow through placement
 # with its checks, equivalence of the placed netlist, the early sign-off run, and the
-# function checks of the finger-lock revision on its patched copy
+# function checks of the finger-lock revision on its patched copy, with its front pass
+# unit bench
 .PHONY: ci
 ci:
 	python3 -m pytest -q model
@@ -216,7 +217,8 @@ ci:
 	  --out build/signoff/ci_early
 	$(MAKE) eco-tree
 	signoff run signoff/driftwood_demod_eco.toml --only lock,design,bench --out build/signoff/ci_eco
-	@echo "ci: 9 passed, 0 failed"
+	$(MAKE) eco-unit
+	@echo "ci: 10 passed, 0 failed"
 
 # Hand-off views of each revision, built by the same rules from the revision's
 # final folder: the base revision's from the layout, and the finger-lock
@@ -371,7 +373,7 @@ record-ir:
 
 # Whole build and sign-off of both levels: every stage to GDS, the finger-lock ECO on
 # the routed base, the hand-off views of both revisions, the project's own scan shift,
-# four-state and equivalence checks, then the sign-off command on each level. Both
+# four-state, equivalence and unit checks, then the sign-off command on each level. Both
 # levels are signed even where the first fails. SIGNOFF_ARGS can add --record.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
@@ -383,6 +385,7 @@ signoff: layout eco
 	$(MAKE) eco-equiv
 	$(MAKE) eco-scan-sim
 	$(MAKE) eco-x-check
+	$(MAKE) eco-unit
 	signoff run signoff/driftwood_demod.toml $(SIGNOFF_ARGS); base=$$?; \
 	signoff run signoff/driftwood_demod_eco.toml $(SIGNOFF_ARGS); eco=$$?; \
 	echo "signoff: driftwood_demod exit $$base, driftwood_demod_eco exit $$eco"; \

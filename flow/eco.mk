@@ -7,7 +7,7 @@ ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_SYNTH_FILES = $(ECO_SRC)/rtl/rtl.f
 ECO_NETLIST = $(ECO_SYNTH_DIR)/driftwood_demod.v
 
-.PHONY: eco-tree eco-synth eco-equiv eco eco-scan-sim eco-timing eco-x-check
+.PHONY: eco-tree eco-synth eco-equiv eco eco-scan-sim eco-timing eco-x-check eco-unit
 
 # Patched copy of the committed RTL, bench and design description. The committed content is
 # hashed by its blob names, so that edits in the work tree leave the copy alone.
@@ -128,3 +128,22 @@ eco-x-check: $(ECO_NETLIST) $(ECO_FINAL)/driftwood_demod.gds
 	python3 scripts/control_x_check.py --rtl $(ECO_SYNTH_FILES) --simulator "$(SIMULATE)" \
 	  --netlist-simulator "$(SIMULATE_NETLIST)" --work $(ECO_DIR)/x_check --self-test \
 	  $(ECO_NETLIST) $(ECO_FINAL)/driftwood_demod.v
+
+# Front pass unit bench of the revision, with its weights two slots later, on the traces of
+# the lock-bit cases: iteration 1 and iteration 2 of each case's first frame
+ECO_UNIT_CASES = lock_dr15 lock_edges lock_finger lock_symbol
+ECO_UNIT_DIR = $(ECO_DIR)/unit
+
+eco-unit: $(ECO_SRC)/design.json
+	mkdir -p $(ECO_UNIT_DIR)
+	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' -e 's|^tb/|$(ECO_SRC)/tb/|' tb/unit/front_pass_tb.f > $(ECO_UNIT_DIR)/front_pass_tb.f
+	for name in $(ECO_UNIT_CASES); do \
+	  trace=tests/cases/$$name/trace/frame0; \
+	  echo "eco-unit: front pass of $$name, iterations 1 and 2"; \
+	  $(SIMULATE) -f tb/kit_models.f -f $(ECO_UNIT_DIR)/front_pass_tb.f --top front_pass_tb \
+	    +beats=tests/cases/$$name/beats.hex +frame=0 +first=$$trace/iteration1 +later=$$trace/iteration2 \
+	    +decisions=$$trace/iteration1/decisions.hex +lane_vectors=0 > $(ECO_UNIT_DIR)/$$name.log 2>&1 \
+	    || { tail -5 $(ECO_UNIT_DIR)/$$name.log; echo "eco-unit: $$name FAIL"; exit 1; }; \
+	  grep "passed, 0 failed" $(ECO_UNIT_DIR)/$$name.log || { echo "eco-unit: $$name FAIL"; exit 1; }; \
+	done
+	@echo "eco-unit: PASS"
