@@ -188,8 +188,10 @@ testbench runs are described in the verification plan.
        section Finger-lock revision).
      - The finger-lock revision's lock-bit testbench run, with the cases
        lock_dr15, lock_edges, lock_finger, lock_symbol and lock_random,
-       bit-exact against the model (run eco_02), and the model's self-tests
-       of the lock rule.
+       bit-exact against the model (run eco_02), the revision's front pass
+       unit bench on the same cases' traces (``make eco-unit``, every weight
+       with its slot, h(40) and h(42) among them), and the model's
+       self-tests of the lock rule.
 
 Reading of DR-14
 ----------------

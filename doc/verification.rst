@@ -363,10 +363,20 @@ designs, each a copy outside the repository:
 
     BENCH FAIL at 267945.5 ns, cycle 30812: case lock_dr15 frame 0 word 2 is ad4df7a1, expected 2dcdf3a5
 
-The front pass unit bench checks the base's slots and vectors, and was not run
-on the revision, whose weights leave the estimator two slots later. The
-revision's timing of the estimator is covered by the bit-exact runs and by the
-loop budget of the plan's section Finger-lock revision.
+The front pass unit bench also runs on the revision (``make eco-unit``). The
+test patch ``eco/front_pass_tb.patch`` moves its weight slot from 29 to 31 and
+its free slot of the estimates memory from 24 to 25, and the bench then plays
+iterations 1 and 2 of the first frame of lock_dr15, lock_edges, lock_finger and
+lock_symbol from the model's traces of the revision. It checks every weight
+with its slot, every correlation, the stored estimates read back between the
+passes, with the held values, and the lane products, 73,561 checks a case, and
+all four pass. On the copy with the hold taken out it fails at DR-15's symbols::
+
+    front_pass_tb: weight of symbol 40 is fcfdefef09e8, expected fcfd141409e8
+    front_pass_tb: weight of symbol 42 is f6fbefef06f0, expected f6fb141406f0
+
+Finger 1's fields read efef (-17 twice) where the revision gives 1414 (20
+twice). CI and ``make signoff`` run this bench.
 
 Review findings
 ---------------
