@@ -5,9 +5,9 @@ driftwood_demod reaches the chip as one hard block in IHP SG13G2. It sits
 between the finger front end on its west side and the frame processor on its
 east side, and the register port leaves it on the north edge. This guide tells
 you how to place it, feed it, clock it and time it. Every figure names the run
-that produced it. Unless a figure says otherwise it comes from run signoff_04,
+that produced it. Unless a figure says otherwise it comes from run signoff_05,
 the release run that built both revisions from a clean checkout of commit
-3fda879 and gave ``SIGNOFF PASS``.
+9b17ec2 and gave ``SIGNOFF PASS``.
 
 Placing the block
 -----------------
@@ -34,7 +34,7 @@ east_data[31:0], east_valid, east_ready, east_last   east   Metal3     y 168.4 t
 VDD, VSS                                             face   TopMetal2  22 straps each
 ===================================================  =====  =========  ======================
 
-The positions were read from the final DEF of run signoff_04, and ``make
+The positions were read from the final DEF of run signoff_05, and ``make
 views`` checks that the abstract has the same pins with the same shapes. The
 functions of the ports are given in the interface guide.
 
@@ -107,7 +107,7 @@ sg13g2_buf_4, and the outputs with a load of 10 fF, or 20 fF on the east
 stream.
 
 The arrivals below were measured with ``make record`` on the output of run
-signoff_04, one corner at a time with sign-off's parasitics and 5% OCV. They
+signoff_05, one corner at a time with sign-off's parasitics and 5% OCV. They
 are the mean of early and late, and the skew is the spread over the sinks.
 
 ==============================  =====  ======================  ======================
@@ -173,7 +173,7 @@ flow's nominal extraction and serves every corner. For flat timing at the
 chip's sign-off, extract the block's wires afresh at each RC corner, as the
 block's own sign-off did.
 
-With the base revision's views of run signoff_04, the checks of ``make views``
+With the base revision's views of run signoff_05, the checks of ``make views``
 read the models' clk to east_valid time at 20 fF as 2.855 ns (slow), 1.827 ns
 (typical) and 1.245 ns (fast), and the minimum clk period as 7.091 ns, 4.516
 ns and 3.066 ns. The block's worst setup slack in that run is +1.470 ns
@@ -188,7 +188,7 @@ no metal fill and no fill keep-out shapes. You fill the chip, the block's area
 included, and the density rules then run on the chip's merged GDS. That run
 needs the block's full GDS, not its abstract, because the density windows over
 the block see its own wires and SRAMs. The kit's density rules were not run on
-the block alone (run signoff_04), so its own density is unchecked.
+the block alone (run signoff_05), so its own density is unchecked.
 
 Fill inside the block is not in its parasitics or timing models. If your fill
 step places shapes over the block, time the block flat with that fill
@@ -206,9 +206,9 @@ and the clock tree, and their views carry the same cell name.
 ====================  ======================  ==============================================
 revision              views                   state
 ====================  ======================  ==============================================
-driftwood_demod       ``build/views/base``    signed off in run signoff_04 (commit 3fda879),
+driftwood_demod       ``build/views/base``    signed off in run signoff_05 (commit 9b17ec2),
                                               ignores the lock bits
-driftwood_demod_eco   ``build/views/eco``     signed off in run signoff_04 (commit 3fda879),
+driftwood_demod_eco   ``build/views/eco``     signed off in run signoff_05 (commit 9b17ec2),
                                               the finger-lock ECO on the routed base, uses
                                               the lock bits
 ====================  ======================  ==============================================

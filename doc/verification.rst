@@ -581,8 +581,8 @@ run. Data outputs are not judged here, because the main bench compares them.
 design                       clk cycles  unknowns  result
 ===========================  ==========  ========  ======
 RTL                          32,316      0         pass
-synthesized, run signoff_04  32,316      0         pass
-final, run signoff_04        32,316      0         pass
+synthesized, run signoff_05  32,316      0         pass
+final, run signoff_05        32,316      0         pass
 ===========================  ==========  ========  ======
 
 With ``--self-test`` the script also

@@ -26,5 +26,7 @@ grt_04,2026-12-21,89260dc,global route,,,,,,2,,frozen outline; 2 tracks of overf
 signoff_03,2026-12-21,4a70ddb,signoff,40020,759257,1.470,0,0.078,0,0,clean checkout; gap mouths at 50% density; SIGNOFF PASS with --record; scan shift and four-state checks pass
 eco_02,2026-12-21,4a70ddb,ECO route,40162,760807,1.613,0,0.090,0,0,ECO on signoff_03's database: 275 cells added (228 dead cells rewired in place) and 133 removed; no base cell moved; flow figures
 eco_signoff_02,2026-12-21,4a70ddb,signoff,40162,760807,1.481,0,0.079,0,0,SIGNOFF PASS for driftwood_demod_eco with --record; equivalence, scan shift and four-state checks pass
-signoff_04,2026-12-21,3fda879,signoff,40020,759257,1.470,0,0.078,0,0,release 1.0: fresh clone; make signoff of both levels; base SIGNOFF PASS with record; DEF equal to signoff_03's; extra DRC rules pass on that GDS
-eco_signoff_04,2026-12-21,3fda879,signoff,40162,760807,1.481,0,0.079,0,0,release 1.0: driftwood_demod_eco SIGNOFF PASS with record and frozen; 275 cells added and 0 moved
+signoff_04,2026-12-21,3fda879,signoff,40020,759257,1.470,0,0.078,0,0,first release run: fresh clone; make signoff of both levels; base SIGNOFF PASS with record; DEF equal to signoff_03's; extra DRC rules pass on that GDS
+eco_signoff_04,2026-12-21,3fda879,signoff,40162,760807,1.481,0,0.079,0,0,first release run: driftwood_demod_eco SIGNOFF PASS with record and frozen; 275 cells added and 0 moved
+signoff_05,2026-12-21,9b17ec2,signoff,40020,759257,1.470,0,0.078,0,0,release 1.0: fresh clone; make signoff of both levels with the revision's unit bench; base SIGNOFF PASS; DEF equal to signoff_04's
+eco_signoff_05,2026-12-21,9b17ec2,signoff,40162,760807,1.481,0,0.079,0,0,release 1.0: driftwood_demod_eco SIGNOFF PASS; DEF equal to signoff_04's; unit bench passes

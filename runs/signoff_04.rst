@@ -1,7 +1,7 @@
-signoff_04: release 1.0, both levels
-====================================
+signoff_04: first release run, both levels
+==========================================
 
-This is the release run. A fresh clone of commit 3fda879 ran ``make signoff``
+This was the first release run. A fresh clone of commit 3fda879 ran ``make signoff``
 with an empty build folder: it synthesized the base, laid it out to GDS, built
 the finger-lock ECO on the routed base, wrote the views of both revisions, ran
 the project's own checks on both levels, and then the sign-off command on each.
@@ -65,6 +65,18 @@ drc``). They took 40 minutes on one core and found nothing::
     PASS  drc          3 of 3 items passed, 2404 s
             note: density was not checked
 
-Not run: the extra rules on the finger-lock revision's GDS, the kit's density
-rules on either GDS (the chip fills the block), and DRC and LVS inside the
-SRAMs, which are black boxes.
+The same was done for the finger-lock revision's GDS of this run, with a
+scratch copy of its configuration. It took 32 minutes and found nothing::
+
+    PASS  drc          3 of 3 items passed, 1921 s
+            note: density was not checked
+
+The sign-off command's release bars (``--release``) passed on this build for
+both levels, with the same checks passing as above.
+
+Not run: the kit's density rules on either GDS (the chip fills the block),
+and DRC and LVS inside the SRAMs, which are black boxes.
+
+After this run the finger-lock revision's front pass unit bench was added
+(``make eco-unit``, in CI and ``make signoff``), so the release was run again
+as signoff_05.

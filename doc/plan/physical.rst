@@ -201,7 +201,7 @@ reg_clk                              122  0.390 to 0.394   0.169 to 0.174
 The arrivals are the mean of early and late, as the port budgets count them,
 after clock tree repair on estimated wires (run cts_02b). The 7,210 flops and
 three gates sit on 1,061 leaves, 940 of them with seven sinks and none with
-more. In the release run (signoff_04) the tree of the rebuilt base has
+more. In the release run (signoff_05) the tree of the rebuilt base has
 1,176 leaves, 695 of them with seven sinks and none with more, and the SRAM
 branch leads the registers by 1.41 ns at the slow corner and 0.59 ns at the
 fast one after the tree.
@@ -410,7 +410,7 @@ constraints    both modes read on the netlist with every name found
 GDS            equals the final stage's
 =============  ================================================================================
 
-With the base revision's layout of the release run (signoff_04) the checks
+With the base revision's layout of the release run (signoff_05) the checks
 read these figures.
 
 =====================  ===============  =============  ===============

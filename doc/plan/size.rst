@@ -89,7 +89,7 @@ given in the section on frame timing and measured by the testbench.
 Size at sign-off
 ~~~~~~~~~~~~~~~~
 
-The block of release 1.0 (run signoff_04) was synthesized from the frozen
+The block of release 1.0 (run signoff_05) was synthesized from the frozen
 RTL, with the register port's change of run bench_01, into 31,277 cells,
 7,211 of them flops, and 29,968 logic cells as sign-off counts them. The flop
 count grew from the first synthesis with the decoder's held parity and tail
