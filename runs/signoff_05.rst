@@ -50,5 +50,11 @@ by band, utilization, clock branches, IR per rail) describe this layout too.
 The kit's extra DRC rules passed on both revisions' GDS in separate runs
 (run signoff_04), on the same DEFs.
 
+The sign-off command's release bars passed on this build too, in a run of
+``--release`` for each level::
+
+    SIGNOFF PASS driftwood_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS driftwood_demod_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 Not run: the kit's density rules on either GDS (the chip fills the block),
 and DRC and LVS inside the SRAMs, which are black boxes.
