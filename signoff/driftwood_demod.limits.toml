@@ -83,3 +83,8 @@ max = 47916
 [[goal]]
 figure = "die_area_um2"
 max = 4528000
+
+# Power recovery: workload power at the typical corner, 20% below the 46.3 mW of release 1.0
+[[goal]]
+figure = "power_mw"
+max = 37.0
