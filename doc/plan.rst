@@ -459,6 +459,8 @@ shift it selects the scan path and opens every clock gate. There are eight
 scan chains. Seven hold the clk flops, balanced in length, and one holds the
 reg_clk flops, so no chain crosses a domain.
 
+.. include:: plan/clock_gating.rst
+
 .. include:: plan/performance.rst
 .. include:: plan/size.rst
 .. include:: plan/physical.rst

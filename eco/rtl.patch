@@ -1,6 +1,6 @@
 --- a/rtl/channel_estimator.sv
 +++ b/rtl/channel_estimator.sv
-@@ -13,7 +13,7 @@
+@@ -14,7 +14,7 @@
    output logic        estimate_write,
    output logic [7:0]  estimate_address,
    output logic [63:0] estimate_write_data,
@@ -9,7 +9,7 @@
    /* verilator lint_off UNUSEDSIGNAL */
    input  logic [63:0] estimate_read_data,
    output logic        llr_estimator_enable,
-@@ -47,6 +47,7 @@
+@@ -48,6 +48,7 @@
    localparam logic [7:0] CORRELATION_BASE = 8'd128;
    localparam logic [6:0] LAST_SYMBOL = 7'd95;
    localparam int DECISION_BIT = 24;
@@ -17,7 +17,7 @@
  
    // A register loaded in one of these slots shows its value in the next.
    localparam logic [5:0] GATHER_LAST_READ = 6'd6;
-@@ -55,12 +56,13 @@
+@@ -56,12 +57,13 @@
    localparam logic [5:0] DECIDED_SEND = 6'd10;
    localparam logic [5:0] READ_PREVIOUS = 6'd21;
    localparam logic [5:0] READ_MIDDLE = 6'd22;
@@ -34,7 +34,7 @@
  
    function automatic logic [7:0] stored_estimate(input logic [14:0] correlation);
      logic signed [11:0] shifted;
-@@ -277,6 +279,7 @@
+@@ -282,6 +284,7 @@
    // Address the estimates memory
    logic              read_previous;
    logic              read_middle;
@@ -42,7 +42,7 @@
    logic              write_correlation;
    logic              read_following;
    logic signed [7:0] symbol_previous;
-@@ -286,17 +289,30 @@
+@@ -291,17 +294,30 @@
  
    assign read_previous = later && weight_window && slot == READ_PREVIOUS;
    assign read_middle = later && weight_window && slot == READ_MIDDLE;
@@ -75,14 +75,13 @@
      end
    end
  
-@@ -307,13 +323,15 @@
+@@ -337,12 +353,14 @@
+       estimate_write <= 1'b0;
        estimate_address <= '0;
-       estimate_write_data <= '0;
      end else begin
 -      estimate_enable <= read_previous || read_middle || write_correlation || read_following;
 +      estimate_enable <= read_previous || read_middle || read_lock || write_correlation || read_following;
        estimate_write <= write_correlation;
-       estimate_write_data <= write_correlation ? correlation_word : 64'd0;
        if (read_previous) begin
          estimate_address <= CORRELATION_BASE | symbol_previous;
        end else if (read_middle) begin
@@ -92,7 +91,7 @@
        end else if (write_correlation) begin
          estimate_address <= CORRELATION_BASE | symbol_following;
        end else if (read_following && first_iteration) begin
-@@ -326,9 +344,8 @@
+@@ -355,9 +373,8 @@
      end
    end
  
@@ -101,11 +100,11 @@
    logic [47:0] estimate_previous;
 -  logic [47:0] estimate_middle;
  
-   always_ff @(posedge clk) begin
+   always_ff @(posedge symbol_clk) begin
      if (later && weight_window && slot == TAKE_PREVIOUS) begin
-@@ -338,11 +355,16 @@
+@@ -367,11 +384,16 @@
  
-   always_ff @(posedge clk) begin
+   always_ff @(posedge symbol_clk) begin
      if (later && weight_window && slot == TAKE_MIDDLE) begin
 -      estimate_middle <= estimate_read_data[47:0];
 +      estimate_middle <= estimate_read_data[50:0];
@@ -122,8 +121,8 @@
    always_ff @(posedge clk or negedge reset_n) begin
      if (!reset_n) begin
        weight_valid <= 1'b0;
-@@ -354,7 +376,10 @@
-   always_ff @(posedge clk) begin
+@@ -383,7 +405,10 @@
+   always_ff @(posedge symbol_clk) begin
      if (weight_window && slot == WEIGHT_SEND) begin
        for (int finger = 0; finger < 3; finger++) begin
 -        if (first_iteration) begin

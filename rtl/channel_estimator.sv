@@ -4,6 +4,7 @@ module channel_estimator #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        front_start,
   input  logic        first_iteration,
   output logic        front_active,
@@ -130,6 +131,10 @@ module channel_estimator #(
   assign burst_window = later && window >= FIRST_WINDOW && window <= LAST_BURST_WINDOW;
   assign weight_window = window >= FIRST_WEIGHT_WINDOW && window <= LAST_WEIGHT_WINDOW;
 
+  // Clock of the symbol registers, gated below
+  logic symbol_clock_enable;
+  logic symbol_clk;
+
   // Step through the decided symbol's trellis words
   logic [6:0] gather_row;
   logic [7:0] gather_word;
@@ -240,7 +245,7 @@ module channel_estimator #(
   // Pad to four entries, so that no field tag reads past the end
   assign decision_fields = {1'b0, llr_read_data[DECISION_BIT +: 3]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge symbol_clk) begin
     if (gather_window && slot >= GATHER_FIRST_DATA && slot <= GATHER_LAST_DATA) begin
       decided_bits <= {decision_fields[field_tag[2]], decided_bits[6:1]};
     end
@@ -254,7 +259,7 @@ module channel_estimator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge symbol_clk) begin
     if (gather_window && slot == DECIDED_SEND) begin
       decided_index <= decided_bits[5:0];
       decided_sign <= decided_bits[6];
@@ -266,7 +271,7 @@ module channel_estimator #(
   logic [14:0] held_q [3];
 
   for (genvar finger = 0; finger < 3; finger++) begin : g_held
-    always_ff @(posedge clk) begin
+    always_ff @(posedge symbol_clk) begin
       if (correlation_valid[finger]) begin
         held_i[finger] <= correlation_i[15 * finger +: 15];
         held_q[finger] <= correlation_q[15 * finger +: 15];
@@ -300,16 +305,40 @@ module channel_estimator #(
     end
   end
 
+  // Gate the symbol registers
+  // They load only in a few slots of each window. The write data returns to
+  // zero after each write, because the estimates memory merges its two
+  // writers by OR, so its gate also opens in the cycle after a write.
+  assign symbol_clock_enable = write_correlation
+                             | estimate_write
+                             | (|correlation_valid)
+                             | (gather_window && slot >= GATHER_FIRST_DATA && slot <= DECIDED_SEND)
+                             | (weight_window && (slot == TAKE_PREVIOUS || slot == TAKE_MIDDLE || slot == WEIGHT_SEND))
+                             | ~reset_n;
+
+  clock_gate u_symbol_clock_gate (
+    .clk       (clk),
+    .enable    (symbol_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      estimate_write_data <= '0;
+    end else begin
+      estimate_write_data <= write_correlation ? correlation_word : 64'd0;
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       estimate_enable <= 1'b0;
       estimate_write <= 1'b0;
       estimate_address <= '0;
-      estimate_write_data <= '0;
     end else begin
       estimate_enable <= read_previous || read_middle || write_correlation || read_following;
       estimate_write <= write_correlation;
-      estimate_write_data <= write_correlation ? correlation_word : 64'd0;
       if (read_previous) begin
         estimate_address <= CORRELATION_BASE | symbol_previous;
       end else if (read_middle) begin
@@ -330,13 +359,13 @@ module channel_estimator #(
   logic [47:0] estimate_previous;
   logic [47:0] estimate_middle;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge symbol_clk) begin
     if (later && weight_window && slot == TAKE_PREVIOUS) begin
       estimate_previous <= estimate_read_data[47:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge symbol_clk) begin
     if (later && weight_window && slot == TAKE_MIDDLE) begin
       estimate_middle <= estimate_read_data[47:0];
     end
@@ -351,7 +380,7 @@ module channel_estimator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge symbol_clk) begin
     if (weight_window && slot == WEIGHT_SEND) begin
       for (int finger = 0; finger < 3; finger++) begin
         if (first_iteration) begin

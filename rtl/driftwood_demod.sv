@@ -244,6 +244,7 @@ module driftwood_demod #(
   input_unit u_input (
     .clk                      (clk),
     .reset_n                  (core_reset_n),
+    .scan_en                  (scan_en),
     .west_valid               (west_valid),
     .west_ready               (west_ready),
     .west_data                (west_data),
@@ -265,6 +266,7 @@ module driftwood_demod #(
   frame_sequencer u_sequencer (
     .clk                (clk),
     .reset_n            (core_reset_n),
+    .scan_en            (scan_en),
     .input_open         (input_open),
     .frame_started      (frame_started),
     .frame_loaded       (frame_loaded),
@@ -313,6 +315,7 @@ module driftwood_demod #(
   output_unit u_output (
     .clk            (clk),
     .reset_n        (core_reset_n),
+    .scan_en        (scan_en),
     .word_valid     (word_valid),
     .word_ready     (word_ready),
     .word_data      (word_data),
@@ -331,6 +334,7 @@ module driftwood_demod #(
         .clk                    (clk),
         .reset_n                (core_reset_n),
         .test_mode              (test_mode),
+        .scan_en                (scan_en),
         .write_enable           (bank_write_enable[3*finger+bank]),
         .write_address          (bank_write_address),
         .write_data             (bank_write_data),
@@ -347,6 +351,7 @@ module driftwood_demod #(
     ) u_finger (
       .clk                    (front_clk),
       .reset_n                (core_reset_n),
+      .scan_en                (scan_en),
       .front_active           (front_active),
       .front_window           (front_window),
       .front_slot             (front_slot),
@@ -377,6 +382,7 @@ module driftwood_demod #(
   ) u_estimator (
     .clk                      (front_clk),
     .reset_n                  (core_reset_n),
+    .scan_en                  (scan_en),
     .front_start              (front_start),
     .first_iteration          (first_iteration),
     .front_active             (front_active),
@@ -525,7 +531,9 @@ module driftwood_demod #(
   // are combined by OR.
   sram_256x64 u_estimates (
     .clk        (clk),
+    .reset_n    (core_reset_n),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (estimate_load_enable | estimate_enable),
     .write      (estimate_load_write | estimate_write),
     .address    (estimate_load_address | estimate_address),
@@ -535,7 +543,9 @@ module driftwood_demod #(
 
   sram_256x64 u_metrics (
     .clk        (clk),
+    .reset_n    (core_reset_n),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (metric_enable),
     .write      (metric_write),
     .address    (metric_address),
@@ -545,7 +555,9 @@ module driftwood_demod #(
 
   sram_256x32 u_llrs (
     .clk        (clk),
+    .reset_n    (core_reset_n),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (llr_estimator_enable | llr_demapper_enable | llr_decoder_enable | llr_encoder_enable),
     .write      (llr_estimator_write | llr_demapper_write | llr_decoder_write | llr_encoder_write),
     .address    (llr_estimator_address | llr_demapper_address | llr_decoder_address | llr_encoder_address),
@@ -556,7 +568,9 @@ module driftwood_demod #(
 
   sram_2p_256x16 u_extrinsics (
     .clk          (clk),
+    .reset_n      (core_reset_n),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .a_enable     (ext_decoder_a_enable | ext_encoder_a_enable),
     .a_write      (ext_decoder_a_write | ext_encoder_a_write),
     .a_address    (ext_decoder_a_address | ext_encoder_a_address),

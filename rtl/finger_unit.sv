@@ -4,6 +4,7 @@ module finger_unit #(
 ) (
   input  logic                   clk,
   input  logic                   reset_n,
+  input  logic                   scan_en,
   input  logic                   front_active,
   input  logic [7:0]             front_window,
   input  logic [5:0]             front_slot,
@@ -55,20 +56,28 @@ module finger_unit #(
     end
   end
 
+  // Clocks of the symbol and word registers, gated below
+  logic symbol_clock_enable;
+  logic symbol_clk;
+  logic combiner_clock_enable;
+  logic combiner_clk;
+  logic estimator_clock_enable;
+  logic estimator_clk;
+
   // Register the decided symbol and the weight
   logic [5:0]        decided_next_index;
   logic              decided_next_sign;
   logic signed [7:0] weight_next_i;
   logic signed [7:0] weight_next_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge symbol_clk) begin
     if (decided_valid) begin
       decided_next_index <= decided_index;
       decided_next_sign <= decided_sign;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge symbol_clk) begin
     if (weight_valid) begin
       weight_next_i <= weight_i;
       weight_next_q <= weight_q;
@@ -183,7 +192,17 @@ module finger_unit #(
 
   assign combiner_arrives = |combiner_tag_bank[2];
 
-  always_ff @(posedge clk) begin
+  // Gate the combiner word
+  assign combiner_clock_enable = combiner_arrives | ~reset_n;
+
+  clock_gate u_combiner_clock_gate (
+    .clk       (clk),
+    .enable    (combiner_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (combiner_clk)
+  );
+
+  always_ff @(posedge combiner_clk) begin
     if (combiner_arrives) begin
       combiner_word <= select_bank(combiner_tag_bank[2], bank_read_data);
     end
@@ -228,7 +247,23 @@ module finger_unit #(
   logic signed [7:0] weight_current_i;
   logic signed [7:0] weight_current_q;
 
-  always_ff @(posedge clk) begin
+  // Gate the symbol registers
+  // They load once a symbol or burst, when a decided symbol or a weight
+  // arrives and when the first chips of a symbol or burst start.
+  assign symbol_clock_enable = decided_valid
+                             | weight_valid
+                             | (combiner_live & combiner_first)
+                             | (estimator_request & (estimator_beat == 4'd0))
+                             | ~reset_n;
+
+  clock_gate u_symbol_clock_gate (
+    .clk       (clk),
+    .enable    (symbol_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk) begin
     if (combiner_live && combiner_first) begin
       weight_current_i <= weight_next_i;
       weight_current_q <= weight_next_q;
@@ -274,7 +309,7 @@ module finger_unit #(
   logic [5:0] decided_current_index;
   logic       decided_current_sign;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge symbol_clk) begin
     if (estimator_request && estimator_beat == 4'd0) begin
       decided_current_index <= decided_next_index;
       decided_current_sign <= decided_next_sign;
@@ -293,7 +328,17 @@ module finger_unit #(
   assign estimator_arrives = |estimator_tag_bank[2];
   assign beat_flip = decided_current_sign ^ (^(decided_current_index[5:2] & estimator_tag_beat[2]));
 
-  always_ff @(posedge clk) begin
+  // Gate the estimator word
+  assign estimator_clock_enable = estimator_arrives | ~reset_n;
+
+  clock_gate u_estimator_clock_gate (
+    .clk       (clk),
+    .enable    (estimator_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (estimator_clk)
+  );
+
+  always_ff @(posedge estimator_clk) begin
     if (estimator_arrives) begin
       estimator_word <= select_bank(estimator_tag_bank[2], bank_read_data);
       for (int chip = 0; chip < 4; chip++) begin

@@ -2,6 +2,7 @@
 module frame_sequencer (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   output logic        input_open,
   input  logic        frame_started,
   input  logic        frame_loaded,
@@ -190,14 +191,39 @@ module frame_sequencer (
     end
   end
 
+  // Gate the status registers
+  // They load only on an access, a frame event or a west error.
+  logic status_clock_enable;
+  logic status_clk;
+
+  assign status_clock_enable = access_due
+                             | frame_started
+                             | start_frame
+                             | beat_error
+                             | last_word_sent
+                             | ~reset_n;
+
+  clock_gate u_status_clock_gate (
+    .clk       (clk),
+    .enable    (status_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (status_clk)
+  );
+
   // Count cycles and stamp the frames
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       cycle_count <= 16'd0;
+    end else begin
+      cycle_count <= cycle_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge status_clk or negedge reset_n) begin
+    if (!reset_n) begin
       loading_stamp <= 16'd0;
       decoding_stamp <= 16'd0;
     end else begin
-      cycle_count <= cycle_count + 16'd1;
       if (frame_started) begin
         loading_stamp <= cycle_count;
       end
@@ -255,7 +281,7 @@ module frame_sequencer (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (access_due) begin
       access_read_data <= read_value;
     end
@@ -265,7 +291,7 @@ module frame_sequencer (
   assign control_write = access_due & access_write & (access_address == ADDRESS_CONTROL);
   assign status_write = access_due & access_write & (access_address == ADDRESS_STATUS);
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge status_clk or negedge reset_n) begin
     if (!reset_n) begin
       control_enable <= 1'b1;
       west_error <= 1'b0;

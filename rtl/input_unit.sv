@@ -2,6 +2,7 @@
 module input_unit (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        west_valid,
   output logic        west_ready,
   input  logic [63:0] west_data,
@@ -197,20 +198,48 @@ module input_unit (
     end
   end
 
+  // Gate the write registers
+  // Between writes these registers return to zero, which the estimates
+  // memory needs because its two writers are merged by OR. The gate is open
+  // for each write and for the cycle that clears it, and the registers hold
+  // only when they would reload their own value.
+  logic write_clock_enable;
+  logic write_clk;
+
+  assign write_clock_enable = write_chip
+                            | write_estimate
+                            | (|bank_write_enable)
+                            | estimate_load_enable
+                            | ~reset_n;
+
+  clock_gate u_write_clock_gate (
+    .clk       (clk),
+    .enable    (write_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
   // Write chip beats to the banks
   assign bank_index = 4'd3 * {2'd0, beat_kind - 2'd1} + {2'd0, bank};
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       bank_write_enable <= 9'd0;
+    end else if (write_chip) begin
+      bank_write_enable <= 9'd1 << bank_index;
+    end else begin
+      bank_write_enable <= 9'd0;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge reset_n) begin
+    if (!reset_n) begin
       bank_write_address <= 9'd0;
       bank_write_data <= 64'd0;
     end else if (write_chip) begin
-      bank_write_enable <= 9'd1 << bank_index;
       bank_write_address <= {group, chip_beat};
       bank_write_data <= beat_data;
     end else begin
-      bank_write_enable <= 9'd0;
       bank_write_address <= 9'd0;
       bank_write_data <= 64'd0;
     end
@@ -221,18 +250,22 @@ module input_unit (
     if (!reset_n) begin
       estimate_load_enable <= 1'b0;
       estimate_load_write <= 1'b0;
-      estimate_load_address <= 8'd0;
-      estimate_load_write_data <= 64'd0;
     end else begin
       estimate_load_enable <= write_estimate;
       estimate_load_write <= write_estimate;
-      if (write_estimate) begin
-        estimate_load_address <= {1'b0, estimate_symbol};
-        estimate_load_write_data <= beat_data;
-      end else begin
-        estimate_load_address <= 8'd0;
-        estimate_load_write_data <= 64'd0;
-      end
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      estimate_load_address <= 8'd0;
+      estimate_load_write_data <= 64'd0;
+    end else if (write_estimate) begin
+      estimate_load_address <= {1'b0, estimate_symbol};
+      estimate_load_write_data <= beat_data;
+    end else begin
+      estimate_load_address <= 8'd0;
+      estimate_load_write_data <= 64'd0;
     end
   end
 

@@ -2,6 +2,7 @@
 module output_unit (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        word_valid,
   output logic        word_ready,
   input  logic [31:0] word_data,
@@ -57,7 +58,19 @@ module output_unit (
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic spare_clock_enable;
+  logic spare_clk;
+
+  assign spare_clock_enable = word_taken | ~reset_n;
+
+  clock_gate u_spare_clock_gate (
+    .clk       (clk),
+    .enable    (spare_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk or negedge reset_n) begin
     if (!reset_n) begin
       spare_last <= 1'b0;
     end else if (word_taken) begin
@@ -65,7 +78,7 @@ module output_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge spare_clk) begin
     if (word_taken) begin
       spare_data <= word_data;
     end

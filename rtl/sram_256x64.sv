@@ -1,7 +1,9 @@
 // Estimate and metric memory
 module sram_256x64 (
   input  logic        clk,
+  input  logic        reset_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -11,6 +13,9 @@ module sram_256x64 (
 
   logic [63:0] macro_dout;
   logic        macro_enable;
+  logic        access_issued;
+  logic        read_clock_enable;
+  logic        read_clk;
 
   // hold the macro idle in test mode
   assign macro_enable = enable & ~test_mode;
@@ -35,8 +40,28 @@ module sram_256x64 (
     .A_BIST_BM   (64'd0)
   );
 
+  // Gate the read data
+  // The macro's output changes only at an edge at which it is enabled, so
+  // the register loads in the cycle after each access and holds otherwise.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      access_issued <= 1'b0;
+    end else begin
+      access_issued <= macro_enable;
+    end
+  end
+
+  assign read_clock_enable = access_issued | ~reset_n;
+
+  clock_gate u_read_clock_gate (
+    .clk       (clk),
+    .enable    (read_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
   // register read data at the pins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     read_data <= macro_dout;
   end
 

@@ -1,7 +1,9 @@
 // Extrinsic memory, two ports
 module sram_2p_256x16 (
   input  logic        clk,
+  input  logic        reset_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        a_enable,
   input  logic        a_write,
   input  logic [7:0]  a_address,
@@ -20,6 +22,9 @@ module sram_2p_256x16 (
   logic [15:0] b_dout;
   logic        a_macro_enable;
   logic        b_macro_enable;
+  logic        access_issued;
+  logic        read_clock_enable;
+  logic        read_clk;
 
   // hold the macro idle in test mode
   assign a_macro_enable = a_enable & ~test_mode;
@@ -62,8 +67,28 @@ module sram_2p_256x16 (
     .B_BIST_BM   (16'd0)
   );
 
+  // Gate the read data
+  // Either port's output changes only at an edge at which that port is
+  // enabled, so both registers load in the cycle after an access of either.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      access_issued <= 1'b0;
+    end else begin
+      access_issued <= a_macro_enable | b_macro_enable;
+    end
+  end
+
+  assign read_clock_enable = access_issued | ~reset_n;
+
+  clock_gate u_read_clock_gate (
+    .clk       (clk),
+    .enable    (read_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
   // register read data at the pins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     a_read_data <= a_dout;
     b_read_data <= b_dout;
   end

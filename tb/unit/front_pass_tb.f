@@ -1,4 +1,5 @@
 --timescale 1ns/1ps
+rtl/clock_gate.sv
 rtl/sram_512x64.sv
 rtl/sram_256x64.sv
 rtl/sram_256x32.sv

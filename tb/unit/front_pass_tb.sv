@@ -97,6 +97,7 @@ module front_pass_tb;
 
   channel_estimator #(.LANES(LANES)) u_estimator (
     .clk                      (clk),
+    .scan_en                  (1'b0),
     .reset_n                  (reset_n),
     .front_start              (front_start),
     .first_iteration          (first_iteration),
@@ -128,6 +129,7 @@ module front_pass_tb;
   for (genvar finger = 0; finger < FINGERS; finger++) begin : g_finger
     finger_unit #(.LANES(LANES)) u_finger (
       .clk                    (clk),
+      .scan_en                (1'b0),
       .reset_n                (reset_n),
       .front_active           (front_active),
       .front_window           (front_window),
@@ -158,6 +160,7 @@ module front_pass_tb;
     for (genvar bank = 0; bank < 3; bank++) begin : g_bank
       chip_bank u_bank (
         .clk                    (clk),
+        .scan_en                (1'b0),
         .reset_n                (reset_n),
         .test_mode              (1'b0),
         .write_enable           (bank_write_enable[3 * finger + bank]),
@@ -175,6 +178,8 @@ module front_pass_tb;
   // Merge the users of each memory by OR
   sram_256x64 u_estimates (
     .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (1'b0),
     .test_mode  (1'b0),
     .enable     (estimate_enable | estimate_load_enable),
     .write      (estimate_write | estimate_load_write),
@@ -185,6 +190,8 @@ module front_pass_tb;
 
   sram_256x32 u_llr (
     .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (1'b0),
     .test_mode  (1'b0),
     .enable     (llr_estimator_enable | llr_load_enable),
     .write      (llr_estimator_write | llr_load_enable),

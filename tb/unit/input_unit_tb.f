@@ -1,3 +1,4 @@
 --timescale 1ns/1ps
+rtl/clock_gate.sv
 rtl/input_unit.sv
 tb/unit/input_unit_tb.sv

@@ -47,6 +47,7 @@ module input_unit_tb;
 
   input_unit dut (
     .clk                      (clk),
+    .scan_en                  (1'b0),
     .reset_n                  (reset_n),
     .west_valid               (west_valid),
     .west_ready               (west_ready),

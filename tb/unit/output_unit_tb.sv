@@ -34,6 +34,7 @@ module output_unit_tb;
 
   output_unit dut (
     .clk            (clk),
+    .scan_en        (1'b0),
     .reset_n        (reset_n),
     .word_valid     (word_valid),
     .word_ready     (word_ready),

@@ -1,4 +1,5 @@
 --timescale 1ns/1ps
+rtl/clock_gate.sv
 rtl/reset_sync.sv
 tb/unit/register_sync_random.sv
 rtl/register_port.sv

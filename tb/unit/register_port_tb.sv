@@ -108,6 +108,7 @@ module register_port_tb;
 
   frame_sequencer u_sequencer (
     .clk                (clk),
+    .scan_en            (1'b0),
     .reset_n            (core_reset_n),
     .input_open         (input_open),
     .frame_started      (1'b0),

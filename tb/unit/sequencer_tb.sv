@@ -82,6 +82,7 @@ module sequencer_tb;
 
   input_unit u_input (
     .clk                      (clk),
+    .scan_en                  (1'b0),
     .reset_n                  (reset_n),
     .west_valid               (west_valid),
     .west_ready               (west_ready),
@@ -103,6 +104,7 @@ module sequencer_tb;
 
   frame_sequencer dut (
     .clk                (clk),
+    .scan_en            (1'b0),
     .reset_n            (reset_n),
     .input_open         (input_open),
     .frame_started      (frame_started),
@@ -132,6 +134,7 @@ module sequencer_tb;
 
   output_unit u_output (
     .clk            (clk),
+    .scan_en        (1'b0),
     .reset_n        (reset_n),
     .word_valid     (word_valid),
     .word_ready     (word_ready),

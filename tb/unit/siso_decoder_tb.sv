@@ -99,6 +99,8 @@ module siso_decoder_tb;
   // Memories, their users merged by OR as at the top
   sram_256x32 u_llr (
     .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (1'b0),
     .test_mode  (1'b0),
     .enable     (llr_decoder_enable | llr_load_enable),
     .write      (llr_decoder_write | llr_load_enable),
@@ -110,6 +112,8 @@ module siso_decoder_tb;
 
   sram_256x64 u_metric (
     .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (1'b0),
     .test_mode  (1'b0),
     .enable     (metric_enable),
     .write      (metric_write),
@@ -120,6 +124,8 @@ module siso_decoder_tb;
 
   sram_2p_256x16 u_extrinsic (
     .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (1'b0),
     .test_mode    (1'b0),
     .a_enable     (ext_decoder_a_enable | ext_load_enable),
     .a_write      (ext_decoder_a_write | ext_load_write),

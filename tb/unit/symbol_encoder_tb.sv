@@ -97,6 +97,8 @@ module symbol_encoder_tb;
   // Memories, their users merged by OR as at the top
   sram_2p_256x16 u_extrinsic (
     .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (1'b0),
     .test_mode    (1'b0),
     .a_enable     (ext_encoder_a_enable | ext_load_enable),
     .a_write      (ext_encoder_a_write | ext_load_enable),
@@ -114,6 +116,8 @@ module symbol_encoder_tb;
 
   sram_256x32 u_llr (
     .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (1'b0),
     .test_mode  (1'b0),
     .enable     (llr_encoder_enable | llr_load_enable),
     .write      (llr_encoder_write | llr_load_write),

@@ -1,0 +1,160 @@
+Clock gating
+~~~~~~~~~~~~
+
+Most of the block's power is clock power. On the workload of release 1.0 the
+7,211 flops took 26.9 mW and the clock tree 9.9 mW of 46.3 mW, and a flop
+whose clock runs costs about 4.5 uW at the typical corner even when its value
+holds (run power_01). Most registers hold in most cycles. The pass clocks of
+section Pass clocks stop whole units between their passes. Release 1.1 adds
+group clock gates below them, each in front of one group of registers that
+loads in few cycles, so that those registers and their leaves see an edge only
+when one of them can change.
+
+Gate groups
+^^^^^^^^^^^
+
+Each gate is a clock_gate wrapper. Its enable is sampled in the cycle before
+the edge that it lets through, so a gate that is open in cycle t passes the
+edge that ends cycle t. A register behind a gate keeps its own load condition,
+so the enable is a cycle set that contains every cycle in which the group can
+load. Where the table says exact, the enable holds in no cycle in which every
+register of the group would reload its own value, and the registers take the
+same values in every cycle as without the gate. The read-data gates are exact
+because a macro's output changes only at an edge at which it is enabled.
+
+==============================  =====  =====================  ============================================================  =======
+gate                            count  fed by                 open in cycle t when                                          flops
+==============================  =====  =====================  ============================================================  =======
+bank write data                 9      clk                    the input unit's write enable for the bank is high            64 each
+macro read data                 13     clk                    the macro was enabled at the edge that began cycle t          16 to 64
+input write                     1      clk                    a chip or estimate beat is written at the edge ending t, or   145
+                                                              a write register holds a write from the edge that began t
+spare word                      1      clk                    the output unit takes a word into the spare register          33
+sequencer status                1      clk                    a register access is due, a frame starts, loads, errs, or     114
+                                                              its last word leaves the east port
+estimator symbol                1      front_clk              a correlation arrives or is written, or the weight, gather    294
+                                                              or decided slots of the estimator's window come round
+finger combiner word            3      front_clk              a combiner read's data arrives from the finger's banks        64 each
+finger estimator word           3      front_clk              an estimator read's data arrives from the finger's banks      68 each
+finger symbol                   3      front_clk              the finger takes a decided symbol or a weight, or the first   46 each
+                                                              chips of a symbol or burst start
+==============================  =====  =====================  ============================================================  =======
+
+The signals behind each enable are these.
+
+- Bank write data (chip bank request_write_data): write_enable of the bank.
+  The write data is used only when the bank is written, so the register keeps
+  the last written word instead of the zeros that the input unit sends
+  between writes. This is the one gate that changes register values, and no
+  port sees it.
+- Macro read data (read_data in sram_512x64, sram_256x64, sram_256x32 and
+  both ports of sram_2p_256x16): a one-bit register in the wrapper,
+  access_issued, takes the macro's enable (and, in the two-port wrapper, either
+  port's enable) at every edge. The wrapper adds this flop, 14 in the block.
+- Input write (bank_write_address, bank_write_data, estimate_load_address,
+  estimate_load_write_data): write_chip or write_estimate of the input unit,
+  or any bit of bank_write_enable, or estimate_load_enable. The last two let
+  the registers return to zero after a write, which the estimates memory needs,
+  because its two writers are merged by OR.
+- Spare word (spare_data, spare_last): word_taken of the output unit.
+- Sequencer status (access_read_data, frame_count, error_count, last_latency,
+  loading_stamp, decoding_stamp, control_enable, west_error): access_due,
+  frame_started, start_frame, beat_error or last_word_sent.
+- Estimator symbol (estimate_write_data, estimate_previous, estimate_middle,
+  weight_i, weight_q, held_i, held_q, decided_bits, decided_index,
+  decided_sign): write_correlation, estimate_write, any correlation_valid, or
+  slots 3 to 10 of a gather window, or slots 24, 25 and 28 of a weight window.
+- Finger combiner word (combiner_word): a combiner tag in the third tag stage.
+- Finger estimator word (estimator_word, estimator_flip): an estimator tag in
+  the third tag stage.
+- Finger symbol (decided_next_index, decided_next_sign, weight_next_i,
+  weight_next_q, weight_current_i, weight_current_q, decided_current_index,
+  decided_current_sign): decided_valid, weight_valid, the first chips of a
+  symbol at the combiner side (combiner_live and combiner_first), or an
+  estimator request for beat 0.
+
+The port registers (beat_data and the west, east and register-port flops),
+the synchronizers, the sequencer's timers and the decoder's pipeline stay on
+their clocks as before. The register port's held access and read data would
+save about 0.2 mW on reg_clk, but they are port registers, so they are left
+ungated to keep their clock arrival with the other port registers.
+
+Reset and test
+^^^^^^^^^^^^^^
+
+Every enable also holds while the core reset is asserted (core_reset_n low),
+as the pass clocks' do. A reset that is already low when a simulation starts
+gives an asynchronous reset no edge, and the registers behind a gate would
+otherwise keep their start state until the gate first opens. The read-data
+registers have no reset and the rule costs nothing there.
+
+scan_en drives the test enable of every gate, which opens it for the whole
+shift. In capture scan_en is low and each gate follows its enable, which is
+built from scanned flops, so the enable logic is tested like other logic. In
+test mode the macros are held idle, so access_issued is 0 after the first
+capture edge and the read-data gates stay closed in capture, as a macro's
+output cannot change then either.
+
+Clock tree
+^^^^^^^^^^
+
+A group gate is placed at the centre of its registers after global
+placement, and the tree builder gives each gated net its own small tree of
+leaves of at most seven sinks, so that every leaf below a gate also keeps one
+free slot. The finger-lock revision's new flops therefore join free slots on
+leaves below the gate of their own group (the estimator symbol gate for
+estimate_middle and the estimates memory's read-data gate for its read data)
+without a new clock cell. The gates in channel A hang on the channel A
+trunks with the registers there. The group gates fed by front_clk sit below
+the pass gate, so a finger's word registers see an edge only in the front pass
+and only when a word arrives.
+
+The 13 SRAM clock pins stay on their own branch with its lead over the
+register tree. They are not gated. The macros' Liberty gives their clock pin
+no internal power while the macro enable is low, and the enable is low in
+every cycle without an access, so chip enable alone already stops an idle
+macro's clock power, and a gate there would add its delay to the branch lead
+that sets the macros' input hold.
+
+Timing checks
+^^^^^^^^^^^^^
+
+Each gate is the kit's latch-based sg13g2_slgcp_1. Its enable must be stable
+from before the rising clock edge at the gate (clock-gating setup) until after
+it (clock-gating hold, met by the latch, which is closed while the clock is
+high). Every enable comes from flops on the same clock or its pass clock
+through at most a few gates, with a whole period to the gate's clock pin. The
+gate's clock arrives earlier than its registers' by the depth of its own
+subtree, which the setup check counts, so gating setup is expected near the
+registers' own path slack and is judged at the slow corner, gating hold at
+the fast one. Sign-off checks both in both modes.
+
+Expected saving
+^^^^^^^^^^^^^^^
+
+The saving of a group is its flop count times the 4.54 uW of a clocked idle
+flop at the typical corner, times the share of workload cycles in which the
+gate now closes its clock, plus the same share of the leaf power below it
+(run power_01 gives both figures and the load shares). The open shares below
+are those of the frame schedule. A gate itself costs about one flop's clock
+power.
+
+=========================  =====  ===========  ===========  ==========
+gate group                 flops  open before  open after   saving mW
+=========================  =====  ===========  ===========  ==========
+bank write data            576    100%         1.7%         4.0
+macro read data, banks     576    100%         22%          3.2
+macro read data, others    155    100%         8 to 40%     0.9
+input write                145    100%         17%          0.8
+spare word                 33     100%         0%           0.2
+sequencer status           114    100%         0.1%         0.8
+estimator symbol           294    64%          10%          0.9
+finger words (6 gates)     396    64%          32%          0.7
+finger symbol (3 gates)    138    64%          4%           0.5
+35 gates and 14 flops                                       -0.2
+total                                                       11.8
+=========================  =====  ===========  ===========  ==========
+
+The expected total of 11.8 mW takes the workload from 46.3 to about 34.5 mW,
+2.5 mW inside the goal of 37.0 mW. The release run's power report gives the
+measured figure by group.
