@@ -19,16 +19,51 @@ foreach inst [$block getInsts] {
 }
 puts "Clock trunks: [llength $::sram_clock_terms] SRAM clock pins set aside"
 
-# Find the clock nets that reach registers in channel A, east of the corridor
+# Put each group clock gate at the centre of its registers, so that its own
+# small tree stays beside them. The pass gates, with thousands of sinks over
+# both channels, stay where the placer put them.
+set group_gates 0
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_slgcp* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+  }
+  if { $sinks == 0 || $sinks > $::env(CLOCK_GROUP_SINKS) } {
+    continue
+  }
+  $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  $inst setPlacementStatus PLACED
+  incr group_gates
+}
+puts "Clock trunks: $group_gates group clock gates placed at the centre of their registers"
+
+# Find the clock nets that reach registers or group gates in channel A, east
+# of the corridor, from a driver outside it
 set channel_a [channel_a_box]
 set channel_a_nets {}
 foreach inst [$block getInsts] {
-  if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+  set master [[$inst getMaster] getName]
+  if { ![string match sg13g2_sdf* $master] && ![string match sg13g2_slgcp* $master] } {
     continue
   }
   set iterm [$inst findITerm CLK]
-  if { [in_box $iterm $channel_a] && [lsearch -exact $channel_a_nets [$iterm getNet]] < 0 } {
-    lappend channel_a_nets [$iterm getNet]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if { $driver ne "NULL" && [in_box $driver $channel_a] } {
+    continue
+  }
+  if { [in_box $iterm $channel_a] && [lsearch -exact $channel_a_nets $net] < 0 } {
+    lappend channel_a_nets $net
   }
 }
 
