@@ -48,7 +48,7 @@ flops                       7,211   26.9
   of which clock pins               20.4
 clock tree (buffers, gates) 1,445   9.9
 SRAM macros                 13      5.0
-other logic                 25,359  4.4
+other cells                         4.4
 total                               46.3
 ==========================  ======  ========
 
