@@ -352,19 +352,25 @@ record-utilization:
 	$(RECORD) utilization --signoff $(RECORD_SIGNOFF) --def $(RECORD_FINAL).def \
 	  --place $(RECORD_PLACE) --netlist $(RECORD_NETLIST) --out $(RECORD_DIR)/utilization.txt
 
-# Clock arrivals, one corner a session with sign-off's parasitics of it
+# Clock arrivals of each mode, one corner a session with sign-off's parasitics of it
+RECORD_MODES = func shift
+
 record-clocks:
 	mkdir -p $(RECORD_WORK)
-	for corner in $(RECORD_CORNERS); do \
-	  rm -f $(RECORD_WORK)/clock_$$corner.tsv; \
-	  $(RECORD_RUN) RUN_SCRIPT=$(abspath flow/report_record_clock.tcl) RUN_LOG_NAME_STEM=record_clock_$$corner \
-	    RECORD_CORNER=$${corner%%_*} RECORD_ODB=$(abspath $(RECORD_FINAL).odb) \
-	    RECORD_SPEF=$(abspath $(RECORD_SIGNOFF))/parasitics/$$corner.spef \
-	    RECORD_SDC=$(abspath constraints/driftwood_demod.func.sdc) \
-	    RECORD_TABLE=$(abspath $(RECORD_WORK))/clock_$$corner.tsv || exit 1; \
+	for mode in $(RECORD_MODES); do \
+	  for corner in $(RECORD_CORNERS); do \
+	    rm -f $(RECORD_WORK)/clock_$${mode}_$$corner.tsv; \
+	    $(RECORD_RUN) RUN_SCRIPT=$(abspath flow/report_record_clock.tcl) \
+	      RUN_LOG_NAME_STEM=record_clock_$${mode}_$$corner \
+	      RECORD_CORNER=$${corner%%_*} RECORD_ODB=$(abspath $(RECORD_FINAL).odb) \
+	      RECORD_SPEF=$(abspath $(RECORD_SIGNOFF))/parasitics/$$corner.spef \
+	      RECORD_SDC=$(abspath constraints/driftwood_demod.$$mode.sdc) \
+	      RECORD_TABLE=$(abspath $(RECORD_WORK))/clock_$${mode}_$$corner.tsv || exit 1; \
+	  done; \
+	  $(RECORD) clocks --mode $$mode --signoff $(RECORD_SIGNOFF) --def $(RECORD_FINAL).def \
+	    --tables $(foreach corner,$(RECORD_CORNERS),$(RECORD_WORK)/clock_$${mode}_$(corner).tsv) \
+	    --out $(RECORD_DIR)/clocks_$$mode.txt || exit 1; \
 	done
-	$(RECORD) clocks --signoff $(RECORD_SIGNOFF) --def $(RECORD_FINAL).def \
-	  --tables $(foreach corner,$(RECORD_CORNERS),$(RECORD_WORK)/clock_$(corner).tsv) --out $(RECORD_DIR)/clocks.txt
 
 # Static IR drop of each rail
 record-ir:

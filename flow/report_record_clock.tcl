@@ -36,7 +36,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   while {$net ne "NULL" && [$net getBTerms] eq ""} {
     set driver [[$net getFirstOutput] getInst]
     if {[string match *lgcp* [[$driver getMaster] getName]]} {
-      set gate [lindex [split [$driver getName] .] 0]
+      regsub -all {\[[0-9]+\]} [string map {.u_cell {} \\ {}} [$driver getName]] {[*]} gate
       break
     }
     set net [[$driver findITerm [expr {[$driver findITerm A] eq "NULL" ? "CLK" : "A"}]] getNet]

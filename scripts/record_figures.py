@@ -370,8 +370,8 @@ def part_utilization(args):
 
 # Clock arrivals
 
-def signoff_sinks(folder, corner):
-    path = need(os.path.join(folder, "timing", "func", corner, "sta.tsv"), "sign-off timing facts")
+def signoff_sinks(folder, corner, mode="func"):
+    path = need(os.path.join(folder, "timing", mode, corner, "sta.tsv"), "sign-off timing facts")
     arrivals = defaultdict(list)
     with open(path) as handle:
         for line in handle:
@@ -409,7 +409,7 @@ def part_clocks(args):
 
     lines = header("clock tree", args, report)
     lines += ["Clock insertion delay (min, mean, max) and skew (max less min) by clock and branch, in ns, each",
-              "corner in a session of its own with sign-off's parasitics, the functional constraints and 5% OCV.",
+              f"corner in a session of its own with sign-off's parasitics, the {args.mode} mode's constraints and 5% OCV.",
               "Arrivals are midway between early and late, as the port budgets count them.", "",
               f"{'clock, branch':<40} {'sinks':>5}  " + "  ".join(f"{corner + ' min/mean/max, skew':>30}"
                                                                    for corner in corners)]
@@ -434,12 +434,12 @@ def part_clocks(args):
             lines.append(f"{clock} at {corner}: earliest {short(earliest)}, latest {short(latest)}")
     lines.append("")
     # Compare with the sign-off command's own register arrivals
-    signoff_corners = sorted(os.listdir(os.path.join(args.signoff, "timing", "func")))
+    signoff_corners = sorted(os.listdir(os.path.join(args.signoff, "timing", args.mode)))
     for corner in corners:
         name = next((item for item in signoff_corners if item.startswith(corner)), None)
         if name is None:
             raise RecordError(f"{args.signoff} has no {corner} corner")
-        sinks = signoff_sinks(args.signoff, name)
+        sinks = signoff_sinks(args.signoff, name, args.mode)
         for clock, arrivals in sorted(sinks.items()):
             mine = tables[corner].get((clock, "all registers"))
             if mine is None:
@@ -505,6 +505,7 @@ def main():
     parts.choices["utilization"].add_argument("--netlist", required=True, help="synthesized netlist")
     parts.choices["utilization"].add_argument("--flow", default="flow")
     parts.choices["clocks"].add_argument("--tables", nargs="+", required=True)
+    parts.choices["clocks"].add_argument("--mode", default="func")
     congestion = parts.add_parser("congestion")
     congestion.add_argument("--table", required=True)
     congestion.add_argument("--odb", required=True, help="database that the table was measured on")
