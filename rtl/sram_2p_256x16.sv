@@ -22,7 +22,7 @@ module sram_2p_256x16 (
   logic [15:0] b_dout;
   logic        a_macro_enable;
   logic        b_macro_enable;
-  logic        access_issued;
+  logic        read_issued;
   logic        read_clock_enable;
   logic        read_clk;
 
@@ -68,17 +68,18 @@ module sram_2p_256x16 (
   );
 
   // Gate the read data
-  // Either port's output changes only at an edge at which that port is
-  // enabled, so both registers load in the cycle after an access of either.
+  // Either port's output changes only at an edge at which that port is read,
+  // so both registers load in the cycle after a read of either. The gate
+  // stays closed in test mode, where a shift can leave read_issued set.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      access_issued <= 1'b0;
+      read_issued <= 1'b0;
     end else begin
-      access_issued <= a_macro_enable | b_macro_enable;
+      read_issued <= (a_macro_enable & ~a_write) | (b_macro_enable & ~b_write);
     end
   end
 
-  assign read_clock_enable = access_issued | ~reset_n;
+  assign read_clock_enable = (read_issued & ~test_mode) | ~reset_n;
 
   clock_gate u_read_clock_gate (
     .clk       (clk),

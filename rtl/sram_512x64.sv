@@ -13,7 +13,7 @@ module sram_512x64 (
 
   logic [63:0] macro_dout;
   logic        macro_enable;
-  logic        access_issued;
+  logic        read_issued;
   logic        read_clock_enable;
   logic        read_clk;
 
@@ -41,17 +41,18 @@ module sram_512x64 (
   );
 
   // Gate the read data
-  // The macro's output changes only at an edge at which it is enabled, so
-  // the register loads in the cycle after each access and holds otherwise.
+  // The macro's output changes only at an edge at which it is read, so the
+  // register loads in the cycle after each read and holds otherwise. The
+  // gate stays closed in test mode, where a shift can leave read_issued set.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      access_issued <= 1'b0;
+      read_issued <= 1'b0;
     end else begin
-      access_issued <= macro_enable;
+      read_issued <= macro_enable & ~write;
     end
   end
 
-  assign read_clock_enable = access_issued | ~reset_n;
+  assign read_clock_enable = (read_issued & ~test_mode) | ~reset_n;
 
   clock_gate u_read_clock_gate (
     .clk       (clk),
