@@ -209,6 +209,7 @@ check-place: $(LAYOUT_DIR)/place/driftwood_demod.odb
 ci:
 	python3 -m pytest -q model
 	signoff run signoff/driftwood_demod.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) gate-monitor
 	$(MAKE) place
 	$(MAKE) check-place
 	$(MAKE) check-floorplan
@@ -218,7 +219,17 @@ ci:
 	$(MAKE) eco-tree
 	signoff run signoff/driftwood_demod_eco.toml --only lock,design,bench --out build/signoff/ci_eco
 	$(MAKE) eco-unit
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
+
+# Clock-gate monitor on every bench run: the bench with a file that binds a
+# check to each clock gate, which the sign-off bench may not do
+GATE_COUNT = 38
+GATE_MONITOR_DIR = build/gate_monitor
+
+.PHONY: gate-monitor
+gate-monitor:
+	python3 scripts/gate_monitor.py --simulator "$(SIMULATE)" --files tb/kit_models.f rtl/rtl.f tb/bench.f \
+	  --gates $(GATE_COUNT) --out $(GATE_MONITOR_DIR) --shares $(GATE_MONITOR_DIR)/shares.tsv
 
 # Hand-off views of each revision, built by the same rules from the revision's
 # final folder: the base revision's from the layout, and the finger-lock
@@ -386,6 +397,7 @@ SIGNOFF_ARGS ?=
 
 signoff: layout eco
 	$(MAKE) views
+	$(MAKE) gate-monitor
 	$(MAKE) scan-sim
 	$(MAKE) x-check
 	$(MAKE) eco-equiv
