@@ -219,7 +219,8 @@ ci:
 	$(MAKE) eco-tree
 	signoff run signoff/driftwood_demod_eco.toml --only lock,design,bench --out build/signoff/ci_eco
 	$(MAKE) eco-unit
-	@echo "ci: 11 passed, 0 failed"
+	$(MAKE) eco-gate-monitor
+	@echo "ci: 12 passed, 0 failed"
 
 # Clock-gate monitor on every bench run: the bench with a file that binds a
 # check to each clock gate, which the sign-off bench may not do
@@ -404,6 +405,7 @@ signoff: layout eco
 	$(MAKE) eco-scan-sim
 	$(MAKE) eco-x-check
 	$(MAKE) eco-unit
+	$(MAKE) eco-gate-monitor
 	signoff run signoff/driftwood_demod.toml $(SIGNOFF_ARGS); base=$$?; \
 	signoff run signoff/driftwood_demod_eco.toml $(SIGNOFF_ARGS); eco=$$?; \
 	echo "signoff: driftwood_demod exit $$base, driftwood_demod_eco exit $$eco"; \

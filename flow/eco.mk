@@ -7,7 +7,7 @@ ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_SYNTH_FILES = $(ECO_SRC)/rtl/rtl.f
 ECO_NETLIST = $(ECO_SYNTH_DIR)/driftwood_demod.v
 
-.PHONY: eco-tree eco-synth eco-equiv eco eco-scan-sim eco-timing eco-x-check eco-unit
+.PHONY: eco-tree eco-synth eco-equiv eco eco-scan-sim eco-timing eco-x-check eco-unit eco-gate-monitor
 
 # Patched copy of the committed RTL, bench and design description. The committed content is
 # hashed by its blob names, so that edits in the work tree leave the copy alone.
@@ -147,3 +147,14 @@ eco-unit: $(ECO_SRC)/design.json
 	  grep "passed, 0 failed" $(ECO_UNIT_DIR)/$$name.log || { echo "eco-unit: $$name FAIL"; exit 1; }; \
 	done
 	@echo "eco-unit: PASS"
+
+# Clock-gate monitor of the revision on every run of its bench, with the weight slot that
+# the revision moves
+ECO_MONITOR_DIR = $(ECO_DIR)/gate_monitor
+
+eco-gate-monitor: $(ECO_SRC)/design.json
+	mkdir -p $(ECO_MONITOR_DIR)
+	sed -e 's|^tb/|$(ECO_SRC)/tb/|' $(ECO_SRC)/tb/bench.f > $(ECO_MONITOR_DIR)/bench.f
+	python3 scripts/gate_monitor.py --simulator "$(SIMULATE)" --design $(ECO_SRC)/design.json \
+	  --files tb/kit_models.f $(ECO_SRC)/rtl/rtl.f $(ECO_MONITOR_DIR)/bench.f \
+	  --gates $(GATE_COUNT) --out $(ECO_MONITOR_DIR) --shares $(ECO_MONITOR_DIR)/shares.tsv
