@@ -6,8 +6,15 @@ reviewers who had no part in it and who worked concrete cases through it. A
 second reading of the plan added three cases on the register port's resets and
 on the channel LLR memory's layout. A later reading, after the base revision
 was built, took the decision rule of DR-14 and the plan of the finger-lock
-revision, and added DR-15. Every finding below was fixed in the plan before
-its RTL was written, and no requirement was eased. The last column
+revision, and added DR-15. The clock gating of release 1.1 changed the
+architecture again, and one more reviewer, given only the requirements and
+the plan, worked its cases through it (a gate that closes as its group's last
+load lands, a core reset mid-frame, a register access that meets a closed
+gate, scan shift and capture with gates closed, the finger-lock revision's
+flops on gated leaves, and the SRAM branch behind a gate), which added DR-16
+to DR-23. Every finding below was fixed in the plan before
+its RTL was written, or with the RTL where the row says so, and no
+requirement was eased. The last column
 names the testbench run, unit test or flow run that covers the finding. The
 testbench runs are described in the verification plan.
 
@@ -192,6 +199,91 @@ testbench runs are described in the verification plan.
        unit bench on the same cases' traces (``make eco-unit``, every weight
        with its slot, h(40) and h(42) among them), and the model's
        self-tests of the lock rule.
+
+   * - DR-16
+     - Finger-lock revision, window n of iteration 2: the revision writes the
+       correlation one slot later and sends the weight two slots later
+       (counter values 26 and 30 against 24 and 28). The plan gave the
+       estimator symbol gate fixed slots 24, 25 and 28, so in the revision
+       the weight registers would never load and every symbol would get the
+       previous symbol's weight.
+     - serious
+     - The enable names the schedule's slots (TAKE_PREVIOUS, TAKE_MIDDLE,
+       WEIGHT_SEND and the write flag), so the revision's patch, which moves
+       those constants, moves the open slots with them. The plan section
+       Clock gating gives both revisions' slots. Found after the gated RTL
+       was written, where the enable already used the slot names.
+     - The revision's lock-bit bench run (bit-exact against the model), its
+       front pass unit bench (``make eco-unit``, every weight with its slot)
+       and the revision's clock-gate monitor (``make eco-gate-monitor``, with
+       the weight slot at 30).
+   * - DR-17
+     - The expected saving took the whole clock tree's 9.9 mW as leaf power
+       below the gates (2.2 uW a closed flop), although the root, the
+       trunks, the SRAM branch, reg_clk's tree and the gates' own trees keep
+       running. With leaves at 60 to 75% of the tree the total falls to 10.2
+       to 10.8 mW and the margin to the 37.0 mW goal to about 1 mW.
+     - moderate
+     - The plan's saving table now gives the measured power by group of the
+       release run beside the estimate, and the estimate states its leaf
+       share. The goal is judged on the measured figure only.
+     - The power check of the release run and its breakdown by group and unit
+       (``scripts/power_breakdown.py``, run signoff_06).
+   * - DR-18
+     - The plan's open shares disagreed with the frame schedule: the
+       estimator symbol gate opens in 12 of 32 slots of a later iteration's
+       window (20%, not 10%), the finger symbol gates in 7%, and the channel
+       LLR memory is read in 29% of the cycles.
+     - minor
+     - The saving table gives the open shares that the clock-gate monitor
+       counts on the workload run.
+     - ``make gate-monitor``, which writes each gate's open share of the
+       workload run.
+   * - DR-19
+     - The finger-lock revision registers the lock bits of the stored word
+       (estimate_write_data bits 50 to 48), which the base holds at zero and
+       which synthesis would drop, so the revision would add nine flops, not
+       six.
+     - none
+     - No change. Synthesis keeps every register that is constant from
+       reset, so those three bits exist in the base and the revision only
+       gives them data. The ECO adds the six flops of estimate_middle and the
+       estimates memory's read data, on leaves of their own gates.
+     - The ECO's patch summary (new registers) and its edit log (the leaf of
+       each new flop), run eco_03.
+   * - DR-20
+     - Scan shift can leave a read-data gate's access flag set. At the first
+       capture edge the gate then passes the edge, and up to 64 read-data
+       flops take the idle macro's output, which the tester does not know.
+     - minor
+     - The read-data gates are closed while test_mode is high (RTL changed).
+     - The clock-gate monitor's read-data condition includes test_mode, and
+       the bench run test_mode holds test_mode high with scan_en low.
+   * - DR-21
+     - The plan called some gates exact without saying which, and the
+       read-data gates opened after every write although a write leaves the
+       macro's output (A_REN is low).
+     - minor
+     - The gate table has a column for the gates whose registers keep the
+       values that they would have without the gate. The read-data gates
+       follow a read flag (read_issued) that takes the macro's read enable,
+       so they open only after reads (RTL changed).
+     - The monitor observes A_REN (and B_REN) at the macro pins, and every
+       bench run stays bit-exact.
+   * - DR-22
+     - The plan counted 14 access flags where the 13 memory wrappers add 13.
+     - minor
+     - The plan gives 13 flops.
+     - The synthesized netlist's flop count (7,224 against 7,211).
+   * - DR-23
+     - The physical plan still described release 1.0's tree (three clock
+       gates, its leaf counts, arrivals and SRAM lead), so gating setup and
+       hold and the SRAM lead could not be checked against it.
+     - minor
+     - The physical plan's clock tree section gives release 1.1's tree: the
+       gate groups, their arrivals at both corners and the SRAM lead.
+     - ``make cts`` report and the release run's clock record in both modes
+       (run signoff_06).
 
 Reading of DR-14
 ----------------

@@ -16,41 +16,43 @@ Gate groups
 Each gate is a clock_gate wrapper. Its enable is sampled in the cycle before
 the edge that it lets through, so a gate that is open in cycle t passes the
 edge that ends cycle t. A register behind a gate keeps its own load condition,
-so the enable is a cycle set that contains every cycle in which the group can
-load. Where the table says exact, the enable holds in no cycle in which every
-register of the group would reload its own value, and the registers take the
-same values in every cycle as without the gate. The read-data gates are exact
-because a macro's output changes only at an edge at which it is enabled.
+so the enable is a set of cycles that contains every cycle in which a register
+of the group can change. Where the table says "same values", the registers
+hold exactly the values that they would hold without the gate, in every
+cycle. The one exception is the bank write data.
 
-==============================  =====  =====================  ============================================================  =======
-gate                            count  fed by                 open in cycle t when                                          flops
-==============================  =====  =====================  ============================================================  =======
-bank write data                 9      clk                    the input unit's write enable for the bank is high            64 each
-macro read data                 13     clk                    the macro was enabled at the edge that began cycle t          16 to 64
-input write                     1      clk                    a chip or estimate beat is written at the edge ending t, or   145
-                                                              a write register holds a write from the edge that began t
-spare word                      1      clk                    the output unit takes a word into the spare register          33
-sequencer status                1      clk                    a register access is due, a frame starts, loads, errs, or     114
-                                                              its last word leaves the east port
-estimator symbol                1      front_clk              a correlation arrives or is written, or the weight, gather    294
-                                                              or decided slots of the estimator's window come round
-finger combiner word            3      front_clk              a combiner read's data arrives from the finger's banks        64 each
-finger estimator word           3      front_clk              an estimator read's data arrives from the finger's banks      68 each
-finger symbol                   3      front_clk              the finger takes a decided symbol or a weight, or the first   46 each
-                                                              chips of a symbol or burst start
-==============================  =====  =====================  ============================================================  =======
+==============================  =====  =========  ===============================================================  =======  ===========
+gate                            count  fed by     open in cycle t when                                             flops    same values
+==============================  =====  =========  ===============================================================  =======  ===========
+bank write data                 9      clk        the input unit's write enable for the bank is high               64 each  no
+macro read data                 13     clk        the macro was read at the edge that began cycle t, outside       16 to 64 yes
+                                                  test mode
+input write                     1      clk        a chip or estimate beat is written at the edge ending t, or      145      yes
+                                                  a write register holds a write from the edge that began t
+spare word                      1      clk        the output unit takes a word into the spare register             33       yes
+sequencer status                1      clk        a register access is due, a frame starts, loads, errs, or        114      yes
+                                                  its last word leaves the east port
+estimator symbol                1      front_clk  a correlation arrives, is written or was written in t - 1, or    about    yes
+                                                  the gather, take or weight slots of the estimator's window       300
+finger combiner word            3      front_clk  a combiner read's data arrives from the finger's banks           64 each  yes
+finger estimator word           3      front_clk  an estimator read's data arrives from the finger's banks         68 each  yes
+finger symbol                   3      front_clk  the finger takes a decided symbol or a weight, or the first      46 each  yes
+                                                  chips of a symbol or burst start
+==============================  =====  =========  ===============================================================  =======  ===========
 
 The signals behind each enable are these.
 
 - Bank write data (chip bank request_write_data): write_enable of the bank.
   The write data is used only when the bank is written, so the register keeps
   the last written word instead of the zeros that the input unit sends
-  between writes. This is the one gate that changes register values, and no
-  port sees it.
+  between writes. No port sees the difference.
 - Macro read data (read_data in sram_512x64, sram_256x64, sram_256x32 and
   both ports of sram_2p_256x16): a one-bit register in the wrapper,
-  access_issued, takes the macro's enable (and, in the two-port wrapper, either
-  port's enable) at every edge. The wrapper adds this flop, 14 in the block.
+  read_issued, takes the macro's read enable (A_REN, in the two-port wrapper
+  that of either port) at every edge, and the gate opens while it is set and
+  test_mode is low. The macro's output changes only at an edge at which it is
+  read (a write with A_REN low leaves it), so the registers load in the cycle
+  after each read and hold otherwise. The wrappers add 13 flops.
 - Input write (bank_write_address, bank_write_data, estimate_load_address,
   estimate_load_write_data): write_chip or write_estimate of the input unit,
   or any bit of bank_write_enable, or estimate_load_enable. The last two let
@@ -62,8 +64,16 @@ The signals behind each enable are these.
   frame_started, start_frame, beat_error or last_word_sent.
 - Estimator symbol (estimate_write_data, estimate_previous, estimate_middle,
   weight_i, weight_q, held_i, held_q, decided_bits, decided_index,
-  decided_sign): write_correlation, estimate_write, any correlation_valid, or
-  slots 3 to 10 of a gather window, or slots 24, 25 and 28 of a weight window.
+  decided_sign): write_correlation, estimate_write (the write of the cycle
+  before, after which the write data returns to zero), any
+  correlation_valid, slots GATHER_FIRST_DATA to DECIDED_SEND of a gather
+  window, or slots TAKE_PREVIOUS, TAKE_MIDDLE and WEIGHT_SEND of a weight
+  window. The enable names the schedule's slots, not numbers. In the base
+  the estimator's slot counter (front_slot) reads 3 to 10, 24, 25 and 28 in
+  those slots, with the write at 24 (the schedule of section Front pass
+  counts a request at the macro pins, one slot later). The finger-lock
+  revision moves the write to 26 and the weight to 30, and its gate opens
+  there with no change to the enable.
 - Finger combiner word (combiner_word): a combiner tag in the third tag stage.
 - Finger estimator word (estimator_word, estimator_flip): an estimator tag in
   the third tag stage.
@@ -91,9 +101,10 @@ registers have no reset and the rule costs nothing there.
 scan_en drives the test enable of every gate, which opens it for the whole
 shift. In capture scan_en is low and each gate follows its enable, which is
 built from scanned flops, so the enable logic is tested like other logic. In
-test mode the macros are held idle, so access_issued is 0 after the first
-capture edge and the read-data gates stay closed in capture, as a macro's
-output cannot change then either.
+test mode the macros are held idle and the read-data gates are closed, even
+where the shift left read_issued set, so the read-data registers keep their
+shifted values through capture and never take the idle macros' unknown
+outputs.
 
 Clock tree
 ^^^^^^^^^^
