@@ -8,7 +8,10 @@ model's expected words, drives the register port as a four-phase master, and
 checks the port rules of the interface guide in every run. It is written from
 the interface guide and the plan, not from the RTL.
 
-The bench consists of two files, listed in ``tb/bench.f``:
+The sign-off bench consists of the first two files below. ``tb/bench.f`` also
+lists the clock-gate monitor, which binds a check into the design and so may
+not be part of the sign-off bench. ``make gate-monitor`` runs every bench run
+with it (section Clock-gate monitor).
 
 ======================  ==========================================================
 file                    contents
@@ -16,6 +19,7 @@ file                    contents
 driftwood_demod_tb.sv   clocks, resets, stream source and sink, register master,
                         reference view of the core, the tests
 tb_port_checker.sv      handshake, reset and handshake-order rules on every port
+clock_gate_monitor.sv   one check bound to each of the 38 clock gates
 ======================  ==========================================================
 
 Running the bench
@@ -472,8 +476,9 @@ The test_mode run leaves three things unchecked.
   that synchronizer's test_mode tied low passes the run. Tied so that it holds
   the port in reset, it fails (CONTROL is never acknowledged).
 
-The bench has no monitor of the pass clocks, because it may not reach inside
-dut. A pass clock that runs while its pass is idle changes no port. The decoder
+The sign-off bench has no monitor of the clock gates, because it may not reach
+inside dut. The clock-gate monitor below checks them outside sign-off. A pass
+clock that runs while its pass is idle changes no port. The decoder
 holds its parity and tail decisions, and the re-encoder its counters and
 output word, under enables that only the running pass raises, and the
 registers that run freely, such as the decoder's metrics and pipeline, are
@@ -507,6 +512,43 @@ every delay and is in the sign-off list. A first version of the change, which
 looked only at the registered request, still failed at a delay of 14 with
 ``reg_ack rose with no request``. The change and its reason are recorded in
 the run records (run bench_01).
+
+Clock-gate monitor
+------------------
+
+A clock gate that opens in more cycles than it must changes power but no port,
+so the port-level bench cannot see it. ``tb/clock_gate_monitor.sv`` binds a
+check to each of the 38 gates: the three pass gates and the 35 group gates of
+the plan section Clock gating. Each check takes the gate's open condition from
+the plan, computed from the unit's own signals or, for the read-data gates,
+from the macros' read enables (A_REN, B_REN) at their pins. It samples the
+condition after the falling edge of the free clock and checks just after the
+rising edge that the gate passed the edge exactly when the condition held, in
+every cycle in which scan_en is low. The gates fed by front_clk are checked at
+edges of their own input clock. Every check counts its gate's open cycles
+against the free clock's, and the monitor fails unless all 38 gates were
+checked with no mismatch.
+
+You run it with ``make gate-monitor``. It runs all twelve runs of the bench
+list in the simulator with the monitor (about 45 seconds), requires BENCH
+PASS and the monitor's summary with no mismatch from each, and writes the
+workload run's open share of every gate to ``build/gate_monitor/shares.tsv``.
+``make eco-gate-monitor`` does the same on the finger-lock revision, whose
+monitor takes the revision's weight slot from ``eco/gate_monitor.patch``. Both
+run in CI and in ``make signoff``.
+
+A copy of the RTL with one bank's write gate tied open fails at the first edge
+after reset::
+
+    ERROR: tb/clock_gate_monitor.sv:129: clock_gate_monitor: g_finger[0].g_bank[0].u_chip_bank.u_write_clock_gate open at the edge at 143.5 ns, where it must be closed
+
+Copies with one enable term dropped fail as well: the input write gate without
+the bank write enables (closed at 41,214.7 ns where it must be open), the
+extrinsic memory's gate without port B, the spare word's gate without the
+reset term, and a finger's symbol gate without weight_valid. The first version
+of the read-data gates, which opened after writes too, failed the monitor
+written from the corrected plan in every bank (2,048 mismatches each in the
+workload run) before the RTL followed the plan (design review DR-21).
 
 Scan shift and control outputs after reset
 ------------------------------------------
