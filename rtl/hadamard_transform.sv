@@ -19,9 +19,11 @@ module hadamard_transform #(
   localparam int CYCLES = 64 / LANES;
   localparam int CROSS_WIDTH = 12 + LANE_BITS;
 
-  logic                          cross_valid;
-  logic                          cross_first;
-  logic signed [CROSS_WIDTH-1:0] cross_value [LANES];
+  // Keep the lane values in packed arrays, because synthesis and the RTL reader
+  // of the sign-off check give the bits of an unpacked array different names.
+  logic                              cross_valid;
+  logic                              cross_first;
+  logic [LANES-1:0][CROSS_WIDTH-1:0] cross_value;
 
   // Form the butterflies across the lanes, one lane bit a register step
   if (LANE_BITS == 0) begin : g_no_cross
@@ -30,9 +32,9 @@ module hadamard_transform #(
     assign cross_value[0] = combined;
   end else begin : g_cross
     for (genvar b = 0; b <= LANE_BITS; b++) begin : g_level
-      logic                          valid;
-      logic                          first;
-      logic signed [CROSS_WIDTH-1:0] value [LANES];
+      logic                              valid;
+      logic                              first;
+      logic [LANES-1:0][CROSS_WIDTH-1:0] value;
 
       if (b == 0) begin : g_input
         assign valid = combined_valid;
@@ -79,19 +81,19 @@ module hadamard_transform #(
     localparam int OUT_WIDTH = IN_WIDTH + 1;
     localparam int COUNT_WIDTH = STAGES - s;
 
-    logic                        in_valid;
-    logic                        in_first;
-    logic signed [IN_WIDTH-1:0]  in_value [LANES];
-    logic [COUNT_WIDTH-1:0]      count;
-    logic [COUNT_WIDTH-1:0]      position;
-    logic [COUNT_WIDTH-1:0]      next_count;
-    logic                        take_sum [LANES];
-    logic                        store_difference [LANES];
-    logic [DELAY-1:0]            valid_line;
-    logic [DELAY-1:0]            first_line;
-    logic                        out_valid;
-    logic                        out_first;
-    logic signed [OUT_WIDTH-1:0] out_value [LANES];
+    logic                            in_valid;
+    logic                            in_first;
+    logic [LANES-1:0][IN_WIDTH-1:0]  in_value;
+    logic [COUNT_WIDTH-1:0]          count;
+    logic [COUNT_WIDTH-1:0]          position;
+    logic [COUNT_WIDTH-1:0]          next_count;
+    logic [LANES-1:0]                take_sum;
+    logic [LANES-1:0]                store_difference;
+    logic [DELAY-1:0]                valid_line;
+    logic [DELAY-1:0]                first_line;
+    logic                            out_valid;
+    logic                            out_first;
+    logic [LANES-1:0][OUT_WIDTH-1:0] out_value;
 
     if (s == 0) begin : g_head
       assign in_valid = cross_valid;
@@ -150,13 +152,13 @@ module hadamard_transform #(
     end
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
-      logic signed [OUT_WIDTH-1:0] line [DELAY];
-      logic signed [OUT_WIDTH-1:0] sample;
-      logic signed [OUT_WIDTH-1:0] sum;
-      logic signed [OUT_WIDTH-1:0] difference;
+      logic [DELAY-1:0][OUT_WIDTH-1:0] line;
+      logic signed [OUT_WIDTH-1:0]     sample;
+      logic signed [OUT_WIDTH-1:0]     sum;
+      logic signed [OUT_WIDTH-1:0]     difference;
 
       // Pair each sample with the one stored DELAY cycles ago
-      assign sample = OUT_WIDTH'(in_value[l]);
+      assign sample = OUT_WIDTH'($signed(in_value[l]));
       assign sum = line[DELAY-1] + sample;
       assign difference = line[DELAY-1] - sample;
 

@@ -89,11 +89,6 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in scan shift, so that the reset pins drive the flops directly. The tester holds both resets high while it shifts."
 
-# Register pairing of the RTL check
-[[retimed]]
-registers = ["u_transform.*"]
-reason = "Synthesis names the transform's per-lane stage registers (out_value and the delay lines, unpacked arrays) by another flattening than the RTL reader does, so this check pairs 124 of them with nothing and finds 28 next states that differ. The equivalence checker proves the routed netlist equal to the RTL, these registers included (make equiv with the final netlist)."
-
 # Power from the workload run of the bench
 [power]
 workload = "test=workload"
