@@ -201,13 +201,19 @@ check-place: $(LAYOUT_DIR)/place/driftwood_demod.odb
 	$(ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=3_check \
 	  | tee $(LAYOUT_DIR)/place/check.log
 
-# Continuous integration: the model, the function checks, the flow through placement
-# with its checks, equivalence of the placed netlist, the early sign-off run, and the
-# function checks of the finger-lock revision on its patched copy, with its front pass
-# unit bench
+# Generated test files, each written again by its generator and compared byte for byte
+.PHONY: check-generated
+check-generated:
+	python3 scripts/check_generated.py
+
+# Continuous integration: the model, the generated test files, the function checks, the
+# flow through placement with its checks, equivalence of the placed netlist, the early
+# sign-off run, and the function checks of the finger-lock revision on its patched copy,
+# with its front pass unit bench
 .PHONY: ci
 ci:
 	python3 -m pytest -q model
+	$(MAKE) check-generated
 	signoff run signoff/driftwood_demod.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) gate-monitor
 	$(MAKE) place
@@ -220,7 +226,7 @@ ci:
 	signoff run signoff/driftwood_demod_eco.toml --only lock,design,bench --out build/signoff/ci_eco
 	$(MAKE) eco-unit
 	$(MAKE) eco-gate-monitor
-	@echo "ci: 12 passed, 0 failed"
+	@echo "ci: 13 passed, 0 failed"
 
 # Clock-gate monitor on every bench run: the bench with a file that binds a
 # check to each clock gate, which the sign-off bench may not do

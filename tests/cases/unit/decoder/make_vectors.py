@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Decoder group unit vectors
 
+import argparse
 import sys
 from pathlib import Path
 
@@ -89,8 +90,9 @@ def spread_search(rng, trials):
 
 
 class DecoderCases:
-    def __init__(self, rng):
+    def __init__(self, rng, output):
         self.rng = rng
+        self.output = output
         self.names = []
         self.extrinsic = None
 
@@ -116,7 +118,7 @@ class DecoderCases:
         values += list(extrinsic_word(wrapped.extrinsic))
         values += list(metric_word(wrapped.forward[0])) + list(metric_word(wrapped.forward[1]))
         values += list(held_values(decision_words(decide(wrapped.extrinsic), wrapped)))
-        write_hex(DIRECTORY / f"siso_{name}.hex", values, 16)
+        write_hex(self.output / f"siso_{name}.hex", values, 16)
         self.names.append(name)
         self.extrinsic = wrapped.extrinsic
         print(f"  siso_{name}: flags {flags}, widest metric spread {spread}", flush=True)
@@ -124,8 +126,9 @@ class DecoderCases:
 
 
 class EncoderCases:
-    def __init__(self, rng):
+    def __init__(self, rng, output):
         self.rng = rng
+        self.output = output
         self.names = []
 
     def add(self, name, extrinsic, decisions, flags):
@@ -144,7 +147,7 @@ class EncoderCases:
         words = output_words(decided)
         values = [flags] + list(extrinsic_word(extrinsic)) + list(held_values(decisions))
         values += list(before) + list(after) + words
-        write_hex(DIRECTORY / f"encoder_{name}.hex", values, 8)
+        write_hex(self.output / f"encoder_{name}.hex", values, 8)
         self.names.append(name)
         print(f"  encoder_{name}: flags {flags}, {int(decided.sum())} ones, "
               f"first word {words[0]:08x}", flush=True)
@@ -173,9 +176,15 @@ def frame_memories(rng, ebn0_db, iterations):
 
 
 def main():
+    parser = argparse.ArgumentParser(
+        description="Write the decoder and decision pass vectors from the reference model.")
+    parser.add_argument("--output", type=Path, default=DIRECTORY, help="folder of the vectors")
+    output = parser.parse_args().output
+    output.mkdir(parents=True, exist_ok=True)
+
     rng = np.random.default_rng(SEED)
-    decoder = DecoderCases(rng)
-    encoder = EncoderCases(rng)
+    decoder = DecoderCases(rng, output)
+    encoder = EncoderCases(rng, output)
 
     print("decoder pass cases", flush=True)
 
@@ -224,7 +233,7 @@ def main():
     llr, before = frame_memories(rng, 4.6, 4)
     noisy = decoder.add("frame_noisy", llr, before, 0)
 
-    write_list(DIRECTORY / "siso_cases.txt", decoder.names)
+    write_list(output / "siso_cases.txt", decoder.names)
 
     print("decision pass cases", flush=True)
     encoder.add_pass("noisy_inner", noisy, 0)
@@ -241,7 +250,7 @@ def main():
     encoder.add_random_held("threshold_last", threshold, LAST_ITERATION)
     encoder.add_random_held("all_ones", np.full((INFO_BITS, 2), -LIMIT), LAST_ITERATION | LONG_STALL)
 
-    write_list(DIRECTORY / "encoder_cases.txt", encoder.names)
+    write_list(output / "encoder_cases.txt", encoder.names)
 
 
 if __name__ == "__main__":

@@ -149,22 +149,22 @@ def write_hex(path, digits, values, seed):
             stream.write(f"{int(value) & mask:0{digits}x}\n")
 
 
-def write_case(name, seed, values, chips=None):
+def write_case(output, name, seed, values, chips=None):
     """Write the vectors of one front pass, from chips and weights or from R."""
     if chips is not None:
         chips_i, chips_q, weight_i, weight_q = chips
         products = weight_i[..., None] * chips_i + weight_q[..., None] * chips_q
         combined = combine(chips_i, chips_q, weight_i, weight_q)
         values = transform(combined)
-        write_hex(HERE / f"{name}_products.hex", 5, products.transpose(1, 2, 0).ravel(), seed)
-        write_hex(HERE / f"{name}_combined.hex", 3, combined.ravel(), seed)
+        write_hex(output / f"{name}_products.hex", 5, products.transpose(1, 2, 0).ravel(), seed)
+        write_hex(output / f"{name}_combined.hex", 3, combined.ravel(), seed)
         saturated = int((np.abs(combined) == 2047).sum())
         print(f"  {saturated} of {combined.size} z saturated, R from {values.min()} to {values.max()}")
 
     llr = demap(values)
     writes = (SYMBOL_FIELD << 16) | (SYMBOL_WORD << 8) | (llr & 0xFF)
-    write_hex(HERE / f"{name}_transform.hex", 5, values.ravel(), seed)
-    write_hex(HERE / f"{name}_writes.hex", 5, writes.ravel(), seed)
+    write_hex(output / f"{name}_transform.hex", 5, values.ravel(), seed)
+    write_hex(output / f"{name}_writes.hex", 5, writes.ravel(), seed)
     saturated = int((np.abs(llr) == 127).sum())
     print(f"  {llr.size} LLRs, {saturated} saturated, {int((llr == 0).sum())} zero")
 
@@ -173,17 +173,20 @@ def main():
     parser = argparse.ArgumentParser(
         description="Write the combiner, transform and demapper vectors from the reference model.")
     parser.add_argument("--seed", type=int, default=5505)
+    parser.add_argument("--output", type=pathlib.Path, default=HERE, help="folder of the vectors")
     arguments = parser.parse_args()
+    output = arguments.output
+    output.mkdir(parents=True, exist_ok=True)
 
     print(f"frame: one frame at Eb/N0 4 dB, second iteration weights, seed {arguments.seed}")
-    write_case("frame", arguments.seed, None, model_frame(arguments.seed, 4.0))
+    write_case(output, "frame", arguments.seed, None, model_frame(arguments.seed, 4.0))
 
     print(f"extreme: full-scale, tied and edge chip sums, seed {arguments.seed + 1}")
-    write_case("extreme", arguments.seed + 1, None, extreme_frame(arguments.seed + 1))
+    write_case(output, "extreme", arguments.seed + 1, None, extreme_frame(arguments.seed + 1))
 
     print(f"peaks: transform outputs at their limits, seed {arguments.seed + 2}")
     rng = np.random.default_rng(arguments.seed + 2)
-    write_case("peaks", arguments.seed + 2, np.stack([peak_symbol(rng, n) for n in range(SYMBOLS)]))
+    write_case(output, "peaks", arguments.seed + 2, np.stack([peak_symbol(rng, n) for n in range(SYMBOLS)]))
 
 
 if __name__ == "__main__":
