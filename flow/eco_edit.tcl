@@ -130,7 +130,7 @@ foreach row $rows {
   $iterm connect $net
   dict set touched [$net getName] 1
 }
-note "patch: [llength $new_insts] new instances, [llength $changed_flops] flops with a new input, [llength $new_flops] new flops"
+note "patch: [llength $new_insts] new instances, [llength $changed_flops] flops and clock gates with a new input, [llength $new_flops] new flops"
 
 # Find the logic that no longer drives anything. Antenna diodes do not count as loads.
 proc live_loads { net dead } {

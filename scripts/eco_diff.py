@@ -34,6 +34,7 @@ class Cell:
         self.outputs = {}
         self.buses = {}
         self.register = None
+        self.gate = False
         self.sequential = False
 
 
@@ -74,7 +75,8 @@ def read_liberty(paths):
             if flop:
                 flop_body = group_body(body, flop.end() - 1)
                 cell.register = tuple(re.findall(r"(\w+)\s*:\s*\"([^\"]*)\"", flop_body))
-            cell.sequential = bool(flop) or "latch" in body or "clock_gating_integrated_cell" in body \
+            cell.gate = "clock_gating_integrated_cell" in body
+            cell.sequential = bool(flop) or "latch" in body or cell.gate \
                 or "statetable" in body or not cell.outputs or any(f is None for f in cell.outputs.values())
             cells[cell.name] = cell
     return cells
@@ -287,7 +289,9 @@ def peer_order(name, other):
 
 
 def registers(netlist, cells):
-    return {name: (master, pins) for name, (master, pins) in netlist.instances.items() if cells[master].register}
+    """Flops and clock gates, whose inputs are the ends of the logic that an ECO changes"""
+    return {name: (master, pins) for name, (master, pins) in netlist.instances.items()
+            if cells[master].register or cells[master].gate}
 
 
 class Copier:
@@ -468,7 +472,8 @@ def main():
         if differing:
             changed[name] = differing
     dropped = sorted(set(base_registers) - set(eco_registers))
-    log(f"eco-diff: {len(changed)} registers with other inputs, {len(new)} new, {len(dropped)} dropped")
+    log(f"eco-diff: {len(changed)} registers and clock gates with other inputs, {len(new)} new, "
+        f"{len(dropped)} dropped")
     if dropped:
         raise SystemExit(f"eco-diff: the ECO drops registers, such as {dropped[0]}, which is not handled")
     for name, pins in sorted(changed.items()):
@@ -485,7 +490,7 @@ def main():
         for pin, net in pins.items():
             if pin == "CLK":
                 peers = [load for load, load_pin in eco.loads.get(net, [])
-                         if load_pin == "CLK" and load in base_registers]
+                         if load_pin == "CLK" and load in base_registers and cells[eco.instances[load][0]].register]
                 if not peers:
                     raise SystemExit(f"eco-diff: no base register shares the clock of {name}")
                 copier.rows.append(("clock", name, min(peers, key=lambda peer: peer_order(name, peer))))
