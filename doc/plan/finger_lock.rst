@@ -88,5 +88,10 @@ of c(n + 1). It is about 120 cells. Three more flops come back in the
 estimates memory's wrapper, which registers bits 50 to 48 of the read data:
 the base's synthesis removed them because nothing read those bits. The six
 flops join existing clock leaves of their clocks, since every leaf has a free
-slot (design review DR-8), and the nearest scan chains. The ECO adds at most
+slot (design review DR-8), and the nearest scan chains. Since release 1.1
+those clocks are gated: the lock bits of estimate_middle hang on leaves of
+the estimator symbol gate and the read-data bits on leaves of the estimates
+memory's read-data gate (section Clock gating). The revision also changes the
+estimator symbol gate's enable, because its write and weight slots move, so
+the ECO patches the gate's enable like a register input. The ECO adds at most
 300 cells and moves at most 2% of the base's instances.
