@@ -41,16 +41,16 @@ given as one figure.
 By kind of cell
 ---------------
 
-==========================  ======  ========
-cells                       count   mW
-==========================  ======  ========
-flops                       7,211   26.9
-  of which clock pins               20.4
-clock tree (buffers, gates) 1,445   9.9
-SRAM macros                 13      5.0
-other cells                         4.4
-total                               46.3
-==========================  ======  ========
+============================  ======  ========
+cells                         count   mW
+============================  ======  ========
+flops                         7,211   26.9
+  of which clock pins                 20.4
+clock tree (buffers, gates)   1,445   9.9
+SRAM macros                   13      5.0
+other cells                           4.4
+total                                 46.3
+============================  ======  ========
 
 By unit
 -------
@@ -72,7 +72,7 @@ sequencer                  162    100%    0.76         0.74        0.42
 memory wrappers (4)        155    100%    0.72         0.70        0.54
 output unit                69     100%    0.29         0.31        0.16
 register port (reg_clk)    119    43%     0.26         0.24        0.14
-combiner, re-encoder       196           0.20         0.11        0.07
+combiner, re-encoder       196    64, 5%  0.20         0.11        0.07
 =========================  =====  ======  ===========  ==========  ============
 
 Register groups

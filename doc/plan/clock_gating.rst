@@ -21,24 +21,24 @@ of the group can change. Where the table says "same values", the registers
 hold exactly the values that they would hold without the gate, in every
 cycle. The one exception is the bank write data.
 
-==============================  =====  =========  ===============================================================  =======  ===========
-gate                            count  fed by     open in cycle t when                                             flops    same values
-==============================  =====  =========  ===============================================================  =======  ===========
-bank write data                 9      clk        the input unit's write enable for the bank is high               64 each  no
-macro read data                 13     clk        the macro was read at the edge that began cycle t, outside       16 to 64 yes
-                                                  test mode
-input write                     1      clk        a chip or estimate beat is written at the edge ending t, or      145      yes
-                                                  a write register holds a write from the edge that began t
-spare word                      1      clk        the output unit takes a word into the spare register             33       yes
-sequencer status                1      clk        a register access is due, a frame starts, loads, errs, or        114      yes
-                                                  its last word leaves the east port
-estimator symbol                1      front_clk  a correlation arrives, is written or was written in t - 1, or    about    yes
-                                                  the gather, take or weight slots of the estimator's window       300
-finger combiner word            3      front_clk  a combiner read's data arrives from the finger's banks           64 each  yes
-finger estimator word           3      front_clk  an estimator read's data arrives from the finger's banks         68 each  yes
-finger symbol                   3      front_clk  the finger takes a decided symbol or a weight, or the first      46 each  yes
-                                                  chips of a symbol or burst start
-==============================  =====  =========  ===============================================================  =======  ===========
+=====================  =====  =========  =============================================================  ========  ===========
+gate                   count  fed by     open in cycle t when                                           flops     same values
+=====================  =====  =========  =============================================================  ========  ===========
+bank write data        9      clk        the input unit's write enable for the bank is high             64 each   no
+macro read data        13     clk        the macro was read at the edge that began cycle t, outside     16 to 64  yes
+                                         test mode
+input write            1      clk        a chip or estimate beat is written at the edge ending t, or    145       yes
+                                         a write register holds a write from the edge that began t
+spare word             1      clk        the output unit takes a word into the spare register           33        yes
+sequencer status       1      clk        a register access is due, a frame starts, loads, errs, or      114       yes
+                                         its last word leaves the east port
+estimator symbol       1      front_clk  a correlation arrives, is written or was written in t - 1, or  about     yes
+                                         the gather, take or weight slots of the estimator's window     300
+finger combiner word   3      front_clk  a combiner read's data arrives from the finger's banks         64 each   yes
+finger estimator word  3      front_clk  an estimator read's data arrives from the finger's banks       68 each   yes
+finger symbol          3      front_clk  the finger takes a decided symbol or a weight, or the first    46 each   yes
+                                         chips of a symbol or burst start
+=====================  =====  =========  =============================================================  ========  ===========
 
 The signals behind each enable are these.
 
@@ -140,32 +140,38 @@ subtree, which the setup check counts, so gating setup is expected near the
 registers' own path slack and is judged at the slow corner, gating hold at
 the fast one. Sign-off checks both in both modes.
 
-Expected saving
-^^^^^^^^^^^^^^^
+Expected and measured saving
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The saving of a group is its flop count times the 4.54 uW of a clocked idle
+The estimate of a group is its flop count times the 4.54 uW of a clocked idle
 flop at the typical corner, times the share of workload cycles in which the
-gate now closes its clock, plus the same share of the leaf power below it
-(run power_01 gives both figures and the load shares). The open shares below
-are those of the frame schedule. A gate itself costs about one flop's clock
-power.
+gate closes its clock, plus the same share of the clock tree power that run
+power_01 assigns to its flops. That assignment shares every clock cell, the
+root and trunks included, among the sinks below it, so the estimate takes the
+whole tree as leaf power and is high (design review DR-17). A gate itself
+costs about one flop's clock power. The open shares are those that the
+clock-gate monitor counts on the workload, and the measured saving is the
+change of the group's flop and tree power between runs power_01 and
+signoff_06, as ``scripts/power_compare.py`` gives it.
 
-=========================  =====  ===========  ===========  ==========
-gate group                 flops  open before  open after   saving mW
-=========================  =====  ===========  ===========  ==========
-bank write data            576    100%         1.7%         4.0
-macro read data, banks     576    100%         22%          3.2
-macro read data, others    155    100%         8 to 40%     0.9
-input write                145    100%         17%          0.8
-spare word                 33     100%         0%           0.2
-sequencer status           114    100%         0.1%         0.8
-estimator symbol           294    64%          10%          0.9
-finger words (6 gates)     396    64%          32%          0.7
-finger symbol (3 gates)    138    64%          4%           0.5
-35 gates and 14 flops                                       -0.2
-total                                                       11.8
-=========================  =====  ===========  ===========  ==========
+=========================  =====  ===========  ===========  ==========  ==========
+gate group                 flops  open before  open after   estimate    measured
+                                                            mW          mW
+=========================  =====  ===========  ===========  ==========  ==========
+bank write data            576    100%         1.7%         4.0         3.91
+macro read data, banks     576    100%         18.7%        3.2         2.67
+macro read data, others    155    100%         5 to 29%     0.9         0.87
+input write                145    100%         15.6%        0.8         0.85
+spare word                 33     100%         0.04%        0.2         0.20
+sequencer status           114    100%         0.03%        0.8         0.78
+estimator symbol           294    64%          20.1%        0.9         0.75
+finger words (6 gates)     396    64%          25.5, 30.6%  0.7         0.75
+finger symbol (3 gates)    138    64%          7.0%         0.5         0.43
+other flops and the tree                                    -0.2        -0.33
+total of flops and tree                                     11.8        10.88
+=========================  =====  ===========  ===========  ==========  ==========
 
-The expected total of 11.8 mW takes the workload from 46.3 to about 34.5 mW,
-2.5 mW inside the goal of 37.0 mW. The release run's power report gives the
-measured figure by group.
+The block's power on the workload fell from 46.3 to 34.4 mW (run
+signoff_06), against the goal of 37.0 mW. Beside the 10.9 mW of flops and
+tree, the chip banks' macros took 0.8 mW less, because their write data now
+changes only with a write, and the other logic 0.3 mW less.
