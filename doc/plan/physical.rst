@@ -169,42 +169,53 @@ out of the SRAMs and the timing after repair.
 
 clk enters on the west edge at the middle of channel B. The tree builder works
 from the port with leaves of at most seven sinks, so that every leaf keeps one
-free slot under the kit's fanout limit of eight for the three flops of the
+free slot under the kit's fanout limit of eight for the flops of the
 finger-lock revision (design review DR-8). Its skew is bounded to 0.15 ns, so
 that it spends no skew on timing and the port registers stay near the mean
 arrival, and it copies no clock gate. The three pass clock gates
-(sg13g2_slgcp_1) stand in channel B beside the sequencer, and the builder
-balances their branches with the free clock's.
+(sg13g2_slgcp_1) stand in channel B beside the sequencer. Before the tree is
+built, each of the 35 group gates of section Clock gating (and the re-encoder's
+pass gate, which has 170 sinks) is moved to the centre of the registers it
+drives, and the builder gives each gated net its own tree of leaves of at
+most seven sinks. The finger units' group gates sit below front_clk.
 
 Before the tree is built, a trunk buffer (sg13g2_buf_16) is placed at the west
 end of channel A, inside the corridor, for each clock net that reaches
-registers in channel A. These are the free clock and front_clk. Their sinks in
-channel A hang on the trunks, which the builder keeps in place and balances
-like clock gates. The tree therefore reaches channel A through the corridor,
-and no clock wire crosses the gaps between the banks, which the data wires
-need.
+registers or group gates in channel A from outside it. These are the free
+clock and front_clk. Their sinks in channel A, the gates of the banks of rows
+F0 and F1 and of finger units 0 and 1 among them, hang on the trunks, which
+the builder keeps in place and balances like clock gates. The tree therefore
+reaches channel A through the corridor, and no clock wire crosses the gaps
+between the banks, which the data wires need.
 
-=================================  =====  ===============  ===============
-sinks                              count  slow (ns)        fast (ns)
-=================================  =====  ===============  ===============
-free clock, channel B                813  2.373 to 2.448   1.035 to 1.144
-free clock, corridor                 246  2.388 to 2.433   1.057 to 1.112
-free clock, channel A                833  2.374 to 2.440   1.153 to 1.230
-front_clk, channel B and corridor   2604  2.373 to 2.428   1.077 to 1.127
-front_clk, channel A                 931  2.377 to 2.442   1.141 to 1.191
-decoder_clk                         1491  2.381 to 2.446   1.102 to 1.148
-encoder_clk                          170  2.392 to 2.452   1.135 to 1.162
-SRAM clock pins                       14  1.026 to 1.079   0.508 to 0.635
-reg_clk                              122  0.390 to 0.394   0.169 to 0.174
-=================================  =====  ===============  ===============
+The table gives the clock arrival of each branch in release 1.1 (run
+signoff_06, ``make record``, each corner in a session of its own with
+sign-off's parasitics). The arrivals are the mean of early and late, as the
+port budgets count them. Scan shift gives the same arrivals.
 
-The arrivals are the mean of early and late, as the port budgets count them,
-after clock tree repair on estimated wires (run cts_02b). The 7,210 flops and
-three gates sit on 1,061 leaves, 940 of them with seven sinks and none with
-more. In the release run (signoff_05) the tree of the rebuilt base has
-1,176 leaves, 695 of them with seven sinks and none with more, and the SRAM
-branch leads the registers by 1.41 ns at the slow corner and 0.59 ns at the
-fast one after the tree.
+======================================  =====  ====================  ====================
+branch                                  sinks  slow mean, skew (ns)  fast mean, skew (ns)
+======================================  =====  ====================  ====================
+clk, all registers                      7,101  2.485, 0.212          1.081, 0.105
+free clock                                306  2.437 to 2.485        1.061 to 1.093
+front_clk, without its group gates      2,707  2.486 to 2.497        1.058 to 1.105
+decoder_clk                             1,491  2.449, 0.074          1.088, 0.031
+encoder_clk                               170  2.464, 0.042          1.074, 0.024
+bank write data gates                     576  2.492 to 2.518        1.078 to 1.108
+macro read data gates                     731  2.439 to 2.521        1.058 to 1.104
+input, spare and status gates             292  2.414 to 2.506        1.049 to 1.098
+estimator symbol gate                     294  2.522, 0.025          1.078, 0.017
+finger word and symbol gates              534  2.536 to 2.554        1.086 to 1.125
+SRAM clock pins                            14  0.983, 0.067          0.458, 0.110
+reg_clk                                   123  0.337, 0.012          0.154, 0.012
+======================================  =====  ====================  ====================
+
+The gated registers arrive up to 0.07 ns after the free ones at the slow
+corner, through their gate and its subtree. The 7,224 flops and 38 gates sit
+on 1,198 leaves, none with more than seven sinks, and the SRAM branch leads
+the registers by 1.50 ns at the slow corner and 0.62 ns at the fast one.
+Release 1.0's tree (run signoff_03) had 1,176 leaves, a skew of 0.145 ns at
+the slow corner and a lead of 1.44 and 0.59 ns.
 
 SRAM branch
 ^^^^^^^^^^^
@@ -270,8 +281,8 @@ take their ports in the order of the pins on the west edge, each scan input
 through a buffer and each scan output from the last flop through a buffer.
 The order is written to ``build/layout/place/scan_chains.txt``.
 
-scan_en reaches the 6,728 scan enables and the three clock gates through a
-tree of buffers with at most eight loads each (842, 106, 14 and 2 buffers).
+scan_en reaches the scan enables of every flop and the test enables of the
+38 clock gates through a tree of buffers with at most eight loads each.
 It is built after timing repair, which would else string its buffers into
 chains.
 

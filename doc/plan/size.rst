@@ -99,3 +99,8 @@ clock tree alone has 1,176 leaves of at most seven sinks, and tie cells, the
 scan enable and reset trees and the hold and setup repair make up most of the
 rest. The planned size is therefore corrected to about 40,000 placed cells,
 with the function unchanged.
+
+Release 1.1 (run signoff_06) adds 35 clock gates and 13 read flags and packs
+the transform's lane registers. It synthesizes into 31,267 cells, 7,224 of
+them flops and 38 of them clock gates, and 29,894 logic cells as sign-off
+counts them. Placed, it has 39,522 cells at 54.1% of the core.
