@@ -637,26 +637,38 @@ Mutants and coverage
 
 The sign-off command draws its mutants from the RTL and runs all the bench
 runs on each. The bars are 26 of 30 over all modules and 14 of 20 in control
-logic, and 90% of lines and branches. Each revision was checked with the
-default draw, in its whole sign-off run, and with ``--seed 2``, in a run of
-``--only design,bench,coverage,mutants`` at commit beac0b5. The finger-lock
-revision's draws take their mutants from its patched RTL, the estimator's
-lock logic among them.
+logic, and 90% of lines and branches. Each revision of release 1.1 was
+checked with the default draw, in its whole sign-off run (signoff_06), and
+with ``--seed 2``, in a run of ``--only design,bench,coverage,mutants`` on
+the RTL of commit 3a0fcd3. The finger-lock revision's draws take their
+mutants from its patched RTL, the estimator's lock logic among them. The
+rows of release 1.0 are kept below them.
 
 ===========  ============  ===================  ===========  ==============  ======  ========
 revision     draw          run                  all modules  control logic   lines   branches
 ===========  ============  ===================  ===========  ==============  ======  ========
-base         default       signoff_03           28 of 30     20 of 20        99.7%   99.6%
-base         ``--seed 2``  bench-only, beac0b5  28 of 30     20 of 20        99.7%   99.6%
-finger-lock  default       eco_02               28 of 30     20 of 20        99.7%   99.6%
-finger-lock  ``--seed 2``  bench-only, beac0b5  28 of 30     20 of 20        99.7%   99.6%
+base 1.1     default       signoff_06           29 of 30     20 of 20        99.7%   99.4%
+base 1.1     ``--seed 2``  bench-only, 3a0fcd3  28 of 30     20 of 20        99.7%   99.4%
+ECO 1.1      default       signoff_06           29 of 30     20 of 20        99.7%   99.5%
+ECO 1.1      ``--seed 2``  bench-only, 3a0fcd3  28 of 30     20 of 20        99.7%   99.5%
+base 1.0     default       signoff_03           28 of 30     20 of 20        99.7%   99.6%
+base 1.0     ``--seed 2``  bench-only, beac0b5  28 of 30     20 of 20        99.7%   99.6%
+ECO 1.0      default       eco_02               28 of 30     20 of 20        99.7%   99.6%
+ECO 1.0      ``--seed 2``  bench-only, beac0b5  28 of 30     20 of 20        99.7%   99.6%
 ===========  ============  ===================  ===========  ==============  ======  ========
 
-Both revisions leave the same survivors: the register port's idle state in
-place of its core state (default draw), the test enable of a pass clock gate
-inverted (the decoder's gate in the default draw, the re-encoder's with
-``--seed 2``), and, with ``--seed 2``, a row bit of finger 2's combiner reader.
-Each is answered below.
+In release 1.1 both revisions leave the same survivors: the register port's
+idle state in place of its core state (default draw), and with ``--seed 2``
+the channel LLR memory's read-data gate enable stuck at 1 and a row bit of
+finger 2's combiner reader. The gate mutant keeps the gate open in every
+cycle, which costs power and changes no port and no register value, because
+the macro's output changes only after a read. The sign-off bench cannot see
+it, because it may not reach inside the design. The clock-gate monitor
+fails it at the first edge after reset (``u_llrs.u_read_clock_gate open at the
+edge at 143.5 ns, where it must be closed``, 85,631 mismatches in the workload
+run), as it fails the control draw's bank write gate with its reset term
+stuck at 1, which the sign-off command set aside. Release 1.0's survivors
+are answered below.
 
 Run signoff_02 had caught 27 of 30 and 19 of 20 with the default draw, and 27
 of 30 and 20 of 20 with ``--seed 2``. The mutants that survived there are now
