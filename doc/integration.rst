@@ -5,9 +5,10 @@ driftwood_demod reaches the chip as one hard block in IHP SG13G2. It sits
 between the finger front end on its west side and the frame processor on its
 east side, and the register port leaves it on the north edge. This guide tells
 you how to place it, feed it, clock it and time it. Every figure names the run
-that produced it. Unless a figure says otherwise it comes from run signoff_05,
-the release run that built both revisions from a clean checkout of commit
-9b17ec2 and gave ``SIGNOFF PASS``.
+that produced it. Unless a figure says otherwise it comes from run signoff_06,
+which built both revisions of release 1.1 from a clean checkout of commit
+3a0fcd3 and gave ``SIGNOFF PASS``. Release 1.1 has the same outline, pins,
+supply straps and port budgets as release 1.0 (run signoff_05).
 
 Placing the block
 -----------------
@@ -34,7 +35,8 @@ east_data[31:0], east_valid, east_ready, east_last   east   Metal3     y 168.4 t
 VDD, VSS                                             face   TopMetal2  22 straps each
 ===================================================  =====  =========  ======================
 
-The positions were read from the final DEF of run signoff_05, and ``make
+The positions were read from the final DEF of run signoff_05 and are the same
+in run signoff_06, whose floorplan, pin and grid scripts are unchanged. ``make
 views`` checks that the abstract has the same pins with the same shapes. The
 functions of the ports are given in the interface guide.
 
@@ -49,18 +51,18 @@ The supply is 1.2 V, and the timing corners use 1.08 V and 1.32 V.
 
 The specification allows a static IR drop of 3% on each rail, and that limit is
 shared between the block and the chip, because the drops add. The block's own
-drop was measured at the workload's power of 46.3 mW (typical corner) with
+drop was measured at the workload's power of 34.4 mW (typical corner) with
 every strap fed as an ideal supply.
 
 ======  ======================  ================  ==========================
 rail    block's worst drop      share of the 3%   left for the chip's grid
 ======  ======================  ================  ==========================
-VDD     1.69 mV (0.141%)        4.7%              2.859% (34.3 mV)
-VSS     0.95 mV (0.079%)        2.6%              2.921% (35.0 mV)
+VDD     1.03 mV (0.086%)        2.9%              2.914% (35.0 mV)
+VSS     0.79 mV (0.066%)        2.2%              2.934% (35.2 mV)
 ======  ======================  ================  ==========================
 
 Your grid must therefore hold its own drop to the block's TopMetal2 straps
-within 2.859% of the supply on VDD and 2.921% on VSS. If you feed only some of
+within 2.914% of the supply on VDD and 2.934% on VSS. If you feed only some of
 the straps, the block's share grows, because its figure assumes all of them.
 
 Routing over the block
@@ -107,15 +109,17 @@ sg13g2_buf_4, and the outputs with a load of 10 fF, or 20 fF on the east
 stream.
 
 The arrivals below were measured with ``make record`` on the output of run
-signoff_05, one corner at a time with sign-off's parasitics and 5% OCV. They
-are the mean of early and late, and the skew is the spread over the sinks.
+signoff_06, one corner at a time with sign-off's parasitics and 5% OCV, in
+both modes, which give the same figures. They are the mean of early and late,
+and the skew is the spread over the sinks. The plan's section Clock tree
+gives them by branch, the gated groups among them.
 
 ==============================  =====  ======================  ======================
 sinks                           count  slow, mean and skew     fast, mean and skew
 ==============================  =====  ======================  ======================
-clk registers                   7,088  2.408 ns, 0.145 ns      1.043 ns, 0.102 ns
-clk SRAM clock pins                14  0.970 ns, 0.025 ns      0.450 ns, 0.071 ns
-reg_clk registers                 123  0.393 ns, 0.008 ns      0.168 ns, 0.006 ns
+clk registers                   7,101  2.485 ns, 0.212 ns      1.081 ns, 0.105 ns
+clk SRAM clock pins                14  0.983 ns, 0.067 ns      0.458 ns, 0.110 ns
+reg_clk registers                 123  0.337 ns, 0.012 ns      0.154 ns, 0.012 ns
 ==============================  =====  ======================  ======================
 
 rst_n resets the core and reg_rst_n the register port. Both are asynchronous
@@ -124,8 +128,8 @@ domain. At power-up, proceed as follows.
 
 1. Hold test_mode and scan_en at 0. They stay at 0 in operation.
 2. Start clk and reg_clk with rst_n and reg_rst_n held low. The clocks must
-   run during the reset, because the block opens its pass clock gates during
-   a core reset so that the units behind them are reset.
+   run during the reset, because the block opens all its clock gates during
+   a core reset so that the registers behind them are reset.
 3. Release rst_n after at least 8 clk cycles and 3 further reg_clk cycles,
    and reg_rst_n after it. This is the sequence that the testbench runs.
 4. The register port first samples reg_req on the third reg_clk edge after
@@ -173,12 +177,14 @@ flow's nominal extraction and serves every corner. For flat timing at the
 chip's sign-off, extract the block's wires afresh at each RC corner, as the
 block's own sign-off did.
 
-With the base revision's views of run signoff_05, the checks of ``make views``
-read the models' clk to east_valid time at 20 fF as 2.855 ns (slow), 1.827 ns
-(typical) and 1.245 ns (fast), and the minimum clk period as 7.091 ns, 4.516
-ns and 3.066 ns. The block's worst setup slack in that run is +1.470 ns
-at the slow corner, on a reset recovery path, and its worst hold slack +0.078
-ns at the fast corner.
+With the base revision's views of run signoff_06, the checks of ``make views``
+read the models' clk to east_valid time at 20 fF as 2.935 ns (slow), 1.872 ns
+(typical) and 1.270 ns (fast), and the minimum clk period as 6.961 ns, 4.477
+ns and 3.041 ns. The block's worst setup slack in that run is +1.523 ns
+at the slow corner, and its worst hold slack +0.089 ns at the fast corner.
+The clock gates are inside the block: its models time every gated register
+and gate from the clk pin, and need nothing from you but the reset rule above
+and scan_en at 0 in operation.
 
 Fill and density
 ----------------
@@ -188,7 +194,8 @@ no metal fill and no fill keep-out shapes. You fill the chip, the block's area
 included, and the density rules then run on the chip's merged GDS. That run
 needs the block's full GDS, not its abstract, because the density windows over
 the block see its own wires and SRAMs. The kit's density rules were not run on
-the block alone (run signoff_05), so its own density is unchecked.
+the block alone (runs signoff_05 and signoff_06), so its own density is
+unchecked.
 
 Fill inside the block is not in its parasitics or timing models. If your fill
 step places shapes over the block, time the block flat with that fill
@@ -206,11 +213,11 @@ and the clock tree, and their views carry the same cell name.
 ====================  ======================  ==============================================
 revision              views                   state
 ====================  ======================  ==============================================
-driftwood_demod       ``build/views/base``    signed off in run signoff_05 (commit 9b17ec2),
-                                              ignores the lock bits
-driftwood_demod_eco   ``build/views/eco``     signed off in run signoff_05 (commit 9b17ec2),
-                                              the finger-lock ECO on the routed base, uses
-                                              the lock bits
+driftwood_demod       ``build/views/base``    release 1.1, signed off in run signoff_06
+                                              (commit 3a0fcd3), ignores the lock bits
+driftwood_demod_eco   ``build/views/eco``     release 1.1, signed off in run signoff_06
+                                              (commit 3a0fcd3), the finger-lock ECO on the
+                                              routed base, uses the lock bits
 ====================  ======================  ==============================================
 
 Take the base revision until the front end's owner approves the lock flag.
