@@ -550,6 +550,21 @@ of the read-data gates, which opened after writes too, failed the monitor
 written from the corrected plan in every bank (2,048 mismatches each in the
 workload run) before the RTL followed the plan (design review DR-21).
 
+Generated test files
+--------------------
+
+Every case in ``tests/cases`` and every unit vector under ``tests/cases/unit``
+is written by a generator beside it or by the reference model. ``make
+check-generated`` (``scripts/check_generated.py``) runs each generator into a
+scratch folder and compares every file byte for byte with the committed one,
+in about 25 seconds in CI. It fails on a file that differs, that is missing
+on either side or that no generator writes, and on a generator that fails. The
+transform's frame vectors had been written before the model's decision rule
+changed (design review DR-14), so their generator no longer reproduced them;
+they are now its output, and the transform, combiner and demapper unit benches
+pass on them at one, two and four lanes. The workload's locked beats and
+expected words are reproduced exactly.
+
 Scan shift and control outputs after reset
 ------------------------------------------
 
@@ -787,6 +802,14 @@ estimates hold                         the estimates memory without test_mode   
                                                                                    bfce8dae
 reset_window                           the frozen RTL                              ID reads 00000001 after reg_req fell 9 reg_clk
                                                                                    cycles after rst_n rose
+clock-gate monitor                     one bank write gate tied open               g_finger[0].g_bank[0].u_chip_bank.u_write_clock_gate
+                                                                                   open at the edge at 143.5 ns, where it must be
+                                                                                   closed
+clock-gate monitor                     the LLR memory's read-data gate enable      u_llrs.u_read_clock_gate open at the edge at 143.5
+                                       stuck at 1 (mutant 17 of --seed 2)          ns, where it must be closed
+clock-gate monitor                     the input write gate without the bank       u_input.u_write_clock_gate closed at the edge at
+                                       write enables                               41214.7 ns, where it must be open
+generated test files                   one byte of frame_writes.hex changed        differs: tests/cases/unit/transform/frame_writes.hex
 =====================================  ==========================================  ====================================================
 
 The same test_mode run passed on copies without the hold of the channel LLR
