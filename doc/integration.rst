@@ -213,11 +213,12 @@ and the clock tree, and their views carry the same cell name.
 ====================  ======================  ==============================================
 revision              views                   state
 ====================  ======================  ==============================================
-driftwood_demod       ``build/views/base``    release 1.1, signed off in run signoff_06
-                                              (commit 3a0fcd3), ignores the lock bits
-driftwood_demod_eco   ``build/views/eco``     release 1.1, signed off in run signoff_06
-                                              (commit 3a0fcd3), the finger-lock ECO on the
-                                              routed base, uses the lock bits
+driftwood_demod       ``build/views/base``    release 1.1, signed off in runs signoff_06 and
+                                              signoff_07 (commit e740d04), ignores the lock
+                                              bits
+driftwood_demod_eco   ``build/views/eco``     release 1.1, signed off in runs signoff_06 and
+                                              signoff_07 (commit e740d04), the finger-lock
+                                              ECO on the routed base, uses the lock bits
 ====================  ======================  ==============================================
 
 Take the base revision until the front end's owner approves the lock flag.

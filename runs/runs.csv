@@ -33,3 +33,5 @@ eco_signoff_05,2026-12-21,9b17ec2,signoff,40162,760807,1.481,0,0.079,0,0,release
 power_01,2026-12-21,9b17ec2,power breakdown,40020,,,,,,,release 1.0's 46.3 mW by unit and register group from run signoff_05's power and activity; clock pins and tree 30.3 mW
 eco_03,2026-12-22,3a0fcd3,eco,39676,755398,1.523,0,0.091,0,0,ECO on the gated base; first try at 91e240a left the estimator gate's enable unpatched and failed gate-level runs; gates are now ECO end points; 275 cells added 0 moved
 signoff_06,2026-12-22,3a0fcd3,signoff,39522,753595,1.523,0,0.089,0,0,release 1.1 build with --record from a clean checkout; both levels SIGNOFF PASS; power 34.40 and 34.53 mW
+signoff_07,2026-12-22,e740d04,signoff,39522,753595,1.523,0,0.089,0,0,release 1.1: fresh clone; make signoff of both levels; base SIGNOFF PASS with the record check; DEF equal to signoff_06's; release bars pass
+eco_signoff_07,2026-12-22,e740d04,signoff,39676,755398,1.523,0,0.091,0,0,release 1.1: driftwood_demod_eco SIGNOFF PASS with frozen and record; DEF equal to signoff_06's; 275 cells added and 0 moved
