@@ -6,8 +6,8 @@ Most of the block's power is clock power. On the workload of release 1.0 the
 whose clock runs costs about 4.5 uW at the typical corner even when its value
 holds (run power_01). Most registers hold in most cycles. The pass clocks of
 section Pass clocks stop whole units between their passes. Release 1.1 adds
-group clock gates below them, each in front of one group of registers that
-loads in few cycles, so that those registers and their leaves see an edge only
+group clock gates on the free clock and below the front pass clock, each in
+front of one group of registers that loads in few cycles, so that those registers and their leaves see an edge only
 when one of them can change.
 
 Gate groups
@@ -109,8 +109,8 @@ outputs.
 Clock tree
 ^^^^^^^^^^
 
-A group gate is placed at the centre of its registers after global
-placement, and the tree builder gives each gated net its own small tree of
+A group gate is placed at the centre of its registers after placement,
+before the tree is built, and the tree builder gives each gated net its own small tree of
 leaves of at most seven sinks, so that every leaf below a gate also keeps one
 free slot. The finger-lock revision's new flops therefore join free slots on
 leaves below the gate of their own group (the estimator symbol gate for
