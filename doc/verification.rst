@@ -466,7 +466,7 @@ The test_mode run leaves three things unchecked.
   such as the end of a decision pass before the next front pass. A copy of the
   RTL without the hold on either memory passes the test_mode run.
 - A shift with both resets high, as a tester shifts. In the RTL, scan_en only
-  opens the pass clocks, while in the final netlist it scrambles every flop, so
+  opens the clock gates, while in the final netlist it scrambles every flop, so
   no port result is the same in both. The scan shift simulation covers the
   chains.
 - The register port's own rst_n synchronizer when test_mode only stops its
@@ -482,10 +482,12 @@ clock that runs while its pass is idle changes no port. The decoder
 holds its parity and tail decisions, and the re-encoder its counters and
 output word, under enables that only the running pass raises, and the
 registers that run freely, such as the decoder's metrics and pipeline, are
-reloaded before the next pass uses them. The cost is power only. A copy of the
-RTL with the test enable of all three clock gates inverted, so that every pass
-clock runs in operation, passes every run, and its logs of the workload,
-registers and test_mode runs match the RTL's line for line.
+reloaded before the next pass uses them. The cost is power only. In release
+1.0 a copy of the RTL with the test enable of its three pass clock gates
+inverted, so that every pass clock ran in operation, passed every run, and its
+logs of the workload, registers and test_mode runs matched the RTL's line for
+line. The clock-gate monitor fails such a copy at the first edge at which a
+gate passes against its condition.
 
 Register port after a core reset
 --------------------------------
