@@ -486,8 +486,10 @@ reloaded before the next pass uses them. The cost is power only. In release
 1.0 a copy of the RTL with the test enable of its three pass clock gates
 inverted, so that every pass clock ran in operation, passed every run, and its
 logs of the workload, registers and test_mode runs matched the RTL's line for
-line. The clock-gate monitor fails such a copy at the first edge at which a
-gate passes against its condition.
+line. The clock-gate monitor fails such a copy: with the decoder's pass gate's
+test enable inverted, the workload run stops at the first edge after reset
+(``u_decoder_clock_gate open at the edge at 143.5 ns, where it must be
+closed``, 98,303 mismatches).
 
 Register port after a core reset
 --------------------------------
