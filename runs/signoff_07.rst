@@ -30,5 +30,13 @@ same layouts, in a run of ``--release`` for each level::
 CI (``bash .ci/run``) passed in a clean clone with an empty HOME in 9.5
 minutes (``ci: 13 passed, 0 failed``).
 
-Not run: the kit's density rules and extra DRC rules on either GDS, and DRC
-and LVS inside the SRAMs, which are black boxes.
+The kit's extra DRC rules, which the whole run leaves out, were then run on
+this run's GDS of both levels, each with a scratch copy of its configuration
+whose only change is extra_rules = true (``--only drc``). Each took 28 minutes
+on one core and found nothing::
+
+    PASS  drc          3 of 3 items passed, 1702 s
+    PASS  drc          3 of 3 items passed, 1694 s
+
+Not run: the kit's density rules on either GDS (the chip fills the block), and
+DRC and LVS inside the SRAMs, which are black boxes.
