@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) tools/layout.mk flow/config.mk f
   flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/bands.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl
 PLACE_INPUTS = $(LAYOUT_DIR)/floorplan/driftwood_demod.odb flow/place.mk flow/bands.tcl \
   flow/pins.tcl flow/global_place_post.tcl flow/regions_release.tcl flow/scan_stitch.tcl \
-  flow/report_place.tcl
+  flow/spares.tcl flow/report_place.tcl
 
 $(LAYOUT_DIR)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -67,6 +67,7 @@ $(LAYOUT_DIR)/place/driftwood_demod.odb: $(LAYOUT_DIR)/place.sha256
 	cp $(LAYOUT_DIR)/floorplan/driftwood_demod.sdc $(ORFS_RESULTS)/2_floorplan.sdc
 	$(ORFS) $(LAYOUT_TOOL_VARS) do-place
 	cp $(ORFS_RESULTS)/scan_chains.txt $(@D)/scan_chains.txt
+	cp $(ORFS_RESULTS)/3_spares.tsv $(@D)/spares.tsv
 	$(call export_stage,3_place,place)
 	$(ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_report \
 	  | tee $(@D)/report.log

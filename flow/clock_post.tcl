@@ -68,6 +68,10 @@ global_connect
 
 # Give a buffer to any clock that the builder left without a tree
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if { [llength [get_property $pin clocks]] == 0 } {
+    # Skip the spare flops, whose clock pins are tied
+    continue
+  }
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   set driver [$net getFirstOutput]

@@ -57,4 +57,8 @@ foreach register $pinned {
 # Stitch the chains after the timing repairs, which would else restring the
 # scan enable tree
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Spare cells for metal-only changes, after the chains so that no spare flop
+# joins one, and before the tree so that it leaves them alone
+source [file join [file dirname [info script]] spares.tcl]
 estimate_parasitics -placement

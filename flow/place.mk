@@ -17,3 +17,6 @@ export GPL_KEEP_OVERFLOW = 0
 # Scan chains, then placement again without the regions
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export SCAN_CHAINS = 8
+
+# Spare cells, listed beside the stage's results
+export SPARE_LIST = $(RESULTS_DIR)/3_spares.tsv

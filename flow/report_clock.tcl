@@ -7,6 +7,10 @@ set side_halo $::env(MACRO_SIDE_HALO)
 # Count the sinks of each leaf, the net that drives register, gate and SRAM clock pins
 set leaves [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if { [llength [get_property $pin clocks]] == 0 } {
+    # Skip the spare flops, whose clock pins are tied
+    continue
+  }
   set net [[sta::sta_to_db_pin $pin] getNet]
   if { ![dict exists $leaves $net] } {
     set loads 0
@@ -40,6 +44,10 @@ if { $over > 0 } {
 set groups [dict create]
 set corridor_east [expr {$bank_x(0) - $side_halo}]
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if { [llength [get_property $pin clocks]] == 0 } {
+    # Skip the spare flops, whose clock pins are tied
+    continue
+  }
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   if { [[$inst getMaster] isBlock] } {

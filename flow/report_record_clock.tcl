@@ -24,6 +24,10 @@ source [file join [file dirname [info script]] report_record_bands.tcl]
 # leaves by clock gate and band
 set groups [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if { [llength [get_property $pin clocks]] == 0 } {
+    # Skip the spare flops, whose clock pins are tied
+    continue
+  }
   set iterm [sta::sta_to_db_pin $pin]
   set clock [get_name [lindex [get_property $pin clocks] 0]]
   if {[[[$iterm getInst] getMaster] isBlock]} {

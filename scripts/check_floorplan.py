@@ -394,7 +394,9 @@ class Check:
                 net = pin_net[(driver[0], source)]
             return None
 
-        scan_flops = {n for n, c in components.items() if c[0].startswith("sg13g2_sdf")}
+        # Spare flops stand outside the chains until a metal-only change uses one
+        scan_flops = {n for n, c in components.items()
+                      if c[0].startswith("sg13g2_sdf") and not n.startswith("spare_")}
         chain_count = int(self.settings["SCAN_CHAINS"])
         seen_flops = set()
         lengths = []
