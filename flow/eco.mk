@@ -63,17 +63,19 @@ $(ECO_PATCH_DIR)/patch.tsv: $(ECO_DIR)/patch.sha256
 	python3 scripts/eco_diff.py --self-test --base $(SYNTH_NETLIST) --eco $(ECO_NETLIST) \
 	  --layout $(LAYOUT_DIR)/final/driftwood_demod.v --out $(ECO_PATCH_DIR)
 
-# ECO stage on the routed base database: logic and placement edits, clock leaves, scan
-# chains and incremental global route, then repair, detailed route and fill
+# Metal-only ECO stage on the routed base database: the patch is mapped onto dead cells of
+# the replaced logic and the base's spare cells, new flops take spare flops on free clock
+# leaves and join the scan chains, and only the changed nets are routed
 ECO_FINAL = $(ECO_LAYOUT)/final
 ECO_REPORT_DIR = $(abspath $(ECO_LAYOUT)/report)
 ECO_STAGE_INPUTS = $(LAYOUT_DIR)/final/driftwood_demod.odb $(LAYOUT_DIR)/final/driftwood_demod.sdc \
-  $(LAYOUT_DIR)/place/scan_chains.txt $(ECO_PATCH_DIR)/patch.tsv flow/eco.mk flow/eco_edit.tcl flow/eco_place.tcl \
-  flow/eco_route.tcl flow/eco_report.tcl flow/route_pre.tcl flow/fastroute.tcl flow/bands.tcl flow/clock_util.tcl \
-  flow/cts.mk flow/route.mk tools/layout.mk
+  $(LAYOUT_DIR)/place/scan_chains.txt $(LAYOUT_DIR)/place/spares.tsv $(ECO_PATCH_DIR)/patch.tsv flow/eco.mk \
+  flow/eco_edit.tcl flow/eco_route.tcl flow/eco_report.tcl flow/cts.mk tools/layout.mk tools/hooks/eco_route.tcl
 $(ECO_DIR)/layout.sha256: INPUTS = $(ECO_STAGE_INPUTS)
 $(ECO_DIR)/layout.sha256: $(ECO_BASE) $(ECO_STAGE_INPUTS)
+ECO_SPARE_REACH = 250
 ECO_VARS = ECO_PATCH=$(abspath $(ECO_PATCH_DIR)/patch.tsv) ECO_REPORT_DIR=$(ECO_REPORT_DIR) \
+  ECO_SPARES=$(abspath $(LAYOUT_DIR)/place/spares.tsv) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
   ECO_CHAINS_IN=$(abspath $(LAYOUT_DIR)/place/scan_chains.txt) ECO_CHAINS_OUT=$(abspath $(ECO_FINAL)/scan_chains.txt)
 
 eco: $(ECO_FINAL)/driftwood_demod.gds

@@ -1,27 +1,53 @@
-# ECO logic and placement edits
+# ECO logic edits on spare cells
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_base.odb 6_eco_base.sdc
 set_thread_count $::env(NUM_CORES)
-source [file join [file dirname [info script]] route_pre.tcl]
-source [file join [file dirname [info script]] eco_place.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT_DIR)/edit.txt w]
+set reach [ord::microns_to_dbu $::env(ECO_SPARE_REACH)]
 
 proc note { text } {
   puts "ECO: $text"
   puts $::report $text
 }
 
-# Keep the base placement, to count what moves
+# Keep the base placement and cell list, to prove that nothing is added, removed or moved
 set base_location [dict create]
 foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isFiller] } {
-    dict set base_location [$inst getName] [$inst getLocation]
+  dict set base_location [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+note "base: [dict size $base_location] instances, fill cells included"
+
+# Read the pool of spare cells
+set spare_free [dict create]
+set tie_nets [dict create lo {} hi {}]
+set listing [open $::env(ECO_SPARES)]
+foreach line [split [string trim [read $listing]] \n] {
+  if { [string match #* $line] } {
+    continue
+  }
+  lassign [split $line \t] name master group
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 970 "Spare $name is not in the base layout"
+  }
+  if { $master eq "sg13g2_tielo" || $master eq "sg13g2_tiehi" } {
+    set pin [expr {$master eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]
+    set level [expr {$master eq "sg13g2_tielo" ? "lo" : "hi"}]
+    set net [[$inst findITerm $pin] getNet]
+    if { $net eq "NULL" } {
+      set net [odb::dbNet_create $block "${name}_net"]
+      [$inst findITerm $pin] connect $net
+    }
+    dict lappend tie_nets $level $net
+  } else {
+    dict set spare_free $inst $group
   }
 }
-note "base: [dict size $base_location] instances without fill cells"
+close $listing
+note "spares: [dict size $spare_free] cells, [llength [dict get $tie_nets lo]] low and [llength [dict get $tie_nets hi]] high tie cells"
 
 # Read the patch
 set rows {}
@@ -38,25 +64,22 @@ set scan_twins {
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 
-# Open the incremental global route before any edit
-global_route -start_incremental
-
-# Create the new cells and the new flops, each flop as its scan twin
-set new_insts {}
+# Make the patch's cells and new flops as stand-ins, which carry the connections until a
+# dead or spare cell of the same function takes them over
+set stand_ins {}
 set new_flops {}
 set changed_flops {}
 set clock_peer [dict create]
 foreach row $rows {
   switch [lindex $row 0] {
     cell {
-      lappend new_insts [odb::dbInst_create $block [$db findMaster [lindex $row 2]] [lindex $row 1]]
+      lappend stand_ins [odb::dbInst_create $block [$db findMaster [lindex $row 2]] [lindex $row 1]]
     }
     register {
       lassign $row - name kind master
       if { $kind eq "new" } {
-        set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name]
-        lappend new_insts $flop
-        lappend new_flops $flop
+        set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] "eco_new_$name"]
+        lappend new_flops [list $flop $name]
       } else {
         lappend changed_flops [$block findInst $name]
       }
@@ -66,12 +89,18 @@ foreach row $rows {
     }
   }
 }
+set new_flop_of [dict create]
+foreach pair $new_flops {
+  dict set new_flop_of [lindex $pair 1] [lindex $pair 0]
+}
 
-# Find or make the net that a patch reference names. A constant gets a tie cell of its own.
+# Find or make the net that a patch reference names. Constants are bound to tie cells later,
+# when the pin has its place.
 set touched [dict create]
-set tie_count 0
-proc patch_net { ref } {
-  global block db new_insts tie_count
+set const_pins {}
+set pin_count 0
+proc patch_net { ref iterm } {
+  global block new_flop_of const_pins pin_count
   set split [string first : $ref]
   set kind [string range $ref 0 [expr {$split - 1}]]
   set name [string range $ref [expr {$split + 1}] end]
@@ -94,20 +123,18 @@ proc patch_net { ref } {
         findITerm [string range $name [expr {$split + 1}] end]]
       set net [$iterm getNet]
       if { $net eq "NULL" } {
-        set net [odb::dbNet_create $block "eco_pin_[incr tie_count]"]
+        set net [odb::dbNet_create $block "eco_pin_[incr pin_count]"]
         $iterm connect $net
       }
     }
     const {
-      set master [expr {$name eq "1" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-      set tie [odb::dbInst_create $block [$db findMaster $master] "eco_tie_[incr tie_count]"]
-      lappend new_insts $tie
-      set net [odb::dbNet_create $block "eco_tie_${tie_count}_net"]
-      [$tie findITerm [expr {$name eq "1" ? "L_HI" : "L_LO"}]] connect $net
+      lappend const_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [expr {$name eq "1" ? "hi" : "lo"}]]
+      return ""
     }
   }
   if { $net eq "NULL" } {
-    utl::error FLW 960 "ECO patch names $ref, which the layout lacks"
+    utl::error FLW 971 "ECO patch names $ref, which the layout lacks"
   }
   return $net
 }
@@ -119,18 +146,25 @@ foreach row $rows {
     continue
   }
   lassign $row - inst_name pin ref
-  set iterm [[$block findInst $inst_name] findITerm $pin]
+  if { [dict exists $new_flop_of $inst_name] } {
+    set inst [dict get $new_flop_of $inst_name]
+  } else {
+    set inst [$block findInst $inst_name]
+  }
+  set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   if { $old ne "NULL" } {
     $iterm disconnect
     dict set touched [$old getName] 1
     lappend released $old
   }
-  set net [patch_net $ref]
-  $iterm connect $net
-  dict set touched [$net getName] 1
+  set net [patch_net $ref $iterm]
+  if { $net ne "" } {
+    $iterm connect $net
+    dict set touched [$net getName] 1
+  }
 }
-note "patch: [llength $new_insts] new instances, [llength $changed_flops] flops and clock gates with a new input, [llength $new_flops] new flops"
+note "patch: [llength $stand_ins] cells, [llength $changed_flops] flops and clock gates with a new input, [llength $new_flops] new flops"
 
 # Find the logic that no longer drives anything. Antenna diodes do not count as loads.
 proc live_loads { net dead } {
@@ -155,9 +189,9 @@ while { [llength $queue] > 0 } {
   }
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
-  if { [dict exists $dead $inst] || [lsearch -exact $new_insts $inst] >= 0 || [[$inst getMaster] isBlock]
-       || [string match sg13g2_sdf* $master] || [string match sg13g2_slgcp* $master]
-       || [string match sg13g2_lgcp* $master] } {
+  if { [dict exists $dead $inst] || [lsearch -exact $stand_ins $inst] >= 0 || [[$inst getMaster] isBlock]
+       || [dict exists $spare_free $inst] || [string match sg13g2_tie* $master]
+       || [string match sg13g2_sdf* $master] || [string match sg13g2_*lgcp* $master] } {
     continue
   }
   dict set dead $inst 1
@@ -167,10 +201,9 @@ while { [llength $queue] > 0 } {
     }
   }
 }
-note "dead: [dict size $dead] instances of the replaced logic"
+note "dead: [dict size $dead] cells of the replaced logic"
 
-# Start each new flop on the register of its word, and every other new cell at the middle of
-# the placed pins on its nets, three times over, so that cells behind other new cells follow
+# Middle of the placed pins on an instance's nets, dead cells and stand-ins left out
 proc pin_middle { inst placed dead } {
   set xs {}
   set ys {}
@@ -203,69 +236,50 @@ proc pin_middle { inst placed dead } {
   }
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
+
+# Give each stand-in the middle of its placed pins, three times over, so that cells behind
+# other stand-ins follow
 set placed [dict create]
 foreach inst [$block getInsts] {
   if { [$inst isPlaced] } {
     dict set placed $inst 1
   }
 }
-foreach flop $new_flops {
-  $flop setLocation {*}[[$block findInst [dict get $clock_peer [$flop getName]]] getLocation]
+foreach pair $new_flops {
+  lassign $pair flop name
+  $flop setLocation {*}[[$block findInst [dict get $clock_peer $name]] getLocation]
   dict set placed $flop 1
 }
+set target [dict create]
 foreach pass {1 2 3} {
-  foreach inst $new_insts {
-    if { [lsearch -exact $new_flops $inst] >= 0 } {
-      continue
-    }
+  foreach inst $stand_ins {
     set middle [pin_middle $inst $placed $dead]
     if { $middle ne {} } {
+      dict set target $inst $middle
       $inst setLocation {*}$middle
       dict set placed $inst 1
     }
   }
 }
-foreach inst $new_insts {
-  if { ![dict exists $placed $inst] } {
-    utl::error FLW 961 "ECO cell [$inst getName] connects to nothing placed"
+foreach inst $stand_ins {
+  if { ![dict exists $target $inst] } {
+    utl::error FLW 972 "ECO cell [$inst getName] connects to nothing placed"
   }
 }
 
-# Rewire dead cells of the same kind in place of new gates, the nearest pairs first. The base's
-# own cells of the replaced logic then serve the new logic where they stand.
+# Function of a cell: its master without the drive strength
 proc kind { inst } {
   regsub {_[0-9]+$} [[$inst getMaster] getName] {} kind
   return $kind
 }
-set reach [ord::microns_to_dbu 200.0]
-set pairs {}
-foreach inst $new_insts {
-  if { [lsearch -exact $new_flops $inst] >= 0 } {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  dict for {candidate -} $dead {
-    if { [kind $candidate] ne [kind $inst] } {
-      continue
-    }
-    lassign [$candidate getLocation] cx cy
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if { $distance <= $reach } {
-      lappend pairs [list $distance $inst $candidate]
-    }
-  }
-}
-set replaced [dict create]
-set reused [dict create]
-foreach pair [lsort -integer -index 0 $pairs] {
-  lassign $pair distance inst candidate
-  if { [dict exists $replaced $inst] || [dict exists $reused $candidate] } {
-    continue
-  }
-  dict set replaced $inst $candidate
-  dict set reused $candidate 1
-}
-dict for {inst candidate} $replaced {
+
+# Move a stand-in's connections onto a placed cell of the same function, and free the
+# placed cell's own signal pins first
+set owner [dict create]
+proc take_over { inst candidate } {
+  global touched owner
+  dict set owner [$inst getName] $candidate
+  $candidate setDoNotTouch 0
   foreach iterm [$candidate getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
@@ -278,64 +292,154 @@ dict for {inst candidate} $replaced {
     if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
       $iterm disconnect
       [$candidate findITerm [[$iterm getMTerm] getName]] connect $net
-    }
-  }
-  dict unset dead $candidate
-  odb::dbInst_destroy $inst
-}
-set kept_insts {}
-foreach inst $new_insts {
-  if { ![dict exists $replaced $inst] } {
-    lappend kept_insts $inst
-  }
-}
-set new_insts $kept_insts
-note "reuse: [dict size $replaced] dead cells rewired in place of new ones, [llength $new_insts] new instances left"
-
-# Remove the rest of the dead logic and the nets left without pins
-set removed 0
-dict for {inst -} $dead {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
       dict set touched [$net getName] 1
     }
   }
+}
+
+# Pair stand-ins with candidates of the same function within reach, the nearest pairs first
+proc pair_nearest { insts candidates limit } {
+  set pairs {}
+  foreach inst $insts {
+    lassign [dict get $::target $inst] x y
+    set wanted [kind $inst]
+    foreach candidate $candidates {
+      if { [kind $candidate] ne $wanted } {
+        continue
+      }
+      lassign [$candidate getLocation] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if { $distance <= $limit } {
+        lappend pairs [list $distance $inst $candidate]
+      }
+    }
+  }
+  set chosen [dict create]
+  set taken [dict create]
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance inst candidate
+    if { [dict exists $chosen $inst] || [dict exists $taken $candidate] } {
+      continue
+    }
+    dict set chosen $inst [list $candidate $distance]
+    dict set taken $candidate 1
+  }
+  return $chosen
+}
+
+# Reuse dead cells of the replaced logic first, where they stand
+set reuse [pair_nearest $stand_ins [dict keys $dead] [ord::microns_to_dbu 200.0]]
+set reused [dict create]
+dict for {inst choice} $reuse {
+  set candidate [lindex $choice 0]
+  take_over $inst $candidate
+  dict unset dead $candidate
+  dict set reused $candidate [kind $candidate]
   odb::dbInst_destroy $inst
-  incr removed
+  set stand_ins [lsearch -all -inline -not -exact $stand_ins $inst]
 }
-set emptied 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if { $net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
-    odb::dbNet_destroy $net
-    dict unset touched $name
-    incr emptied
-  }
+note "reuse: [dict size $reused] dead cells rewired in place of patch cells, [llength $stand_ins] left for spares"
+set wanted [dict create]
+set listing [open $::env(ECO_REPORT_DIR)/spares_wanted.tsv w]
+puts $listing "cell\tkind\tx\ty"
+foreach inst $stand_ins {
+  dict incr wanted [kind $inst]
+  lassign [dict get $target $inst] x y
+  puts $listing [format "%s\t%s\t%.1f\t%.1f" [$inst getName] [kind $inst] [ord::dbu_to_microns $x] \
+    [ord::dbu_to_microns $y]]
 }
-note "removed: $removed instances and $emptied nets"
+close $listing
+dict for {wanted_kind count} $wanted {
+  note "  $wanted_kind: $count"
+}
 
-# Legalize the new cells beside their start, with every base cell in place
-lassign [legalize_cells $new_insts] farthest fill_dropped
-note [format "place: new cells legalized at most %.1f um from their start, %d fill cells taken out" \
-  [ord::dbu_to_microns $farthest] $fill_dropped]
-
-# Count the base cells that moved
-set moved 0
-set moved_most 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $base_location $name] } {
-    continue
+# Pair stand-ins with candidates of the same function within reach. The stand-in with the
+# fewest free candidates goes first and takes its nearest, so that cells in a crowded part
+# of the change are not left without a spare by neighbours that had others to choose from.
+proc assign_scarce_first { insts candidates limit } {
+  set options [dict create]
+  foreach inst $insts {
+    lassign [dict get $::target $inst] x y
+    set wanted [kind $inst]
+    set found {}
+    foreach candidate $candidates {
+      if { [kind $candidate] ne $wanted } {
+        continue
+      }
+      lassign [$candidate getLocation] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if { $distance <= $limit } {
+        lappend found [list $distance $candidate]
+      }
+    }
+    dict set options $inst [lsort -integer -index 0 $found]
   }
-  lassign [dict get $base_location $name] x y
-  lassign [$inst getLocation] nx ny
-  if { $nx != $x || $ny != $y } {
-    incr moved
-    set moved_most [expr {max($moved_most, abs($nx - $x) + abs($ny - $y))}]
+  set chosen [dict create]
+  set taken [dict create]
+  while { [dict size $options] > 0 } {
+    set scarcest {}
+    dict for {inst found} $options {
+      set free {}
+      foreach option $found {
+        if { ![dict exists $taken [lindex $option 1]] } {
+          lappend free $option
+        }
+      }
+      dict set options $inst $free
+      if { $scarcest eq {} || [llength $free] < $fewest } {
+        set scarcest $inst
+        set fewest [llength $free]
+      }
+    }
+    set found [dict get $options $scarcest]
+    dict unset options $scarcest
+    if { [llength $found] == 0 } {
+      continue
+    }
+    lassign [lindex $found 0] distance candidate
+    dict set chosen $scarcest [list $candidate $distance]
+    dict set taken $candidate 1
+  }
+  return $chosen
+}
+
+# Then spares of the same function within reach
+set spare_gates {}
+dict for {inst group} $spare_free {
+  if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+    lappend spare_gates $inst
   }
 }
-note [format "moved: %d base instances, at most %.2f um" $moved [ord::dbu_to_microns $moved_most]]
+set use [assign_scarce_first $stand_ins $spare_gates $reach]
+set used [dict create]
+set farthest 0
+dict for {inst choice} $use {
+  lassign $choice candidate distance
+  take_over $inst $candidate
+  dict unset spare_free $candidate
+  dict set used $candidate [kind $candidate]
+  set farthest [expr {max($farthest, $distance)}]
+  odb::dbInst_destroy $inst
+  set stand_ins [lsearch -all -inline -not -exact $stand_ins $inst]
+}
+if { [llength $stand_ins] > 0 } {
+  set lacking {}
+  foreach inst $stand_ins {
+    lappend lacking [kind $inst]
+  }
+  utl::error FLW 973 "The pool lacks spares within reach for [llength $stand_ins] patch cells: [lsort $lacking]"
+}
+note [format "spares: %d gates used, the farthest %.1f um from the middle of its pins" \
+  [dict size $used] [ord::dbu_to_microns $farthest]]
+set listing [open $::env(ECO_REPORT_DIR)/spares_used.tsv w]
+puts $listing "spare\tcell\tx\ty\tdistance"
+dict for {inst choice} $use {
+  lassign $choice candidate distance
+  lassign [$candidate getLocation] x y
+  puts $listing [format "%s\t%s\t%.1f\t%.1f\t%.1f" [$candidate getName] [[$candidate getMaster] getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $distance]]
+}
+close $listing
 
 # Trace a clock net up through buffers, inverters and delay cells to the net that a clock gate
 # or a port drives
@@ -365,10 +469,11 @@ proc clock_port { net } {
   }
 }
 
-# Count the sinks of every clock leaf, the nets that drive flop clock pins
+# Count the sinks of every clock leaf, the nets that drive the clock pins of working flops
 set leaf_sinks [dict create]
 foreach inst [$block getInsts] {
-  if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0 } {
+  if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
+       || [string match eco_new_* [$inst getName]] } {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
@@ -383,38 +488,153 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hang each new flop on the nearest leaf of its clock that has a free slot. The tree builder
-# left every leaf one load under the kit's fanout limit for this.
+# Choose for each new flop a spare flop and a leaf of its own gate with a free slot, the
+# spare within reach of the leaf's driver, nearest to the leaf and to the flop's word first.
+# The tree builder left every leaf one load under the kit's fanout limit for this.
 set leaf_limit [expr {$::env(CLOCK_LEAF_SINKS) + 1}]
+set spare_flops {}
+dict for {inst group} $spare_free {
+  if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+    lappend spare_flops $inst
+  }
+}
+set flop_of [dict create]
 set clocks_of [dict create]
-foreach flop $new_flops {
-  set peer [$block findInst [dict get $clock_peer [$flop getName]]]
+foreach pair $new_flops {
+  lassign $pair stand_in name
+  set peer [$block findInst [dict get $clock_peer $name]]
   set root [clock_root [[$peer findITerm CLK] getNet]]
-  lassign [$flop getLocation] x y
-  set best "NULL"
+  lassign [$peer getLocation] px py
+  set best {}
   dict for {leaf sinks} $leaf_sinks {
     if { $sinks >= $leaf_limit || [clock_root $leaf] ne $root } {
       continue
     }
     lassign [[[$leaf getFirstOutput] getInst] getLocation] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    foreach spare $spare_flops {
+      if { [dict exists $flop_of $spare] } {
+        continue
+      }
+      lassign [$spare getLocation] sx sy
+      set to_leaf [expr {abs($lx - $sx) + abs($ly - $sy)}]
+      if { $to_leaf > $reach } {
+        continue
+      }
+      set score [expr {$to_leaf + abs($px - $sx) + abs($py - $sy)}]
+      if { $best eq {} || $score < [lindex $best 0] } {
+        set best [list $score $spare $leaf $to_leaf]
+      }
+    }
+  }
+  if { $best eq {} } {
+    utl::error FLW 974 "No spare flop lies within reach of a leaf of [$root getName] with a free slot for $name"
+  }
+  lassign $best score spare leaf to_leaf
+  set before [dict get $leaf_sinks $leaf]
+  take_over $stand_in $spare
+  [$spare findITerm CLK] connect $leaf
+  dict set touched [$leaf getName] 1
+  dict set leaf_sinks $leaf [expr {$before + 1}]
+  dict set flop_of $spare $name
+  dict set clocks_of $spare [clock_port $leaf]
+  dict unset spare_free $spare
+  odb::dbInst_destroy $stand_in
+  note [format "flop: %s on spare %s, leaf %s of %s, %d sinks before, %.1f um from the leaf driver" \
+    $name [$spare getName] [$leaf getName] [$root getName] $before [ord::dbu_to_microns $to_leaf]]
+}
+
+# Tie cells with a free load, nearest first. A used spare released its loads above.
+proc tie_loads { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr count
+    }
+  }
+  return $count
+}
+proc nearest_tie { iterm level } {
+  global tie_nets
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set best "NULL"
+  foreach net [dict get $tie_nets $level] {
+    if { [tie_loads $net] >= 8 } {
+      continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
     if { $best eq "NULL" || $distance < $best_distance } {
-      set best $leaf
+      set best $net
       set best_distance $distance
     }
   }
   if { $best eq "NULL" } {
-    utl::error FLW 962 "No leaf of [$root getName] has a free slot for [$flop getName]"
+    utl::error FLW 975 "No $level tie cell has a free load for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  set before [dict get $leaf_sinks $best]
-  [$flop findITerm CLK] connect $best
-  dict set leaf_sinks $best [expr {$before + 1}]
-  dict set touched [$best getName] 1
-  dict set clocks_of $flop [clock_port $best]
-  note [format "clock: %s on leaf %s of %s, %d sinks before and %d after, driver %.1f um away" \
-    [$flop getName] [$best getName] [$root getName] $before [expr {$before + 1}] \
-    [ord::dbu_to_microns $best_distance]]
+  return [list $best $best_distance]
 }
+
+# Bind the patch's constants
+foreach entry $const_pins {
+  lassign $entry inst_name pin level
+  if { [dict exists $owner $inst_name] } {
+    set inst [dict get $owner $inst_name]
+  } else {
+    set inst [$block findInst $inst_name]
+  }
+  set iterm [$inst findITerm $pin]
+  lassign [nearest_tie $iterm $level] net distance
+  $iterm connect $net
+  dict set touched [$net getName] 1
+  note [format "constant: %s/%s on %s, %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$net getName] [ord::dbu_to_microns $distance]]
+}
+
+# Tie every input of the dead cells that lost its driver, and drop the nets left empty
+set tied 0
+dict for {inst -} $dead {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ([$net getFirstOutput] ne "NULL" || [llength [$net getBTerms]] > 0) } {
+      continue
+    }
+    if { $net ne "NULL" } {
+      $iterm disconnect
+      dict set touched [$net getName] 1
+    }
+    set tie [lindex [nearest_tie $iterm lo] 0]
+    $iterm connect $tie
+    dict set touched [$tie getName] 1
+    incr tied
+  }
+}
+# A net left with its driver alone needs no wire, and its old wire would shut in the pins
+# that it reached
+set emptied 0
+set unwired 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if { $pins == 0 } {
+    odb::dbNet_destroy $net
+    dict unset touched $name
+    incr emptied
+  } elseif { $pins == 1 && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+}
+note "dead: [dict size $dead] cells left in place, $tied of their inputs tied, $emptied empty nets removed"
+note "unwired: $unwired nets left with one pin"
 
 # Read the base's scan chains
 set chains [dict create]
@@ -432,42 +652,43 @@ proc link_start { sink_iterm source_net } {
   while { [$iterm getNet] ne $source_net } {
     set driver [[$iterm getNet] getFirstOutput]
     if { $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" } {
-      utl::error FLW 963 "Scan link to [[$sink_iterm getInst] getName] does not start at [$source_net getName]"
+      utl::error FLW 976 "Scan link to [[$sink_iterm getInst] getName] does not start at [$source_net getName]"
     }
     set iterm [[$driver getInst] findITerm A]
   }
   return $iterm
 }
 
-# Cut the nearest chain of the same clock port after its nearest flop, and insert the new
-# flop there. A synchronizer's first stage is skipped, so that it keeps feeding its second.
-set chain_port [dict create]
-dict for {chain members} $chains {
-  dict set chain_port $chain [clock_port [[[$block findInst [lindex $members 0]] findITerm CLK] getNet]]
-}
-foreach flop $new_flops {
-  lassign [$flop getLocation] x y
+# Cut the nearest chain after its nearest flop on the same gate, so that the shift path runs
+# between flops of one clock branch, and insert the new flop there. A synchronizer's first
+# stage is skipped, so that it keeps feeding its second.
+dict for {spare name} $flop_of {
+  set root [clock_root [[$spare findITerm CLK] getNet]]
+  lassign [$spare getLocation] x y
   set best {}
   dict for {chain members} $chains {
-    if { [dict get $chain_port $chain] ne [dict get $clocks_of $flop] } {
-      continue
-    }
-    foreach name $members {
-      set member [$block findInst $name]
-      if { [string match {*first_stage*} $name] || [lsearch -exact $new_flops $member] >= 0 } {
+    foreach member_name $members {
+      set member [$block findInst $member_name]
+      if { [string match {*first_stage*} $member_name] || [dict exists $flop_of $member] } {
+        continue
+      }
+      if { [clock_root [[$member findITerm CLK] getNet]] ne $root } {
         continue
       }
       lassign [$member getLocation] mx my
       set distance [expr {abs($mx - $x) + abs($my - $y)}]
       if { $best eq {} || $distance < [lindex $best 2] } {
-        set best [list $chain $name $distance]
+        set best [list $chain $member_name $distance]
       }
     }
   }
-  lassign $best chain name distance
+  if { $best eq {} } {
+    utl::error FLW 977 "No chain holds a flop of [$root getName] for $name"
+  }
+  lassign $best chain member_name distance
   set members [dict get $chains $chain]
-  set index [lsearch -exact $members $name]
-  set source [[[$block findInst $name] findITerm Q] getNet]
+  set index [lsearch -exact $members $member_name]
+  set source [[[$block findInst $member_name] findITerm Q] getNet]
   if { $index == [llength $members] - 1 } {
     set port_buffer [[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst]
     set start [link_start [$port_buffer findITerm A] $source]
@@ -475,14 +696,19 @@ foreach flop $new_flops {
     set next [$block findInst [lindex $members [expr {$index + 1}]]]
     set start [link_start [$next findITerm SCD] $source]
   }
-  set flop_q [[$flop findITerm Q] getNet]
+  set flop_q [[$spare findITerm Q] getNet]
   $start disconnect
   $start connect $flop_q
-  [$flop findITerm SCD] connect $source
+  set scan_in [$spare findITerm SCD]
+  if { [$scan_in getNet] ne "NULL" } {
+    dict set touched [[$scan_in getNet] getName] 1
+    $scan_in disconnect
+  }
+  $scan_in connect $source
   dict set touched [$source getName] 1
   dict set touched [$flop_q getName] 1
-  dict set chains $chain [linsert $members [expr {$index + 1}] [$flop getName]]
-  note [format "scan: %s in chain %d after %s, %.1f um away" [$flop getName] $chain $name \
+  dict set chains $chain [linsert $members [expr {$index + 1}] [$spare getName]]
+  note [format "scan: %s in chain %d after %s, %.1f um away" [$spare getName] $chain $member_name \
     [ord::dbu_to_microns $distance]]
 }
 
@@ -498,24 +724,18 @@ close $listing
 # Take scan enable from the nearest net that drives scan enables and has a free load
 set enable_loads [dict create]
 foreach inst [$block getInsts] {
-  if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0 } {
+  if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] } {
     continue
   }
   set net [[$inst findITerm SCE] getNet]
-  if { [dict exists $enable_loads $net] || [$net getFirstOutput] eq "NULL" } {
+  if { $net eq "NULL" || [dict exists $enable_loads $net] || [$net getFirstOutput] eq "NULL" } {
     continue
   }
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      incr loads
-    }
-  }
-  dict set enable_loads $net $loads
+  dict set enable_loads $net [tie_loads $net]
 }
 set fanout_limit 8
-foreach flop $new_flops {
-  lassign [$flop getLocation] x y
+dict for {spare name} $flop_of {
+  lassign [$spare getLocation] x y
   set best "NULL"
   dict for {net loads} $enable_loads {
     if { $loads >= $fanout_limit } {
@@ -528,58 +748,71 @@ foreach flop $new_flops {
       set best_distance $distance
     }
   }
-  [$flop findITerm SCE] connect $best
+  set enable [$spare findITerm SCE]
+  if { [$enable getNet] ne "NULL" } {
+    dict set touched [[$enable getNet] getName] 1
+    $enable disconnect
+  }
+  $enable connect $best
   dict incr enable_loads $best
   dict set touched [$best getName] 1
-  note [format "scan enable: %s on %s, %d loads after" [$flop getName] [$best getName] \
-    [dict get $enable_loads $best]]
+  note [format "scan enable: %s on %s, %d loads after, %.1f um" [$spare getName] [$best getName] \
+    [dict get $enable_loads $best] [ord::dbu_to_microns $best_distance]]
 }
 
-# Connect the supplies of the new cells
-global_connect
+# Keep the used spares from later edits, as the base kept them
+dict for {inst kind} $used {
+  $inst setDoNotTouch 1
+}
 
-# Reroute every net whose pins changed or moved
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
+# Prove that the edit added, removed and moved no cell
+set added 0
+set moved 0
+set removed 0
+set found [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $base_location $name] } {
+    incr added
+    puts "ECO: added [$inst getName]"
     continue
   }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-global_route -end_incremental
-note "route: $rerouted nets rerouted"
-
-# Count what the edit added
-set added 0
-foreach inst [$block getInsts] {
-  if { ![dict exists $base_location [$inst getName]] && ![[$inst getMaster] isFiller] } {
-    incr added
+  dict set found $name 1
+  lassign [dict get $base_location $name] master x y
+  lassign [$inst getLocation] nx ny
+  if { $master ne [[$inst getMaster] getName] || $nx != $x || $ny != $y } {
+    incr moved
   }
 }
-note "added: $added instances without fill cells"
-close $report
+set removed [expr {[dict size $base_location] - [dict size $found]}]
+note "cells: $added added, $removed removed, $moved moved or resized"
+if { $added + $removed + $moved > 0 } {
+  utl::error FLW 978 "The edit changed the base's cells"
+}
 
-# Hand the rerouted nets and the cells of the new logic to the repair
+# Hand the changed nets and the used cells to the route stage
 set listing [open $::env(RESULTS_DIR)/6_eco_nets.txt w]
-foreach name [dict keys $touched] {
+set kept 0
+foreach name [lsort [dict keys $touched]] {
   if { [$block findNet $name] ne "NULL" } {
     puts $listing $name
+    incr kept
   }
 }
 close $listing
+note "route: $kept nets changed"
 set listing [open $::env(RESULTS_DIR)/6_eco_cells.txt w]
-foreach inst $new_insts {
-  puts $listing "[$inst getName] new"
+dict for {inst kind} $used {
+  puts $listing "[$inst getName] spare"
 }
-foreach inst [dict values $replaced] {
+dict for {spare name} $flop_of {
+  puts $listing "[$spare getName] flop $name"
+}
+dict for {inst kind} $reused {
   puts $listing "[$inst getName] reused"
 }
 close $listing
+close $report
 
 orfs_write_db $::env(RESULTS_DIR)/6_eco_edit.odb
 file copy -force $::env(RESULTS_DIR)/6_eco_base.sdc $::env(RESULTS_DIR)/6_eco_edit.sdc

@@ -8,20 +8,21 @@ synth = "build/eco/synth/driftwood_demod.v"
 def = "build/eco/layout/final/driftwood_demod.def"
 gds = "build/eco/layout/final/driftwood_demod.gds"
 
-# The ECO keeps the base's ports, pin shapes and order, outline and clock tree. Its cells,
-# placement and wires differ where the new logic stands.
+# The revision is a metal-only change of the routed base: its cells, fill included, stand as
+# in the base. Metal1 to Metal5 and Via1 to Via4 change, and the top layers stay.
 [frozen]
 start = "build/layout/final/driftwood_demod.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = [
-  "u_estimates.read_data[48]$_DFF_P_",
-  "u_estimates.read_data[49]$_DFF_P_",
-  "u_estimates.read_data[50]$_DFF_P_",
-  "u_estimator.estimate_middle[48]$_DFFE_PP_",
-  "u_estimator.estimate_middle[49]$_DFFE_PP_",
-  "u_estimator.estimate_middle[50]$_DFFE_PP_",
+  "spare_f94_sdfrbpq_1_0",
+  "spare_f33_sdfrbpq_1_0",
+  "spare_f34_sdfrbpq_1_0",
+  "spare_f83_sdfrbpq_1_0",
+  "spare_f84_sdfrbpq_1_0",
+  "spare_f44_sdfrbpq_1_0",
 ]
-reason = "The finger-lock revision is built on the routed base, whose ports, pins, outline and clock tree the specification freezes. Its six new flops (the lock bits of the estimate read data and of the held middle estimate) join existing clock leaves that had a free slot, without a new clock cell, so the tree's cells and places stay and only these sinks are added."
+reason = "The finger-lock revision is a metal-only change of the routed base, whose cells, ports, pins, outline and clock tree the specification freezes. Its logic is made of dead cells of the replaced logic and of the base's spare cells, and its six new flops are spare flops whose clock pins join existing clock leaves that had a free slot, without a new clock cell, so the tree's cells and places stay and only these sinks are added. The router taps and trims changed nets where their base wires run, Metal5 included, so Metal5 and Via4 change on those nets; the top layers, which carry the power grid, stay unchanged."
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -114,12 +115,15 @@ workload = "test=workload"
 [decks]
 extra_rules = false
 
-# Disturbance, from the specification's ECO limits. The base DEF of run signoff_03 holds 177,622
-# components, of which 137,589 are fill cells, so its 40,033 instances allow 800 moved cells at 2%.
+# Disturbance: a metal-only change adds, removes and moves no cell
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 800
+max = 0
