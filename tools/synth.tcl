@@ -20,8 +20,13 @@ foreach macro {
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
-# Leave scan flops to layout and delay cells to hold repair, and bar what the layout platform bars
-set_dont_use {sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# Leave scan flops to layout and delay cells to hold repair, and bar what the layout platform bars.
+# SYNTH_DONT_USE bars more, such as the kinds that no spare cell has for a metal-only ECO.
+set barred {sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+if { [info exists ::env(SYNTH_DONT_USE)] } {
+  lappend barred {*}$::env(SYNTH_DONT_USE)
+}
+set_dont_use $barred
 
 # Give each constant output port its own tie cell
 set_tie_cells -per_port
