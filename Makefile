@@ -90,6 +90,12 @@ doc/layout_final.png: $(LAYOUT_DIR)/final/driftwood_demod.gds flow/picture.tcl
 	  RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=6_picture \
 	  PICTURE_DEF=$(abspath $(LAYOUT_DIR)/final/driftwood_demod.def) PICTURE=$(abspath $@)
 
+# Spare groups of the final layout, drawn with the macros alone
+doc/layout_spares.png: $(LAYOUT_DIR)/final/driftwood_demod.gds flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$$(command -v openroad) \
+	  RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=6_picture_spares PICTURE_SPARES=1 \
+	  PICTURE_DEF=$(abspath $(LAYOUT_DIR)/final/driftwood_demod.def) PICTURE=$(abspath $@)
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_DIR)/place/driftwood_demod.odb
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/place/driftwood_demod.def \
@@ -409,6 +415,7 @@ signoff: layout eco
 	$(MAKE) scan-sim
 	$(MAKE) x-check
 	$(MAKE) eco-equiv
+	$(MAKE) eco-wiring
 	$(MAKE) eco-scan-sim
 	$(MAKE) eco-x-check
 	$(MAKE) eco-unit

@@ -7,7 +7,7 @@ ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_SYNTH_FILES = $(ECO_SRC)/rtl/rtl.f
 ECO_NETLIST = $(ECO_SYNTH_DIR)/driftwood_demod.v
 
-.PHONY: eco-tree eco-synth eco-equiv eco eco-scan-sim eco-timing eco-x-check eco-unit eco-gate-monitor
+.PHONY: eco-tree eco-synth eco-equiv eco eco-scan-sim eco-timing eco-x-check eco-unit eco-gate-monitor eco-wiring
 
 # Patched copy of the committed RTL, bench and design description. The committed content is
 # hashed by its blob names, so that edits in the work tree leave the copy alone.
@@ -21,19 +21,25 @@ $(ECO_DIR)/src.sha256: FORCE
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.sha256
 	python3 scripts/eco_tree.py --tree $(ECO_SRC) $(ECO_PATCHES)
 
+# Logic kinds that no spare group holds (plan section Spare cells). The revision's synthesis
+# bars them, so that every cell that the patch copies has spares of its function.
+ECO_DONT_USE = sg13g2_a21o_* sg13g2_and4_* sg13g2_mux4_* sg13g2_nand2b_* sg13g2_nand3b_* sg13g2_nor2b_* \
+  sg13g2_nor4_* sg13g2_or3_* sg13g2_or4_* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*
+
 # Synthesis of the patched RTL with the base's script. The file list is read
 # when the recipe runs, because the copy may not exist when make starts.
 eco-synth: $(ECO_NETLIST)
 
 $(ECO_SYNTH_DIR).sha256: $(ECO_SRC)/design.json FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_SYNTH_FILES) $$(cat $(ECO_SYNTH_FILES)) constraints/*.sdc tools/synth.tcl > $@.new
+	@{ sha256sum $(ECO_SYNTH_FILES) $$(cat $(ECO_SYNTH_FILES)) constraints/*.sdc tools/synth.tcl; \
+	  echo "$(ECO_DONT_USE)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-synth: inputs changed"; fi
 
 $(ECO_NETLIST): $(ECO_SYNTH_DIR).sha256
 	rm -rf $@ $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/hints
 	mkdir -p $(ECO_SYNTH_DIR)
-	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_SYNTH_FILES))
+	SYNTH_DONT_USE="$(ECO_DONT_USE)" $(call synthesize,$(ECO_SYNTH_DIR),$(ECO_SYNTH_FILES))
 	cat $(ECO_SYNTH_DIR)/cells.tsv
 
 # Stage input hashes
@@ -99,13 +105,15 @@ $(ECO_FINAL)/driftwood_demod.gds: $(ECO_DIR)/layout.sha256
 	$(MAKE) --no-print-directory eco-timing
 	@echo "eco: written to $(ECO_FINAL)"
 
-# Timing of the base and the ECO in both modes, on their extracted parasitics
+# Timing of the base and the ECO in both modes, on their extracted parasitics, with the
+# ECO's worst paths through the nets that it changed
 eco-timing:
 	rm -f $(ECO_REPORT_DIR)/timing.txt
 	for label in base eco; do \
 	  final=$$([ $$label = base ] && echo $(LAYOUT_DIR)/final || echo $(ECO_FINAL)); \
 	  for mode in func shift; do \
-	    $(ECO_ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) \
+	    nets=$$([ $$label = eco ] && echo REPORT_NETS=$(ECO_RESULTS)/6_eco_nets.txt); \
+	    $(ECO_ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) $$nets \
 	      RUN_LOG_NAME_STEM=6_eco_timing_$${label}_$$mode REPORT_LABEL=$$label \
 	      REPORT_ODB=$(abspath $$final/driftwood_demod.odb) REPORT_SPEF=$(abspath $$final/driftwood_demod.spef) \
 	      REPORT_MODE_SDC=$(abspath constraints/driftwood_demod.$$mode.sdc) \
@@ -113,6 +121,11 @@ eco-timing:
 	  done; \
 	done
 	cat $(ECO_REPORT_DIR)/timing.txt
+
+# Supply wiring of the revision equal to the base's, and the clock nets that the router moved
+eco-wiring: $(ECO_FINAL)/driftwood_demod.gds
+	python3 scripts/eco_wiring.py --self-test --base $(LAYOUT_DIR)/final/driftwood_demod.def \
+	  --eco $(ECO_FINAL)/driftwood_demod.def --leaves $(ECO_RESULTS)/6_eco_nets.txt
 
 # Equivalence of the ECO's netlists with the patched RTL
 eco-equiv: $(ECO_NETLIST) $(ECO_FINAL)/driftwood_demod.gds

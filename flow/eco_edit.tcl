@@ -297,62 +297,6 @@ proc take_over { inst candidate } {
   }
 }
 
-# Pair stand-ins with candidates of the same function within reach, the nearest pairs first
-proc pair_nearest { insts candidates limit } {
-  set pairs {}
-  foreach inst $insts {
-    lassign [dict get $::target $inst] x y
-    set wanted [kind $inst]
-    foreach candidate $candidates {
-      if { [kind $candidate] ne $wanted } {
-        continue
-      }
-      lassign [$candidate getLocation] cx cy
-      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-      if { $distance <= $limit } {
-        lappend pairs [list $distance $inst $candidate]
-      }
-    }
-  }
-  set chosen [dict create]
-  set taken [dict create]
-  foreach pair [lsort -integer -index 0 $pairs] {
-    lassign $pair distance inst candidate
-    if { [dict exists $chosen $inst] || [dict exists $taken $candidate] } {
-      continue
-    }
-    dict set chosen $inst [list $candidate $distance]
-    dict set taken $candidate 1
-  }
-  return $chosen
-}
-
-# Reuse dead cells of the replaced logic first, where they stand
-set reuse [pair_nearest $stand_ins [dict keys $dead] [ord::microns_to_dbu 200.0]]
-set reused [dict create]
-dict for {inst choice} $reuse {
-  set candidate [lindex $choice 0]
-  take_over $inst $candidate
-  dict unset dead $candidate
-  dict set reused $candidate [kind $candidate]
-  odb::dbInst_destroy $inst
-  set stand_ins [lsearch -all -inline -not -exact $stand_ins $inst]
-}
-note "reuse: [dict size $reused] dead cells rewired in place of patch cells, [llength $stand_ins] left for spares"
-set wanted [dict create]
-set listing [open $::env(ECO_REPORT_DIR)/spares_wanted.tsv w]
-puts $listing "cell\tkind\tx\ty"
-foreach inst $stand_ins {
-  dict incr wanted [kind $inst]
-  lassign [dict get $target $inst] x y
-  puts $listing [format "%s\t%s\t%.1f\t%.1f" [$inst getName] [kind $inst] [ord::dbu_to_microns $x] \
-    [ord::dbu_to_microns $y]]
-}
-close $listing
-dict for {wanted_kind count} $wanted {
-  note "  $wanted_kind: $count"
-}
-
 # Pair stand-ins with candidates of the same function within reach. The stand-in with the
 # fewest free candidates goes first and takes its nearest, so that cells in a crowded part
 # of the change are not left without a spare by neighbours that had others to choose from.
@@ -403,22 +347,39 @@ proc assign_scarce_first { insts candidates limit } {
   return $chosen
 }
 
-# Then spares of the same function within reach
+# Map the stand-ins onto dead cells of the replaced logic, which are reused where they stand,
+# and free spares in one pass, so that a dead cell goes to the patch cell that needs it most
 set spare_gates {}
 dict for {inst group} $spare_free {
   if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
     lappend spare_gates $inst
   }
 }
-set use [assign_scarce_first $stand_ins $spare_gates $reach]
+set wanted [dict create]
+set listing [open $::env(ECO_REPORT_DIR)/spares_wanted.tsv w]
+puts $listing "cell\tkind\tx\ty"
+foreach inst $stand_ins {
+  dict incr wanted [kind $inst]
+  lassign [dict get $target $inst] x y
+  puts $listing [format "%s\t%s\t%.1f\t%.1f" [$inst getName] [kind $inst] [ord::dbu_to_microns $x] \
+    [ord::dbu_to_microns $y]]
+}
+close $listing
+set use [assign_scarce_first $stand_ins [concat [dict keys $dead] $spare_gates] $reach]
+set reused [dict create]
 set used [dict create]
 set farthest 0
 dict for {inst choice} $use {
   lassign $choice candidate distance
   take_over $inst $candidate
-  dict unset spare_free $candidate
-  dict set used $candidate [kind $candidate]
-  set farthest [expr {max($farthest, $distance)}]
+  if { [dict exists $dead $candidate] } {
+    dict unset dead $candidate
+    dict set reused $candidate [kind $candidate]
+  } else {
+    dict unset spare_free $candidate
+    dict set used $candidate [kind $candidate]
+    set farthest [expr {max($farthest, $distance)}]
+  }
   odb::dbInst_destroy $inst
   set stand_ins [lsearch -all -inline -not -exact $stand_ins $inst]
 }
@@ -427,19 +388,49 @@ if { [llength $stand_ins] > 0 } {
   foreach inst $stand_ins {
     lappend lacking [kind $inst]
   }
-  utl::error FLW 973 "The pool lacks spares within reach for [llength $stand_ins] patch cells: [lsort $lacking]"
+  utl::error FLW 973 "Neither dead cells nor spares lie within reach for [llength $stand_ins] patch cells: [lsort $lacking]"
 }
-note [format "spares: %d gates used, the farthest %.1f um from the middle of its pins" \
-  [dict size $used] [ord::dbu_to_microns $farthest]]
+note [format "map: %d patch cells on dead cells of the replaced logic, %d on spares, the farthest spare %.1f um from the middle of its pins" \
+  [dict size $reused] [dict size $used] [ord::dbu_to_microns $farthest]]
 set listing [open $::env(ECO_REPORT_DIR)/spares_used.tsv w]
 puts $listing "spare\tcell\tx\ty\tdistance"
 dict for {inst choice} $use {
   lassign $choice candidate distance
+  if { ![dict exists $used $candidate] } {
+    continue
+  }
   lassign [$candidate getLocation] x y
   puts $listing [format "%s\t%s\t%.1f\t%.1f\t%.1f" [$candidate getName] [[$candidate getMaster] getName] \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $distance]]
 }
 close $listing
+
+# Report by kind what the patch took and what stays free in reach of its cells
+set free_candidates [concat [dict keys $dead] [dict keys $spare_free]]
+dict for {wanted_kind count} $wanted {
+  set fewest {}
+  dict for {inst choice} $use {
+    lassign $choice candidate distance
+    if { [kind $candidate] ne $wanted_kind } {
+      continue
+    }
+    lassign [$candidate getLocation] x y
+    set free 0
+    foreach other $free_candidates {
+      if { [kind $other] ne $wanted_kind || [dict exists $used $other] || [dict exists $reused $other] } {
+        continue
+      }
+      lassign [$other getLocation] ox oy
+      if { abs($ox - $x) + abs($oy - $y) <= $reach } {
+        incr free
+      }
+    }
+    if { $fewest eq {} || $free < $fewest } {
+      set fewest $free
+    }
+  }
+  note "  $wanted_kind: $count cells, at least $fewest free candidates left within reach of each"
+}
 
 # Trace a clock net up through buffers, inverters and delay cells to the net that a clock gate
 # or a port drives
@@ -571,8 +562,8 @@ proc nearest_tie { iterm level } {
       set best_distance $distance
     }
   }
-  if { $best eq "NULL" } {
-    utl::error FLW 975 "No $level tie cell has a free load for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if { $best eq "NULL" || $best_distance > $::reach } {
+    utl::error FLW 975 "No $level tie cell with a free load lies within reach of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   return [list $best $best_distance]
 }
@@ -595,6 +586,7 @@ foreach entry $const_pins {
 
 # Tie every input of the dead cells that lost its driver, and drop the nets left empty
 set tied 0
+set longest_tie 0
 dict for {inst -} $dead {
   foreach iterm [$inst getITerms] {
     if { ![$iterm isInputSignal] } {
@@ -608,10 +600,11 @@ dict for {inst -} $dead {
       $iterm disconnect
       dict set touched [$net getName] 1
     }
-    set tie [lindex [nearest_tie $iterm lo] 0]
+    lassign [nearest_tie $iterm lo] tie distance
     $iterm connect $tie
     dict set touched [$tie getName] 1
     incr tied
+    set longest_tie [expr {max($longest_tie, $distance)}]
   }
 }
 # A net left with its driver alone needs no wire, and its old wire would shut in the pins
@@ -633,7 +626,8 @@ foreach name [dict keys $touched] {
     incr unwired
   }
 }
-note "dead: [dict size $dead] cells left in place, $tied of their inputs tied, $emptied empty nets removed"
+note [format "dead: %d cells left in place, %d of their inputs tied, the longest tie %.1f um, %d empty nets removed" \
+  [dict size $dead] $tied [ord::dbu_to_microns $longest_tie] $emptied]
 note "unwired: $unwired nets left with one pin"
 
 # Read the base's scan chains
@@ -748,6 +742,9 @@ dict for {spare name} $flop_of {
       set best_distance $distance
     }
   }
+  if { $best eq "NULL" || $best_distance > $reach } {
+    utl::error FLW 981 "No scan-enable net with a free load lies within reach of [$spare getName]"
+  }
   set enable [$spare findITerm SCE]
   if { [$enable getNet] ne "NULL" } {
     dict set touched [[$enable getNet] getName] 1
@@ -758,6 +755,50 @@ dict for {spare name} $flop_of {
   dict set touched [$best getName] 1
   note [format "scan enable: %s on %s, %d loads after, %.1f um" [$spare getName] [$best getName] \
     [dict get $enable_loads $best] [ord::dbu_to_microns $best_distance]]
+}
+
+# Count the cell inputs that no driver reaches: an input without a net, or on a net with
+# neither a driving pin nor a port. Cells without signal pins, such as fill, have none.
+proc undriven_inputs { block } {
+  set found {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net eq "NULL" || ([$net getFirstOutput] eq "NULL" && [llength [$net getBTerms]] == 0) } {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
+}
+
+# Check that no input floats, after the check has seen one that does
+set probe ""
+dict for {inst group} $spare_free {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      set probe $iterm
+      break
+    }
+  }
+  if { $probe ne "" } {
+    break
+  }
+}
+set probe_net [$probe getNet]
+set probe_inst [$probe getInst]
+$probe_inst setDoNotTouch 0
+$probe disconnect
+set seen [llength [undriven_inputs $block]]
+$probe connect $probe_net
+$probe_inst setDoNotTouch 1
+set floating [undriven_inputs $block]
+note "inputs: [llength $floating] without a driver (the check found $seen with one tie taken off)"
+if { $seen == [llength $floating] || [llength $floating] > 0 } {
+  utl::error FLW 982 "Cell inputs without a driver: [lrange $floating 0 9]"
 }
 
 # Keep the used spares from later edits, as the base kept them

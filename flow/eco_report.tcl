@@ -27,3 +27,23 @@ puts "ECO timing: $line"
 set summary [open $::env(REPORT_SUMMARY) a]
 puts $summary $line
 close $summary
+
+# Worst paths through the nets that the ECO changed
+if { [info exists ::env(REPORT_NETS)] } {
+  set listing [open $::env(REPORT_NETS)]
+  set names [split [string trim [read $listing]] \n]
+  close $listing
+  set nets {}
+  foreach name $names {
+    set net [get_nets -quiet $name]
+    if { $net eq "" } {
+      utl::error FLW 980 "The changed net $name is not in the timing graph"
+    }
+    lappend nets $net
+  }
+  puts "ECO timing: worst paths through [llength $nets] changed nets"
+  report_checks -path_delay max -corner slow -through $nets -group_path_count 5 -format end -digits 3
+  report_checks -path_delay min -corner fast -through $nets -group_path_count 5 -format end -digits 3
+  report_checks -path_delay max -corner slow -through $nets -digits 3
+  report_checks -path_delay min -corner fast -through $nets -digits 3
+}

@@ -61,13 +61,18 @@ foreach name $high {
   note "  Metal5 in the base: $name"
 }
 
-# Route the changed nets only. Every other wire stays as it is, and antennas are cured with
-# metal alone, because a diode would be a new cell.
+# Route the changed nets only. The router keeps the other nets' wires, though it may move a
+# few of them to make way, and cures antennas with metal alone, because a diode would be a
+# new cell.
 route_changed_nets $::env(REPORTS_DIR)/6_eco_route_drc.rpt
 set drc_report [open $::env(REPORTS_DIR)/6_eco_route_drc.rpt]
 set violations [regexp -all {violation type} [read $drc_report]]
 close $drc_report
-note "route: $violations router violations, [check_antennas] antenna violations left"
+set antennas [check_antennas]
+note "route: $violations router violations, $antennas antenna violations left"
+if { $violations > 0 || $antennas > 0 } {
+  utl::error FLW 983 "The ECO's routing leaves $violations router and $antennas antenna violations"
+}
 
 # Prove that routing added no cell
 set count [llength [$block getInsts]]

@@ -13,9 +13,9 @@ set ::spare_groups {
     sg13g2_a22oi_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_nand4_1 1
   }
   dense {
-    sg13g2_inv_1 5 sg13g2_buf_2 2 sg13g2_dlygate4sd3_1 1
+    sg13g2_inv_1 7 sg13g2_buf_2 2 sg13g2_dlygate4sd3_1 1
     sg13g2_a221oi_1 3 sg13g2_a22oi_1 3 sg13g2_nor3_1 2 sg13g2_nand2_1 3
-    sg13g2_o21ai_1 1 sg13g2_xnor2_1 1 sg13g2_xor2_1 1 sg13g2_or2_1 1 sg13g2_nand3_1 1
+    sg13g2_o21ai_1 2 sg13g2_xnor2_1 1 sg13g2_xor2_1 1 sg13g2_or2_1 1 sg13g2_nand3_1 1
     sg13g2_and3_1 1 sg13g2_a21oi_1 1 sg13g2_nor2_1 1 sg13g2_nand4_1 1 sg13g2_and2_1 1
   }
   flop {
@@ -41,8 +41,10 @@ set ::spare_count 0
 set ::spare_rows {}
 
 # Cells of the base's rows: a point is free if it lies in the core, outside
-# every macro with its halo and outside every placement blockage. This file is
+# every macro with twice its halo, which keeps the groups out of the pin
+# edges' fan-out, and outside every placement blockage, partial ones too. This file is
 # sourced inside a procedure, so what the procedures below share is global.
+set spare_halo [expr {2 * $::env(MACRO_HALO)}]
 set ::spare_block $block
 set ::spare_db $db
 set ::spare_core [list $core_llx $core_lly $core_urx $core_ury]
@@ -50,7 +52,7 @@ set keepouts {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     set box [$inst getBBox]
-    set h [ord::microns_to_dbu $::env(MACRO_HALO)]
+    set h [ord::microns_to_dbu $spare_halo]
     lappend keepouts [list [expr {[$box xMin] - $h}] [expr {[$box yMin] - $h}] \
       [expr {[$box xMax] + $h}] [expr {[$box yMax] + $h}]]
   }
