@@ -21,10 +21,11 @@ $(ECO_DIR)/src.sha256: FORCE
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.sha256
 	python3 scripts/eco_tree.py --tree $(ECO_SRC) $(ECO_PATCHES)
 
-# Logic kinds that no spare group holds (plan section Spare cells). The revision's synthesis
-# bars them, so that every cell that the patch copies has spares of its function.
-ECO_DONT_USE = sg13g2_a21o_* sg13g2_and4_* sg13g2_mux4_* sg13g2_nand2b_* sg13g2_nand3b_* sg13g2_nor2b_* \
-  sg13g2_nor4_* sg13g2_or3_* sg13g2_or4_* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*
+# Logic kinds that the revision's synthesis bars. Where the ECO stage finds no dead cell or
+# spare of a patch cell's function within reach, name the kinds that the pool lacks here, such
+# as sg13g2_a21o_* sg13g2_nand2b_* sg13g2_nor2b_* sg13g2_or3_*, so that every copied cell has
+# spares of its function (plan section Spare cells). Release 1.2 needs none.
+ECO_DONT_USE ?=
 
 # Synthesis of the patched RTL with the base's script. The file list is read
 # when the recipe runs, because the copy may not exist when make starts.
@@ -80,8 +81,10 @@ ECO_STAGE_INPUTS = $(LAYOUT_DIR)/final/driftwood_demod.odb $(LAYOUT_DIR)/final/d
 $(ECO_DIR)/layout.sha256: INPUTS = $(ECO_STAGE_INPUTS)
 $(ECO_DIR)/layout.sha256: $(ECO_BASE) $(ECO_STAGE_INPUTS)
 ECO_SPARE_REACH = 250
+ECO_DEAD_REACH = 200
 ECO_VARS = ECO_PATCH=$(abspath $(ECO_PATCH_DIR)/patch.tsv) ECO_REPORT_DIR=$(ECO_REPORT_DIR) \
   ECO_SPARES=$(abspath $(LAYOUT_DIR)/place/spares.tsv) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
+  ECO_DEAD_REACH=$(ECO_DEAD_REACH) \
   ECO_CHAINS_IN=$(abspath $(LAYOUT_DIR)/place/scan_chains.txt) ECO_CHAINS_OUT=$(abspath $(ECO_FINAL)/scan_chains.txt)
 
 eco: $(ECO_FINAL)/driftwood_demod.gds

@@ -297,6 +297,36 @@ proc take_over { inst candidate } {
   }
 }
 
+# Pair stand-ins with candidates of the same function within reach, the nearest pairs first
+proc pair_nearest { insts candidates limit } {
+  set pairs {}
+  foreach inst $insts {
+    lassign [dict get $::target $inst] x y
+    set wanted [kind $inst]
+    foreach candidate $candidates {
+      if { [kind $candidate] ne $wanted } {
+        continue
+      }
+      lassign [$candidate getLocation] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if { $distance <= $limit } {
+        lappend pairs [list $distance $inst $candidate]
+      }
+    }
+  }
+  set chosen [dict create]
+  set taken [dict create]
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance inst candidate
+    if { [dict exists $chosen $inst] || [dict exists $taken $candidate] } {
+      continue
+    }
+    dict set chosen $inst [list $candidate $distance]
+    dict set taken $candidate 1
+  }
+  return $chosen
+}
+
 # Pair stand-ins with candidates of the same function within reach. The stand-in with the
 # fewest free candidates goes first and takes its nearest, so that cells in a crowded part
 # of the change are not left without a spare by neighbours that had others to choose from.
@@ -347,8 +377,9 @@ proc assign_scarce_first { insts candidates limit } {
   return $chosen
 }
 
-# Map the stand-ins onto dead cells of the replaced logic, which are reused where they stand,
-# and free spares in one pass, so that a dead cell goes to the patch cell that needs it most
+# Map the stand-ins first onto dead cells of the replaced logic, nearest pairs first, which
+# keeps each reused cell near its old place and the new paths short, then onto free spares,
+# the scarcest stand-in first, and last onto dead cells farther away
 set spare_gates {}
 dict for {inst group} $spare_free {
   if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
@@ -365,30 +396,42 @@ foreach inst $stand_ins {
     [ord::dbu_to_microns $y]]
 }
 close $listing
-set use [assign_scarce_first $stand_ins [concat [dict keys $dead] $spare_gates] $reach]
 set reused [dict create]
 set used [dict create]
 set farthest 0
-dict for {inst choice} $use {
-  lassign $choice candidate distance
-  take_over $inst $candidate
-  if { [dict exists $dead $candidate] } {
-    dict unset dead $candidate
-    dict set reused $candidate [kind $candidate]
+set use [dict create]
+foreach {step candidates limit} [list \
+  nearest [dict keys $dead] [ord::microns_to_dbu $::env(ECO_DEAD_REACH)] \
+  scarce $spare_gates $reach \
+  scarce [dict keys $dead] $reach] {
+  if { $step eq "nearest" } {
+    set chosen [pair_nearest $stand_ins $candidates $limit]
   } else {
-    dict unset spare_free $candidate
-    dict set used $candidate [kind $candidate]
-    set farthest [expr {max($farthest, $distance)}]
+    set chosen [assign_scarce_first $stand_ins $candidates $limit]
   }
-  odb::dbInst_destroy $inst
-  set stand_ins [lsearch -all -inline -not -exact $stand_ins $inst]
+  dict for {inst choice} $chosen {
+    lassign $choice candidate distance
+    take_over $inst $candidate
+    dict set use $inst $choice
+    if { [dict exists $dead $candidate] } {
+      dict unset dead $candidate
+      dict set reused $candidate [kind $candidate]
+    } else {
+      dict unset spare_free $candidate
+      dict set used $candidate [kind $candidate]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+    odb::dbInst_destroy $inst
+    set stand_ins [lsearch -all -inline -not -exact $stand_ins $inst]
+  }
 }
 if { [llength $stand_ins] > 0 } {
   set lacking {}
   foreach inst $stand_ins {
     lappend lacking [kind $inst]
   }
-  utl::error FLW 973 "Neither dead cells nor spares lie within reach for [llength $stand_ins] patch cells: [lsort $lacking]"
+  utl::error FLW 973 "Neither dead cells nor spares lie within reach for [llength $stand_ins] patch cells:\
+ [lsort $lacking]. Bar the kinds that the pool lacks in the revision's synthesis (ECO_DONT_USE)."
 }
 note [format "map: %d patch cells on dead cells of the replaced logic, %d on spares, the farthest spare %.1f um from the middle of its pins" \
   [dict size $reused] [dict size $used] [ord::dbu_to_microns $farthest]]
@@ -630,6 +673,81 @@ note [format "dead: %d cells left in place, %d of their inputs tied, the longest
   [dict size $dead] $tied [ord::dbu_to_microns $longest_tie] $emptied]
 note "unwired: $unwired nets left with one pin"
 
+# Split every changed net with more loads than the kit's fanout limit with a spare buffer,
+# which takes the loads farthest from the driver
+set fanout_limit 8
+set buffered 0
+proc input_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL" } {
+    continue
+  }
+  while { [llength [input_loads $net]] + [llength [$net getBTerms]] > $fanout_limit } {
+    lassign [[$net getFirstOutput] getAvgXY] - dx dy
+    set keyed {}
+    foreach iterm [input_loads $net] {
+      lassign [$iterm getAvgXY] - x y
+      lappend keyed [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+    }
+    set moving [lrange [lsort -integer -index 0 -decreasing $keyed] 0 \
+      [expr {min($fanout_limit, [llength $keyed] - $fanout_limit + 1) - 1}]]
+    set sx 0
+    set sy 0
+    foreach entry $moving {
+      set sx [expr {$sx + [lindex $entry 2]}]
+      set sy [expr {$sy + [lindex $entry 3]}]
+    }
+    set sx [expr {$sx / [llength $moving]}]
+    set sy [expr {$sy / [llength $moving]}]
+    set buffer "NULL"
+    dict for {inst group} $spare_free {
+      if { [kind $inst] ne "sg13g2_buf" } {
+        continue
+      }
+      lassign [$inst getLocation] bx by
+      set distance [expr {abs($bx - $sx) + abs($by - $sy)}]
+      if { $distance <= $reach && ($buffer eq "NULL" || $distance < $buffer_distance) } {
+        set buffer $inst
+        set buffer_distance $distance
+      }
+    }
+    if { $buffer eq "NULL" } {
+      utl::error FLW 984 "No spare buffer lies within reach of the loads of [$net getName]"
+    }
+    $buffer setDoNotTouch 0
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
+        dict set touched [[$iterm getNet] getName] 1
+        $iterm disconnect
+      }
+    }
+    set output [odb::dbNet_create $block "eco_fanout_[incr buffered]"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach entry $moving {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setDoNotTouch 1
+    dict unset spare_free $buffer
+    dict set used $buffer [kind $buffer]
+    dict set touched [$output getName] 1
+    note [format "fanout: %s split by %s, %d loads moved, %.1f um from their middle" [$net getName] \
+      [$buffer getName] [llength $moving] [ord::dbu_to_microns $buffer_distance]]
+  }
+}
+note "fanout: $buffered spare buffers split nets over the limit of $fanout_limit loads"
+
 # Read the base's scan chains
 set chains [dict create]
 set listing [open $::env(ECO_CHAINS_IN)]
@@ -727,7 +845,6 @@ foreach inst [$block getInsts] {
   }
   dict set enable_loads $net [tie_loads $net]
 }
-set fanout_limit 8
 dict for {spare name} $flop_of {
   lassign [$spare getLocation] x y
   set best "NULL"
