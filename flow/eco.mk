@@ -104,8 +104,8 @@ $(ECO_FINAL)/driftwood_demod.gds: $(ECO_DIR)/layout.sha256
 	  cp $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL)/driftwood_demod.$$kind || exit 1; \
 	done
 	cp $(ECO_PATCH_DIR)/summary.json $(ECO_REPORT_DIR)/patch.json
-	cp $(ECO_ORFS_DIR)/logs/ihp-sg13g2/driftwood_demod/eco/*.log $(ECO_REPORT_DIR)/
 	$(MAKE) --no-print-directory eco-timing
+	cp $(ECO_ORFS_DIR)/logs/ihp-sg13g2/driftwood_demod/eco/*.log $(ECO_REPORT_DIR)/
 	@echo "eco: written to $(ECO_FINAL)"
 
 # Timing of the base and the ECO in both modes, on their extracted parasitics, with the
