@@ -12,8 +12,15 @@ the plan, worked its cases through it (a gate that closes as its group's last
 load lands, a core reset mid-frame, a register access that meets a closed
 gate, scan shift and capture with gates closed, the finger-lock revision's
 flops on gated leaves, and the SRAM branch behind a gate), which added DR-16
-to DR-23. Every finding below was fixed in the plan before
-its RTL was written, or with the RTL where the row says so, and no
+to DR-23. Release 1.2 changed the physical plan with a pool of spare cells
+and a metal-only finger-lock revision, and one more reviewer, again given only
+the requirements and the plan, worked seven cases through it (a new flop with
+no free leaf in reach of a spare flop, a hold miss that only a resized cell
+would mend, a disconnected cell left with floating inputs, spare groups in
+the channels, a new flop stitched between a free-running and a gated flop,
+unused spare flops in scan, and a kind that the patch needs and the pool
+lacks), which added DR-24 to DR-36. Every finding below was fixed in the plan before
+its RTL was written, or with the RTL or the flow where the row says so, and no
 requirement was eased. The last column
 names the testbench run, unit test or flow run that covers the finding. The
 testbench runs are described in the verification plan.
@@ -284,6 +291,125 @@ testbench runs are described in the verification plan.
        gate groups, their arrivals at both corners and the SRAM lead.
      - ``make cts`` report and the release run's clock record in both modes
        (run signoff_06).
+   * - DR-24
+     - A new flop finds no spare flop within reach of a leaf of its own gate
+       with a free slot, and the plan said nothing of that outcome. The
+       estimates memory's read-data gate has one spare flop of its own for its
+       48 registers and three new flops.
+     - minor
+     - The stage stops with an error that names the register and its gate,
+       and adds no clock cell. A spare flop of any group may serve, within
+       250 um of the leaf driver; the stage reports each pair's distance.
+     - The ECO's edit report of run eco_04 (the six pairs, 15 to 156 um)
+       and the revision's clock and slack checks in run signoff_08.
+   * - DR-25
+     - A hold miss on a rewired net can only be mended by a cell in series or
+       a detour, because no cell may be resized, and the plan named no mend,
+       target or stop.
+     - minor
+     - The plan names the mends of a metal-only change (a spare delay cell or
+       buffer in series, a detour on Metal2 to Metal4) and says that the flow
+       has no automatic mend. The stage reports the worst paths through the
+       changed nets, and sign-off judges them.
+     - Run eco_04 needed no mend: hold +0.070 ns at the fast corner in the
+       stage's report, and the revision's slack check in run signoff_08.
+   * - DR-26
+     - A dead cell of the replaced logic that is not reused loses the driver
+       of an input when the dead cell that drove it is reused. A missed tie
+       leaves a floating gate that LVS, equivalence and timing do not see.
+     - minor
+     - Such inputs go to the nearest tie cell with a free load within the
+       spare reach, else the stage stops. After the edit the stage checks
+       that no cell input lacks a driver, and the check first sees one that a
+       tie was taken from.
+     - The edit report of run eco_04 (94 inputs tied, the longest tie 79 um,
+       no input without a driver, the check's probe found).
+   * - DR-27
+     - Dense groups next to row M stood in the pin edges' fan-out band, and
+       the plan did not say whether the half-density blockages at the gap
+       mouths count.
+     - minor
+     - Group points keep twice the macro halo (40 um) from every macro, and
+       every placement blockage, partial ones too, keeps groups out.
+     - The base's global route (no overflow), DRC, router and timing figures
+       of run signoff_08 against release 1.1's run signoff_06.
+   * - DR-28
+     - The plan did not say where the splice cuts a chain with hold cells on
+       its link, nor that the revision writes its own chain order.
+     - minor
+     - The flop before the new one drives its scan input, and the new flop's
+       output takes over the old link with its hold cells. The ECO writes
+       the revision's chain order, and its chains may be longer than the
+       base's by the number of new flops in them.
+     - The revision's scan shift simulation through all eight chains and its
+       shift-mode hold check (run signoff_08).
+   * - DR-29
+     - A patch cell whose kind neither the dead cells nor the pool offer
+       within reach stopped the revision, with no way on. The pool was fitted
+       to one synthesis result.
+     - serious
+     - The stage's error names the kinds, and the way on is to bar them in
+       the revision's synthesis (ECO_DONT_USE), so that every copied cell has
+       spares of its function. The stage reports by kind the fewest free
+       candidates left within reach of any patch cell.
+     - Run eco_04e: with the kinds that the pool lacked barred, every cell
+       mapped. Run eco_04 maps without barring.
+   * - DR-30
+     - Section Clock gating said the estimator symbol gate's enable does not
+       change in the revision, and the finger-lock section said it is
+       patched.
+     - minor
+     - Section Clock gating says that the enable's logic changes with the
+       slot numbers and is patched like a register input.
+     - The ECO's patch summary lists the gate among its 111 end points, and
+       the revision's gating checks pass (run signoff_08).
+   * - DR-31
+     - The grid and the clock tree lie on layers that the revision changes,
+       and the router may move neighbouring wires, so a moved clock wire or a
+       removed via of a rail stack would pass every listed check.
+     - minor
+     - ``make eco-wiring`` proves the revision's supply wiring equal to the
+       base's and lists the clock nets that the router moved without the
+       change touching them. It is first seen to fail on a copy with one
+       supply shape moved.
+     - Run eco_04: supply wiring equal, no clock net moved.
+   * - DR-32
+     - The six spare flops keep their names, while the patched RTL names them
+       as registers of the wrapper and the estimator.
+     - minor
+     - The equivalence check pairs registers by function, not by name, and
+       the plan says so.
+     - ``make eco-equiv`` and the sign-off command's equivalence check of the
+       revision (run signoff_08).
+   * - DR-33
+     - The repair budget rested on release 1.1's 49 buffers, and the metal-only
+       patch's timing was not given.
+     - minor
+     - The plan gives run eco_04's figures: no timing mend, five fanout
+       splits by spare buffers, setup +0.753 ns in the stage's report.
+     - The revision's slack and electrical checks (run signoff_08).
+   * - DR-34
+     - A new flop's scan enable and reset had no reach, and tie-high cells
+       stand only in the dense groups.
+     - minor
+     - Scan enable and the reset's tie-high must lie within the spare reach,
+       else the stage stops. A late fix outside the dense region may take an
+       unused spare inverter, whose tied input makes its output a constant 1.
+     - The edit report of run eco_04 (scan enable and tie-high distances).
+   * - DR-35
+     - Antenna cure by metal alone could clash with keeping nets off Metal5,
+       and the pool holds no diode.
+     - minor
+     - The routing stage stops on any antenna or router violation. The pool
+       holds no diode: a late fix that needs one needs a new base.
+     - The route report of run eco_04 (no violation) and the revision's
+       antenna check.
+   * - DR-36
+     - The sizing trials were said to run on the final base, but they used
+       other pools.
+     - minor
+     - Each trial has a run id of its own with its pool, reach and result.
+     - The run record eco_04.
 
 Reading of DR-14
 ----------------

@@ -464,3 +464,4 @@ reg_clk flops, so no chain crosses a domain.
 .. include:: plan/performance.rst
 .. include:: plan/size.rst
 .. include:: plan/physical.rst
+.. include:: plan/spare_cells.rst

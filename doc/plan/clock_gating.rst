@@ -72,8 +72,9 @@ The signals behind each enable are these.
   the estimator's slot counter (front_slot) reads 3 to 10, 24, 25 and 28 in
   those slots, with the write at 24 (the schedule of section Front pass
   counts a request at the macro pins, one slot later). The finger-lock
-  revision moves the write to 26 and the weight to 30, and its gate opens
-  there with no change to the enable.
+  revision moves the write to 26 and the weight to 30. The enable's
+  expression stays, but its logic changes with the slot numbers, so the
+  revision patches it like a register input.
 - Finger combiner word (combiner_word): a combiner tag in the third tag stage.
 - Finger estimator word (estimator_word, estimator_flip): an estimator tag in
   the third tag stage.
