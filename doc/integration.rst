@@ -7,8 +7,10 @@ east side, and the register port leaves it on the north edge. This guide tells
 you how to place it, feed it, clock it and time it. Every figure names the run
 that produced it. Unless a figure says otherwise it comes from run signoff_06,
 which built both revisions of release 1.1 from a clean checkout of commit
-3a0fcd3 and gave ``SIGNOFF PASS``. Release 1.1 has the same outline, pins,
-supply straps and port budgets as release 1.0 (run signoff_05).
+3a0fcd3 and gave ``SIGNOFF PASS``. Releases 1.1 and 1.2 have the same outline,
+pins, supply straps and port budgets as release 1.0 (run signoff_05). Release
+1.2 (run signoff_08) adds spare cells inside the block and builds the
+finger-lock revision as a metal-only change, which changes none of these.
 
 Placing the block
 -----------------
@@ -109,17 +111,18 @@ sg13g2_buf_4, and the outputs with a load of 10 fF, or 20 fF on the east
 stream.
 
 The arrivals below were measured with ``make record`` on the output of run
-signoff_06, one corner at a time with sign-off's parasitics and 5% OCV, in
-both modes, which give the same figures. They are the mean of early and late,
-and the skew is the spread over the sinks. The plan's section Clock tree
-gives them by branch, the gated groups among them.
+signoff_08 (release 1.2), one corner at a time with sign-off's parasitics and
+5% OCV, in both modes, which give the same figures. They are the mean of
+early and late, and the skew is the spread over the sinks. The plan's section
+Clock tree gives them by branch, the gated groups among them, and the run
+record signoff_08 sets them against release 1.1.
 
 ==============================  =====  ======================  ======================
 sinks                           count  slow, mean and skew     fast, mean and skew
 ==============================  =====  ======================  ======================
-clk registers                   7,101  2.485 ns, 0.212 ns      1.081 ns, 0.105 ns
-clk SRAM clock pins                14  0.983 ns, 0.067 ns      0.458 ns, 0.110 ns
-reg_clk registers                 123  0.337 ns, 0.012 ns      0.154 ns, 0.012 ns
+clk registers                   7,101  2.428 ns, 0.220 ns      1.072 ns, 0.101 ns
+clk SRAM clock pins                14  0.984 ns, 0.045 ns      0.458 ns, 0.066 ns
+reg_clk registers                 123  0.336 ns, 0.012 ns      0.154 ns, 0.011 ns
 ==============================  =====  ======================  ======================
 
 rst_n resets the core and reg_rst_n the register port. Both are asynchronous
@@ -213,12 +216,11 @@ and the clock tree, and their views carry the same cell name.
 ====================  ======================  ==============================================
 revision              views                   state
 ====================  ======================  ==============================================
-driftwood_demod       ``build/views/base``    release 1.1, signed off in runs signoff_06 and
-                                              signoff_07 (commit e740d04), ignores the lock
-                                              bits
-driftwood_demod_eco   ``build/views/eco``     release 1.1, signed off in runs signoff_06 and
-                                              signoff_07 (commit e740d04), the finger-lock
-                                              ECO on the routed base, uses the lock bits
+driftwood_demod       ``build/views/base``    release 1.2, signed off in run signoff_09,
+                                              ignores the lock bits
+driftwood_demod_eco   ``build/views/eco``     release 1.2, signed off in run signoff_09, the
+                                              finger-lock revision as a metal-only change of
+                                              the base, uses the lock bits
 ====================  ======================  ==============================================
 
 Take the base revision until the front end's owner approves the lock flag.
@@ -226,3 +228,24 @@ Because the outline, pins and straps are the same, you can then swap the
 folder without touching the chip's floorplan, grid or pin routing. With every
 lock bit set, the two revisions give the same output. ``make views-eco`` stops
 with a message while the revision's layout does not exist.
+
+From release 1.2 the revision keeps every cell of the base where it stands,
+fill included, so the base's masks below Metal1 serve it unchanged. An order of
+the revision names these masks as changed, and every other mask as the base's:
+
+==============================  ===================================================
+masks of the revision           changed
+==============================  ===================================================
+Metal1, Metal2, Metal3,         yes: the change's wiring on the base's dead and
+Metal4, Metal5                  spare cells
+Via1, Via2, Via3, Via4          yes
+TopVia1, TopMetal1, TopVia2,    no: the grid's upper straps, as the base
+TopMetal2
+Cont, GatPoly, Activ, wells,    no: the same cells in the same places
+implants and every other
+layer below Metal1
+==============================  ===================================================
+
+Metal5 and Via4 change on a few signal nets that the change taps or trims, and
+on wires that the router moved to make way. The supply wiring on every layer is
+that of the base (run record eco_04).

@@ -382,6 +382,31 @@ all four pass. On the copy with the hold taken out it fails at DR-15's symbols::
 Finger 1's fields read efef (-17 twice) where the revision gives 1414 (20
 twice). CI and ``make signoff`` run this bench.
 
+Checks of the metal-only revision
+---------------------------------
+
+From release 1.2 the finger-lock revision is a metal-only change on the base's
+spare cells (plan section Spare cells). Besides the bench runs above, these
+checks cover what the change could break:
+
+========================================  ================================================
+check                                     what it proves
+========================================  ================================================
+``make eco-equiv``                        the revision's final netlist equals its patched
+                                          RTL, registers paired by function, so the spare
+                                          flops' names do not matter
+``make eco-scan-sim``                     a pattern shifts through all eight chains in the
+                                          order that the ECO wrote, new flops included
+``make eco-x-check``                      no control output is unknown after reset
+``make eco-wiring``                       the supply wiring equals the base's, and the
+                                          clock nets that the router moved are listed; it
+                                          first fails on a copy with a supply shape moved
+undriven-input check of ``make eco``      no cell input lacks a driver after the edit; it
+                                          first fails with one tie taken off a spare
+sign-off's frozen check                   the same cells in the same places, fill too,
+                                          and the top metal and clock tree unchanged
+========================================  ================================================
+
 Review findings
 ---------------
 

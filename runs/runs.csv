@@ -35,3 +35,15 @@ eco_03,2026-12-22,3a0fcd3,eco,39676,755398,1.523,0,0.091,0,0,ECO on the gated ba
 signoff_06,2026-12-22,3a0fcd3,signoff,39522,753595,1.523,0,0.089,0,0,release 1.1 build with --record from a clean checkout; both levels SIGNOFF PASS; power 34.40 and 34.53 mW
 signoff_07,2026-12-22,e740d04,signoff,39522,753595,1.523,0,0.089,0,0,release 1.1: fresh clone; make signoff of both levels; base SIGNOFF PASS with the record check; DEF equal to signoff_06's; release bars pass
 eco_signoff_07,2026-12-22,e740d04,signoff,39676,755398,1.523,0,0.091,0,0,release 1.1: driftwood_demod_eco SIGNOFF PASS with frozen and record; DEF equal to signoff_06's; 275 cells added and 0 moved
+spares_01,2026-12-22,198657b,place,40198,,,,,,,release 1.2 base with the spare pool after global placement: 36 dense 33 grid 116 flop groups; 1730 spares and 749 ties; built again in signoff_08
+eco_04a,2026-12-22,bceddf9-dirty,eco trial,,,,,,,,first pool of 25 dense groups of 23 at 130 um; reach 150 um: 79 patch cells found no spare
+eco_04b,2026-12-22,bceddf9-dirty,eco trial,,,,,,,,first pool; reach 400 um: 2 patch cells (a221oi and nand4) found no spare
+eco_04c,2026-12-22,79c9013-dirty,eco trial,,,,,,,,second pool of 36 dense groups of 28 at 115 um; reach 200 um: 12 found no spare (6 nand2 in one cluster)
+eco_04d,2026-12-22,79c9013-dirty,eco trial,42299,,0.632,0,0.09,0,0,third pool and reach 250 um: every cell mapped; 80 to 84 nets changed Metal5; sign-off failed fanout on two nets of nine loads
+route_04,2026-12-22,79c9013-dirty,grt trial,42299,,1.624,0,0.1,32,,signal wires kept off Metal5 over the dense spare groups: overflow 32 tracks on 29 gcell edges; stopped
+route_05,2026-12-22,79c9013-dirty,grt trial,42368,,1.555,0,0.1,44,,signal wires kept off Metal5 over the estimator's registers: overflow 44 tracks on 44 gcell edges; stopped
+eco_04e,2026-12-22,34e019e,eco trial,,,-0.543,-1.786,0.07,0,0,kinds the pool lacked barred in the revision's synthesis and one-pass mapping: 483 patch cells all mapped; setup -0.543 ns
+eco_04f,2026-12-22,34e019e,eco trial,,,-0.099,-0.384,0.07,0,0,one-pass mapping without the barring: setup -0.099 ns
+eco_04,2026-12-22,198657b,eco,42016,782449,0.271,0,0.080,0,0,metal-only ECO: 250 dead cells and 213 spares; 5 fanout splits; 6 spare flops; 0 added removed moved; Metal5 and Via4 changed on 80 nets
+hold_01,2026-12-22,198657b-dirty,hold trial,42016,,1.517,0,0.085,0,,flow hold margin 0.12 ns: worst hold +0.085 ns on west_data[49]; setup -0.16 ns; not kept
+signoff_08,2026-12-22,198657b,signoff,42016,782449,1.680,0,0.080,0,0,release 1.2 build with --record from a clean checkout; both levels SIGNOFF PASS; power 34.70 and 34.82 mW

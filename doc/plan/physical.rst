@@ -215,7 +215,11 @@ corner, through their gate and its subtree. The 7,224 flops and 38 gates sit
 on 1,198 leaves, none with more than seven sinks, and the SRAM branch leads
 the registers by 1.50 ns at the slow corner and 0.62 ns at the fast one.
 Release 1.0's tree (run signoff_03) had 1,176 leaves, a skew of 0.145 ns at
-the slow corner and a lead of 1.44 and 0.59 ns.
+the slow corner and a lead of 1.44 and 0.59 ns. Release 1.2's tree (run
+signoff_08), built on the placement with the spare pool, has 1,115 leaves, none
+over seven sinks, a mean arrival of 2.428 ns and a skew of 0.220 ns at the
+slow corner, and a lead of 1.45 and 0.61 ns. The spare flops' clock pins are
+tied, so they are no sinks.
 
 SRAM branch
 ^^^^^^^^^^^

@@ -104,3 +104,7 @@ Release 1.1 (run signoff_06) adds 35 clock gates and 13 read flags and packs
 the transform's lane registers. It synthesizes into 31,267 cells, 7,224 of
 them flops and 38 of them clock gates, and 29,894 logic cells as sign-off
 counts them. Placed, it has 39,522 cells at 54.1% of the core.
+
+Release 1.2 (run signoff_08) keeps that netlist and adds 2,479 spare and tie
+cells in the layout (section Spare cells). Placed, it has 42,016 cells at
+54.8% of the core.
