@@ -47,3 +47,4 @@ eco_04f,2026-12-22,34e019e,eco trial,,,-0.099,-0.384,0.07,0,0,one-pass mapping w
 eco_04,2026-12-22,198657b,eco,42016,782449,0.271,0,0.080,0,0,metal-only ECO: 250 dead cells and 213 spares; 5 fanout splits; 6 spare flops; 0 added removed moved; Metal5 and Via4 changed on 80 nets
 hold_01,2026-12-22,198657b-dirty,hold trial,42016,,1.517,0,0.085,0,,flow hold margin 0.12 ns: worst hold +0.085 ns on west_data[49]; setup -0.16 ns; not kept
 signoff_08,2026-12-22,198657b,signoff,42016,782449,1.680,0,0.080,0,0,release 1.2 build with --record from a clean checkout; both levels SIGNOFF PASS; power 34.70 and 34.82 mW
+signoff_09,2026-12-22,6090ae7,signoff,42016,782449,1.680,0,0.080,0,0,release 1.2: fresh clone of tag v1.2; make signoff of both levels; SIGNOFF PASS with the record check; DEFs equal to signoff_08's; extra DRC rules pass on both GDS

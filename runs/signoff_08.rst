@@ -145,6 +145,6 @@ VSS   0.790 mV (0.066%)   0.797 mV (0.066%)   2.934%
 Not run here
 ------------
 
-The kit's extra DRC rules and its density rules were not run on this build;
-the whole sign-off leaves the extra rules out, as for every release of this
-size.
+The kit's density rules were not run on this build. The whole sign-off leaves
+the extra DRC rules out, as for every release of this size; they were run
+separately on this build's GDS and passed (run signoff_09).
