@@ -198,8 +198,8 @@ Counts
 ~~~~~~
 
 The base of release 1.2 (run spares_01) holds 185 groups with 1,730 spare
-cells and 749 tie cells. The 2,479 cells are about 5.9% of the roughly 42,300
-placed cells of the release 1.2 base.
+cells and 749 tie cells. The 2,479 cells are 5.9% of the 42,016 placed cells
+of the release 1.2 base (run signoff_08).
 
 ====================  =====  ====  ====  =====
 cell                  dense  grid  flop  total
@@ -246,7 +246,8 @@ flop            232    8,208
 total           2,479  28,560
 ==============  =====  ==========
 
-The pool takes 28,560 um2, 0.64% of the core's 4,432,361 um2. Its leakage and
-the block's workload power with it are given in the run record of release 1.2,
-as the sign-off power check measures them. The spares draw no dynamic power,
-because every input is constant.
+The pool takes 28,560 um2, 0.64% of the core's 4,432,361 um2. The spares draw
+no dynamic power, because every input is constant, and the sign-off power
+check of run signoff_08 gives them 0.3 uW of leakage. The block's workload
+power rose from 34.40 to 34.70 mW, almost all of it in a slightly longer clock
+tree (run record signoff_08).
