@@ -53,8 +53,14 @@ link_design
 # Keep the instantiated clock gates, also one that is never closed
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
-# Functional constraints
-read_sdc -read_dir /opt/signoff constraints/$top.func.sdc
+# Functional constraints of the grade that the layout is built at (SYNTH_SDC), by default the
+# 144 MHz grade's
+set func_sdc constraints/${top}_144.func.sdc
+if { [info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne "" } {
+  set func_sdc $::env(SYNTH_SDC)
+}
+puts "functional constraints: $func_sdc"
+read_sdc -read_dir /opt/signoff $func_sdc
 
 # Build
 puts "synthesizing $top from [llength $sources] files"
@@ -137,7 +143,7 @@ proc inline_sdc {path} {
   return $text
 }
 set flow_sdc [open $out_dir/$top.sdc w]
-puts -nonewline $flow_sdc [inline_sdc constraints/$top.func.sdc]
+puts -nonewline $flow_sdc [inline_sdc $func_sdc]
 puts $flow_sdc ""
 puts $flow_sdc "# Free scan_en in layout, so that the scan shift paths get hold repair"
 puts $flow_sdc "unset_case_analysis \[get_ports scan_en\]"

@@ -3,6 +3,8 @@
 SYNTH_DIR := build/synth
 SYNTH_FILES ?= rtl/rtl.f
 SYNTH_NETLIST := $(SYNTH_DIR)/driftwood_demod.v
+# The layouts are built at the 144 MHz grade, and signed off at both grades
+SYNTH_SDC ?= constraints/driftwood_demod_144.func.sdc
 PLACED_NETLIST ?=
 
 .PHONY: synth equiv
@@ -16,11 +18,11 @@ $(SYNTH_NETLIST): .SHELLFLAGS := -o pipefail -c
 SYNTH_INPUTS = $(SYNTH_FILES) $(shell cat $(SYNTH_FILES) 2>/dev/null) $(wildcard constraints/*.sdc) tools/synth.tcl
 
 # Synthesis of a file list into a folder, with its run record and log
-synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) 2>&1 | tee $(1)/synth.log
+synthesize = SYNTH_SDC=$(SYNTH_SDC) gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) 2>&1 | tee $(1)/synth.log
 
 $(SYNTH_DIR).sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@{ sha256sum $(SYNTH_INPUTS); echo "$(SYNTH_SDC)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR).sha256
