@@ -87,7 +87,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/driftwood_demod.func.sdc"
+      "constraints/driftwood_demod_144.func.sdc"
     ]
   },
   "goal": {

@@ -15,7 +15,7 @@ eco-tree: $(ECO_SRC)/design.json
 
 $(ECO_DIR)/src.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ git ls-tree -r HEAD -- rtl tb design.json; sha256sum $(ECO_PATCHES) scripts/eco_tree.py; } > $@.new
+	@{ git ls-tree -r HEAD -- rtl tb design.json design_144.json; sha256sum $(ECO_PATCHES) scripts/eco_tree.py; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-tree: inputs changed"; fi
 
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.sha256

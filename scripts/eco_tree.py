@@ -11,6 +11,8 @@ import sys
 import tarfile
 
 PATCHED_FOLDERS = ("rtl", "tb")
+# The design description of each grade: the same RTL and bench, each with its clock
+DESCRIPTIONS = ("design.json", "design_144.json")
 
 
 def log(text):
@@ -42,7 +44,7 @@ def main():
     # Copy the committed RTL, bench and design description
     shutil.rmtree(args.tree, ignore_errors=True)
     os.makedirs(args.tree)
-    files = committed_files(args.tree, [*PATCHED_FOLDERS, "design.json"])
+    files = committed_files(args.tree, [*PATCHED_FOLDERS, *DESCRIPTIONS])
     log(f"eco-tree: {len(files)} committed files copied to {args.tree}")
 
     # Apply every patch, stopping on the first that does not fit
@@ -57,16 +59,19 @@ def main():
             return 1
         log(f"eco-tree: {patch} applied")
 
-    # Point the design description and the synthesis file list into the copy
-    description_path = os.path.join(args.tree, "design.json")
-    with open(description_path) as handle:
-        description = json.load(handle)
-    for section in (description, description["bench"]):
-        section["files"] = [moved(path, args.tree) for path in section["files"]]
-        section["inc"] = [moved(path, args.tree) for path in section.get("inc", [])]
-    with open(description_path, "w") as handle:
-        json.dump(description, handle, indent=2)
-        handle.write("\n")
+    # Point each grade's design description and the synthesis file list into the copy
+    descriptions = []
+    for name in DESCRIPTIONS:
+        description_path = os.path.join(args.tree, name)
+        with open(description_path) as handle:
+            description = json.load(handle)
+        for section in (description, description["bench"]):
+            section["files"] = [moved(path, args.tree) for path in section["files"]]
+            section["inc"] = [moved(path, args.tree) for path in section.get("inc", [])]
+        with open(description_path, "w") as handle:
+            json.dump(description, handle, indent=2)
+            handle.write("\n")
+        descriptions.append((description_path, description))
     file_list = os.path.join(args.tree, "rtl", "rtl.f")
     with open(file_list) as handle:
         lines = [moved(line.strip(), args.tree) for line in handle if line.strip()]
@@ -74,16 +79,17 @@ def main():
         handle.write("\n".join(lines) + "\n")
 
     # Stop where a listed file is missing
-    listed = description["files"] + description["bench"]["files"] + lines
-    missing = [path for path in listed if not os.path.isfile(path)]
-    if missing:
-        log(f"eco-tree: {len(missing)} listed files are missing, first {missing[0]}")
-        return 1
-    if sorted(description["files"]) != sorted(lines):
-        log("eco-tree: design.json and rtl/rtl.f list different RTL files")
-        return 1
-    log(f"eco-tree: {description_path} lists {len(description['files'])} RTL and "
-        f"{len(description['bench']['files'])} bench files in the copy")
+    for description_path, description in descriptions:
+        listed = description["files"] + description["bench"]["files"] + lines
+        missing = [path for path in listed if not os.path.isfile(path)]
+        if missing:
+            log(f"eco-tree: {len(missing)} listed files are missing, first {missing[0]}")
+            return 1
+        if sorted(description["files"]) != sorted(lines):
+            log(f"eco-tree: {description_path} and rtl/rtl.f list different RTL files")
+            return 1
+        log(f"eco-tree: {description_path} lists {len(description['files'])} RTL and "
+            f"{len(description['bench']['files'])} bench files in the copy")
     return 0
 
 
