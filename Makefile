@@ -222,6 +222,7 @@ ci:
 	python3 -m pytest -q model
 	$(MAKE) check-generated
 	signoff run signoff/driftwood_demod.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run signoff/driftwood_demod_144.toml --only lock,design,bench --out build/signoff/ci_144
 	$(MAKE) gate-monitor
 	$(MAKE) place
 	$(MAKE) check-place
@@ -231,9 +232,10 @@ ci:
 	  --out build/signoff/ci_early
 	$(MAKE) eco-tree
 	signoff run signoff/driftwood_demod_eco.toml --only lock,design,bench --out build/signoff/ci_eco
+	signoff run signoff/driftwood_demod_144_eco.toml --only lock,design,bench --out build/signoff/ci_144_eco
 	$(MAKE) eco-unit
 	$(MAKE) eco-gate-monitor
-	@echo "ci: 13 passed, 0 failed"
+	@echo "ci: 15 passed, 0 failed"
 
 # Clock-gate monitor on every bench run: the bench with a file that binds a
 # check to each clock gate, which the sign-off bench may not do
@@ -263,7 +265,8 @@ VIEWS_RUN = WORK_HOME=$(abspath $(VIEWS_WORK)) NUM_CORES=$(VIEWS_THREADS)
 VIEW_FINAL = $(VIEW_SOURCE)/driftwood_demod
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/driftwood_demod_$(corner).lib)
-VIEW_SDCS = $(VIEWS_DIR)/driftwood_demod.func.sdc $(VIEWS_DIR)/driftwood_demod.shift.sdc
+VIEW_SDCS = $(VIEWS_DIR)/driftwood_demod_144.func.sdc $(VIEWS_DIR)/driftwood_demod.func.sdc \
+  $(VIEWS_DIR)/driftwood_demod.shift.sdc
 VIEW_FILES = $(VIEWS_DIR)/driftwood_demod.gds $(VIEWS_DIR)/driftwood_demod.lef $(VIEW_MODELS) \
   $(VIEWS_DIR)/driftwood_demod.v $(VIEWS_DIR)/driftwood_demod.spef $(VIEW_SDCS)
 
@@ -300,13 +303,13 @@ $(VIEWS_DIR)/driftwood_demod.lef $(VIEWS_DIR)/driftwood_demod.v &: $(VIEW_FINAL)
 	  RUN_LOG_NAME_STEM=views_abstract VIEW_ODB=$(abspath $(VIEW_FINAL).odb) \
 	  VIEW_LEF=$(abspath $(VIEWS_DIR)/driftwood_demod.lef) VIEW_NETLIST=$(abspath $(VIEWS_DIR)/driftwood_demod.v)
 
-# Constraints of each mode, resolved on the routed block
-$(VIEWS_DIR)/driftwood_demod.%.sdc: $(VIEW_FINAL).odb $(VIEW_FINAL).spef constraints/driftwood_demod.%.sdc \
-  constraints/driftwood_demod.common.sdc flow/views_constraints.tcl
+# Constraints of each grade and mode, resolved on the routed block
+$(VIEWS_DIR)/%.sdc: $(VIEW_FINAL).odb $(VIEW_FINAL).spef constraints/%.sdc $(wildcard constraints/*.sdc) \
+  flow/views_constraints.tcl
 	mkdir -p $(VIEWS_WORK)
 	$(ORFS) $(VIEWS_RUN) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/views_constraints.tcl) \
 	  RUN_LOG_NAME_STEM=views_$* VIEW_ODB=$(abspath $(VIEW_FINAL).odb) VIEW_SPEF=$(abspath $(VIEW_FINAL).spef) \
-	  VIEW_MODE_SDC=$(abspath constraints/driftwood_demod.$*.sdc) VIEW_SDC=$(abspath $@)
+	  VIEW_MODE_SDC=$(abspath constraints/$*.sdc) VIEW_SDC=$(abspath $@)
 
 # Leave the port drivers out of the models' constraints, because the timing
 # model would count a driving cell into every arc of its port
@@ -379,6 +382,7 @@ record-utilization:
 
 # Clock arrivals of each mode, one corner a session with sign-off's parasitics of it
 RECORD_MODES = func shift
+RECORD_FUNC_SDC ?= constraints/driftwood_demod_144.func.sdc
 
 record-clocks:
 	mkdir -p $(RECORD_WORK)
@@ -389,7 +393,8 @@ record-clocks:
 	      RUN_LOG_NAME_STEM=record_clock_$${mode}_$$corner \
 	      RECORD_CORNER=$${corner%%_*} RECORD_ODB=$(abspath $(RECORD_FINAL).odb) \
 	      RECORD_SPEF=$(abspath $(RECORD_SIGNOFF))/parasitics/$$corner.spef \
-	      RECORD_SDC=$(abspath constraints/driftwood_demod.$$mode.sdc) \
+	      RECORD_SDC=$$([ $$mode = func ] && echo $(abspath $(RECORD_FUNC_SDC)) || \
+	        echo $(abspath constraints/driftwood_demod.$$mode.sdc)) \
 	      RECORD_TABLE=$(abspath $(RECORD_WORK))/clock_$${mode}_$$corner.tsv || exit 1; \
 	  done; \
 	  $(RECORD) clocks --mode $$mode --signoff $(RECORD_SIGNOFF) --def $(RECORD_FINAL).def \
@@ -402,12 +407,13 @@ record-ir:
 	mkdir -p $(RECORD_DIR)
 	$(RECORD) ir --signoff $(RECORD_SIGNOFF) --def $(RECORD_FINAL).def --out $(RECORD_DIR)/ir.txt
 
-# Whole build and sign-off of both levels: every stage to GDS, the finger-lock ECO on
+# Whole build and sign-off: every stage to GDS at the 144 MHz grade, the finger-lock ECO on
 # the routed base, the hand-off views of both revisions, the project's own scan shift,
-# four-state, equivalence and unit checks, then the sign-off command on each level. Both
-# levels are signed even where the first fails. SIGNOFF_ARGS can add --record.
+# four-state, equivalence and unit checks, then the sign-off command on each revision at
+# each grade. Every configuration is signed even where one fails. SIGNOFF_ARGS can add --record.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
+SIGNOFF_CONFIGS = driftwood_demod_144 driftwood_demod_144_eco driftwood_demod driftwood_demod_eco
 
 signoff: layout eco
 	$(MAKE) views
@@ -420,9 +426,37 @@ signoff: layout eco
 	$(MAKE) eco-x-check
 	$(MAKE) eco-unit
 	$(MAKE) eco-gate-monitor
-	signoff run signoff/driftwood_demod.toml $(SIGNOFF_ARGS); base=$$?; \
-	signoff run signoff/driftwood_demod_eco.toml $(SIGNOFF_ARGS); eco=$$?; \
-	echo "signoff: driftwood_demod exit $$base, driftwood_demod_eco exit $$eco"; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
+	failed=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS); status=$$?; \
+	  echo "signoff: $$config exit $$status"; \
+	  [ $$status -eq 0 ] || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed of $(words $(SIGNOFF_CONFIGS)) configurations failed"; \
+	[ $$failed -eq 0 ]
+
+# Failing paths of a layout stage by unit and class, in the functional mode at the
+# layout's grade: placement by estimate, a final stage by its extracted parasitics.
+# CLASS_LIMIT lists paths up to that slack, CLASS_NETS those through a file's nets first.
+.PHONY: classes
+CLASS_STAGE ?= place
+CLASS_LAYOUT ?= $(LAYOUT_DIR)
+CLASS_LIMIT ?= 0.0
+CLASS_NETS ?=
+CLASS_DIR = build/classes/$(notdir $(CLASS_LAYOUT))_$(CLASS_STAGE)
+
+CLASS_RESULTS = $(CLASS_DIR)/work/results/ihp-sg13g2/driftwood_demod/base
+
+classes:
+	mkdir -p $(CLASS_RESULTS)
+	cp $(CLASS_LAYOUT)/$(CLASS_STAGE)/driftwood_demod.odb $(CLASS_RESULTS)/classes.odb
+	cp $(CLASS_LAYOUT)/$(CLASS_STAGE)/driftwood_demod.sdc $(CLASS_RESULTS)/classes.sdc
+	$(ORFS) WORK_HOME=$(abspath $(CLASS_DIR)/work) NUM_CORES=4 $(LAYOUT_TOOL_VARS) run \
+	  RUN_SCRIPT=$(abspath flow/report_classes.tcl) RUN_LOG_NAME_STEM=classes \
+	  CLASS_ODB=classes.odb CLASS_SDC=classes.sdc \
+	  CLASS_SPEF=$(if $(filter final,$(CLASS_STAGE)),$(abspath $(CLASS_LAYOUT)/final/driftwood_demod.spef)) \
+	  CLASS_NETS=$(if $(CLASS_NETS),$(abspath $(CLASS_NETS))) CLASS_LIMIT=$(CLASS_LIMIT) \
+	  CLASS_TABLE=$(abspath $(CLASS_DIR)/paths.tsv) > $(CLASS_DIR)/classes.log
+	python3 scripts/path_classes.py $(CLASS_DIR)/paths.tsv | tee $(CLASS_DIR)/summary.txt
 
 include flow/eco.mk
