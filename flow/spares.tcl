@@ -13,10 +13,12 @@ set ::spare_groups {
     sg13g2_a22oi_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_nand4_1 1
   }
   dense {
-    sg13g2_inv_1 7 sg13g2_buf_2 2 sg13g2_dlygate4sd3_1 1
-    sg13g2_a221oi_1 3 sg13g2_a22oi_1 3 sg13g2_nor3_1 2 sg13g2_nand2_1 3
-    sg13g2_o21ai_1 2 sg13g2_xnor2_1 1 sg13g2_xor2_1 1 sg13g2_or2_1 1 sg13g2_nand3_1 1
-    sg13g2_and3_1 1 sg13g2_a21oi_1 1 sg13g2_nor2_1 1 sg13g2_nand4_1 1 sg13g2_and2_1 1
+    sg13g2_inv_1 2 sg13g2_inv_2 2 sg13g2_buf_2 2 sg13g2_buf_4 2 sg13g2_dlygate4sd3_1 1
+    sg13g2_nand2_1 1 sg13g2_nand2_2 1 sg13g2_nor2_2 1 sg13g2_o21ai_1 1 sg13g2_a22oi_1 2
+    sg13g2_a221oi_1 2 sg13g2_a21oi_1 1 sg13g2_nor3_1 1 sg13g2_nand3_1 1 sg13g2_and2_1 1
+    sg13g2_and3_1 1 sg13g2_or2_1 1 sg13g2_xnor2_1 1 sg13g2_nand4_1 1
+    sg13g2_a21o_1 1 sg13g2_nand2b_1 1 sg13g2_nor2b_1 1 sg13g2_or3_1 1 sg13g2_nor4_1 1
+    sg13g2_and4_1 1
   }
   flop {
     sg13g2_sdfrbpq_1 1
@@ -27,7 +29,7 @@ set ::spare_groups {
 # 80% in x and in y it covers
 set grid_pitch_x 300.0
 set grid_pitch_y 160.0
-set dense_pitch 115.0
+set dense_pitch 70.0
 set dense_patterns {u_estimator.* u_estimates.read_data*}
 set dense_margin 40.0
 # One spare flop for this many registers of a clock group, and at least one
