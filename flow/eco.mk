@@ -46,7 +46,7 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR).sha256
 # Stage input hashes
 $(ECO_DIR)/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS) > $@.new
+	@{ sha256sum $(INPUTS); echo "$(HASH_VARS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco $*: inputs changed"; fi
 
 # Layout flow of the ECO, in a folder and variant of its own
@@ -79,12 +79,31 @@ ECO_STAGE_INPUTS = $(LAYOUT_DIR)/final/driftwood_demod.odb $(LAYOUT_DIR)/final/d
   $(LAYOUT_DIR)/place/scan_chains.txt $(LAYOUT_DIR)/place/spares.tsv $(ECO_PATCH_DIR)/patch.tsv flow/eco.mk \
   flow/eco_edit.tcl flow/eco_route.tcl flow/eco_report.tcl flow/cts.mk tools/layout.mk tools/hooks/eco_route.tcl
 $(ECO_DIR)/layout.sha256: INPUTS = $(ECO_STAGE_INPUTS)
+$(ECO_DIR)/layout.sha256: HASH_VARS = $(ECO_VARS)
 $(ECO_DIR)/layout.sha256: $(ECO_BASE) $(ECO_STAGE_INPUTS)
 ECO_SPARE_REACH = 250
 ECO_DEAD_REACH = 200
+# Patch cells on paths with less slack than this are mapped first, the worst first and
+# ECO_CRITICAL_STEP at a time between timing updates, onto the nearest cell of their
+# function, and one that drives more than ECO_STRONG_LOADS loads counts a stronger cell
+# ECO_STRONG_CREDIT um nearer
+ECO_CRITICAL_SLACK = 3.0
+ECO_CRITICAL_STEP = 16
+# Setup mend by spare buffers: paths under ECO_MEND_SLACK by placement estimate, changed nets
+# of ECO_MEND_LENGTH um or more, buffers within ECO_MEND_REACH um of detour on the way from
+# the driver to the loads, at most ECO_MEND_LIMIT of them
+ECO_MEND_SLACK = 0.6
+ECO_MEND_LENGTH = 40
+ECO_MEND_REACH = 40
+ECO_MEND_LIMIT = 60
+ECO_STRONG_LOADS = 3
+ECO_STRONG_CREDIT = 20
 ECO_VARS = ECO_PATCH=$(abspath $(ECO_PATCH_DIR)/patch.tsv) ECO_REPORT_DIR=$(ECO_REPORT_DIR) \
   ECO_SPARES=$(abspath $(LAYOUT_DIR)/place/spares.tsv) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
-  ECO_DEAD_REACH=$(ECO_DEAD_REACH) \
+  ECO_DEAD_REACH=$(ECO_DEAD_REACH) ECO_CRITICAL_SLACK=$(ECO_CRITICAL_SLACK) ECO_CRITICAL_STEP=$(ECO_CRITICAL_STEP) \
+  ECO_STRONG_LOADS=$(ECO_STRONG_LOADS) ECO_STRONG_CREDIT=$(ECO_STRONG_CREDIT) \
+  ECO_MEND_SLACK=$(ECO_MEND_SLACK) ECO_MEND_LENGTH=$(ECO_MEND_LENGTH) ECO_MEND_REACH=$(ECO_MEND_REACH) \
+  ECO_MEND_LIMIT=$(ECO_MEND_LIMIT) \
   ECO_CHAINS_IN=$(abspath $(LAYOUT_DIR)/place/scan_chains.txt) ECO_CHAINS_OUT=$(abspath $(ECO_FINAL)/scan_chains.txt)
 
 eco: $(ECO_FINAL)/driftwood_demod.gds
@@ -108,18 +127,22 @@ $(ECO_FINAL)/driftwood_demod.gds: $(ECO_DIR)/layout.sha256
 	cp $(ECO_ORFS_DIR)/logs/ihp-sg13g2/driftwood_demod/eco/*.log $(ECO_REPORT_DIR)/
 	@echo "eco: written to $(ECO_FINAL)"
 
-# Timing of the base and the ECO in both modes, on their extracted parasitics, with the
-# ECO's worst paths through the nets that it changed
+# Timing of the base and the ECO at each grade and in both modes, on their extracted
+# parasitics, with the ECO's worst paths through the nets that it changed
+ECO_TIMING_SDCS = constraints/driftwood_demod_144.func.sdc constraints/driftwood_demod.func.sdc \
+  constraints/driftwood_demod.shift.sdc
+
 eco-timing:
 	rm -f $(ECO_REPORT_DIR)/timing.txt
 	for label in base eco; do \
 	  final=$$([ $$label = base ] && echo $(LAYOUT_DIR)/final || echo $(ECO_FINAL)); \
-	  for mode in func shift; do \
+	  for sdc in $(ECO_TIMING_SDCS); do \
+	    mode=$$(basename $$sdc .sdc); \
 	    nets=$$([ $$label = eco ] && echo REPORT_NETS=$(ECO_RESULTS)/6_eco_nets.txt); \
 	    $(ECO_ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) $$nets \
 	      RUN_LOG_NAME_STEM=6_eco_timing_$${label}_$$mode REPORT_LABEL=$$label \
 	      REPORT_ODB=$(abspath $$final/driftwood_demod.odb) REPORT_SPEF=$(abspath $$final/driftwood_demod.spef) \
-	      REPORT_MODE_SDC=$(abspath constraints/driftwood_demod.$$mode.sdc) \
+	      REPORT_MODE_SDC=$(abspath $$sdc) \
 	      REPORT_SUMMARY=$(ECO_REPORT_DIR)/timing.txt > /dev/null || exit 1; \
 	  done; \
 	done

@@ -13,6 +13,17 @@ proc note { text } {
   puts $::report $text
 }
 
+# Disconnect a pin, and keep the name of the net that lost it. Such a net's old wire still
+# ends on the pin, which then belongs to another net.
+set lost [dict create]
+proc unhook { iterm } {
+  set net [$iterm getNet]
+  if { $net ne "NULL" } {
+    dict set ::lost [$net getName] 1
+  }
+  $iterm disconnect
+}
+
 # Keep the base placement and cell list, to prove that nothing is added, removed or moved
 set base_location [dict create]
 foreach inst [$block getInsts] {
@@ -154,7 +165,7 @@ foreach row $rows {
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   if { $old ne "NULL" } {
-    $iterm disconnect
+    unhook $iterm
     dict set touched [$old getName] 1
     lappend released $old
   }
@@ -284,13 +295,13 @@ proc take_over { inst candidate } {
     set net [$iterm getNet]
     if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
       dict set touched [$net getName] 1
-      $iterm disconnect
+      unhook $iterm
     }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      $iterm disconnect
+      unhook $iterm
       [$candidate findITerm [[$iterm getMTerm] getName]] connect $net
       dict set touched [$net getName] 1
     }
@@ -377,15 +388,7 @@ proc assign_scarce_first { insts candidates limit } {
   return $chosen
 }
 
-# Map the stand-ins first onto dead cells of the replaced logic, nearest pairs first, which
-# keeps each reused cell near its old place and the new paths short, then onto free spares,
-# the scarcest stand-in first, and last onto dead cells farther away
-set spare_gates {}
-dict for {inst group} $spare_free {
-  if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
-    lappend spare_gates $inst
-  }
-}
+# List the cells that the patch wants, by kind and target
 set wanted [dict create]
 set listing [open $::env(ECO_REPORT_DIR)/spares_wanted.tsv w]
 puts $listing "cell\tkind\tx\ty"
@@ -400,29 +403,138 @@ set reused [dict create]
 set used [dict create]
 set farthest 0
 set use [dict create]
-foreach {step candidates limit} [list \
-  nearest [dict keys $dead] [ord::microns_to_dbu $::env(ECO_DEAD_REACH)] \
-  scarce $spare_gates $reach \
-  scarce [dict keys $dead] $reach] {
-  if { $step eq "nearest" } {
-    set chosen [pair_nearest $stand_ins $candidates $limit]
+
+# Record a stand-in's mapping onto a dead cell or a spare
+proc settle { inst candidate distance } {
+  global dead spare_free reused used farthest use stand_ins
+  take_over $inst $candidate
+  dict set use $inst [list $candidate $distance]
+  if { [dict exists $dead $candidate] } {
+    dict unset dead $candidate
+    dict set reused $candidate [kind $candidate]
   } else {
-    set chosen [assign_scarce_first $stand_ins $candidates $limit]
+    dict unset spare_free $candidate
+    dict set used $candidate [kind $candidate]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  odb::dbInst_destroy $inst
+  set stand_ins [lsearch -all -inline -not -exact $stand_ins $inst]
+}
+
+# Worst setup slack at a stand-in's outputs, with every stand-in at its target
+proc output_slack { inst } {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if { $slack ne "INF" } {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Map the stand-ins on paths with less slack than ECO_CRITICAL_SLACK first, the worst first,
+# each onto the free dead cell or spare of its function nearest to the middle of its pins as
+# they then stand, so that each takes the place that its mapped neighbours leave it. A
+# stand-in that drives more than ECO_STRONG_LOADS loads counts a cell of higher drive
+# ECO_STRONG_CREDIT um nearer.
+set critical_slack $::env(ECO_CRITICAL_SLACK)
+set strong_loads $::env(ECO_STRONG_LOADS)
+set strong_credit [ord::microns_to_dbu $::env(ECO_STRONG_CREDIT)]
+proc map_nearest { inst } {
+  global placed dead spare_free target reach strong_loads strong_credit
+  set middle [pin_middle $inst $placed $dead]
+  lassign [expr {$middle eq {} ? [dict get $target $inst] : $middle}] x y
+  set function [kind $inst]
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+    }
+  }
+  set best {}
+  foreach candidate [concat [dict keys $dead] [dict keys $spare_free]] {
+    if { [kind $candidate] ne $function || [string match sg13g2_sdf* [[$candidate getMaster] getName]] } {
+      continue
+    }
+    lassign [$candidate getLocation] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if { $distance > $reach } {
+      continue
+    }
+    set cost $distance
+    regexp {_([0-9]+)$} [[$candidate getMaster] getName] -> drive
+    if { $loads > $strong_loads && $drive > 1 } {
+      set cost [expr {$cost - $strong_credit}]
+    }
+    if { $best eq {} || $cost < [lindex $best 0] } {
+      set best [list $cost $candidate $distance]
+    }
+  }
+  if { $best eq {} } {
+    return 0
+  }
+  lassign $best cost candidate distance
+  settle $inst $candidate $distance
+  return 1
+}
+
+# Rank the stand-ins again after every ECO_CRITICAL_STEP mappings, so that each round takes
+# the paths that the cells mapped so far have made worst
+set critical_step $::env(ECO_CRITICAL_STEP)
+set critical_count 0
+set first_worst {}
+set skipped [dict create]
+while { 1 } {
+  estimate_parasitics -placement
+  set ranked {}
+  foreach inst $stand_ins {
+    if { [dict exists $skipped $inst] } {
+      continue
+    }
+    set slack [output_slack $inst]
+    if { $slack < $critical_slack } {
+      lappend ranked [list $slack $inst]
+    }
+  }
+  if { [llength $ranked] == 0 } {
+    break
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  if { $first_worst eq {} } {
+    set first_worst [lindex $ranked 0 0]
+  }
+  foreach entry [lrange $ranked 0 [expr {$critical_step - 1}]] {
+    if { [map_nearest [lindex $entry 1]] } {
+      incr critical_count
+    } else {
+      dict set skipped [lindex $entry 1] 1
+    }
+  }
+}
+note [format "map: %d patch cells on paths under %.2f ns of slack mapped first, %d at a time, the worst %.3f ns at the start" \
+  $critical_count $critical_slack $critical_step [expr {$first_worst eq {} ? 0 : $first_worst}]]
+
+# Map the rest onto dead cells nearest first, then onto free spares, the scarcest stand-in
+# first, and last onto dead cells farther away. The candidates are read at each step, so
+# that no cell that an earlier step took is offered again.
+foreach step {nearest spares far} {
+  set spare_gates {}
+  dict for {inst group} $spare_free {
+    if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+      lappend spare_gates $inst
+    }
+  }
+  switch $step {
+    nearest { set chosen [pair_nearest $stand_ins [dict keys $dead] [ord::microns_to_dbu $::env(ECO_DEAD_REACH)]] }
+    spares { set chosen [assign_scarce_first $stand_ins $spare_gates $reach] }
+    far { set chosen [assign_scarce_first $stand_ins [dict keys $dead] $reach] }
   }
   dict for {inst choice} $chosen {
     lassign $choice candidate distance
-    take_over $inst $candidate
-    dict set use $inst $choice
-    if { [dict exists $dead $candidate] } {
-      dict unset dead $candidate
-      dict set reused $candidate [kind $candidate]
-    } else {
-      dict unset spare_free $candidate
-      dict set used $candidate [kind $candidate]
-      set farthest [expr {max($farthest, $distance)}]
-    }
-    odb::dbInst_destroy $inst
-    set stand_ins [lsearch -all -inline -not -exact $stand_ins $inst]
+    settle $inst $candidate $distance
   }
 }
 if { [llength $stand_ins] > 0 } {
@@ -640,7 +752,7 @@ dict for {inst -} $dead {
       continue
     }
     if { $net ne "NULL" } {
-      $iterm disconnect
+      unhook $iterm
       dict set touched [$net getName] 1
     }
     lassign [nearest_tie $iterm lo] tie distance
@@ -727,7 +839,7 @@ foreach name [lsort [dict keys $touched]] {
     foreach iterm [$buffer getITerms] {
       if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
         dict set touched [[$iterm getNet] getName] 1
-        $iterm disconnect
+        unhook $iterm
       }
     }
     set output [odb::dbNet_create $block "eco_fanout_[incr buffered]"]
@@ -735,7 +847,7 @@ foreach name [lsort [dict keys $touched]] {
     [$buffer findITerm X] connect $output
     foreach entry $moving {
       set iterm [lindex $entry 1]
-      $iterm disconnect
+      unhook $iterm
       $iterm connect $output
     }
     $buffer setDoNotTouch 1
@@ -747,6 +859,136 @@ foreach name [lsort [dict keys $touched]] {
   }
 }
 note "fanout: $buffered spare buffers split nets over the limit of $fanout_limit loads"
+
+# Mend setup on the changed logic with spare buffers. While a path has less than
+# ECO_MEND_SLACK of slack by placement estimate, the stage of its path with the longest
+# delay, among changed nets of at least ECO_MEND_LENGTH um driven by a mapped cell of the
+# lowest drive, gets the free spare buffer of higher drive that lies on its way with the least
+# detour, which then drives the net's loads. The estimate reads about 0.5 ns better than sign-off on such paths.
+proc net_span { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if { $found } {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if { [llength $xs] < 2 } {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set mend_slack $::env(ECO_MEND_SLACK)
+set mend_length [ord::microns_to_dbu $::env(ECO_MEND_LENGTH)]
+set mend_reach [ord::microns_to_dbu $::env(ECO_MEND_REACH)]
+set mended 0
+set mend_done [dict create]
+while { $mended < $::env(ECO_MEND_LIMIT) } {
+  estimate_parasitics -placement
+  set worst_stage {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $mend_slack -sort_by_slack] {
+    set points [get_property $path points]
+    for {set i 1} {$i < [llength $points] - 1} {incr i} {
+      set pin [get_property [lindex $points $i] pin]
+      if { [get_property $pin is_port] || [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set net [get_property $pin net]
+      if { $net eq "" || ![dict exists $touched [get_full_name $net]] || [dict exists $mend_done [get_full_name $net]] } {
+        continue
+      }
+      set driver [$block findInst [get_full_name [get_property $pin instance]]]
+      if { $driver eq "NULL" || (![dict exists $used $driver] && ![dict exists $reused $driver]) } {
+        continue
+      }
+      if { ![string match *_1 [[$driver getMaster] getName]] } {
+        continue
+      }
+      set db_net [$block findNet [get_full_name $net]]
+      if { [net_span $db_net] < $mend_length } {
+        continue
+      }
+      set delay [expr {[get_property [lindex $points [expr {$i + 1}]] arrival] \
+        - [get_property [lindex $points [expr {$i - 1}]] arrival]}]
+      if { $worst_stage eq {} || $delay > [lindex $worst_stage 0] } {
+        set worst_stage [list $delay $db_net $driver [get_property $path slack]]
+      }
+    }
+    if { $worst_stage ne {} } {
+      break
+    }
+  }
+  if { $worst_stage eq {} } {
+    break
+  }
+  lassign $worst_stage delay net driver slack
+  dict set mend_done [$net getName] 1
+  lassign [[$net getFirstOutput] getAvgXY] - dx dy
+  set lx 0
+  set ly 0
+  set loads [input_loads $net]
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] - x y
+    set lx [expr {$lx + $x}]
+    set ly [expr {$ly + $y}]
+  }
+  set lx [expr {$lx / max(1, [llength $loads])}]
+  set ly [expr {$ly / max(1, [llength $loads])}]
+  set direct [expr {abs($lx - $dx) + abs($ly - $dy)}]
+
+  # Take the free buffer whose way from the driver to the loads is the least detour, and of
+  # those the nearest to the driver
+  set buffer "NULL"
+  dict for {inst group} $spare_free {
+    if { [kind $inst] ne "sg13g2_buf" || [string match *_1 [[$inst getMaster] getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] bx by
+    set distance [expr {abs($bx - $dx) + abs($by - $dy)}]
+    set detour [expr {$distance + abs($lx - $bx) + abs($ly - $by) - $direct}]
+    if { $detour > $mend_reach } {
+      continue
+    }
+    if { $buffer eq "NULL" || $detour < $buffer_detour
+         || ($detour == $buffer_detour && $distance < $buffer_distance) } {
+      set buffer $inst
+      set buffer_distance $distance
+      set buffer_detour $detour
+    }
+  }
+  if { $buffer eq "NULL" } {
+    note [format "mend: no free spare buffer within a detour of %.0f um on the way from %s, left as it is" \
+      [ord::dbu_to_microns $mend_reach] [$driver getName]]
+    continue
+  }
+  $buffer setDoNotTouch 0
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
+      dict set touched [[$iterm getNet] getName] 1
+      unhook $iterm
+    }
+  }
+  set output [odb::dbNet_create $block "eco_mend_[incr mended]"]
+  set driver_pin [$net getFirstOutput]
+  unhook $driver_pin
+  $driver_pin connect $output
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm X] connect $net
+  $buffer setDoNotTouch 1
+  dict unset spare_free $buffer
+  dict set used $buffer [kind $buffer]
+  dict set touched [$output getName] 1
+  dict set mend_done [$output getName] 1
+  note [format "mend: %s (%.3f ns on a path at %.3f ns) driven through %s, %.1f um from the driver, %.1f um of detour" \
+    [$net getName] $delay $slack [$buffer getName] [ord::dbu_to_microns $buffer_distance] \
+    [ord::dbu_to_microns $buffer_detour]]
+}
+estimate_parasitics -placement
+note [format "mend: %d spare buffers, worst slack by placement estimate %.3f ns" $mended [sta::worst_slack -max]]
 
 # Read the base's scan chains
 set chains [dict create]
@@ -809,12 +1051,12 @@ dict for {spare name} $flop_of {
     set start [link_start [$next findITerm SCD] $source]
   }
   set flop_q [[$spare findITerm Q] getNet]
-  $start disconnect
+  unhook $start
   $start connect $flop_q
   set scan_in [$spare findITerm SCD]
   if { [$scan_in getNet] ne "NULL" } {
     dict set touched [[$scan_in getNet] getName] 1
-    $scan_in disconnect
+    unhook $scan_in
   }
   $scan_in connect $source
   dict set touched [$source getName] 1
@@ -865,7 +1107,7 @@ dict for {spare name} $flop_of {
   set enable [$spare findITerm SCE]
   if { [$enable getNet] ne "NULL" } {
     dict set touched [[$enable getNet] getName] 1
-    $enable disconnect
+    unhook $enable
   }
   $enable connect $best
   dict incr enable_loads $best
@@ -949,6 +1191,21 @@ if { $added + $removed + $moved > 0 } {
 }
 
 # Hand the changed nets and the used cells to the route stage
+# Remove the old wire of every net that lost a pin, so that it shuts in no pin of another net
+set cleared 0
+foreach name [dict keys $lost] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  dict set touched $name 1
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+note "unwired: $cleared nets that lost a pin, to be routed anew"
+
 set listing [open $::env(RESULTS_DIR)/6_eco_nets.txt w]
 set kept 0
 foreach name [lsort [dict keys $touched]] {
