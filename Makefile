@@ -264,6 +264,8 @@ VIEWS_THREADS = 4
 VIEWS_RUN = WORK_HOME=$(abspath $(VIEWS_WORK)) NUM_CORES=$(VIEWS_THREADS)
 VIEW_FINAL = $(VIEW_SOURCE)/driftwood_demod
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+# Core clock period of the fastest grade, which every timing model must allow
+VIEW_PERIOD = 6.944
 VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/driftwood_demod_$(corner).lib)
 VIEW_SDCS = $(VIEWS_DIR)/driftwood_demod_144.func.sdc $(VIEWS_DIR)/driftwood_demod.func.sdc \
   $(VIEWS_DIR)/driftwood_demod.shift.sdc
@@ -330,7 +332,7 @@ views-revision: $(VIEW_FILES)
 	  VIEW_DEF=$(abspath $(VIEW_FINAL).def)
 	$(ORFS) $(VIEWS_RUN) run OPENROAD_EXE=$$(command -v sta) RUN_SCRIPT=$(abspath flow/check_views_models.tcl) \
 	  RUN_LOG_NAME_STEM=check_models VIEW_NETLIST=$(abspath $(VIEWS_DIR)/driftwood_demod.v) \
-	  VIEW_LIBS="$(abspath $(VIEW_MODELS))" VIEW_WORK=$(abspath $(VIEWS_WORK))
+	  VIEW_LIBS="$(abspath $(VIEW_MODELS))" VIEW_WORK=$(abspath $(VIEWS_WORK)) VIEW_PERIOD=$(VIEW_PERIOD)
 	$(ORFS) $(VIEWS_RUN) run OPENROAD_EXE=$$(command -v sta) RUN_SCRIPT=$(abspath flow/check_views_netlist.tcl) \
 	  RUN_LOG_NAME_STEM=check_netlist VIEW_NETLIST=$(abspath $(VIEWS_DIR)/driftwood_demod.v) \
 	  VIEW_SPEF=$(abspath $(VIEWS_DIR)/driftwood_demod.spef) VIEW_SDCS="$(abspath $(VIEW_SDCS))"
@@ -410,10 +412,13 @@ record-ir:
 # Whole build and sign-off: every stage to GDS at the 144 MHz grade, the finger-lock ECO on
 # the routed base, the hand-off views of both revisions, the project's own scan shift,
 # four-state, equivalence and unit checks, then the sign-off command on each revision at
-# each grade. Every configuration is signed even where one fails. SIGNOFF_ARGS can add --record.
+# each grade, two at a time, each with its log in build/signoff. Every configuration is signed
+# even where one fails. SIGNOFF_ARGS can add --record.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIGS = driftwood_demod_144 driftwood_demod_144_eco driftwood_demod driftwood_demod_eco
+# Configurations signed side by side
+SIGNOFF_JOBS = 2
 
 signoff: layout eco
 	$(MAKE) views
@@ -426,13 +431,15 @@ signoff: layout eco
 	$(MAKE) eco-x-check
 	$(MAKE) eco-unit
 	$(MAKE) eco-gate-monitor
+	mkdir -p build/signoff
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I{} sh -c \
+	  'signoff run signoff/{}.toml $(SIGNOFF_ARGS) > build/signoff/{}.log 2>&1; echo "signoff: {} exit $$?"'
 	failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS); status=$$?; \
-	  echo "signoff: $$config exit $$status"; \
-	  [ $$status -eq 0 ] || failed=$$((failed + 1)); \
+	  cat build/signoff/$$config.log; \
+	  tail -n 1 build/signoff/$$config.log | grep -q '^SIGNOFF PASS' || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff: $$failed of $(words $(SIGNOFF_CONFIGS)) configurations failed"; \
+	echo "signoff: $$failed of $(words $(SIGNOFF_CONFIGS)) configurations not signed off"; \
 	[ $$failed -eq 0 ]
 
 # Failing paths of a layout stage by unit and class, in the functional mode at the

@@ -102,7 +102,8 @@ link_design model_wrapper
 
 # Propagate the clock, so that the model's own clock tree counts in the
 # arrival. With an ideal clock the timer leaves the tree out.
-create_clock -name clk -period 8.695 [get_ports clk]
+set period $::env(VIEW_PERIOD)
+create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [all_clocks]
 set_output_delay 0.0 -clock clk [get_ports $east]
 set_load 0.020 [get_ports $east]
@@ -132,6 +133,13 @@ foreach corner $corners {
   }
 }
 puts "models: minimum clk period, [join [lmap {corner time} $periods {format "%s %.3f ns" $corner $time}] {, }]"
+
+# Expect every model to allow the fastest grade's clock
+dict for {corner time} $periods {
+  if {$time > $period} {
+    fault [format "the %s model's minimum clk period, %.3f ns, is above the grade's %.3f ns" $corner $time $period]
+  }
+}
 
 # Expect the fast corner clearly ahead of the slow one in both figures. A
 # model written with the slow corner loaded as well keeps slow figures, which
