@@ -102,8 +102,8 @@ link_design model_wrapper
 
 # Propagate the clock, so that the model's own clock tree counts in the
 # arrival. With an ideal clock the timer leaves the tree out.
-set period $::env(VIEW_PERIOD)
-create_clock -name clk -period $period [get_ports clk]
+set grade_period $::env(VIEW_PERIOD)
+create_clock -name clk -period $grade_period [get_ports clk]
 set_propagated_clock [all_clocks]
 set_output_delay 0.0 -clock clk [get_ports $east]
 set_load 0.020 [get_ports $east]
@@ -136,8 +136,8 @@ puts "models: minimum clk period, [join [lmap {corner time} $periods {format "%s
 
 # Expect every model to allow the fastest grade's clock
 dict for {corner time} $periods {
-  if {$time > $period} {
-    fault [format "the %s model's minimum clk period, %.3f ns, is above the grade's %.3f ns" $corner $time $period]
+  if {$time > $grade_period} {
+    fault [format "the %s model's minimum clk period, %.3f ns, is above the grade's %.3f ns" $corner $time $grade_period]
   }
 }
 
