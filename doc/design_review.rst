@@ -19,11 +19,22 @@ no free leaf in reach of a spare flop, a hold miss that only a resized cell
 would mend, a disconnected cell left with floating inputs, spare groups in
 the channels, a new flop stitched between a free-running and a gated flop,
 unused spare flops in scan, and a kind that the patch needs and the pool
-lacks), which added DR-24 to DR-36. Every finding below was fixed in the plan before
-its RTL was written, or with the RTL or the flow where the row says so, and no
-requirement was eased. The last column
-names the testbench run, unit test or flow run that covers the finding. The
-testbench runs are described in the verification plan.
+lacks), which added DR-24 to DR-36. Release 1.3 added a 144 MHz grade on the
+same layout and planned the spare pool and the revision's mapping again, and
+one more reviewer, given only the requirements and the plan, worked nine cases
+through it (a path that meets at placement and fails once the tree is built
+next to an SRAM, the add-compare-select loop at the slow corner with OCV after
+routing, east_ready falling in the cycle a beat is offered and in the cycle
+after, a clock gate whose enable comes from a flop on the far side of the
+core, a patch cell whose nearest spare of its kind is beyond the plan's reach,
+a hold path made worse by a setup upsize, the same layout at 115 MHz against
+its power goal, the register-port synchronizers at 144 MHz, and the reset
+release of each domain), which added DR-37 to DR-50. Some of the release 1.3
+rows stay open where their fix column says so, and the README lists them.
+Every other finding below was fixed in the plan before its RTL was written, or
+with the RTL or the flow where the row says so, and no requirement was eased.
+The last column names the testbench run, unit test or flow run that covers the
+finding. The testbench runs are described in the verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -410,6 +421,191 @@ testbench runs are described in the verification plan.
      - minor
      - Each trial has a run id of its own with its pool, reach and result.
      - The run record eco_04.
+   * - DR-37
+     - A path into a macro (A_WEN, A_ADDR, A_DIN or A_REN) pays the SRAM
+       branch's 1.394 ns lead and about 0.16 ns of clock OCV once the tree is
+       built, about 1.55 ns in all. A request path at +1.2 ns in run place_04
+       would not be among the paths listed within 1 ns and would end near
+       -0.35 ns. The plan treated the read side as the macro class's only
+       problem, and section Clock tree gave 4.75 ns of macro-input slack from
+       no named run.
+     - minor
+     - Section Speed grade of the plan states that paths into the macros pay
+       the lead after the tree and that sign-off times them at both grades
+       (the worst is A_WEN of g_finger[2].g_bank[2]). The 4.75 ns figure in
+       section Clock tree is replaced by a measured one. No placement
+       constraint was added.
+     - The sign-off slack check at both grades (run signoff_11).
+   * - DR-38
+     - The estimator reader reads one chip bank in 16 consecutive cycles, and
+       the slow Liberty gives about 6.4 ns from A_CLK to A_DOUT (6.72 ns with
+       the 5% derate) against the 6.944 ns cycle of the 144 MHz grade. The
+       read paths pass because the branch lead delays the capture, but nothing
+       showed that the macro itself can take an access every 6.944 ns at
+       1.08 V and 125 C.
+     - serious
+     - The kit's SRAM datasheet (sections Introduction and Timing
+       Characteristics) states a one-cycle access, 6.48 ns from clock to data
+       out at 1.08 V and 125 C for the 512x64 macro, and no minimum cycle
+       beyond the 0.4 ns minimum pulse width. The plan states that the
+       144 MHz grade relies on that access with 0.46 ns to spare (0.14 ns with
+       the derate) and lists the missing cycle limit under Not established.
+       The limit itself stays open.
+     - Sign-off slack on the read paths (run signoff_11). The macro's cycle
+       limit is open, and the README lists it.
+   * - DR-39
+     - Section Clock tree said the skew is bounded to 0.15 ns so that timing
+       spends none, but the slow corner measured 0.212, 0.220 and 0.200 ns
+       (runs signoff_06, signoff_08 and signoff_10). At 144 MHz every register
+       path carries up to about 0.05 ns that the plan did not count.
+     - minor
+     - The plan gives 0.15 ns as the bound of each call of the tree builder
+       and the measured skew at sign-off (run signoff_11) as the block's
+       figure. The claim that no skew is spent is removed.
+     - The sign-off clock check and the clock table of the run record (run
+       signoff_11).
+   * - DR-40
+     - The add-compare-select loop keeps 4.43 ns for its gates at 144 MHz
+       (5.970 ns budget, +1.541 ns at sign-off), but the same stage also forms
+       each pair's larger metric and the smaller one's distance, limited to
+       255, from the new metrics. That output runs a 12-bit compare and a
+       limit deeper than the loop and had no budget or slack at either grade.
+       The decoder pass and the clock table named 8.695 ns only.
+     - minor
+     - The plan's budget table adds the pair output (state_metric to the pair
+       registers), and the decoder pass and the plan's clock table give both
+       grades.
+     - Sign-off setup at both grades (run signoff_11).
+   * - DR-41
+     - The core reset's term reaches the read-data gate of
+       g_finger[1].g_bank[2] from the corridor through the test-mode
+       multiplexer and the reset tree, the gating class's worst path at
+       +0.649 ns at 144 MHz, although the plan said that every enable comes
+       through at most a few gates. In test mode the reset synchronizer is
+       bypassed, so a capture cycle with rst_n low opens all 13 read-data
+       gates, and their registers take the idle macros' unknown outputs into
+       the chains.
+     - minor
+     - No RTL change in this release. The plan states that the read-data
+       gates' enable keeps the core reset's term, because the gates are open
+       during reset (section Clock gating), and names the reset tree where it
+       said a few gates. The integration guide states that the tester holds
+       rst_n and reg_rst_n high during capture as well as shift.
+     - Sign-off gating checks at both grades and the four-state check on
+       reset. The capture cycle with rst_n low is not simulated and is listed
+       as open.
+   * - DR-42
+     - A patch cell on a worst path may find no cell of its kind within
+       reach. The plan's way on, barring the kind in the revision's
+       synthesis, left the revision 1.88 ns short at 144 MHz and 0.13 ns short
+       at 115 MHz (run eco_05b), and no new base follows the masks. The
+       mapping's step 1 took the nearest cell of the function with no reach,
+       and a cell at 250 um instead of 60 um costs 0.6 to 1.1 ns against the
+       stage's +0.322 ns. The pool held no xor2, which eco_04 used four times.
+     - serious
+     - Step 1 takes candidates within the spare reach of 250 um like the other
+       steps, as the stage already did, and the plan now says so. The
+       finger-lock section points to section Speed grade for release 1.3's
+       mapping, which gives run eco_05's use by kind (no xor2). A kind that
+       the pool lacks is still barred in the revision's synthesis, so an xor2
+       maps to an xnor2 and an inverter, which every grid group holds. The
+       cost of a barred kind at 144 MHz stays open.
+     - The mapping report of run eco_05. Run eco_05b measured the cost of
+       barring.
+   * - DR-43
+     - Run eco_05 gives +0.322 ns of setup at 144 MHz in the stage's report
+       and no sign-off figure. Sign-off has read these paths 0.35 to 0.42 ns
+       worse (runs eco_05d, eco_05e and eco_05h), which puts the revision near
+       -0.03 to -0.10 ns, and run eco_05h failed at -0.014 ns. The plan named
+       one revision sign-off level for two grades and still gave eco_04's
+       figures on the release 1.2 base.
+     - serious
+     - The revision has a sign-off configuration for each grade
+       (driftwood_demod_144_eco and driftwood_demod_eco). It signs off at
+       115 MHz, and at 144 MHz with +0.0025 ns of setup (run signoff_11), a
+       thin margin that the README lists as open. The stage's mend works to
+       0.6 ns by the placement estimate, because sign-off reads these paths
+       0.3 to 0.4 ns worse.
+     - Sign-off at both grades (runs signoff_11 and signoff_12).
+   * - DR-44
+     - Clock leaves and tie cells keep a free slot for the change, but the
+       scan_en tree is built with up to eight loads a buffer, the kit's fanout
+       limit. If every scan_en buffer within 250 um of the chosen spare flop
+       drives eight loads, the stage stops, and after the masks there is no
+       remedy.
+     - minor
+     - None in this release. The plan states that the stage stops when no
+       scan-enable net within reach has a free load, and that a full net
+       would then need a spare buffer split by hand.
+     - Run eco_05, in which every new flop found a free scan-enable load.
+   * - DR-45
+     - The frozen check's clock-tree exceptions named the six spare flops that
+       eco_04 took on release 1.2's base (spare_f94, f33, f34, f83, f84 and
+       f44). On release 1.3's base (run spares_03, 116 spare flops placed
+       again) the stage picks its flops by distance again, so a different pick
+       fails a correct new sink or passes a wrong one.
+     - minor
+     - The exceptions list the six spare flops that run eco_05 takes
+       (spare_f32, f94, f34, f84, f83 and f35), and its run record gives their
+       leaves.
+     - The frozen check of both revision configurations (run signoff_11).
+   * - DR-46
+     - The stage speeds up nets for setup (a higher-drive spare on a cell with
+       more than three loads, buffers of drive 2 or 4), which shortens hold
+       paths at the fast corner, where the base keeps +0.062 ns. Its only hold
+       mend is a delay cell on the failing D pin, and the likely pins
+       (estimate_write_data, estimate_address) carry the revision's
+       setup-critical paths. A new flop also loads a leaf up to 156 um from its
+       driver and delays the clock of the leaf's other sinks, whose hold the
+       stage does not report.
+     - minor
+     - The plan states that the stage reports hold only through changed nets,
+       that sign-off times hold on every register at both corners, sinks of
+       leaves that gained a flop included, and that a hold mend goes on the
+       short path's own branch.
+     - Sign-off hold at both grades (run signoff_11).
+   * - DR-47
+     - The 144 MHz layout draws 35.21 mW at 115 MHz against the 37.0 mW goal,
+       1.79 mW (4.8%) to spare. Sign-off's activity comes from a zero-delay
+       run, which leaves glitch power out, and glitching that added 43% to the
+       4.19 mW of combinational power would use up the margin. The plan gave
+       no power for the finger-lock revision.
+     - minor
+     - The revision's power at both grades is given (run signoff_11). Glitch
+       power is not estimated and is listed under Not established.
+     - The sign-off power check at both grades.
+   * - DR-48
+     - Without the pools the 144 MHz layout has 38,732 cells against release
+       1.2's 39,537, and 751,200 against 753,889 um2 of cell area. Yet the plan
+       said that its repair sizes up and buffers, and put +0.51 mW at 115 MHz,
+       0.45 mW of it in the clock tree, on the faster build, which has 1,117
+       leaves against 1,115.
+     - minor
+     - The plan's power text reconciles the counts with the release base (run
+       signoff_11, which has the larger pool), and the measured breakdown
+       replaces the earlier explanation.
+     - The run record signoff_11.
+   * - DR-49
+     - At 144 MHz the two-stage synchronizers on clk (port level and core
+       reset) resolve in 6.230 ns, 1.751 ns less than at 115 MHz, and the
+       request toggle in 12.226 ns. With the plan's T0 of 1 ns and inputs
+       toggling at 144 MHz they need tau below 152 ps and 298 ps. The kit
+       gives no tau, so the 144 MHz grade has no stated MTBF.
+     - minor
+     - None, open. The kit gives no figure to close it with, so the plan lists
+       tau under Not established and the README lists it as open.
+     - Nothing (open).
+   * - DR-50
+     - The views of the 144 MHz layout were not built, and the slow models of
+       earlier releases stated minimum clk periods of 7.091 ns (run
+       signoff_05) and 6.961 ns (run signoff_06), both above 6.944 ns. The
+       views check compared the fast model with the slow one only, so a model
+       that forbids 144 MHz passed ``make views``.
+     - minor
+     - ``make views`` fails where any timing model's minimum clk period is
+       above 6.944 ns, and the release run builds the views of both
+       revisions.
+     - ``make views`` in run signoff_11.
 
 Reading of DR-14
 ----------------

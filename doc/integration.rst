@@ -11,6 +11,9 @@ which built both revisions of release 1.1 from a clean checkout of commit
 pins, supply straps and port budgets as release 1.0 (run signoff_05). Release
 1.2 (run signoff_08) adds spare cells inside the block and builds the
 finger-lock revision as a metal-only change, which changes none of these.
+Release 1.3 adds a 144 MHz speed grade. One layout is built for 144 MHz and
+signed off at 144 MHz and at 115 MHz, so both grades take the same views (the
+plan's section Speed grade).
 
 Placing the block
 -----------------
@@ -52,20 +55,16 @@ y = 61.64 um to 63.84 um. Lay your own TopMetal2 straps onto every one of them.
 The supply is 1.2 V, and the timing corners use 1.08 V and 1.32 V.
 
 The specification allows a static IR drop of 3% on each rail, and that limit is
-shared between the block and the chip, because the drops add. The block's own
-drop was measured at the workload's power of 34.4 mW (typical corner) with
-every strap fed as an ideal supply.
-
-======  ======================  ================  ==========================
-rail    block's worst drop      share of the 3%   left for the chip's grid
-======  ======================  ================  ==========================
-VDD     1.03 mV (0.086%)        2.9%              2.914% (35.0 mV)
-VSS     0.79 mV (0.066%)        2.2%              2.934% (35.2 mV)
-======  ======================  ================  ==========================
+shared between the block and the chip, because the drops add. Sign-off
+measures the block's own drop on each rail at the workload's power (typical
+corner) with every strap fed as an ideal supply. The figure of each grade is
+given in the run record of the release run. The drop grows with the power, so
+it is larger at 144 MHz.
 
 Your grid must therefore hold its own drop to the block's TopMetal2 straps
-within 2.914% of the supply on VDD and 2.934% on VSS. If you feed only some of
-the straps, the block's share grows, because its figure assumes all of them.
+within 3% of the supply less the block's drop at your grade, on each rail. If
+you feed only some of the straps, the block's share grows, because its figure
+assumes all of them.
 
 Routing over the block
 ----------------------
@@ -81,30 +80,41 @@ tracks at the layer's pitch of 4.0 um.
 Clocks and resets
 -----------------
 
-=========  =====  ===============================  ==========
-clock      edge   functional period                scan shift
-=========  =====  ===============================  ==========
-clk        west   8.695 ns (115 MHz)               40 ns
-reg_clk    north  20 ns (50 MHz)                   40 ns
-=========  =====  ===============================  ==========
+The block comes in two speed grades. They differ in the period of clk and in
+the limit on the frame interval.
+
+==============================  ==================================  ==================================
+figure                          144 MHz grade                       115 MHz grade
+==============================  ==================================  ==================================
+clk, functional                 6.944 ns (144 MHz)                  8.695 ns (115 MHz)
+reg_clk, functional             20 ns (50 MHz)                      20 ns (50 MHz)
+clk and reg_clk, scan shift     40 ns (25 MHz)                      40 ns (25 MHz)
+frame latency, at most          40,000 cycles                       40,000 cycles
+frame interval, at most         48,000 cycles (60 channels in       47,916 cycles (48 channels in
+                                20 ms)                              20 ms)
+functional constraints          ``driftwood_demod_144.func.sdc``    ``driftwood_demod.func.sdc``
+scan shift constraints          ``driftwood_demod.shift.sdc``       ``driftwood_demod.shift.sdc``
+==============================  ==================================  ==================================
 
 The two clocks are asynchronous. The block's constraints give the outside of
 every port path a budget, counted from the mean clock arrival at the block's
 own registers. Your neighbours' registers should therefore see their clock at
-that arrival, or the difference comes out of the budget.
+that arrival, or the difference comes out of the budget. The budgets are set
+in nanoseconds and are the same at both grades, so at 144 MHz they leave less
+of the cycle to the logic inside the block.
 
-================================================  =======  ==========  ==========
-ports                                             clock    functional  scan shift
-================================================  =======  ==========  ==========
-west_valid, west_data, west_kind, west_first      clk      3.5 ns      10 ns
-west_ready                                        clk      3.5 ns      10 ns
-east_ready                                        clk      4.3 ns      10 ns
-east_valid, east_data, east_last                  clk      4.3 ns      10 ns
-reg_req, reg_write, reg_addr, reg_wdata           reg_clk  9 ns        10 ns
-reg_ack, reg_rdata                                reg_clk  9 ns        10 ns
-scan_in[6:0], scan_out[6:0], scan_en, test_mode   clk      3.5 ns      10 ns
-scan_in[7], scan_out[7]                           reg_clk  3.5 ns      10 ns
-================================================  =======  ==========  ==========
+================================================  =======  ==========  ==========  ==========
+ports                                             clock    144 MHz     115 MHz     scan shift
+================================================  =======  ==========  ==========  ==========
+west_valid, west_data, west_kind, west_first      clk      3.5 ns      3.5 ns      10 ns
+west_ready                                        clk      3.5 ns      3.5 ns      10 ns
+east_ready                                        clk      4.3 ns      4.3 ns      10 ns
+east_valid, east_data, east_last                  clk      4.3 ns      4.3 ns      10 ns
+reg_req, reg_write, reg_addr, reg_wdata           reg_clk  9 ns        9 ns        10 ns
+reg_ack, reg_rdata                                reg_clk  9 ns        9 ns        10 ns
+scan_in[6:0], scan_out[6:0], scan_en, test_mode   clk      3.5 ns      3.5 ns      10 ns
+scan_in[7], scan_out[7]                           reg_clk  3.5 ns      3.5 ns      10 ns
+================================================  =======  ==========  ==========  ==========
 
 The hold budget of every port is 0 ns. The inputs are timed with the drive of
 sg13g2_buf_4, and the outputs with a load of 10 fF, or 20 fF on the east
@@ -147,7 +157,9 @@ is given in the interface guide's section Resets.
 
 For scan shift, set test_mode to 1, which bypasses both reset synchronizers,
 and scan_en to 1. Chain 7 (scan_in[7] to scan_out[7]) is clocked by reg_clk,
-chains 0 to 6 by clk.
+chains 0 to 6 by clk. With test_mode at 1 the reset pins reach the flops
+directly, so the tester must hold rst_n and reg_rst_n high during scan capture
+as well as during shift.
 
 Views
 -----
@@ -167,16 +179,22 @@ file                                       use
 ``driftwood_demod_typ_1p20V_25C.lib``      power and typical timing
 ``driftwood_demod.v``                      flat timing of the chip and gate-level simulation
 ``driftwood_demod.spef``                   parasitics of that netlist
+``driftwood_demod_144.func.sdc``           the block's own constraints in the functional mode
+                                           at 144 MHz
 ``driftwood_demod.func.sdc``               the block's own constraints in the functional mode
-``driftwood_demod.shift.sdc``              the block's own constraints in scan shift
+                                           at 115 MHz
+``driftwood_demod.shift.sdc``              the block's own constraints in scan shift, at both
+                                           grades
 =========================================  ====================================================
 
 Use the slow model for setup and the fast one for hold. Each was written in a
 session of its own corner, so the fast model holds fast figures. The models
-already carry the block's 5% on-chip variation, so do not derate the
-block's instance again. They hold the functional arcs and the scan shift arcs,
-so the same model serves both modes. The one parasitics file is the layout
-flow's nominal extraction and serves every corner. For flat timing at the
+are written from the 144 MHz grade's constraints and serve both grades, and
+``make views`` fails if any model's minimum clk period is above 6.944 ns. They
+already carry the block's 5% on-chip variation, so do not derate the block's
+instance again. They hold the functional arcs and the scan shift arcs, so the
+same model serves both modes. The one parasitics file is the layout flow's
+nominal extraction and serves every corner. For flat timing at the
 chip's sign-off, extract the block's wires afresh at each RC corner, as the
 block's own sign-off did.
 

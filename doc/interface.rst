@@ -11,7 +11,7 @@ Ports
 =================  ====  =====  ========  ==============================================
 port               dir   width  clock     function
 =================  ====  =====  ========  ==============================================
-clk                in    1                core clock, 115 MHz
+clk                in    1                core clock, 144 or 115 MHz by speed grade
 rst_n              in    1      async     core reset, active low
 west_valid         in    1      clk       west beat offered
 west_ready         out   1      clk       west beat accepted when both are high
@@ -36,7 +36,9 @@ scan_in            in    8      clk       scan chain inputs
 scan_out           out   8      clk       scan chain outputs
 =================  ====  =====  ========  ==============================================
 
-Chain 7 of the scan ports is clocked by reg_clk, the other seven by clk.
+Chain 7 of the scan ports is clocked by reg_clk, the other seven by clk. The
+block comes in two speed grades, which differ only in the period of clk,
+6.944 ns at 144 MHz and 8.695 ns at 115 MHz.
 
 West stream
 -----------
@@ -112,8 +114,9 @@ and bits 31 to 28 are zero. east_last is high on word 6 only.
 
 Frames come out in the order they came in. With east_ready held high, the last
 word of a frame is sent at most 40,000 cycles after its first beat was
-transferred, and the block takes frames back to back at least every 47,916
-cycles.
+transferred, and the block takes frames back to back at least every 48,000
+cycles at 144 MHz (60 channels in 20 ms) and every 47,916 cycles at 115 MHz
+(48 channels in 20 ms).
 
 Register port
 -------------

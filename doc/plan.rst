@@ -4,19 +4,22 @@ driftwood-demod plan
 driftwood_demod is a coherent 128-ary biorthogonal Walsh demodulator with an
 iterative turbo decoder. It sits on the reverse-link channel card of a
 satellite gateway, between the finger front end on its west side and the frame
-processor on its east side, and it serves 48 user channels one frame at a time.
-It is one flat hard block in IHP SG13G2, clocked at 115 MHz, with 13 SRAM
-macros. This plan is the specification of the block. The ports and registers
-are specified in the interface guide, and the review findings are kept in the
-design review table.
+processor on its east side, and it serves its user channels one frame at a
+time. It is one flat hard block in IHP SG13G2 with 13 SRAM macros. One layout
+serves two speed grades, with the core clock at 144 MHz for 60 channels or at
+115 MHz for 48 channels (section Speed grade). This plan is the specification
+of the block. The ports and registers are specified in the interface guide,
+and the review findings are kept in the design review table.
 
 The block is laid out flat, with no hardened partition, so there is one
 sign-off level, named driftwood_demod after the top module. A flat layout of
 this size takes minutes, and a partition would add abstracts, port budgets and
 a second sign-off level without shortening any path. For the same reason there
 is no flat-timing script across a hierarchy: the sign-off timing is already
-flat. The finger-lock revision is signed off as driftwood_demod_eco with the
-same limits.
+flat. The level has four sign-off configurations. The base is signed off as
+driftwood_demod_144 at 144 MHz and as driftwood_demod at 115 MHz, and the
+finger-lock revision as driftwood_demod_144_eco and driftwood_demod_eco, each
+with the limits of its grade.
 
 Frame
 -----
@@ -400,9 +403,10 @@ interval between frames at full rate            30,000       29,756
 ==============================================  ===========  ==========
 
 The limit is 40,000 cycles from a frame's first input beat to its last output
-beat, with the east side ready, and 47,916 cycles between frames for 48
-channels in 20 ms at 115 MHz. At one lane the front pass doubles and a frame
-takes about 49,500 cycles, so one lane misses both.
+beat, with the east side ready. Between frames the limit is 48,000 cycles
+for 60 channels in 20 ms at 144 MHz, and 47,916 cycles for 48 channels in
+20 ms at 115 MHz. At one lane the front pass doubles and a frame takes about
+49,500 cycles, so one lane misses both limits at either grade.
 
 Frames do not overlap in the chip banks, which hold one frame. The west side
 opens for the next frame once the last iteration's front pass has ended, so
@@ -415,12 +419,12 @@ interval between frames is then about 29,700 cycles at full rate.
 Clocks, resets and modes
 ------------------------
 
-=========  =======  ====================  ===========  ==========================
-clock      port     functional            scan shift   domain
-=========  =======  ====================  ===========  ==========================
-clk        clk      8.695 ns (115 MHz)    40 ns        everything but the port
-reg_clk    reg_clk  20 ns (50 MHz)        40 ns        register port
-=========  =======  ====================  ===========  ==========================
+=========  =======  ====================  ====================  ===========  ==========================
+clock      port     functional, 144 MHz   functional, 115 MHz   scan shift   domain
+=========  =======  ====================  ====================  ===========  ==========================
+clk        clk      6.944 ns (144 MHz)    8.695 ns (115 MHz)    40 ns        everything but the port
+reg_clk    reg_clk  20 ns (50 MHz)        20 ns (50 MHz)        40 ns        register port
+=========  =======  ====================  ====================  ===========  ==========================
 
 The two clocks are asynchronous. rst_n resets the core and reg_rst_n the
 register port. Both are asynchronous active-low resets, released through a
@@ -465,3 +469,4 @@ reg_clk flops, so no chain crosses a domain.
 .. include:: plan/size.rst
 .. include:: plan/physical.rst
 .. include:: plan/spare_cells.rst
+.. include:: plan/speed_grade.rst

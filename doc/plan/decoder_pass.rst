@@ -132,15 +132,15 @@ result is switched between them. The loop is therefore one register, one
 carry-save level, a carry tree of four levels to the sign bit, the select with
 its fan-out of 12, the direction multiplexer and the load gate. The RTL writes
 the carry tree out gate by gate, because synthesis builds a plain 12-bit
-compare as a ripple chain, with which the loop missed the clock by 0.5 ns.
+compare as a ripple chain, with which the loop missed the 115 MHz clock by
+0.5 ns.
 
-The loop must close in 8.695 ns less the 0.26 ns setup uncertainty, with cell
-and wire delays derated by 5%. In the whole-block synthesis at the slow corner
-(1.08 V, 125 C), timed before layout with ideal clocks, the loop has 2.4 ns of
-slack and every other path of the decoder at least 1.2 ns. The recursion runs
-in every cycle, also outside a recursion, and a load of the start metrics (0
-for state 0 and -512 for the others) in the cycle before the first step
-replaces whatever it left.
+The loop must close in one core period less the 0.26 ns setup uncertainty,
+with cell and wire delays derated by 5%, at the slow corner (1.08 V, 125 C).
+Section Speed grade gives the loop's budget and its slack at both grades. The
+recursion runs in every cycle, also outside a recursion, and a load of the
+start metrics (0 for state 0 and -512 for the others) in the cycle before the
+first step replaces whatever it left.
 
 The modulo compare is exact while two metrics lie less than 2048 apart. The
 spread of one step is at most 3 x 381 = 1,143, and the widest spread in the

@@ -99,7 +99,12 @@ the base (section Spare cells). It rewires the base's cells and adds, removes
 and moves none of them. This is well inside the limits of 300 added cells and
 2% of the instances moved that the requirements set for the change. Every
 figure below comes from run eco_04, the final ECO on the release 1.2 base of
-run spares_01, unless another run is named.
+run spares_01, unless another run is named. Release 1.3 keeps the method and
+changes three parts of it for the 144 MHz grade: patch cells on the worst paths
+are mapped first by timing, a setup mend puts spare buffers on long nets, and
+every net that lost a pin is routed anew. Section Speed grade (Finger-lock
+revision at 144 MHz) describes them, and the run record eco_05 gives release
+1.3's figures.
 
 Masks
 ^^^^^
@@ -259,7 +264,9 @@ Metal5 and Via4 change on some nets, for four reasons:
 - A changed net whose base wire runs on Metal5 keeps that wire, and the router
   taps or trims it where it finds it.
 - A net left with its driver alone loses its wire, because the old wire would
-  shut in the pin that it reached, which now belongs to another net.
+  shut in the pin that it reached, which now belongs to another net. From
+  release 1.3 every net that lost a pin loses its wire in the same way and is
+  routed anew below Metal5.
 - The old output nets of the reused dead cells are removed with their wires.
 
 The run record eco_04 gives the number of changes that sign-off's frozen

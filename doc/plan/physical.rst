@@ -170,14 +170,15 @@ out of the SRAMs and the timing after repair.
 clk enters on the west edge at the middle of channel B. The tree builder works
 from the port with leaves of at most seven sinks, so that every leaf keeps one
 free slot under the kit's fanout limit of eight for the flops of the
-finger-lock revision (design review DR-8). Its skew is bounded to 0.15 ns, so
-that it spends no skew on timing and the port registers stay near the mean
-arrival, and it copies no clock gate. The three pass clock gates
-(sg13g2_slgcp_1) stand in channel B beside the sequencer. Before the tree is
-built, each of the 35 group gates of section Clock gating (and the re-encoder's
-pass gate, which has 170 sinks) is moved to the centre of the registers it
-drives, and the builder gives each gated net its own tree of leaves of at
-most seven sinks. The finger units' group gates sit below front_clk.
+finger-lock revision (design review DR-8). The builder's skew bound is set to
+0.15 ns for each tree that it builds, and it copies no clock gate. The skew
+that sign-off measures over all the clk registers is larger (table below). The
+three pass clock gates (sg13g2_slgcp_1) stand in channel B beside the
+sequencer. Before the tree is built, each of the 35 group gates of section
+Clock gating (and the re-encoder's pass gate, which has 170 sinks) is moved to
+the centre of the registers it drives, and the builder gives each gated net
+its own tree of leaves of at most seven sinks. The finger units' group gates
+sit below front_clk.
 
 Before the tree is built, a trunk buffer (sg13g2_buf_16) is placed at the west
 end of channel A, inside the corridor, for each clock net that reaches
@@ -247,16 +248,13 @@ routed and extracted     slow corner             fast corner
 =======================  ======================  ======================
 lead of the SRAM branch  1.39 ns                 0.59 ns
 macro input hold         up to 0.97 (1.22) ns    up to 0.48 ns
-SRAM input setup slack   4.75 ns                 6.88 ns
-SRAM input hold slack    0.51 ns                 0.19 ns
-read path setup slack    2.47 ns                 6.31 ns
-read path hold slack     3.40 ns                 1.12 ns
 =======================  ======================  ======================
 
 The lead adds its full amount to the read paths, which bind at the slow
-corner, and takes the same from the macro input paths, which keep over 4 ns.
-At the fast corner it covers the input hold of all but seven of the 3,398
-macro inputs, which get a hold cell each. Hold repair aims 0.1 ns past zero
+corner, and takes the same from the macro input paths. The setup and hold
+slack of the macro paths at each grade is given in section Speed grade. At the
+fast corner the lead covers the input hold of all but seven of the 3,398 macro
+inputs, which get a hold cell each. Hold repair aims 0.1 ns past zero
 (``HOLD_SLACK_MARGIN``). Of its 237 cells, 160 delay scan paths and 70 other
 paths between registers.
 
@@ -379,17 +377,19 @@ file                                               how it is made
 ``driftwood_demod_fast_1p32V_m40C.lib``            with only that corner's libraries loaded
 ``driftwood_demod.v``                              netlist of the routed database without fill cells
 ``driftwood_demod.spef``                           the final stage's extraction, copied unchanged
-``driftwood_demod.func.sdc``                       the mode's constraints read on the routed database
-``driftwood_demod.shift.sdc``                      with the tree built, written out with every port
-                                                   budget resolved to its reference register
+``driftwood_demod_144.func.sdc``                   the constraints of each grade's functional mode
+``driftwood_demod.func.sdc``                       (144 and 115 MHz) and of scan shift, read on the
+``driftwood_demod.shift.sdc``                      routed database with the tree built, written out
+                                                   with every port budget resolved to its reference
+                                                   register
 =================================================  ======================================================
 
-The timing models are written from the final stage's constraints with the
-``set_driving_cell`` lines taken out, because the model would otherwise count
-the port's driving cell into every arc. In those constraints test_mode is 0 and
-scan_en is free, so the models hold the functional arcs and the scan shift
-arcs. They carry the block's 5% on-chip variation, so the top must not derate
-the block's instance again. The model leaves out the exceptions that name
+The timing models are written from the final stage's constraints, which are
+the 144 MHz grade's, with the ``set_driving_cell`` lines taken out, because the
+model would otherwise count the port's driving cell into every arc. In those
+constraints test_mode is 0 and scan_en is free, so the models hold the
+functional arcs and the scan shift arcs. They carry the block's 5% on-chip
+variation, so the top must not derate the block's instance again. The model leaves out the exceptions that name
 ``-through`` or ``-to`` points. All but one lie between registers inside the
 block. The other is the layout's false path from scan_en to reg_clk, so the
 models hold scan_en arcs against reg_clk as well, which scan shift needs. Each
@@ -416,12 +416,13 @@ abstract       reads in OpenROAD with the kit's technology LEF alone, is the siz
                has a pin for every port of the final DEF with its direction, use, layers and
                boxes, VDD and VSS on TopMetal2 alone, obstructions on every routing layer but
                TopMetal2, and every TopMetal2 shape of the block inside a supply pin
-models         each reads in OpenSTA and has every port of the netlist with its direction, and
-               the fast model's clk to east_valid time (at 20 fF) and minimum clk period are at
-               most 75% of the slow model's
+models         each reads in OpenSTA and has every port of the netlist with its direction,
+               states a minimum clk period of at most 6.944 ns (the 144 MHz grade's period),
+               and the fast model's clk to east_valid time (at 20 fF) and minimum clk period
+               are at most 75% of the slow model's
 netlist        links with the kit's slow libraries, takes the parasitics with every name found
                and every loaded driver annotated
-constraints    both modes read on the netlist with every name found
+constraints    the three constraint files read on the netlist with every name found
 GDS            equals the final stage's
 =============  ================================================================================
 

@@ -167,10 +167,11 @@ The port sees the flag through two stages and the toggle through three, so it
 clears its request toggle and its acknowledge stage before a changed toggle
 can look like an acknowledge. The pending access stays pending and is sent
 again once the flag is high. The core holds the flag low for 16 cycles after
-its reset synchronizer releases. That is 139 ns, and the port needs at most
-four reg_clk edges (80 ns) to see the flag fall and clear its toggle, so the
-toggles are back in step before the core takes another access. In scan shift
-the 16 cycles last 640 ns against 160 ns.
+its reset synchronizer releases. That is 139.1 ns at 115 MHz and 111.1 ns at
+144 MHz, and the port needs at most four reg_clk edges (80 ns) to see the flag
+fall and clear its toggle, so the toggles are back in step before the core
+takes another access. In scan shift the 16 cycles last 640 ns against
+160 ns.
 
 The ready flag reaches the port two reg_clk edges late, and an acknowledge that
 the core sent just before its reset could complete in that window with a

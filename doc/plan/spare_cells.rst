@@ -6,7 +6,10 @@ finger-lock revision must be a change of the metal and via masks on the base's
 cells as they stand (section Finger-lock revision). Release 1.1's ECO added 275
 cells and removed 121, which would need new base masks. From release 1.2 the
 base layout therefore holds a pool of spare cells, which serves that change and
-late fixes elsewhere in the block.
+late fixes elsewhere in the block. Release 1.3 plans the pool again for the
+144 MHz grade (section Speed grade), with dense groups on a finer grid and of
+other kinds. The history below is release 1.2's, and the sections Groups,
+Counts and Cost give the pool of release 1.3.
 
 Every cell of the pool, tie cells included, is named spare_*. The pool is added
 after global placement and the scan stitching, before detailed placement and
@@ -109,48 +112,64 @@ There are three types of group.
 ====================  =====  ====  ====
 cell                  dense  grid  flop
 ====================  =====  ====  ====
-sg13g2_inv_1          7      2
+sg13g2_inv_1          2      2
+sg13g2_inv_2          2
 sg13g2_buf_2          2      1
-sg13g2_buf_4                 1
+sg13g2_buf_4          2      1
 sg13g2_dlygate4sd3_1  1      1
-sg13g2_a221oi_1       3
-sg13g2_a22oi_1        3      1
-sg13g2_nor3_1         2
-sg13g2_nand2_1        3      1
-sg13g2_o21ai_1        2      1
-sg13g2_xnor2_1        1      1
-sg13g2_xor2_1         1
-sg13g2_or2_1          1
-sg13g2_nand3_1        1
-sg13g2_and3_1         1
+sg13g2_a221oi_1       2
+sg13g2_a22oi_1        2      1
 sg13g2_a21oi_1        1      1
-sg13g2_nor2_1         1      1
-sg13g2_and2_1         1      1
-sg13g2_mux2_1                1
+sg13g2_a21o_1         1
+sg13g2_o21ai_1        1      1
+sg13g2_nand2_1        1      1
+sg13g2_nand2_2        1
+sg13g2_nand2b_1       1
+sg13g2_nand3_1        1
 sg13g2_nand4_1        1      1
+sg13g2_nor2_1                1
+sg13g2_nor2_2         1
+sg13g2_nor2b_1        1
+sg13g2_nor3_1         1
+sg13g2_nor4_1         1
+sg13g2_and2_1         1      1
+sg13g2_and3_1         1
+sg13g2_and4_1         1
+sg13g2_or2_1          1
+sg13g2_or3_1          1
+sg13g2_xnor2_1        1      1
+sg13g2_mux2_1                1
 sg13g2_sdfrbpq_1                   1
-spare cells           32     14    1
-sg13g2_tielo          12     5     1
+spare cells           31     14    1
+sg13g2_tielo          11     5     1
 sg13g2_tiehi          1
-cells of a group      45     19    2
+cells of a group      43     19    2
 ====================  =====  ====  ====
+
+The dense group of release 1.2 held seven inverters, two buffers, three each
+of a221oi, a22oi and nand2, two each of nor3 and o21ai, and one each of xor2,
+nor2 and the kinds above. The group of release 1.3 holds every kind that the
+revision's synthesis uses at 6.944 ns, a cell of drive 2 for the inverting
+kinds that drive the most loads, and the four buffers of the setup mend
+(section Speed grade). The tie-low count of a group follows its input pins.
 
 The spare flop is sg13g2_sdfrbpq_1, the kit's scan flop with reset, as every
 flop of the block is.
 
-- Dense groups stand on a grid of about 115 um over the dense region. The
+- Dense groups stand on a grid of about 70 um over the dense region (115 um
+  in release 1.2). The
   region is the box from the 10th to the 90th percentile, in x and in y, of
   the places of the registers named u_estimator.* and
   u_estimates.read_data*, grown by 40 um on every side. It is found by query
   from the placed registers. The region is split evenly into the fewest cells
-  of at most 115 um a side, with a group at the centre of each. In run
-  spares_01 the region spans x 273 to 850 um and y 121 to 736 um, which gives
-  6 by 6 cells of about 96 by 103 um, and all 36 of its points are used.
+  of at most 70 um a side, with a group at the centre of each. In run
+  spares_03 the region spans x 306 to 817 um and y 121 to 734 um, which gives
+  8 by 9 cells of about 64 by 68 um, and 64 of its 72 points are used.
 - Grid groups stand on a grid of about 300 by 160 um over the whole core.
   The core's width is split evenly into as many columns as 300 um fits into
   it whole, and its height into as many rows as 160 um fits, which gives 8 by
   10 cells of 333 by 166 um, with a group at the centre of each. Points inside
-  the dense region are skipped. In run spares_01, 33 of the 80 points are
+  the dense region are skipped. In run spares_03, 36 of the 80 points are
   used.
 - Flop groups stand among the registers of each clock net as it stands before
   the tree is built: the clk and reg_clk port nets and the output of each
@@ -159,7 +178,7 @@ flop of the block is.
   um high from south to north, and from west to east within a row, and the
   spares stand beside registers evenly spaced along that order. Every gated
   group therefore has spare flops among its registers, and so near its
-  leaves. In run spares_01 the 40 clock nets get 116 spare flops, five of them
+  leaves. In run spares_03 the 40 clock nets get 116 spare flops, five of them
   among the 294 registers of the estimator symbol gate and one among the 48 of
   the estimates memory's read-data gate.
 
@@ -197,57 +216,64 @@ neither size nor remove it.
 Counts
 ~~~~~~
 
-The base of release 1.2 (run spares_01) holds 185 groups with 1,730 spare
-cells and 749 tie cells. The 2,479 cells are 5.9% of the 42,016 placed cells
-of the release 1.2 base (run signoff_08).
+The base of release 1.3 (run spares_03) holds 216 groups with 2,604 spare
+cells and 1,064 tie cells, 3,668 cells in all. Release 1.2's base held 185
+groups with 1,730 spare cells and 749 tie cells.
 
 ====================  =====  ====  ====  =====
 cell                  dense  grid  flop  total
 ====================  =====  ====  ====  =====
-groups                36     33    116   185
-sg13g2_inv_1          252    66          318
-sg13g2_buf_2          72     33          105
-sg13g2_buf_4                 33          33
-sg13g2_dlygate4sd3_1  36     33          69
-sg13g2_a221oi_1       108                108
-sg13g2_a22oi_1        108    33          141
-sg13g2_nor3_1         72                 72
-sg13g2_nand2_1        108    33          141
-sg13g2_o21ai_1        72     33          105
-sg13g2_xnor2_1        36     33          69
-sg13g2_xor2_1         36                 36
-sg13g2_or2_1          36                 36
-sg13g2_nand3_1        36                 36
-sg13g2_and3_1         36                 36
-sg13g2_a21oi_1        36     33          69
-sg13g2_nor2_1         36     33          69
-sg13g2_and2_1         36     33          69
-sg13g2_mux2_1                33          33
-sg13g2_nand4_1        36     33          69
+groups                64     36    116   216
+sg13g2_inv_1          128    72          200
+sg13g2_inv_2          128                128
+sg13g2_buf_2          128    36          164
+sg13g2_buf_4          128    36          164
+sg13g2_dlygate4sd3_1  64     36          100
+sg13g2_a221oi_1       128                128
+sg13g2_a22oi_1        128    36          164
+sg13g2_a21oi_1        64     36          100
+sg13g2_a21o_1         64                 64
+sg13g2_o21ai_1        64     36          100
+sg13g2_nand2_1        64     36          100
+sg13g2_nand2_2        64                 64
+sg13g2_nand2b_1       64                 64
+sg13g2_nand3_1        64                 64
+sg13g2_nand4_1        64     36          100
+sg13g2_nor2_1                36          36
+sg13g2_nor2_2         64                 64
+sg13g2_nor2b_1        64                 64
+sg13g2_nor3_1         64                 64
+sg13g2_nor4_1         64                 64
+sg13g2_and2_1         64     36          100
+sg13g2_and3_1         64                 64
+sg13g2_and4_1         64                 64
+sg13g2_or2_1          64                 64
+sg13g2_or3_1          64                 64
+sg13g2_xnor2_1        64     36          100
+sg13g2_mux2_1                36          36
 sg13g2_sdfrbpq_1                   116   116
-spare cells           1,152  462   116   1,730
-sg13g2_tielo          432    165   116   713
-sg13g2_tiehi          36                 36
-all cells             1,620  627   232   2,479
+spare cells           1,984  504   116   2,604
+sg13g2_tielo          704    180   116   1,000
+sg13g2_tiehi          64                 64
+all cells             2,752  684   232   3,668
 ====================  =====  ====  ====  =====
 
 Cost
 ~~~~
 
 The area below is computed from the cell sizes in the kit's LEF for the cells
-of run spares_01.
+of run spares_03.
 
 ==============  =====  ==========
 group type      cells  area (um2)
 ==============  =====  ==========
-dense           1,620  14,305
-grid            627    6,047
+dense           2,752  26,708
+grid            684    6,597
 flop            232    8,208
-total           2,479  28,560
+total           3,668  41,513
 ==============  =====  ==========
 
-The pool takes 28,560 um2, 0.64% of the core's 4,432,361 um2. The spares draw
-no dynamic power, because every input is constant, and the sign-off power
-check of run signoff_08 gives them 0.3 uW of leakage. The block's workload
-power rose from 34.40 to 34.70 mW, almost all of it in a slightly longer clock
-tree (run record signoff_08).
+The pool takes 41,513 um2, 0.94% of the core's 4,432,361 um2 (release 1.2:
+28,560 um2, 0.64%). The spares draw no dynamic power, because every input is
+constant, and only leakage, which sign-off's power check gives as under 1 uW
+in every release.
