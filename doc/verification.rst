@@ -681,7 +681,11 @@ Mutants and coverage
 
 The sign-off command draws its mutants from the RTL and runs all the bench
 runs on each. The bars are 26 of 30 over all modules and 14 of 20 in control
-logic, and 90% of lines and branches. Each revision of release 1.1 was
+logic, and 90% of lines and branches. In release 1.3 each revision was
+checked at both grades with the default draw, in its whole sign-off run
+(signoff_11), and at 144 MHz with ``--seed 2``, in a run of ``--only
+design,bench,coverage,mutants`` on the RTL of commit 4263427. The bench's
+clock follows each configuration's period. Each revision of release 1.1 was
 checked with the default draw, in its whole sign-off run (signoff_06), and
 with ``--seed 2``, in a run of ``--only design,bench,coverage,mutants`` on
 the RTL of commit 3a0fcd3. The finger-lock revision's draws take their
@@ -691,6 +695,12 @@ rows of release 1.0 are kept below them.
 ===========  ============  ===================  ===========  ==============  ======  ========
 revision     draw          run                  all modules  control logic   lines   branches
 ===========  ============  ===================  ===========  ==============  ======  ========
+base 1.3     default       signoff_11, 144 MHz  29 of 30     20 of 20        99.7%   99.4%
+base 1.3     default       signoff_11, 115 MHz  29 of 30     20 of 20        99.7%   99.4%
+base 1.3     ``--seed 2``  bench-only, 144 MHz  28 of 30     20 of 20        99.7%   99.4%
+ECO 1.3      default       signoff_11, 144 MHz  29 of 30     20 of 20        99.7%   99.5%
+ECO 1.3      default       signoff_11, 115 MHz  29 of 30     20 of 20        99.7%   99.5%
+ECO 1.3      ``--seed 2``  bench-only, 144 MHz  28 of 30     20 of 20        99.7%   99.5%
 base 1.1     default       signoff_06           29 of 30     20 of 20        99.7%   99.4%
 base 1.1     ``--seed 2``  bench-only, 3a0fcd3  28 of 30     20 of 20        99.7%   99.4%
 ECO 1.1      default       signoff_06           29 of 30     20 of 20        99.7%   99.5%
@@ -701,7 +711,8 @@ ECO 1.0      default       eco_02               28 of 30     20 of 20        99.
 ECO 1.0      ``--seed 2``  bench-only, beac0b5  28 of 30     20 of 20        99.7%   99.6%
 ===========  ============  ===================  ===========  ==============  ======  ========
 
-In release 1.1 both revisions leave the same survivors: the register port's
+Release 1.3 leaves the survivors of release 1.1 at both grades, on the same
+RTL. In release 1.1 both revisions leave the same survivors: the register port's
 idle state in place of its core state (default draw), and with ``--seed 2``
 the channel LLR memory's read-data gate enable stuck at 1 and a row bit of
 finger 2's combiner reader. The gate mutant keeps the gate open in every

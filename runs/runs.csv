@@ -25,7 +25,7 @@ signoff_03b,2026-12-21,733778d,signoff,,757030,2.068,0,0.034,0,0,clean checkout 
 grt_04,2026-12-21,89260dc,global route,,,,,,2,,frozen outline; 2 tracks of overflow north of row F1's east gap; detailed route not started
 signoff_03,2026-12-21,4a70ddb,signoff,40020,759257,1.470,0,0.078,0,0,clean checkout; gap mouths at 50% density; SIGNOFF PASS with --record; scan shift and four-state checks pass
 eco_02,2026-12-21,4a70ddb,ECO route,40162,760807,1.613,0,0.090,0,0,ECO on signoff_03's database: 275 cells added (228 dead cells rewired in place) and 133 removed; no base cell moved; flow figures
-eco_signoff_02,2026-12-21,4a70ddb,signoff,40162,760807,1.481,0,0.079,0,0,SIGNOFF PASS for driftwood_demod_eco with --record; equivalence, scan shift and four-state checks pass
+eco_signoff_02,2026-12-21,4a70ddb,signoff,40162,760807,1.481,0,0.079,0,0,"SIGNOFF PASS for driftwood_demod_eco with --record; equivalence, scan shift and four-state checks pass"
 signoff_04,2026-12-21,3fda879,signoff,40020,759257,1.470,0,0.078,0,0,first release run: fresh clone; make signoff of both levels; base SIGNOFF PASS with record; DEF equal to signoff_03's; extra DRC rules pass on that GDS
 eco_signoff_04,2026-12-21,3fda879,signoff,40162,760807,1.481,0,0.079,0,0,first release run: driftwood_demod_eco SIGNOFF PASS with record and frozen; 275 cells added and 0 moved
 signoff_05,2026-12-21,9b17ec2,signoff,40020,759257,1.470,0,0.078,0,0,release 1.0: fresh clone; make signoff of both levels with the revision's unit bench; base SIGNOFF PASS; DEF equal to signoff_04's
@@ -48,3 +48,18 @@ eco_04,2026-12-22,198657b,eco,42016,782449,0.271,0,0.080,0,0,metal-only ECO: 250
 hold_01,2026-12-22,198657b-dirty,hold trial,42016,,1.517,0,0.085,0,,flow hold margin 0.12 ns: worst hold +0.085 ns on west_data[49]; setup -0.16 ns; not kept
 signoff_08,2026-12-22,198657b,signoff,42016,782449,1.680,0,0.080,0,0,release 1.2 build with --record from a clean checkout; both levels SIGNOFF PASS; power 34.70 and 34.82 mW
 signoff_09,2026-12-22,6090ae7,signoff,42016,782449,1.680,0,0.080,0,0,release 1.2: fresh clone of tag v1.2; make signoff of both levels; SIGNOFF PASS with the record check; DEFs equal to signoff_08's; extra DRC rules pass on both GDS
+place_04,2026-12-22,b6069a7,place,40298,,-0.449,-238.315,-0.672,,,first base placed at 144 MHz with release 1.2's pool; functional WNS by class: 576 macro-access endpoints fail; nothing else within 0.3 ns
+signoff_10,2026-12-22,b6069a7,signoff,42400,792713,0.597,0,0.062,0,0,first 144 MHz base at both grades; every check but record passes; power 43.98 and 35.21 mW; setup +0.597 and +2.348 ns
+eco_05a,2026-12-22,b6069a7-dirty,eco trial,,,,,,,,release 1.2 pool and mapping on the 144 MHz base: 11 patch cells (a21o nand2b nor2b nor4 or3) found no cell; stopped
+eco_05b,2026-12-22,b6069a7-dirty,eco trial,,,-1.877,,0.080,0,0,kinds barred in the revision's synthesis and reach 400 um: every cell mapped; setup -1.877 ns at 144 MHz and -0.126 ns at 115 MHz
+spares_02,2026-12-22,b6069a7-dirty,place,,,,,,,,dense groups at 70 um with the 144 MHz kinds and drive 2 cells; 64 dense 36 grid 116 flop groups
+eco_05c,2026-12-22,b6069a7-dirty,eco trial,,,-0.778,-9.359,0.080,0,0,spares_02 pool with release 1.2's mapping: setup -0.778 ns at 144 MHz
+eco_05d,2026-12-22,b6069a7-dirty,eco trial,,,-0.036,-0.036,0.080,0,0,patch cells mapped by timing and ranked once: stage -0.036 ns; sign-off -0.455 ns
+eco_05e,2026-12-22,b6069a7-dirty,eco trial,,,0.221,0,0.080,0,0,ranked again after each 16 and 35 spare buffers within 40 um of weak drivers: stage +0.221 ns; sign-off -0.171 ns
+eco_05f,2026-12-22,b6069a7-dirty,place trial,,,,,,1,,two more buffers in each dense group: base global route overflowed by 1 track; not used
+eco_05g,2026-12-22,b6069a7-dirty,eco trial,,,0.104,0,0.080,0,0,buffer reach 60 um and drive 2 preferred above two loads: stage +0.104 ns; with targets midway between drivers and loads -0.219 ns; not kept
+eco_05h,2026-12-22,b6069a7-dirty,eco trial,,,0.337,0,0.080,0,0,mend buffers on the way to the loads with least detour (42 buffers): stage +0.337 ns; sign-off -0.014 ns
+spares_03,2026-12-22,0ebec89,place,44028,,,,,,,release 1.3 base: dense groups keep 31 cells with four buffers in place of xor2 and an o21ai; 64 dense 36 grid 116 flop groups; 2604 spares and 1064 ties
+eco_05i,2026-12-22,0ebec89-dirty,eco trial,,,,,,,,spares_03 pool: route stopped on 7 pins without an access point (old tie wire on pins of reused spares in group d37)
+eco_05,2026-12-22,1cd0351,eco,44028,805427,0.0025,0,0.072,0,0,every net that lost a pin routed anew (495): 256 dead cells and 213 spares; 12 fanout and 19 mend buffers; 0 added removed moved; sign-off +0.0025 ns at 144 MHz
+signoff_11,2026-12-22,d48cb69,signoff,44028,805427,0.493,0,0.072,0,0,release 1.3 build with --record from a clean checkout; all four configurations SIGNOFF PASS; revision +0.0025 ns at 144 MHz; power 43.48/43.63 and 34.80/34.92 mW

@@ -1,31 +1,61 @@
 name,figure,value
 driftwood_demod,bench_frame_interval_cycles,29756
 driftwood_demod,bench_frame_latency_cycles,30902
-driftwood_demod,cell_area_um2,782449
+driftwood_demod,cell_area_um2,805427
 driftwood_demod,core_area_um2,4.43236e+06
 driftwood_demod,die_area_um2,4.52733e+06
 driftwood_demod,excepted_endpoints,4600
 driftwood_demod,exceptions,17
-driftwood_demod,hold_slack_ns,0.080137
+driftwood_demod,hold_slack_ns,0.072301
 driftwood_demod,max_delays_ns,48.695
 driftwood_demod,period_ns,8.695
-driftwood_demod,power_mw,34.6981
-driftwood_demod,setup_slack_ns,1.67951
-driftwood_demod,synth_cells,31267
+driftwood_demod,power_mw,34.8009
+driftwood_demod,setup_slack_ns,2.24376
+driftwood_demod,synth_cells,31377
 driftwood_demod,timed_endpoints,41472
-driftwood_demod,wire_length_um,2.78575e+06
+driftwood_demod,wire_length_um,2.86132e+06
+driftwood_demod_144,bench_frame_interval_cycles,29756
+driftwood_demod_144,bench_frame_latency_cycles,30902
+driftwood_demod_144,cell_area_um2,805427
+driftwood_demod_144,core_area_um2,4.43236e+06
+driftwood_demod_144,die_area_um2,4.52733e+06
+driftwood_demod_144,excepted_endpoints,4600
+driftwood_demod_144,exceptions,17
+driftwood_demod_144,hold_slack_ns,0.072301
+driftwood_demod_144,max_delays_ns,46.944
+driftwood_demod_144,period_ns,6.944
+driftwood_demod_144,power_mw,43.4756
+driftwood_demod_144,setup_slack_ns,0.492763
+driftwood_demod_144,synth_cells,31377
+driftwood_demod_144,timed_endpoints,41472
+driftwood_demod_144,wire_length_um,2.86132e+06
+driftwood_demod_144_eco,bench_frame_interval_cycles,29756
+driftwood_demod_144_eco,bench_frame_latency_cycles,30902
+driftwood_demod_144_eco,cell_area_um2,805427
+driftwood_demod_144_eco,core_area_um2,4.43236e+06
+driftwood_demod_144_eco,die_area_um2,4.52733e+06
+driftwood_demod_144_eco,excepted_endpoints,4602
+driftwood_demod_144_eco,exceptions,17
+driftwood_demod_144_eco,hold_slack_ns,0.072286
+driftwood_demod_144_eco,max_delays_ns,46.944
+driftwood_demod_144_eco,period_ns,6.944
+driftwood_demod_144_eco,power_mw,43.6288
+driftwood_demod_144_eco,setup_slack_ns,0.002492
+driftwood_demod_144_eco,synth_cells,31219
+driftwood_demod_144_eco,timed_endpoints,41509
+driftwood_demod_144_eco,wire_length_um,2.94469e+06
 driftwood_demod_eco,bench_frame_interval_cycles,29756
 driftwood_demod_eco,bench_frame_latency_cycles,30902
-driftwood_demod_eco,cell_area_um2,782449
+driftwood_demod_eco,cell_area_um2,805427
 driftwood_demod_eco,core_area_um2,4.43236e+06
 driftwood_demod_eco,die_area_um2,4.52733e+06
-driftwood_demod_eco,excepted_endpoints,4600
+driftwood_demod_eco,excepted_endpoints,4602
 driftwood_demod_eco,exceptions,17
-driftwood_demod_eco,hold_slack_ns,0.07968
+driftwood_demod_eco,hold_slack_ns,0.072286
 driftwood_demod_eco,max_delays_ns,48.695
 driftwood_demod_eco,period_ns,8.695
-driftwood_demod_eco,power_mw,34.8198
-driftwood_demod_eco,setup_slack_ns,0.271317
-driftwood_demod_eco,synth_cells,31112
-driftwood_demod_eco,timed_endpoints,41508
-driftwood_demod_eco,wire_length_um,2.88717e+06
+driftwood_demod_eco,power_mw,34.9233
+driftwood_demod_eco,setup_slack_ns,1.75349
+driftwood_demod_eco,synth_cells,31219
+driftwood_demod_eco,timed_endpoints,41509
+driftwood_demod_eco,wire_length_um,2.94469e+06

@@ -22,7 +22,8 @@ hold, fast corner                    +0.062 ns       +0.062 ns
 clock skew / port skew, slow         0.200 / 0.101   0.200 / 0.101
 power, workload, typical             43.98 mW        35.21 mW
 static IR drop                       0.129%          0.103%
-placed cells / cell area             42,400 / 792,713 um2
+placed cells                         42,400          42,400
+cell area                            792,713 um2     792,713 um2
 ===================================  ==============  ==============
 
 The base closes 144 MHz without a change to the RTL: the worst setup path is

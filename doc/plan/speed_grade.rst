@@ -43,6 +43,15 @@ frame latency and interval, cycles       30,902 and 29,756  30,902 and 29,756
 The worst setup path at both grades runs from east_ready into
 u_output.east_data[9] (section Ports).
 
+The release base differs from that of run signoff_10 by its spare pool
+(section Spare cells), which moved the placement and the tree. In the release
+run signoff_11 the base has +0.493 ns of setup at 144 MHz and +2.244 ns at
+115 MHz, +0.072 ns of hold, and draws 43.48 and 34.80 mW. Its worst setup path
+runs from a chip bank's request register into the macro's enable, because its
+SRAM branch leads the registers by 1.701 ns at the slow corner (1.394 ns in
+run signoff_10). The run record signoff_11 gives the figures against release
+1.2 at both grades.
+
 Paths at placement
 ~~~~~~~~~~~~~~~~~~
 
@@ -477,10 +486,14 @@ eco_05d    timing order, ranked once                        -0.036 ns           
 eco_05e    ranked again after each 16, buffers near the     +0.221 ns           -0.171 ns
            driver
 eco_05h    buffers on the way to the loads                  +0.337 ns           -0.014 ns
-eco_05     four buffers in each dense group                 +0.322 ns           see below
+eco_05     four buffers in each dense group                 +0.322 ns           +0.0025 ns
 =========  ===============================================  ==================  ==================
 
-Two changes that did not help were left out: a larger buffer distance with a
+The release run signoff_11 signs the revision off at 144 MHz with +0.0025 ns
+of setup and at 115 MHz with +1.754 ns, with no cell added, removed or moved.
+The mend ran out of free buffers on the way before it reached its 0.6 ns, so
+the margin at 144 MHz is thin, and a later change to the same paths needs
+spares nearer to them. Two changes that did not help were left out: a larger buffer distance with a
 stronger preference for drive 2 (run eco_05g, +0.104 ns against eco_05e's
 +0.221 ns), and a cell's target set midway between its input drivers and its
 loads (run eco_05g2, -0.219 ns).
@@ -517,11 +530,15 @@ Not established
 ~~~~~~~~~~~~~~~
 
 - The flops' tau and T0, so the MTBF above rests on an assumption.
-- The SRAM macros' Liberty states a minimum pulse width on A_CLK (0.4 ns) but
-  no minimum cycle time, so the macros' own cycle limit at 144 MHz rests on
-  the timed paths alone.
 - The SRAM branch's lead with sign-off's parasitics. The figure above is the
   layout's own extraction.
-- The hand-off views of this layout were not built in run signoff_10, so the
-  timing models' minimum clk period at 144 MHz is not known. Release 1.1's
-  slow model stated 6.961 ns (run signoff_06).
+- The SRAM macros' own cycle limit. The kit's datasheet of the 512x64 macro
+  gives a one-cycle access with 6.48 ns from clock to data out at the slow
+  corner (1.08 V, 125 C), and its Liberty a minimum pulse width on A_CLK
+  (0.4 ns), but neither gives a minimum cycle time, so the 144 MHz grade rests on that access time and the timed read
+  paths.
+- Glitch power, which a run without cell delays leaves out.
+
+The hand-off views of the release layout state a minimum clk period of
+6.220 ns (base) and 6.622 ns (revision) at the slow corner (run signoff_11),
+and ``make views`` fails where a model states more than 6.944 ns.
