@@ -5,9 +5,9 @@ driftwood_demod reaches the chip as one hard block in IHP SG13G2. It sits
 between the finger front end on its west side and the frame processor on its
 east side, and the register port leaves it on the north edge. This guide tells
 you how to place it, feed it, clock it and time it. Every figure names the run
-that produced it. Unless a figure says otherwise it comes from run signoff_06,
-which built both revisions of release 1.1 from a clean checkout of commit
-3a0fcd3 and gave ``SIGNOFF PASS``. Releases 1.1 and 1.2 have the same outline,
+that produced it. Unless a figure says otherwise it comes from run signoff_11,
+which built both revisions of release 1.3 from a clean checkout of commit
+d48cb69 and gave ``SIGNOFF PASS`` on each at both grades. Releases 1.1 and 1.2 have the same outline,
 pins, supply straps and port budgets as release 1.0 (run signoff_05). Release
 1.2 (run signoff_08) adds spare cells inside the block and builds the
 finger-lock revision as a metal-only change, which changes none of these.
@@ -57,9 +57,18 @@ The supply is 1.2 V, and the timing corners use 1.08 V and 1.32 V.
 The specification allows a static IR drop of 3% on each rail, and that limit is
 shared between the block and the chip, because the drops add. Sign-off
 measures the block's own drop on each rail at the workload's power (typical
-corner) with every strap fed as an ideal supply. The figure of each grade is
-given in the run record of the release run. The drop grows with the power, so
-it is larger at 144 MHz.
+corner) with every strap fed as an ideal supply. The drop grows with the
+power, so it is larger at 144 MHz.
+
+=========  ======================  ======================
+grade      VDD                     VSS
+=========  ======================  ======================
+144 MHz    1.44 mV (0.120%)        0.97 mV (0.081%)
+115 MHz    1.15 mV (0.096%)        0.77 mV (0.064%)
+=========  ======================  ======================
+
+These are the base revision's in run signoff_11. The finger-lock revision's are
+the same to 0.001 mV.
 
 Your grid must therefore hold its own drop to the block's TopMetal2 straps
 within 3% of the supply less the block's drop at your grade, on each rail. If
@@ -121,18 +130,18 @@ sg13g2_buf_4, and the outputs with a load of 10 fF, or 20 fF on the east
 stream.
 
 The arrivals below were measured with ``make record`` on the output of run
-signoff_08 (release 1.2), one corner at a time with sign-off's parasitics and
-5% OCV, in both modes, which give the same figures. They are the mean of
-early and late, and the skew is the spread over the sinks. The plan's section
-Clock tree gives them by branch, the gated groups among them, and the run
-record signoff_08 sets them against release 1.1.
+signoff_11 (release 1.3), one corner at a time with sign-off's parasitics and
+5% OCV, in both modes, which give the same figures at both grades. They are
+the mean of early and late, and the skew is the spread over the sinks. The run
+record signoff_11 gives them by branch, the gated groups among them, and sets
+them against release 1.2.
 
 ==============================  =====  ======================  ======================
 sinks                           count  slow, mean and skew     fast, mean and skew
 ==============================  =====  ======================  ======================
-clk registers                   7,101  2.428 ns, 0.220 ns      1.072 ns, 0.101 ns
-clk SRAM clock pins                14  0.984 ns, 0.045 ns      0.458 ns, 0.066 ns
-reg_clk registers                 123  0.336 ns, 0.012 ns      0.154 ns, 0.011 ns
+clk registers                   7,101  2.573 ns, 0.307 ns      1.129 ns, 0.188 ns
+clk SRAM clock pins                14  0.872 ns, 0.078 ns      0.435 ns, 0.090 ns
+reg_clk registers                 123  0.441 ns, 0.038 ns      0.187 ns, 0.021 ns
 ==============================  =====  ======================  ======================
 
 rst_n resets the core and reg_rst_n the register port. Both are asynchronous
@@ -198,11 +207,13 @@ nominal extraction and serves every corner. For flat timing at the
 chip's sign-off, extract the block's wires afresh at each RC corner, as the
 block's own sign-off did.
 
-With the base revision's views of run signoff_06, the checks of ``make views``
-read the models' clk to east_valid time at 20 fF as 2.935 ns (slow), 1.872 ns
-(typical) and 1.270 ns (fast), and the minimum clk period as 6.961 ns, 4.477
-ns and 3.041 ns. The block's worst setup slack in that run is +1.523 ns
-at the slow corner, and its worst hold slack +0.089 ns at the fast corner.
+With the base revision's views of run signoff_11, the checks of ``make views``
+read the models' minimum clk period as 6.220 ns (slow), 3.997 ns (typical)
+and 2.685 ns (fast), and the revision's as 6.622, 4.227 and 2.849 ns, all
+below the 144 MHz grade's 6.944 ns. The block's worst setup slack in that
+run is +0.493 ns at 144 MHz and +2.244 ns at 115 MHz at the slow corner
+(the revision's +0.0025 and +1.754 ns), and its worst hold slack +0.072 ns
+at the fast corner.
 The clock gates are inside the block: its models time every gated register
 and gate from the clk pin, and need nothing from you but the reset rule above
 and scan_en at 0 in operation.
@@ -234,11 +245,12 @@ and the clock tree, and their views carry the same cell name.
 ====================  ======================  ==============================================
 revision              views                   state
 ====================  ======================  ==============================================
-driftwood_demod       ``build/views/base``    release 1.2, signed off in run signoff_09,
-                                              ignores the lock bits
-driftwood_demod_eco   ``build/views/eco``     release 1.2, signed off in run signoff_09, the
-                                              finger-lock revision as a metal-only change of
-                                              the base, uses the lock bits
+driftwood_demod       ``build/views/base``    release 1.3, signed off at both grades in run
+                                              signoff_11, ignores the lock bits
+driftwood_demod_eco   ``build/views/eco``     release 1.3, signed off at both grades in run
+                                              signoff_11, the finger-lock revision as a
+                                              metal-only change of the base, uses the lock
+                                              bits
 ====================  ======================  ==============================================
 
 Take the base revision until the front end's owner approves the lock flag.
@@ -264,6 +276,6 @@ implants and every other
 layer below Metal1
 ==============================  ===================================================
 
-Metal5 and Via4 change on a few signal nets that the change taps or trims, and
-on wires that the router moved to make way. The supply wiring on every layer is
-that of the base (run record eco_04).
+Metal5 and Via4 change on 123 signal nets, most of them nets that lost a pin
+and were routed anew below Metal5. The supply wiring on every layer is that of
+the base (run record eco_05).
