@@ -683,7 +683,7 @@ The sign-off command draws its mutants from the RTL and runs all the bench
 runs on each. The bars are 26 of 30 over all modules and 14 of 20 in control
 logic, and 90% of lines and branches. In release 1.3 each revision was
 checked at both grades with the default draw, in its whole sign-off run
-(signoff_11), and at 144 MHz with ``--seed 2``, in a run of ``--only
+(signoff_11), and at both grades with ``--seed 2``, in runs of ``--only
 design,bench,coverage,mutants`` on the RTL of commit 4263427. The bench's
 clock follows each configuration's period. Each revision of release 1.1 was
 checked with the default draw, in its whole sign-off run (signoff_06), and
@@ -698,9 +698,11 @@ revision     draw          run                  all modules  control logic   lin
 base 1.3     default       signoff_11, 144 MHz  29 of 30     20 of 20        99.7%   99.4%
 base 1.3     default       signoff_11, 115 MHz  29 of 30     20 of 20        99.7%   99.4%
 base 1.3     ``--seed 2``  bench-only, 144 MHz  28 of 30     20 of 20        99.7%   99.4%
+base 1.3     ``--seed 2``  bench-only, 115 MHz  28 of 30     20 of 20        99.7%   99.4%
 ECO 1.3      default       signoff_11, 144 MHz  29 of 30     20 of 20        99.7%   99.5%
 ECO 1.3      default       signoff_11, 115 MHz  29 of 30     20 of 20        99.7%   99.5%
 ECO 1.3      ``--seed 2``  bench-only, 144 MHz  28 of 30     20 of 20        99.7%   99.5%
+ECO 1.3      ``--seed 2``  bench-only, 115 MHz  28 of 30     20 of 20        99.7%   99.5%
 base 1.1     default       signoff_06           29 of 30     20 of 20        99.7%   99.4%
 base 1.1     ``--seed 2``  bench-only, 3a0fcd3  28 of 30     20 of 20        99.7%   99.4%
 ECO 1.1      default       signoff_06           29 of 30     20 of 20        99.7%   99.5%
