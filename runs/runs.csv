@@ -64,3 +64,4 @@ eco_05i,2026-12-22,0ebec89-dirty,eco trial,,,,,,,,spares_03 pool: route stopped 
 eco_05,2026-12-22,1cd0351,eco,44028,805427,0.0025,0,0.072,0,0,every net that lost a pin routed anew (495): 256 dead cells and 213 spares; 12 fanout and 19 mend buffers; 0 added removed moved; sign-off +0.0025 ns at 144 MHz
 signoff_11,2026-12-22,d48cb69,signoff,44028,805427,0.493,0,0.072,0,0,release 1.3 build with --record from a clean checkout; all four configurations SIGNOFF PASS; revision +0.0025 ns at 144 MHz; power 43.48/43.63 and 34.80/34.92 mW
 signoff_12,2026-12-22,cada929,signoff,44028,805427,0.493,0,0.072,0,0,release 1.3: fresh clone of tag v1.3; make signoff; all four configurations SIGNOFF PASS with the record check; DEFs equal to signoff_11
+signoff_13,2026-12-22,3ca0e9c,signoff,44028,805427,0.493,0,0.072,0,0,release 1.3 rebuilt on a replaced machine from a fresh clone; all four configurations SIGNOFF PASS with the record check; figures equal to signoff_11
