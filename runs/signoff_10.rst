@@ -29,9 +29,11 @@ cell area                            792,713 um2     792,713 um2
 The base closes 144 MHz without a change to the RTL: the worst setup path is
 east_ready into u_output.east_data, and the worst hold path is a scan input,
 u_transform line[128] into u_decoder.held_parity_1[133], at +0.062 ns. Release
-1.2's worst hold path, west_data[50] into u_input.beat_data[50] at +0.080 ns,
-has no counterpart here: the worst west input is west_data[46] at +0.131 ns,
-with the port registers within 0.101 ns of the mean clock arrival.
+1.2's worst hold path, at +0.080 ns, was west_data[50] into
+u_input.beat_data[50]. On this run's tree the worst west input is
+west_data[46] at +0.131 ns, with the port registers within 0.101 ns of the
+mean clock arrival. No rule of the flow keeps the port registers' clock
+early, so this margin comes from the tree that this run built.
 
 The finger-lock revision on this base did not map (run eco_05a), which led to
 the pool of run spares_03. The plan's section Speed grade takes its analysis

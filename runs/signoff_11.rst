@@ -84,12 +84,14 @@ eco_05).
 
 The worst hold path of every configuration is a scan input,
 g_finger[1].g_bank[1].u_chip_bank.u_sram.read_issued into
-request_write_data[25] through SCD, at +0.072 ns. Release 1.2's worst,
-west_data[50] into u_input.beat_data[50] at +0.080 ns, has no counterpart:
-the worst west input is west_first at +0.124 ns. The west corridor's
+request_write_data[25] through SCD, at +0.072 ns. Release 1.2's worst was
+west_data[50] into u_input.beat_data[50] at +0.080 ns. On this run's rebuilt
+tree the worst west hold is +0.124 ns, on west_first. The west corridor's
 free-running registers take the clock between 1.086 and 1.116 ns at the fast
 corner, all before the mean of 1.129 ns over every register
-(clocks_func.txt).
+(clocks_func.txt). The flow has no rule that keeps the port registers' clock
+early, so this margin is the tree's result, and a later tree can lose it. A
+rule and its check are planned for release 1.4.
 
 Clock skew rose from 0.219 to 0.308 ns and port skew from 0.137 to 0.189 ns
 at the slow corner. Sign-off holds the port registers within 0.5 ns of the

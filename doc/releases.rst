@@ -1,0 +1,294 @@
+Release history
+===============
+
+Every release of driftwood_demod is one commit, built by a release run from a
+fresh clone with ``make signoff``. The release run
+gives ``SIGNOFF PASS`` on every configuration of the release and reproduces
+the figures of the run that recorded them for the sign-off command's record
+check.
+
+=======  =======  ===========  ===========  ============================================
+release  commit   release run  figures run  configurations signed off
+=======  =======  ===========  ===========  ============================================
+1.3      cada929  signoff_12   signoff_11   base and finger-lock, at 144 MHz and 115 MHz
+1.2      6090ae7  signoff_09   signoff_08   base and finger-lock, at 115 MHz
+1.1      e740d04  signoff_07   signoff_06   base and finger-lock, at 115 MHz
+1.0      9b17ec2  signoff_05   signoff_05   base and finger-lock, at 115 MHz
+=======  =======  ===========  ===========  ============================================
+
+Building a release
+------------------
+
+Clone the repository, check out the release's commit (``git checkout
+6090ae7`` for release 1.2, for example, or its tag v1.0 to v1.3 where your
+copy holds the tags), and run ``make signoff`` with an empty build folder.
+Release 1.3 builds one layout at 144 MHz and signs off both revisions at both
+grades. Releases 1.0 to 1.2 sign off the base and the revision at 115 MHz
+only. Releases 1.0 and 1.1 build the revision with the all-layer ECO stage of
+their commit, which adds and removes cells, and from release 1.2 the stage is
+metal-only.
+
+Release 1.3
+-----------
+
+Release 1.3 adds a 144 MHz speed grade. One layout, built with the core clock
+at 144 MHz, serves two speed grades on the same masks: 144 MHz for a
+60-channel card and 115 MHz for a 48-channel card. Each revision is signed
+off at each grade, in four sign-off configurations: driftwood_demod_144 and
+driftwood_demod_144_eco at 144 MHz, driftwood_demod and driftwood_demod_eco at
+115 MHz.
+
+The figures come from run signoff_11, which built the layout and the revision
+from a clean checkout of commit d48cb69 with ``make signoff``, gave ``SIGNOFF
+PASS`` on all four configurations and recorded their figures for the sign-off
+command's record check. The release run signoff_12, a fresh clone of tag v1.3
+(commit cada929), reproduced them with the record check on all four
+configurations, with the same final DEFs. Run signoff_13 built commit 3ca0e9c
+again on a replaced machine, with all four configurations signed off and the
+same figures. The 144 MHz grade's power limit of 46.3 mW is the 115 MHz
+grade's energy per cycle. The SRAMs' figures rest on the kit's macro views.
+The placed cell count is above the specification's estimate of about 31,000
+cells, and the plan's section Size explains it (flop scan twins, tie cells,
+the clock tree, repair buffers and the pool of 3,668 spare and tie cells). No
+logic was added or removed to reach a size.
+
+====================================  ===============  ===============  ===============  ===============
+figure, run signoff_11                base, 144 MHz    base, 115 MHz    finger-lock,     finger-lock,
+                                                                        144 MHz          115 MHz
+====================================  ===============  ===============  ===============  ===============
+setup slack, slow corner, OCV         +0.493 ns        +2.244 ns        +0.0025 ns       +1.754 ns
+hold slack, fast corner               +0.072 ns        +0.072 ns        +0.072 ns        +0.072 ns
+power, workload, typical corner       43.48 mW         34.80 mW         43.63 mW         34.92 mW
+static IR drop, VDD and VSS           0.120%, 0.081%   0.096%, 0.064%   0.120%, 0.081%   0.096%, 0.064%
+synthesized logic cells               30,161           30,161           29,997           29,997
+placed cells                          44,028           44,028           44,028           44,028
+====================================  ===============  ===============  ===============  ===============
+
+The base reaches 144 MHz without an RTL change. At placement only the chip
+banks' SRAM reads fail with ideal clocks, and the clock tree's SRAM branch
+mends them (run place_04, plan section Speed grade). At 115 MHz the 144 MHz
+layout draws 0.10 mW more than release 1.2's (run signoff_11).
+
+The RTL and the locked testbench are those of release 1.1. Release 1.3
+changes the constraints (a functional file for each grade), the synthesis and
+layout grade (144 MHz), the spare pool, the ECO stage's mapping and mend, the
+hand-off views (each grade's constraints, and a check that every timing model
+allows 144 MHz), and the plan with its new section Speed grade, which one more
+reviewer worked through (design review DR-37 to DR-50).
+
+The ECO stage (``make eco``) starts from the base's routed database, takes
+the changed logic of the resynthesized, patched RTL, and maps every cell of it
+onto a dead cell of the logic that it replaces or onto a spare of the same
+function, the new registers onto spare flops on free leaves of their own
+gates. Patch cells on the worst paths are mapped first, by timing, and a setup
+mend puts spare buffers on long nets driven by weak cells. The stage ties the
+inputs that lose their drivers, splits nets over the fanout limit with spare
+buffers, and routes only the changed nets. No cell is added, removed or moved,
+so the base's masks below Metal1 serve the revision.
+
+==============================  ===============  ===============================================
+figure                          limit            runs eco_05 and signoff_11
+==============================  ===============  ===============================================
+cells added, removed, moved     0                0, 0, 0
+dead cells reused                                256 of the replaced logic's 376
+spare gates used                                 213, median 40 um and at most 138 um from their
+                                                 logic; 12 spare buffers for fanout and 19 for
+                                                 the setup mend
+new flops                       about 3          6 spare flops, each on a free slot of a leaf of
+                                                 its own gate and after a flop of that gate in
+                                                 its chain
+nets rerouted                                    1,437
+masks changed                   metal and vias   Metal1 to Metal5, Via1 to Via4 (Metal5 and Via4
+                                                 on 123 nets)
+==============================  ===============  ===============================================
+
+Closed in release 1.3: the specification with its review, the reference model
+of both revisions, the RTL and its ECO patches, the testbench (twelve runs,
+bit-exact, with the revision's lock-bit cases), the clock-gate monitor on
+every bench run of both revisions, the revision's front pass unit bench, the
+constraints for both grades and both modes, the flow from synthesis to GDS
+with the spare pool, the metal-only ECO stage with its checks (no cell added,
+removed or moved, no input without a driver, supply wiring equal to the
+base's), the hand-off views of both revisions, the integration guide with each
+grade's clock and the revision's mask list, and the scan shift, four-state and
+equivalence checks of both revisions. CI runs the model's tests, a check that
+every generated test file is what its generator writes now, the base's
+function checks with coverage and mutants, the function checks of both
+grades' configurations, the clock-gate monitor, the flow through placement
+with its checks, equivalence and the early sign-off, and the revision's
+function checks, front pass unit bench and clock-gate monitor on its patched
+copy.
+
+Release 1.2
+-----------
+
+Release 1.2 gives the base a pool of spare cells and makes the finger-lock
+revision a metal-only change of the routed base, which keeps every cell of
+the base where it stands. The figures come from run signoff_08, which built
+both levels from a clean checkout of commit 198657b with ``make signoff``,
+gave ``SIGNOFF PASS`` on each and recorded its figures for the record check.
+The release run signoff_09, a clean checkout of tag v1.2 (commit 6090ae7),
+reproduced them, with layouts equal to those of run signoff_08 byte for byte.
+The commits between them add documents and run records, and one line of the
+ECO's make rule that copies its logs later.
+
+==========================================  ==============  ==============  ==============
+figure, run signoff_08                      limit           base            finger-lock
+==========================================  ==============  ==============  ==============
+setup slack, slow corner, OCV               8.695 ns        +1.680 ns       +0.271 ns
+hold slack, fast corner                     0 ns            +0.080 ns       +0.080 ns
+power, workload, typical corner             37.0 mW         34.70 mW        34.82 mW
+static IR drop on each rail                 3%              0.09%           0.09%
+synthesized logic cells                     46,500          29,894          29,764
+placed cells                                about 31,000    42,016          42,016
+==========================================  ==============  ==============  ==============
+
+The pool holds 1,730 spare cells and 749 tie cells in dense groups over the
+estimator, grid groups over the core and one spare scan flop per 64 registers
+of each clock net (plan section Spare cells). The spares draw 0.3 uW, and the
+block's power rose by 0.30 mW, almost all in a slightly longer clock tree (run
+signoff_08). The RTL and the locked testbench are those of release 1.1.
+Release 1.2 changes the layout flow (the spare pool, placed after global
+placement and before the clock tree), the ECO stage, and the plan with its
+sections Spare cells and Finger-lock revision, which one more reviewer worked
+through (design review DR-24 to DR-36).
+
+==============================  ===============  ===============================================
+figure                          limit            runs eco_04 and signoff_08
+==============================  ===============  ===============================================
+cells added, removed, moved     0                0, 0, 0 of 177,547 instances with fill
+dead cells reused                                250 of the replaced logic's 370
+spare gates used                                 213, at most 185 um from their logic, and 5
+                                                 spare buffers for fanout
+new flops                       about 3          6 spare flops, each on a free slot of a leaf of
+                                                 its own gate and after a flop of that gate in
+                                                 its chain
+nets rerouted                                    1,350
+masks changed                   metal and vias   Metal1 to Metal5, Via1 to Via4 (Metal5 and Via4
+                                                 on 80 nets)
+==============================  ===============  ===============================================
+
+Open at release 1.2:
+
+- The revision changed Metal5 and Via4 on 80 nets. Keeping signal wires off
+  Metal5 over the change's region in the base overflowed the global route
+  twice (runs route_04 and route_05).
+- The revision's setup slack was +0.271 ns (release 1.1: +1.523 ns), because
+  spares and dead cells stood up to 185 um from their logic, and the flow had
+  no timing mend for a metal-only change.
+- The worst hold slack fell from +0.089 to +0.080 ns, on the input port
+  west_data[50] into u_input.beat_data[50], whose register's clock arrived
+  68 ps after the port budgets' reference. A higher hold margin in the flow
+  gained 5 ps for 0.16 ns of setup (run hold_01) and was not kept, so the
+  cause was found but not mended.
+- Barring a patch cell's kind in the revision's synthesis mapped every cell in
+  run eco_04e but cost 0.54 ns of setup.
+- The kit's extra DRC rules passed in separate runs on both revisions' GDS
+  (run signoff_09).
+
+Release 1.1
+-----------
+
+Release 1.1 cut the workload's power from 46.3 to 34.4 mW with 35 group clock
+gates in front of registers that load in few cycles: the chip banks' write
+data and the macros' read data, the input unit's write registers, the
+sequencer's status registers, the output's spare word, and the estimator's and
+fingers' symbol and word registers (plan section Clock gating, runs power_01
+and signoff_06). Every output word, the latency and the interval are those of
+release 1.0. The figures come from run signoff_06, which built both levels
+from a clean checkout of commit 3a0fcd3 and recorded its figures. The release
+run signoff_07 (commit e740d04) reproduced them, with layouts equal to
+signoff_06's byte for byte.
+
+Since release 1.0 the RTL changed in two ways only: the clock gates with the
+memory wrappers' read flags (design review DR-16 to DR-23), and the
+transform's lane registers, now packed vectors so that the sign-off command's
+RTL check pairs them without an exception. The register port's change of run
+bench_01 is kept.
+
+==========================================  ==============  ==============  ==============
+figure, run signoff_06                      limit           base            finger-lock
+==========================================  ==============  ==============  ==============
+setup slack, slow corner, OCV               8.695 ns        +1.523 ns       +1.523 ns
+hold slack, fast corner                     0 ns            +0.089 ns       +0.091 ns
+power, workload, typical corner             37.0 mW         34.40 mW        34.53 mW
+static IR drop on each rail                 3%              0.09%           0.09%
+synthesized logic cells                     46,500          29,894          29,764
+placed cells                                about 31,000    39,522          39,676
+==========================================  ==============  ==============  ==============
+
+The ECO stage copied the changed logic of the resynthesized, patched RTL into
+the base's routed database, the changed enable of a clock gate included, and
+routed the changed nets incrementally. Macros, pins, the power grid and the
+clock tree stayed as they were.
+
+==============================  ===============  ===============================================
+figure                          limit            runs eco_03 and signoff_06
+==============================  ===============  ===============================================
+cells added                     300              275 (226 of the patch, 49 repair buffers)
+cells removed                                    121
+dead cells rewired in place                      249 of the replaced logic, reused as new gates
+base instances moved            800 (2%)         0 of 39,535
+new flops                       about 3          6, each on a free slot of a leaf of its own
+                                                 gate, and in the nearest chain
+clock leaves                    8 sinks          at most 8, no clock cell added
+nets rerouted                                    1,326
+==============================  ===============  ===============================================
+
+Open at release 1.1:
+
+- The kit's extra DRC rules were not run on release 1.1's GDS. They passed on
+  release 1.0's (run signoff_04).
+- The ECO added six flops, not the three it was estimated at, because three
+  bits of the estimates memory's read data that the base's synthesis had
+  removed came back. It kept within 300 added cells only by rewiring 249 cells
+  of the replaced logic as new gates.
+- The worst hold slack was small (+0.089 ns at the fast corner), and a trial
+  layout of the release's RTL before its last change came to +0.017 ns on a
+  scan input into a gated flop.
+
+Release 1.0
+-----------
+
+Release 1.0 is the base and the first finger-lock ECO. The release run
+signoff_05 built both levels from a fresh clone of commit 9b17ec2 and gave
+``SIGNOFF PASS`` on each. Its figures equal those of runs signoff_03 and
+eco_02 at commit 4a70ddb, whose figures the sign-off command recorded. The RTL
+was frozen at commit ff2f471 with one change since, to the register port, for
+a failing bench run (run bench_01).
+
+==========================================  ==============  ==============  ==============
+figure, run signoff_05                      limit           base            finger-lock
+==========================================  ==============  ==============  ==============
+setup slack, slow corner, OCV               8.695 ns        +1.470 ns       +1.481 ns
+hold slack, fast corner                     0 ns            +0.078 ns       +0.079 ns
+power, workload, typical corner                             46.3 mW         46.4 mW
+static IR drop on each rail                 3%              0.14%           0.14%
+synthesized logic cells                     46,500          29,968          29,727
+placed cells                                about 31,000    40,020          40,162
+==========================================  ==============  ==============  ==============
+
+==============================  ===============  ===============================================
+figure                          limit            runs eco_02 and signoff_05
+==============================  ===============  ===============================================
+cells added                     300              275 (230 of the patch, 45 repair buffers)
+cells removed                                    133
+dead cells rewired in place                      228 of the replaced logic, reused as new gates
+base instances moved            800 (2%)         0 of 40,033
+new flops                       3 in the plan    6, each on an existing clock leaf and chain
+clock leaves                    8 sinks          at most 8, no clock buffer added
+nets rerouted                                    1,279
+==============================  ===============  ===============================================
+
+Open at release 1.0:
+
+- Four mutants survived, none of them observable at a port: the register
+  port's idle state in place of its core state, the test enable of the
+  decoder's and the re-encoder's clock gates (power only), and a row bit of a
+  finger's combiner reader that is already zero where the mutant acts.
+- The generator of the transform's unit vectors no longer reproduced the
+  committed vectors, which came from an earlier model. The transform unit
+  bench still passed on the committed ones.
+- The kit's extra DRC rules passed in separate runs on both revisions' GDS,
+  whose DEFs the release run reproduced byte for byte (runs signoff_04 and
+  signoff_05).
