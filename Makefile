@@ -7,29 +7,60 @@ include tools/layout.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-# Layout flow
+# Product: the main block, or the compact derivative in its smaller slot, with
+# its own floorplan scripts, layout folder and stage inputs
+PRODUCT ?= main
+ifeq ($(PRODUCT),compact)
+FLOW_CONFIG = flow/compact/config.mk
+LAYOUT_DIR ?= build/compact/layout
+COMPACT_ARRANGEMENT ?= spine
+REPORT_SCRIPTS = flow/compact
+PRODUCT_FLOORPLAN_INPUTS = flow/compact/config.mk flow/compact/bands.tcl flow/compact/macros.tcl \
+  flow/compact/regions.tcl
+PRODUCT_PLACE_INPUTS = flow/compact/bands.tcl flow/compact/pins.tcl flow/compact/global_place_post.tcl \
+  flow/compact/spares.tcl
+PRODUCT_CTS_INPUTS = flow/compact/bands.tcl flow/compact/clock_pre.tcl flow/compact/clock_post.tcl \
+  flow/compact/report_cts.tcl flow/compact/report_clock.tcl
+PRODUCT_GRT_INPUTS = flow/compact/route_pre.tcl flow/compact/report_route.tcl flow/compact/report_clock.tcl
+PRODUCT_FINAL_INPUTS = flow/compact/report_route.tcl flow/compact/report_clock.tcl
+STAGE_VARS = arrangement=$(COMPACT_ARRANGEMENT)
+export COMPACT_ARRANGEMENT
+RECORD_SIGNOFF ?= build/signoff/driftwood_demod_compact
+RECORD_DIR = build/record_compact
+RECORD_VARS = RECORD_BANDS=$(abspath flow/compact/report_record_bands.tcl)
+RECORD_BANDS = "row M" "channel B" "channel A1" "channel A2" "north-west corner" spine "macro rows"
+else ifeq ($(PRODUCT),main)
+FLOW_CONFIG = flow/config.mk
 LAYOUT_DIR ?= build/layout
+REPORT_SCRIPTS = flow
+RECORD_DIR = build/record
+else
+$(error PRODUCT is main or compact, not $(PRODUCT))
+endif
+
+# Layout flow
 LAYOUT_THREADS = 8
 FLOW_SDC ?= $(basename $(SYNTH_NETLIST)).sdc
 ORFS_DIR = $(abspath $(LAYOUT_DIR))/orfs
 ORFS_RESULTS = $(ORFS_DIR)/results/ihp-sg13g2/driftwood_demod/base
 ORFS_REPORTS = $(ORFS_DIR)/reports/ihp-sg13g2/driftwood_demod/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_DIR) NUM_CORES=$(LAYOUT_THREADS) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_DIR) NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC))
 
 .PHONY: floorplan place picture check-floorplan cts route gds layout FORCE
 
 # Stage inputs are hashed, so that a stage is redone when their content changes
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) tools/layout.mk flow/config.mk flow/floorplan.mk \
-  flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/bands.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl
+  flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/bands.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl \
+  $(PRODUCT_FLOORPLAN_INPUTS)
 PLACE_INPUTS = $(LAYOUT_DIR)/floorplan/driftwood_demod.odb flow/place.mk flow/bands.tcl \
   flow/pins.tcl flow/global_place_post.tcl flow/regions_release.tcl flow/scan_stitch.tcl \
-  flow/spares.tcl flow/report_place.tcl
+  flow/spares.tcl flow/report_place.tcl $(PRODUCT_PLACE_INPUTS)
 
 $(LAYOUT_DIR)/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS) > $@.new
+	@{ sha256sum $(INPUTS); $(if $(STAGE_VARS),echo "$(STAGE_VARS)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 $(FLOW_SDC): $(SYNTH_NETLIST)
@@ -104,7 +135,7 @@ check-floorplan: $(LAYOUT_DIR)/place/driftwood_demod.odb
 # Clock tree with its trunks, SRAM branch and timing repair
 CTS_INPUTS = $(LAYOUT_DIR)/place/driftwood_demod.odb tools/layout.mk flow/cts.mk \
   flow/bands.tcl flow/clock_trunks.tcl flow/clock_post.tcl flow/clock_util.tcl flow/report_clock.tcl \
-  flow/report_cts.tcl
+  flow/report_cts.tcl $(PRODUCT_CTS_INPUTS)
 $(LAYOUT_DIR)/cts.sha256: INPUTS = $(CTS_INPUTS)
 $(LAYOUT_DIR)/cts.sha256: $(CTS_INPUTS)
 
@@ -116,14 +147,14 @@ $(LAYOUT_DIR)/cts/driftwood_demod.odb: $(LAYOUT_DIR)/cts.sha256
 	cp $(LAYOUT_DIR)/place/driftwood_demod.odb $(ORFS_RESULTS)/3_place.odb
 	cp $(LAYOUT_DIR)/place/driftwood_demod.sdc $(ORFS_RESULTS)/3_place.sdc
 	$(ORFS) $(LAYOUT_TOOL_VARS) do-cts
-	$(ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/report_cts.tcl) RUN_LOG_NAME_STEM=4_report \
+	$(ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath $(REPORT_SCRIPTS)/report_cts.tcl) RUN_LOG_NAME_STEM=4_report \
 	  | tee $(@D)/report.log
 	$(call export_stage,4_cts,cts)
 	@echo "cts: written to $(@D)"
 
 # Global route with repair and antenna diodes, stopped where timing is far from met
 GRT_INPUTS = $(LAYOUT_DIR)/cts/driftwood_demod.odb tools/hooks/overflow.tcl flow/route.mk flow/route_pre.tcl \
-  flow/fastroute.tcl flow/bands.tcl flow/report_route.tcl
+  flow/fastroute.tcl flow/bands.tcl flow/report_route.tcl $(PRODUCT_GRT_INPUTS)
 $(LAYOUT_DIR)/grt.sha256: INPUTS = $(GRT_INPUTS)
 $(LAYOUT_DIR)/grt.sha256: $(GRT_INPUTS)
 
@@ -136,7 +167,7 @@ $(LAYOUT_DIR)/grt/driftwood_demod.odb: $(LAYOUT_DIR)/grt.sha256
 	$(ORFS) $(LAYOUT_TOOL_VARS) do-5_1_grt
 	if [ -f $(ORFS_REPORTS)/congestion.rpt ]; then cp $(ORFS_REPORTS)/congestion.rpt $(@D)/congestion.rpt; \
 	else echo "no gcell over capacity" > $(@D)/congestion.rpt; fi
-	$(ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/report_route.tcl) RUN_LOG_NAME_STEM=5_1_report \
+	$(ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath $(REPORT_SCRIPTS)/report_route.tcl) RUN_LOG_NAME_STEM=5_1_report \
 	  REPORT_STAGE=grt REPORT_ODB=5_1_grt.odb REPORT_SDC=5_1_grt.sdc | tee $(@D)/report.log
 	$(call export_stage,5_1_grt,grt)
 	@echo "grt: written to $(@D)"
@@ -163,7 +194,7 @@ $(LAYOUT_DIR)/route/driftwood_demod.odb: $(LAYOUT_DIR)/route.sha256
 gds: $(LAYOUT_DIR)/final/driftwood_demod.gds
 
 FINAL_INPUTS = $(LAYOUT_DIR)/route/driftwood_demod.odb flow/finish.mk flow/report_route.tcl \
-  flow/report_clock.tcl flow/clock_util.tcl
+  flow/report_clock.tcl flow/clock_util.tcl $(PRODUCT_FINAL_INPUTS)
 $(LAYOUT_DIR)/final.sha256: INPUTS = $(FINAL_INPUTS)
 $(LAYOUT_DIR)/final.sha256: $(FINAL_INPUTS)
 
@@ -174,7 +205,7 @@ $(LAYOUT_DIR)/final/driftwood_demod.gds: $(LAYOUT_DIR)/final.sha256
 	cp $(LAYOUT_DIR)/route/driftwood_demod.sdc $(ORFS_RESULTS)/5_route.sdc
 	$(ORFS) $(LAYOUT_TOOL_VARS) do-finish
 	$(ORFS) do-gds
-	$(ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/report_route.tcl) RUN_LOG_NAME_STEM=6_2_report \
+	$(ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath $(REPORT_SCRIPTS)/report_route.tcl) RUN_LOG_NAME_STEM=6_2_report \
 	  REPORT_STAGE=final REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc \
 	  REPORT_SPEF=$(ORFS_RESULTS)/6_final.spef | tee $(@D)/report.log
 	for kind in odb def v sdc spef; do cp $(ORFS_RESULTS)/6_final.$$kind $(@D)/driftwood_demod.$$kind; done
@@ -345,22 +376,21 @@ views-revision: $(VIEW_FILES)
 # for each part in build/record. A part fails where its input or a section of
 # the sign-off output is missing or cannot be read. The sign-off output must be
 # of the same final DEF.
-.PHONY: record record-timing record-congestion record-utilization record-clocks record-ir
+.PHONY: record record-timing record-congestion record-utilization record-bands record-clocks record-ir
 .NOTPARALLEL: record
 
 RECORD_LAYOUT ?= $(LAYOUT_DIR)
 RECORD_SIGNOFF ?= build/signoff/driftwood_demod
 RECORD_NETLIST ?= $(SYNTH_NETLIST)
 RECORD_PLACE ?= $(RECORD_LAYOUT)/place/driftwood_demod.def
-RECORD_DIR = build/record
 RECORD_WORK = $(RECORD_DIR)/work
 RECORD_THREADS = 4
 RECORD_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 RECORD_FINAL = $(RECORD_LAYOUT)/final/driftwood_demod
-RECORD_RUN = $(ORFS) WORK_HOME=$(abspath $(RECORD_WORK)) NUM_CORES=$(RECORD_THREADS) $(LAYOUT_TOOL_VARS) run
+RECORD_RUN = $(ORFS) WORK_HOME=$(abspath $(RECORD_WORK)) NUM_CORES=$(RECORD_THREADS) $(LAYOUT_TOOL_VARS) $(RECORD_VARS) run
 RECORD = python3 scripts/record_figures.py
 
-record: record-timing record-congestion record-utilization record-clocks record-ir
+record: record-timing record-congestion record-utilization record-bands record-clocks record-ir
 	@echo "record: written to $(RECORD_DIR)"
 
 # Worst paths from the sign-off command's reports
@@ -374,7 +404,20 @@ record-congestion:
 	rm -f $(RECORD_WORK)/route.tsv
 	$(RECORD_RUN) RUN_SCRIPT=$(abspath flow/report_record_route.tcl) RUN_LOG_NAME_STEM=record_route \
 	  RECORD_ODB=$(abspath $(RECORD_FINAL).odb) RECORD_TABLE=$(abspath $(RECORD_WORK)/route.tsv)
-	$(RECORD) congestion --table $(RECORD_WORK)/route.tsv --odb $(RECORD_FINAL).odb --out $(RECORD_DIR)/congestion.txt
+	$(RECORD) congestion --table $(RECORD_WORK)/route.tsv --odb $(RECORD_FINAL).odb --out $(RECORD_DIR)/congestion.txt \
+	  $(if $(RECORD_BANDS),--bands $(RECORD_BANDS))
+
+# Cell area over free row area by band, at placement and at the end
+record-bands:
+	mkdir -p $(RECORD_WORK)
+	for stage in place final; do \
+	  rm -f $(RECORD_WORK)/bands_$$stage.tsv; \
+	  $(RECORD_RUN) RUN_SCRIPT=$(abspath flow/report_record_utilization.tcl) RUN_LOG_NAME_STEM=record_bands_$$stage \
+	    RECORD_ODB=$(abspath $(RECORD_LAYOUT))/$$stage/driftwood_demod.odb \
+	    RECORD_TABLE=$(abspath $(RECORD_WORK))/bands_$$stage.tsv || exit 1; \
+	done
+	$(RECORD) bands --tables $(RECORD_WORK)/bands_place.tsv $(RECORD_WORK)/bands_final.tsv \
+	  --out $(RECORD_DIR)/bands.txt
 
 # Utilization at placement and at the end
 record-utilization:
@@ -450,7 +493,7 @@ CLASS_STAGE ?= place
 CLASS_LAYOUT ?= $(LAYOUT_DIR)
 CLASS_LIMIT ?= 0.0
 CLASS_NETS ?=
-CLASS_DIR = build/classes/$(notdir $(CLASS_LAYOUT))_$(CLASS_STAGE)
+CLASS_DIR = build/classes/$(subst /,_,$(patsubst build/%,%,$(CLASS_LAYOUT)))_$(CLASS_STAGE)
 
 CLASS_RESULTS = $(CLASS_DIR)/work/results/ihp-sg13g2/driftwood_demod/base
 
@@ -467,3 +510,18 @@ classes:
 	python3 scripts/path_classes.py $(CLASS_DIR)/paths.tsv | tee $(CLASS_DIR)/summary.txt
 
 include flow/eco.mk
+
+# The kit's extra DRC rules on one configuration's GDS (DRC_CONFIG), which the
+# configurations leave out because they take over an hour on one core. The
+# configuration is copied with the extra rules on and run for drc alone, with
+# its own output folder.
+.PHONY: drc-extra
+DRC_CONFIG ?= driftwood_demod_144
+DRC_EXTRA_DIR = build/drc_extra
+
+drc-extra:
+	mkdir -p $(DRC_EXTRA_DIR)
+	grep -q '^extra_rules = false$$' signoff/$(DRC_CONFIG).toml
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DRC_CONFIG).toml > $(DRC_EXTRA_DIR)/$(DRC_CONFIG).toml
+	signoff run $(DRC_EXTRA_DIR)/$(DRC_CONFIG).toml --only drc --out build/signoff/drc_extra_$(DRC_CONFIG) \
+	  > $(DRC_EXTRA_DIR)/$(DRC_CONFIG).log 2>&1; status=$$?; tail -n 30 $(DRC_EXTRA_DIR)/$(DRC_CONFIG).log; exit $$status

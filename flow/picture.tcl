@@ -23,5 +23,5 @@ if { [info exists ::env(PICTURE_SPARES)] } {
   }
   lappend options -display_option [list Nets/Signal false] -display_option [list Nets/Clock false]
 }
-save_image -width 1200 {*}$options $::env(PICTURE)
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}] {*}$options $::env(PICTURE)
 puts "picture: $::env(PICTURE)"

@@ -18,7 +18,7 @@ read_spef $::env(RECORD_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(RECORD_SDC)
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] report_record_bands.tcl]
+source [expr {[info exists ::env(RECORD_BANDS)] ? $::env(RECORD_BANDS) : [file join [file dirname [info script]] report_record_bands.tcl]}]
 
 # Sort the clock pins by clock and branch: the SRAM branch, and the register
 # leaves by clock gate and band

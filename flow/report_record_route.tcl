@@ -4,7 +4,7 @@ if {![file exists $::env(RECORD_ODB)]} {
   utl::error FLW 950 "$::env(RECORD_ODB) is missing, so there is no routed block to measure"
 }
 read_db $::env(RECORD_ODB)
-source [file join [file dirname [info script]] report_record_bands.tcl]
+source [expr {[info exists ::env(RECORD_BANDS)] ? $::env(RECORD_BANDS) : [file join [file dirname [info script]] report_record_bands.tcl]}]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Read the router's map of the global route

@@ -270,7 +270,7 @@ def part_congestion(args):
         sums[band, layer] = (count, capacity, tracks, wires, full, over)
         if layer not in layers:
             layers.append(layer)
-    missing = [band for band in BANDS if (band, layers[0]) not in sums]
+    missing = [band for band in args.bands if (band, layers[0]) not in sums]
     if missing:
         raise RecordError(f"{args.table} has no gcells in {', '.join(missing)}")
 
@@ -279,7 +279,7 @@ def part_congestion(args):
              "Wires of the global route over the tracks left to them after blockages and the layers' reserve,",
              "by band and layer. In brackets: gcells that carry wires and have no free track left.", ""]
     lines.append(f"{'band':<16} {'gcells':>6}  " + "  ".join(f"{layer:>12}" for layer in layers))
-    for band in BANDS:
+    for band in args.bands:
         cells = []
         for layer in layers:
             count, capacity, tracks, wires, full, over = sums[band, layer]
@@ -365,6 +365,43 @@ def part_utilization(args):
               "are placed cells without fill and macros.",
               f"Sign-off's placement check on the final layout: {figures['utilisation_pct']:.1f}%, "
               f"{figures['placed_cells']} placed cells."]
+    write(args.out, lines)
+
+
+def part_bands(args):
+    stages = []
+    for path in args.tables:
+        rows = {}
+        for line in open(need(path, "band table")):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                raise RecordError(f"{path}: unparsed row {fields}")
+            rows[fields[0]] = (float(fields[1]), float(fields[2]), int(fields[3]))
+        if not rows:
+            raise RecordError(f"{path} holds no band")
+        stages.append((path, rows))
+    bands = []
+    for _, rows in stages:
+        bands += [band for band in rows if band not in bands]
+    lines = ["driftwood_demod run record: utilization by band", "",
+             "Cell area without fill over the band's free row area (core less macros and hard keep-outs),",
+             "with cells counted in the band of their centre, at placement and at the end.", "",
+             f"{'band':<20} {'free um2':>10}" + "".join(f" {'cells':>7} {'util':>6}" for _ in stages)]
+    for band in bands:
+        free = next((rows[band][0] for _, rows in stages if band in rows), 0.0)
+        cells = ""
+        for _, rows in stages:
+            _, used, count = rows.get(band, (0.0, 0.0, 0))
+            share = f"{100 * used / free:.1f}%" if free else "-"
+            cells += f" {count:>7} {share:>6}"
+        lines.append(f"{band:<20} {free:>10.0f}{cells}")
+    totals = ""
+    for _, rows in stages:
+        free = sum(value[0] for value in rows.values())
+        used = sum(value[1] for value in rows.values())
+        totals += f" {sum(value[2] for value in rows.values()):>7} {100 * used / free:>5.1f}%"
+    lines.append(f"{'all':<20} {sum(value[0] for value in stages[0][1].values()):>10.0f}{totals}")
+    lines += ["", "Tables: " + ", ".join(path for path, _ in stages)]
     write(args.out, lines)
 
 
@@ -506,10 +543,14 @@ def main():
     parts.choices["utilization"].add_argument("--flow", default="flow")
     parts.choices["clocks"].add_argument("--tables", nargs="+", required=True)
     parts.choices["clocks"].add_argument("--mode", default="func")
+    bands = parts.add_parser("bands")
+    bands.add_argument("--tables", nargs="+", required=True, help="band tables at placement and at the end")
+    bands.add_argument("--out", required=True)
     congestion = parts.add_parser("congestion")
     congestion.add_argument("--table", required=True)
     congestion.add_argument("--odb", required=True, help="database that the table was measured on")
     congestion.add_argument("--out", required=True)
+    congestion.add_argument("--bands", nargs="+", default=BANDS, help="bands of the floorplan, in order")
     args = parser.parse_args()
 
     # Remove an earlier record, so that a failed part leaves none
@@ -517,7 +558,7 @@ def main():
         os.remove(args.out)
     log(f"record: {args.part}")
     parts = {"timing": part_timing, "congestion": part_congestion, "utilization": part_utilization,
-             "clocks": part_clocks, "ir": part_ir}
+             "clocks": part_clocks, "ir": part_ir, "bands": part_bands}
     try:
         parts[args.part](args)
     except (RecordError, OSError, json.JSONDecodeError) as error:

@@ -1,0 +1,32 @@
+# driftwood_demod compact derivative layout settings
+
+COMPACT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(COMPACT_DIR)/../config.mk
+
+# Outline of the compact slot: 1.6:1, long side west to east, within
+# 3,800,000 um2 of die, on the row and site grid
+export DIE_AREA = 0 0 2461.265 1538.47
+export CORE_AREA = 10.08 11.34 2450.88 1527.12
+
+# Arrangement of the macros: spine (bank columns at the west and east edges,
+# logic between them) or west (both bank columns against the east edge)
+export COMPACT_ARRANGEMENT ?= spine
+export COLUMN_GAP = 20
+export EDGE_CHANNEL = 20
+export CHANNEL_B_HEIGHT = 175
+export CHANNEL_A1_HEIGHT = 130
+
+# Macros, regions and pins of the compact floorplan
+export MACRO_PLACEMENT_TCL = $(COMPACT_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(COMPACT_DIR)/regions.tcl
+export PRE_IO_PLACEMENT_TCL = $(COMPACT_DIR)/pins.tcl
+
+# Scan chains, spares and placement again without the regions
+export POST_GLOBAL_PLACE_TCL = $(COMPACT_DIR)/global_place_post.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(COMPACT_DIR)/clock_pre.tcl
+export POST_CTS_TCL = $(COMPACT_DIR)/clock_post.tcl
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(COMPACT_DIR)/route_pre.tcl

@@ -1,0 +1,257 @@
+# Compact spare cells
+
+source [file join [file dirname [info script]] bands.tcl]
+
+# Kinds of the three group types. A grid group stands on a coarse grid over
+# all rows of cells, a dense group on a finer grid over the estimator and the
+# estimates read data, where the finger-lock change lies, and a flop group
+# among the registers of each clock net.
+set ::spare_groups {
+  grid {
+    sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 1
+    sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_and2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+    sg13g2_a22oi_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_nand4_1 1
+  }
+  dense {
+    sg13g2_inv_1 2 sg13g2_inv_2 2 sg13g2_buf_2 2 sg13g2_buf_4 2 sg13g2_dlygate4sd3_1 1
+    sg13g2_nand2_1 1 sg13g2_nand2_2 1 sg13g2_nor2_2 1 sg13g2_o21ai_1 1 sg13g2_a22oi_1 2
+    sg13g2_a221oi_1 2 sg13g2_a21oi_1 1 sg13g2_nor3_1 1 sg13g2_nand3_1 1 sg13g2_and2_1 1
+    sg13g2_and3_1 1 sg13g2_or2_1 1 sg13g2_xnor2_1 1 sg13g2_nand4_1 1
+    sg13g2_a21o_1 1 sg13g2_nand2b_1 1 sg13g2_nor2b_1 1 sg13g2_or3_1 1 sg13g2_nor4_1 1
+    sg13g2_and4_1 1
+  }
+  flop {
+    sg13g2_sdfrbpq_1 1
+  }
+}
+
+# Grid pitches in um, and the registers that set the dense region, whose middle
+# 80% in x and in y it covers
+set grid_pitch_x 300.0
+set grid_pitch_y 160.0
+set dense_pitch 70.0
+set dense_patterns {u_estimator.* u_estimates.read_data*}
+set dense_margin 40.0
+# One spare flop for this many registers of a clock group, and at least one
+set flop_share 64
+# Loads on one tie cell. The kit's fanout limit is 8, and one load stays free
+# for the change, which ties the inputs of the cells that it disconnects.
+set ::tie_loads 7
+
+set spare_prefix spare_
+set ::spare_count 0
+set ::spare_rows {}
+
+# Cells of the base's rows: a point is free if it lies in the core, outside
+# every macro with twice its halo, which keeps the groups out of the pin
+# edges' fan-out, and outside every placement blockage, partial ones too. This file is
+# sourced inside a procedure, so what the procedures below share is global.
+set spare_halo [expr {2 * $::env(MACRO_HALO)}]
+set ::spare_block $block
+set ::spare_db $db
+set ::spare_core [list $core_llx $core_lly $core_urx $core_ury]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    set h [ord::microns_to_dbu $spare_halo]
+    lappend keepouts [list [expr {[$box xMin] - $h}] [expr {[$box yMin] - $h}] \
+      [expr {[$box xMax] + $h}] [expr {[$box yMax] + $h}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set ::spare_keepouts $keepouts
+proc point_free { x y } {
+  lassign $::spare_core core_llx core_lly core_urx core_ury
+  set margin 15.0
+  if { $x < $core_llx + $margin || $x > $core_urx - $margin || $y < $core_lly + $margin
+       || $y > $core_ury - $margin } {
+    return 0
+  }
+  set dx [ord::microns_to_dbu $x]
+  set dy [ord::microns_to_dbu $y]
+  foreach box $::spare_keepouts {
+    lassign $box x0 y0 x1 y1
+    if { $dx >= $x0 && $dx <= $x1 && $dy >= $y0 && $dy <= $y1 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Tie cells of a group: each takes up to tie_loads inputs
+proc group_tie { group x y kind } {
+  set block $::spare_block
+  set db $::spare_db
+  set key "$group/$kind"
+  if { ![dict exists $::tie_state $key] || [lindex [dict get $::tie_state $key] 1] >= $::tie_loads } {
+    set index [expr {[dict exists $::tie_state $key] ? [lindex [dict get $::tie_state $key] 2] + 1 : 0}]
+    set master [expr {$kind eq "lo" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
+    set name "${group}_tie${kind}$index"
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    place_spare $inst $x $y
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$inst findITerm [expr {$kind eq "lo" ? "L_LO" : "L_HI"}]] connect $net
+    lappend ::spare_rows [list $name $master $group]
+    dict set ::tie_state $key [list $net 0 $index]
+  }
+  lassign [dict get $::tie_state $key] net loads index
+  dict set ::tie_state $key [list $net [expr {$loads + 1}] $index]
+  return $net
+}
+set ::tie_state [dict create]
+
+proc place_spare { inst x y } {
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+# Make one group of a type at a point. Every input is tied low, so that a
+# spare flop is held in reset and neither the tree builder nor the stitcher
+# takes it, and every spare is set dont_touch, so that no repair sizes or
+# removes it.
+proc make_group { type group x y } {
+  set block $::spare_block
+  set db $::spare_db
+  set made {}
+  foreach {master count} [dict get $::spare_groups $type] {
+    regsub {^sg13g2_} $master {} short
+    for {set i 0} {$i < $count} {incr i} {
+      set name "${group}_${short}_$i"
+      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      place_spare $inst $x $y
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] } {
+          $iterm connect [group_tie $group $x $y lo]
+        }
+      }
+      lappend ::spare_rows [list $name $master $group]
+      lappend made $inst
+      incr ::spare_count
+    }
+  }
+
+  # A dense group keeps a free high tie for the change's constants
+  if { $type eq "dense" } {
+    group_tie $group $x $y hi
+    lassign [dict get $::tie_state "$group/hi"] net loads index
+    dict set ::tie_state "$group/hi" [list $net 0 $index]
+  }
+  return $made
+}
+
+# Find the dense region from the registers of the estimator and the estimates read data
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  set plain [string map {\\ {}} [$inst getName]]
+  foreach pattern $dense_patterns {
+    if { [string match $pattern $plain] } {
+      lassign [$inst getLocation] x y
+      lappend xs [ord::dbu_to_microns $x]
+      lappend ys [ord::dbu_to_microns $y]
+      break
+    }
+  }
+}
+if { [llength $xs] < 10 } {
+  utl::error FLW 970 "Spares: the dense region's registers ($dense_patterns) were not found"
+}
+proc middle_span { values } {
+  set sorted [lsort -real $values]
+  set n [llength $sorted]
+  return [list [lindex $sorted [expr {$n / 10}]] [lindex $sorted [expr {$n - 1 - $n / 10}]]]
+}
+lassign [middle_span $xs] dense_x0 dense_x1
+lassign [middle_span $ys] dense_y0 dense_y1
+set dense_x0 [expr {$dense_x0 - $dense_margin}]
+set dense_x1 [expr {$dense_x1 + $dense_margin}]
+set dense_y0 [expr {$dense_y0 - $dense_margin}]
+set dense_y1 [expr {$dense_y1 + $dense_margin}]
+puts [format "Spares: dense region %.0f,%.0f to %.0f,%.0f um" $dense_x0 $dense_y0 $dense_x1 $dense_y1]
+
+# Dense groups, centred in the region
+set dense_groups 0
+set nx [expr {max(1, int(ceil(($dense_x1 - $dense_x0) / $dense_pitch)))}]
+set ny [expr {max(1, int(ceil(($dense_y1 - $dense_y0) / $dense_pitch)))}]
+for {set i 0} {$i < $nx} {incr i} {
+  for {set j 0} {$j < $ny} {incr j} {
+    set x [expr {$dense_x0 + ($i + 0.5) * ($dense_x1 - $dense_x0) / $nx}]
+    set y [expr {$dense_y0 + ($j + 0.5) * ($dense_y1 - $dense_y0) / $ny}]
+    if { [point_free $x $y] } {
+      make_group dense "${spare_prefix}d$dense_groups" $x $y
+      incr dense_groups
+    }
+  }
+}
+
+# Grid groups over the rest of the core
+set grid_groups 0
+set nx [expr {int(floor($core_width / $grid_pitch_x))}]
+set ny [expr {int(floor($core_height / $grid_pitch_y))}]
+for {set i 0} {$i < $nx} {incr i} {
+  for {set j 0} {$j < $ny} {incr j} {
+    set x [expr {$core_llx + ($i + 0.5) * $core_width / $nx}]
+    set y [expr {$core_lly + ($j + 0.5) * $core_height / $ny}]
+    if { $x >= $dense_x0 && $x <= $dense_x1 && $y >= $dense_y0 && $y <= $dense_y1 } {
+      continue
+    }
+    if { [point_free $x $y] } {
+      make_group grid "${spare_prefix}g$grid_groups" $x $y
+      incr grid_groups
+    }
+  }
+}
+
+# Flop groups: the registers of each clock net (a port or a clock gate's
+# output, before the tree), in order of place, and a spare flop at every
+# flop_share-th of them, beside it
+set clock_groups [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![string match sg13g2_sdf* $master] || [string match "${spare_prefix}*" [$inst getName]] } {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  lassign [$inst getLocation] x y
+  dict lappend clock_groups [$net getName] [list $x $y]
+}
+set flop_groups 0
+foreach clock [lsort [dict keys $clock_groups]] {
+  set sinks [dict get $clock_groups $clock]
+  # Rows of 200 um, west to east in each, so that the spares spread over the group
+  set keyed {}
+  foreach sink $sinks {
+    lassign $sink x y
+    lappend keyed [list [expr {int([ord::dbu_to_microns $y] / 200.0)}] $x $y]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  set count [expr {max(1, int(round([llength $keyed] / double($flop_share))))}]
+  for {set k 0} {$k < $count} {incr k} {
+    set index [expr {int(($k + 0.5) * [llength $keyed] / $count)}]
+    lassign [lindex $keyed $index] - x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    make_group flop "${spare_prefix}f$flop_groups" $x $y
+    incr flop_groups
+  }
+}
+
+# Keep every spare from the repairs, and join them to the supplies
+foreach row $::spare_rows {
+  [$block findInst [lindex $row 0]] setDoNotTouch 1
+}
+global_connect
+set ties [expr {[llength $::spare_rows] - $::spare_count}]
+puts "Spares: $dense_groups dense, $grid_groups grid and $flop_groups flop groups, $::spare_count spare cells and $ties tie cells"
+
+set listing [open $::env(SPARE_LIST) w]
+puts $listing "# Spare cells of the base, written by flow/compact/spares.tcl: name, cell, group"
+foreach row $::spare_rows {
+  puts $listing [join $row \t]
+}
+close $listing
