@@ -43,14 +43,19 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR).sha256
 	SYNTH_DONT_USE="$(ECO_DONT_USE)" $(call synthesize,$(ECO_SYNTH_DIR),$(ECO_SYNTH_FILES))
 	cat $(ECO_SYNTH_DIR)/cells.tsv
 
+# Layout of the ECO and its checks' work folders, which another routed base (LAYOUT_DIR) can
+# have in folders of its own, with the same patched RTL and synthesis
+ECO_LAYOUT ?= $(ECO_DIR)/layout
+ECO_CHECK_DIR ?= $(ECO_DIR)
+ECO_HASH_DIR = $(dir $(ECO_LAYOUT))
+
 # Stage input hashes
-$(ECO_DIR)/%.sha256: FORCE
+$(ECO_HASH_DIR)%.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(INPUTS); echo "$(HASH_VARS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco $*: inputs changed"; fi
 
 # Layout flow of the ECO, in a folder and variant of its own
-ECO_LAYOUT = $(ECO_DIR)/layout
 ECO_THREADS = 8
 ECO_ORFS_DIR = $(abspath $(ECO_LAYOUT))/orfs
 ECO_RESULTS = $(ECO_ORFS_DIR)/results/ihp-sg13g2/driftwood_demod/eco
@@ -63,10 +68,10 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ECO_BASE = $(LAYOUT_DIR)/final/driftwood_demod.gds
 ECO_PATCH_DIR = $(ECO_LAYOUT)/patch
 ECO_PATCH_INPUTS = $(SYNTH_NETLIST) $(ECO_NETLIST) $(LAYOUT_DIR)/final/driftwood_demod.v scripts/eco_diff.py
-$(ECO_DIR)/patch.sha256: INPUTS = $(ECO_PATCH_INPUTS)
-$(ECO_DIR)/patch.sha256: $(ECO_BASE) $(ECO_PATCH_INPUTS)
+$(ECO_HASH_DIR)patch.sha256: INPUTS = $(ECO_PATCH_INPUTS)
+$(ECO_HASH_DIR)patch.sha256: $(ECO_BASE) $(ECO_PATCH_INPUTS)
 
-$(ECO_PATCH_DIR)/patch.tsv: $(ECO_DIR)/patch.sha256
+$(ECO_PATCH_DIR)/patch.tsv: $(ECO_HASH_DIR)patch.sha256
 	python3 scripts/eco_diff.py --self-test --base $(SYNTH_NETLIST) --eco $(ECO_NETLIST) \
 	  --layout $(LAYOUT_DIR)/final/driftwood_demod.v --out $(ECO_PATCH_DIR)
 
@@ -77,41 +82,62 @@ ECO_FINAL = $(ECO_LAYOUT)/final
 ECO_REPORT_DIR = $(abspath $(ECO_LAYOUT)/report)
 ECO_STAGE_INPUTS = $(LAYOUT_DIR)/final/driftwood_demod.odb $(LAYOUT_DIR)/final/driftwood_demod.sdc \
   $(LAYOUT_DIR)/place/scan_chains.txt $(LAYOUT_DIR)/place/spares.tsv $(ECO_PATCH_DIR)/patch.tsv flow/eco.mk \
-  flow/eco_edit.tcl flow/eco_route.tcl flow/eco_report.tcl flow/cts.mk tools/layout.mk tools/hooks/eco_route.tcl
-$(ECO_DIR)/layout.sha256: INPUTS = $(ECO_STAGE_INPUTS)
-$(ECO_DIR)/layout.sha256: HASH_VARS = $(ECO_VARS)
-$(ECO_DIR)/layout.sha256: $(ECO_BASE) $(ECO_STAGE_INPUTS)
-ECO_SPARE_REACH = 250
-ECO_DEAD_REACH = 200
+  flow/eco_edit.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_extract.tcl flow/cts.mk tools/layout.mk \
+  tools/hooks/eco_route.tcl
+$(ECO_HASH_DIR)layout.sha256: INPUTS = $(ECO_STAGE_INPUTS)
+$(ECO_HASH_DIR)layout.sha256: HASH_VARS = $(ECO_VARS)
+$(ECO_HASH_DIR)layout.sha256: $(ECO_BASE) $(ECO_STAGE_INPUTS)
+ECO_SPARE_REACH ?= 250
+ECO_DEAD_REACH ?= 200
 # Patch cells on paths with less slack than this are mapped first, the worst first and
 # ECO_CRITICAL_STEP at a time between timing updates, onto the nearest cell of their
 # function, and one that drives more than ECO_STRONG_LOADS loads counts a stronger cell
 # ECO_STRONG_CREDIT um nearer
-ECO_CRITICAL_SLACK = 3.0
-ECO_CRITICAL_STEP = 16
-# Setup mend by spare buffers: paths under ECO_MEND_SLACK by placement estimate, changed nets
-# of ECO_MEND_LENGTH um or more, buffers within ECO_MEND_REACH um of detour on the way from
-# the driver to the loads, at most ECO_MEND_LIMIT of them
-ECO_MEND_SLACK = 0.6
-ECO_MEND_LENGTH = 40
-ECO_MEND_REACH = 40
-ECO_MEND_LIMIT = 60
-ECO_STRONG_LOADS = 3
-ECO_STRONG_CREDIT = 20
+ECO_CRITICAL_SLACK ?= 3.0
+ECO_CRITICAL_STEP ?= 16
+# Setup mend by spare buffers: paths under ECO_MEND_SLACK, changed nets of ECO_MEND_LENGTH um
+# or more, buffers within ECO_MEND_REACH um of detour on the way from the driver to the loads,
+# at most ECO_MEND_LIMIT of them
+ECO_MEND_SLACK ?= 0.45
+ECO_MEND_LENGTH ?= 40
+ECO_MEND_REACH ?= 40
+ECO_MEND_LIMIT ?= 60
+ECO_STRONG_LOADS ?= 3
+ECO_STRONG_CREDIT ?= 20
+
+# Parasitics as sign-off reads them. The kit's extraction rules hold the nominal model only,
+# and sign-off takes max RC at the slow corner and min RC at the fast corner as the nominal
+# capacitance times these factors. The base and the revision are extracted so by the open
+# extractor that sign-off runs, because the router's own extraction reads the changed paths
+# up to 0.07 ns off sign-off at the same factor (run eco_06). The edit times untouched nets
+# on the base's extraction, and estimates the others with the platform's wire capacitance
+# times the corner's factor and ECO_ESTIMATE_CAP, fitted to the routed changed nets in run
+# eco_06.
+ECO_RC_CORNERS ?= slow:1.12 fast:0.88
+ECO_ESTIMATE_CAP ?= 0.9
+ECO_PARASITICS = $(abspath $(ECO_LAYOUT))/parasitics
+ECO_EXTRACT = $(ECO_ORFS) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) \
+  EXTRACT_CORNERS='$(ECO_RC_CORNERS)'
+ECO_CORNER_NAMES = $(foreach corner,$(ECO_RC_CORNERS),$(firstword $(subst :, ,$(corner))))
+corner_spefs = $(foreach corner,$(ECO_CORNER_NAMES),$(corner):$(ECO_PARASITICS)/$(1)/$(corner).spef)
+
 ECO_VARS = ECO_PATCH=$(abspath $(ECO_PATCH_DIR)/patch.tsv) ECO_REPORT_DIR=$(ECO_REPORT_DIR) \
   ECO_SPARES=$(abspath $(LAYOUT_DIR)/place/spares.tsv) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
   ECO_DEAD_REACH=$(ECO_DEAD_REACH) ECO_CRITICAL_SLACK=$(ECO_CRITICAL_SLACK) ECO_CRITICAL_STEP=$(ECO_CRITICAL_STEP) \
   ECO_STRONG_LOADS=$(ECO_STRONG_LOADS) ECO_STRONG_CREDIT=$(ECO_STRONG_CREDIT) \
   ECO_MEND_SLACK=$(ECO_MEND_SLACK) ECO_MEND_LENGTH=$(ECO_MEND_LENGTH) ECO_MEND_REACH=$(ECO_MEND_REACH) \
-  ECO_MEND_LIMIT=$(ECO_MEND_LIMIT) \
+  ECO_MEND_LIMIT=$(ECO_MEND_LIMIT) ECO_RC_CORNERS='$(ECO_RC_CORNERS)' ECO_ESTIMATE_CAP=$(ECO_ESTIMATE_CAP) \
+  ECO_BASE_SPEF='$(call corner_spefs,base)' \
   ECO_CHAINS_IN=$(abspath $(LAYOUT_DIR)/place/scan_chains.txt) ECO_CHAINS_OUT=$(abspath $(ECO_FINAL)/scan_chains.txt)
 
 eco: $(ECO_FINAL)/driftwood_demod.gds
 
-$(ECO_FINAL)/driftwood_demod.gds: $(ECO_DIR)/layout.sha256
+$(ECO_FINAL)/driftwood_demod.gds: $(ECO_HASH_DIR)layout.sha256
 	@echo "eco: $(LAYOUT_DIR)/final/driftwood_demod.odb"
-	rm -rf $(ECO_RESULTS) $(ECO_REPORT_DIR) $(ECO_FINAL)
-	mkdir -p $(ECO_RESULTS) $(ECO_FINAL) $(ECO_REPORT_DIR)
+	rm -rf $(ECO_RESULTS) $(ECO_REPORT_DIR) $(ECO_FINAL) $(ECO_PARASITICS)
+	mkdir -p $(ECO_RESULTS) $(ECO_FINAL) $(ECO_REPORT_DIR) $(ECO_PARASITICS)/base $(ECO_PARASITICS)/eco
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=6_eco_extract_base EXTRACT_DEF=$(abspath $(LAYOUT_DIR)/final/driftwood_demod.def) \
+	  EXTRACT_DIR=$(ECO_PARASITICS)/base
 	cp $(LAYOUT_DIR)/final/driftwood_demod.odb $(ECO_RESULTS)/6_eco_base.odb
 	cp $(LAYOUT_DIR)/final/driftwood_demod.sdc $(ECO_RESULTS)/6_eco_base.sdc
 	$(ECO_ORFS) $(LAYOUT_TOOL_VARS) $(ECO_VARS) run RUN_SCRIPT=$(abspath flow/eco_edit.tcl) RUN_LOG_NAME_STEM=6_eco_edit
@@ -123,12 +149,14 @@ $(ECO_FINAL)/driftwood_demod.gds: $(ECO_DIR)/layout.sha256
 	  cp $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL)/driftwood_demod.$$kind || exit 1; \
 	done
 	cp $(ECO_PATCH_DIR)/summary.json $(ECO_REPORT_DIR)/patch.json
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=6_eco_extract EXTRACT_DEF=$(abspath $(ECO_FINAL)/driftwood_demod.def) \
+	  EXTRACT_DIR=$(ECO_PARASITICS)/eco
 	$(MAKE) --no-print-directory eco-timing
 	cp $(ECO_ORFS_DIR)/logs/ihp-sg13g2/driftwood_demod/eco/*.log $(ECO_REPORT_DIR)/
 	@echo "eco: written to $(ECO_FINAL)"
 
-# Timing of the base and the ECO at each grade and in both modes, on their extracted
-# parasitics, with the ECO's worst paths through the nets that it changed
+# Timing of the base and the ECO at each grade and in both modes, on their extraction at each
+# corner, with the ECO's worst paths through the nets that it changed
 ECO_TIMING_SDCS = constraints/driftwood_demod_144.func.sdc constraints/driftwood_demod.func.sdc \
   constraints/driftwood_demod.shift.sdc
 
@@ -141,8 +169,8 @@ eco-timing:
 	    nets=$$([ $$label = eco ] && echo REPORT_NETS=$(ECO_RESULTS)/6_eco_nets.txt); \
 	    $(ECO_ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) $$nets \
 	      RUN_LOG_NAME_STEM=6_eco_timing_$${label}_$$mode REPORT_LABEL=$$label \
-	      REPORT_ODB=$(abspath $$final/driftwood_demod.odb) REPORT_SPEF=$(abspath $$final/driftwood_demod.spef) \
-	      REPORT_MODE_SDC=$(abspath $$sdc) \
+	      REPORT_ODB=$(abspath $$final/driftwood_demod.odb) REPORT_SPEFS="$(call corner_spefs,$$label)" \
+	      REPORT_MODE_SDC=$(abspath $$sdc) REPORT_PATHS=$(ECO_REPORT_DIR)/paths_$${label}_$$mode.tsv \
 	      REPORT_SUMMARY=$(ECO_REPORT_DIR)/timing.txt > /dev/null || exit 1; \
 	  done; \
 	done
@@ -155,19 +183,19 @@ eco-wiring: $(ECO_FINAL)/driftwood_demod.gds
 
 # Equivalence of the ECO's netlists with the patched RTL
 eco-equiv: $(ECO_NETLIST) $(ECO_FINAL)/driftwood_demod.gds
-	EQUIV_DIR=$(ECO_DIR)/equiv tools/equiv.sh synth $(ECO_NETLIST) $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_FILES)
-	EQUIV_DIR=$(ECO_DIR)/equiv tools/equiv.sh final $(ECO_FINAL)/driftwood_demod.v $(ECO_SYNTH_DIR)/stages \
+	EQUIV_DIR=$(ECO_CHECK_DIR)/equiv tools/equiv.sh synth $(ECO_NETLIST) $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_FILES)
+	EQUIV_DIR=$(ECO_CHECK_DIR)/equiv tools/equiv.sh final $(ECO_FINAL)/driftwood_demod.v $(ECO_SYNTH_DIR)/stages \
 	  $(ECO_SYNTH_FILES)
 
 # Scan shift through every chain of the ECO's netlist, in the chain order that the ECO wrote
 eco-scan-sim: $(ECO_FINAL)/driftwood_demod.gds
 	python3 scripts/scan_shift.py --simulator "$(SIMULATE_NETLIST)" --chains $(ECO_FINAL)/scan_chains.txt \
-	  --work $(ECO_DIR)/scan_sim --self-test $(ECO_FINAL)/driftwood_demod.v
+	  --work $(ECO_CHECK_DIR)/scan_sim --self-test $(ECO_FINAL)/driftwood_demod.v
 
 # Control outputs after reset in four states, on the patched RTL and the ECO's netlists
 eco-x-check: $(ECO_NETLIST) $(ECO_FINAL)/driftwood_demod.gds
 	python3 scripts/control_x_check.py --rtl $(ECO_SYNTH_FILES) --simulator "$(SIMULATE)" \
-	  --netlist-simulator "$(SIMULATE_NETLIST)" --work $(ECO_DIR)/x_check --self-test \
+	  --netlist-simulator "$(SIMULATE_NETLIST)" --work $(ECO_CHECK_DIR)/x_check --self-test \
 	  $(ECO_NETLIST) $(ECO_FINAL)/driftwood_demod.v
 
 # Front pass unit bench of the revision, with its weights two slots later, on the traces of

@@ -13,6 +13,81 @@ proc note { text } {
   puts $::report $text
 }
 
+# Split a SPEF file into its header and one section for each net, keyed by the net's name
+# without escapes
+proc spef_sections { path } {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set first [string first "\n*D_NET " $text]
+  if { $first < 0 } {
+    utl::error FLW 985 "$path holds no net"
+  }
+  set header [string range $text 0 $first]
+  set names [dict create]
+  set map_start [string first "*NAME_MAP" $header]
+  if { $map_start >= 0 } {
+    foreach line [split [string range $header $map_start end] \n] {
+      if { [regexp {^(\*[0-9]+) (\S+)$} $line -> index name] } {
+        dict set names $index [string map {\\ {}} $name]
+      }
+    }
+  }
+  set sections [dict create]
+  set start [expr {$first + 1}]
+  while { $start > 0 } {
+    set next [string first "\n*D_NET " $text $start]
+    set stop [expr {$next < 0 ? [string length $text] - 1 : $next}]
+    set section [string range $text $start $stop]
+    set key [lindex [split $section " "] 1]
+    if { [dict exists $names $key] } {
+      set key [dict get $names $key]
+    }
+    dict set sections $key $section
+    set start [expr {$next < 0 ? -1 : $next + 1}]
+  }
+  return [list $header $sections]
+}
+
+# Time the edit as sign-off times the routed revision: every net that the edit has not
+# touched takes the base's extraction at the corner's capacitance factor, as sign-off reads
+# it, and only the touched and new nets are estimated from placement. Their wire capacitance
+# is the platform's times the corner's factor and ECO_ESTIMATE_CAP, which fits the placement
+# estimate to the extraction of routed changed nets.
+set base_spef [dict create]
+foreach pair $::env(ECO_BASE_SPEF) {
+  set split [string first : $pair]
+  dict set base_spef [string range $pair 0 [expr {$split - 1}]] [spef_sections [string range $pair [expr {$split + 1}] end]]
+}
+foreach pair $::env(ECO_RC_CORNERS) {
+  lassign [split $pair :] corner factor
+  set scene [sta::find_corner $corner]
+  set_wire_rc -signal -corner $corner \
+    -resistance [expr {[rsz::wire_signal_resistance $scene] * 1e-9}] \
+    -capacitance [expr {[rsz::wire_signal_capacitance $scene] * 1e6 * $factor * $::env(ECO_ESTIMATE_CAP)}]
+}
+proc update_timing { } {
+  global base_spef touched lost
+  estimate_parasitics -placement
+  set estimated [dict create]
+  foreach name [concat [dict keys $touched] [dict keys $lost]] {
+    dict set estimated [string map {\\ {}} $name] 1
+  }
+  dict for {corner split} $base_spef {
+    lassign $split header sections
+    set path $::env(RESULTS_DIR)/6_eco_untouched_$corner.spef
+    set channel [open $path w]
+    puts -nonewline $channel $header
+    dict for {name section} $sections {
+      if { ![dict exists $estimated $name] } {
+        puts -nonewline $channel $section
+      }
+    }
+    close $channel
+    read_spef -corner $corner $path
+  }
+}
+
 # Disconnect a pin, and keep the name of the net that lost it. Such a net's old wire still
 # ends on the pin, which then belongs to another net.
 set lost [dict create]
@@ -488,7 +563,7 @@ set critical_count 0
 set first_worst {}
 set skipped [dict create]
 while { 1 } {
-  estimate_parasitics -placement
+  update_timing
   set ranked {}
   foreach inst $stand_ins {
     if { [dict exists $skipped $inst] } {
@@ -861,10 +936,11 @@ foreach name [lsort [dict keys $touched]] {
 note "fanout: $buffered spare buffers split nets over the limit of $fanout_limit loads"
 
 # Mend setup on the changed logic with spare buffers. While a path has less than
-# ECO_MEND_SLACK of slack by placement estimate, the stage of its path with the longest
-# delay, among changed nets of at least ECO_MEND_LENGTH um driven by a mapped cell of the
-# lowest drive, gets the free spare buffer of higher drive that lies on its way with the least
-# detour, which then drives the net's loads. The estimate reads about 0.5 ns better than sign-off on such paths.
+# ECO_MEND_SLACK of slack, the stage of its path with the longest delay, among changed nets of
+# at least ECO_MEND_LENGTH um driven by a mapped cell of the lowest drive, gets the free spare
+# buffer of higher drive that lies on its way with the least detour, which then drives the
+# net's loads. The timing is that of update_timing, which reads these paths within about
+# 0.1 ns of sign-off, mostly on the pessimistic side.
 proc net_span { net } {
   set xs {}
   set ys {}
@@ -887,7 +963,7 @@ set mend_reach [ord::microns_to_dbu $::env(ECO_MEND_REACH)]
 set mended 0
 set mend_done [dict create]
 while { $mended < $::env(ECO_MEND_LIMIT) } {
-  estimate_parasitics -placement
+  update_timing
   set worst_stage {}
   foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
                   -slack_max $mend_slack -sort_by_slack] {
@@ -987,8 +1063,9 @@ while { $mended < $::env(ECO_MEND_LIMIT) } {
     [$net getName] $delay $slack [$buffer getName] [ord::dbu_to_microns $buffer_distance] \
     [ord::dbu_to_microns $buffer_detour]]
 }
-estimate_parasitics -placement
-note [format "mend: %d spare buffers, worst slack by placement estimate %.3f ns" $mended [sta::worst_slack -max]]
+update_timing
+note [format "mend: %d spare buffers, worst slack %.3f ns by the base's extraction and the estimate of the changed nets" \
+  $mended [sta::worst_slack -max]]
 
 # Read the base's scan chains
 set chains [dict create]

@@ -1,6 +1,6 @@
 # ECO timing by mode
 
-# Load both corners, the routed database and its extracted parasitics
+# Load both corners, the routed database and its extraction at each corner
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -8,7 +8,10 @@ foreach corner $::env(CORNERS) {
   }
 }
 read_db $::env(REPORT_ODB)
-read_spef $::env(REPORT_SPEF)
+foreach pair $::env(REPORT_SPEFS) {
+  set split [string first : $pair]
+  read_spef -corner [string range $pair 0 [expr {$split - 1}]] [string range $pair [expr {$split + 1}] end]
+}
 source [file join [file dirname [info script]] clock_util.tcl]
 
 # Read the mode's constraints behind the built tree
@@ -46,4 +49,17 @@ if { [info exists ::env(REPORT_NETS)] } {
   report_checks -path_delay min -corner fast -through $nets -group_path_count 5 -format end -digits 3
   report_checks -path_delay max -corner slow -through $nets -digits 3
   report_checks -path_delay min -corner fast -through $nets -digits 3
+
+  # List the worst path into each endpoint through the changed nets, setup at the slow corner
+  # and hold at the fast one
+  set table [open $::env(REPORT_PATHS) w]
+  puts $table "check\tstartpoint\tendpoint\tslack"
+  foreach {side corner check} {max slow setup min fast hold} {
+    foreach path [find_timing_paths -path_delay $side -corner $corner -through $nets -group_path_count 40 \
+                    -endpoint_path_count 1 -sort_by_slack] {
+      puts $table [format "%s\t%s\t%s\t%.4f" $check [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+  }
+  close $table
 }

@@ -65,3 +65,4 @@ eco_05,2026-12-22,1cd0351,eco,44028,805427,0.0025,0,0.072,0,0,every net that los
 signoff_11,2026-12-22,d48cb69,signoff,44028,805427,0.493,0,0.072,0,0,release 1.3 build with --record from a clean checkout; all four configurations SIGNOFF PASS; revision +0.0025 ns at 144 MHz; power 43.48/43.63 and 34.80/34.92 mW
 signoff_12,2026-12-22,cada929,signoff,44028,805427,0.493,0,0.072,0,0,release 1.3: fresh clone of tag v1.3; make signoff; all four configurations SIGNOFF PASS with the record check; DEFs equal to signoff_11
 signoff_13,2026-12-22,3ca0e9c,signoff,44028,805427,0.493,0,0.072,0,0,release 1.3 rebuilt on a replaced machine from a fresh clone; all four configurations SIGNOFF PASS with the record check; figures equal to signoff_11
+eco_06,2026-12-22,1f95443-dirty,eco,44028,805427,0.300,0,0.072,0,0,stage timed on the extraction of each corner as sign-off reads it (max RC 1.12 and min RC 0.88) and the edit on the base extraction with the touched nets estimated; mend to 0.45 ns: 258 dead cells and 211 spares; 12 fanout and 19 mend buffers; 0 added removed moved; sign-off +0.300 ns at 144 MHz and +2.051 ns at 115 MHz; record check fails until the recorded figures are renewed
