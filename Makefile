@@ -20,7 +20,7 @@ PRODUCT_FLOORPLAN_INPUTS = flow/compact/config.mk flow/compact/bands.tcl flow/co
 PRODUCT_PLACE_INPUTS = flow/compact/bands.tcl flow/compact/pins.tcl flow/compact/global_place_post.tcl \
   flow/compact/spares.tcl
 PRODUCT_CTS_INPUTS = flow/compact/bands.tcl flow/compact/clock_pre.tcl flow/compact/clock_post.tcl \
-  flow/compact/report_cts.tcl flow/compact/report_clock.tcl
+  flow/compact/report_cts.tcl flow/compact/report_clock.tcl flow/port_leaves.tcl
 PRODUCT_GRT_INPUTS = flow/compact/route_pre.tcl flow/compact/report_route.tcl flow/compact/report_clock.tcl
 PRODUCT_FINAL_INPUTS = flow/compact/report_route.tcl flow/compact/report_clock.tcl
 STAGE_VARS = arrangement=$(COMPACT_ARRANGEMENT)
@@ -29,11 +29,17 @@ RECORD_SIGNOFF ?= build/signoff/driftwood_demod_compact
 RECORD_DIR = build/record_compact
 RECORD_VARS = RECORD_BANDS=$(abspath flow/compact/report_record_bands.tcl)
 RECORD_BANDS = "row M" "channel B" "channel A1" "channel A2" "north-west corner" spine "macro rows"
+ECO_LAYOUT = build/compact/eco/layout
+ECO_CHECK_DIR = build/compact/eco
+VIEWS_ROOT = build/views/compact
+VIEW_MODE_SDCS = driftwood_demod_144.func.sdc driftwood_demod.shift.sdc
 else ifeq ($(PRODUCT),main)
 FLOW_CONFIG = flow/config.mk
 LAYOUT_DIR ?= build/layout
 REPORT_SCRIPTS = flow
 RECORD_DIR = build/record
+VIEWS_ROOT = build/views
+VIEW_MODE_SDCS = driftwood_demod_144.func.sdc driftwood_demod.func.sdc driftwood_demod.shift.sdc
 else
 $(error PRODUCT is main or compact, not $(PRODUCT))
 endif
@@ -288,8 +294,8 @@ gate-monitor:
 
 VIEW_REVISION ?= base
 VIEW_SOURCE ?= $(LAYOUT_DIR)/final
-VIEW_ECO_SOURCE = build/eco/layout/final
-VIEWS_DIR = build/views/$(VIEW_REVISION)
+VIEW_ECO_SOURCE = $(ECO_LAYOUT)/final
+VIEWS_DIR = $(VIEWS_ROOT)/$(VIEW_REVISION)
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_THREADS = 4
 VIEWS_RUN = WORK_HOME=$(abspath $(VIEWS_WORK)) NUM_CORES=$(VIEWS_THREADS)
@@ -298,8 +304,7 @@ VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # Core clock period of the fastest grade, which every timing model must allow
 VIEW_PERIOD = 6.944
 VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/driftwood_demod_$(corner).lib)
-VIEW_SDCS = $(VIEWS_DIR)/driftwood_demod_144.func.sdc $(VIEWS_DIR)/driftwood_demod.func.sdc \
-  $(VIEWS_DIR)/driftwood_demod.shift.sdc
+VIEW_SDCS = $(foreach sdc,$(VIEW_MODE_SDCS),$(VIEWS_DIR)/$(sdc))
 VIEW_FILES = $(VIEWS_DIR)/driftwood_demod.gds $(VIEWS_DIR)/driftwood_demod.lef $(VIEW_MODELS) \
   $(VIEWS_DIR)/driftwood_demod.v $(VIEWS_DIR)/driftwood_demod.spef $(VIEW_SDCS)
 
@@ -484,6 +489,30 @@ signoff: layout eco
 	done; \
 	echo "signoff: $$failed of $(words $(SIGNOFF_CONFIGS)) configurations not signed off"; \
 	[ $$failed -eq 0 ]
+
+# Port registers' clock against the mean arrival of their clock, each corner
+# in a session of its own, with sign-off's parasitics where they exist
+.PHONY: check-port-clock
+PORT_CLOCK_LAYOUT ?= $(LAYOUT_DIR)
+PORT_CLOCK_SIGNOFF ?= $(RECORD_SIGNOFF)
+PORT_CLOCK_SDC ?= constraints/driftwood_demod_144.func.sdc
+PORT_CLOCK_DIR ?= build/port_clock/$(PRODUCT)
+PORT_CLOCK_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+PORT_CLOCK_RUN = $(ORFS) WORK_HOME=$(abspath $(PORT_CLOCK_DIR)/work) NUM_CORES=4 $(LAYOUT_TOOL_VARS) run
+
+check-port-clock:
+	mkdir -p $(PORT_CLOCK_DIR)
+	for corner in $(PORT_CLOCK_CORNERS); do \
+	  spef=$(PORT_CLOCK_SIGNOFF)/parasitics/$$corner.spef; \
+	  [ -f $$spef ] || spef=$(PORT_CLOCK_LAYOUT)/final/driftwood_demod.spef; \
+	  echo "check-port-clock: $${corner%%_*} corner with $$spef"; \
+	  rm -f $(PORT_CLOCK_DIR)/$${corner%%_*}.tsv; \
+	  $(PORT_CLOCK_RUN) RUN_SCRIPT=$(abspath flow/report_port_clock.tcl) RUN_LOG_NAME_STEM=port_clock_$${corner%%_*} \
+	    PORT_CLOCK_CORNER=$${corner%%_*} PORT_CLOCK_ODB=$(abspath $(PORT_CLOCK_LAYOUT)/final/driftwood_demod.odb) \
+	    PORT_CLOCK_SPEF=$$(realpath $$spef) PORT_CLOCK_SDC=$(abspath $(PORT_CLOCK_SDC)) \
+	    PORT_CLOCK_TABLE=$(abspath $(PORT_CLOCK_DIR))/$${corner%%_*}.tsv > $(PORT_CLOCK_DIR)/$${corner%%_*}.log || exit 1; \
+	done
+	python3 scripts/check_port_clock.py --self-test $(foreach corner,$(PORT_CLOCK_CORNERS),$(PORT_CLOCK_DIR)/$(firstword $(subst _, ,$(corner))).tsv)
 
 # Failing paths of a layout stage by unit and class, in the functional mode at the
 # layout's grade: placement by estimate, a final stage by its extracted parasitics.

@@ -470,3 +470,4 @@ reg_clk flops, so no chain crosses a domain.
 .. include:: plan/physical.rst
 .. include:: plan/spare_cells.rst
 .. include:: plan/speed_grade.rst
+.. include:: plan/compact.rst

@@ -60,7 +60,7 @@ ECO_THREADS = 8
 ECO_ORFS_DIR = $(abspath $(ECO_LAYOUT))/orfs
 ECO_RESULTS = $(ECO_ORFS_DIR)/results/ihp-sg13g2/driftwood_demod/eco
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_ORFS_DIR) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ECO_ORFS_DIR) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
   SYNTH_NETLIST=$(abspath $(ECO_NETLIST)) FLOW_SDC=$(abspath $(LAYOUT_DIR)/final/driftwood_demod.sdc)
 
 # Patch of the routed base: the registers whose next state changes, the new ones, and the

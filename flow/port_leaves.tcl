@@ -117,6 +117,11 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set inward [expr {[$bterm getIoType] eq "INPUT"}]
+  # Output registers are left alone: a late clock only delays their output,
+  # which adds to its hold and takes from a setup that the port budget times
+  if { !$inward } {
+    continue
+  }
   set nets [list [$bterm getNet]]
   set seen [dict create [[$bterm getNet] getName] 1]
   while { [llength $nets] > 0 } {
@@ -212,8 +217,8 @@ dict for {name entry} $flops {
 set leaf_master [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_masters] 0]
 
 # Keep a change only if the register it moves ends within the limit, no other
-# port register ends beyond it unless it was so before, and no other flop
-# arrives more than 10 ps later than before, a fifteenth of the tree
+# port register ends beyond it unless it was so before, and no flop that is
+# not a port register arrives more than 10 ps later than before, a fifteenth of the tree
 # builder's skew bound. The last test catches a load hung on a weak driver,
 # which delays every sink below it.
 set disturbance 0.010
@@ -233,7 +238,8 @@ proc change_holds { moved } {
     }
   }
   dict for {name arrival} $arrivals {
-    if { $name ne $moved && $arrival - [dict get $before $name] > $disturbance } {
+    if { $name ne $moved && ![dict exists $port_registers $name]
+         && $arrival - [dict get $before $name] > $disturbance } {
       return [format "%s then arrives %.1f ps later" [string map {\\ {}} $name] \
         [expr {($arrival - [dict get $before $name]) * 1000}]]
     }

@@ -6,7 +6,9 @@ import os
 import sys
 import tempfile
 
-# Latest a port register's clock may arrive after the mean of its clock, in ns
+# Latest an input port register's clock may arrive after the mean of its
+# clock, in ns. A late output register only delays its output, which adds to
+# the output's hold and takes from a setup that the port budget times.
 LIMIT_NS = 0.030
 
 
@@ -71,7 +73,7 @@ def read_table(path):
     return table
 
 
-def judge(table, limit):
+def judge(table, limit, directions=("in",)):
     groups = {}
     late = []
     for register in table["registers"]:
@@ -83,7 +85,7 @@ def judge(table, limit):
             group["worst"] = lateness
             group["name"] = register["name"]
         # Compare in whole tenths of a picosecond, the table's resolution
-        if round(lateness * 1e4) > round(limit * 1e4):
+        if register["direction"] in directions and round(lateness * 1e4) > round(limit * 1e4):
             late.append((lateness, register))
     return groups, sorted(late, key=lambda item: -item[0])
 
@@ -142,6 +144,8 @@ def self_test(limit):
         cases = [
             ("the same table with the register 18 ps late", case_table(directory, "sound.tsv", sound), True),
             ("one port register 68 ps late", case_table(directory, "late.tsv", CASE_LINES), False),
+            ("an output register 68 ps late, which the rule leaves free",
+             case_table(directory, "output_late.tsv", [line.replace("\t1.0650", "\t1.1400") for line in sound]), True),
             ("a missing table", os.path.join(directory, "missing.tsv"), False),
             ("a table cut short", cut, False),
             ("an arrival that is no number", case_table(directory, "garbled.tsv", garbled), False),

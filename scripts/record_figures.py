@@ -257,7 +257,7 @@ def part_congestion(args):
     rows = [line.rstrip("\n").split("\t") for line in open(need(args.table, "route table"))]
     gcells = [row for row in rows if row[0] == "gcells"]
     nets = [row for row in rows if row[0] == "net"]
-    if not gcells or not nets:
+    if not gcells or (not nets and not args.global_route):
         raise RecordError(f"{args.table} lacks its congestion or its net rows")
     # Sum the tracks of each band and layer
     sums = {}
@@ -289,6 +289,11 @@ def part_congestion(args):
     over = sum(value[5] for value in sums.values())
     lines += ["", f"Gcells over capacity on any layer: {over}. The bank rows block Metal2 to Metal4, so their",
               "figures on those layers come from the gcells along their edges.", ""]
+
+    if args.global_route:
+        lines.append("The database holds the global route only, so detours are not measured.")
+        write(args.out, lines)
+        return
 
     # Group the nets by the bands of their pins and count the long ones
     groups = defaultdict(lambda: [0, 0, 0, 0.0, []])
@@ -551,6 +556,7 @@ def main():
     congestion.add_argument("--odb", required=True, help="database that the table was measured on")
     congestion.add_argument("--out", required=True)
     congestion.add_argument("--bands", nargs="+", default=BANDS, help="bands of the floorplan, in order")
+    congestion.add_argument("--global-route", action="store_true", help="a database before detailed routing")
     args = parser.parse_args()
 
     # Remove an earlier record, so that a failed part leaves none

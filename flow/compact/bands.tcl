@@ -46,8 +46,13 @@ set row_m_top [expr {$core_lly + $row_m_height}]
 set arrangement $::env(COMPACT_ARRANGEMENT)
 switch $arrangement {
   spine {
-    set column_x(0) [snap_x [expr {$core_llx + $::env(EDGE_CHANNEL)}]]
-    set column_x(1) [snap_x [expr {$core_urx - $::env(EDGE_CHANNEL) - $bank_width}]]
+    # Put the columns' inner edges on the global router's gcell lines, 15
+    # Metal2 pitches apart, because a gcell that a macro edge cuts keeps only
+    # part of its tracks, and those at the channels' mouths overflowed
+    set gcell $::env(COLUMN_GCELL)
+    set inner [expr {$gcell * floor(($core_llx + $::env(EDGE_CHANNEL) + $bank_width) / $gcell)}]
+    set column_x(0) [snap_x [expr {$inner - $bank_width}]]
+    set column_x(1) [snap_x [expr {$gcell * ceil(($core_urx - $::env(EDGE_CHANNEL) - $bank_width) / $gcell)}]]
     set logic_west [expr {$column_x(0) + $bank_width + $side_halo}]
     set logic_east [expr {$column_x(1) - $side_halo}]
   }

@@ -76,6 +76,11 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 
+# Keep every port register's clock within the rule's limit of its clock's
+# mean arrival, so that the port paths' hold does not rest on the tree's luck
+estimate_parasitics -placement
+source [file join [file dirname [info script]] .. port_leaves.tcl]
+
 # Time the ports against the mean clock arrival of the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)

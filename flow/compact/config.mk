@@ -13,6 +13,7 @@ export CORE_AREA = 10.08 11.34 2450.88 1527.12
 export COMPACT_ARRANGEMENT ?= spine
 export COLUMN_GAP = 20
 export EDGE_CHANNEL = 20
+export COLUMN_GCELL ?= 7.2
 export CHANNEL_B_HEIGHT = 175
 export CHANNEL_A1_HEIGHT = 130
 
@@ -28,5 +29,12 @@ export POST_GLOBAL_PLACE_TCL = $(COMPACT_DIR)/global_place_post.tcl
 export PRE_CTS_TCL = $(COMPACT_DIR)/clock_pre.tcl
 export POST_CTS_TCL = $(COMPACT_DIR)/clock_post.tcl
 
-# Global route
+# Reach of the port registers' leaf mend. The east stream's registers stand
+# 2.4 mm from the clock port, where only the tree's upper nets arrive early.
+export PORT_LEAF_REACH = 300
+
+# Global route, with less of Metal2 and Metal3 held back for pin access than
+# in the main block
 export PRE_GLOBAL_ROUTE_TCL = $(COMPACT_DIR)/route_pre.tcl
+export METAL2_RESERVE ?= 0.5
+export METAL3_RESERVE ?= 0.3

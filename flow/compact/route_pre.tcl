@@ -6,5 +6,5 @@ source [file join [file dirname [info script]] .. fastroute.tcl]
 # Give Metal2 and Metal3 more of their tracks. The channels' read data and
 # bank buses turn into the spine at the bank rows' inner corners, where the
 # floorplan's reserve left a few gcell edges short of tracks.
-set_global_routing_layer_adjustment Metal2 0.55
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal2 $::env(METAL2_RESERVE)
+set_global_routing_layer_adjustment Metal3 $::env(METAL3_RESERVE)

@@ -1,0 +1,203 @@
+Compact derivative
+------------------
+
+The compact derivative is the same block, with release 1.3's RTL and its
+144 MHz synthesis, laid out again for the smaller slot of the 60-channel
+card's next chip. It runs at 144 MHz only and has its own limits, which are
+the 144 MHz grade's with the die area held to 3,800,000 um2. The neighbours
+stay where they are: the finger front end to the west, the frame processor
+east across a channel, and the register port to the north. Both revisions
+ship, the finger-lock one as a metal-only change of the compact base.
+
+You build it with the same make targets and ``PRODUCT=compact``, for example
+``make layout PRODUCT=compact`` and ``make eco PRODUCT=compact``. Its stages
+keep their results in ``build/compact/``, and its sign-off configurations are
+driftwood_demod_compact and driftwood_demod_compact_eco.
+
+Outline
+~~~~~~~
+
+The slot is a 1.6:1 rectangle with its long side west to east. The largest
+core on the row and site grid that keeps the die within the limit is 401
+rows by 5,085 sites.
+
+==========  ============  ============  ================
+outline     width (um)    height (um)   area (um2)
+==========  ============  ============  ================
+die         2,461.265     1,538.470     3,786,590
+core        2,440.80      1,515.78      3,699,736
+==========  ============  ============  ================
+
+The synthesized cells and the macros fill 60.0% of the core, against 50.1% in
+the main block.
+
+Arrangement
+~~~~~~~~~~~
+
+Three chip banks side by side are 2,353.4 um wide, so release 1.3's bank rows
+leave 87 um of the core's width for the west corridor and both gaps, where
+they need 288 um. No vertical layer crosses a macro and Metal5 runs east to
+west, so the rows cannot stay, and the macros must be arranged again from the
+data flow.
+
+- Each finger unit reads its three banks, three 64-bit words a cycle, and
+  sends its lane products and correlations (about 110 wires) to the combiner
+  and the estimator, which send it the weights back.
+- The estimator uses the estimates memory, and the decoder the channel LLR,
+  extrinsic and forward metric memories.
+- The input unit takes the west stream and writes every bank and the
+  estimates memory over one 82-bit bus.
+- Every signal pin of a macro lies on one edge, so a macro faces one channel.
+
+Two arrangements were judged at placement and global route (run compact_01).
+
+spine
+    The banks stand in two columns, one beside the west edge and one beside
+    the east edge, with the logic in a spine of 832 um between them. Rows of
+    two banks face three channels that run from the columns into the spine,
+    so no wire has to cross a macro row. Row M stays along the south edge.
+west
+    Both bank columns stand against the east edge, and the logic fills an
+    852 um strip along the west edge, as release 1.3's corridor grown wide.
+
+===================================  ==============  ==============
+at 6.944 ns, run compact_01          spine           west
+===================================  ==============  ==============
+placement, functional setup          -0.426 ns       -0.425 ns
+global route, functional setup       +0.482 ns       -0.861 ns
+global route overflow                0 tracks        13,215 tracks
+                                                     on 6,714 edges
+===================================  ==============  ==============
+
+At placement both fail only on the macro reads, which the SRAM branch's lead
+takes up after the tree. In the west arrangement every bank's wires run along
+the channels to the strip, so the east column's traffic passes over the west
+column's, and channels B and A1 overflow on Metal3 over their whole length.
+Its decoder also spread over the crowded strip (-1.22 ns of wire at the first
+placement). The spine halves the longest way from a bank to the logic, to 784
+um, and each channel carries one column's wires, so the spine was chosen.
+
+The spine's first global route overflowed along the west edge, where the scan
+chains' ends and the scan ports' buffers took the 10 um between the west
+column and the die's edge. An edge channel of 20 um beside each column, kept
+free of cells, carries those wires and the bank write bus between the banks
+of the east column. The channels' heights were then set from their traffic:
+channel B, which carries the forward metric and estimates memories' buses,
+row 1's banks and the east stream, is the tallest. The last few edges short
+of tracks lay at the bank rows' inner corners, where the channels turn into
+the spine, and were cured by taking the global router's reserve on Metal2
+from 0.65 to 0.55 and on Metal3 from 0.5 to 0.3.
+
+Bands
+~~~~~
+
+From south to north, with the columns at x = 30.24 um (west) and x = 1,646.40
+um (east):
+
+==========  ===========  ============================================  ===========
+band        bottom (um)  contents                                      orientation
+==========  ===========  ============================================  ===========
+row M       11.34        estimates, channel LLRs, extrinsics, forward  MX, pins
+                         metrics, flush with both edges                north
+channel B   148.31       finger 2, the spine's logic, east stream      176.8 um
+row 1       325.08       finger 2, banks 0 (west) and 1 (east)         R0
+row 2       520.20       finger 1 bank 0 (west), finger 2 bank 2       MX
+                         (east)
+channel A1  711.54       finger 1, west stream                         131.4 um
+row 3       842.94       finger 1, banks 1 (west) and 2 (east)         R0
+row 4       1,038.06     finger 0, banks 0 (west) and 1 (east)         MX
+channel A2  1,229.40     finger 0                                      106.4 um
+row 5       1,335.78     finger 0 bank 2 (east); the north-west        R0
+                         corner holds the register port
+==========  ===========  ============================================  ===========
+
+Rows 1 and 2, and rows 3 and 4, stand back to back one cell row apart. Each
+finger's banks face one channel, but for finger 2's third bank, whose read
+data reach finger 2 through channel A1 and the spine. Keep-outs are as in the
+main block: 20 um on a macro's pin edge and 10 um on its others. The edge
+channels are blocked for cells, and the mouths of the channels, 40 um into
+the spine, are kept at half density.
+
+During the first global placement each finger unit with its banks' registers
+is held in its channel, and the register port with its reset synchronizers
+in the north-west corner. The core reset synchronizer stays free, so that it
+settles among the registers that it releases. An early trial held it in the
+corner too, 3 mm from finger 2's banks, and their reset release missed by
+0.68 ns.
+
+Channels and tracks
+~~~~~~~~~~~~~~~~~~~
+
+The global route of run compact_01's spine layout, in wires over free tracks:
+
+=====================  ========  ========  ========  ========
+band                   Metal2    Metal3    Metal4    Metal5
+=====================  ========  ========  ========  ========
+channel B              26%       30%       16%       41%
+channel A1             34%       42%       17%       49%
+channel A2             28%       27%       11%       38%
+spine                  32%       17%       27%       13%
+=====================  ========  ========  ========  ========
+
+Pins
+~~~~
+
+The pins keep their sides and their order along each side. On the west edge,
+from south to north, the scan and test ports and then clk and rst_n lie at
+channel B's mouth, the west stream at channel A1's mouth, and scan_in[7] and
+scan_out[7] at the north-west corner. The register port's pins lie on the
+north edge above the north-west corner, and the east stream on the east edge
+at channel B's mouth.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the main block's: Metal1 rails, TopMetal1 and TopMetal2 straps
+2.2 um wide at a pitch of 75.6 um, and Metal5 macro grids over every SRAM.
+The block's supply pins are its TopMetal2 straps.
+
+Clock tree
+~~~~~~~~~~
+
+clk enters at the west edge at channel B's mouth. Every channel opens onto
+the spine, so the tree needs no trunk, and the builder reaches each column's
+registers through the channels. The SRAM clock pins hang on their own branch
+from a root beside the clock port, and the register tree starts behind one
+buffer, which puts the SRAM branch 0.65 ns ahead of the registers at the fast
+corner and 1.57 ns at the slow corner, against the 0.55 ns that the macros'
+input hold needs.
+
+The port registers' leaves follow a rule. A register that captures from an
+input port must have its clock no more than 30 ps later than the mean arrival
+of its clock at the slow corner, which is about 13 ps at the fast corner. The
+input paths have little hold of their own, and release 1.2's worst hold path
+came from such a register 68 ps late. After the tree, a script moves a late
+register to an earlier leaf with a free slot, gives its leaf a stronger
+buffer, or hangs a new leaf higher in its branch, keeping only a change that
+pushes no other register later, and stops the flow if one stays late. A late
+output register is left alone, because it only delays its output, which adds
+to the output's hold and takes from a setup that the port budget times. The
+project's own check, ``make check-port-clock``, holds the routed block to the
+same rule with sign-off's parasitics, one corner per session.
+
+Spare cells
+~~~~~~~~~~~
+
+The pool is planned as in section Spare cells, at the pitches that the
+revision's reach at 144 MHz needs (section Speed grade): dense groups of 31
+cells on a 70 um grid over the estimator and the estimates read data, grid
+groups on 300 by 160 um elsewhere, and one spare flop for each 64 registers
+of a clock group. The estimates memory now lies at the south-west, under the
+west column, so the dense region spans the macro and its keep-outs, where no
+group can stand, and holds 27 dense groups against the main block's 64.
+
+What the derivative shares
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative shares the RTL, the 144 MHz netlist, the constraints, the
+bench, the power grid, the scan stitching and the ECO flow with the main
+block. Its own are the outline, the macro, region and pin scripts, the
+clock tree's scripts with the port leaf rule, the spare pool's placement,
+the global router's reserve and its sign-off configurations. The main
+block's stages and outputs are built by the same make targets without
+``PRODUCT`` and do not change.
