@@ -31,7 +31,12 @@ RECORD_VARS = RECORD_BANDS=$(abspath flow/compact/report_record_bands.tcl)
 RECORD_BANDS = "row M" "channel B" "channel A1" "channel A2" "north-west corner" spine "macro rows"
 ECO_LAYOUT = build/compact/eco/layout
 ECO_CHECK_DIR = build/compact/eco
+# The estimator stands against the west column, where the pool's groups
+# keep off the macros, so a few patch cells find their kind only further
+# away than in the main block
+ECO_SPARE_REACH = 400
 VIEWS_ROOT = build/views/compact
+CHECK_WORK = build/compact
 VIEW_MODE_SDCS = driftwood_demod_144.func.sdc driftwood_demod.shift.sdc
 else ifeq ($(PRODUCT),main)
 FLOW_CONFIG = flow/config.mk
@@ -39,6 +44,7 @@ LAYOUT_DIR ?= build/layout
 REPORT_SCRIPTS = flow
 RECORD_DIR = build/record
 VIEWS_ROOT = build/views
+CHECK_WORK = build
 VIEW_MODE_SDCS = driftwood_demod_144.func.sdc driftwood_demod.func.sdc driftwood_demod.shift.sdc
 else
 $(error PRODUCT is main or compact, not $(PRODUCT))
@@ -229,12 +235,12 @@ FORCE:
 
 scan-sim: $(LAYOUT_DIR)/place/driftwood_demod.odb
 	python3 scripts/scan_shift.py --simulator "$(SIMULATE_NETLIST)" --chains $(LAYOUT_DIR)/place/scan_chains.txt \
-	  --work build/scan_sim --self-test \
+	  --work $(CHECK_WORK)/scan_sim --self-test \
 	  $(LAYOUT_DIR)/place/driftwood_demod.v $(wildcard $(LAYOUT_DIR)/final/driftwood_demod.v)
 
 x-check: $(SYNTH_NETLIST)
 	python3 scripts/control_x_check.py --simulator "$(SIMULATE)" --netlist-simulator "$(SIMULATE_NETLIST)" \
-	  --work build/x_check --self-test $(SYNTH_NETLIST) $(wildcard $(LAYOUT_DIR)/final/driftwood_demod.v)
+	  --work $(CHECK_WORK)/x_check --self-test $(SYNTH_NETLIST) $(wildcard $(LAYOUT_DIR)/final/driftwood_demod.v)
 
 # Placement checks that stop the flow: names that match nothing, unconstrained endpoints,
 # illegal macros or cells, and supply pins on no net
@@ -252,8 +258,8 @@ check-generated:
 
 # Continuous integration: the model, the generated test files, the function checks, the
 # flow through placement with its checks, equivalence of the placed netlist, the early
-# sign-off run, and the function checks of the finger-lock revision on its patched copy,
-# with its front pass unit bench
+# sign-off run, the function checks of the finger-lock revision on its patched copy,
+# with its front pass unit bench, and the compact derivative through placement
 .PHONY: ci
 ci:
 	python3 -m pytest -q model
@@ -272,7 +278,16 @@ ci:
 	signoff run signoff/driftwood_demod_144_eco.toml --only lock,design,bench --out build/signoff/ci_144_eco
 	$(MAKE) eco-unit
 	$(MAKE) eco-gate-monitor
-	@echo "ci: 15 passed, 0 failed"
+	$(MAKE) ci-compact PRODUCT=compact
+	@echo "ci: 18 passed, 0 failed"
+
+# The compact derivative through placement, with its checks and its early sign-off run
+.PHONY: ci-compact
+ci-compact:
+	$(MAKE) place
+	$(MAKE) check-place
+	signoff run signoff/driftwood_demod_compact.toml --early $(LAYOUT_DIR)/place/driftwood_demod.def \
+	  --out build/signoff/ci_compact_early
 
 # Clock-gate monitor on every bench run: the bench with a file that binds a
 # check to each clock gate, which the sign-off bench may not do
@@ -459,24 +474,36 @@ record-ir:
 
 # Whole build and sign-off: every stage to GDS at the 144 MHz grade, the finger-lock ECO on
 # the routed base, the hand-off views of both revisions, the project's own scan shift,
-# four-state, equivalence and unit checks, then the sign-off command on each revision at
-# each grade, two at a time, each with its log in build/signoff. Every configuration is signed
-# even where one fails. SIGNOFF_ARGS can add --record.
-.PHONY: signoff
+# four-state, equivalence and unit checks, the same for the compact derivative, then the
+# sign-off command on each product, revision and grade, three at a time, each with its log in
+# build/signoff, and the port registers' clock check on sign-off's parasitics of both bases.
+# Every configuration is signed even where one fails. SIGNOFF_ARGS can add --record.
+.PHONY: signoff product-checks release-1.3-def
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS = driftwood_demod_144 driftwood_demod_144_eco driftwood_demod driftwood_demod_eco
+SIGNOFF_CONFIGS = driftwood_demod_144 driftwood_demod_144_eco driftwood_demod driftwood_demod_eco \
+  driftwood_demod_compact driftwood_demod_compact_eco
 # Configurations signed side by side
-SIGNOFF_JOBS = 2
+SIGNOFF_JOBS = 3
 
-signoff: layout eco
+# Layout, revision, views and own checks of one product
+product-checks: layout eco
 	$(MAKE) views
-	$(MAKE) gate-monitor
 	$(MAKE) scan-sim
 	$(MAKE) x-check
 	$(MAKE) eco-equiv
 	$(MAKE) eco-wiring
 	$(MAKE) eco-scan-sim
 	$(MAKE) eco-x-check
+
+# Release 1.3's base layout, which the main product keeps byte for byte
+release-1.3-def: build/layout/final/driftwood_demod.def
+	sha256sum -c runs/signoff_11/final_def.sha256
+
+signoff:
+	$(MAKE) product-checks PRODUCT=main
+	$(MAKE) release-1.3-def
+	$(MAKE) product-checks PRODUCT=compact
+	$(MAKE) gate-monitor
 	$(MAKE) eco-unit
 	$(MAKE) eco-gate-monitor
 	mkdir -p build/signoff
@@ -488,6 +515,8 @@ signoff: layout eco
 	  tail -n 1 build/signoff/$$config.log | grep -q '^SIGNOFF PASS' || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff: $$failed of $(words $(SIGNOFF_CONFIGS)) configurations not signed off"; \
+	$(MAKE) check-port-clock PRODUCT=main PORT_CLOCK_SIGNOFF=build/signoff/driftwood_demod_144 || failed=$$((failed + 1)); \
+	$(MAKE) check-port-clock PRODUCT=compact || failed=$$((failed + 1)); \
 	[ $$failed -eq 0 ]
 
 # Port registers' clock against the mean arrival of their clock, each corner

@@ -29,7 +29,16 @@ after, a clock gate whose enable comes from a flop on the far side of the
 core, a patch cell whose nearest spare of its kind is beyond the plan's reach,
 a hold path made worse by a setup upsize, the same layout at 115 MHz against
 its power goal, the register-port synchronizers at 144 MHz, and the reset
-release of each domain), which added DR-37 to DR-50. Some of the release 1.3
+release of each domain), which added DR-37 to DR-50. Release 1.4 laid the block out again in the
+compact derivative's smaller slot, and one more reviewer, given only the
+requirements and the plan, worked nine cases through it (the farthest chip
+bank's word into the combiner, a channel where two macros' pin edges face
+each other, the west stream once the corridor moves, a patch cell whose
+nearest spare of its kind is beyond reach, the IR drop at the macro corner
+farthest from the straps, a hold path made worse by a setup upsize, the skew
+between a bank's registers and its finger's across a macro, east_ready once
+the east side moves, and the spare pool in a band at its density limit),
+which added DR-51 to DR-58. The IR drop and the hold case found no fault. Some of the release 1.3
 rows stay open where their fix column says so, and the README lists them.
 Every other finding below was fixed in the plan before its RTL was written, or
 with the RTL or the flow where the row says so, and no requirement was eased.
@@ -521,12 +530,16 @@ finding. The testbench runs are described in the verification plan.
        figures on the release 1.2 base.
      - serious
      - The revision has a sign-off configuration for each grade
-       (driftwood_demod_144_eco and driftwood_demod_eco). It signs off at
-       115 MHz, and at 144 MHz with +0.0025 ns of setup (run signoff_11), a
-       thin margin that the README lists as open. The stage's mend works to
-       0.6 ns by the placement estimate, because sign-off reads these paths
-       0.3 to 0.4 ns worse.
-     - Sign-off at both grades (runs signoff_11 and signoff_12).
+       (driftwood_demod_144_eco and driftwood_demod_eco). Release 1.3 signed
+       off at 144 MHz with +0.0025 ns. The stage's report read the router's
+       nominal extraction at both corners, while sign-off reads max RC
+       (capacitance times 1.12) at the slow corner, which explained 0.16 to
+       0.32 ns. The stage now extracts each corner as sign-off does, times
+       the edit on the base's extraction with the touched nets estimated,
+       and mends to 0.45 ns on that timing. The revision signs off at
+       144 MHz with +0.300 ns and at 115 MHz with +2.051 ns (run eco_06).
+     - Sign-off at both grades (runs signoff_11 and signoff_12). Run eco_06
+       (stage and sign-off within 1.4 ps on 25 paths).
    * - DR-44
      - Clock leaves and tie cells keep a free slot for the change, but the
        scan_en tree is built with up to eight loads a buffer, the kit's fanout
@@ -606,6 +619,101 @@ finding. The testbench runs are described in the verification plan.
        above 6.944 ns, and the release run builds the views of both
        revisions.
      - ``make views`` in run signoff_11.
+   * - DR-51
+     - Farthest bank into its finger (compact). Finger 2's bank 2 stands in
+       row 2 east and faces channel A1, while finger 2 is held in channel B.
+       If its read-data registers followed the finger, the wire would come
+       before the register on the SRAM read path, which has about 1.19 ns for
+       wire and skew. With the registers at the pins, the next hop runs 1.28
+       to 1.69 mm to finger 2's multiplexer in one cycle, and the plan gave
+       no budget for it.
+     - major
+     - Every macro's read-data registers are held at its own pin edge during
+       placement, whatever the region of its finger (731 registers in the
+       compact base), as in the main block. The hop keeps a full cycle, and
+       sign-off times it.
+     - Sign-off timing of driftwood_demod_compact: worst setup +0.755 ns
+       over all paths, these included (run signoff_14).
+   * - DR-52
+     - Channel A1 of the compact, where rows 2 and 3 face each other, has
+       91.4 um of rows between its keep-outs and carries the west stream,
+       the write bus and two banks' read data at its west mouth. Its global
+       route closed only by lowering the router's reserve on Metal2 and
+       Metal3, and no detailed route existed when the plan was read. The main
+       block's floor of 100 um of rows per channel has no compact
+       counterpart.
+     - major
+     - The compact base was routed in detail with no router violation, and
+       its DRC passes at sign-off. The compact flow stops where a channel
+       has less than 60 um of rows between its keep-outs. Each step of the
+       arrangement has its own trial in run compact_01.
+     - Route stage of the compact base (0 violations), drc of
+       driftwood_demod_compact, run compact_01.
+   * - DR-53
+     - The west stream's pins stand at channel A1's west mouth, 825 um of
+       bank column from the spine, and nothing holds the input unit's port
+       registers beside them. The 64 bits have 2.71 ns after the budget,
+       setup and derate, and would add their tracks to channel A1.
+     - major
+     - None in the floorplan. The placer keeps the capture registers within
+       the budget, and the port leaf rule holds their clock within 30 ps of
+       the mean.
+     - Sign-off timing of driftwood_demod_compact (worst setup +0.755 ns),
+       the port leaf rule in the compact's tree stage (+22.1 ps at worst).
+   * - DR-54
+     - Finger-lock spares in the compact's dense region. The region spans the
+       estimates memory and its keep-outs and held 27 dense groups, against
+       64 in the main block, and the estimator stands against the west
+       column's side, which the groups kept 40 um off. A patch cell there
+       finds no spare of its kind within reach.
+     - serious
+     - Seen: the first ECO on the compact base stopped with six patch cells
+       (a22oi, inv, nor3, two of each) without a cell of their kind within
+       250 um. A pool on a 60 um grid with the groups 20 um off the macros'
+       sides gave 57 dense groups but overflowed the global route by two
+       tracks, so the base kept the first pool, and the compact's ECO takes
+       spares within 400 um.
+     - make eco PRODUCT=compact, sign-off of driftwood_demod_compact_eco
+       (run signoff_14).
+   * - DR-55
+     - The compact tree sets no target for a bank's read-data leaves against
+       its finger's word leaves, whose branches part in the spine and run
+       up to 1.3 mm apart, and OCV on the uncommon part can take 0.23 ns
+       from the hop of DR-51.
+     - major
+     - None beyond the tree's skew bound. The hop keeps a full cycle and
+       sign-off times it with OCV.
+     - Sign-off timing and clocks of driftwood_demod_compact (run
+       signoff_14).
+   * - DR-56
+     - east_ready once the east side moves. Held at the spine's east end of
+       channel B, the output unit would stand 820 um from its pins, and
+       east_ready's path, the main block's worst at +0.597 ns, would carry
+       that wire.
+     - serious
+     - The output unit is not held: it stands at its pins as in the main
+       block. A trial that held it in the spine overflowed the global route
+       at channel B's mouth (run compact_01).
+     - Sign-off timing of driftwood_demod_compact (run signoff_14).
+   * - DR-57
+     - The spare groups' points are not tested for the density of the rows
+       that they land in, and a dense group adds 8.5 points of density to
+       its 70 um cell. The compact's channels are narrow.
+     - major
+     - The pool stays as planned and is placed after the first global
+       placement, under the placement density of 0.60. The larger pool of
+       DR-54 showed the cost: two tracks of overflow. The compact base
+       routes with its pool and no violation.
+     - Run compact_01, route stage of the compact base.
+   * - DR-58
+     - The bank write bus between the east column's banks would need the
+       20 um edge channel, which holds about 54 vertical tracks, against the
+       bus's 82 bits.
+     - minor
+     - None: the global route carries the bus through the edge channel and
+       the spine with no overflow. The plan names what the edge channels
+       carry.
+     - Global route of the compact base (0 overflow, run compact_01).
 
 Reading of DR-14
 ----------------

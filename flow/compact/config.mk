@@ -33,6 +33,12 @@ export POST_CTS_TCL = $(COMPACT_DIR)/clock_post.tcl
 # 2.4 mm from the clock port, where only the tree's upper nets arrive early.
 export PORT_LEAF_REACH = 300
 
+# Spare pool: the dense groups' pitch, their margin from a macro's sides, and
+# counts of the group's kinds that differ from the main block's
+export SPARE_DENSE_PITCH ?= 70.0
+export SPARE_SIDE_MARGIN ?= 40.0
+export SPARE_DENSE_COUNTS ?=
+
 # Global route, with less of Metal2 and Metal3 held back for pin access than
 # in the main block
 export PRE_GLOBAL_ROUTE_TCL = $(COMPACT_DIR)/route_pre.tcl

@@ -25,11 +25,18 @@ set ::spare_groups {
   }
 }
 
+# Counts of the dense group's kinds that the compact's pool changes
+set dense_kinds [dict get $::spare_groups dense]
+foreach {master count} $::env(SPARE_DENSE_COUNTS) {
+  dict set dense_kinds $master $count
+}
+dict set ::spare_groups dense $dense_kinds
+
 # Grid pitches in um, and the registers that set the dense region, whose middle
 # 80% in x and in y it covers
 set grid_pitch_x 300.0
 set grid_pitch_y 160.0
-set dense_pitch 70.0
+set dense_pitch $::env(SPARE_DENSE_PITCH)
 set dense_patterns {u_estimator.* u_estimates.read_data*}
 set dense_margin 40.0
 # One spare flop for this many registers of a clock group, and at least one
@@ -43,10 +50,13 @@ set ::spare_count 0
 set ::spare_rows {}
 
 # Cells of the base's rows: a point is free if it lies in the core, outside
-# every macro with twice its halo, which keeps the groups out of the pin
-# edges' fan-out, and outside every placement blockage, partial ones too. This file is
-# sourced inside a procedure, so what the procedures below share is global.
-set spare_halo [expr {2 * $::env(MACRO_HALO)}]
+# every macro with twice its halo on its pin edge, which keeps the groups out
+# of the pin edges' fan-out, and SPARE_SIDE_MARGIN on its other edges, and
+# outside every placement blockage, partial ones too. The estimator stands
+# against the west column's side. This file is sourced inside a procedure, so
+# what the procedures below share is global.
+set spare_halo $::env(MACRO_HALO)
+set spare_side $::env(SPARE_SIDE_MARGIN)
 set ::spare_block $block
 set ::spare_db $db
 set ::spare_core [list $core_llx $core_lly $core_urx $core_ury]
@@ -55,8 +65,11 @@ foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     set box [$inst getBBox]
     set h [ord::microns_to_dbu $spare_halo]
-    lappend keepouts [list [expr {[$box xMin] - $h}] [expr {[$box yMin] - $h}] \
-      [expr {[$box xMax] + $h}] [expr {[$box yMax] + $h}]]
+    set side [ord::microns_to_dbu $spare_side]
+    set south [expr {[$inst getOrient] eq "MX" ? $side : 2 * $h}]
+    set north [expr {[$inst getOrient] eq "MX" ? 2 * $h : $side}]
+    lappend keepouts [list [expr {[$box xMin] - $side}] [expr {[$box yMin] - $south}] \
+      [expr {[$box xMax] + $side}] [expr {[$box yMax] + $north}]]
   }
 }
 foreach blockage [$block getBlockages] {
