@@ -53,7 +53,7 @@ Two arrangements were judged at placement and global route (run compact_01).
 
 spine
     The banks stand in two columns, one beside the west edge and one beside
-    the east edge, with the logic in a spine of 832 um between them. Rows of
+    the east edge, with the logic in a spine of 835 um between them. Rows of
     two banks face three channels that run from the columns into the spine,
     so no wire has to cross a macro row. Row M stays along the south edge.
 west
@@ -64,9 +64,9 @@ west
 at 6.944 ns, run compact_01          spine           west
 ===================================  ==============  ==============
 placement, functional setup          -0.426 ns       -0.425 ns
-global route, functional setup       +0.482 ns       -0.861 ns
-global route overflow                0 tracks        13,215 tracks
-                                                     on 6,714 edges
+global route, functional setup       +0.518 ns       -0.861 ns
+global route overflow                128 tracks      13,215 tracks
+                                     on 126 edges    on 6,714 edges
 ===================================  ==============  ==============
 
 At placement both fail only on the macro reads, which the SRAM branch's lead
@@ -85,13 +85,16 @@ of the east column. The channels' heights were then set from their traffic:
 channel B, which carries the forward metric and estimates memories' buses,
 row 1's banks and the east stream, is the tallest. The last few edges short
 of tracks lay at the bank rows' inner corners, where the channels turn into
-the spine, and were cured by taking the global router's reserve on Metal2
-from 0.65 to 0.55 and on Metal3 from 0.5 to 0.3.
+the spine. They were cured by putting the columns' inner edges on the global
+router's gcell lines, so that no gcell there is cut by a macro, and by taking
+the router's reserve on Metal2 from 0.65 to 0.5 and on Metal3 from 0.5 to
+0.3. The chosen layout reaches global route with no overflow and +0.731 ns
+of functional setup.
 
 Bands
 ~~~~~
 
-From south to north, with the columns at x = 30.24 um (west) and x = 1,646.40
+From south to north, with the columns at x = 28.80 um (west) and x = 1,648.80
 um (east):
 
 ==========  ===========  ============================================  ===========
@@ -128,16 +131,22 @@ corner too, 3 mm from finger 2's banks, and their reset release missed by
 Channels and tracks
 ~~~~~~~~~~~~~~~~~~~
 
-The global route of run compact_01's spine layout, in wires over free tracks:
+The global route of the chosen layout (run compact_01), in wires over free
+tracks:
 
 =====================  ========  ========  ========  ========
 band                   Metal2    Metal3    Metal4    Metal5
 =====================  ========  ========  ========  ========
-channel B              26%       30%       16%       41%
-channel A1             34%       42%       17%       49%
-channel A2             28%       27%       11%       38%
-spine                  32%       17%       27%       13%
+channel B              22%       28%       15%       42%
+channel A1             31%       42%       17%       48%
+channel A2             24%       27%       11%       38%
+spine                  29%       17%       27%       12%
 =====================  ========  ========  ========  ========
+
+The edge channels carry the scan ports' wires and the bank write bus between
+the east column's banks. The output unit stands at its east pins, as in the
+main block: held in the spine, its 36 port wires ran along channel B and
+overflowed its mouth.
 
 Pins
 ~~~~
@@ -162,10 +171,10 @@ Clock tree
 clk enters at the west edge at channel B's mouth. Every channel opens onto
 the spine, so the tree needs no trunk, and the builder reaches each column's
 registers through the channels. The SRAM clock pins hang on their own branch
-from a root beside the clock port, and the register tree starts behind one
-buffer, which puts the SRAM branch 0.65 ns ahead of the registers at the fast
-corner and 1.57 ns at the slow corner, against the 0.55 ns that the macros'
-input hold needs.
+from a root beside the clock port. The register tree needs no delay cell in
+front of it here: the SRAM branch arrives 0.590 ns ahead of the registers
+at the fast corner and 1.406 ns at the slow corner, against the 0.55 ns that
+the macros' input hold needs.
 
 The port registers' leaves follow a rule. A register that captures from an
 input port must have its clock no more than 30 ps later than the mean arrival
@@ -178,7 +187,11 @@ pushes no other register later, and stops the flow if one stays late. A late
 output register is left alone, because it only delays its output, which adds
 to the output's hold and takes from a setup that the port budget times. The
 project's own check, ``make check-port-clock``, holds the routed block to the
-same rule with sign-off's parasitics, one corner per session.
+same rule with sign-off's parasitics, one corner per session. On the compact
+base's tree no input port register was late, the latest +22.1 ps after the
+mean, so the script changed nothing. On a trial placement with the columns
+half a gcell further out, 12 were late and the tree stage stopped (run
+compact_01).
 
 Spare cells
 ~~~~~~~~~~~
@@ -188,8 +201,15 @@ revision's reach at 144 MHz needs (section Speed grade): dense groups of 31
 cells on a 70 um grid over the estimator and the estimates read data, grid
 groups on 300 by 160 um elsewhere, and one spare flop for each 64 registers
 of a clock group. The estimates memory now lies at the south-west, under the
-west column, so the dense region spans the macro and its keep-outs, where no
-group can stand, and holds 27 dense groups against the main block's 64.
+west column, and the estimator against that column's side, so the dense
+region spans the macro and its keep-outs, where no group can stand, and
+holds 42 dense groups against the main block's 64. That is too few for the
+revision at 144 MHz. Six patch cells found no cell of their kind within the
+main block's reach of 250 um, and with a reach of 400 um the revision misses
+144 MHz by 1.3 ns on paths through spares up to 380 um away. A 60 um grid
+with the groups 20 um off the macros' sides, and more cells of the commonest
+kinds in each group, both overflowed the base's global route (run eco_07).
+The revision's miss at 144 MHz stays open.
 
 What the derivative shares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -437,7 +437,8 @@ patch cells leave these paths 2.0 ns of slack by the placement estimate, but
 each patch cell is a cell of the lowest drive, and a long wire behind it costs
 about 0.3 ns per 100 um at the slow corner, twice that where it ends on a
 register's data pin, whose setup grows with the slew. Sign-off's extraction
-reads these paths about 0.4 ns worse than the layout's own. Eight patch
+reads the slow corner at max RC, 1.12 times the rules' nominal
+capacitance, and the stage now does the same (run eco_06). Eight patch
 cells in a row can therefore stand on average no more than about 60 um from
 the middle of their pins, and a cell on such a path needs a spare of its kind
 within that distance. On a square grid the nearest group lies at most one
@@ -467,12 +468,12 @@ The stage maps the patch in three steps.
 2. The rest take dead cells within 200 um, the nearest pairs first, then
    spares within 250 um, the cell with the fewest candidates first, then dead
    cells within 250 um, as in release 1.2.
-3. The setup mend. While a path has less than 0.6 ns of slack by the
-   placement estimate, the changed net on it with the longest stage delay,
-   among nets of 40 um or more driven by a mapped cell of drive 1, gets the
+3. The setup mend. While a path has less than 0.45 ns of slack on the base's
+   extraction at max RC, with the changed nets estimated, the changed net on
+   it with the longest stage delay, among nets of 40 um or more driven by a mapped cell of drive 1, gets the
    free spare buffer of drive 2 or 4 that lies on its way from the driver to
    the loads with the least detour, at most 40 um, and the buffer then drives
-   the net's loads. The 0.6 ns keep the sign-off's extraction in hand.
+   the net's loads.
 
 Each step was judged on its own run, against the same base.
 
@@ -487,13 +488,17 @@ eco_05e    ranked again after each 16, buffers near the     +0.221 ns           
            driver
 eco_05h    buffers on the way to the loads                  +0.337 ns           -0.014 ns
 eco_05     four buffers in each dense group                 +0.322 ns           +0.0025 ns
+eco_06     timed as sign-off times them, mend to 0.45 ns    +0.300 ns           +0.300 ns
 =========  ===============================================  ==================  ==================
 
-The release run signoff_11 signs the revision off at 144 MHz with +0.0025 ns
-of setup and at 115 MHz with +1.754 ns, with no cell added, removed or moved.
-The mend ran out of free buffers on the way before it reached its 0.6 ns, so
-the margin at 144 MHz is thin, and a later change to the same paths needs
-spares nearer to them. Two changes that did not help were left out: a larger buffer distance with a
+Release 1.3's run signoff_11 signed the revision off at 144 MHz with
++0.0025 ns of setup and at 115 MHz with +1.754 ns. Its stage had read the
+router's nominal extraction at both corners, 0.16 to 0.32 ns kinder than
+sign-off. With the stage timing as sign-off does, the same base's revision
+signs off with +0.300 ns at 144 MHz and +2.051 ns at 115 MHz, with no cell
+added, removed or moved (run eco_06). Five stages found no free buffer within
+40 um of detour, so a later change to the same paths still needs spares
+nearer to them. Two changes that did not help were left out: a larger buffer distance with a
 stronger preference for drive 2 (run eco_05g, +0.104 ns against eco_05e's
 +0.221 ns), and a cell's target set midway between its input drivers and its
 loads (run eco_05g2, -0.219 ns).
