@@ -20,6 +20,9 @@ sides
 nor3 x2, a22oi x3, inv_1 x3 a group            42      base's global route overflowed (3 tracks)
 reach 400 um, mend within 100 um, up to 150    42      -1.379 ns, TNS -15.6 ns
 buffers (85 used)
+estimator held in the spine, 130 to 490 um     40      base's global route overflowed (5 tracks)
+from its west edge, dense region on the
+estimator alone
 =============================================  ======  ==========================================
 
 The first attempt stopped with six patch cells (two each of a22oi, inv and
@@ -31,7 +34,10 @@ keep-outs, where no group may stand. It holds 42 dense groups, against 64 in
 the main block. The pool could not be made denser there: the 60 um grid and
 the extra cells of the commonest kinds each added enough cells at channel B's
 mouth to overflow the base's global route, and a base that overflows is not
-routed. With a reach of 400 um every cell mapped, and the worst paths then
+routed. Holding the estimator in the middle of the spine during the first
+placement, so that the groups could stand all round it, moved its traffic
+into the spine and overflowed the base's global route as well. With a reach
+of 400 um every cell mapped, and the worst paths then
 run through spares up to 380 um from their pins::
 
     setup  u_estimates.read_data[18]  -> u_estimator.weight_i[14]   -1.299 ns
@@ -67,5 +73,7 @@ nor3 13, nand2_2 12, nand2_1 11, a21oi 7, buf_2 7, nor2_2 7, buf_4 6, nor2b
 6, a21o 5, and2 5, and 13 of other kinds. No changed net had Metal5 wire in
 the base, so the revision's Metal5 and vias above Via3 are the base's.
 
-Not run here: sign-off of the mend trial. The trials with a denser pool were
-stopped at the base's global route and never reached the ECO.
+Not run here: sign-off of the mend trial. The trials with a denser pool and
+with the estimator moved were stopped at the base's global route and never
+reached the ECO. They were run from settings of the working tree that were
+not kept, since no base came of them.
