@@ -17,8 +17,8 @@ COMPACT_ARRANGEMENT ?= spine
 REPORT_SCRIPTS = flow/compact
 PRODUCT_FLOORPLAN_INPUTS = flow/compact/config.mk flow/compact/bands.tcl flow/compact/macros.tcl \
   flow/compact/regions.tcl
-PRODUCT_PLACE_INPUTS = flow/compact/bands.tcl flow/compact/pins.tcl flow/compact/global_place_post.tcl \
-  flow/compact/spares.tcl
+PRODUCT_PLACE_INPUTS = flow/compact/bands.tcl flow/compact/pins.tcl \
+  flow/compact/global_place_post.tcl flow/compact/spares.tcl
 PRODUCT_CTS_INPUTS = flow/compact/bands.tcl flow/compact/clock_pre.tcl flow/compact/clock_post.tcl \
   flow/compact/report_cts.tcl flow/compact/report_clock.tcl flow/port_leaves.tcl
 PRODUCT_GRT_INPUTS = flow/compact/route_pre.tcl flow/compact/report_route.tcl flow/compact/report_clock.tcl
@@ -485,39 +485,43 @@ SIGNOFF_CONFIGS = driftwood_demod_144 driftwood_demod_144_eco driftwood_demod dr
 # Configurations signed side by side
 SIGNOFF_JOBS = 3
 
-# Layout, revision, views and own checks of one product
+# Layout, revision, views and own checks of one product. Every check runs even where
+# one fails, and the failed ones are named at the end.
+PRODUCT_CHECKS = views scan-sim x-check eco-equiv eco-wiring eco-scan-sim eco-x-check
+
 product-checks: layout eco
-	$(MAKE) views
-	$(MAKE) scan-sim
-	$(MAKE) x-check
-	$(MAKE) eco-equiv
-	$(MAKE) eco-wiring
-	$(MAKE) eco-scan-sim
-	$(MAKE) eco-x-check
+	failed=""; \
+	for check in $(PRODUCT_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "product-checks: $(PRODUCT) failed:$$failed"; exit 1; fi
 
 # Release 1.3's base layout, which the main product keeps byte for byte
 release-1.3-def: build/layout/final/driftwood_demod.def
 	sha256sum -c runs/signoff_11/final_def.sha256
 
+# The own checks and the sign-off runs all run, and the recipe fails at the end
+# if any of them failed
 signoff:
-	$(MAKE) product-checks PRODUCT=main
-	$(MAKE) release-1.3-def
-	$(MAKE) product-checks PRODUCT=compact
-	$(MAKE) gate-monitor
-	$(MAKE) eco-unit
-	$(MAKE) eco-gate-monitor
-	mkdir -p build/signoff
+	failed=""; \
+	for step in "product-checks PRODUCT=main" release-1.3-def "product-checks PRODUCT=compact" \
+	  gate-monitor eco-unit eco-gate-monitor; do \
+	  $(MAKE) $$step || failed="$$failed, $$step"; \
+	done; \
+	mkdir -p build/signoff; \
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I{} sh -c \
-	  'signoff run signoff/{}.toml $(SIGNOFF_ARGS) > build/signoff/{}.log 2>&1; echo "signoff: {} exit $$?"'
-	failed=0; \
+	  'signoff run signoff/{}.toml $(SIGNOFF_ARGS) > build/signoff/{}.log 2>&1; echo "signoff: {} exit $$?"'; \
+	unsigned=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  cat build/signoff/$$config.log; \
-	  tail -n 1 build/signoff/$$config.log | grep -q '^SIGNOFF PASS' || failed=$$((failed + 1)); \
+	  tail -n 1 build/signoff/$$config.log | grep -q '^SIGNOFF PASS' || unsigned=$$((unsigned + 1)); \
 	done; \
-	echo "signoff: $$failed of $(words $(SIGNOFF_CONFIGS)) configurations not signed off"; \
-	$(MAKE) check-port-clock PRODUCT=main PORT_CLOCK_SIGNOFF=build/signoff/driftwood_demod_144 || failed=$$((failed + 1)); \
-	$(MAKE) check-port-clock PRODUCT=compact || failed=$$((failed + 1)); \
-	[ $$failed -eq 0 ]
+	echo "signoff: $$unsigned of $(words $(SIGNOFF_CONFIGS)) configurations not signed off"; \
+	$(MAKE) check-port-clock PRODUCT=main PORT_CLOCK_SIGNOFF=build/signoff/driftwood_demod_144 || \
+	  failed="$$failed, check-port-clock PRODUCT=main"; \
+	$(MAKE) check-port-clock PRODUCT=compact || failed="$$failed, check-port-clock PRODUCT=compact"; \
+	if [ -n "$$failed" ]; then echo "signoff: own checks failed: $${failed#, }"; fi; \
+	[ $$unsigned -eq 0 ] && [ -z "$$failed" ]
 
 # Port registers' clock against the mean arrival of their clock, each corner
 # in a session of its own, with sign-off's parasitics where they exist
