@@ -279,3 +279,77 @@ layer below Metal1
 Metal5 and Via4 change on 123 signal nets, most of them nets that lost a pin
 and were routed anew below Metal5. The supply wiring on every layer is that of
 the base (run record eco_05).
+
+Compact derivative
+------------------
+
+The compact derivative (release 1.4) is the same block for the smaller slot
+of the 60-channel card's next chip, at 144 MHz only. Its views are built with
+``make views PRODUCT=compact`` into ``build/views/compact/base`` and
+``build/views/compact/eco``, and carry the same cell name, ports and port
+budgets as the main block's. The figures below come from the compact base's
+sign-off in the release run signoff_14 of release 1.4.
+
+.. image:: layout_compact_final.png
+   :width: 420
+   :alt: compact block, bank columns at the west and east edges, logic between them, row M along the south edge
+
+The abstract is a block of 2,461.265 um by 1,538.470 um (3,786,590 um2, 1.6:1).
+Place it unrotated, with its west edge towards the front end and its east
+edge towards the frame processor across the channel. The core lies about
+10 um inside the outline on every side.
+
+===================================================  =====  =========  ======================
+ports                                                edge   layer      position (um)
+===================================================  =====  =========  ======================
+scan_in[6:0], scan_out[6:0], scan_en, test_mode      west   Metal3     y 168.4 to 211.3
+clk, rst_n                                           west   Metal3     y 250.7, 251.6
+west_data[63:0]                                      west   Metal3     y 732.1 to 785.0
+west_first, west_kind[1:0], west_ready, west_valid   west   Metal3     y 785.8 to 789.2
+scan_in[7], scan_out[7]                              west   Metal3     y 1,467.9, 1,516.6
+reg_write, reg_wdata, reg_rst_n, reg_req,            north  Metal2     x 205.0 to 277.9
+reg_rdata, reg_clk, reg_addr, reg_ack
+east_valid, east_ready, east_last, east_data[31:0]   east   Metal3     y 275.9 to 304.5
+VDD, VSS                                             face   TopMetal2  20 straps each
+===================================================  =====  =========  ======================
+
+The pins stand on the same edges as the main block's, and the groups on the
+west edge in the same order from south to north, but for clk and rst_n,
+which swap. The order within each group, and of the groups on the east edge,
+is the pin placer's and differs from the main block's (the README's open
+items). Read the positions from the abstract, not from the main block's
+table.
+
+VDD and VSS are 20 straps each on TopMetal2, 2.2 um wide, running east to west
+from x = 10.08 um to x = 2,450.88 um, every 37.8 um in turn, with the lowest
+VSS strap at y = 23.84 um to 26.04 um and the lowest VDD strap at y = 61.64 um
+to 63.84 um. The block's own static drop at 144 MHz is 1.04 mV (0.087%) on VDD
+and 1.24 mV (0.104%) on VSS, with every strap fed.
+
+clk runs at 144 MHz (6.944 ns) and reg_clk at 50 MHz. The port budgets are
+the 144 MHz grade's: 3.5 ns for the west stream, 4.3 ns for the east stream
+and 9.0 ns for the register port, counted from the mean clock arrival at the
+block's registers, which is 2.263 ns at the slow corner, 1.436 ns at the
+typical and 0.959 ns at the fast. The port registers stand within 0.140 ns of
+that mean at the slow corner.
+
+The compact revision is a metal-only change of the compact base, like the
+main block's. Its changed nets were all routed on Metal2 to Metal4, and none
+of them had Metal5 wire in the base, so an order of the compact revision
+names these masks as changed and every other mask as the compact base's:
+
+==============================  ===================================================
+masks of the compact revision   changed
+==============================  ===================================================
+Metal1, Metal2, Metal3, Metal4  yes: the change's wiring on the base's dead and
+                                spare cells
+Via1, Via2, Via3                yes
+Metal5, Via4, TopVia1,          no: the compact base's
+TopMetal1, TopVia2, TopMetal2
+Cont, GatPoly, Activ, wells,    no: the same cells in the same places
+implants and every other
+layer below Metal1
+==============================  ===================================================
+
+The compact revision misses 144 MHz by about 1.3 ns (run eco_07) and is not
+signed off. Take the compact base.

@@ -133,6 +133,24 @@ of hold at the fast corner by the final stage's own extraction. The SRAM
 branch leads the registers by 1.406 ns at the slow corner and 0.590 ns at the
 fast, with no delay cell before the register tree.
 
+Pin order
+---------
+
+The pin placer keeps every pin on its edge and each group in its span, but
+orders the pins within a group, and the east edge's groups, as it likes:
+clk and rst_n swap, the east stream runs from east_valid up to east_data[0]
+where the main block's runs the other way, and the register port's pins are
+grouped by bus where the main block's are mixed. A trial placed every signal
+pin in release 1.3's order along its edge, read from that block's final DEF,
+at even spacing within the same spans. The order then matched on all three
+edges, but the global route overflowed by 2 to 3 tracks at the bank rows'
+inner corners in every variant tried: the router's Metal2 reserve at 0.5 and
+0.45 and Metal3 at 0.3 and 0.25 (3 tracks each), the rows' channel edges also
+on gcell lines (12 tracks), and the mouths blocked over the channels' full
+height (5 tracks). No such layout was routed, so the compact base keeps the
+placer's order, and the item is open. These trials ran from settings of the
+working tree that were not kept.
+
 Not judged here: the reserves of 0.5 and 0.3 were chosen at global route,
 and only the detailed route of the chosen layout shows that pin access kept
 enough of Metal2 and Metal3 (it left no violation). The trials after spine8
