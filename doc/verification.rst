@@ -852,6 +852,10 @@ clock-gate monitor                     the LLR memory's read-data gate enable   
 clock-gate monitor                     the input write gate without the bank       u_input.u_write_clock_gate closed at the edge at
                                        write enables                               41214.7 ns, where it must be open
 generated test files                   one byte of frame_writes.hex changed        differs: tests/cases/unit/transform/frame_writes.hex
+port clock check                       a table with u_input.beat_data[50] 68 ps    u_input.beat_data[50] arrives 68.0 ps after the mean
+                                       after its clock's mean (its self-test)      at the fast corner, over the 30 ps limit
+ECO timing agreement                   its self-test's slack moved by 0.1 ns, and  five paths apart against run ecot_02, whose layout
+                                       sign-off's report of a replaced layout      had been replaced (run eco_06)
 =====================================  ==========================================  ====================================================
 
 The same test_mode run passed on copies without the hold of the channel LLR
