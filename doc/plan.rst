@@ -19,7 +19,9 @@ is no flat-timing script across a hierarchy: the sign-off timing is already
 flat. The level has four sign-off configurations. The base is signed off as
 driftwood_demod_144 at 144 MHz and as driftwood_demod at 115 MHz, and the
 finger-lock revision as driftwood_demod_144_eco and driftwood_demod_eco, each
-with the limits of its grade.
+with the limits of its grade. The compact derivative (section Compact
+derivative) adds driftwood_demod_compact and driftwood_demod_compact_eco, at
+144 MHz with the limits of its smaller slot.
 
 Frame
 -----
