@@ -658,8 +658,10 @@ finding. The testbench runs are described in the verification plan.
      - None in the floorplan. The placer keeps the capture registers within
        the budget, and the port leaf rule holds their clock within 30 ps of
        the mean.
-     - Sign-off timing of driftwood_demod_compact (worst setup +0.755 ns),
-       the port leaf rule in the compact's tree stage (+22.1 ps at worst).
+     - Sign-off timing of driftwood_demod_compact (worst setup +0.755 ns,
+       worst hold +0.059 ns on these inputs). ``make check-port-clock`` on the
+       compact base fails at the slow corner, with the west registers up to
+       75.7 ps after the mean, and passes at the fast (run signoff_14); open.
    * - DR-54
      - Finger-lock spares in the compact's dense region. The region spans the
        estimates memory and its keep-outs and held 27 dense groups, against

@@ -66,3 +66,7 @@ signoff_11,2026-12-22,d48cb69,signoff,44028,805427,0.493,0,0.072,0,0,release 1.3
 signoff_12,2026-12-22,cada929,signoff,44028,805427,0.493,0,0.072,0,0,release 1.3: fresh clone of tag v1.3; make signoff; all four configurations SIGNOFF PASS with the record check; DEFs equal to signoff_11
 signoff_13,2026-12-22,3ca0e9c,signoff,44028,805427,0.493,0,0.072,0,0,release 1.3 rebuilt on a replaced machine from a fresh clone; all four configurations SIGNOFF PASS with the record check; figures equal to signoff_11
 eco_06,2026-12-22,1f95443-dirty,eco,44028,805427,0.300,0,0.072,0,0,stage timed on the extraction of each corner as sign-off reads it (max RC 1.12 and min RC 0.88) and the edit on the base extraction with the touched nets estimated; mend to 0.45 ns: 258 dead cells and 211 spares; 12 fanout and 19 mend buffers; 0 added removed moved; sign-off +0.300 ns at 144 MHz and +2.051 ns at 115 MHz; record check fails until the recorded figures are renewed
+compact_01,2026-12-22,fb3e4a2,placement and global route,43390,802095,0.754,0,0.050,0,0,compact arrangements: spine chosen over a west strip (13215 tracks of overflow); edge channels; taller channel B; columns on gcell lines and reserves 0.5/0.3 reached 0 overflow; final stage figures
+eco_07,2026-12-22,a72a668,eco,43377,802095,-1.299,-19.3,0.058,0,0,compact revision: 42 dense groups; reach 250 left 6 cells unmapped; reach 400 maps all; -1.299 ns at 144 MHz; denser pools overflowed the base; open
+drc_extra_01,2026-12-22,512d7fb,drc,,,,,,,0,the kit's extra DRC rules (862 rules) pass on the GDS of all four layouts of release 1.4
+signoff_14,2026-12-22,9804943,signoff,43377,802095,0.755,0,0.059,0,0,release 1.4 from a clean checkout with --record: five configurations SIGNOFF PASS; compact revision FAIL (setup open; electrical); compact port clock check fails at the slow corner

@@ -36,14 +36,44 @@ driftwood_demod_144_eco,core_area_um2,4.43236e+06
 driftwood_demod_144_eco,die_area_um2,4.52733e+06
 driftwood_demod_144_eco,excepted_endpoints,4602
 driftwood_demod_144_eco,exceptions,17
-driftwood_demod_144_eco,hold_slack_ns,0.072286
+driftwood_demod_144_eco,hold_slack_ns,0.072293
 driftwood_demod_144_eco,max_delays_ns,46.944
 driftwood_demod_144_eco,period_ns,6.944
-driftwood_demod_144_eco,power_mw,43.6288
-driftwood_demod_144_eco,setup_slack_ns,0.002492
+driftwood_demod_144_eco,power_mw,43.6299
+driftwood_demod_144_eco,setup_slack_ns,0.300091
 driftwood_demod_144_eco,synth_cells,31219
 driftwood_demod_144_eco,timed_endpoints,41509
-driftwood_demod_144_eco,wire_length_um,2.94469e+06
+driftwood_demod_144_eco,wire_length_um,2.94326e+06
+driftwood_demod_compact,bench_frame_interval_cycles,29756
+driftwood_demod_compact,bench_frame_latency_cycles,30902
+driftwood_demod_compact,cell_area_um2,802095
+driftwood_demod_compact,core_area_um2,3.69972e+06
+driftwood_demod_compact,die_area_um2,3.78658e+06
+driftwood_demod_compact,excepted_endpoints,4600
+driftwood_demod_compact,exceptions,17
+driftwood_demod_compact,hold_slack_ns,0.058502
+driftwood_demod_compact,max_delays_ns,46.944
+driftwood_demod_compact,period_ns,6.944
+driftwood_demod_compact,power_mw,44.0427
+driftwood_demod_compact,setup_slack_ns,0.754783
+driftwood_demod_compact,synth_cells,31377
+driftwood_demod_compact,timed_endpoints,41472
+driftwood_demod_compact,wire_length_um,2.93854e+06
+driftwood_demod_compact_eco,bench_frame_interval_cycles,29756
+driftwood_demod_compact_eco,bench_frame_latency_cycles,30902
+driftwood_demod_compact_eco,cell_area_um2,802095
+driftwood_demod_compact_eco,core_area_um2,3.69972e+06
+driftwood_demod_compact_eco,die_area_um2,3.78658e+06
+driftwood_demod_compact_eco,excepted_endpoints,4602
+driftwood_demod_compact_eco,exceptions,17
+driftwood_demod_compact_eco,hold_slack_ns,0.05849
+driftwood_demod_compact_eco,max_delays_ns,46.944
+driftwood_demod_compact_eco,period_ns,6.944
+driftwood_demod_compact_eco,power_mw,44.3106
+driftwood_demod_compact_eco,setup_slack_ns,-1.29851
+driftwood_demod_compact_eco,synth_cells,31219
+driftwood_demod_compact_eco,timed_endpoints,41509
+driftwood_demod_compact_eco,wire_length_um,3.08033e+06
 driftwood_demod_eco,bench_frame_interval_cycles,29756
 driftwood_demod_eco,bench_frame_latency_cycles,30902
 driftwood_demod_eco,cell_area_um2,805427
@@ -51,11 +81,11 @@ driftwood_demod_eco,core_area_um2,4.43236e+06
 driftwood_demod_eco,die_area_um2,4.52733e+06
 driftwood_demod_eco,excepted_endpoints,4602
 driftwood_demod_eco,exceptions,17
-driftwood_demod_eco,hold_slack_ns,0.072286
+driftwood_demod_eco,hold_slack_ns,0.072293
 driftwood_demod_eco,max_delays_ns,48.695
 driftwood_demod_eco,period_ns,8.695
-driftwood_demod_eco,power_mw,34.9233
-driftwood_demod_eco,setup_slack_ns,1.75349
+driftwood_demod_eco,power_mw,34.9241
+driftwood_demod_eco,setup_slack_ns,2.05109
 driftwood_demod_eco,synth_cells,31219
 driftwood_demod_eco,timed_endpoints,41509
-driftwood_demod_eco,wire_length_um,2.94469e+06
+driftwood_demod_eco,wire_length_um,2.94326e+06

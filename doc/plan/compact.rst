@@ -188,10 +188,17 @@ output register is left alone, because it only delays its output, which adds
 to the output's hold and takes from a setup that the port budget times. The
 project's own check, ``make check-port-clock``, holds the routed block to the
 same rule with sign-off's parasitics, one corner per session. On the compact
-base's tree no input port register was late, the latest +22.1 ps after the
-mean, so the script changed nothing. On a trial placement with the columns
-half a gcell further out, 12 were late and the tree stage stopped (run
-compact_01).
+base's tree, by the tree stage's estimate, no input port register was late,
+the latest +22.1 ps after the mean, so the script changed nothing. On a trial
+placement with the columns half a gcell further out, 12 were late and the tree
+stage stopped (run compact_01). The routed compact base fails the check at
+the slow corner: with sign-off's parasitics the west stream's registers arrive
+up to 75.7 ps after the mean and east_ready's up to 59.8 ps (run signoff_14).
+The estimate after the tree reads their far leaves some 50 ps earlier than
+the extraction does, so a rule applied there does not hold the routed block.
+At the fast corner, where the input paths' hold binds, every port register
+stays within 30 ps, and the worst hold, on the west inputs, is +0.059 ns. The
+miss stays open.
 
 Spare cells
 ~~~~~~~~~~~
