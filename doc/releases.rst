@@ -2,14 +2,16 @@ Release history
 ===============
 
 Every release of driftwood_demod is one commit, built by a release run from a
-fresh clone with ``make signoff``. The release run
+fresh clone with ``make signoff``. Up to release 1.3 the release run
 gives ``SIGNOFF PASS`` on every configuration of the release and reproduces
 the figures of the run that recorded them for the sign-off command's record
-check.
+check. Release 1.4's leaves the compact revision open on listed items.
 
 =======  =======  ===========  ===========  ============================================
 release  commit   release run  figures run  configurations signed off
 =======  =======  ===========  ===========  ============================================
+1.4      bf1b960  signoff_14   signoff_14   main: base and finger-lock, at 144 MHz and
+                                            115 MHz; compact: base at 144 MHz
 1.3      cada929  signoff_12   signoff_11   base and finger-lock, at 144 MHz and 115 MHz
 1.2      6090ae7  signoff_09   signoff_08   base and finger-lock, at 115 MHz
 1.1      e740d04  signoff_07   signoff_06   base and finger-lock, at 115 MHz
@@ -22,11 +24,43 @@ Building a release
 Clone the repository, check out the release's commit (``git checkout
 6090ae7`` for release 1.2, for example, or its tag v1.0 to v1.3 where your
 copy holds the tags), and run ``make signoff`` with an empty build folder.
-Release 1.3 builds one layout at 144 MHz and signs off both revisions at both
-grades. Releases 1.0 to 1.2 sign off the base and the revision at 115 MHz
+Release 1.4 builds the main layout and the compact one and signs six
+configurations. Release 1.3 builds one layout at 144 MHz and signs off both
+revisions at both grades. Releases 1.0 to 1.2 sign off the base and the revision at 115 MHz
 only. Releases 1.0 and 1.1 build the revision with the all-layer ECO stage of
 their commit, which adds and removes cells, and from release 1.2 the stage is
 metal-only.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the compact derivative, the same block laid out again for
+the smaller slot of the 60-channel card's next chip: a 1.6:1 die of 3,786,590
+um2 (plan section Compact derivative). It keeps release 1.3's base layout
+byte for byte, and its ``make signoff`` signs six configurations:
+driftwood_demod_144, driftwood_demod_144_eco, driftwood_demod and
+driftwood_demod_eco as in release 1.3, and driftwood_demod_compact and
+driftwood_demod_compact_eco at 144 MHz with the compact limits.
+
+- The compact floorplan puts the chip banks in two columns beside the west
+  and east edges with the logic in a spine between them. Run compact_01
+  judged it against a west strip at placement and global route (13,215 tracks
+  of overflow and -0.86 ns there) and gives each step that closed its global
+  route.
+- The compact tree has a rule for the port registers' leaves, and ``make
+  check-port-clock`` holds a routed block to it. Release 1.3's tree passes it
+  (run port_clock_01).
+- The ECO stage now times the revision as sign-off does. Its report had read
+  the router's nominal extraction where sign-off reads max RC at the slow
+  corner, 0.16 to 0.32 ns kinder. The main revision, rebuilt on release 1.3's
+  unchanged base, meets 144 MHz by +0.300 ns, where release 1.3's met it by
+  +0.0025 ns (run eco_06).
+- The compact revision misses 144 MHz by about 1.3 ns, after attempts on the
+  pool's pitch, its kinds and the mend (run eco_07). It is listed as open.
+- The kit's extra DRC rules passed on the GDS of all four layouts (run
+  drc_extra_01).
+- A fresh review of the compact plan added DR-51 to DR-58 to the design
+  review.
 
 Release 1.3
 -----------
