@@ -70,8 +70,12 @@ Compact derivative against release 1.3 at 144 MHz
 -------------------------------------------------
 
 The main block's figures are release 1.3's base (run signoff_11, equal here);
-the compact base's are this run's. Utilization by band and congestion come
-from ``make record`` and ``make record-bands`` on each final layout.
+the compact base's are this run's. Utilization by band, congestion by band
+and layer, clock insertion and skew by branch, IR drop and the worst paths of
+the compact base come from ``make record PRODUCT=compact`` on this run's
+output, in signoff_14/ (bands.txt, congestion.txt, clocks_func.txt,
+clocks_shift.txt, ir.txt, timing.txt, utilization.txt), and the main block's
+from run signoff_11's records.
 
 ===================================  ===========================  ===========================
 figure                               release 1.3, 144 MHz         compact base
