@@ -18,7 +18,7 @@ REPORT_SCRIPTS = flow/compact
 PRODUCT_FLOORPLAN_INPUTS = flow/compact/config.mk flow/compact/bands.tcl flow/compact/macros.tcl \
   flow/compact/regions.tcl
 PRODUCT_PLACE_INPUTS = flow/compact/bands.tcl flow/compact/pins.tcl \
-  flow/compact/global_place_post.tcl flow/compact/spares.tcl
+  flow/compact/global_place_post.tcl flow/compact/spares.tcl flow/compact/patch_trial.tsv
 PRODUCT_CTS_INPUTS = flow/compact/bands.tcl flow/compact/clock_pre.tcl flow/compact/clock_post.tcl \
   flow/compact/report_cts.tcl flow/compact/report_clock.tcl flow/port_leaves.tcl
 PRODUCT_GRT_INPUTS = flow/compact/route_pre.tcl flow/compact/report_route.tcl flow/compact/report_clock.tcl
@@ -31,10 +31,12 @@ RECORD_VARS = RECORD_BANDS=$(abspath flow/compact/report_record_bands.tcl)
 RECORD_BANDS = "row M" "channel B" "channel A1" "channel A2" "north-west corner" spine "macro rows"
 ECO_LAYOUT = build/compact/eco/layout
 ECO_CHECK_DIR = build/compact/eco
-# The estimator stands against the west column, where the pool's groups
-# keep off the macros, so a few patch cells find their kind only further
-# away than in the main block
-ECO_SPARE_REACH = 400
+# The changed nets' estimate read kinder than their extraction on this base
+# (+0.358 against +0.230 ns on the worst path), so the edit estimates them
+# with more capacitance and mends paths under 0.65 ns, to reach the nets that
+# the extraction shows slow
+ECO_ESTIMATE_CAP = 1.1
+ECO_MEND_SLACK = 0.65
 VIEWS_ROOT = build/views/compact
 CHECK_WORK = build/compact
 VIEW_MODE_SDCS = driftwood_demod_144.func.sdc driftwood_demod.shift.sdc
@@ -198,7 +200,8 @@ $(LAYOUT_DIR)/route/driftwood_demod.odb: $(LAYOUT_DIR)/route.sha256
 	cp $(LAYOUT_DIR)/grt/driftwood_demod.sdc $(ORFS_RESULTS)/5_1_grt.sdc
 	$(ORFS) $(LAYOUT_TOOL_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_REPORTS)/5_route_drc.rpt $(@D)/drc.rpt
-	@echo "route: $$(grep -c 'violation type' $(@D)/drc.rpt || true) router violations left"
+	@violations=$$(grep -c 'violation type' $(@D)/drc.rpt || true); echo "route: $$violations router violations left"; \
+	  [ "$$violations" -eq 0 ] || { echo "route: the router left violations, the stage is not exported"; exit 1; }
 	$(call export_stage,5_route,route)
 	@echo "route: written to $(@D)"
 

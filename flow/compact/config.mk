@@ -16,6 +16,10 @@ export EDGE_CHANNEL = 20
 export COLUMN_GCELL ?= 7.2
 export CHANNEL_B_HEIGHT = 175
 export CHANNEL_A1_HEIGHT = 130
+# Memories of row M from west to east. The estimates memory stands under
+# the spine, so that the estimator sits above its read data with room for
+# spare groups all round it.
+export ROW_M_ORDER ?= llrs extrinsics estimates metrics
 
 # Macros, regions and pins of the compact floorplan
 export MACRO_PLACEMENT_TCL = $(COMPACT_DIR)/macros.tcl
@@ -38,9 +42,16 @@ export PORT_LEAF_REACH = 300
 export SPARE_DENSE_PITCH ?= 70.0
 export SPARE_SIDE_MARGIN ?= 40.0
 export SPARE_DENSE_COUNTS ?=
+# Trial map of the finger-lock patch, which puts planned groups of its kinds
+# where its cells land on the placed base, binned on this pitch in um
+export SPARE_PLAN ?= $(COMPACT_DIR)/patch_trial.tsv
+export SPARE_PLAN_PITCH ?= 50.0
 
 # Global route, with less of Metal2 and Metal3 held back for pin access than
 # in the main block
 export PRE_GLOBAL_ROUTE_TCL = $(COMPACT_DIR)/route_pre.tcl
 export METAL2_RESERVE ?= 0.5
 export METAL3_RESERVE ?= 0.3
+# Tracks of global route overflow that go on to detailed routing, whose
+# violations then judge the layout
+export ROUTE_OVERFLOW_LIMIT ?= 10

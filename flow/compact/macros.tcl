@@ -31,18 +31,20 @@ dict for {key slot} $bank_slots {
   puts "  finger [lindex $key 0] bank [lindex $key 1]: row $row, column $column, $bank_row_orient($row)"
 }
 
-# Row M along the south edge, west to east: estimates, channel LLRs,
-# extrinsics, forward metrics, flush with both edges
-set estimates {}
-set metrics {}
+# Row M along the south edge, in ROW_M_ORDER from west to east, flush with
+# both edges
+set row_m_memories [dict create llrs [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist] \
+  extrinsics [instances_of RM_IHPSG13_2P_256x16_c2_bm_bist]]
 foreach inst [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist] {
   switch -glob [$inst getName] {
-    *estimate* { lappend estimates $inst }
-    *metric* { lappend metrics $inst }
+    *estimate* { dict lappend row_m_memories estimates $inst }
+    *metric* { dict lappend row_m_memories metrics $inst }
   }
 }
-set row_m [concat $estimates [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist] \
-  [instances_of RM_IHPSG13_2P_256x16_c2_bm_bist] $metrics]
+set row_m {}
+foreach name $::env(ROW_M_ORDER) {
+  set row_m [concat $row_m [dict get $row_m_memories $name]]
+}
 if { [llength $row_m] != 4 } {
   utl::error FLW 963 "Found [llength $row_m] memories for row M, expected 4"
 }

@@ -91,8 +91,15 @@ if { $::env(REPORT_STAGE) eq "grt" } {
   source $::env(LAYOUT_HOOKS)/overflow.tcl
   lassign [global_route_overflow] tracks edges
   puts [format "grt overflow: %d tracks on %d gcell edges" [expr {int($tracks)}] $edges]
-  if { $edges > 0 } {
+  if { $tracks > $::env(ROUTE_OVERFLOW_LIMIT) } {
     utl::error FLW 941 "The global route overflows: detailed routing is not started"
+  }
+
+  # Let a few tracks over through to the detailed router, whose violations
+  # after its last iteration judge the layout, and name their gcells
+  if { $edges > 0 } {
+    puts [format "grt overflow: within the limit of %d tracks, detailed routing goes on; see congestion.rpt" \
+      $::env(ROUTE_OVERFLOW_LIMIT)]
   }
   foreach {name slack} [list "functional setup" $functional_wns "slow hold" $hold_slow "fast hold" $hold_fast] {
     if { $slack < $::env(ROUTE_SLACK_FLOOR) } {

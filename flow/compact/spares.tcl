@@ -95,6 +95,22 @@ proc point_free { x y } {
   return 1
 }
 
+# Nearest free point to a point, searched on rings of 5 um
+proc free_point_near { x y } {
+  for {set ring 0} {$ring <= 40} {incr ring} {
+    set step [expr {5.0 * $ring}]
+    for {set i [expr {-$ring}]} {$i <= $ring} {incr i} {
+      foreach {dx dy} [list [expr {5.0 * $i}] [expr {-$step}] [expr {5.0 * $i}] $step \
+                            [expr {-$step}] [expr {5.0 * $i}] $step [expr {5.0 * $i}]] {
+        if { [point_free [expr {$x + $dx}] [expr {$y + $dy}]] } {
+          return [list [expr {$x + $dx}] [expr {$y + $dy}]]
+        }
+      }
+    }
+  }
+  return {}
+}
+
 # Tie cells of a group: each takes up to tie_loads inputs
 proc group_tie { group x y kind } {
   set block $::spare_block
@@ -148,7 +164,7 @@ proc make_group { type group x y } {
   }
 
   # A dense group keeps a free high tie for the change's constants
-  if { $type eq "dense" } {
+  if { $type in {dense planned} } {
     group_tie $group $x $y hi
     lassign [dict get $::tie_state "$group/hi"] net loads index
     dict set ::tie_state "$group/hi" [list $net 0 $index]
@@ -199,6 +215,160 @@ for {set i 0} {$i < $nx} {incr i} {
       incr dense_groups
     }
   }
+}
+
+# Trial map of the known change onto this placement: each cell of the patch
+# stands at the middle of the placed pins of its nets, three times over so
+# that cells behind other patch cells follow, and each new flop beside its
+# clock peer. The patch was written against the synthesized netlist, so a net
+# that the repairs renamed is left out of the middle.
+set planned_groups 0
+set planned_flops 0
+if { $::env(SPARE_PLAN) ne "" } {
+  set plan_file [open $::env(SPARE_PLAN)]
+  set plan_rows {}
+  while { [gets $plan_file line] >= 0 } {
+    if { $line ne "" && ![string match "#*" $line] } {
+      lappend plan_rows [split $line \t]
+    }
+  }
+  close $plan_file
+
+  set plan_kind [dict create]
+  set plan_place [dict create]
+  set plan_refs [dict create]
+  set plan_members [dict create]
+  foreach row $plan_rows {
+    switch [lindex $row 0] {
+      cell {
+        regsub {_[0-9]+$} [lindex $row 2] {} kind
+        dict set plan_kind [lindex $row 1] $kind
+      }
+      register {
+        lassign $row - name state
+        if { $state eq "new" } {
+          dict set plan_kind $name flop
+        }
+      }
+      clock {
+        set peer [$block findInst [lindex $row 2]]
+        if { $peer ne "NULL" } {
+          lassign [$peer getLocation] x y
+          dict set plan_place [lindex $row 1] [list $x $y]
+        }
+      }
+      connect {
+        lassign $row - name pin ref
+        dict lappend plan_refs $name $ref
+        if { [string match new:* $ref] } {
+          dict lappend plan_members $ref $name
+        }
+      }
+    }
+  }
+
+  # Middle of the pins on a patch cell's nets
+  proc plan_middle { name } {
+    upvar plan_refs refs plan_members members plan_place place
+    set xs {}
+    set ys {}
+    foreach ref [dict get $refs $name] {
+      if { [string match net:* $ref] } {
+        set net [[ord::get_db_block] findNet [string range $ref 4 end]]
+        if { $net eq "NULL" } {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          lassign [$iterm getAvgXY] found x y
+          if { $found } {
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      } elseif { [string match new:* $ref] } {
+        foreach other [dict get $members $ref] {
+          if { $other eq $name } {
+            continue
+          }
+          if { [dict exists $place $other] } {
+            lassign [dict get $place $other] x y
+          } else {
+            set inst [[ord::get_db_block] findInst $other]
+            if { $inst eq "NULL" } {
+              continue
+            }
+            lassign [$inst getLocation] x y
+          }
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if { [llength $xs] == 0 } {
+      return {}
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+  foreach pass {1 2 3} {
+    dict for {name kind} $plan_kind {
+      if { $kind eq "flop" && [dict exists $plan_place $name] && $pass == 1 } {
+        continue
+      }
+      set middle [plan_middle $name]
+      if { $middle ne {} } {
+        dict set plan_place $name $middle
+      }
+    }
+  }
+
+  # Bin the trial's cells on a grid and put a group of their kinds at the
+  # middle of each bin, or at the nearest free point, with a strong buffer,
+  # a strong inverter and a high tie besides for the change's mends
+  set plan_pitch $::env(SPARE_PLAN_PITCH)
+  set bins [dict create]
+  set unplaced 0
+  dict for {name kind} $plan_kind {
+    if { ![dict exists $plan_place $name] } {
+      incr unplaced
+      continue
+    }
+    lassign [dict get $plan_place $name] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    dict lappend bins [list [expr {int(floor($x / $plan_pitch))}] [expr {int(floor($y / $plan_pitch))}]] \
+      [list $kind $x $y]
+  }
+  set plan_extra {sg13g2_inv_2 1 sg13g2_buf_2 1 sg13g2_buf_4 1}
+  dict for {key members} $bins {
+    set kinds [dict create]
+    set xs {}
+    set ys {}
+    foreach member $members {
+      lassign $member kind x y
+      lappend xs $x
+      lappend ys $y
+      if { $kind eq "flop" } {
+        dict incr kinds sg13g2_sdfrbpq_1
+        incr planned_flops
+      } else {
+        dict incr kinds ${kind}_1
+      }
+    }
+    foreach {master count} $plan_extra {
+      dict incr kinds $master $count
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set spot [free_point_near $x $y]
+    if { $spot eq {} } {
+      utl::error FLW 973 [format "Spares: no free point near the trial's cells at %.0f, %.0f um" $x $y]
+    }
+    dict set ::spare_groups planned $kinds
+    make_group planned "${spare_prefix}p$planned_groups" {*}$spot
+    incr planned_groups
+  }
+  puts [format "Spares: trial map of %d patch cells, %d without placed pins, in %d planned groups" \
+    [dict size $plan_kind] $unplaced $planned_groups]
 }
 
 # Grid groups over the rest of the core
@@ -260,7 +430,7 @@ foreach row $::spare_rows {
 }
 global_connect
 set ties [expr {[llength $::spare_rows] - $::spare_count}]
-puts "Spares: $dense_groups dense, $grid_groups grid and $flop_groups flop groups, $::spare_count spare cells and $ties tie cells"
+puts "Spares: $planned_groups planned, $dense_groups dense, $grid_groups grid and $flop_groups flop groups, $::spare_count spare cells and $ties tie cells"
 
 set listing [open $::env(SPARE_LIST) w]
 puts $listing "# Spare cells of the base, written by flow/compact/spares.tcl: name, cell, group"
