@@ -81,10 +81,10 @@ def main():
         for x, y in cells:
             nearest = numpy.minimum(nearest, numpy.abs(points_x - x) + numpy.abs(points_y - y))
         lines.append(f"{kind}\t{len(cells)}\t{numpy.median(nearest):.0f}\t{numpy.percentile(nearest, 90):.0f}\t{nearest.max():.0f}")
-    print("\n".join(lines))
     if args.out:
         with open(args.out, "w") as handle:
             handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
     return 0
 
 
