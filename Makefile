@@ -550,6 +550,15 @@ check-port-clock:
 	done
 	python3 scripts/check_port_clock.py --self-test $(foreach corner,$(PORT_CLOCK_CORNERS),$(PORT_CLOCK_DIR)/$(firstword $(subst _, ,$(corner))).tsv)
 
+# Release 1.3's signal pin order along each edge, which the compact derivative
+# keeps, written again from that release's final DEF
+.PHONY: pin-order
+PIN_ORDER = flow/compact/pin_order.tsv
+
+pin-order: release-1.3-def
+	python3 scripts/pin_order.py build/layout/final/driftwood_demod.def \
+	  --sha256-file runs/signoff_11/final_def.sha256 --out $(PIN_ORDER)
+
 # Failing paths of a layout stage by unit and class, in the functional mode at the
 # layout's grade: placement by estimate, a final stage by its extracted parasitics.
 # CLASS_LIMIT lists paths up to that slack, CLASS_NETS those through a file's nets first.
