@@ -17,7 +17,7 @@ COMPACT_ARRANGEMENT ?= spine
 REPORT_SCRIPTS = flow/compact
 PRODUCT_FLOORPLAN_INPUTS = flow/compact/config.mk flow/compact/bands.tcl flow/compact/macros.tcl \
   flow/compact/regions.tcl
-PRODUCT_PLACE_INPUTS = flow/compact/bands.tcl flow/compact/pins.tcl \
+PRODUCT_PLACE_INPUTS = flow/compact/bands.tcl flow/compact/pins.tcl flow/compact/pin_order.tsv \
   flow/compact/global_place_post.tcl flow/compact/spares.tcl flow/compact/patch_trial.tsv
 PRODUCT_CTS_INPUTS = flow/compact/bands.tcl flow/compact/clock_pre.tcl flow/compact/clock_post.tcl \
   flow/compact/report_cts.tcl flow/compact/report_clock.tcl flow/port_leaves.tcl
