@@ -479,7 +479,8 @@ record-ir:
 # the routed base, the hand-off views of both revisions, the project's own scan shift,
 # four-state, equivalence and unit checks, the same for the compact derivative, then the
 # sign-off command on each product, revision and grade, three at a time, each with its log in
-# build/signoff, and the port registers' clock check on sign-off's parasitics of both bases.
+# build/signoff, the port registers' clock check on sign-off's parasitics of both bases, and
+# the pin order check of both bases.
 # Every configuration is signed even where one fails. SIGNOFF_ARGS can add --record.
 .PHONY: signoff product-checks release-1.3-def
 SIGNOFF_ARGS ?=
@@ -523,6 +524,8 @@ signoff:
 	$(MAKE) check-port-clock PRODUCT=main PORT_CLOCK_SIGNOFF=build/signoff/driftwood_demod_144 || \
 	  failed="$$failed, check-port-clock PRODUCT=main"; \
 	$(MAKE) check-port-clock PRODUCT=compact || failed="$$failed, check-port-clock PRODUCT=compact"; \
+	$(MAKE) check-pin-order PRODUCT=main || failed="$$failed, check-pin-order PRODUCT=main"; \
+	$(MAKE) check-pin-order PRODUCT=compact || failed="$$failed, check-pin-order PRODUCT=compact"; \
 	if [ -n "$$failed" ]; then echo "signoff: own checks failed: $${failed#, }"; fi; \
 	[ $$unsigned -eq 0 ] && [ -z "$$failed" ]
 
@@ -552,12 +555,16 @@ check-port-clock:
 
 # Release 1.3's signal pin order along each edge, which the compact derivative
 # keeps, written again from that release's final DEF
-.PHONY: pin-order
+.PHONY: pin-order check-pin-order
 PIN_ORDER = flow/compact/pin_order.tsv
 
 pin-order: release-1.3-def
 	python3 scripts/pin_order.py build/layout/final/driftwood_demod.def \
 	  --sha256-file runs/signoff_11/final_def.sha256 --out $(PIN_ORDER)
+
+# Signal pins of the final layout on release 1.3's edges and in its order
+check-pin-order:
+	python3 scripts/check_pin_order.py --self-test --order $(PIN_ORDER) $(LAYOUT_DIR)/final/driftwood_demod.def
 
 # Failing paths of a layout stage by unit and class, in the functional mode at the
 # layout's grade: placement by estimate, a final stage by its extracted parasitics.
