@@ -302,23 +302,22 @@ edge towards the frame processor across the channel. The core lies about
 ===================================================  =====  =========  ======================
 ports                                                edge   layer      position (um)
 ===================================================  =====  =========  ======================
-scan_in[6:0], scan_out[6:0], scan_en, test_mode      west   Metal3     y 168.4 to 211.3
-clk, rst_n                                           west   Metal3     y 250.7, 251.6
-west_data[63:0]                                      west   Metal3     y 732.1 to 785.0
-west_first, west_kind[1:0], west_ready, west_valid   west   Metal3     y 785.8 to 789.2
-scan_in[7], scan_out[7]                              west   Metal3     y 1,467.9, 1,516.6
-reg_write, reg_wdata, reg_rst_n, reg_req,            north  Metal2     x 205.0 to 277.9
-reg_rdata, reg_clk, reg_addr, reg_ack
-east_valid, east_ready, east_last, east_data[31:0]   east   Metal3     y 275.9 to 304.5
+scan_in[6:0], scan_out[6:0], test_mode, scan_en      west   Metal3     y 168.4 to 181.0
+rst_n, clk                                           west   Metal3     y 250.7, 251.6
+west_data[63:0]                                      west   Metal3     y 731.6 to 784.6
+west_first, west_kind[1:0], west_ready, west_valid   west   Metal3     y 785.4 to 788.8
+scan_in[7], scan_out[7]                              west   Metal3     y 1,467.5, 1,517.0
+reg_wdata, reg_addr, reg_write, reg_clk, reg_req,    north  Metal2     x 205.4 to 278.4
+reg_ack, reg_rdata, reg_rst_n
+east_data[31:0], east_last, east_ready, east_valid   east   Metal3     y 276.4 to 304.9
 VDD, VSS                                             face   TopMetal2  20 straps each
 ===================================================  =====  =========  ======================
 
-The pins stand on the same edges as the main block's, and the groups on the
-west edge in the same order from south to north, but for clk and rst_n,
-which swap. The order within each group, and of the groups on the east edge,
-is the pin placer's and differs from the main block's (the README's open
-items). Read the positions from the abstract, not from the main block's
-table.
+Every signal pin stands on the same edge as the main block's and in the same
+order along it, south to north on the west and east edges and west to east
+on the north edge, two tracks apart as in the main block (run pins_01). Only
+the positions differ, so read them from the abstract, not from the main
+block's table.
 
 VDD and VSS are 20 straps each on TopMetal2, 2.2 um wide, running east to west
 from x = 10.08 um to x = 2,450.88 um, every 37.8 um in turn, with the lowest

@@ -151,12 +151,50 @@ overflowed its mouth.
 Pins
 ~~~~
 
-The pins keep their sides and their order along each side. On the west edge,
-from south to north, the scan and test ports and then clk and rst_n lie at
-channel B's mouth, the west stream at channel A1's mouth, and scan_in[7] and
-scan_out[7] at the north-west corner. The register port's pins lie on the
-north edge above the north-west corner, and the east stream on the east edge
-at channel B's mouth.
+The chip takes the compact block in place of the main block, with the same
+neighbours, so every signal pin keeps release 1.3's edge and its order along
+that edge: south to north on the west and east edges, west to east on the
+north edge. Only the positions change. The order is generated from release
+1.3's final DEF into ``flow/compact/pin_order.tsv`` (``make pin-order``,
+which first checks the DEF against its recorded sha256), and the pin script
+places every signal pin from it. You check a final layout against it with
+``make check-pin-order``, which also runs in ``make signoff`` on both
+products and fails on a pin that is missing, extra, on another edge or out
+of order.
+
+Pins stand on release 1.3's layers and at its pitch: Metal3 on the west and
+east edges and Metal2 on the north edge, 0.72 by 0.2 um, two routing tracks
+apart (0.84 um on Metal3, 0.96 um on Metal2). Each group stands against one
+end of its span, the end where the pin placer had put the group when it chose
+the order itself, so that the logic keeps its place.
+
+==========================  =====  ===============  ======  ==================
+group                       edge   span (um)        pins    placed (um)
+==========================  =====  ===============  ======  ==================
+scan chains 0 to 6,         west   168.31-211.70    16      168.42-181.02
+test_mode, scan_en
+rst_n, clk                  west   221.70-251.70    2       250.74-251.58
+west stream                 west   731.54-822.94    69      731.64-788.76
+scan_in[7], scan_out[7]     west   1,467.12-        2       1,467.48 and
+                                   1,517.12                 1,517.04
+register port               north  38.80-278.80     77      205.44-278.40
+east stream                 east   168.31-305.08    35      276.36-304.92
+==========================  =====  ===============  ======  ==================
+
+The scan and test ports lie at the bottom of channel B's west mouth, with
+rst_n and clk above them, the west stream at channel A1's mouth, and the
+reg_clk chain's ends at the north-west corner. The register port lies on the
+north edge above the north-west corner, and the east stream at channel B's
+east mouth. Within a group the pins follow release 1.3, so the west stream
+runs from west_data[0] in name order, the east stream from east_data[0] up to
+east_valid, and the register port's buses are interleaved.
+
+With this order the global route leaves 2 tracks of overflow at the bank
+rows' inner corners, one at row 1's east corner and one at the inner end of
+row 3's west bank (run pins_01). Both gcell edges keep free tracks beneath
+the router's reserve. The flow starts detailed routing with up to 5 tracks of
+such overflow (``ROUTE_OVERFLOW_ALLOWED``), and the route stage stops on any
+violation that the detailed router leaves. It left none.
 
 Power grid
 ~~~~~~~~~~
