@@ -77,6 +77,17 @@ Its decoder also spread over the crowded strip (-1.22 ns of wire at the first
 placement). The spine halves the longest way from a bank to the logic, to 784
 um, and each channel carries one column's wires, so the spine was chosen.
 
+Row M runs, from west to east, the channel LLRs, the extrinsics, the
+estimates and the forward metrics. The estimates memory stands under the
+spine, so that its read-data registers lie below the estimator and the
+finger-lock change, which reads both, stays short. With the estimates memory
+at the south-west, under the west column, the change's cells lay halfway
+between the read data and the estimator, 500 um apart, and the revision
+missed 144 MHz by 1.3 ns however its spares were placed (run compact_02).
+The decoder's channel LLR and extrinsic memories stand under the west column
+and its forward metrics under the east column, and its reads keep a full
+cycle from the read-data registers at their pin edges.
+
 The spine's first global route overflowed along the west edge, where the scan
 chains' ends and the scan ports' buffers took the 10 um between the west
 column and the die's edge. An edge channel of 20 um beside each column, kept
@@ -100,7 +111,7 @@ um (east):
 ==========  ===========  ============================================  ===========
 band        bottom (um)  contents                                      orientation
 ==========  ===========  ============================================  ===========
-row M       11.34        estimates, channel LLRs, extrinsics, forward  MX, pins
+row M       11.34        channel LLRs, extrinsics, estimates, forward  MX, pins
                          metrics, flush with both edges                north
 channel B   148.31       finger 2, the spine's logic, east stream      176.8 um
 row 1       325.08       finger 2, banks 0 (west) and 1 (east)         R0
@@ -148,6 +159,13 @@ the east column's banks. The output unit stands at its east pins, as in the
 main block: held in the spine, its 36 port wires ran along channel B and
 overflowed its mouth.
 
+A global route that overflows by up to 5 tracks (``ROUTE_OVERFLOW_LIMIT``)
+goes on to the detailed router, and the route stage fails if the router
+leaves any violation after its last iteration. The overflow and its gcells
+are kept in the global route's congestion report. Edges one track over
+capacity at the bank rows' inner corners routed clean in every trial that
+reached the router (runs compact_02 and pins_01).
+
 Pins
 ~~~~
 
@@ -192,9 +210,7 @@ east_valid, and the register port's buses are interleaved.
 With this order the global route leaves 2 tracks of overflow at the bank
 rows' inner corners, one at row 1's east corner and one at the inner end of
 row 3's west bank (run pins_01). Both gcell edges keep free tracks beneath
-the router's reserve. The flow starts detailed routing with up to 5 tracks of
-such overflow (``ROUTE_OVERFLOW_ALLOWED``), and the route stage stops on any
-violation that the detailed router leaves. It left none.
+the router's reserve, and the detailed router left no violation.
 
 Power grid
 ~~~~~~~~~~
@@ -241,20 +257,37 @@ miss stays open.
 Spare cells
 ~~~~~~~~~~~
 
-The pool is planned as in section Spare cells, at the pitches that the
-revision's reach at 144 MHz needs (section Speed grade): dense groups of 31
-cells on a 70 um grid over the estimator and the estimates read data, grid
-groups on 300 by 160 um elsewhere, and one spare flop for each 64 registers
-of a clock group. The estimates memory now lies at the south-west, under the
-west column, and the estimator against that column's side, so the dense
-region spans the macro and its keep-outs, where no group can stand, and
-holds 42 dense groups against the main block's 64. That is too few for the
-revision at 144 MHz. Six patch cells found no cell of their kind within the
-main block's reach of 250 um, and with a reach of 400 um the revision misses
-144 MHz by 1.3 ns on paths through spares up to 380 um away. A 60 um grid
-with the groups 20 um off the macros' sides, and more cells of the commonest
-kinds in each group, both overflowed the base's global route (run eco_07).
-The revision's miss at 144 MHz stays open.
+The pool is planned from the change that is known. The finger-lock patch,
+written against the synthesized netlist (``flow/compact/patch_trial.tsv``,
+remade by ``make compact-patch-trial``), is mapped onto the first global
+placement as a trial: each patch cell stands at the middle of the placed
+pins of its nets and each new flop beside its clock peer. The trial's cells
+are binned on a 50 um grid (``SPARE_PLAN_PITCH``), and each bin gets a
+planned group of exactly its kinds, with an inv_2, a buf_2, a buf_4 and a
+high tie for the change's mends, at the bin's middle or the nearest free
+point. Since the estimator stands above its memory in the spine, the groups
+stand all round its cells, and none lands on a macro or its keep-outs.
+
+For a later change that is not known, the pool keeps the section Spare
+cells' dense groups of 31 cells on a 70 um grid over the estimator and the
+estimates read data (90 groups, all in the spine), grid groups of 14 cells
+on 300 by 160 um over the rest, and one spare flop for each 64 registers of
+a clock group. A change elsewhere finds the grid groups' kinds (inverters,
+buffers, nand2, nor2, and2, a21oi, o21ai, a22oi, xnor2, mux2, nand4, delay
+cells) within 93 um at the median and 186 um at 90% of the free core, and
+within 318 um anywhere, once the finger-lock revision has taken its spares.
+The other kinds (a21o, a221oi, and3, and4, nand2b, nand3, nor2b, nor3, nor4,
+or2, or3) stand only by the estimator, 370 um away at the median and up to
+1.6 mm, so such a change is synthesized without them (``ECO_DONT_USE``), as
+in the main block.
+
+The finger-lock revision takes 236 dead cells of the replaced logic and 233
+spares, 146 of them from the planned groups, the farthest 144 um from the
+middle of its pins (median 22 um, 90% 41 um). The ECO stage estimates the
+changed nets with 1.1 of the wire capacitance (``ECO_ESTIMATE_CAP``), where
+the main block's fit is 0.9, because on this base the estimate read the
+worst path 0.18 ns kinder than the extraction, and mends paths under 0.65
+ns with spare buffers (run compact_02).
 
 What the derivative shares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -54,4 +54,4 @@ export METAL2_RESERVE ?= 0.5
 export METAL3_RESERVE ?= 0.3
 # Tracks of global route overflow that go on to detailed routing, whose
 # violations then judge the layout
-export ROUTE_OVERFLOW_LIMIT ?= 10
+export ROUTE_OVERFLOW_LIMIT ?= 5
