@@ -17,8 +17,12 @@ the west and east edges and Metal2 at the north edge, two tracks apart, each
 group against the end of its span where the pin placer had put it (plan
 section Compact derivative, Pins). ``make layout PRODUCT=compact
 LAYOUT_THREADS=4`` then built the layout from the 144 MHz netlist in about
-75 seconds. A rebuild from placement at commit f6ec83f gave the same final
-DEF byte for byte (sha256 43da2270...4851).
+75 seconds. A rebuild from placement gave the same final DEF byte for byte
+(sha256 43da2270...4851). The trial stands on release 1.4's arrangement and
+pool, with the estimates memory at the south-west. At commit 84d8edf it is
+built with ``make layout PRODUCT=compact LAYOUT_THREADS=4
+ROW_M_ORDER="estimates llrs extrinsics metrics" SPARE_PLAN=`` in a layout
+folder of its own.
 
 Global route
 ------------

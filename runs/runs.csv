@@ -71,4 +71,4 @@ eco_07,2026-12-22,a72a668,eco,43377,802095,-1.299,-19.3,0.058,0,0,compact revisi
 drc_extra_01,2026-12-22,512d7fb,drc,,,,,,,0,the kit's extra DRC rules (862 rules) pass on the GDS of all four layouts of release 1.4
 signoff_14,2026-12-22,9804943,signoff,43377,802095,0.755,0,0.059,0,0,release 1.4 from a clean checkout with --record: five configurations SIGNOFF PASS; compact revision FAIL (setup open; electrical); compact port clock check fails at the slow corner
 compact_02,2026-12-22,653aee3,eco,45215,,0.294,0,0.060,0,0,compact trial map of the patch into planned spare groups; estimates memory at the south-west: 4 tracks of overflow routed with 0 violations and revision -1.343 ns; estimates under the spine: 0 overflow and revision +0.155 ns; edit estimate 1.1 and mend under 0.65 ns: +0.294 ns (stage)
-pins_01,2026-12-22,f6ec83f,route,43077,790870,0.568,0,0.020,2,0,compact base with release 1.3's pin order on every edge: 2 tracks of global route overflow at the bank rows' inner corners under an allowance of 5; 0 router violations; sign-off slack +0.512/+0.031 ns and layout checks pass; port clock check fails at the slow corner (+90.0 ps)
+pins_01,2026-12-22,84d8edf,route,43077,790870,0.568,0,0.020,2,0,compact base with release 1.3's pin order on every edge: 2 tracks of global route overflow at the bank rows' inner corners under an allowance of 5; 0 router violations; sign-off slack +0.512/+0.031 ns and layout checks pass; port clock check fails at the slow corner (+90.0 ps)
