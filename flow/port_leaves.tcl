@@ -2,7 +2,8 @@
 
 set block [ord::get_db_block]
 set settings [dict create PORT_CLOCK_CORNER slow PORT_CLOCK_LIMIT 0.030 PORT_LEAF_REACH 60 \
-  CLOCK_LEAF_SINKS 7 PORT_CLOCK_PORTS {west_* east_* reg_*} PORT_CLOCK_SKIP {reg_clk reg_rst_n}]
+  CLOCK_LEAF_SINKS 7 PORT_CLOCK_PORTS {west_* east_* reg_*} PORT_CLOCK_SKIP {reg_clk reg_rst_n} \
+  PORT_CLOCK_SLACK_GUARD 0 PORT_CLOCK_STOP 1]
 dict for {name value} $settings {
   if { [info exists ::env($name)] && $::env($name) ne "" } {
     dict set settings $name $::env($name)
@@ -12,8 +13,24 @@ set corner [dict get $settings PORT_CLOCK_CORNER]
 set limit [dict get $settings PORT_CLOCK_LIMIT]
 set reach [ord::microns_to_dbu [dict get $settings PORT_LEAF_REACH]]
 set leaf_sinks [dict get $settings CLOCK_LEAF_SINKS]
+set slack_guard [dict get $settings PORT_CLOCK_SLACK_GUARD]
 # The kit's fanout limit, which the SDC sets on clocks too
 set fanout_limit 8
+
+# Parasitics and legalization, which a routed stage can replace before it
+# sources this file: by default every net is estimated from placement and the
+# whole placement is legalized
+if { [info commands port_leaf_parasitics] eq "" } {
+  proc port_leaf_parasitics { } {
+    estimate_parasitics -placement
+  }
+}
+if { [info commands port_leaf_legalize] eq "" } {
+  proc port_leaf_legalize { } {
+    detailed_placement
+    check_placement
+  }
+}
 
 # Return the arrival of the rising clock edge at a pin, midway between its
 # early and late times, as the port budgets count it
@@ -152,10 +169,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port leaves: [dict size $port_registers] port registers"
 
-# Time every flop with the flow's estimate
+# Time every flop
 proc flop_arrivals { } {
   upvar flops flops corner corner
-  estimate_parasitics -placement
+  port_leaf_parasitics
   set arrivals [dict create]
   dict for {name entry} $flops {
     dict set arrivals $name [edge_arrival [lindex $entry 1] $corner]
@@ -185,6 +202,10 @@ proc lateness { name arrivals means } {
 
 set before [flop_arrivals]
 set before_means [clock_means $before]
+if { $slack_guard } {
+  set hold_before [sta::worst_slack -min]
+  set setup_before [sta::worst_slack -max]
+}
 dict for {clock mean} $before_means {
   puts [format "Port leaves: %s mean arrival %.3f ns at the %s corner, limit %.0f ps after it" \
     $clock $mean $corner [expr {$limit * 1000}]]
@@ -220,11 +241,22 @@ set leaf_master [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_mas
 # port register ends beyond it unless it was so before, and no flop that is
 # not a port register arrives more than 10 ps later than before, a fifteenth of the tree
 # builder's skew bound. The last test catches a load hung on a weak driver,
-# which delays every sink below it.
+# which delays every sink below it. On a routed block, where timing has been
+# repaired, PORT_CLOCK_SLACK_GUARD also keeps the worst setup and hold slack
+# from falling below their values before the first change.
 set disturbance 0.010
 proc change_holds { moved } {
   upvar flops flops port_registers port_registers before before before_means before_means limit limit
   upvar disturbance disturbance arrivals arrivals corner corner
+  upvar slack_guard slack_guard hold_before hold_before setup_before setup_before
+  # Turn down a change that leaves the register far beyond the limit before
+  # timing every flop, because the mean moves little
+  port_leaf_parasitics
+  set clock [lindex [dict get $flops $moved] 0]
+  set own [expr {[edge_arrival [lindex [dict get $flops $moved] 1] $corner] - [dict get $before_means $clock]}]
+  if { $own > $limit + $disturbance } {
+    return [format "it arrives %+.1f ps after the mean" [expr {$own * 1000}]]
+  }
   set arrivals [flop_arrivals]
   set means [clock_means $arrivals]
   set own [lateness $moved $arrivals $means]
@@ -234,7 +266,8 @@ proc change_holds { moved } {
   foreach name [dict keys $port_registers] {
     set after [lateness $name $arrivals $means]
     if { $after > max($limit, [lateness $name $before $before_means] + $disturbance) } {
-      return [format "%s then arrives %+.1f ps after the mean" [string map {\\ {}} $name] [expr {$after * 1000}]]
+      return [format "%s then arrives %+.1f ps after the mean, %+.1f before" [string map {\\ {}} $name] \
+        [expr {$after * 1000}] [expr {[lateness $name $before $before_means] * 1000}]]
     }
   }
   dict for {name arrival} $arrivals {
@@ -244,6 +277,16 @@ proc change_holds { moved } {
         [expr {($arrival - [dict get $before $name]) * 1000}]]
     }
   }
+  if { $slack_guard } {
+    set hold [sta::worst_slack -min]
+    if { $hold < $hold_before } {
+      return [format "the worst hold slack then falls to %.3f ns from %.3f" $hold $hold_before]
+    }
+    set setup [sta::worst_slack -max]
+    if { $setup < $setup_before } {
+      return [format "the worst setup slack then falls to %.3f ns from %.3f" $setup $setup_before]
+    }
+  }
   return ""
 }
 
@@ -251,9 +294,10 @@ proc change_holds { moved } {
 # a free slot within reach, trying the earliest leaves first. No leaf takes
 # more than CLOCK_LEAF_SINKS, so that each keeps the slot under the fanout
 # limit that a later ECO flop needs. Failing that, a stronger buffer drives
-# the register's own leaf, and last the register gets a leaf buffer of its
-# own, of the kind that drives most leaves, on the lowest net of its branch
-# that is below the fanout limit and driven from within reach.
+# the register's own leaf, then a stronger buffer drives a net of its branch,
+# the lowest first, and last the register gets a leaf buffer of its own, of
+# the kind that drives most leaves, on the lowest net of its branch that is
+# below the fanout limit and driven from within reach.
 set actions [dict create]
 set buffers 0
 set current $before
@@ -303,6 +347,20 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     foreach net [lrange $branch 1 end] {
       set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || [is_clock_gate [$driver getInst]] } {
+        continue
+      }
+      if { [regexp {^(.*_)([0-9]+)$} [[[$driver getInst] getMaster] getName] -> family size] } {
+        foreach larger {2 4 8 16} {
+          set master [[ord::get_db] findMaster "$family$larger"]
+          if { $larger > $size && $master ne "NULL" } {
+            lappend options [list branch $master [$driver getInst]]
+          }
+        }
+      }
+    }
+    foreach net [lrange $branch 1 end] {
+      set driver [$net getFirstOutput]
       if { $driver ne "NULL" && [load_count $net] < $fanout_limit && [manhattan_distance $driver $iterm] <= $reach } {
         lappend options [list buffer $net]
       }
@@ -319,8 +377,19 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         set label "leaf [$own getName] driven by [$net getName] now"
         set former [$leaf_driver getMaster]
         $leaf_driver swapMaster $net
+      } elseif { $kind eq "branch" } {
+        set target $own
+        set branch_driver [lindex $option 2]
+        set label "branch [[[$branch_driver findITerm X] getNet] getName] driven by [$net getName] now"
+        set former [$branch_driver getMaster]
+        $branch_driver swapMaster $net
       } else {
-        set buffer_name "port_leaf_$buffers"
+        # Skip the names of leaf buffers that an earlier run hung
+        set index $buffers
+        while { [$block findInst "port_leaf_$index"] ne "NULL" } {
+          incr index
+        }
+        set buffer_name "port_leaf_$index"
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_master] $buffer_name]
         set target [odb::dbNet_create $block "${buffer_name}_net"]
         $target setSigType CLOCK
@@ -331,17 +400,24 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         $buffer setPlacementStatus PLACED
         set label "moved to new leaf $buffer_name on [$net getName]"
       }
-      $iterm disconnect
-      $iterm connect $target
+      if { $target ne $own } {
+        $iterm disconnect
+        $iterm connect $target
+      }
       set reason [change_holds $name]
       if { $reason eq "" } {
         break
       }
       puts "Port leaves: [string map {\\ {}} $name] not mended, $label, because $reason"
-      $iterm disconnect
-      $iterm connect $own
+      if { $target ne $own } {
+        $iterm disconnect
+        $iterm connect $own
+      }
       if { $kind eq "size" } {
         $leaf_driver swapMaster $former
+      }
+      if { $kind eq "branch" } {
+        $branch_driver swapMaster $former
       }
       if { $kind eq "buffer" } {
         odb::dbInst_destroy $buffer
@@ -387,8 +463,7 @@ if { $buffers > 0 } {
 
 # Legalize and time again
 if { [dict size $actions] > 0 } {
-  detailed_placement
-  check_placement
+  port_leaf_legalize
 }
 set arrivals [flop_arrivals]
 set means [clock_means $arrivals]
@@ -428,6 +503,8 @@ dict for {clock mean} $means {
   puts [format "Port leaves: %s mean %.3f ns before and %.3f after, port registers at most %+.1f ps after it before and %+.1f after" \
     $clock [dict get $before_means $clock] $mean [expr {$worst_before * 1000}] [expr {$worst_after * 1000}]]
 }
-if { $still > 0 } {
+if { $still > 0 && [dict get $settings PORT_CLOCK_STOP] } {
   utl::error FLW 994 "$still port registers arrive more than [expr {$limit * 1000}] ps after their clock's mean"
+} elseif { $still > 0 } {
+  utl::warn FLW 998 "$still port registers arrive more than [expr {$limit * 1000}] ps after their clock's mean"
 }
