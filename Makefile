@@ -23,6 +23,14 @@ PRODUCT_CTS_INPUTS = flow/compact/bands.tcl flow/compact/clock_pre.tcl flow/comp
   flow/compact/report_cts.tcl flow/compact/report_clock.tcl flow/port_leaves.tcl
 PRODUCT_GRT_INPUTS = flow/compact/route_pre.tcl flow/compact/report_route.tcl flow/compact/report_clock.tcl
 PRODUCT_FINAL_INPUTS = flow/compact/report_route.tcl flow/compact/report_clock.tcl
+# The port leaf rule is applied again on the routed block, before fill, with
+# the extraction that sign-off reads, because the tree stage's estimate reads
+# the far leaves tens of picoseconds early (run port_clock_02)
+PRODUCT_ROUTE_INPUTS = flow/compact/config.mk flow/port_leaves.tcl flow/port_leaves_routed.tcl flow/export.tcl \
+  flow/eco_extract.tcl flow/report_port_clock.tcl flow/clock_util.tcl scripts/check_port_clock.py tools/layout.mk \
+  tools/hooks/eco_route.tcl
+ROUTE_RUN = $(ORFS) $(LAYOUT_TOOL_VARS) do-5_2_route && $(MAKE) --no-print-directory route-port-leaves && \
+  $(ORFS) $(LAYOUT_TOOL_VARS) do-5_3_fillcell do-5_route do-5_route.sdc
 STAGE_VARS = arrangement=$(COMPACT_ARRANGEMENT)
 export COMPACT_ARRANGEMENT
 RECORD_SIGNOFF ?= build/signoff/driftwood_demod_compact
@@ -48,6 +56,7 @@ RECORD_DIR = build/record
 VIEWS_ROOT = build/views
 CHECK_WORK = build
 VIEW_MODE_SDCS = driftwood_demod_144.func.sdc driftwood_demod.func.sdc driftwood_demod.shift.sdc
+ROUTE_RUN = $(ORFS) $(LAYOUT_TOOL_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 else
 $(error PRODUCT is main or compact, not $(PRODUCT))
 endif
@@ -189,7 +198,7 @@ $(LAYOUT_DIR)/grt/driftwood_demod.odb: $(LAYOUT_DIR)/grt.sha256
 # Detailed route with antenna repair, then fill cells
 route: $(LAYOUT_DIR)/route/driftwood_demod.odb
 
-ROUTE_INPUTS = $(LAYOUT_DIR)/grt/driftwood_demod.odb flow/route.mk
+ROUTE_INPUTS = $(LAYOUT_DIR)/grt/driftwood_demod.odb flow/route.mk $(PRODUCT_ROUTE_INPUTS)
 $(LAYOUT_DIR)/route.sha256: INPUTS = $(ROUTE_INPUTS)
 $(LAYOUT_DIR)/route.sha256: $(ROUTE_INPUTS)
 
@@ -198,12 +207,55 @@ $(LAYOUT_DIR)/route/driftwood_demod.odb: $(LAYOUT_DIR)/route.sha256
 	mkdir -p $(@D) $(ORFS_RESULTS)
 	cp $(LAYOUT_DIR)/grt/driftwood_demod.odb $(ORFS_RESULTS)/5_1_grt.odb
 	cp $(LAYOUT_DIR)/grt/driftwood_demod.sdc $(ORFS_RESULTS)/5_1_grt.sdc
-	$(ORFS) $(LAYOUT_TOOL_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_RUN)
 	cp $(ORFS_REPORTS)/5_route_drc.rpt $(@D)/drc.rpt
 	@violations=$$(grep -c 'violation type' $(@D)/drc.rpt || true); echo "route: $$violations router violations left"; \
 	  [ "$$violations" -eq 0 ] || { echo "route: the router left violations, the stage is not exported"; exit 1; }
 	$(call export_stage,5_route,route)
 	@echo "route: written to $(@D)"
+
+# Port register leaves on the routed block, before fill. Each round extracts
+# the block as sign-off and the ECO stage do and checks the port clock rule at
+# both corners. Where a register is late, its leaf is mended on that timing and
+# only the touched clock nets are routed again. The flow stops where a register
+# is still late at the last round.
+.PHONY: route-port-leaves
+PORT_ROUTE_DIR = $(LAYOUT_DIR)/route/port_clock
+PORT_ROUTE_ROUNDS = 4
+# Target of the mend, below the rule's 30 ps, because the touched nets are
+# estimated until the next round extracts them
+PORT_ROUTE_LIMIT = 0.025
+PORT_ROUTE_RC_CORNERS = $(foreach corner,$(ECO_RC_CORNERS),\
+  $(filter $(firstword $(subst :, ,$(corner)))_%,$(PORT_CLOCK_CORNERS)):$(lastword $(subst :, ,$(corner))))
+PORT_ROUTE_SPEFS = $(foreach corner,$(PORT_CLOCK_CORNERS),\
+  $(firstword $(subst _, ,$(corner))):$(abspath $(PORT_ROUTE_DIR))/parasitics/$(corner).spef)
+
+route-port-leaves:
+	mkdir -p $(PORT_ROUTE_DIR)/parasitics
+	for round in $$(seq 1 $(PORT_ROUTE_ROUNDS)); do \
+	  $(ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=5_2_port_export_$$round \
+	    STAGE_ODB=$(ORFS_RESULTS)/5_2_route.odb STAGE_DIR=$(abspath $(PORT_ROUTE_DIR)) > /dev/null || exit 1; \
+	  $(ORFS) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) \
+	    RUN_LOG_NAME_STEM=5_2_port_extract_$$round EXTRACT_CORNERS='$(strip $(PORT_ROUTE_RC_CORNERS))' \
+	    EXTRACT_DEF=$(abspath $(PORT_ROUTE_DIR))/driftwood_demod.def \
+	    EXTRACT_DIR=$(abspath $(PORT_ROUTE_DIR))/parasitics > /dev/null || exit 1; \
+	  if $(MAKE) --no-print-directory check-port-clock PORT_CLOCK_ODB=$(ORFS_RESULTS)/5_2_route.odb \
+	    PORT_CLOCK_SIGNOFF=$(PORT_ROUTE_DIR) PORT_CLOCK_DIR=$(PORT_ROUTE_DIR)/round_$$round \
+	    > $(PORT_ROUTE_DIR)/check_$$round.log 2>&1; then \
+	    grep '^port clock: PASS $(PORT_ROUTE_DIR)' $(PORT_ROUTE_DIR)/check_$$round.log; \
+	    echo "route-port-leaves: every port register within the rule after round $$round"; \
+	    exit 0; \
+	  fi; \
+	  grep '^port clock: \(FAIL\|PASS\) $(PORT_ROUTE_DIR)' $(PORT_ROUTE_DIR)/check_$$round.log; \
+	  if [ $$round -eq $(PORT_ROUTE_ROUNDS) ]; then \
+	    echo "route-port-leaves: port registers still late after round $$round, see $(PORT_ROUTE_DIR)/check_$$round.log"; \
+	    exit 1; \
+	  fi; \
+	  $(ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/port_leaves_routed.tcl) \
+	    RUN_LOG_NAME_STEM=5_2_port_leaves_$$round PORT_CLOCK_LIMIT=$(PORT_ROUTE_LIMIT) \
+	    PORT_CLOCK_SPEFS="$(strip $(PORT_ROUTE_SPEFS))" > $(PORT_ROUTE_DIR)/leaves_$$round.log || exit 1; \
+	  grep '^Port leaves: .* mean\|^Routed port leaves' $(PORT_ROUTE_DIR)/leaves_$$round.log; \
+	done
 
 # Final database, DEF, netlist and constraints, extraction and the GDS
 gds: $(LAYOUT_DIR)/final/driftwood_demod.gds
@@ -533,6 +585,7 @@ signoff:
 # in a session of its own, with sign-off's parasitics where they exist
 .PHONY: check-port-clock
 PORT_CLOCK_LAYOUT ?= $(LAYOUT_DIR)
+PORT_CLOCK_ODB ?= $(PORT_CLOCK_LAYOUT)/final/driftwood_demod.odb
 PORT_CLOCK_SIGNOFF ?= $(RECORD_SIGNOFF)
 PORT_CLOCK_SDC ?= constraints/driftwood_demod_144.func.sdc
 PORT_CLOCK_DIR ?= build/port_clock/$(PRODUCT)
@@ -547,7 +600,7 @@ check-port-clock:
 	  echo "check-port-clock: $${corner%%_*} corner with $$spef"; \
 	  rm -f $(PORT_CLOCK_DIR)/$${corner%%_*}.tsv; \
 	  $(PORT_CLOCK_RUN) RUN_SCRIPT=$(abspath flow/report_port_clock.tcl) RUN_LOG_NAME_STEM=port_clock_$${corner%%_*} \
-	    PORT_CLOCK_CORNER=$${corner%%_*} PORT_CLOCK_ODB=$(abspath $(PORT_CLOCK_LAYOUT)/final/driftwood_demod.odb) \
+	    PORT_CLOCK_CORNER=$${corner%%_*} PORT_CLOCK_ODB=$(abspath $(PORT_CLOCK_ODB)) \
 	    PORT_CLOCK_SPEF=$$(realpath $$spef) PORT_CLOCK_SDC=$(abspath $(PORT_CLOCK_SDC)) \
 	    PORT_CLOCK_TABLE=$(abspath $(PORT_CLOCK_DIR))/$${corner%%_*}.tsv > $(PORT_CLOCK_DIR)/$${corner%%_*}.log || exit 1; \
 	done
