@@ -241,18 +241,21 @@ pushes no other register later, and stops the flow if one stays late. A late
 output register is left alone, because it only delays its output, which adds
 to the output's hold and takes from a setup that the port budget times. The
 project's own check, ``make check-port-clock``, holds the routed block to the
-same rule with sign-off's parasitics, one corner per session. On the compact
-base's tree, by the tree stage's estimate, no input port register was late,
-the latest +22.1 ps after the mean, so the script changed nothing. On a trial
-placement with the columns half a gcell further out, 12 were late and the tree
-stage stopped (run compact_01). The routed compact base fails the check at
-the slow corner: with sign-off's parasitics the west stream's registers arrive
-up to 75.7 ps after the mean and east_ready's up to 59.8 ps (run signoff_14).
-The estimate after the tree reads their far leaves some 50 ps earlier than
-the extraction does, so a rule applied there does not hold the routed block.
-At the fast corner, where the input paths' hold binds, every port register
-stays within 30 ps, and the worst hold, on the west inputs, is +0.059 ns. The
-miss stays open.
+same rule with sign-off's parasitics, one corner per session. On this
+floorplan the estimate after the tree does not hold the routed block. It
+reads the Metal5 trunks slower and the weak branch buffers in front of
+channel A1 and row M faster than the extraction does, so the west stream's
+and east_ready's registers, at +22.1 ps by the estimate, arrived up to
+75.7 ps after the mean in the routed base (run signoff_14). The compact flow
+therefore applies the rule again after detailed routing and before fill. The
+block is extracted as sign-off does and checked at both corners, a late
+register is mended on that timing as after the tree, or by a stronger buffer
+on its branch, without lowering the worst setup or hold slack, and only the
+touched clock nets are routed again. You will see the flow stop if a
+register is still late after three such rounds. On the compact base two
+rounds brought every port register within the limit, the latest +25.9 ps at
+the slow corner, with the worst hold at the fast corner +0.064 ns (run
+port_clock_02).
 
 Spare cells
 ~~~~~~~~~~~
