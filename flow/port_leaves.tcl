@@ -337,7 +337,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     set options [lrange [lsort -real -index 2 $options] 0 2]
     set leaf_driver [[$own getFirstOutput] getInst]
-    if { ![is_clock_gate $leaf_driver] && [regexp {^(.*_)([0-9]+)$} [[$leaf_driver getMaster] getName] -> family size] } {
+    if { ![is_clock_gate $leaf_driver] && ![$leaf_driver isDoNotTouch] && [regexp {^(.*_)([0-9]+)$} [[$leaf_driver getMaster] getName] -> family size] } {
       foreach larger {2 4 8 16} {
         set master [[ord::get_db] findMaster "$family$larger"]
         if { $larger > $size && $master ne "NULL" } {
@@ -347,7 +347,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     foreach net [lrange $branch 1 end] {
       set driver [$net getFirstOutput]
-      if { $driver eq "NULL" || [is_clock_gate [$driver getInst]] } {
+      if { $driver eq "NULL" || [is_clock_gate [$driver getInst]] || [[$driver getInst] isDoNotTouch] } {
         continue
       }
       if { [regexp {^(.*_)([0-9]+)$} [[[$driver getInst] getMaster] getName] -> family size] } {
