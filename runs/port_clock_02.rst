@@ -145,9 +145,11 @@ from the tree stage (same tree, same grt database) in 3 minutes, then
 ``signoff run signoff/driftwood_demod_compact.toml --only slack --out
 build/signoff/pc_trial`` timed it (72 s) and ``make check-port-clock
 PRODUCT=compact PORT_CLOCK_SIGNOFF=build/signoff/pc_trial`` passed at both
-corners. A second ``make layout`` from the tree stage gave the same final
-DEF byte for byte (sha256 4d3e232a...), so the flow is repeatable at 4
-threads.
+corners. Sign-off's electrical and clocks checks passed on the same layout
+(``--only electrical,clocks --out build/signoff/pc_trial_elec``). Two more
+``make layout`` runs from the tree stage, the last with the stage as
+committed, gave the same final DEF byte for byte (sha256 4d3e232a...), so the
+flow repeats at 4 threads.
 
 =========================================  ===================  ===================
 figure                                     signoff_14           pc_trial
@@ -191,9 +193,10 @@ hold.
 Not run
 -------
 
-- The trial ran sign-off's slack check alone. Routing, antenna, DRC, LVS,
-  electrical and the other checks were not run on the rebuilt base, and
-  neither were its views, the compact ECO revision on it, nor the record.
+- The trial ran sign-off's slack, electrical and clocks checks alone.
+  Routing, antenna, DRC, LVS and the other checks were not run on the
+  rebuilt base, and neither were its views, the compact ECO revision on it,
+  nor the record.
   The stage found no router or antenna violation on the rerouted clock nets,
   and the route stage none left.
 - ``make release-1.3-def`` was not run here. The main block's stage inputs
