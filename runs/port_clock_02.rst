@@ -190,6 +190,21 @@ The latest west register after the stage is u_input.beat_data[39] at
 at the slow corner, which the rule leaves free, and adds to that output's
 hold.
 
+Commands
+--------
+
+The arrivals of the cause ran through the flow's ``run`` target, as the
+Makefile runs its layout scripts, with ``NUM_CORES=4`` and a driver in
+``build/port_clock/diag`` that is not kept in the repository. It reads a
+stage's database and constraints with both corners' libraries, sets
+propagated clocks, then either estimates from placement or reads a SPEF, and
+writes each flop's clock arrival at the slow corner and each clock net's
+driver, load arrivals and routed length by layer. The tree stage's copy ran
+the stage's own hooks, with ``repair_timing_helper`` replaced by that dump.
+``make check-port-clock PRODUCT=compact
+PORT_CLOCK_SIGNOFF=/var/cache/driftwood/rel14build/signoff/driftwood_demod_compact``
+gave the figures before.
+
 Not run
 -------
 
