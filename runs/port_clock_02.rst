@@ -140,6 +140,8 @@ taken the worst hold slack from 0.057 to 0.054 ns.
 Trial
 -----
 
+The trial stands on release 1.4's compact base (commit 5109f82), with the
+port leaf stage of commit b650fd3 and its script changes added.
 ``make layout PRODUCT=compact LAYOUT_THREADS=4`` rebuilt the compact base
 from the tree stage (same tree, same grt database) in 3 minutes, then
 ``signoff run signoff/driftwood_demod_compact.toml --only slack --out

@@ -72,4 +72,4 @@ drc_extra_01,2026-12-22,512d7fb,drc,,,,,,,0,the kit's extra DRC rules (862 rules
 signoff_14,2026-12-22,9804943,signoff,43377,802095,0.755,0,0.059,0,0,release 1.4 from a clean checkout with --record: five configurations SIGNOFF PASS; compact revision FAIL (setup open; electrical); compact port clock check fails at the slow corner
 compact_02,2026-12-22,653aee3,eco,45215,,0.294,0,0.060,0,0,compact trial map of the patch into planned spare groups; estimates memory at the south-west: 4 tracks of overflow routed with 0 violations and revision -1.343 ns; estimates under the spine: 0 overflow and revision +0.155 ns; edit estimate 1.1 and mend under 0.65 ns: +0.294 ns (stage)
 pins_01,2026-12-22,84d8edf,route,43077,790870,0.568,0,0.020,2,0,compact base with release 1.3's pin order on every edge: 2 tracks of global route overflow at the bank rows' inner corners under an allowance of 5; 0 router violations; sign-off slack +0.512/+0.031 ns and layout checks pass; port clock check fails at the slow corner (+90.0 ps)
-port_clock_02,2026-12-22,39eeab7,route and slack,43377,,0.720,0,0.064,0,0,port leaf rule applied again after detailed route with the extraction that sign-off reads: 102 late port register rows to 0 in two rounds (8 clock buffers resized; one leaf buffer added and one removed); latest +25.9 ps slow and +3.2 ps fast with sign-off parasitics of pc_trial (--only slack at 4 threads)
+port_clock_02,2026-12-22,b650fd3,route and slack,43377,,0.720,0,0.064,0,0,port leaf rule applied again after detailed route with the extraction that sign-off reads: 102 late port register rows to 0 in two rounds (8 clock buffers resized; one leaf buffer added and one removed); latest +25.9 ps slow and +3.2 ps fast with sign-off parasitics of pc_trial (--only slack at 4 threads)
