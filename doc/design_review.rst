@@ -664,19 +664,20 @@ finding. The testbench runs are described in the verification plan.
        75.7 ps after the mean, and passes at the fast (run signoff_14); open.
    * - DR-54
      - Finger-lock spares in the compact's dense region. The region spans the
-       estimates memory and its keep-outs and held 27 dense groups, against
+       estimates memory and its keep-outs and held 42 dense groups, against
        64 in the main block, and the estimator stands against the west
        column's side, which the groups kept 40 um off. A patch cell there
        finds no spare of its kind within reach.
      - serious
-     - Seen: the first ECO on the compact base stopped with six patch cells
-       (a22oi, inv, nor3, two of each) without a cell of their kind within
-       250 um. A pool on a 60 um grid with the groups 20 um off the macros'
-       sides gave 57 dense groups but overflowed the global route by two
-       tracks, so the base kept the first pool, and the compact's ECO takes
-       spares within 400 um.
-     - make eco PRODUCT=compact, sign-off of driftwood_demod_compact_eco
-       (run signoff_14).
+     - Seen: the first ECO on release 1.4's compact base stopped with six
+       patch cells (a22oi, inv, nor3, two of each) without a cell of their
+       kind within 250 um, and with a reach of 400 um the revision missed
+       144 MHz by 1.299 ns (run eco_07). Fixed in release 1.5: the estimates
+       memory stands under the spine with the estimator above it, and the
+       pool adds planned groups of the patch's kinds where a trial map of
+       the patch puts its cells. The revision takes its farthest spare 144 um
+       away.
+     - Runs compact_02 and eco_08, sign-off of driftwood_demod_compact_eco.
    * - DR-55
      - The compact tree sets no target for a bank's read-data leaves against
        its finger's word leaves, whose branches part in the spine and run
