@@ -90,8 +90,8 @@ cycle from the read-data registers at their pin edges.
 
 The spine's first global route overflowed along the west edge, where the scan
 chains' ends and the scan ports' buffers took the 10 um between the west
-column and the die's edge. An edge channel of 20 um beside each column, kept
-free of cells, carries those wires and the bank write bus between the banks
+column and the die's edge. An edge channel beside each column, kept free of
+cells, carries those wires and the bank write bus between the banks
 of the east column. The channels' heights were then set from their traffic:
 channel B, which carries the forward metric and estimates memories' buses,
 row 1's banks and the east stream, is the tallest. The last few edges short
@@ -100,7 +100,9 @@ the spine. They were cured by putting the columns' inner edges on the global
 router's gcell lines, so that no gcell there is cut by a macro, and by taking
 the router's reserve on Metal2 from 0.65 to 0.5 and on Metal3 from 0.5 to
 0.3. The chosen layout reaches global route with no overflow and +0.731 ns
-of functional setup.
+of functional setup. ``EDGE_CHANNEL`` asks for 20 um, and setting the
+columns' inner edges on the gcell lines leaves edge channels of 18.7 um in
+the west and 17.6 um in the east.
 
 Bands
 ~~~~~
@@ -252,10 +254,22 @@ block is extracted as sign-off does and checked at both corners, a late
 register is mended on that timing as after the tree, or by a stronger buffer
 on its branch, without lowering the worst setup or hold slack, and only the
 touched clock nets are routed again. You will see the flow stop if a
-register is still late after three such rounds. On the compact base two
-rounds brought every port register within the limit, the latest +25.9 ps at
-the slow corner, with the worst hold at the fast corner +0.064 ns (run
+register is still late after three such rounds. On release 1.4's compact base
+two rounds brought every port register within the limit, the latest +25.9 ps
+at the slow corner, with the worst hold at the fast corner +0.064 ns (run
 port_clock_02).
+
+With release 1.3's pin order the east stream's registers stand at the east
+edge, and after the tree they arrived up to 57.8 ps after the mean by the
+extraction. The routed stage could not mend them without pushing their
+neighbours out, and after two rounds 21 of 27 were still late, so that run
+was stopped. The tree stage therefore aims
+the port registers at the mean itself by its estimate (``PORT_TREE_LIMIT`` of
+0 ps), which leaves the 30 ps of the rule for the estimate's error and lets
+the tree's hold repair follow every move. It mends without stopping the
+flow, and the routed stage holds the rule. On the release 1.5 base the tree
+stage moved 105 registers, the latest at +7.3 ps by its estimate, and the
+routed stage's first check passed at both corners, so it changed nothing.
 
 Spare cells
 ~~~~~~~~~~~

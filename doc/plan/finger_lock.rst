@@ -276,7 +276,7 @@ Keeping the change off Metal5 was tried with two global routes of the base
 that kept signal wires off Metal5 over the change's region. With the dense
 spare groups' box (run route_04) the route overflowed by 32 tracks on 29 gcell
 edges, and with the box of the estimator's registers (run route_05) by 44
-tracks on 44 edges. The flow stops on any overflow, so neither base could be
+tracks on 44 edges. The main block's flow stops on any overflow, so neither base could be
 routed. The router of the flow also cannot extend a net on chosen layers while
 keeping its old wire, because limiting a net's layers reroutes all of it.
 

@@ -305,7 +305,9 @@ the full cut there the global route overflowed in the eastern gap and at the
 mouths of the band (run route_01). The band's own share lifts a gap's capacity
 from 2.5 to 3.2 vertical tracks a micron.
 
-The global route must end without overflow, and its timing on global route
+The global route must end without overflow (the compact derivative passes a
+few tracks to the detailed router, section Compact derivative), and its
+timing on global route
 wires must lie within 0.05 ns of being met in the functional mode at the slow
 corner and for hold at both corners (``ROUTE_SLACK_FLOOR``). The flow stops
 before detailed routing otherwise. Global routing repairs slew, capacitance,

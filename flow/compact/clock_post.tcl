@@ -77,8 +77,13 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 
 # Keep every port register's clock within the rule's limit of its clock's
-# mean arrival, so that the port paths' hold does not rest on the tree's luck
+# mean arrival, so that the port paths' hold does not rest on the tree's luck.
+# The estimate reads the far leaves up to 35 ps earlier than the extraction,
+# so the tree aims PORT_TREE_LIMIT instead, and the routed stage holds the
+# rule itself.
 estimate_parasitics -placement
+set ::env(PORT_CLOCK_LIMIT) $::env(PORT_TREE_LIMIT)
+set ::env(PORT_CLOCK_STOP) 0
 source [file join [file dirname [info script]] .. port_leaves.tcl]
 
 # Time the ports against the mean clock arrival of the built tree

@@ -36,6 +36,9 @@ export POST_CTS_TCL = $(COMPACT_DIR)/clock_post.tcl
 # Reach of the port registers' leaf mend. The east stream's registers stand
 # 2.4 mm from the clock port, where only the tree's upper nets arrive early.
 export PORT_LEAF_REACH = 300
+# Target of the tree stage's port leaf mend, below the rule's 30 ps by the
+# estimate's error on the far leaves (run port_clock_02)
+export PORT_TREE_LIMIT ?= 0.0
 
 # Spare pool: the dense groups' pitch, their margin from a macro's sides, and
 # counts of the group's kinds that differ from the main block's

@@ -163,8 +163,10 @@ proc make_group { type group x y } {
     }
   }
 
-  # A dense group keeps a free high tie for the change's constants
-  if { $type in {dense planned} } {
+  # Every group of logic keeps a free high tie for the change's constants,
+  # such as a new flop's reset pin, so that a later change outside the
+  # estimator finds one as near as its cells
+  if { $type in {dense planned grid} } {
     group_tie $group $x $y hi
     lassign [dict get $::tie_state "$group/hi"] net loads index
     dict set ::tie_state "$group/hi" [list $net 0 $index]
