@@ -38,8 +38,17 @@ nearest spare of its kind is beyond reach, the IR drop at the macro corner
 farthest from the straps, a hold path made worse by a setup upsize, the skew
 between a bank's registers and its finger's across a macro, east_ready once
 the east side moves, and the spare pool in a band at its density limit),
-which added DR-51 to DR-58. The IR drop and the hold case found no fault. Some of the release 1.3
-rows stay open where their fix column says so, and the README lists them.
+which added DR-51 to DR-58. The IR drop and the hold case found no fault.
+Release 1.5 moved the compact's estimates memory, planned its spare pool from
+the finger-lock patch, ordered its pins as release 1.3's and applied the port
+leaf rule on the routed block, and one more reviewer, given only the
+requirements and the changed plan, worked five cases through it (a later
+change elsewhere against the fitted pool, a hold path at the fast corner after
+the port clock stage, the ordered pins at the bank rows' inner corners, a
+gcell that overflowed at global route after the detailed route, and the
+estimates memory's new place against the decoder's memories), which added
+DR-59 to DR-70. Some rows stay open where their fix column says so, and the
+README lists them.
 Every other finding below was fixed in the plan before its RTL was written, or
 with the RTL or the flow where the row says so, and no requirement was eased.
 The last column names the testbench run, unit test or flow run that covers the
@@ -717,6 +726,132 @@ finding. The testbench runs are described in the verification plan.
        the spine with no overflow. The plan names what the edge channels
        carry.
      - Global route of the compact base (0 overflow, run compact_01).
+   * - DR-59
+     - A later change elsewhere (compact). The planned groups are fitted to
+       the finger-lock patch, and grid groups had no high tie, so a later
+       change outside the spine that adds a flop (its reset pin) or a
+       constant 1 found none within reach. The grid kinds stand within 98 um
+       at the median and 317 um at worst, beyond the 250 um reach at a few
+       points.
+     - major
+     - Every grid group of the compact pool now keeps a free high tie. The
+       plan states the remaining pool's reach by kind once the finger-lock
+       revision has taken its spares, and that a change needing a kind
+       outside the grid's is synthesized without it (``ECO_DONT_USE``). The
+       few points beyond 250 um stay: such a cell needs a wider reach.
+     - ``scripts/spare_reach.py`` on the compact revision (run eco_08).
+   * - DR-60
+     - A later change is not shown to meet 144 MHz. Outside the spine a
+       critical cell finds its kind 90 to 190 um away, where the speed grade
+       asks for about 60 um, and a grid group holds one buf_2 and one buf_4
+       for the mend.
+     - major
+     - None, open. No trial of a second patch (for example in the decoder)
+       was run, so the compact block states no slack for one.
+     - Nothing (open).
+   * - DR-61
+     - How a later change is made is not written: which database it starts
+       from, whether the finger-lock revision is made again on top, and how
+       it keeps off the planned groups.
+     - major
+     - The plan's section Compact derivative, Spare cells, says that a later
+       change is a revision of the finger-lock revision's routed database,
+       made by the same stage with that database as its base, so the spares
+       that the finger-lock revision took are no longer free. No such
+       revision was built.
+     - Nothing run (the procedure is the ECO stage's, run eco_08).
+   * - DR-62
+     - Hold after the port clock stage. Moving a port register's leaf earlier
+       takes hold from every path it launches, its scan link included, and
+       an upsized branch buffer moves other registers too.
+     - major
+     - The tree stage now aims the port registers at the mean by its
+       estimate (``PORT_TREE_LIMIT``), where hold repair still follows, so
+       the routed stage, which has no hold repair, only checks and changed
+       nothing on the release 1.5 base. Where it does mend, it keeps a change
+       only if the worst setup and hold slack at the slow and fast corners
+       do not fall, timed on the flow's constraints. Sign-off times both
+       modes.
+     - Sign-off hold in both modes at the fast corner of
+       driftwood_demod_compact, ``make check-port-clock PRODUCT=compact``
+       (run signoff_15).
+   * - DR-63
+     - A cell added or resized by the routed port stage must find room in a
+       routed layout, and only the touched clock nets are routed again.
+     - major
+     - The stage legalizes only the changed cells, routes their nets, and
+       reports router and antenna violations. On the release 1.5 base it
+       changed no cell. Sign-off's routing, antenna and DRC checks judge the
+       result.
+     - Sign-off routing, antenna and drc of driftwood_demod_compact.
+   * - DR-64
+     - Pin groups stand against the keep-out edges at the channels' mouths,
+       where the read-data registers and the macros' Metal3 pin escapes lie,
+       and the plan counts no tracks at the mouths or in the edge channels.
+     - major
+     - None in the floorplan. The ordered layout routes with no router
+       violation, and the global route's congestion by band and layer is
+       recorded. A trial with the groups spread over their spans was not
+       run.
+     - Route stage (0 violations) and drc of driftwood_demod_compact (run
+       signoff_15), congestion record of the release run.
+   * - DR-65
+     - The plan said edge channels of 20 um, which the gcell rounding makes
+       18.7 and 17.6 um, and that every pin group stands against one end of
+       its span, where the reg_clk chain's two pins stand at both ends.
+     - minor
+     - The plan gives the edge channels as built. The chain's two pins stand
+       in release 1.3's order at the ends of their 50 um span, as the pin
+       table shows.
+     - Plan text; ``make check-pin-order PRODUCT=compact``.
+   * - DR-66
+     - The compact flow passes a few tracks of global route overflow to the
+       detailed router, where the plan said in two places that the global
+       route must end without overflow. Overflow elsewhere would pass
+       unseen, and antennas at such a gcell are not judged by the router.
+     - major
+     - The plan states the rule once for each product: the main block stops
+       on any overflow, the compact derivative passes up to 5 tracks in
+       total, names the gcells in its congestion report, and its route stage
+       fails on any router violation. Antennas and DRC are sign-off's.
+     - Route stage of the compact base, sign-off antenna and drc (run
+       signoff_15); trial A of run compact_02 (4 tracks, routed clean).
+   * - DR-67
+     - The decoder is split: the channel LLR and extrinsic memories stand
+       under the west column and the forward metrics under the east column,
+       about 1.6 mm apart, and the branch and backward stages join both.
+     - major
+     - None in the floorplan. Every read keeps a full cycle from its
+       read-data register at the pin edge, and sign-off times every decoder
+       path at 144 MHz with OCV.
+     - Sign-off timing of driftwood_demod_compact (run signoff_15) and the
+       worst paths by unit in its record.
+   * - DR-68
+     - Channel B's mouths carry the decoder memories' buses on top of row
+       1's banks, the estimates bus, the write bus and the east stream, and
+       no wire count per mouth is given.
+     - minor
+     - None beyond the route: the ordered base's global route overflowed by
+       2 tracks at the bank rows' inner corners and the detailed router
+       cleared them.
+     - Route stage and congestion record (run signoff_15).
+   * - DR-69
+     - The SRAM clock branch's lead over the registers has no margin: 0.550
+       to 0.605 ns by the tree stage's estimate against the 0.55 ns that the
+       macros' input hold needs, and the estimate reads weak branch buffers
+       fast.
+     - major
+     - None in the tree. By the final stage's extraction the lead is 0.529
+       to 0.552 ns, under the 0.55 ns, and the hold repair covers it (worst
+       input hold into a macro +0.19 ns at the fast corner). Sign-off times
+       the macros' input hold with extracted parasitics.
+     - Sign-off hold of driftwood_demod_compact (run signoff_15).
+   * - DR-70
+     - The input unit's write path to the estimates memory, now under the
+       spine, has no region, and the SRAM branch's lead comes off its setup.
+     - minor
+     - None: the placer puts the input unit, and sign-off times the path.
+     - Sign-off timing of driftwood_demod_compact (run signoff_15).
 
 Reading of DR-14
 ----------------

@@ -333,22 +333,22 @@ typical and 0.959 ns at the fast. The port registers stand within 0.140 ns of
 that mean at the slow corner.
 
 The compact revision is a metal-only change of the compact base, like the
-main block's. Its changed nets were all routed on Metal2 to Metal4, and none
-of them had Metal5 wire in the base, so an order of the compact revision
-names these masks as changed and every other mask as the compact base's:
+main block's. Its changed nets were routed on Metal2 to Metal4. Metal1
+changes where the router reaches the cells' pins, and Metal5 and Via4 where a
+removed dead net or the one changed net with Metal5 wire in the base had wire
+(``scripts/eco_masks.py`` on the two DEFs, run eco_08), so an order of the
+compact revision names these masks as changed and every other mask as the
+compact base's:
 
 ==============================  ===================================================
 masks of the compact revision   changed
 ==============================  ===================================================
-Metal1, Metal2, Metal3, Metal4  yes: the change's wiring on the base's dead and
-                                spare cells
-Via1, Via2, Via3                yes
-Metal5, Via4, TopVia1,          no: the compact base's
-TopMetal1, TopVia2, TopMetal2
+Metal1 to Metal5                yes: the change's wiring on the base's dead and
+                                spare cells, and the dead nets' wires removed
+Via1 to Via4                    yes
+TopVia1, TopMetal1, TopVia2,    no: the compact base's
+TopMetal2
 Cont, GatPoly, Activ, wells,    no: the same cells in the same places
 implants and every other
 layer below Metal1
 ==============================  ===================================================
-
-The compact revision misses 144 MHz by about 1.3 ns (run eco_07) and is not
-signed off. Take the compact base.

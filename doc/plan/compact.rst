@@ -228,9 +228,12 @@ clk enters at the west edge at channel B's mouth. Every channel opens onto
 the spine, so the tree needs no trunk, and the builder reaches each column's
 registers through the channels. The SRAM clock pins hang on their own branch
 from a root beside the clock port. The register tree needs no delay cell in
-front of it here: the SRAM branch arrives 0.590 ns ahead of the registers
-at the fast corner and 1.406 ns at the slow corner, against the 0.55 ns that
-the macros' input hold needs.
+front of it here. On the release 1.5 base the SRAM branch arrives 0.537 ns
+ahead of the registers at the fast corner (0.529 to 0.552 ns over the
+macros) and 1.285 ns at the slow corner, by the final stage's extraction.
+That is a little under the 0.55 ns that the section Clock tree derives for
+the macros' input hold, and the hold repair covers the rest: the worst
+input hold into a macro is +0.19 ns at the fast corner.
 
 The port registers' leaves follow a rule. A register that captures from an
 input port must have its clock no more than 30 ps later than the mean arrival
@@ -287,20 +290,24 @@ stand all round its cells, and none lands on a macro or its keep-outs.
 
 For a later change that is not known, the pool keeps the section Spare
 cells' dense groups of 31 cells on a 70 um grid over the estimator and the
-estimates read data (90 groups, all in the spine), grid groups of 14 cells
-on 300 by 160 um over the rest, and one spare flop for each 64 registers of
-a clock group. A change elsewhere finds the grid groups' kinds (inverters,
+estimates read data (72 groups, all in the spine), grid groups of 14 cells
+and a high tie on 300 by 160 um over the rest, and one spare flop for each 64
+registers of a clock group. A change elsewhere finds the grid groups' kinds (inverters,
 buffers, nand2, nor2, and2, a21oi, o21ai, a22oi, xnor2, mux2, nand4, delay
-cells) within 93 um at the median and 186 um at 90% of the free core, and
-within 318 um anywhere, once the finger-lock revision has taken its spares.
-The other kinds (a21o, a221oi, and3, and4, nand2b, nand3, nor2b, nor3, nor4,
-or2, or3) stand only by the estimator, 370 um away at the median and up to
-1.6 mm, so such a change is synthesized without them (``ECO_DONT_USE``), as
-in the main block.
+cells) within 98 um at the median and 189 um at 90% of the free core, and
+within 317 um anywhere, once the finger-lock revision has taken its spares
+(``scripts/spare_reach.py``, run eco_08). The other kinds (a21o, a221oi,
+and3, and4, nand2b, nand3, nor2b, nor3, nor4, or2, or3) stand only by the
+estimator, 400 um away at the median and up to 1.6 mm, so such a change is
+synthesized without them (``ECO_DONT_USE``), as in the main block. A later
+change is made as a revision of the finger-lock revision's routed database,
+by the same stage with that database as its base, so the spares that the
+finger-lock revision took are no longer free.
 
-The finger-lock revision takes 236 dead cells of the replaced logic and 233
-spares, 146 of them from the planned groups, the farthest 144 um from the
-middle of its pins (median 22 um, 90% 41 um). The ECO stage estimates the
+The finger-lock revision takes 239 dead cells of the replaced logic and 230
+spares, 176 of them from the planned groups, the farthest 88 um from the
+middle of its pins (median 21 um, 90% 39 um), and 60 spare buffers for its
+mend (run eco_08). The ECO stage estimates the
 changed nets with 1.1 of the wire capacitance (``ECO_ESTIMATE_CAP``), where
 the main block's fit is 0.9, because on this base the estimate read the
 worst path 0.18 ns kinder than the extraction, and mends paths under 0.65
