@@ -144,6 +144,16 @@ doc/layout_final.png: $(LAYOUT_DIR)/final/driftwood_demod.gds flow/picture.tcl
 	  RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=6_picture \
 	  PICTURE_DEF=$(abspath $(LAYOUT_DIR)/final/driftwood_demod.def) PICTURE=$(abspath $@)
 
+# Final layout picture of the compact derivative, drawn as the main block's
+doc/layout_compact_final.png: FORCE
+	$(MAKE) --no-print-directory PRODUCT=compact layout-picture PICTURE_PNG=$(abspath $@)
+
+.PHONY: layout-picture
+layout-picture: $(LAYOUT_DIR)/final/driftwood_demod.gds
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$$(command -v openroad) \
+	  RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=6_picture \
+	  PICTURE_DEF=$(abspath $(LAYOUT_DIR)/final/driftwood_demod.def) PICTURE=$(PICTURE_PNG)
+
 # Spare groups of the final layout, drawn with the macros alone
 doc/layout_spares.png: $(LAYOUT_DIR)/final/driftwood_demod.gds flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$$(command -v openroad) \

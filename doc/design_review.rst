@@ -822,10 +822,11 @@ finding. The testbench runs are described in the verification plan.
        about 1.6 mm apart, and the branch and backward stages join both.
      - major
      - None in the floorplan. Every read keeps a full cycle from its
-       read-data register at the pin edge, and sign-off times every decoder
-       path at 144 MHz with OCV.
-     - Sign-off timing of driftwood_demod_compact (run signoff_15) and the
-       worst paths by unit in its record.
+       read-data register at the pin edge. On the final stage the decoder's
+       worst setup is +1.069 ns at 144 MHz, against +0.944 ns with release
+       1.4's row M, and sign-off times every decoder path with OCV.
+     - ``make classes`` on the final stage of both (run compact_03), sign-off
+       timing of driftwood_demod_compact (run signoff_15).
    * - DR-68
      - Channel B's mouths carry the decoder memories' buses on top of row
        1's banks, the estimates bus, the write bus and the east stream, and
@@ -850,8 +851,11 @@ finding. The testbench runs are described in the verification plan.
      - The input unit's write path to the estimates memory, now under the
        spine, has no region, and the SRAM branch's lead comes off its setup.
      - minor
-     - None: the placer puts the input unit, and sign-off times the path.
-     - Sign-off timing of driftwood_demod_compact (run signoff_15).
+     - None: the placer puts the input unit. Its worst setup on the final
+       stage is +1.727 ns at 144 MHz, against +1.261 ns with release 1.4's
+       row M, and sign-off times the path.
+     - ``make classes`` on the final stage (run compact_03), sign-off timing
+       of driftwood_demod_compact (run signoff_15).
 
 Reading of DR-14
 ----------------

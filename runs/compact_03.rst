@@ -61,4 +61,26 @@ with setup +0.466 ns and hold +0.077 ns, and ``make check-port-clock
 PRODUCT=compact`` on its parasitics passed at both corners: the latest input
 port registers at +10.4 ps (west_data) at the slow corner.
 
+The estimates memory's move puts the decoder's channel LLR and extrinsic
+memories under the west column. ``make classes PRODUCT=compact
+CLASS_STAGE=final CLASS_LIMIT=2.5`` on this base and on trial A of run
+compact_02 (release 1.4's row M, same pool plan) gives each unit's worst
+setup at 144 MHz on the router's extraction:
+
+=====================  ======================  ======================
+unit                   row M of release 1.4    row M of release 1.5
+=====================  ======================  ======================
+u_output (east_ready)  +0.586 ns               +0.525 ns
+u_decoder              +0.944 ns               +1.069 ns
+u_input                +1.261 ns               +1.727 ns
+u_estimator            +1.613 ns               +1.806 ns
+u_estimates            +1.946 ns               +2.008 ns
+=====================  ======================  ======================
+
+At placement both fail only the chip banks' reads (-0.425 and -0.427 ns),
+which the SRAM branch's lead takes up after the tree, and at global route
+neither has a path under +0.2 ns. The decoder keeps a full cycle on every
+read from its registers at the pin edges and gains 0.125 ns. Only the east
+stream, whose pins moved with the order, loses.
+
 Not run: the first build's sign-off, since it stopped in the flow.
