@@ -12,9 +12,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 CASES = Path("tests/cases")
 
-# Generator, the folder under tests/cases that it writes, and its own files there
+# Generator, the folder under tests/cases that it writes, and its own files there.
+# The pin order check's small case is written by hand, so the model's cases leave it out.
 GENERATORS = [
-    ("model/make_cases.py", ".", ["unit"]),
+    ("model/make_cases.py", ".", ["unit", "pin_order"]),
     ("tests/cases/unit/decoder/make_vectors.py", "unit/decoder", ["make_vectors.py"]),
     ("tests/cases/unit/front/make_vectors.py", "unit/front", ["make_vectors.py"]),
     ("tests/cases/unit/transform/generate.py", "unit/transform", ["generate.py"]),
