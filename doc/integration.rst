@@ -283,12 +283,13 @@ the base (run record eco_05).
 Compact derivative
 ------------------
 
-The compact derivative (release 1.4) is the same block for the smaller slot
+The compact derivative (release 1.4, laid out again in release 1.5) is the same block for the smaller slot
 of the 60-channel card's next chip, at 144 MHz only. Its views are built with
 ``make views PRODUCT=compact`` into ``build/views/compact/base`` and
 ``build/views/compact/eco``, and carry the same cell name, ports and port
 budgets as the main block's. The figures below come from the compact base's
-sign-off in the release run signoff_14 of release 1.4.
+sign-off in the release run signoff_15 of release 1.5. Both compact revisions
+are signed off at 144 MHz, so you can take either.
 
 .. image:: layout_compact_final.png
    :width: 420
@@ -322,15 +323,16 @@ block's table.
 VDD and VSS are 20 straps each on TopMetal2, 2.2 um wide, running east to west
 from x = 10.08 um to x = 2,450.88 um, every 37.8 um in turn, with the lowest
 VSS strap at y = 23.84 um to 26.04 um and the lowest VDD strap at y = 61.64 um
-to 63.84 um. The block's own static drop at 144 MHz is 1.04 mV (0.087%) on VDD
-and 1.24 mV (0.104%) on VSS, with every strap fed.
+to 63.84 um. The block's own static drop at 144 MHz is 1.82 mV (0.152%) on VDD
+and 1.19 mV (0.100%) on VSS, with every strap fed.
 
 clk runs at 144 MHz (6.944 ns) and reg_clk at 50 MHz. The port budgets are
 the 144 MHz grade's: 3.5 ns for the west stream, 4.3 ns for the east stream
 and 9.0 ns for the register port, counted from the mean clock arrival at the
-block's registers, which is 2.263 ns at the slow corner, 1.436 ns at the
-typical and 0.959 ns at the fast. The port registers stand within 0.140 ns of
-that mean at the slow corner.
+block's registers, which is 2.271 ns at the slow corner, 1.444 ns at the
+typical and 0.967 ns at the fast. The port registers' clocks spread over
+0.104 ns at the slow corner, and every input port register takes its clock
+no more than 30 ps after that mean (``make check-port-clock``).
 
 The compact revision is a metal-only change of the compact base, like the
 main block's. Its changed nets were routed on Metal2 to Metal4. Metal1

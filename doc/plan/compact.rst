@@ -319,7 +319,9 @@ What the derivative shares
 The derivative shares the RTL, the 144 MHz netlist, the constraints, the
 bench, the power grid, the scan stitching and the ECO flow with the main
 block. Its own are the outline, the macro, region and pin scripts, the
-clock tree's scripts with the port leaf rule, the spare pool's placement,
-the global router's reserve and its sign-off configurations. The main
+clock tree's scripts with the port leaf rule, the routed port leaf stage,
+the spare pool's placement with its trial patch, the global router's reserve
+and overflow limit, the ECO stage's estimate and mend settings, and its
+sign-off configurations. The main
 block's stages and outputs are built by the same make targets without
 ``PRODUCT`` and do not change.
