@@ -46,34 +46,34 @@ driftwood_demod_144_eco,timed_endpoints,41509
 driftwood_demod_144_eco,wire_length_um,2.94326e+06
 driftwood_demod_compact,bench_frame_interval_cycles,29756
 driftwood_demod_compact,bench_frame_latency_cycles,30902
-driftwood_demod_compact,cell_area_um2,802095
+driftwood_demod_compact,cell_area_um2,820762
 driftwood_demod_compact,core_area_um2,3.69972e+06
 driftwood_demod_compact,die_area_um2,3.78658e+06
 driftwood_demod_compact,excepted_endpoints,4600
 driftwood_demod_compact,exceptions,17
-driftwood_demod_compact,hold_slack_ns,0.058502
+driftwood_demod_compact,hold_slack_ns,0.077346
 driftwood_demod_compact,max_delays_ns,46.944
 driftwood_demod_compact,period_ns,6.944
-driftwood_demod_compact,power_mw,44.0427
-driftwood_demod_compact,setup_slack_ns,0.754783
+driftwood_demod_compact,power_mw,44.3448
+driftwood_demod_compact,setup_slack_ns,0.466248
 driftwood_demod_compact,synth_cells,31377
 driftwood_demod_compact,timed_endpoints,41472
-driftwood_demod_compact,wire_length_um,2.93854e+06
+driftwood_demod_compact,wire_length_um,2.87472e+06
 driftwood_demod_compact_eco,bench_frame_interval_cycles,29756
 driftwood_demod_compact_eco,bench_frame_latency_cycles,30902
-driftwood_demod_compact_eco,cell_area_um2,802095
+driftwood_demod_compact_eco,cell_area_um2,820762
 driftwood_demod_compact_eco,core_area_um2,3.69972e+06
 driftwood_demod_compact_eco,die_area_um2,3.78658e+06
-driftwood_demod_compact_eco,excepted_endpoints,4602
+driftwood_demod_compact_eco,excepted_endpoints,4600
 driftwood_demod_compact_eco,exceptions,17
-driftwood_demod_compact_eco,hold_slack_ns,0.05849
+driftwood_demod_compact_eco,hold_slack_ns,0.074608
 driftwood_demod_compact_eco,max_delays_ns,46.944
 driftwood_demod_compact_eco,period_ns,6.944
-driftwood_demod_compact_eco,power_mw,44.3106
-driftwood_demod_compact_eco,setup_slack_ns,-1.29851
+driftwood_demod_compact_eco,power_mw,44.5329
+driftwood_demod_compact_eco,setup_slack_ns,0.387621
 driftwood_demod_compact_eco,synth_cells,31219
-driftwood_demod_compact_eco,timed_endpoints,41509
-driftwood_demod_compact_eco,wire_length_um,3.08033e+06
+driftwood_demod_compact_eco,timed_endpoints,41508
+driftwood_demod_compact_eco,wire_length_um,2.95819e+06
 driftwood_demod_eco,bench_frame_interval_cycles,29756
 driftwood_demod_eco,bench_frame_latency_cycles,30902
 driftwood_demod_eco,cell_area_um2,805427
