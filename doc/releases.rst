@@ -5,11 +5,15 @@ Every release of driftwood_demod is one commit, built by a release run from a
 fresh clone with ``make signoff``. Up to release 1.3 the release run
 gives ``SIGNOFF PASS`` on every configuration of the release and reproduces
 the figures of the run that recorded them for the sign-off command's record
-check. Release 1.4's leaves the compact revision open on listed items.
+check. Release 1.4's leaves the compact revision open on listed items, and
+release 1.5's signs all six configurations off again.
 
 =======  =======  ===========  ===========  ============================================
 release  commit   release run  figures run  configurations signed off
 =======  =======  ===========  ===========  ============================================
+1.5      3a51be9  signoff_15   signoff_15   main: base and finger-lock, at 144 MHz and
+                                            115 MHz; compact: base and finger-lock at
+                                            144 MHz
 1.4      bf1b960  signoff_14   signoff_14   main: base and finger-lock, at 144 MHz and
                                             115 MHz; compact: base at 144 MHz
 1.3      cada929  signoff_12   signoff_11   base and finger-lock, at 144 MHz and 115 MHz
@@ -22,14 +26,39 @@ Building a release
 ------------------
 
 Clone the repository, check out the release's commit (``git checkout
-6090ae7`` for release 1.2, for example, or its tag v1.0 to v1.3 where your
+6090ae7`` for release 1.2, for example, or its tag v1.0 to v1.5 where your
 copy holds the tags), and run ``make signoff`` with an empty build folder.
-Release 1.4 builds the main layout and the compact one and signs six
+Releases 1.4 and 1.5 build the main layout and the compact one and sign six
 configurations. Release 1.3 builds one layout at 144 MHz and signs off both
 revisions at both grades. Releases 1.0 to 1.2 sign off the base and the revision at 115 MHz
 only. Releases 1.0 and 1.1 build the revision with the all-layer ECO stage of
 their commit, which adds and removes cells, and from release 1.2 the stage is
 metal-only.
+
+Release 1.5
+-----------
+
+Release 1.5 closes the compact derivative. The main block is release 1.4's,
+its base byte for byte release 1.3's, and the compact derivative keeps the
+RTL and release 1.3's 144 MHz netlist. Its ``make signoff`` signs the same
+six configurations, all with ``SIGNOFF PASS``, and its own checks all pass.
+
+- The compact estimates memory stands under the spine, with the estimator
+  above it, and the spare pool adds groups of the finger-lock patch's kinds
+  where a trial map of the patch onto the first placement puts its cells.
+  The compact revision meets 144 MHz by +0.388 ns with no electrical item,
+  its farthest spare 88 um away (runs compact_02 and eco_08).
+- The compact pins keep release 1.3's edges and order, and ``make
+  check-pin-order`` holds both products to it (run pins_01).
+- A global route that overflows by up to five tracks goes on to the detailed
+  router, whose violations judge the layout. The release 1.5 base overflowed
+  by two tracks at the bank rows' inner corners and routed clean (run
+  compact_03).
+- The port leaf rule holds on the routed compact base: the tree aims the port
+  registers at the mean, and a stage after detailed routing checks the rule on
+  sign-off's extraction and mends a late leaf (runs port_clock_02 and
+  compact_03).
+- A fresh review of the changed compact plan added DR-59 to DR-70.
 
 Release 1.4
 -----------
