@@ -40,7 +40,8 @@ power, workload, typical                   44.31 mW                    44.53 mW
 
 Spares for patch cells by kind: inv_1 48, a221oi 34, inv_2 24, nand2_1 21,
 o21ai 18, a22oi 14, nor3 13, nor2b 6, and2 6, buf_4 6, nand3 5, nor2_1 5,
-buf_2 5, a21oi 4, a21o 4, nand2_2 4, and3 3, and 10 of other kinds. The six
+buf_2 5, a21oi 4, a21o 4, nand2_2 4, and3 3, and 10 of other kinds (run
+eco_07 gives release 1.4's by kind). The six
 new flops took spare flops f94, f108, f109, f83, f76 and f34 on clock leaves
 with a free slot. The worst path runs from the estimator's window decode
 through base cells whose nets gained the patch's loads::
