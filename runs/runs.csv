@@ -76,3 +76,4 @@ port_clock_02,2026-12-22,b650fd3,route and slack,43377,,0.720,0,0.064,0,0,port l
 eco_08,2026-12-23,35b0b38,eco,45426,820760,0.388,0,0.075,2,0,compact revision on the release 1.5 base: 239 dead cells and 230 spares (176 planned) within 88 um; 60 mend and 8 fanout buffers; 0 added removed moved; sign-off +0.388 ns at 144 MHz; no electrical item; masks Metal1 to Metal5 and Via1 to Via4
 compact_03,2026-12-23,d7935c1,route,45426,820760,0.466,0,0.077,2,0,ordered compact base: port leaves at +30 ps by the tree left 27 late after routing (east stream; stopped in round 2); tree aimed at 0 ps moved 105 and the routed check passed first time; 2 tracks of overflow at inner corners routed with 0 violations
 signoff_15,2026-12-23,e8f10c9,signoff,45413,820762,0.466,0,0.077,2,0,release 1.5 from a clean checkout with --record: all six configurations SIGNOFF PASS; own checks pass (port clock both products both corners; pin order both products); exit 0; an earlier run at 35b0b38 lost the compact revision sign-off to the memory limit (exit 137)
+drc_extra_02,2026-12-23,e8f10c9,drc,,,,,,,0,the kit extra DRC rules (862 rules) pass on the GDS of the compact base and the compact revision of release 1.5
