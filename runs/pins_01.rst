@@ -64,7 +64,7 @@ of them is near the overflowing gcells.
 Detailed route and fix
 ----------------------
 
-The flow now starts detailed routing with up to ``ROUTE_OVERFLOW_ALLOWED``
+The flow now starts detailed routing with up to ``ROUTE_OVERFLOW_LIMIT``
 tracks of overflow, 5 for the compact derivative (the main block's flow
 still stops on any overflow), and the route stage stops on any
 violation that the router leaves, so the allowance can ship only with a
@@ -156,6 +156,6 @@ rebuilt, levels, faults and record were not run on it; the record check
 would fail until runs/signoff.csv holds this layout's figures, since setup
 moved from +0.755 to +0.512 ns. Nothing built on the compact base was
 rebuilt: the compact revision (``make eco PRODUCT=compact``), its sign-off
-and the compact views. ``make signoff`` was not run. The integration guide's
-compact picture and clock figures are still the compact_01 base's. The port
-clock check's slow corner miss stays open, as on the base.
+and the compact views. ``make signoff`` was not run. The port clock check's
+slow corner miss stayed open on this trial, as on the base. Release 1.5's
+base, with this pin order, closes both (runs compact_03 and signoff_15).
