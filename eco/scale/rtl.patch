@@ -4,7 +4,7 @@
    logic encoder_done;
    logic first_iteration;
    logic last_iteration;
-+  logic [1:0] extrinsic_scale;
++  logic [1:0] scale_setting;
    logic front_phase;
    logic decoder_phase;
    logic encoder_phase;
@@ -14,7 +14,7 @@
      .access_read_data   (access_read_data),
 -    .core_ready         (core_ready)
 +    .core_ready         (core_ready),
-+    .extrinsic_scale    (extrinsic_scale)
++    .scale_setting      (scale_setting)
    );
  
    register_port u_register_port (
@@ -22,7 +22,7 @@
      .reset_n                  (core_reset_n),
      .decoder_start            (decoder_start),
      .first_iteration          (first_iteration),
-+    .extrinsic_scale          (extrinsic_scale),
++    .scale_setting            (scale_setting),
      .decoder_done             (decoder_done),
      .llr_decoder_enable       (llr_decoder_enable),
      .llr_decoder_write        (llr_decoder_write),
@@ -41,76 +41,66 @@
    output logic [31:0] access_read_data,
 -  output logic        core_ready
 +  output logic        core_ready,
-+  output logic [1:0]  extrinsic_scale
++  output logic [1:0]  scale_setting
  );
  
    localparam logic [2:0] LAST_ITERATION = 3'd5;
-@@ -72,6 +73,7 @@ module frame_sequencer (
-   logic        status_write;
- 
-   logic        control_enable;
-+  logic [1:0]  control_scale;
-   logic        west_error;
-   logic [15:0] frame_count;
-   logic [15:0] error_count;
-@@ -272,7 +274,7 @@ module frame_sequencer (
+@@ -272,7 +273,7 @@ module frame_sequencer (
    // Read the core registers
    always_comb begin
      case (access_address)
 -      ADDRESS_CONTROL:      read_value = {31'd0, control_enable};
-+      ADDRESS_CONTROL:      read_value = {29'd0, control_scale, control_enable};
++      ADDRESS_CONTROL:      read_value = {29'd0, scale_setting, control_enable};
        ADDRESS_STATUS:       read_value = {30'd0, west_error, output_owed | frame_waiting | loading};
        ADDRESS_FRAME_COUNT:  read_value = {16'd0, frame_count};
        ADDRESS_ERROR_COUNT:  read_value = {16'd0, error_count};
-@@ -294,6 +296,7 @@ module frame_sequencer (
+@@ -294,6 +295,7 @@ module frame_sequencer (
    always_ff @(posedge status_clk or negedge reset_n) begin
      if (!reset_n) begin
        control_enable <= 1'b1;
-+      control_scale <= 2'd0;
++      scale_setting <= 2'd0;
        west_error <= 1'b0;
        frame_count <= 16'd0;
        error_count <= 16'd0;
-@@ -301,6 +304,7 @@ module frame_sequencer (
+@@ -301,6 +303,7 @@ module frame_sequencer (
      end else begin
        if (control_write) begin
          control_enable <= access_write_data[0];
-+        control_scale <= access_write_data[2:1];
++        scale_setting <= access_write_data[2:1];
        end
  
        if (beat_error) begin
-@@ -322,4 +326,14 @@ module frame_sequencer (
-     end
-   end
- 
-+  // Take the extrinsic scale for the frame that starts
-+  // A write in the cycle in which a frame starts applies from the next frame.
-+  always_ff @(posedge status_clk or negedge reset_n) begin
-+    if (!reset_n) begin
-+      extrinsic_scale <= 2'd0;
-+    end else if (start_frame) begin
-+      extrinsic_scale <= control_scale;
-+    end
-+  end
-+
- endmodule
 --- a/rtl/siso_decoder.sv
 +++ b/rtl/siso_decoder.sv
 @@ -4,6 +4,7 @@ module siso_decoder (
    input  logic        reset_n,
    input  logic        decoder_start,
    input  logic        first_iteration,
-+  input  logic [1:0]  extrinsic_scale,
++  input  logic [1:0]  scale_setting,
    output logic        decoder_done,
  
    output logic        llr_decoder_enable,
-@@ -728,16 +729,26 @@ module siso_decoder (
+@@ -728,16 +729,39 @@ module siso_decoder (
      end
    end
  
 -  // Scale by 3/4 and saturate
 -  logic signed [13:0] extrinsic_scaled;
++  // Take the extrinsic scale for the frame
++  // The frame keeps the setting that CONTROL holds as its first decoder pass
++  // starts, and a write in that cycle applies from the next frame.
++  logic [1:0] extrinsic_scale;
++
++  always_ff @(posedge clk or negedge reset_n) begin
++    if (!reset_n) begin
++      extrinsic_scale <= 2'd0;
++    end else if (decoder_start && first_iteration) begin
++      extrinsic_scale <= scale_setting;
++    end
++  end
++
 +  // Scale by 6, 5, 7 or 8 eighths and saturate
-+  // The scaled value is 8 E less 2 E and E as the field selects, so that
++  // The scaled value is 8 E less 2 E and E as the scale selects, so that
 +  // two adders serve all four scales.
 +  logic               subtract_double;
 +  logic               subtract_single;
