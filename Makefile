@@ -37,14 +37,20 @@ RECORD_SIGNOFF ?= build/signoff/driftwood_demod_compact
 RECORD_DIR = build/record_compact
 RECORD_VARS = RECORD_BANDS=$(abspath flow/compact/report_record_bands.tcl)
 RECORD_BANDS = "row M" "channel B" "channel A1" "channel A2" "north-west corner" spine "macro rows"
-ECO_LAYOUT = build/compact/eco/layout
-ECO_CHECK_DIR = build/compact/eco
+ECO_LAYOUT = build/compact/$(ECO_NAME)/layout
+ECO_CHECK_DIR = build/compact/$(ECO_NAME)
 # The changed nets' estimate read kinder than their extraction on this base
 # (+0.358 against +0.230 ns on the worst path), so the edit estimates them
 # with more capacitance and mends paths under 0.65 ns, to reach the nets that
 # the extraction shows slow
 ECO_ESTIMATE_CAP = 1.1
 ECO_MEND_SLACK = 0.65
+SCALE_SPARE_REACH = 400
+# The scale revision's mend buffers lengthened its path: each added more delay than the wire
+# it took over (run eco_10)
+ifeq ($(REVISION),scale)
+ECO_MEND_LIMIT = 0
+endif
 VIEWS_ROOT = build/views/compact
 CHECK_WORK = build/compact
 VIEW_MODE_SDCS = driftwood_demod_144.func.sdc driftwood_demod.shift.sdc
@@ -57,6 +63,12 @@ VIEWS_ROOT = build/views
 CHECK_WORK = build
 VIEW_MODE_SDCS = driftwood_demod_144.func.sdc driftwood_demod.func.sdc driftwood_demod.shift.sdc
 ROUTE_RUN = $(ORFS) $(LAYOUT_TOOL_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+SCALE_SPARE_REACH = 2500
+# The scale revision's far spares are joined over the chip banks, whose macros block Metal1 to
+# Metal4 (run eco_09)
+ifeq ($(REVISION),scale)
+ECO_ROUTE_TOP = Metal5
+endif
 else
 $(error PRODUCT is main or compact, not $(PRODUCT))
 endif
@@ -396,9 +408,9 @@ views:
 
 views-eco:
 	@if [ ! -d $(VIEW_ECO_SOURCE) ]; then \
-	  echo "views-eco: $(VIEW_ECO_SOURCE) is missing, so there is no finger-lock revision to hand off (the ECO flow builds it)"; \
+	  echo "views-eco: $(VIEW_ECO_SOURCE) is missing, so there is no $(REVISION) revision to hand off (the ECO flow builds it)"; \
 	  exit 1; fi
-	$(MAKE) --no-print-directory views-revision VIEW_REVISION=eco VIEW_SOURCE=$(VIEW_ECO_SOURCE)
+	$(MAKE) --no-print-directory views-revision VIEW_REVISION=$(ECO_NAME) VIEW_SOURCE=$(VIEW_ECO_SOURCE)
 
 # Stop where the revision's final stage has not run
 $(VIEW_FINAL).odb $(VIEW_FINAL).def $(VIEW_FINAL).sdc $(VIEW_FINAL).spef:
@@ -546,19 +558,24 @@ record-ir:
 # Every configuration is signed even where one fails. SIGNOFF_ARGS can add --record.
 .PHONY: signoff product-checks release-1.3-def
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS = driftwood_demod_144 driftwood_demod_144_eco driftwood_demod driftwood_demod_eco \
-  driftwood_demod_compact driftwood_demod_compact_eco
+SIGNOFF_CONFIGS = driftwood_demod_144 driftwood_demod_144_eco driftwood_demod_144_scale driftwood_demod \
+  driftwood_demod_eco driftwood_demod_scale driftwood_demod_compact driftwood_demod_compact_eco \
+  driftwood_demod_compact_scale
 # Configurations signed side by side
 SIGNOFF_JOBS = 3
 
-# Layout, revision, views and own checks of one product. Every check runs even where
+# Layout, revisions, views and own checks of one product. Every check runs even where
 # one fails, and the failed ones are named at the end.
 PRODUCT_CHECKS = views scan-sim x-check eco-equiv eco-wiring eco-scan-sim eco-x-check
+SCALE_CHECKS = eco views-eco eco-equiv eco-wiring eco-scan-sim eco-x-check
 
 product-checks: layout eco
 	failed=""; \
 	for check in $(PRODUCT_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	for check in $(SCALE_CHECKS); do \
+	  $(MAKE) $$check REVISION=scale || failed="$$failed $$check(scale)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "product-checks: $(PRODUCT) failed:$$failed"; exit 1; fi
 
@@ -566,12 +583,18 @@ product-checks: layout eco
 release-1.3-def: build/layout/final/driftwood_demod.def
 	sha256sum -c runs/signoff_11/final_def.sha256
 
+# Release 1.5's finger-lock revision of the main layout and both compact layouts, kept as run
+# signoff_15 built them
+.PHONY: release-1.5-def
+release-1.5-def:
+	sha256sum -c runs/signoff_15/final_def.sha256
+
 # The own checks and the sign-off runs all run, and the recipe fails at the end
 # if any of them failed
 signoff:
 	failed=""; \
-	for step in "product-checks PRODUCT=main" release-1.3-def "product-checks PRODUCT=compact" \
-	  gate-monitor eco-unit eco-gate-monitor; do \
+	for step in "product-checks PRODUCT=main" release-1.3-def "product-checks PRODUCT=compact" release-1.5-def \
+	  gate-monitor eco-unit eco-gate-monitor "eco-unit REVISION=scale" "eco-gate-monitor REVISION=scale" scale-unit; do \
 	  $(MAKE) $$step || failed="$$failed, $$step"; \
 	done; \
 	mkdir -p build/signoff; \

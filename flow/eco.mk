@@ -1,8 +1,44 @@
-# Finger-lock ECO
+# Finger-lock ECO and the extrinsic scale ECO that follows it
 
-ECO_DIR = build/eco
-ECO_SRC = $(ECO_DIR)/src
+# Revision: the finger-lock revision (lock), made on the routed base, or the extrinsic scale
+# revision (scale), made on the routed finger-lock revision with both changes' patches. Each
+# stage edits the routed database ECO_START, whose synthesized netlist is ECO_START_NETLIST.
+REVISION ?= lock
+ifeq ($(REVISION),lock)
+ECO_NAME = eco
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_START = $(LAYOUT_DIR)/final
+ECO_START_NETLIST = $(SYNTH_NETLIST)
+ECO_START_CHAINS = $(LAYOUT_DIR)/place/scan_chains.txt
+ECO_PREFIX = eco_
+else ifeq ($(REVISION),scale)
+ECO_NAME = scale
+ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/scale/*.patch))
+LOCK_LAYOUT = $(subst /scale/,/eco/,$(ECO_LAYOUT))
+ECO_START = $(LOCK_LAYOUT)/final
+ECO_START_NETLIST = build/eco/synth/driftwood_demod.v
+ECO_START_CHAINS = $(ECO_START)/scan_chains.txt
+# The finger-lock stage's cells, whose new flops the layout names after their spares
+ECO_START_CELLS = $(LOCK_LAYOUT)/orfs/results/ihp-sg13g2/driftwood_demod/eco/6_eco_cells.txt
+ECO_PREFIX = scale_
+# Reach of the spares, set for each product from its trial map (run eco_09), because the
+# decoder lies where the finger-lock patch planned few spares
+ECO_SPARE_REACH = $(SCALE_SPARE_REACH)
+# Map every cell of the scaled extrinsic path worst path first, since synthesis built that
+# path for 4 ns and the edit sees it above the default 3 ns of slack at the cells' targets
+ECO_CRITICAL_SLACK = 6.0
+# Kinds that no free spare offers within reach of the decoder on one product or the other,
+# by the trial map of the patch onto each finger-lock revision (run eco_09)
+ECO_SYNTH_SDC = constraints/driftwood_demod_scale.synth.sdc
+ECO_DONT_USE = sg13g2_a21o_* sg13g2_a221oi_* sg13g2_and3_* sg13g2_and4_* sg13g2_mux2_* sg13g2_mux4_* \
+  sg13g2_nand2b_* sg13g2_nand3_* sg13g2_nand3b_* sg13g2_nor2b_* sg13g2_nor3_* sg13g2_nor4_* sg13g2_or2_* \
+  sg13g2_or3_* sg13g2_or4_* sg13g2_xor2_*
+else
+$(error REVISION is lock or scale, not $(REVISION))
+endif
+
+ECO_DIR = build/$(ECO_NAME)
+ECO_SRC = $(ECO_DIR)/src
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_SYNTH_FILES = $(ECO_SRC)/rtl/rtl.f
 ECO_NETLIST = $(ECO_SYNTH_DIR)/driftwood_demod.v
@@ -31,10 +67,16 @@ ECO_DONT_USE ?=
 # when the recipe runs, because the copy may not exist when make starts.
 eco-synth: $(ECO_NETLIST)
 
+# The scale revision's synthesis builds the scaled extrinsic path short, for the spread of the
+# spares that carry it
+ifneq ($(ECO_SYNTH_SDC),)
+$(ECO_NETLIST): SYNTH_SDC = $(ECO_SYNTH_SDC)
+endif
+
 $(ECO_SYNTH_DIR).sha256: $(ECO_SRC)/design.json FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(ECO_SYNTH_FILES) $$(cat $(ECO_SYNTH_FILES)) constraints/*.sdc tools/synth.tcl; \
-	  echo "$(ECO_DONT_USE)"; } > $@.new
+	  echo "$(ECO_DONT_USE) $(ECO_SYNTH_SDC)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-synth: inputs changed"; fi
 
 $(ECO_NETLIST): $(ECO_SYNTH_DIR).sha256
@@ -63,17 +105,27 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ECO_ORFS_DIR) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
   SYNTH_NETLIST=$(abspath $(ECO_NETLIST)) FLOW_SDC=$(abspath $(LAYOUT_DIR)/final/driftwood_demod.sdc)
 
-# Patch of the routed base: the registers whose next state changes, the new ones, and the
-# logic to copy from the ECO netlist. The base's final stage is brought up to date first.
-ECO_BASE = $(LAYOUT_DIR)/final/driftwood_demod.gds
+# Patch of the routed database: the registers whose next state changes, the new ones, and the
+# logic to copy from the ECO netlist. The final stage that the ECO starts from is brought up to
+# date first.
+ECO_BASE = $(ECO_START)/driftwood_demod.gds
 ECO_PATCH_DIR = $(ECO_LAYOUT)/patch
-ECO_PATCH_INPUTS = $(SYNTH_NETLIST) $(ECO_NETLIST) $(LAYOUT_DIR)/final/driftwood_demod.v scripts/eco_diff.py
+ECO_PATCH_INPUTS = $(ECO_START_NETLIST) $(ECO_NETLIST) $(ECO_START)/driftwood_demod.v scripts/eco_diff.py \
+  $(ECO_START_CELLS)
 $(ECO_HASH_DIR)patch.sha256: INPUTS = $(ECO_PATCH_INPUTS)
+$(ECO_HASH_DIR)patch.sha256: HASH_VARS = $(ECO_PREFIX)
 $(ECO_HASH_DIR)patch.sha256: $(ECO_BASE) $(ECO_PATCH_INPUTS)
 
 $(ECO_PATCH_DIR)/patch.tsv: $(ECO_HASH_DIR)patch.sha256
-	python3 scripts/eco_diff.py --self-test --base $(SYNTH_NETLIST) --eco $(ECO_NETLIST) \
-	  --layout $(LAYOUT_DIR)/final/driftwood_demod.v --out $(ECO_PATCH_DIR)
+	python3 scripts/eco_diff.py --self-test --base $(ECO_START_NETLIST) --eco $(ECO_NETLIST) \
+	  --layout $(ECO_START)/driftwood_demod.v --out $(ECO_PATCH_DIR) \
+	  $(if $(ECO_START_CELLS),--renamed $(ECO_START_CELLS) --prefix $(ECO_PREFIX))
+
+# The scale revision starts from the finger-lock revision, which its own stage brings up to date
+ifeq ($(REVISION),scale)
+$(ECO_BASE): FORCE
+	$(MAKE) --no-print-directory eco REVISION=lock
+endif
 
 # Trial patch for the compact base's spare pool, written against the synthesized netlist,
 # since the pool is planned before the base has a layout netlist. The file is committed.
@@ -91,8 +143,8 @@ compact-patch-trial: $(ECO_NETLIST)
 # leaves and join the scan chains, and only the changed nets are routed
 ECO_FINAL = $(ECO_LAYOUT)/final
 ECO_REPORT_DIR = $(abspath $(ECO_LAYOUT)/report)
-ECO_STAGE_INPUTS = $(LAYOUT_DIR)/final/driftwood_demod.odb $(LAYOUT_DIR)/final/driftwood_demod.sdc \
-  $(LAYOUT_DIR)/place/scan_chains.txt $(LAYOUT_DIR)/place/spares.tsv $(ECO_PATCH_DIR)/patch.tsv flow/eco.mk \
+ECO_STAGE_INPUTS = $(ECO_START)/driftwood_demod.odb $(ECO_START)/driftwood_demod.sdc \
+  $(ECO_START_CHAINS) $(LAYOUT_DIR)/place/spares.tsv $(ECO_PATCH_DIR)/patch.tsv flow/eco.mk \
   flow/eco_edit.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_extract.tcl flow/cts.mk tools/layout.mk \
   tools/hooks/eco_route.tcl
 $(ECO_HASH_DIR)layout.sha256: INPUTS = $(ECO_STAGE_INPUTS)
@@ -110,6 +162,8 @@ ECO_CRITICAL_STEP ?= 16
 # or more, buffers within ECO_MEND_REACH um of detour on the way from the driver to the loads,
 # at most ECO_MEND_LIMIT of them
 ECO_MEND_SLACK ?= 0.45
+# Highest layer of the changed nets' new wires
+ECO_ROUTE_TOP ?= Metal4
 ECO_MEND_LENGTH ?= 40
 ECO_MEND_REACH ?= 40
 ECO_MEND_LIMIT ?= 60
@@ -137,20 +191,41 @@ ECO_VARS = ECO_PATCH=$(abspath $(ECO_PATCH_DIR)/patch.tsv) ECO_REPORT_DIR=$(ECO_
   ECO_DEAD_REACH=$(ECO_DEAD_REACH) ECO_CRITICAL_SLACK=$(ECO_CRITICAL_SLACK) ECO_CRITICAL_STEP=$(ECO_CRITICAL_STEP) \
   ECO_STRONG_LOADS=$(ECO_STRONG_LOADS) ECO_STRONG_CREDIT=$(ECO_STRONG_CREDIT) \
   ECO_MEND_SLACK=$(ECO_MEND_SLACK) ECO_MEND_LENGTH=$(ECO_MEND_LENGTH) ECO_MEND_REACH=$(ECO_MEND_REACH) \
-  ECO_MEND_LIMIT=$(ECO_MEND_LIMIT) ECO_RC_CORNERS='$(ECO_RC_CORNERS)' ECO_ESTIMATE_CAP=$(ECO_ESTIMATE_CAP) \
+  ECO_MEND_LIMIT=$(ECO_MEND_LIMIT) $(if $(filter-out Metal4,$(ECO_ROUTE_TOP)),ECO_ROUTE_TOP=$(ECO_ROUTE_TOP)) ECO_RC_CORNERS='$(ECO_RC_CORNERS)' ECO_ESTIMATE_CAP=$(ECO_ESTIMATE_CAP) \
   ECO_BASE_SPEF='$(call corner_spefs,base)' \
-  ECO_CHAINS_IN=$(abspath $(LAYOUT_DIR)/place/scan_chains.txt) ECO_CHAINS_OUT=$(abspath $(ECO_FINAL)/scan_chains.txt)
+  ECO_CHAINS_IN=$(abspath $(ECO_START_CHAINS)) ECO_CHAINS_OUT=$(abspath $(ECO_FINAL)/scan_chains.txt) \
+  $(if $(filter scale,$(REVISION)),ECO_PREFIX=$(ECO_PREFIX) ECO_EARLIER=1)
 
 eco: $(ECO_FINAL)/driftwood_demod.gds
 
+# Trial map of the patch onto the free spares and dead cells, before any routing: the spares
+# that each kind would take and their distances, and the patch cells that find none within
+# ECO_SPARE_REACH
+ECO_TRIAL_DIR = $(ECO_LAYOUT)/trial_$(ECO_SPARE_REACH)
+.PHONY: eco-trial
+eco-trial: ECO_ORFS_DIR = $(abspath $(ECO_TRIAL_DIR))/orfs
+eco-trial: ECO_REPORT_DIR = $(abspath $(ECO_TRIAL_DIR))
+eco-trial: ECO_PARASITICS = $(abspath $(ECO_TRIAL_DIR))/parasitics
+eco-trial: $(ECO_BASE) $(ECO_PATCH_DIR)/patch.tsv
+	rm -rf $(ECO_TRIAL_DIR)
+	mkdir -p $(ECO_RESULTS) $(ECO_PARASITICS)/base
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=6_eco_extract_base EXTRACT_DEF=$(abspath $(ECO_START)/driftwood_demod.def) \
+	  EXTRACT_DIR=$(ECO_PARASITICS)/base
+	cp $(ECO_START)/driftwood_demod.odb $(ECO_RESULTS)/6_eco_base.odb
+	cp $(ECO_START)/driftwood_demod.sdc $(ECO_RESULTS)/6_eco_base.sdc
+	$(ECO_ORFS) $(LAYOUT_TOOL_VARS) $(ECO_VARS) ECO_TRIAL=1 run RUN_SCRIPT=$(abspath flow/eco_edit.tcl) \
+	  RUN_LOG_NAME_STEM=6_eco_trial > $(ECO_TRIAL_DIR)/trial.log
+	python3 scripts/trial_distances.py --used $(ECO_TRIAL_DIR)/spares_used.tsv --edit $(ECO_TRIAL_DIR)/edit.txt \
+	  | tee $(ECO_TRIAL_DIR)/distances.txt
+
 $(ECO_FINAL)/driftwood_demod.gds: $(ECO_HASH_DIR)layout.sha256
-	@echo "eco: $(LAYOUT_DIR)/final/driftwood_demod.odb"
+	@echo "eco: $(ECO_START)/driftwood_demod.odb"
 	rm -rf $(ECO_RESULTS) $(ECO_REPORT_DIR) $(ECO_FINAL) $(ECO_PARASITICS)
 	mkdir -p $(ECO_RESULTS) $(ECO_FINAL) $(ECO_REPORT_DIR) $(ECO_PARASITICS)/base $(ECO_PARASITICS)/eco
-	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=6_eco_extract_base EXTRACT_DEF=$(abspath $(LAYOUT_DIR)/final/driftwood_demod.def) \
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=6_eco_extract_base EXTRACT_DEF=$(abspath $(ECO_START)/driftwood_demod.def) \
 	  EXTRACT_DIR=$(ECO_PARASITICS)/base
-	cp $(LAYOUT_DIR)/final/driftwood_demod.odb $(ECO_RESULTS)/6_eco_base.odb
-	cp $(LAYOUT_DIR)/final/driftwood_demod.sdc $(ECO_RESULTS)/6_eco_base.sdc
+	cp $(ECO_START)/driftwood_demod.odb $(ECO_RESULTS)/6_eco_base.odb
+	cp $(ECO_START)/driftwood_demod.sdc $(ECO_RESULTS)/6_eco_base.sdc
 	$(ECO_ORFS) $(LAYOUT_TOOL_VARS) $(ECO_VARS) run RUN_SCRIPT=$(abspath flow/eco_edit.tcl) RUN_LOG_NAME_STEM=6_eco_edit
 	$(ECO_ORFS) $(LAYOUT_TOOL_VARS) $(ECO_VARS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=6_eco_route
 	$(ECO_ORFS) $(LAYOUT_TOOL_VARS) do-6_report
@@ -174,7 +249,7 @@ ECO_TIMING_SDCS = constraints/driftwood_demod_144.func.sdc constraints/driftwood
 eco-timing:
 	rm -f $(ECO_REPORT_DIR)/timing.txt
 	for label in base eco; do \
-	  final=$$([ $$label = base ] && echo $(LAYOUT_DIR)/final || echo $(ECO_FINAL)); \
+	  final=$$([ $$label = base ] && echo $(ECO_START) || echo $(ECO_FINAL)); \
 	  for sdc in $(ECO_TIMING_SDCS); do \
 	    mode=$$(basename $$sdc .sdc); \
 	    nets=$$([ $$label = eco ] && echo REPORT_NETS=$(ECO_RESULTS)/6_eco_nets.txt); \
@@ -189,7 +264,7 @@ eco-timing:
 
 # Supply wiring of the revision equal to the base's, and the clock nets that the router moved
 eco-wiring: $(ECO_FINAL)/driftwood_demod.gds
-	python3 scripts/eco_wiring.py --self-test --base $(LAYOUT_DIR)/final/driftwood_demod.def \
+	python3 scripts/eco_wiring.py --self-test --base $(ECO_START)/driftwood_demod.def \
 	  --eco $(ECO_FINAL)/driftwood_demod.def --leaves $(ECO_RESULTS)/6_eco_nets.txt
 
 # Equivalence of the ECO's netlists with the patched RTL

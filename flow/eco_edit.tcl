@@ -7,6 +7,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT_DIR)/edit.txt w]
 set reach [ord::microns_to_dbu $::env(ECO_SPARE_REACH)]
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco_"}]
 
 proc note { text } {
   puts "ECO: $text"
@@ -135,6 +136,23 @@ foreach line [split [string trim [read $listing]] \n] {
 close $listing
 note "spares: [dict size $spare_free] cells, [llength [dict get $tie_nets lo]] low and [llength [dict get $tie_nets hi]] high tie cells"
 
+# Leave out the spares that an earlier change on this database took: each drives a load
+if { [info exists ::env(ECO_EARLIER)] } {
+  set taken 0
+  dict for {inst group} $spare_free {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isOutputSignal] && $net ne "NULL"
+           && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+        dict unset spare_free $inst
+        incr taken
+        break
+      }
+    }
+  }
+  note "spares: $taken taken by the earlier change, [dict size $spare_free] free"
+}
+
 # Read the patch
 set rows {}
 set patch [open $::env(ECO_PATCH)]
@@ -164,7 +182,7 @@ foreach row $rows {
     register {
       lassign $row - name kind master
       if { $kind eq "new" } {
-        set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] "eco_new_$name"]
+        set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] "${::prefix}new_$name"]
         lappend new_flops [list $flop $name]
       } else {
         lappend changed_flops [$block findInst $name]
@@ -209,7 +227,7 @@ proc patch_net { ref iterm } {
         findITerm [string range $name [expr {$split + 1}] end]]
       set net [$iterm getNet]
       if { $net eq "NULL" } {
-        set net [odb::dbNet_create $block "eco_pin_[incr pin_count]"]
+        set net [odb::dbNet_create $block "${::prefix}pin_[incr pin_count]"]
         $iterm connect $net
       }
     }
@@ -266,6 +284,14 @@ proc live_loads { net dead } {
 }
 set dead [dict create]
 set queue $released
+set earlier_nets {}
+if { [info exists ::env(ECO_EARLIER)] } {
+  foreach net [$block getNets] {
+    if { [$net getSigType] eq "SIGNAL" } {
+      lappend earlier_nets $net
+    }
+  }
+}
 while { [llength $queue] > 0 } {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
@@ -288,6 +314,33 @@ while { [llength $queue] > 0 } {
   }
 }
 note "dead: [dict size $dead] cells of the replaced logic"
+
+# Offer the cells that an earlier change left without a load as dead cells too
+if { [llength $earlier_nets] > 0 } {
+  set replaced [dict size $dead]
+  set queue $earlier_nets
+  for { set index 0 } { $index < [llength $queue] } { incr index } {
+    set net [lindex $queue $index]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [live_loads $net $dead] > 0 } {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [dict exists $dead $inst] || [lsearch -exact $stand_ins $inst] >= 0 || [[$inst getMaster] isBlock]
+         || [dict exists $spare_free $inst] || [string match sg13g2_tie* $master]
+         || [string match sg13g2_sdf* $master] || [string match sg13g2_*lgcp* $master] } {
+      continue
+    }
+    dict set dead $inst 1
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  note "dead: [expr {[dict size $dead] - $replaced}] cells that the earlier change left without a load"
+}
 
 # Middle of the placed pins on an instance's nets, dead cells and stand-ins left out
 proc pin_middle { inst placed dead } {
@@ -617,8 +670,12 @@ if { [llength $stand_ins] > 0 } {
   foreach inst $stand_ins {
     lappend lacking [kind $inst]
   }
-  utl::error FLW 973 "Neither dead cells nor spares lie within reach for [llength $stand_ins] patch cells:\
+  if { [info exists ::env(ECO_TRIAL)] } {
+    note "map: neither dead cells nor spares lie within reach for [llength $stand_ins] patch cells: [lsort $lacking]"
+  } else {
+    utl::error FLW 973 "Neither dead cells nor spares lie within reach for [llength $stand_ins] patch cells:\
  [lsort $lacking]. Bar the kinds that the pool lacks in the revision's synthesis (ECO_DONT_USE)."
+  }
 }
 note [format "map: %d patch cells on dead cells of the replaced logic, %d on spares, the farthest spare %.1f um from the middle of its pins" \
   [dict size $reused] [dict size $used] [ord::dbu_to_microns $farthest]]
@@ -662,6 +719,12 @@ dict for {wanted_kind count} $wanted {
   note "  $wanted_kind: $count cells, at least $fewest free candidates left within reach of each"
 }
 
+# Stop a trial map here, before any cell is taken over for good
+if { [info exists ::env(ECO_TRIAL)] } {
+  close $report
+  exit
+}
+
 # Trace a clock net up through buffers, inverters and delay cells to the net that a clock gate
 # or a port drives
 proc clock_root { net } {
@@ -694,7 +757,7 @@ proc clock_port { net } {
 set leaf_sinks [dict create]
 foreach inst [$block getInsts] {
   if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
-       || [string match eco_new_* [$inst getName]] } {
+       || [string match ${::prefix}new_* [$inst getName]] } {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
@@ -917,7 +980,7 @@ foreach name [lsort [dict keys $touched]] {
         unhook $iterm
       }
     }
-    set output [odb::dbNet_create $block "eco_fanout_[incr buffered]"]
+    set output [odb::dbNet_create $block "${::prefix}fanout_[incr buffered]"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
     foreach entry $moving {
@@ -1048,7 +1111,7 @@ while { $mended < $::env(ECO_MEND_LIMIT) } {
       unhook $iterm
     }
   }
-  set output [odb::dbNet_create $block "eco_mend_[incr mended]"]
+  set output [odb::dbNet_create $block "${::prefix}mend_[incr mended]"]
   set driver_pin [$net getFirstOutput]
   unhook $driver_pin
   $driver_pin connect $output
@@ -1090,6 +1153,22 @@ proc link_start { sink_iterm source_net } {
   return $iterm
 }
 
+# Tell whether the cells of a scan link below its source drive the link alone. Repair can
+# share an inverter between the link and the flop's own function, and such a link cannot
+# be cut above that inverter.
+proc link_exclusive { sink_iterm source_net } {
+  set iterm $sink_iterm
+  while { [$iterm getNet] ne $source_net } {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" || [llength [$net getITerms]] > 2 } {
+      return 0
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return 1
+}
+
 # Cut the nearest chain after its nearest flop on the same gate, so that the shift path runs
 # between flops of one clock branch, and insert the new flop there. A synchronizer's first
 # stage is skipped, so that it keeps feeding its second.
@@ -1105,6 +1184,13 @@ dict for {spare name} $flop_of {
       }
       if { [clock_root [[$member findITerm CLK] getNet]] ne $root } {
         continue
+      }
+      set position [lsearch -exact $members $member_name]
+      if { $position < [llength $members] - 1 } {
+        set follower [$block findInst [lindex $members [expr {$position + 1}]]]
+        if { ![link_exclusive [$follower findITerm SCD] [[$member findITerm Q] getNet]] } {
+          continue
+        }
       }
       lassign [$member getLocation] mx my
       set distance [expr {abs($mx - $x) + abs($my - $y)}]

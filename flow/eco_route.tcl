@@ -43,7 +43,7 @@ set names [split [string trim [read $listing]] \n]
 close $listing
 set base_count [llength [$block getInsts]]
 
-# Keep new wiring of the changed nets on Metal2 to Metal4, where the masks may change. A net
+# Keep new wiring of the changed nets on Metal2 to Metal4, or up to ECO_ROUTE_TOP, where the masks may change. A net
 # that already runs on Metal5 keeps that wire, and its new branch is left to the router.
 set low {}
 set high {}
@@ -55,8 +55,9 @@ foreach name $names {
     lappend low $net
   }
 }
-keep_net_layers $low Metal2 Metal4
-note "layers: [llength $low] changed nets kept to Metal2 to Metal4, [llength $high] with Metal5 wire in the base"
+set top_layer [expr {[info exists ::env(ECO_ROUTE_TOP)] ? $::env(ECO_ROUTE_TOP) : "Metal4"}]
+keep_net_layers $low Metal2 $top_layer
+note "layers: [llength $low] changed nets kept to Metal2 to $top_layer, [llength $high] with Metal5 wire in the base"
 foreach name $high {
   note "  Metal5 in the base: $name"
 }

@@ -427,7 +427,9 @@ def main():
     parser.add_argument("--eco", required=True, help="synthesized netlist of the ECO")
     parser.add_argument("--layout", required=True, help="netlist of the routed base layout")
     parser.add_argument("--out", required=True, help="folder for the patch and its summary")
-    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--prefix", default="eco_", help="start of the names of the patch's cells and nets")
+    parser.add_argument("--renamed", help="cell listing of an earlier ECO on the layout, whose new flops "
+                        "stand on spares of other names: lines of spare, 'flop' and register")
     parser.add_argument("--seed", default="1")
     parser.add_argument("--self-test", action="store_true",
                         help="also require a damaged copy of the patch to fail the check")
@@ -442,6 +444,27 @@ def main():
         netlists[tag] = Netlist(path, cells)
         log(f"eco-diff: {tag}: {len(netlists[tag].instances)} instances in {path}")
     base, eco, layout = netlists["base"], netlists["eco"], netlists["layout"]
+
+    # Give the earlier ECO's new flops their register names, and keep the spares' names for the patch
+    spare_of = {}
+    if args.renamed:
+        with open(args.renamed) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) == 3 and fields[1] == "flop":
+                    spare_of[fields[2]] = fields[0]
+        for name, spare in spare_of.items():
+            if spare not in layout.instances:
+                raise SystemExit(f"eco-diff: the layout has no {spare}, which {args.renamed} names for {name}")
+            master, pins = layout.instances.pop(spare)
+            layout.instances[name] = (master, pins)
+            for pin, net in pins.items():
+                if layout.drivers.get(net) == (spare, pin):
+                    layout.drivers[net] = (name, pin)
+                else:
+                    layout.loads[net] = [(name, load_pin) if load == spare else (load, load_pin)
+                                         for load, load_pin in layout.loads[net]]
+        log(f"eco-diff: {len(spare_of)} flops of the earlier ECO named after their registers")
 
     # Stop where the layout was not built from the base netlist
     base_registers = registers(base, cells)
@@ -553,10 +576,29 @@ def main():
         if not caught:
             return 1
 
-    # Write the patch and its summary
+    # Write the patch and its summary, with the layout's names of the earlier ECO's flops
+    def layout_name(name):
+        return spare_of.get(name, name)
+
+    def layout_reference(ref):
+        kind, _, rest = ref.partition(":")
+        if kind != "pin":
+            return ref
+        instance, _, pin = rest.rpartition(":")
+        return f"pin:{layout_name(instance)}:{pin}"
+
+    rows = []
+    for row in copier.rows:
+        if row[0] == "register" and row[2] == "changed":
+            row = (row[0], layout_name(row[1])) + tuple(row[2:])
+        elif row[0] == "connect":
+            row = (row[0], layout_name(row[1]), row[2], layout_reference(row[3]))
+        elif row[0] == "clock":
+            row = (row[0], row[1], layout_name(row[2]))
+        rows.append(row)
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "patch.tsv"), "w") as handle:
-        for row in copier.rows:
+        for row in rows:
             handle.write("\t".join(row) + "\n")
     by_master = {}
     for master in copier.new_cells.values():

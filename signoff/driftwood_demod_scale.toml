@@ -1,0 +1,133 @@
+include = "signoff/driftwood_demod.limits.toml"
+name = "driftwood_demod_scale"
+design = "build/scale/src/design.json"
+patience = 3
+
+[files]
+synth = "build/scale/synth/driftwood_demod.v"
+def = "build/scale/layout/final/driftwood_demod.def"
+gds = "build/scale/layout/final/driftwood_demod.gds"
+
+# The revision is a metal-only change of the routed base, made on the finger-lock revision: its cells,
+# fill included, stand as in the base. Metal1 to Metal5 and Via1 to Via4 change, and the top layers stay.
+[frozen]
+start = "build/layout/final/driftwood_demod.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = [
+  "spare_f32_sdfrbpq_1_0",
+  "spare_f94_sdfrbpq_1_0",
+  "spare_f34_sdfrbpq_1_0",
+  "spare_f84_sdfrbpq_1_0",
+  "spare_f83_sdfrbpq_1_0",
+  "spare_f35_sdfrbpq_1_0",
+  "spare_f13_sdfrbpq_1_0",
+  "spare_f4_sdfrbpq_1_0",
+  "spare_f1_sdfrbpq_1_0",
+  "spare_f114_sdfrbpq_1_0",
+]
+reason = "The extrinsic scale revision is a metal-only change of the main block's routed base, made by script on the routed finger-lock revision, so the base's cells, ports, pins, outline and clock tree, which the specification freezes, stay. Both changes' logic is made of dead cells of the replaced logic and of the base's spare cells. The finger-lock revision's six new flops and the scale revision's four are spare flops whose clock pins join existing clock leaves that had a free slot, without a new clock cell, so the tree's cells and places stay and only these sinks are added. Measured shape by shape against the base, Metal1 to Metal5 and Via1 to Via4 change; the top layers, which carry the power grid, stay unchanged."
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/driftwood_demod.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/driftwood_demod.shift.sdc"]
+
+# Scan, added in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Layout swaps every flop for its scan twin and stitches eight chains between scan_in and scan_out, and scan_en is 0 in operation."
+
+# Register port into the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_toggle"]
+to = ["u_sequencer.u_request_sync.first_stage"]
+stages = 3
+gated_by = ["u_sequencer.u_port_level_sync.q", "u_sequencer.core_ready"]
+reason = "The request toggle passes three core stages, and the third is cleared while the port level is low or the core is not ready."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port_reset_sync.second_stage"]
+to = ["u_sequencer.u_port_level_sync.first_stage"]
+stages = 2
+reason = "The port level passes two core stages, one fewer than the request toggle, so that it never arrives behind the toggle."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.access_write", "u_register_port.access_address", "u_register_port.access_write_data"]
+reason = "The held access has no reset and does not change while a request is outstanding, and the core reads it only when the synchronized request toggle differs from its acknowledge toggle."
+
+# Core into the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.acknowledge_toggle"]
+to = ["u_register_port.u_acknowledge_sync.first_stage"]
+stages = 3
+gated_by = ["u_register_port.u_ready_sync.q"]
+reason = "The acknowledge toggle passes three port stages, and the third is cleared while the synchronized ready flag is low."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.core_ready"]
+to = ["u_register_port.u_ready_sync.first_stage"]
+stages = 2
+reason = "The core-ready flag passes two port stages, so that the port sees a core reset before the acknowledge toggle."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.access_read_data"]
+reason = "The read data has no reset and is held from before the acknowledge toggle until the next access, and the port takes it only on an acknowledge that its synchronized toggle shows."
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "Each reset pin asserts at once and is released through a reset synchronizer in every domain that it resets: rst_n on clk and on reg_clk, reg_rst_n on reg_clk."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in scan shift, so that the reset pins drive the flops directly. The tester holds both resets high while it shifts."
+
+# Power from the workload run of the bench
+[power]
+workload = "test=workload"
+
+# The kit's extra DRC rules run on one core and take over an hour at this die
+# size; a release of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
+
+# Disturbance: a metal-only change adds, removes and moves no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
