@@ -15,6 +15,14 @@ METRIC_BITS = 12
 METRIC_START = -512
 DISTANCE_LIMIT = 255
 STATES = 8
+LLR_LIMIT = 127
+
+# Eighths of E passed on for each value of CONTROL.extrinsic_scale
+EXTRINSIC_EIGHTHS = (6, 5, 7, 8)
+
+# E is at least -(255 + 127): the u = 0 branch out of the best forward state, or into the best
+# backward state, has a distance sum of at most 255, and Lp adds at most 127 to either side.
+MOST_NEGATIVE_E = -(DISTANCE_LIMIT + LLR_LIMIT)
 
 
 class WidthError(AssertionError):
@@ -23,6 +31,9 @@ class WidthError(AssertionError):
 
 # Largest magnitude seen of every checked quantity, for the width report
 PEAKS = {}
+
+# Extrinsic steps by scale value: steps, e saturated high, e saturated low, E at its most negative
+SATURATION = {}
 
 
 def sat(values, bits):
@@ -172,6 +183,23 @@ def _start_metrics(shape, wrap):
     return metrics & 4095 if wrap else metrics
 
 
+def scale_extrinsic(difference, scale=0):
+    """e = sat((k E) >>> 3, 8) with k eighths for the scale value (0 to 3), which may vary by frame."""
+    scale = np.asarray(scale)
+    eighths = np.asarray(EXTRINSIC_EIGHTHS)[scale]
+    scaled = (eighths * difference) >> 3
+
+    # Count the saturations of each scale value
+    for value in np.unique(scale):
+        chosen = np.broadcast_to(scale == value, np.shape(scaled))
+        counts = SATURATION.setdefault(int(value), dict(steps=0, high=0, low=0, most_negative=0))
+        counts["steps"] += int(chosen.sum())
+        counts["high"] += int((chosen & (scaled > LLR_LIMIT)).sum())
+        counts["low"] += int((chosen & (scaled < -LLR_LIMIT)).sum())
+        counts["most_negative"] += int((chosen & (difference == MOST_NEGATIVE_E)).sum())
+    return sat(scaled, 8)
+
+
 def _best_with_parity(values, parity_bit):
     """Best of the branches (..., 8, 2) whose parity bit is parity_bit."""
     return np.where(PARITY == parity_bit, values, -(1 << 30)).max(axis=(-2, -1))
@@ -193,11 +221,12 @@ class CodeResult:
     tail_llr: np.ndarray
 
 
-def siso(systematic, parity, wrap=False):
+def siso(systematic, parity, wrap=False, scale=0):
     """Max-log-MAP over one code of 223 steps, with X and Lp (..., 223).
 
     With wrap the metrics are kept in 12 bits and compared by the sign of
     their difference, as in the hardware, and no metric width is checked.
+    scale is the extrinsic scale value, one for all or one a frame (...).
     """
     systematic = np.asarray(systematic, dtype=np.int64)
     parity = np.asarray(parity, dtype=np.int64)
@@ -233,7 +262,7 @@ def siso(systematic, parity, wrap=False):
         difference = sums[..., 0].max(axis=-1) - sums[..., 1].max(axis=-1)
         check_width("extrinsic E", difference, 12)
         if step < INFO_BITS:
-            extrinsic[..., step] = sat((3 * difference) >> 2, 8)
+            extrinsic[..., step] = scale_extrinsic(difference, scale)
         else:
             total = systematic[..., step] + difference
             check_width("tail X + E", total, 12)
@@ -266,11 +295,12 @@ class DecoderResult:
         return [code.backward for code in self.codes]
 
 
-def decoder_pass(llr, extrinsic, first_iteration, wrap=False):
+def decoder_pass(llr, extrinsic, first_iteration, wrap=False, scale=0):
     """Code 1 then code 2.
 
     llr holds the channel LLR fields (..., 226, 3) and extrinsic the two
     extrinsic fields (..., 220, 2), index 0 for field 1 and 1 for field 2.
+    scale is the extrinsic scale value, one for all or one a frame (...).
     """
     channel = llr[..., :INFO_BITS, 0]
     apriori = np.zeros_like(channel) if first_iteration else extrinsic[..., 1]
@@ -278,13 +308,13 @@ def decoder_pass(llr, extrinsic, first_iteration, wrap=False):
     # Code 1
     systematic = np.concatenate([channel + apriori, llr[..., 220:223, 0]], axis=-1)
     parity = np.concatenate([llr[..., :INFO_BITS, 1], llr[..., 220:223, 1]], axis=-1)
-    code1 = siso(systematic, parity, wrap)
+    code1 = siso(systematic, parity, wrap, scale)
     field1 = sat(channel + code1.extrinsic, 8)
 
     # Code 2
     systematic = np.concatenate([field1[..., PI], llr[..., 223:226, 0]], axis=-1)
     parity = np.concatenate([llr[..., :INFO_BITS, 2], llr[..., 223:226, 2]], axis=-1)
-    code2 = siso(systematic, parity, wrap)
+    code2 = siso(systematic, parity, wrap, scale)
     field2 = np.zeros_like(field1)
     field2[..., PI] = code2.extrinsic
 
@@ -389,14 +419,16 @@ def front_pass(frame, memories, first_iteration, trace=None, finger_lock=False):
         trace.append(step)
 
 
-def decode_frame(frame, memories=None, trace=None, iterations=ITERATIONS, finger_lock=False):
+def decode_frame(frame, memories=None, trace=None, iterations=ITERATIONS, finger_lock=False, scale=0):
     """Run the iterations on one frame, or a batch of frames.
 
     Returns the decided information bits after every iteration
     (iterations, ..., 220). memories carries the memory contents from frame
     to frame, and trace, a list, receives an IterationTrace an iteration.
     finger_lock selects the finger-lock revision, and without it the lock
-    bits are ignored, as in the base revision.
+    bits are ignored, as in the base revision. scale is the extrinsic scale
+    value that the frame takes as it starts, one for all or one a frame, and
+    0 gives the released revisions.
     """
     if memories is None:
         memories = Memories.empty(frame.estimate_i.shape[:-2])
@@ -404,7 +436,7 @@ def decode_frame(frame, memories=None, trace=None, iterations=ITERATIONS, finger
     for iteration in range(iterations):
         front_pass(frame, memories, iteration == 0, trace, finger_lock)
 
-        result = decoder_pass(memories.llr, memories.extrinsic, iteration == 0)
+        result = decoder_pass(memories.llr, memories.extrinsic, iteration == 0, scale=scale)
         memories.extrinsic = result.extrinsic
         decided = decide(memories.extrinsic)
         decided_by_iteration.append(decided)
