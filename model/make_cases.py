@@ -2,6 +2,7 @@
 # Test case generator
 
 import argparse
+import copy
 import shutil
 import sys
 from dataclasses import asdict, replace
@@ -12,7 +13,7 @@ import numpy as np
 
 import receiver
 from channel import FINGERS, ChannelSettings, frame_beats, beats_frame, make_frame, quantize
-from receiver import (ITERATIONS, PEAKS, Memories, decode_frame, decided_symbols, estimate_word, extrinsic_word,
+from receiver import (EXTRINSIC_EIGHTHS, ITERATIONS, MOST_NEGATIVE_E, PEAKS, SATURATION, Memories, decode_frame, decided_symbols, estimate_word, extrinsic_word,
                       llr_word, metric_word, stored_estimate)
 from turbo_code import CHIPS, INFO_BITS, SYMBOL_FIELD, SYMBOL_WORD, SYMBOLS, WALSH, output_words
 
@@ -34,7 +35,14 @@ CASES = {
     "lock_finger": dict(seed=14, frames=1, ebn0_db=6.5, lock="finger"),
     "lock_symbol": dict(seed=60, frames=1, ebn0_db=4.3, lock="symbol"),
     "lock_random": dict(seed=23, frames=3, ebn0_db=4.8, lock="random"),
+    "scale_values": dict(seed=7107, frames=4, ebn0_db=3.0, scale=(0, 1, 2, 3), with_trace=False),
+    "scale_clean": dict(seed=7202, frames=4, ebn0_db=40.0, scale=(3, 2, 1, 0), with_trace=False),
+    "scale_write": dict(seed=7101, frames=3, ebn0_db=3.0, scale=(2, 1, 3), with_trace=False),
 }
+
+# Scale cases whose frames must be decoded differently at every other scale value. The others
+# must bring e to both saturation limits and E to its most negative value at their scale.
+SCALE_DISTINCT = ("scale_values", "scale_write")
 
 # Lock patterns
 DR15_FINGER = 1
@@ -276,6 +284,25 @@ def lock_purpose_fault(pattern, records):
     return None
 
 
+def scale_fault(name, decided, others, counts):
+    """Why a frame of a scale case does not serve it, or None."""
+    if name in SCALE_DISTINCT:
+        same = [other for other, words in others.items() if np.array_equal(words, decided)]
+        if same:
+            return f"scale values {same} give the same words"
+        return None
+    if not (counts["high"] and counts["low"] and counts["most_negative"]):
+        return f"e saturates {counts['high']} times high and {counts['low']} times low, E = {MOST_NEGATIVE_E} " \
+               f"{counts['most_negative']} times"
+    return None
+
+
+def saturation_report(label, value, counts):
+    return (f"{label} scale {value} ({EXTRINSIC_EIGHTHS[value]}/8): {counts['steps']} extrinsic steps, e "
+            f"saturated at +127 on {counts['high']} and at -127 on {counts['low']}, E = {MOST_NEGATIVE_E} on "
+            f"{counts['most_negative']}")
+
+
 def reader_fault(frame, finger, info):
     """Bit errors when one finger's combiner reads the chips of the symbol three earlier, as a
     reader that keeps its first row would for most symbols."""
@@ -288,7 +315,7 @@ def reader_fault(frame, finger, info):
     return int((decided[-1] != info).sum())
 
 
-def make_case(name, seed, frames, ebn0_db, channel=None, lock=None, rotate=False, with_trace=True,
+def make_case(name, seed, frames, ebn0_db, channel=None, lock=None, rotate=False, with_trace=True, scale=None,
               output=CASES_DIRECTORY):
     directory = output / name
     print(f"{name}: {frames} frame(s) at Eb/N0 {ebn0_db} dB, seed {seed}", flush=True)
@@ -301,9 +328,12 @@ def make_case(name, seed, frames, ebn0_db, channel=None, lock=None, rotate=False
     info = case_information(rng, name, frames)
     memories = Memories.empty()
     lock_memories = Memories.empty()
+    scale_memories = Memories.empty()
+    scale_counts = {}
     beats = []
     expected = []
     expected_lock = []
+    expected_scale = []
     report = []
     records = []
     for index in range(frames):
@@ -321,11 +351,11 @@ def make_case(name, seed, frames, ebn0_db, channel=None, lock=None, rotate=False
         decided = decode_frame(frame, memories, trace)
         errors = (decided != info[index]).sum(axis=-1)
         print(f"  frame {index}: bit errors by iteration {' '.join(map(str, errors))}", flush=True)
-        if lock is None:
+        if lock is None and scale is None:
             fault = purpose_fault(name, errors)
             if fault is not None:
                 sys.exit(f"{name} frame {index} does not serve its case: {fault}")
-        else:
+        elif lock is not None:
             report += lock_report(index, frame.lock)
         if rotate:
             strongest = int(np.argmax(frame_settings.finger_power))
@@ -364,6 +394,31 @@ def make_case(name, seed, frames, ebn0_db, channel=None, lock=None, rotate=False
                 record["flawed"] = flawed[-1]
             records.append(record)
 
+        # Decode the scale revision at the frame's value, and at the others for comparison
+        if scale is not None:
+            value = scale[index]
+            others = {}
+            for other in range(len(EXTRINSIC_EIGHTHS)):
+                if other != value:
+                    others[other] = decode_frame(frame, copy.deepcopy(scale_memories), scale=other)[-1]
+            SATURATION.clear()
+            scale_decided = decode_frame(frame, scale_memories, scale=value)
+            counts = SATURATION[value]
+            total = scale_counts.setdefault(value, dict.fromkeys(counts, 0))
+            for key in counts:
+                total[key] += counts[key]
+            scale_errors = (scale_decided != info[index]).sum(axis=-1)
+            print(f"  frame {index}: bit errors by iteration at scale {value} {' '.join(map(str, scale_errors))}",
+                  flush=True)
+            print("  " + saturation_report(f"frame {index}", value, counts), flush=True)
+            fault = scale_fault(name, scale_decided[-1], others, counts)
+            if fault is not None:
+                sys.exit(f"{name} frame {index} does not serve its case: {fault}")
+            expected_scale.extend(output_words(scale_decided[-1]))
+            report.append(f"frame {index} bit errors by iteration at scale {value}: "
+                          f"{' '.join(map(str, scale_errors))}")
+            report.append(saturation_report(f"frame {index}", value, counts))
+
         report.append(f"frame {index} sent words: "
                       + " ".join(f"{word:08x}" for word in output_words(info[index])))
 
@@ -381,6 +436,15 @@ def make_case(name, seed, frames, ebn0_db, channel=None, lock=None, rotate=False
     write_hex(directory / "beats.hex", seed, beats, 17)
     write_hex(directory / "expected.hex", seed, expected, 8)
     lines = [f"case {name}", f"frames {frames}", f"seed {seed}", f"iterations {ITERATIONS}"]
+    if scale is not None:
+        write_hex(directory / "expected_scale.hex", seed, expected_scale, 8)
+        write_hex(directory / "scale.hex", seed, scale, 1)
+        lines += ["expected.hex extrinsic scale 0 on every frame, expected_scale.hex the scale of each frame",
+                  f"extrinsic scale by frame {' '.join(map(str, scale))}"]
+        print(f"  {name} by scale:", flush=True)
+        for value, total in sorted(scale_counts.items()):
+            print("    " + saturation_report("case", value, total), flush=True)
+            lines.append(saturation_report("case", value, total))
     if lock is None:
         lines.append("lock bits 1 for every finger")
     else:
@@ -414,6 +478,18 @@ def main():
             settings["lock"] = arguments.lock
         with_trace = settings.pop("with_trace", True) and not arguments.no_trace
         make_case(name, **settings, with_trace=with_trace, output=arguments.output)
+
+    # Check that the scale cases together reach the most negative E at every scale value
+    scale_names = [name for name in arguments.names if "scale" in CASES[name]]
+    if len(scale_names) == len([name for name in CASES if "scale" in CASES[name]]):
+        reached = set()
+        for name in scale_names:
+            info = (arguments.output / name / "info.txt").read_text().splitlines()
+            reached |= {int(line.split()[2]) for line in info
+                        if line.startswith("case scale ") and not line.endswith(f"E = {MOST_NEGATIVE_E} on 0")}
+        if reached != set(range(len(EXTRINSIC_EIGHTHS))):
+            sys.exit(f"the scale cases reach E = {MOST_NEGATIVE_E} at scale values {sorted(reached)} only")
+        print(f"E = {MOST_NEGATIVE_E} reached at every scale value", flush=True)
 
     print("largest magnitudes seen:", flush=True)
     for quantity, peak in sorted(PEAKS.items()):

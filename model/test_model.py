@@ -428,3 +428,94 @@ def test_case_reproduced(name, tmp_path):
     assert case_files(written) == case_files(committed)
     for path in case_files(committed):
         assert (written / path).read_bytes() == (committed / path).read_bytes(), str(path)
+
+
+# Extrinsic scale
+
+# Fraction of E that each CONTROL.extrinsic_scale value passes on, and the E at which e first
+# saturates at +127 and at -127
+SCALE_FRACTIONS = {0: (3, 4), 1: (5, 8), 2: (7, 8), 3: (1, 1)}
+SCALE_LIMITS = {0: (171, -170), 1: (205, -204), 2: (147, -146), 3: (128, -128)}
+E_RANGE = np.arange(-2048, 2048)
+
+
+@pytest.mark.parametrize("value", sorted(SCALE_FRACTIONS))
+def test_scale_values(value):
+    numerator, denominator = SCALE_FRACTIONS[value]
+    expected = [max(-127, min(127, (numerator * e) // denominator)) for e in E_RANGE.tolist()]
+    assert receiver.scale_extrinsic(E_RANGE, value).tolist() == expected
+
+
+def test_scale_zero_is_released():
+    assert np.array_equal(receiver.scale_extrinsic(E_RANGE, 0), np.clip((3 * E_RANGE) >> 2, -127, 127))
+
+
+@pytest.mark.parametrize("value", sorted(SCALE_LIMITS))
+def test_scale_saturates_at_both_ends(value):
+    high, low = SCALE_LIMITS[value]
+    edges = np.array([high - 1, high, low + 1, low])
+    receiver.SATURATION.clear()
+    assert receiver.scale_extrinsic(edges, value).tolist() == [127, 127, -127, -127]
+    counts = receiver.SATURATION[value]
+    assert (counts["steps"], counts["high"], counts["low"]) == (4, 1, 1)
+
+    # Check the values just inside the limits against the fraction
+    numerator, denominator = SCALE_FRACTIONS[value]
+    assert (numerator * (high - 1)) // denominator <= 127 < (numerator * high) // denominator
+    assert (numerator * low) // denominator < -127 <= (numerator * (low + 1)) // denominator
+
+
+def loop_extrinsic(a, b, lp):
+    """E of one step from negated distances a and b (8) and Lp, by the branch equations."""
+    best = {0: None, 1: None}
+    for state in range(8):
+        s1, s2, s3 = state >> 2, (state >> 1) & 1, state & 1
+        for u in (0, 1):
+            feedback = u ^ s2 ^ s3
+            p = feedback ^ s1 ^ s3
+            target = 4 * feedback + 2 * s1 + s2
+            value = a[state] + b[target] + (lp if p == 0 else 0)
+            best[u] = value if best[u] is None else max(best[u], value)
+    return best[0] - best[1]
+
+
+def test_most_negative_extrinsic(rng):
+    # Search the corners of the distances and Lp, and random points inside them
+    lowest = 0
+    corners = [[-255 * ((pattern >> state) & 1) for state in range(8)] for pattern in range(255)]
+    for lp in (-127, 127):
+        for a in corners[::7]:
+            for b in corners:
+                lowest = min(lowest, loop_extrinsic(a, b, lp))
+    for _ in range(3000):
+        a = rng.integers(-255, 1, 8)
+        b = rng.integers(-255, 1, 8)
+        a[rng.integers(8)] = 0
+        b[rng.integers(8)] = 0
+        lowest = min(lowest, loop_extrinsic(a.tolist(), b.tolist(), int(rng.integers(-127, 128))))
+    assert lowest == receiver.MOST_NEGATIVE_E == -382
+
+    # Reach it in the SISO on a noiseless codeword at full LLRs, at every scale
+    info = rng.integers(0, 2, (4, INFO_BITS))
+    systematic, parity = codeword_inputs(trellis_words(info), 127)
+    for value in SCALE_FRACTIONS:
+        receiver.SATURATION.clear()
+        receiver.PEAKS.clear()
+        siso(systematic, parity, scale=value)
+        counts = receiver.SATURATION[value]
+        print(f"scale {value}: {counts}")
+        assert counts["most_negative"] > 0 and counts["high"] > 0 and counts["low"] > 0
+        assert receiver.PEAKS["extrinsic E"] == 382
+    assert receiver.scale_extrinsic(np.array([-382]), np.arange(4)[:, None]).tolist() == [[-127]] * 4
+
+
+def test_scale_by_frame_equals_single_frames(rng):
+    info = rng.integers(0, 2, (4, INFO_BITS))
+    frame, _ = make_frame(info, ChannelSettings(ebn0_db=3.0), rng)
+    values = np.array([0, 1, 2, 3])
+    together = decode_frame(frame, scale=values)
+    for index, value in enumerate(values):
+        single = Frame(*(getattr(frame, name)[index] for name in ("chips_i", "chips_q", "estimate_i", "estimate_q",
+                                                                  "lock")))
+        assert np.array_equal(decode_frame(single, scale=int(value)), together[:, index])
+    assert np.array_equal(decode_frame(frame, scale=0), decode_frame(frame))
