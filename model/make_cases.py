@@ -13,8 +13,8 @@ import numpy as np
 
 import receiver
 from channel import FINGERS, ChannelSettings, frame_beats, beats_frame, make_frame, quantize
-from receiver import (EXTRINSIC_EIGHTHS, ITERATIONS, MOST_NEGATIVE_E, PEAKS, SATURATION, Memories, decode_frame, decided_symbols, estimate_word, extrinsic_word,
-                      llr_word, metric_word, stored_estimate)
+from receiver import (EXTRINSIC_EIGHTHS, ITERATIONS, MOST_NEGATIVE_E, PEAKS, SATURATION, Memories, decode_frame,
+                      decided_symbols, estimate_word, extrinsic_word, llr_word, metric_word, stored_estimate)
 from turbo_code import CHIPS, INFO_BITS, SYMBOL_FIELD, SYMBOL_WORD, SYMBOLS, WALSH, output_words
 
 GENERATOR = "model/make_cases.py"
@@ -37,12 +37,16 @@ CASES = {
     "lock_random": dict(seed=23, frames=3, ebn0_db=4.8, lock="random"),
     "scale_values": dict(seed=7107, frames=4, ebn0_db=3.0, scale=(0, 1, 2, 3), with_trace=False),
     "scale_clean": dict(seed=7202, frames=4, ebn0_db=40.0, scale=(3, 2, 1, 0), with_trace=False),
+    "scale_limits": dict(seed=7404, frames=4, ebn0_db=6.0, scale=(1, 3, 0, 2), with_trace=False),
     "scale_write": dict(seed=7101, frames=3, ebn0_db=3.0, scale=(2, 1, 3), with_trace=False),
 }
 
 # Scale cases whose frames must be decoded differently at every other scale value. The others
-# must bring e to both saturation limits and E to its most negative value at their scale.
+# must bring e to both saturation limits at their scale, scale_clean also E to its most negative
+# value, and in scale_limits the words must change when e wraps at either limit instead of
+# saturating.
 SCALE_DISTINCT = ("scale_values", "scale_write")
+SCALE_WRAPPED = ("scale_limits",)
 
 # Lock patterns
 DR15_FINGER = 1
@@ -284,16 +288,34 @@ def lock_purpose_fault(pattern, records):
     return None
 
 
-def scale_fault(name, decided, others, counts):
+def wrapped_extrinsic(end):
+    """Flawed scaling that wraps e to 8 bits past one limit (high or low) instead of saturating."""
+    def scale_extrinsic(difference, scale=0):
+        scaled = (np.asarray(EXTRINSIC_EIGHTHS)[np.asarray(scale)] * difference) >> 3
+        wrapped = ((scaled + 128) & 255) - 128
+        past = scaled > 127 if end == "high" else scaled < -127
+        return np.where(past, wrapped, np.clip(scaled, -127, 127))
+    return scale_extrinsic
+
+
+def scale_fault(name, frame, memories, value, decided, others, counts):
     """Why a frame of a scale case does not serve it, or None."""
     if name in SCALE_DISTINCT:
         same = [other for other, words in others.items() if np.array_equal(words, decided)]
         if same:
             return f"scale values {same} give the same words"
         return None
-    if not (counts["high"] and counts["low"] and counts["most_negative"]):
-        return f"e saturates {counts['high']} times high and {counts['low']} times low, E = {MOST_NEGATIVE_E} " \
-               f"{counts['most_negative']} times"
+    if not (counts["high"] and counts["low"]):
+        return f"e saturates {counts['high']} times high and {counts['low']} times low"
+    if name not in SCALE_WRAPPED:
+        if not counts["most_negative"]:
+            return f"E never reaches {MOST_NEGATIVE_E}"
+        return None
+    for end in ("high", "low"):
+        with mock.patch.object(receiver, "scale_extrinsic", wrapped_extrinsic(end)):
+            wrapped = decode_frame(frame, copy.deepcopy(memories), scale=value)[-1]
+        if np.array_equal(wrapped, decided):
+            return f"e wrapped at the {end} limit gives the same words"
     return None
 
 
@@ -397,6 +419,7 @@ def make_case(name, seed, frames, ebn0_db, channel=None, lock=None, rotate=False
         # Decode the scale revision at the frame's value, and at the others for comparison
         if scale is not None:
             value = scale[index]
+            before = copy.deepcopy(scale_memories)
             others = {}
             for other in range(len(EXTRINSIC_EIGHTHS)):
                 if other != value:
@@ -411,7 +434,7 @@ def make_case(name, seed, frames, ebn0_db, channel=None, lock=None, rotate=False
             print(f"  frame {index}: bit errors by iteration at scale {value} {' '.join(map(str, scale_errors))}",
                   flush=True)
             print("  " + saturation_report(f"frame {index}", value, counts), flush=True)
-            fault = scale_fault(name, scale_decided[-1], others, counts)
+            fault = scale_fault(name, frame, before, value, scale_decided[-1], others, counts)
             if fault is not None:
                 sys.exit(f"{name} frame {index} does not serve its case: {fault}")
             expected_scale.extend(output_words(scale_decided[-1]))

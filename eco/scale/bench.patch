@@ -30,7 +30,7 @@
  
    localparam int EAST_READY = 0;
    localparam int EAST_RANDOM = 1;
-@@ -751,6 +752,149 @@
+@@ -751,6 +752,150 @@
      end
    endtask
  
@@ -151,6 +151,7 @@
 +    check_scale_field();
 +    play_scale_frames("scale_values");
 +    play_scale_frames("scale_clean");
++    play_scale_frames("scale_limits");
 +    play_scale_writes("scale_write");
 +
 +    if (!$value$plusargs("case=%s", names))
@@ -180,7 +181,7 @@
    task automatic run_core_reset();
      logic [31:0] value;
  
-@@ -958,7 +1102,8 @@
+@@ -958,7 +1103,8 @@
      note("STATUS.west_error cleared");
  
      // Hold off a frame with CONTROL.enable at 0
@@ -190,7 +191,7 @@
      register_expect(ADDRESS_CONTROL, 32'd0, "CONTROL");
      beats_before = beats_taken;
      fork
-@@ -971,7 +1116,7 @@
+@@ -971,7 +1117,7 @@
      end
      if (beats_taken != beats_before)
        fail("a beat was taken with CONTROL.enable at 0");
@@ -199,7 +200,7 @@
      register_expect(ADDRESS_CONTROL, 32'd1, "CONTROL");
      note("frame held off until CONTROL.enable was set");
  
-@@ -1326,6 +1471,7 @@
+@@ -1326,6 +1472,7 @@
        "backpressure": run_backpressure();
        "east_stall":   run_east_stall();
        "case":         run_case_player();
