@@ -692,3 +692,26 @@ drc-extra:
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DRC_CONFIG).toml > $(DRC_EXTRA_DIR)/$(DRC_CONFIG).toml
 	signoff run $(DRC_EXTRA_DIR)/$(DRC_CONFIG).toml --only drc --out build/signoff/drc_extra_$(DRC_CONFIG) \
 	  > $(DRC_EXTRA_DIR)/$(DRC_CONFIG).log 2>&1; status=$$?; tail -n 30 $(DRC_EXTRA_DIR)/$(DRC_CONFIG).log; exit $$status
+
+# Decoder unit bench of the extrinsic scale revision on its own patched copy: the released
+# cases at scale 0, then the cases of every scale value
+SCALE_SRC = build/scale/src
+SCALE_UNIT_DIR = build/scale/unit
+SCALE_UNIT_LISTS = siso_cases siso_scale_cases
+
+.PHONY: scale-unit
+scale-unit:
+	python3 scripts/eco_tree.py --tree $(SCALE_SRC) $(ECO_PATCHES) $(sort $(wildcard eco/scale/*.patch))
+	mkdir -p $(SCALE_UNIT_DIR)
+	sed -e 's|^rtl/|$(SCALE_SRC)/rtl/|' -e 's|^tb/|$(SCALE_SRC)/tb/|' tb/unit/siso_decoder_tb.f \
+	  > $(SCALE_UNIT_DIR)/siso_decoder_tb.f
+	for list in $(SCALE_UNIT_LISTS); do \
+	  echo "scale-unit: decoder cases of $$list.txt"; \
+	  $(SIMULATE) -f tb/kit_models.f -f $(SCALE_UNIT_DIR)/siso_decoder_tb.f --top siso_decoder_tb \
+	    +cases=$$list.txt > $(SCALE_UNIT_DIR)/$$list.log 2>&1 \
+	    || { tail -5 $(SCALE_UNIT_DIR)/$$list.log; echo "scale-unit: $$list FAIL"; exit 1; }; \
+	  grep "cases, .* checks, 0 failures" $(SCALE_UNIT_DIR)/$$list.log \
+	    && grep -q "siso_decoder_tb: PASS" $(SCALE_UNIT_DIR)/$$list.log \
+	    || { tail -5 $(SCALE_UNIT_DIR)/$$list.log; echo "scale-unit: $$list FAIL"; exit 1; }; \
+	done
+	@echo "scale-unit: PASS"

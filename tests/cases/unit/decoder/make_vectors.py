@@ -12,8 +12,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import receiver  # noqa: E402
 from channel import ChannelSettings, make_frame  # noqa: E402
-from receiver import (Memories, decide, decision_words, decode_frame, decoder_pass,  # noqa: E402
-                      extrinsic_word, llr_word, metric_word)
+from receiver import (EXTRINSIC_EIGHTHS, MOST_NEGATIVE_E, Memories, decide, decision_words,  # noqa: E402
+                      decode_frame, decoder_pass, extrinsic_word, llr_word, metric_word)
 from turbo_code import INFO_BITS, WORDS, output_words, trellis_words  # noqa: E402
 
 GENERATOR = "tests/cases/unit/decoder/make_vectors.py"
@@ -24,6 +24,7 @@ LIMIT = 127
 # Case flags, bit 0: first iteration (decoder) or last iteration (encoder)
 FIRST_ITERATION = 1
 KEEP_EXTRINSIC = 2
+SCALE_SHIFT = 4
 LAST_ITERATION = 1
 LONG_STALL = 2
 
@@ -96,18 +97,20 @@ class DecoderCases:
         self.names = []
         self.extrinsic = None
 
-    def add(self, name, llr, extrinsic, flags):
+    def add(self, name, llr, extrinsic, flags, scale=0):
         """Write one decoder pass case, with KEEP_EXTRINSIC on the extrinsics of the case before.
 
         The lines are the flags, the 226 LLR words, the 220 extrinsic words before
         and after the pass, the 446 forward metric words of code 1 and code 2, and
-        the held decisions of the 226 trellis words.
+        the held decisions of the 226 trellis words. The extrinsic scale value is in
+        bits 5 to 4 of the flags.
         """
         first_iteration = bool(flags & FIRST_ITERATION)
         if flags & KEEP_EXTRINSIC:
             extrinsic = self.extrinsic
-        wrapped = decoder_pass(llr, extrinsic, first_iteration, wrap=True)
-        plain = decoder_pass(llr, extrinsic, first_iteration, wrap=False)
+        flags |= scale << SCALE_SHIFT
+        wrapped = decoder_pass(llr, extrinsic, first_iteration, wrap=True, scale=scale)
+        plain = decoder_pass(llr, extrinsic, first_iteration, wrap=False, scale=scale)
         assert np.array_equal(wrapped.extrinsic, plain.extrinsic)
         spread = metric_spread(llr, extrinsic, first_iteration)
 
@@ -173,6 +176,47 @@ def frame_memories(rng, ebn0_db, iterations):
     trace = []
     decode_frame(frame, memories, trace, iterations=iterations)
     return trace[-1].llr, trace[-2].extrinsic
+
+
+def scale_cases(rng, output):
+    """Decoder pass cases at every extrinsic scale value, each on inputs that give e at both limits.
+
+    The random and noisy cases must give other extrinsics at each other scale value, which the
+    saturated codeword need not, and the cases of each value together must saturate e at +127
+    and -127 and reach the most negative E.
+    """
+    decoder = DecoderCases(rng, output)
+    llr_clean, info = codeword_llr(rng)
+    apriori_clean = LIMIT * (1 - 2 * np.stack([info, info], axis=-1))
+    llr_random = rng.integers(-LIMIT, LIMIT + 1, (WORDS, 3))
+    apriori_random = rng.integers(-LIMIT, LIMIT + 1, (INFO_BITS, 2))
+    llr_noisy, apriori_noisy = frame_memories(rng, 4.6, 3)
+    inputs = {"clean": (llr_clean, apriori_clean, FIRST_ITERATION), "random": (llr_random, apriori_random, 0),
+              "noisy": (llr_noisy, apriori_noisy, 0)}
+
+    for value in range(len(EXTRINSIC_EIGHTHS)):
+        counts = dict(steps=0, high=0, low=0, most_negative=0)
+        for kind, (llr, apriori, flags) in inputs.items():
+            first_iteration = bool(flags & FIRST_ITERATION)
+            decoder.add(f"scale{value}_{kind}", llr, apriori, flags, value)
+
+            # Count the saturations of this pass alone
+            receiver.SATURATION.clear()
+            result = decoder_pass(llr, apriori, first_iteration, scale=value)
+            for key in counts:
+                counts[key] += receiver.SATURATION[value][key]
+
+            for other in range(len(EXTRINSIC_EIGHTHS)):
+                if other != value and kind != "clean":
+                    changed = decoder_pass(llr, apriori, first_iteration, scale=other)
+                    if np.array_equal(changed.extrinsic, result.extrinsic):
+                        sys.exit(f"scale{value}_{kind} gives the same extrinsics at scale {other}")
+        print(f"  scale {value} ({EXTRINSIC_EIGHTHS[value]}/8): {counts['steps']} steps, e saturated at +127 on "
+              f"{counts['high']} and at -127 on {counts['low']}, E = {MOST_NEGATIVE_E} on {counts['most_negative']}",
+              flush=True)
+        if not (counts["high"] and counts["low"] and counts["most_negative"]):
+            sys.exit(f"the cases of scale {value} do not reach both limits and the most negative E")
+    write_list(output / "siso_scale_cases.txt", decoder.names)
 
 
 def main():
@@ -251,6 +295,10 @@ def main():
     encoder.add_random_held("all_ones", np.full((INFO_BITS, 2), -LIMIT), LAST_ITERATION | LONG_STALL)
 
     write_list(output / "encoder_cases.txt", encoder.names)
+
+    # Extrinsic scale, from a seed of its own so that the cases above stay as they are
+    print("decoder pass cases by extrinsic scale", flush=True)
+    scale_cases(np.random.default_rng(SEED + 1), output)
 
 
 if __name__ == "__main__":
