@@ -280,6 +280,19 @@ Metal5 and Via4 change on 123 signal nets, most of them nets that lost a pin
 and were routed anew below Metal5. The supply wiring on every layer is that of
 the base (run record eco_05).
 
+Extrinsic scale revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A third revision, the extrinsic scale revision, is built on the finger-lock
+revision and adds one register field, CONTROL.extrinsic_scale in bits 2 to 1.
+It selects the fraction of the decoder's extrinsic output that each frame
+passes on (3/4, 5/8, 7/8 or all of it), and the interface guide, section
+Extrinsic scale, gives when a written value takes effect. Its reset value of
+0 gives the finger-lock revision's output bit for bit, so your software
+needs no change until it writes the field. In the base and finger-lock
+revisions the two bits read as 0 and ignore writes. The revision has no
+layout or views yet.
+
 Compact derivative
 ------------------
 

@@ -151,18 +151,50 @@ Addresses 0x00 to 0x0F are local and 0x10 to 0xFF are core registers. A read
 of an unassigned address returns 0, and a write to one is acknowledged and has
 no effect.
 
-==================  ======  =====  =======================================================
-field               bits    reset  function
-==================  ======  =====  =======================================================
-CONTROL.enable      0       1      the block takes new frames while 1
-STATUS.busy         0       0      read only, a frame is taken or being decoded
-STATUS.west_error   1       0      a beat order error has occurred, write 1 to clear
-FRAME_COUNT         15:0    0      frames whose last word was transferred, wraps
-ERROR_COUNT         15:0    0      beat order errors, stops at 65,535
-LAST_LATENCY        15:0    0      first beat to last word of the last frame, in clk cycles
-==================  ======  =====  =======================================================
+=======================  ======  =====  =======================================================
+field                    bits    reset  function
+=======================  ======  =====  =======================================================
+CONTROL.enable           0       1      the block takes new frames while 1
+CONTROL.extrinsic_scale  2:1     0      extrinsic scale revision only, the fraction of E that
+                                        the decoder passes on: 0 for 3/4, 1 for 5/8, 2 for 7/8,
+                                        3 for all of it
+STATUS.busy              0       0      read only, a frame is taken or being decoded
+STATUS.west_error        1       0      a beat order error has occurred, write 1 to clear
+FRAME_COUNT              15:0    0      frames whose last word was transferred, wraps
+ERROR_COUNT              15:0    0      beat order errors, stops at 65,535
+LAST_LATENCY             15:0    0      first beat to last word of the last frame, in clk cycles
+=======================  ======  =====  =======================================================
 
-Bits that the table does not name read as 0 and ignore writes.
+Bits that the table does not name read as 0 and ignore writes. In the base and
+finger-lock revisions, CONTROL bits 2 to 1 are not named, so they read as 0.
+CONTROL bits 31 to 3 read as 0 and ignore writes in every revision.
+
+Extrinsic scale
+~~~~~~~~~~~~~~~
+
+In the extrinsic scale revision, CONTROL.extrinsic_scale reads back the value
+last written, and 0 after a core reset. A frame takes the value when its
+decoding starts and keeps it for all six iterations, whatever you write while
+it is decoded. Its decoding starts on the later of two clk rising edges: the
+third after the edge that transfers its last west beat, and the second after
+the edge that transfers the previous frame's last east word.
+
+- A write acknowledged before a frame's last west beat is transferred applies
+  to that frame and to every later frame until the next write.
+- A write whose reg_req rises after a frame's decoding has started applies
+  from the next frame on. A frame that is decoded across a write uses the
+  value that it took at its start.
+- A frame that is loaded and waits for the previous frame's east words takes
+  the value that stands when it starts, so a write during the wait applies to
+  it.
+- A write that the core carries out in the cycle in which a frame starts
+  applies from the next frame. Between the two cases above, a write that
+  meets a frame's start may therefore apply to that frame or to the next one.
+  To be sure which frame takes a value, wait for reg_ack before you send that
+  frame's last beat.
+
+With the field at 0, every east word is the finger-lock revision's, bit for
+bit.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -205,7 +205,10 @@ the extrinsic LLR of step k is
     E = max over branches with u = 0 of (a(s) + (p = 0 ? Lp : 0) + b(s'))
       - max over branches with u = 1 of the same,
 
-which needs 12 bits, and the value passed on is e = sat((3 E) >>> 2, 8).
+which needs 12 bits, and the value passed on is e = sat((3 E) >>> 2, 8). E
+lies in -382 to 382. In the extrinsic scale revision, CONTROL.extrinsic_scale
+selects 3/4, 5/8, 7/8 or all of E for each frame, and 3/4 is its reset value
+(section Extrinsic scale revision).
 
 .. list-table::
    :header-rows: 1
@@ -385,6 +388,7 @@ Outline derives it.
 .. include:: plan/decoder_pass.rst
 .. include:: plan/sequencing.rst
 .. include:: plan/finger_lock.rst
+.. include:: plan/extrinsic_scale.rst
 
 Frame timing
 ------------

@@ -101,6 +101,8 @@ lock_random   3       random lock bits, expected.hex for the base revision
 
 The other lock-bit cases (lock_dr15, lock_edges, lock_finger, lock_symbol)
 belong to the finger-lock revision's bench.
+The scale cases (scale_values, scale_clean, scale_limits, scale_write) belong
+to the extrinsic scale revision's bench.
 
 The case run
 ~~~~~~~~~~~~
@@ -381,6 +383,136 @@ all four pass. On the copy with the hold taken out it fails at DR-15's symbols::
 
 Finger 1's fields read efef (-17 twice) where the revision gives 1414 (20
 twice). CI and ``make signoff`` run this bench.
+
+Extrinsic scale revision
+------------------------
+
+The extrinsic scale revision's bench is this bench with the finger-lock
+revision's test patch and then ``eco/scale/bench.patch``, which make applies
+to a copy of the tree with both RTL patches. The bench still drives only the
+ports, so it can run on the revision's netlists too. The patch changes two
+runs:
+
+- The registers run writes 0xFFFF_FFF8 and 0xFFFF_FFF9 to CONTROL where it
+  wrote 0xFFFF_FFFE and 0xFFFF_FFFF, so bits 2 to 1 stay 0 and its frames
+  decode at the released scale.
+- The last run becomes the scale run, so the bench keeps twelve runs::
+
+    +test=scale +case=lock_dr15,lock_edges,lock_finger,lock_symbol,lock_random +expected=expected_lock.hex
+
+The scale run does these steps in turn, after one reset of both domains, and
+stops at the first difference:
+
+==================================  ===================================================================
+step                                what it checks
+==================================  ===================================================================
+field                               CONTROL reads 1 after reset (field 0). Each value is written with
+                                    enable 0 and with bits 31 to 3 set, and reads back with bits 31
+                                    to 3 at 0.
+unassigned addresses                with the field at 2, writes of 0xFFFF_FFFF to 0x18, 0x30, 0x50 and
+                                    0x90 (the unassigned addresses one bit away from CONTROL) and 0x15
+                                    read back 0 and leave CONTROL at 5
+whole frames                        scale_values, scale_clean and scale_limits, one frame at a time,
+                                    each after a write of its value and a read-back, every word
+                                    against expected_scale.hex
+write while a frame decodes         scale_write frames 0 to 2 back to back. The value of frame 1 is
+                                    written 4,000 cycles after frame 0 is taken, and the run fails
+                                    unless frame 1 is then still untaken. east_ready is then held low
+                                    on frame 1's first word until frame 2 is taken, and the value of
+                                    frame 2 is written while frame 2 waits loaded.
+finger-lock cases at 0              the field is written 3 and then 0, and the five lock-bit cases are
+                                    played without a reset against expected_lock.hex
+==================================  ===================================================================
+
+The run takes 553,679 cycles for 22 frames, and 9 s in the simulator on one
+thread. The other eleven runs pass on the revision unchanged.
+
+Scale cases
+~~~~~~~~~~~
+
+Each scale case holds ``scale.hex``, the value of each frame, and
+``expected_scale.hex``, the revision's words at those values. Its
+``expected.hex`` gives the words at value 0. The model counts, for each
+frame and scale, the extrinsic steps whose e saturates at +127 and at -127 and
+those whose E is -382, the most negative E that the decoder can produce (plan,
+section Extrinsic scale revision), and writes the counts to ``info.txt``. It
+stops unless each case serves its purpose:
+
+============  ======  =========  ===========  =============================================================
+case          frames  Eb/N0, dB  values       purpose
+============  ======  =========  ===========  =============================================================
+scale_values  4       3.0        0, 1, 2, 3   each frame's words differ at every other value
+scale_clean   4       40.0       3, 2, 1, 0   e saturates at both ends and E reaches -382 in every frame
+scale_limits  4       6.0        1, 3, 0, 2   e saturates at both ends in every frame, and its words change
+                                              when e wraps to 8 bits past either end
+scale_write   3       3.0        2, 1, 3      each frame's words differ at every other value, so a value
+                                              taken early or late shows
+============  ======  =========  ===========  =============================================================
+
+The model also checks that the scale cases together reach E = -382 at every
+value. Its counts from ``info.txt``, out of 2,640 steps a frame:
+
+============  =====  =========  =========  ==========
+case          value  e at +127  e at -127  E at -382
+============  =====  =========  =========  ==========
+scale_clean   0      1,188      1,452      1,452
+scale_clean   1      1,140      1,500      1,500
+scale_clean   2      1,224      1,416      1,416
+scale_clean   3      1,308      1,332      1,332
+scale_limits  0      1,157      1,239      10
+scale_limits  1      1,065      1,337      10
+scale_limits  2      1,232      1,209      0
+scale_limits  3      1,359      1,091      10
+============  =====  =========  =========  ==========
+
+At 3 dB, in scale_values and scale_write, e never saturates. Those cases show
+the value that each frame takes, and scale_clean and scale_limits show the
+limits.
+
+Decoder unit bench
+~~~~~~~~~~~~~~~~~~
+
+``make scale-unit`` runs the decoder unit bench with
+``eco/scale/siso_decoder_tb.patch`` on the revision's copy. The patch drives
+the decoder's extrinsic_scale input from bits 5 to 4 of each case's flags and
+reads the case list that +cases names. The target runs the 18 released cases
+at value 0 and then the 12 cases of ``siso_scale_cases.txt``: for each value
+a saturated codeword at full LLRs, uniform random LLRs and a model frame at
+4.6 dB after three iterations. Every extrinsic word, forward metric word and
+held decision is compared. The vector generator stops unless the random and
+noisy cases give other extrinsics at every other value and the three cases
+of each value saturate e at both ends and reach E = -382. Each value has 1,320
+steps, of which 427 to 457 saturate at each end and 220 reach -382. Both lists
+pass, with 432,751 and 293,773 checks.
+
+How the scale checks were seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check was run once on a bad copy outside the repository, each time with
+the scale run alone:
+
+======================================  ====================================================================================
+bad input                               first failure
+======================================  ====================================================================================
+finger-lock RTL (no field)              ``CONTROL (address 10) reads 00000000, expected 00000002``
+CONTROL decoded from bits 4 and 3 to 0  ``CONTROL after an unassigned write (address 10) reads 00000007, expected 00000005``
+values 1 and 2 swapped                  ``case scale_values frame 1 word 0 is 3e343f22, expected 0c1c3722``
+value loaded in every cycle             ``case scale_write frame 0 word 0 is 5f5d190d, expected 5f1d090d``
+value loaded on a frame's first beat    ``case scale_write frame 0 word 0 is 5f5d190d, expected 5f1d090d``
+value sampled when the frame is loaded  ``case scale_write frame 2 word 0 is 95b85539, expected 02f0207b``
+e wraps below -127                      ``case scale_limits frame 0 word 0 is adcf5618, expected 9dfd5618``
+e wraps above +127                      ``case scale_limits frame 0 word 0 is 9dfd5658, expected 9dfd5618``
+lock cases against expected.hex         ``case lock_dr15 frame 0 word 1 is ea4977cb, expected f24977cb``
+======================================  ====================================================================================
+
+The copy that loads the value on a frame's first beat fails in frame 0,
+because frame 1's first beat arrives during frame 0's last decoder pass.
+Before scale_limits was added, the copy in which e wraps below -127 passed
+every scale case and failed only in lock_dr15, at value 0. The decoder unit
+bench fails on both wrapping copies in both lists (4,314 and 2,809 failures
+below, 3,955 and 2,665 above), and in the scale list alone (914 failures) on a
+copy that subtracts E for values 1 and 3 in place of 1 and 2. ``make
+scale-unit`` also fails when the simulator cannot run.
 
 Checks of the metal-only revision
 ---------------------------------

@@ -1,0 +1,74 @@
+Extrinsic scale revision
+------------------------
+
+The extrinsic scale revision lets you choose the fraction of E that the
+decoder passes on. It is built on the finger-lock revision and changes only
+the sequencer, the decoder and the CONTROL register. With the field at its
+reset value of 0, every output is that of the finger-lock revision, bit for
+bit.
+
+Scale
+~~~~~
+
+CONTROL.extrinsic_scale (bits 2 to 1) selects k, in eighths, and the decoder
+passes on e = sat((k E) >>> 3, 8) in place of the released e:
+
+=====  =====  ==============================  =========================
+value  scale  e                               e saturates for
+=====  =====  ==============================  =========================
+0      3/4    sat((3 E) >>> 2, 8), released   E >= 171 or E <= -170
+1      5/8    sat((5 E) >>> 3, 8)             E >= 205 or E <= -204
+2      7/8    sat((7 E) >>> 3, 8)             E >= 147 or E <= -146
+3      1      sat(E, 8)                       E >= 128 or E <= -128
+=====  =====  ==============================  =========================
+
+Value 0 is the released function, because (6 E) >>> 3 equals (3 E) >>> 2 for
+every E. The decoder forms 8 E, less 2 E for values 0 and 1 and less E for
+values 1 and 2, so two subtracters serve all four scales, and takes bits 14 to
+3 of the 15-bit result. The tail steps pass on no e and are not scaled.
+
+Range of E
+~~~~~~~~~~
+
+E lies in -382 to 382, so every scale saturates at the ends of the range. The
+bound follows from section Decoder. Let s be a state with a(s) = 0. Its branch
+with u = 0 ends in a state whose b is at least -255, so the maximum over u = 0
+is at least -255 + min(0, Lp). The maximum over u = 1 is at most max(0, Lp),
+because a and b are at most 0. E is therefore at least -255 - abs(Lp), which
+is -382 with abs(Lp) at most 127, and at most 382 in the same way. The model's
+tests reach both ends with a noiseless codeword at full LLRs. The 15-bit
+product holds 8 E for every 12-bit E, so no E can wrap.
+
+When the value is taken
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer holds two registers. control_scale takes bits 2 to 1 of every
+CONTROL write and is read back. extrinsic_scale is loaded from control_scale
+in the cycle in which a frame's decoding starts (start_frame), and the decoder
+uses it in all six iterations of that frame. Decoding starts when the frame
+is loaded and the previous frame's last word has left the east port. In clk
+rising edges, that is the later of
+
+- the third edge after the edge that transfers the frame's last west beat,
+- the second edge after the edge that transfers the previous frame's last
+  east word.
+
+A write that the core carries out in the cycle of start_frame is taken by the
+next frame, because extrinsic_scale loads the old control_scale on that edge.
+A frame that is loaded and waits for the previous frame's words takes the
+value that stands when it starts, so a write during the wait applies to it.
+
+Budget
+~~~~~~
+
+The change adds four flops (control_scale and extrinsic_scale), two 15-bit
+subtracters in place of the 14-bit adder, and the read-back of two bits. The
+four flops have a reset and are clocked by the status registers' gated clock.
+How the revision is built on the base layout, its cell count and its timing
+are not yet known, and the finger-lock revision's figures do not apply to it.
+
+Decoder performance by scale
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run record model_scale_01 gives the frame error rate of each value at
+4.25 dB and 4.75 dB, with 60,000 frames a point and Wilson intervals.
