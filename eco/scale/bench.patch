@@ -51,7 +51,7 @@
 +      scale_memory[i] = 4'hf;
 +    $readmemh(scale_file, scale_memory);
 +    for (int frame = 0; frame < case_frames; frame++) begin
-+      if ($isunknown(scale_memory[frame]) || scale_memory[frame] >= SCALE_VALUES)
++      if ($isunknown(scale_memory[frame]) || int'(scale_memory[frame]) >= SCALE_VALUES)
 +        fail($sformatf("%s gives no scale value for frame %0d", scale_file, frame));
 +    end
 +  endtask
