@@ -22,15 +22,17 @@
    },
 --- a/tb/driftwood_demod_tb.sv
 +++ b/tb/driftwood_demod_tb.sv
-@@ -24,6 +24,7 @@
+@@ -24,6 +24,9 @@
    localparam logic [7:0] ADDRESS_ERROR_COUNT = 8'h13;
    localparam logic [7:0] ADDRESS_LAST_LATENCY = 8'h14;
    localparam logic [31:0] ID_VALUE = 32'h4457_0100;
 +  localparam int SCALE_VALUES = 4;
++  // clk edges from a frame's last beat to its first decoder pass, which takes the scale
++  localparam longint SCALE_TAKEN_CYCLES = 3216;
  
    localparam int EAST_READY = 0;
    localparam int EAST_RANDOM = 1;
-@@ -751,6 +752,150 @@
+@@ -751,6 +754,161 @@
      end
    endtask
  
@@ -102,23 +104,34 @@
 +    note($sformatf("case %s played, one scale value a frame", name));
 +  endtask
 +
-+  // Write the scale while frame 0 decodes, and again while frame 2 waits loaded behind frame 1
++  // Write frame 0's value after it starts decoding and before its first decoder pass, frame
++  // 1's value while frame 0 decodes, and frame 2's value while frame 2 waits loaded behind
++  // frame 1
 +  task automatic play_scale_writes(input string name);
 +    int done_before;
 +    int taken_before;
++    longint taken_cycle;
 +
 +    load_scale_case(name, 3);
 +    done_before = frames_done;
 +    taken_before = frames_taken;
 +    latency_limited = 1'b0;
-+    write_scale(scale_memory[0][1:0]);
++    write_scale(scale_memory[1][1:0]);
 +    fork
 +      send_frames(0, 3);
 +    join_none
 +
-+    // Frame 0 keeps its value and frame 1 takes the new one
++    // Frame 0 takes the value written during its first front pass
 +    wait_frames_taken(taken_before + 1, 20000);
-+    wait_cycles(4000);
++    taken_cycle = cycle;
++    wait_cycles(100);
++    write_scale(scale_memory[0][1:0]);
++    if (cycle - taken_cycle > SCALE_TAKEN_CYCLES - 200)
++      fail($sformatf("the write took until %0d cycles after frame 0 was taken", cycle - taken_cycle));
++    note("scale written during frame 0's first front pass");
++
++    // Frame 0 keeps its value and frame 1 takes the new one
++    wait_cycles(8000);
 +    write_scale(scale_memory[1][1:0]);
 +    if (frames_taken != taken_before + 1 || frames_done != done_before)
 +      fail("the write did not land while frame 0 decoded");
@@ -181,7 +194,7 @@
    task automatic run_core_reset();
      logic [31:0] value;
  
-@@ -958,7 +1103,8 @@
+@@ -958,7 +1116,8 @@
      note("STATUS.west_error cleared");
  
      // Hold off a frame with CONTROL.enable at 0
@@ -191,7 +204,7 @@
      register_expect(ADDRESS_CONTROL, 32'd0, "CONTROL");
      beats_before = beats_taken;
      fork
-@@ -971,7 +1117,7 @@
+@@ -971,7 +1130,7 @@
      end
      if (beats_taken != beats_before)
        fail("a beat was taken with CONTROL.enable at 0");
@@ -200,7 +213,7 @@
      register_expect(ADDRESS_CONTROL, 32'd1, "CONTROL");
      note("frame held off until CONTROL.enable was set");
  
-@@ -1326,6 +1472,7 @@
+@@ -1326,6 +1485,7 @@
        "backpressure": run_backpressure();
        "east_stall":   run_east_stall();
        "case":         run_case_player();

@@ -12,7 +12,7 @@
    // Bench-driven ports
    logic        decoder_start = 1'b0;
    logic        first_iteration = 1'b0;
-+  logic [1:0]  extrinsic_scale = '0;
++  logic [1:0]  scale_setting = '0;
    logic        llr_load_enable = 1'b0;
    logic [7:0]  llr_load_address = '0;
    logic [31:0] llr_load_write_data = '0;
@@ -20,19 +20,26 @@
      .reset_n                  (reset_n),
      .decoder_start            (decoder_start),
      .first_iteration          (first_iteration),
-+    .extrinsic_scale          (extrinsic_scale),
++    .scale_setting            (scale_setting),
      .decoder_done             (decoder_done),
      .llr_decoder_enable       (llr_decoder_enable),
      .llr_decoder_write        (llr_decoder_write),
-@@ -356,6 +359,7 @@
+@@ -355,7 +358,14 @@
+     load_memories((flags & KEEP_EXTRINSIC) != 0);
      repeat ($urandom_range(0, 5)) @(negedge clk);
  
++    // Offer the case's scale to a first iteration, and another one to a later pass, which
++    // must keep the scale that the decoder took in the first
      first_iteration <= (flags & FIRST_ITERATION) != 0;
-+    extrinsic_scale <= flags[SCALE_SHIFT +: 2];
++    if ((flags & FIRST_ITERATION) != 0) begin
++      scale_setting <= flags[SCALE_SHIFT +: 2];
++    end else begin
++      scale_setting <= ~flags[SCALE_SHIFT +: 2];
++    end
      decoder_start <= 1'b1;
      @(negedge clk);
      decoder_start <= 1'b0;
-@@ -373,21 +377,25 @@
+@@ -373,21 +383,25 @@
            $sformatf("%s: pass took %0d cycles, expected %0d", name, done_cycle - start_cycle, PASS_CYCLES));
      check(metric_writes == 2 * STEPS, $sformatf("%s: %0d metric writes", name, metric_writes));
      check(extrinsic_writes == EXTRINSIC_WRITES, $sformatf("%s: %0d extrinsic writes", name, extrinsic_writes));

@@ -181,6 +181,9 @@ def frame_memories(rng, ebn0_db, iterations):
 def scale_cases(rng, output):
     """Decoder pass cases at every extrinsic scale value, each on inputs that give e at both limits.
 
+    The decoder takes the scale in a first iteration, so the clean and random cases are first
+    iterations and the noisy case, a later pass, must keep the value that they set.
+
     The random and noisy cases must give other extrinsics at each other scale value, which the
     saturated codeword need not, and the cases of each value together must saturate e at +127
     and -127 and reach the most negative E.
@@ -191,8 +194,8 @@ def scale_cases(rng, output):
     llr_random = rng.integers(-LIMIT, LIMIT + 1, (WORDS, 3))
     apriori_random = rng.integers(-LIMIT, LIMIT + 1, (INFO_BITS, 2))
     llr_noisy, apriori_noisy = frame_memories(rng, 4.6, 3)
-    inputs = {"clean": (llr_clean, apriori_clean, FIRST_ITERATION), "random": (llr_random, apriori_random, 0),
-              "noisy": (llr_noisy, apriori_noisy, 0)}
+    inputs = {"clean": (llr_clean, apriori_clean, FIRST_ITERATION),
+              "random": (llr_random, apriori_random, FIRST_ITERATION), "noisy": (llr_noisy, apriori_noisy, 0)}
 
     for value in range(len(EXTRINSIC_EIGHTHS)):
         counts = dict(steps=0, high=0, low=0, most_negative=0)
