@@ -173,25 +173,28 @@ Extrinsic scale
 ~~~~~~~~~~~~~~~
 
 In the extrinsic scale revision, CONTROL.extrinsic_scale reads back the value
-last written, and 0 after a core reset. A frame takes the value when its
-decoding starts and keeps it for all six iterations, whatever you write while
-it is decoded. Its decoding starts on the later of two clk rising edges: the
-third after the edge that transfers its last west beat, and the second after
-the edge that transfers the previous frame's last east word.
+last written, and 0 after a core reset. A frame takes the value that the
+field holds as its first decoder pass starts and keeps it for all six
+iterations, whatever you write later. That is on the later of two clk rising
+edges: the 3,216th after the edge that transfers the frame's last west beat,
+and the 3,215th after the edge that transfers the previous frame's last east
+word.
 
 - A write acknowledged before a frame's last west beat is transferred applies
   to that frame and to every later frame until the next write.
-- A write whose reg_req rises after a frame's decoding has started applies
-  from the next frame on. A frame that is decoded across a write uses the
-  value that it took at its start.
+- A write acknowledged within 3,000 clk cycles after a frame's last west beat
+  is transferred, with the previous frame's words already sent, also applies
+  to that frame.
 - A frame that is loaded and waits for the previous frame's east words takes
-  the value that stands when it starts, so a write during the wait applies to
-  it.
-- A write that the core carries out in the cycle in which a frame starts
-  applies from the next frame. Between the two cases above, a write that
-  meets a frame's start may therefore apply to that frame or to the next one.
-  To be sure which frame takes a value, wait for reg_ack before you send that
-  frame's last beat.
+  the value that stands when its first decoder pass starts, so a write during
+  the wait applies to it.
+- A write whose reg_req rises after the frame has taken its value applies from
+  the next frame on. A frame that is decoded across such a write uses the
+  value that it took.
+- A write that the core carries out in the cycle in which the frame takes its
+  value applies from the next frame. A write that meets that edge may
+  therefore apply to the frame or to the next one. To be sure which frame
+  takes a value, wait for reg_ack before you send that frame's last beat.
 
 With the field at 0, every east word is the finger-lock revision's, bit for
 bit.

@@ -415,17 +415,22 @@ unassigned addresses                with the field at 2, writes of 0xFFFF_FFFF t
 whole frames                        scale_values, scale_clean and scale_limits, one frame at a time,
                                     each after a write of its value and a read-back, every word
                                     against expected_scale.hex
-write while a frame decodes         scale_write frames 0 to 2 back to back. The value of frame 1 is
-                                    written 4,000 cycles after frame 0 is taken, and the run fails
-                                    unless frame 1 is then still untaken. east_ready is then held low
-                                    on frame 1's first word until frame 2 is taken, and the value of
-                                    frame 2 is written while frame 2 waits loaded.
+writes in mid-frame                 scale_write frames 0 to 2 back to back, frame 1's value written
+                                    first. Frame 0's value is written 100 cycles after frame 0 is
+                                    taken, during its first front pass, and the run fails unless it
+                                    is acknowledged within 3,016 cycles. Frame 1's value is written
+                                    8,000 cycles later, and the run fails unless frame 1 is then
+                                    still untaken. east_ready is then held low on frame 1's first
+                                    word until frame 2 is taken, and frame 2's value is written while
+                                    frame 2 waits loaded.
 finger-lock cases at 0              the field is written 3 and then 0, and the five lock-bit cases are
                                     played without a reset against expected_lock.hex
 ==================================  ===================================================================
 
-The run takes 553,679 cycles for 22 frames, and 9 s in the simulator on one
-thread. The other eleven runs pass on the revision unchanged.
+The scale run takes 677,536 cycles for 22 frames. All twelve runs pass on the
+revision's RTL in the team's simulator on one thread, the scale run in 12 s,
+and in Verilator, built as sign-off builds it, in 11.8 s together, 4.8 s of
+them for the scale run. Sign-off itself has not run on the revision yet.
 
 Scale cases
 ~~~~~~~~~~~
@@ -473,23 +478,29 @@ Decoder unit bench
 ~~~~~~~~~~~~~~~~~~
 
 ``make scale-unit`` runs the decoder unit bench with
-``eco/scale/siso_decoder_tb.patch`` on the revision's copy. The patch drives
-the decoder's extrinsic_scale input from bits 5 to 4 of each case's flags and
-reads the case list that +cases names. The target runs the 18 released cases
-at value 0 and then the 12 cases of ``siso_scale_cases.txt``: for each value
-a saturated codeword at full LLRs, uniform random LLRs and a model frame at
-4.6 dB after three iterations. Every extrinsic word, forward metric word and
-held decision is compared. The vector generator stops unless the random and
-noisy cases give other extrinsics at every other value and the three cases
-of each value saturate e at both ends and reach E = -382. Each value has 1,320
-steps, of which 427 to 457 saturate at each end and 220 reach -382. Both lists
-pass, with 432,751 and 293,773 checks.
+``eco/scale/siso_decoder_tb.patch`` on the revision's copy. The decoder takes
+its scale as a first iteration starts, so the patch drives the decoder's
+scale_setting input with bits 5 to 4 of the case's flags in a first
+iteration, and with their complement in a later pass, which must keep the
+scale that it took before. The patch also reads the case list that +cases
+names. The target runs the 18 released cases at value 0 and then the 12
+cases of ``siso_scale_cases.txt``: for each value a saturated codeword at full
+LLRs and uniform random LLRs, both first iterations, and then a model frame
+at 4.6 dB after three iterations as a later pass. Every extrinsic word,
+forward metric word and held decision is compared. The vector generator stops
+unless the random and noisy cases give other extrinsics at every other value
+and the three cases of each value saturate e at both ends and reach E = -382.
+Each value has 1,320 steps, of which 427 to 450 saturate at each end and 220
+reach -382. Both lists pass, with 432,751 and 293,773 checks.
 
 How the scale checks were seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each check was run once on a bad copy outside the repository, each time with
-the scale run alone:
+Each check was run once on a bad input, each time with the scale run alone.
+The bad designs are copies of the revision's RTL outside the repository. The
+old value of frame 2 is a copy of the case whose expected_scale.hex holds
+frame 2's words at value 1, which a design that kept the value of the frame
+before would send.
 
 ======================================  ====================================================================================
 bad input                               first failure
@@ -497,22 +508,26 @@ bad input                               first failure
 finger-lock RTL (no field)              ``CONTROL (address 10) reads 00000000, expected 00000002``
 CONTROL decoded from bits 4 and 3 to 0  ``CONTROL after an unassigned write (address 10) reads 00000007, expected 00000005``
 values 1 and 2 swapped                  ``case scale_values frame 1 word 0 is 3e343f22, expected 0c1c3722``
-value loaded in every cycle             ``case scale_write frame 0 word 0 is 5f5d190d, expected 5f1d090d``
-value loaded on a frame's first beat    ``case scale_write frame 0 word 0 is 5f5d190d, expected 5f1d090d``
-value sampled when the frame is loaded  ``case scale_write frame 2 word 0 is 95b85539, expected 02f0207b``
+E subtracted for values 1 and 3         ``case scale_values frame 2 word 0 is 78b376c0, expected 6abfedf8``
+value taken as decoding starts          ``case scale_write frame 0 word 0 is bb7c894d, expected 5f1d090d``
+value taken when the frame is loaded    ``case scale_write frame 0 word 0 is bb7c894d, expected 5f1d090d``
+value taken in every cycle              ``case scale_write frame 0 word 0 is 7abfad6d, expected 5f1d090d``
+value taken in every decoder pass       ``case scale_write frame 0 word 0 is ffbf2f6d, expected 5f1d090d``
+frame 2 expected at the old value       ``case scale_write frame 2 word 0 is 02f0207b, expected 95b85539``
 e wraps below -127                      ``case scale_limits frame 0 word 0 is adcf5618, expected 9dfd5618``
 e wraps above +127                      ``case scale_limits frame 0 word 0 is 9dfd5658, expected 9dfd5618``
 lock cases against expected.hex         ``case lock_dr15 frame 0 word 1 is ea4977cb, expected f24977cb``
 ======================================  ====================================================================================
 
-The copy that loads the value on a frame's first beat fails in frame 0,
-because frame 1's first beat arrives during frame 0's last decoder pass.
-Before scale_limits was added, the copy in which e wraps below -127 passed
-every scale case and failed only in lock_dr15, at value 0. The decoder unit
-bench fails on both wrapping copies in both lists (4,314 and 2,809 failures
-below, 3,955 and 2,665 above), and in the scale list alone (914 failures) on a
-copy that subtracts E for values 1 and 3 in place of 1 and 2. ``make
-scale-unit`` also fails when the simulator cannot run.
+The copy that takes the value as decoding starts is the revision as first
+written, before the decoder took the scale itself. Before scale_limits was
+added, a copy in which e wraps below -127 passed every scale case and failed
+only in lock_dr15, at value 0. The decoder unit bench fails on the copies in
+which e wraps below and above the limit in both lists (4,314 and 2,041
+failures below, 3,955 and 2,189 above), on the copy that takes the value in
+every pass in both lists (3,705 and 74 failures), and on the copy that
+subtracts E for values 1 and 3 in the scale list alone (902 failures).
+``make scale-unit`` also fails when the simulator cannot run.
 
 Checks of the metal-only revision
 ---------------------------------

@@ -42,30 +42,38 @@ product holds 8 E for every 12-bit E, so no E can wrap.
 When the value is taken
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The sequencer holds two registers. control_scale takes bits 2 to 1 of every
-CONTROL write and is read back. extrinsic_scale is loaded from control_scale
-in the cycle in which a frame's decoding starts (start_frame), and the decoder
-uses it in all six iterations of that frame. Decoding starts when the frame
-is loaded and the previous frame's last word has left the east port. In clk
-rising edges, that is the later of
+The sequencer holds scale_setting, which takes bits 2 to 1 of every CONTROL
+write, is read back, and goes to the decoder. The decoder loads its own
+extrinsic_scale register from scale_setting as it starts a frame's first
+decoder pass (decoder_start with first_iteration), and uses that value in all
+six iterations of the frame. A write that the core carries out in that cycle
+applies from the next frame, because the register loads the old setting on
+that edge.
 
-- the third edge after the edge that transfers the frame's last west beat,
-- the second edge after the edge that transfers the previous frame's last
+The first decoder pass follows iteration 1's front pass, 3,213 clk cycles
+after the frame's decoding starts (start_frame). Decoding starts once the
+frame is loaded and the previous frame's last word has left the east port. In
+clk rising edges, a frame therefore takes the value on the later of
+
+- the 3,216th edge after the edge that transfers its last west beat,
+- the 3,215th edge after the edge that transfers the previous frame's last
   east word.
 
-A write that the core carries out in the cycle of start_frame is taken by the
-next frame, because extrinsic_scale loads the old control_scale on that edge.
-A frame that is loaded and waits for the previous frame's words takes the
-value that stands when it starts, so a write during the wait applies to it.
+These counts were measured on the revision's RTL in the simulator, at two
+lanes. A write during iteration 1's front pass, or while the frame is loaded
+and waits for the previous frame's words, applies to the frame.
 
 Budget
 ~~~~~~
 
-The change adds four flops (control_scale and extrinsic_scale), two 15-bit
+The change adds four flops (scale_setting and extrinsic_scale), two 15-bit
 subtracters in place of the 14-bit adder, and the read-back of two bits. The
-four flops have a reset and are clocked by the status registers' gated clock.
-How the revision is built on the base layout, its cell count and its timing
-are not yet known, and the finger-lock revision's figures do not apply to it.
+two flops of scale_setting have a reset and are clocked by the status
+registers' gated clock. The two flops of extrinsic_scale have a reset and
+stand in the decoder beside the subtracters that they steer, so only the
+setting crosses from the sequencer to the decoder. How the revision is built
+on the base layout, its cell count and its timing are not yet known, and the
+finger-lock revision's figures do not apply to it.
 
 Decoder performance by scale
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
