@@ -180,11 +180,9 @@ edges: the 3,216th after the edge that transfers the frame's last west beat,
 and the 3,215th after the edge that transfers the previous frame's last east
 word.
 
-- A write acknowledged before a frame's last west beat is transferred applies
-  to that frame and to every later frame until the next write.
-- A write acknowledged within 3,000 clk cycles after a frame's last west beat
-  is transferred, with the previous frame's words already sent, also applies
-  to that frame.
+- A write acknowledged before, or within 3,000 clk cycles after, the transfer
+  of a frame's last west beat applies to that frame and to every later frame
+  until the next write.
 - A frame that is loaded and waits for the previous frame's east words takes
   the value that stands when its first decoder pass starts, so a write during
   the wait applies to it.
@@ -194,7 +192,8 @@ word.
 - A write that the core carries out in the cycle in which the frame takes its
   value applies from the next frame. A write that meets that edge may
   therefore apply to the frame or to the next one. To be sure which frame
-  takes a value, wait for reg_ack before you send that frame's last beat.
+  takes a value, see that reg_ack rises no later than 3,000 clk cycles after
+  that frame's last beat is transferred.
 
 With the field at 0, every east word is the finger-lock revision's, bit for
 bit.
