@@ -493,6 +493,24 @@ and the three cases of each value saturate e at both ends and reach E = -382.
 Each value has 1,320 steps, of which 427 to 450 saturate at each end and 220
 reach -382. Both lists pass, with 432,751 and 293,773 checks.
 
+Model tests and netlist runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model's tests check e against the fraction of each value for every
+12-bit E, the first E that saturates at each end for each value, that value 0
+gives the released function, and that a batch of frames at their own values
+equals the frames decoded one at a time. They find -382 as the most negative
+E by a search of the branch equations over the distance and Lp ranges, and
+reach it with a noiseless codeword in the SISO at every value. With value 3
+set to 7 eighths and the bound to -383, seven of these tests and the four
+scale cases' reproductions fail, and with values 0 and 1 swapped, the test of
+the released function fails.
+
+The scale run and the registers run also pass on the revision's netlist,
+synthesized with the base's script, in the team's simulator without delays
+(28 s and 4 s), from the simulator's own start state. Sign-off's gate runs,
+from random starts and from all ones, have not run on the revision.
+
 How the scale checks were seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
