@@ -502,9 +502,9 @@ gives the released function, and that a batch of frames at their own values
 equals the frames decoded one at a time. They find -382 as the most negative
 E by a search of the branch equations over the distance and Lp ranges, and
 reach it with a noiseless codeword in the SISO at every value. With value 3
-set to 7 eighths and the bound to -383, seven of these tests and the four
-scale cases' reproductions fail, and with values 0 and 1 swapped, the test of
-the released function fails.
+set to 7 eighths and the bound to -383, three of these tests fail, and so do
+the reproductions of the four scale cases. With values 0 and 1 swapped, the
+test of the released function fails.
 
 The scale run and the registers run also pass on the revision's netlist,
 synthesized with the base's script, in the team's simulator without delays
