@@ -46,11 +46,6 @@ ECO_CHECK_DIR = build/compact/$(ECO_NAME)
 ECO_ESTIMATE_CAP = 1.1
 ECO_MEND_SLACK = 0.65
 SCALE_SPARE_REACH = 400
-# The scale revision's mend buffers lengthened its path: each added more delay than the wire
-# it took over (run eco_10)
-ifeq ($(REVISION),scale)
-ECO_MEND_LIMIT = 0
-endif
 VIEWS_ROOT = build/views/compact
 CHECK_WORK = build/compact
 VIEW_MODE_SDCS = driftwood_demod_144.func.sdc driftwood_demod.shift.sdc
@@ -336,7 +331,8 @@ check-generated:
 # Continuous integration: the model, the generated test files, the function checks, the
 # flow through placement with its checks, equivalence of the placed netlist, the early
 # sign-off run, the function checks of the finger-lock revision on its patched copy,
-# with its front pass unit bench, and the compact derivative through placement
+# with its front pass unit bench, those of the extrinsic scale revision with its decoder
+# unit bench, and the compact derivative through placement
 .PHONY: ci
 ci:
 	python3 -m pytest -q model
@@ -355,8 +351,12 @@ ci:
 	signoff run signoff/driftwood_demod_144_eco.toml --only lock,design,bench --out build/signoff/ci_144_eco
 	$(MAKE) eco-unit
 	$(MAKE) eco-gate-monitor
+	$(MAKE) eco-tree REVISION=scale
+	signoff run signoff/driftwood_demod_144_scale.toml --only lock,design,bench --out build/signoff/ci_144_scale
+	$(MAKE) scale-unit
+	$(MAKE) eco-gate-monitor REVISION=scale
 	$(MAKE) ci-compact PRODUCT=compact
-	@echo "ci: 18 passed, 0 failed"
+	@echo "ci: 22 passed, 0 failed"
 
 # The compact derivative through placement, with its checks and its early sign-off run
 .PHONY: ci-compact
@@ -701,7 +701,7 @@ SCALE_UNIT_LISTS = siso_cases siso_scale_cases
 
 .PHONY: scale-unit
 scale-unit:
-	python3 scripts/eco_tree.py --tree $(SCALE_SRC) $(ECO_PATCHES) $(sort $(wildcard eco/scale/*.patch))
+	$(MAKE) --no-print-directory eco-tree REVISION=scale
 	mkdir -p $(SCALE_UNIT_DIR)
 	sed -e 's|^rtl/|$(SCALE_SRC)/rtl/|' -e 's|^tb/|$(SCALE_SRC)/tb/|' tb/unit/siso_decoder_tb.f \
 	  > $(SCALE_UNIT_DIR)/siso_decoder_tb.f
