@@ -430,7 +430,10 @@ finger-lock cases at 0              the field is written 3 and then 0, and the f
 The scale run takes 677,536 cycles for 22 frames. All twelve runs pass on the
 revision's RTL in the team's simulator on one thread, the scale run in 12 s,
 and in Verilator, built as sign-off builds it, in 11.8 s together, 4.8 s of
-them for the scale run. Sign-off itself has not run on the revision yet.
+them for the scale run. Sign-off's lock, design and bench checks pass on the
+revision at both grades (16 of 16 bench items each), run with configurations
+copied from the finger-lock revision's for the trial. The revision's own
+sign-off configuration is not yet part of the repository.
 
 Scale cases
 ~~~~~~~~~~~
