@@ -422,7 +422,7 @@ def make_case(name, seed, frames, ebn0_db, channel=None, lock=None, rotate=False
             before = copy.deepcopy(scale_memories)
             others = {}
             for other in range(len(EXTRINSIC_EIGHTHS)):
-                if other != value:
+                if other != value and name in SCALE_DISTINCT:
                     others[other] = decode_frame(frame, copy.deepcopy(scale_memories), scale=other)[-1]
             SATURATION.clear()
             scale_decided = decode_frame(frame, scale_memories, scale=value)
