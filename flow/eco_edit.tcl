@@ -1177,7 +1177,8 @@ dict for {spare name} $flop_of {
   lassign [$spare getLocation] x y
   set best {}
   dict for {chain members} $chains {
-    foreach member_name $members {
+    for { set position 0 } { $position < [llength $members] } { incr position } {
+      set member_name [lindex $members $position]
       set member [$block findInst $member_name]
       if { [string match {*first_stage*} $member_name] || [dict exists $flop_of $member] } {
         continue
@@ -1185,12 +1186,14 @@ dict for {spare name} $flop_of {
       if { [clock_root [[$member findITerm CLK] getNet]] ne $root } {
         continue
       }
-      set position [lsearch -exact $members $member_name]
       if { $position < [llength $members] - 1 } {
-        set follower [$block findInst [lindex $members [expr {$position + 1}]]]
-        if { ![link_exclusive [$follower findITerm SCD] [[$member findITerm Q] getNet]] } {
-          continue
-        }
+        set sink [[$block findInst [lindex $members [expr {$position + 1}]]] findITerm SCD]
+      } else {
+        set sink [[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst]
+        set sink [$sink findITerm A]
+      }
+      if { ![link_exclusive $sink [[$member findITerm Q] getNet]] } {
+        continue
       }
       lassign [$member getLocation] mx my
       set distance [expr {abs($mx - $x) + abs($my - $y)}]
