@@ -47,7 +47,15 @@ change elsewhere against the fitted pool, a hold path at the fast corner after
 the port clock stage, the ordered pins at the bank rows' inner corners, a
 gcell that overflowed at global route after the detailed route, and the
 estimates memory's new place against the decoder's memories), which added
-DR-59 to DR-70. Some rows stay open where their fix column says so, and the
+DR-59 to DR-70. Release 1.6 adds the extrinsic scale revision, and one more
+reviewer, given the requirements, the plan and the change's description, worked
+five cases through its RTL and its layouts while they were being built (a write
+in the cycle in which a frame's decoding starts, the scan link of a new flop at
+the fast corner, a patch cell in the compact decoder region, the revision's
+nets where they cross the finger-lock revision's, and an unassigned address
+with the CONTROL bits above the field), which added DR-71 to DR-77. The
+reviewer read the layouts and timed them with the open timing tool, and ran no
+flow or sign-off. Some rows stay open where their fix column says so, and the
 README lists them.
 Every other finding below was fixed in the plan before its RTL was written, or
 with the RTL or the flow where the row says so, and no requirement was eased.
@@ -856,6 +864,92 @@ finding. The testbench runs are described in the verification plan.
        row M, and sign-off times the path.
      - ``make classes`` on the final stage (run compact_03), sign-off timing
        of driftwood_demod_compact (run signoff_15).
+   * - DR-71
+     - The ECO stage cut the compact scan chain 0 after
+       ``access_read_data[6]`` to insert the new flop ``scale_setting[0]``.
+       Repair had shared two inverters between that flop's scan link and
+       the register read path, and the stage moved the topmost inverter's
+       input onto the new flop, so ``reg_rdata[6]`` returned the scale bit
+       (write CONTROL = 0x3, then read FRAME_COUNT while it is 0: 0x40).
+       The stage's timing showed the symptom, a clk to reg_clk path at
+       -4.184 ns, and did not stop.
+     - critical
+     - Fixed in the flow: the stage inserts a new flop only after a member
+       whose link to its follower runs through cells that drive the link
+       alone. The finger-lock revisions, rebuilt with the fix, are release
+       1.5's byte for byte.
+     - ``make eco-equiv REVISION=scale`` on both products and the sign-off
+       equivalence of the scale configurations (run signoff_16), run
+       eco_10.
+   * - DR-72
+     - The compact scale revision misses 144 MHz on the scaled extrinsic
+       path, from the decoder's scale register and from E alike. The path
+       has about 17 patch gates on spares up to 388 um from the middle of
+       their pins, with a mend buffer between most of them, and once the
+       revision is built no a21oi, xnor2 or nor2 spare is left within 300 um
+       of the extrinsic registers. The finger-lock revision took none of
+       them, so the shortage is the dense groups' one cell of each kind.
+     - critical
+     - Open. Three routed attempts (run eco_10) left -3.29, -3.21 and
+       -5.71 ns at the stage. A patch that keeps the released 3 E adder and
+       adds k E, with k of -1, 1 or 2, needs one adder in place of two and
+       was not tried. The reach of 400 um against the base's 250 um is the
+       revision's own setting (run eco_10).
+     - Sign-off timing of driftwood_demod_compact_scale (run signoff_16),
+       signoff/pending.
+   * - DR-73
+     - The main block's pool holds 2 spares of each grid kind within 250 um
+       of the decoder's extrinsic registers and 13 within 1 mm, and the
+       patch needs about 30 xnor2 and 30 a21oi. At a reach of 1,500 um the
+       route failed with 4,812 violations, 135 of them against 82 of the
+       finger-lock revision's changed nets. At 2,500 um with Metal5 the
+       route is clean and setup misses by 16.0 ns at 144 MHz and 14.3 ns at
+       115 MHz.
+     - critical
+     - Open: the main revision cannot be made from this pool with this
+       patch. The scale setting's 2.8 mm wire meets 144 MHz, and the miss is
+       the spread of the adders' cells. The smaller patch of DR-72, or dense
+       groups by the decoder in a new base, remain.
+     - Sign-off timing of driftwood_demod_scale and
+       driftwood_demod_144_scale (run signoff_16), signoff/pending, run
+       eco_09.
+   * - DR-74
+     - The interface guide, the plan and the model did not yet describe the
+       field while the RTL had it, and no port shows the edge at which a
+       frame takes the value: a write in the cycle in which a frame's
+       decoding starts applies to that frame, and one in the cycle in which
+       its first decoder pass starts applies from the next frame.
+     - major
+     - Fixed in the documents and the model: the interface guide gives the
+       rule by the frame's last west beat, the plan gives E's reachable
+       range of -382 to 382 beside the decoder table's widths, and the model
+       takes the value as the decoder does.
+     - The revision bench's scale run and cases scale_write and
+       scale_values, ``make check-generated``.
+   * - DR-75
+     - The check of DR-71 runs only where the chosen member has a follower.
+       Compact chain 0 ends on ``access_read_data[14]``, on the scale
+       setting's clock gate, through an inverter shared with the
+       ``reg_rdata[14]`` read path, so a new flop placed nearer to it would
+       repeat DR-71 on bit 14.
+     - major
+     - Open in release 1.6, whose flops took other members. The check must
+       cover the link to the scan-out buffer too.
+     - ``make eco-equiv REVISION=scale`` (run signoff_16).
+   * - DR-76
+     - Every CONTROL write now sets the scale. Software of release 1.5 that
+       stops and restarts intake by writing 0x0 and 0x1 sets the scale back
+       to 3/4, and software that writes all ones gets a scale of 1.
+     - minor
+     - The interface guide says that a write sets both fields, so that you
+       change one by reading CONTROL and writing it back.
+     - The revision bench's register case (read-back of every value).
+   * - DR-77
+     - No equivalence, scan shift, four-state or view check had run on
+       either scale revision when it was reviewed.
+     - minor
+     - ``make signoff`` runs them on both products' scale revisions.
+     - Product checks of run signoff_16.
 
 Reading of DR-14
 ----------------

@@ -173,7 +173,10 @@ Extrinsic scale
 ~~~~~~~~~~~~~~~
 
 In the extrinsic scale revision, CONTROL.extrinsic_scale reads back the value
-last written, and 0 after a core reset. A frame takes the value that the
+last written, and 0 after a core reset. Every write to CONTROL sets both
+fields, so a write of 0x0 and then 0x1 to stop and restart intake also sets
+the scale to 3/4. To change one field, read CONTROL and write it back with
+that field changed. A frame takes the value that the
 field holds as its first decoder pass starts and keeps it for all six
 iterations, whatever you write later. That is on the later of two clk rising
 edges: the 3,216th after the edge that transfers the frame's last west beat,

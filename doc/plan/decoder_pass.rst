@@ -100,6 +100,9 @@ P, X + E                    12      sign only
 e and field 1               8       -127 to 127
 ==========================  ======  ====================
 
+The ranges are those that the operands' widths allow. E itself reaches only
+-382 to 382, as the extrinsic scale revision's section derives.
+
 Add-compare-select loop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
