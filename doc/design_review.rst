@@ -933,8 +933,9 @@ finding. The testbench runs are described in the verification plan.
        ``reg_rdata[14]`` read path, so a new flop placed nearer to it would
        repeat DR-71 on bit 14.
      - major
-     - Open in release 1.6, whose flops took other members. The check must
-       cover the link to the scan-out buffer too.
+     - Fixed in the flow: the check covers the link to the scan-out buffer
+       too. Release 1.6's new flops took other members before the fix as
+       after it.
      - ``make eco-equiv REVISION=scale`` (run signoff_16).
    * - DR-76
      - Every CONTROL write now sets the scale. Software of release 1.5 that
