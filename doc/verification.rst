@@ -431,9 +431,10 @@ The scale run takes 677,536 cycles for 22 frames. All twelve runs pass on the
 revision's RTL in the team's simulator on one thread, the scale run in 12 s,
 and in Verilator, built as sign-off builds it, in 11.8 s together, 4.8 s of
 them for the scale run. Sign-off's lock, design and bench checks pass on the
-revision at both grades (16 of 16 bench items each), run with configurations
-copied from the finger-lock revision's for the trial. The revision's own
-sign-off configuration is not yet part of the repository.
+revision at both grades, in the configurations driftwood_demod_144_scale and
+driftwood_demod_scale (16 of 16 bench items each, 21 s and 16 s), and every
+run also passes with the clock-gate monitor (``make eco-gate-monitor
+REVISION=scale``, 38 gates, no mismatch).
 
 Scale cases
 ~~~~~~~~~~~
