@@ -290,8 +290,9 @@ passes on (3/4, 5/8, 7/8 or all of it), and the interface guide, section
 Extrinsic scale, gives when a written value takes effect. Its reset value of
 0 gives the finger-lock revision's output bit for bit, so your software
 needs no change until it writes the field. In the base and finger-lock
-revisions the two bits read as 0 and ignore writes. The revision has no
-layout or views yet.
+revisions the two bits read as 0 and ignore writes. The revision is built as
+a change of the routed finger-lock revision, and its masks and views come
+from its layout runs.
 
 Compact derivative
 ------------------

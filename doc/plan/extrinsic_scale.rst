@@ -71,9 +71,10 @@ subtracters in place of the 14-bit adder, and the read-back of two bits. The
 two flops of scale_setting have a reset and are clocked by the status
 registers' gated clock. The two flops of extrinsic_scale have a reset and
 stand in the decoder beside the subtracters that they steer, so only the
-setting crosses from the sequencer to the decoder. How the revision is built
-on the base layout, its cell count and its timing are not yet known, and the
-finger-lock revision's figures do not apply to it.
+setting crosses from the sequencer to the decoder. The revision is built as
+a change of the routed finger-lock revision. Its cell count, disturbance and
+timing come from its layout runs and are not given here, and the finger-lock
+revision's figures do not apply to it.
 
 Decoder performance by scale
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
