@@ -408,7 +408,9 @@ step                                what it checks
 ==================================  ===================================================================
 field                               CONTROL reads 1 after reset (field 0). Each value is written with
                                     enable 0 and with bits 31 to 3 set, and reads back with bits 31
-                                    to 3 at 0.
+                                    to 3 at 0. After each write ID, SCRATCH, STATUS and the three
+                                    counts read their idle values, which a read path shared with
+                                    the new flops would break (DR-71).
 unassigned addresses                with the field at 2, writes of 0xFFFF_FFFF to 0x18, 0x30, 0x50 and
                                     0x90 (the unassigned addresses one bit away from CONTROL) and 0x15
                                     read back 0 and leave CONTROL at 5
@@ -427,12 +429,12 @@ finger-lock cases at 0              the field is written 3 and then 0, and the f
                                     played without a reset against expected_lock.hex
 ==================================  ===================================================================
 
-The scale run takes 677,536 cycles for 22 frames. All twelve runs pass on the
+The scale run takes 678,143 cycles for 22 frames. All twelve runs pass on the
 revision's RTL in the team's simulator on one thread, the scale run in 12 s,
 and in Verilator, built as sign-off builds it, in 11.8 s together, 4.8 s of
 them for the scale run. Sign-off's lock, design and bench checks pass on the
 revision at both grades, in the configurations driftwood_demod_144_scale and
-driftwood_demod_scale (16 of 16 bench items each, 21 s and 16 s), and every
+driftwood_demod_scale (16 of 16 bench items each, 22 s and 19 s), and every
 run also passes with the clock-gate monitor (``make eco-gate-monitor
 REVISION=scale``, 38 gates, no mismatch).
 
@@ -529,6 +531,7 @@ bad input                               first failure
 ======================================  ====================================================================================
 finger-lock RTL (no field)              ``CONTROL (address 10) reads 00000000, expected 00000002``
 CONTROL decoded from bits 4 and 3 to 0  ``CONTROL after an unassigned write (address 10) reads 00000007, expected 00000005``
+FRAME_COUNT bit 6 from the scale        ``FRAME_COUNT with the scale at 1 (address 12) reads 00000040, expected 00000000``
 values 1 and 2 swapped                  ``case scale_values frame 1 word 0 is 3e343f22, expected 0c1c3722``
 E subtracted for values 1 and 3         ``case scale_values frame 2 word 0 is 78b376c0, expected 6abfedf8``
 value taken as decoding starts          ``case scale_write frame 0 word 0 is bb7c894d, expected 5f1d090d``

@@ -32,7 +32,7 @@
  
    localparam int EAST_READY = 0;
    localparam int EAST_RANDOM = 1;
-@@ -751,6 +754,161 @@
+@@ -751,6 +754,173 @@
      end
    endtask
  
@@ -63,6 +63,17 @@
 +    note($sformatf("CONTROL.extrinsic_scale written %0d", scale));
 +  endtask
 +
++  // Read every other register after a CONTROL write, idle since reset
++  // A layout that shares logic between the new flops and a read path shows here.
++  task automatic expect_other_registers(input int value);
++    register_expect(ADDRESS_ID, ID_VALUE, $sformatf("ID with the scale at %0d", value));
++    register_expect(ADDRESS_SCRATCH, 32'd0, $sformatf("SCRATCH with the scale at %0d", value));
++    register_expect(ADDRESS_STATUS, 32'd0, $sformatf("STATUS with the scale at %0d", value));
++    register_expect(ADDRESS_FRAME_COUNT, 32'd0, $sformatf("FRAME_COUNT with the scale at %0d", value));
++    register_expect(ADDRESS_ERROR_COUNT, 32'd0, $sformatf("ERROR_COUNT with the scale at %0d", value));
++    register_expect(ADDRESS_LAST_LATENCY, 32'd0, $sformatf("LAST_LATENCY with the scale at %0d", value));
++  endtask
++
 +  // CONTROL after reset, read back, bits above the field and unassigned addresses
 +  task automatic check_scale_field();
 +    logic [7:0] unassigned [5];
@@ -73,8 +84,9 @@
 +      register_expect(ADDRESS_CONTROL, control_word(2'(value), 1'b0), "CONTROL");
 +      register_write(ADDRESS_CONTROL, {29'h1fff_ffff, 2'(value), 1'b1});
 +      register_expect(ADDRESS_CONTROL, control_word(2'(value), 1'b1), "CONTROL after setting the bits above");
++      expect_other_registers(value);
 +    end
-+    note("CONTROL.extrinsic_scale read back for every value, bits 31 to 3 read 0");
++    note("CONTROL.extrinsic_scale read back for every value, bits 31 to 3 read 0, other registers unchanged");
 +
 +    // Write every unassigned neighbour of CONTROL and an unassigned core address
 +    register_write(ADDRESS_CONTROL, control_word(2'd2, 1'b1));
@@ -194,7 +206,7 @@
    task automatic run_core_reset();
      logic [31:0] value;
  
-@@ -958,7 +1116,8 @@
+@@ -958,7 +1128,8 @@
      note("STATUS.west_error cleared");
  
      // Hold off a frame with CONTROL.enable at 0
@@ -204,7 +216,7 @@
      register_expect(ADDRESS_CONTROL, 32'd0, "CONTROL");
      beats_before = beats_taken;
      fork
-@@ -971,7 +1130,7 @@
+@@ -971,7 +1142,7 @@
      end
      if (beats_taken != beats_before)
        fail("a beat was taken with CONTROL.enable at 0");
@@ -213,7 +225,7 @@
      register_expect(ADDRESS_CONTROL, 32'd1, "CONTROL");
      note("frame held off until CONTROL.enable was set");
  
-@@ -1326,6 +1485,7 @@
+@@ -1326,6 +1497,7 @@
        "backpressure": run_backpressure();
        "east_stall":   run_east_stall();
        "case":         run_case_player();
