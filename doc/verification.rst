@@ -431,7 +431,7 @@ finger-lock cases at 0              the field is written 3 and then 0, and the f
 
 The scale run takes 678,143 cycles for 22 frames. All twelve runs pass on the
 revision's RTL in the team's simulator on one thread, the scale run in 12 s,
-and in Verilator, built as sign-off builds it, in 11.8 s together, 4.8 s of
+and in Verilator, built as sign-off builds it, in 12.8 s together, 4.8 s of
 them for the scale run. Sign-off's lock, design and bench checks pass on the
 revision at both grades, in the configurations driftwood_demod_144_scale and
 driftwood_demod_scale (16 of 16 bench items each, 22 s and 19 s), and every
