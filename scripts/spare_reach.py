@@ -17,12 +17,15 @@ def macro_size(name, lef_dir):
     return float(match.group(1)), float(match.group(2))
 
 
-def read_used(path):
-    with open(path) as handle:
-        rows = [line.split("\t") for line in handle.read().splitlines()]
-    if not rows or rows[0][0] != "spare":
-        raise ValueError(f"{path} has no spare column")
-    return {row[0] for row in rows[1:]}
+def read_used(paths):
+    used = set()
+    for path in paths:
+        with open(path) as handle:
+            rows = [line.split("\t") for line in handle.read().splitlines()]
+        if not rows or rows[0][0] != "spare":
+            raise ValueError(f"{path} has no spare column")
+        used |= {row[0] for row in rows[1:]}
+    return used
 
 
 def read_def(path, lef_dir, used):
@@ -51,11 +54,13 @@ def main():
     parser.add_argument("--lef-dir", default="/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lef")
     parser.add_argument("--pitch", type=float, default=20.0)
     parser.add_argument("--halo", type=float, default=20.0, help="keep-out round a macro, left out of the points")
-    parser.add_argument("--used", help="spares that a revision took (its spares_used.tsv), left out of the pool")
+    parser.add_argument("--used", action="append", default=[],
+                        help="spares that a revision took (its spares_used.tsv), left out of the pool; "
+                             "give it once for each revision")
     parser.add_argument("--out", help="table to write")
     args = parser.parse_args()
     try:
-        used = read_used(args.used) if args.used else set()
+        used = read_used(args.used)
         die, macros, spares = read_def(args.def_file, args.lef_dir, used)
     except (ValueError, OSError) as error:
         print(f"spare-reach: FAIL {error}")
@@ -70,7 +75,7 @@ def main():
         free &= ~((grid_x > x0 - args.halo) & (grid_x < x1 + args.halo) & (grid_y > y0 - args.halo) & (grid_y < y1 + args.halo))
     points_x = grid_x[free]
     points_y = grid_y[free]
-    print(f"spare-reach: {len(spares)} free spare cells ({len(used)} taken by the revision), {len(macros)} macros, {len(points_x)} points on a {args.pitch:g} um grid")
+    print(f"spare-reach: {len(spares)} free spare cells ({len(used)} taken by the revisions), {len(macros)} macros, {len(points_x)} points on a {args.pitch:g} um grid")
 
     # Manhattan distance to the nearest spare of each kind
     kinds = sorted({kind for kind, _, _ in spares})
