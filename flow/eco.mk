@@ -194,7 +194,7 @@ ECO_VARS = ECO_PATCH=$(abspath $(ECO_PATCH_DIR)/patch.tsv) ECO_REPORT_DIR=$(ECO_
   ECO_MEND_LIMIT=$(ECO_MEND_LIMIT) $(if $(filter-out Metal4,$(ECO_ROUTE_TOP)),ECO_ROUTE_TOP=$(ECO_ROUTE_TOP)) ECO_RC_CORNERS='$(ECO_RC_CORNERS)' ECO_ESTIMATE_CAP=$(ECO_ESTIMATE_CAP) \
   ECO_BASE_SPEF='$(call corner_spefs,base)' \
   ECO_CHAINS_IN=$(abspath $(ECO_START_CHAINS)) ECO_CHAINS_OUT=$(abspath $(ECO_FINAL)/scan_chains.txt) \
-  $(if $(filter scale,$(REVISION)),ECO_PREFIX=$(ECO_PREFIX) ECO_EARLIER=1)
+  $(if $(filter scale,$(REVISION)),ECO_PREFIX=$(ECO_PREFIX) ECO_EARLIER=1 ECO_NEAREST_COPY=1)
 
 eco: $(ECO_FINAL)/driftwood_demod.gds
 

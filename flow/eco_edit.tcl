@@ -201,16 +201,18 @@ foreach pair $new_flops {
 # Find or make the net that a patch reference names. Constants are bound to tie cells later,
 # when the pin has its place.
 set touched [dict create]
+set read_nets [dict create]
 set const_pins {}
 set pin_count 0
 proc patch_net { ref iterm } {
-  global block new_flop_of const_pins pin_count
+  global block new_flop_of const_pins pin_count read_nets
   set split [string first : $ref]
   set kind [string range $ref 0 [expr {$split - 1}]]
   set name [string range $ref [expr {$split + 1}] end]
   switch $kind {
     net {
       set net [$block findNet $name]
+      dict set read_nets $name 1
     }
     new {
       set net [$block findNet $name]
@@ -935,6 +937,74 @@ proc input_loads { net } {
     }
   }
   return $loads
+}
+
+# Take each patch input on a net that buffers repeat from the nearest copy with a free load,
+# so that a far patch cell adds no wire to a tree's root, such as the core reset's
+if { [info exists ::env(ECO_NEAREST_COPY)] } {
+  set patch_cells [dict create]
+  foreach inst [concat [dict keys $used] [dict keys $reused] [dict keys $flop_of]] {
+    dict set patch_cells $inst 1
+  }
+  set moved_loads 0
+  dict for {name -} $read_nets {
+    set root [$block findNet $name]
+    if { $root eq "NULL" || [$root getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set top $root
+    while { [$top getFirstOutput] ne "NULL" } {
+      set driver [[$top getFirstOutput] getInst]
+      if { ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] || [dict exists $patch_cells $driver]
+           || [[$driver findITerm A] getNet] eq "NULL" } {
+        break
+      }
+      set top [[$driver findITerm A] getNet]
+    }
+    set copies [list $top]
+    for { set index 0 } { $index < [llength $copies] } { incr index } {
+      foreach iterm [[lindex $copies $index] getITerms] {
+        set inst [$iterm getInst]
+        if { [$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
+             && ![dict exists $patch_cells $inst] } {
+          set output [$inst findITerm X]
+          if { [$output getNet] ne "NULL" } {
+            lappend copies [$output getNet]
+          }
+        }
+      }
+    }
+    if { [llength $copies] < 2 } {
+      continue
+    }
+    foreach iterm [input_loads $root] {
+      set inst [$iterm getInst]
+      if { ![dict exists $patch_cells $inst] } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set best "NULL"
+      foreach copy $copies {
+        if { $copy ne $root && [llength [input_loads $copy]] >= $fanout_limit } {
+          continue
+        }
+        lassign [[$copy getFirstOutput] getAvgXY] - cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if { $best eq "NULL" || $distance < $best_distance } {
+          set best $copy
+          set best_distance $distance
+        }
+      }
+      if { $best ne $root } {
+        unhook $iterm
+        $iterm connect $best
+        dict set touched [$root getName] 1
+        dict set touched [$best getName] 1
+        incr moved_loads
+      }
+    }
+  }
+  note "copies: $moved_loads patch inputs moved to the nearest buffered copy of their net"
 }
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
