@@ -878,9 +878,10 @@ finding. The testbench runs are described in the verification plan.
        whose link to its follower runs through cells that drive the link
        alone. The finger-lock revisions, rebuilt with the fix, are release
        1.5's byte for byte.
-     - ``make eco-equiv REVISION=scale`` on both products and the sign-off
-       equivalence of the scale configurations (run signoff_16), run
-       eco_10.
+     - ``make eco-equiv REVISION=scale`` on both products, the sign-off
+       equivalence of the scale configurations (run signoff_16), and the
+       revision bench's scale run, which reads every other register after
+       each write of the field (test plan), run eco_10.
    * - DR-72
      - The compact scale revision misses 144 MHz on the scaled extrinsic
        path, from the decoder's scale register and from E alike. The path
@@ -891,7 +892,8 @@ finding. The testbench runs are described in the verification plan.
        them, so the shortage is the dense groups' one cell of each kind.
      - critical
      - Open. Three routed attempts (run eco_10) left -3.29, -3.21 and
-       -5.71 ns at the stage. A patch that keeps the released 3 E adder and
+       -5.71 ns at the stage, and the release build, the second attempt with
+       the nearest-copy fix of run eco_09, leaves -3.08 ns. A patch that keeps the released 3 E adder and
        adds k E, with k of -1, 1 or 2, needs one adder in place of two and
        was not tried. The reach of 400 um against the base's 250 um is the
        revision's own setting (run eco_10).
@@ -903,8 +905,9 @@ finding. The testbench runs are described in the verification plan.
        patch needs about 30 xnor2 and 30 a21oi. At a reach of 1,500 um the
        route failed with 4,812 violations, 135 of them against 82 of the
        finger-lock revision's changed nets. At 2,500 um with Metal5 the
-       route is clean and setup misses by 16.0 ns at 144 MHz and 14.3 ns at
-       115 MHz.
+       route is clean and setup misses by 16.7 ns at 144 MHz and 14.9 ns at
+       115 MHz in the release build, whose far spares also break the slew
+       limit on 42 pins and the capacitance limit on 3.
      - critical
      - Open: the main revision cannot be made from this pool with this
        patch. The scale setting's 2.8 mm wire meets 144 MHz, and the miss is
@@ -949,7 +952,9 @@ finding. The testbench runs are described in the verification plan.
      - No equivalence, scan shift, four-state or view check had run on
        either scale revision when it was reviewed.
      - minor
-     - ``make signoff`` runs them on both products' scale revisions.
+     - ``make signoff`` runs them on both products' scale revisions. All
+       pass but the views check, whose timing models show the setup miss of
+       DR-72 and DR-73.
      - Product checks of run signoff_16.
 
 Reading of DR-14

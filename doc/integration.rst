@@ -251,6 +251,9 @@ driftwood_demod_eco   ``build/views/eco``     release 1.3, signed off at both gr
                                               signoff_11, the finger-lock revision as a
                                               metal-only change of the base, uses the lock
                                               bits
+driftwood_demod       ``build/views/scale``   release 1.6, not signed off (section
+(scale revision)                              Extrinsic scale revision), the finger-lock
+                                              revision with CONTROL.extrinsic_scale
 ====================  ======================  ==============================================
 
 Take the base revision until the front end's owner approves the lock flag.
@@ -290,9 +293,39 @@ passes on (3/4, 5/8, 7/8 or all of it), and the interface guide, section
 Extrinsic scale, gives when a written value takes effect. Its reset value of
 0 gives the finger-lock revision's output bit for bit, so your software
 needs no change until it writes the field. In the base and finger-lock
-revisions the two bits read as 0 and ignore writes. The revision is built as
-a change of the routed finger-lock revision, and its masks and views come
-from its layout runs.
+revisions the two bits read as 0 and ignore writes.
+
+The revision is built on both products as a metal-only change of the routed
+finger-lock revision, so it keeps the base's cells, fill, outline, pins,
+straps and clock tree, and ``make views-eco REVISION=scale`` writes its views
+to ``build/views/scale`` (main block) and ``build/views/compact/scale``.
+Release 1.6 does not sign it off. The main block's revision misses setup by
+16.657 ns at 144 MHz and 14.906 ns at 115 MHz and breaks the slew and
+capacitance limits on 45 pins, and the compact one misses by 3.083 ns at
+144 MHz, because the spare pools hold too few cells of the adders'
+kinds near the decoder (runs eco_09 and eco_10, sign-off in run signoff_16).
+The timing models of both show a minimum clk period above the grade's (21.4 ns
+and 9.4 ns at the slow corner), so use the revision's views for floorplanning
+and simulation only, until a later release closes it.
+
+Measured shape by shape against the base (``scripts/eco_masks.py``), the
+revision changes the same masks as the finger-lock revision on both products:
+
+==============================  ===================================================
+masks of the scale revision     changed
+==============================  ===================================================
+Metal1 to Metal5                yes: both changes' wiring on the base's dead and
+                                spare cells. On the main block the scale change's
+                                nets cross the chip banks on Metal5 (2,621 Metal5
+                                shapes added against the finger-lock revision); on
+                                the compact block they stay on Metal2 to Metal4
+Via1 to Via4                    yes
+TopVia1, TopMetal1, TopVia2,    no: the base's
+TopMetal2
+Cont, GatPoly, Activ, wells,    no: the same cells in the same places
+implants and every other
+layer below Metal1
+==============================  ===================================================
 
 Compact derivative
 ------------------

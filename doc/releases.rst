@@ -5,12 +5,15 @@ Every release of driftwood_demod is one commit, built by a release run from a
 fresh clone with ``make signoff``. Up to release 1.3 the release run
 gives ``SIGNOFF PASS`` on every configuration of the release and reproduces
 the figures of the run that recorded them for the sign-off command's record
-check. Release 1.4's leaves the compact revision open on listed items, and
-release 1.5's signs all six configurations off again.
+check. Release 1.4's leaves the compact revision open on listed items,
+release 1.5's signs all six configurations off again, and release 1.6's
+signs the same six and leaves the three of its new revision open.
 
 =======  =======  ===========  ===========  ============================================
 release  commit   release run  figures run  configurations signed off
 =======  =======  ===========  ===========  ============================================
+1.6      v1.6     signoff_16   signoff_16   the six of release 1.5; the extrinsic scale
+                                            revision not signed off on either product
 1.5      3a51be9  signoff_15   signoff_15   main: base and finger-lock, at 144 MHz and
                                             115 MHz; compact: base and finger-lock at
                                             144 MHz
@@ -26,14 +29,47 @@ Building a release
 ------------------
 
 Clone the repository, check out the release's commit (``git checkout
-6090ae7`` for release 1.2, for example, or its tag v1.0 to v1.5 where your
+6090ae7`` for release 1.2, for example, or its tag v1.0 to v1.6 where your
 copy holds the tags), and run ``make signoff`` with an empty build folder.
-Releases 1.4 and 1.5 build the main layout and the compact one and sign six
-configurations. Release 1.3 builds one layout at 144 MHz and signs off both
+Release 1.6 builds both products' three revisions and signs nine
+configurations. Releases 1.4 and 1.5 build the main layout and the compact
+one and sign six configurations. Release 1.3 builds one layout at 144 MHz and signs off both
 revisions at both grades. Releases 1.0 to 1.2 sign off the base and the revision at 115 MHz
 only. Releases 1.0 and 1.1 build the revision with the all-layer ECO stage of
 their commit, which adds and removes cells, and from release 1.2 the stage is
 metal-only.
+
+Release 1.6
+-----------
+
+Release 1.6 adds a third revision, the extrinsic scale revision, on both
+products. CONTROL.extrinsic_scale (bits 2 to 1) selects the fraction of E
+that the decoder passes on, and its reset value gives the finger-lock
+revision's function bit for bit (plan, section Extrinsic scale revision). Its
+``make signoff`` builds the six layouts and signs nine configurations. The six
+of release 1.5 sign off as before, with release 1.3's base DEF and release
+1.5's three other final DEFs unchanged by sha256 (``make release-1.3-def`` and
+``make release-1.5-def``). The three scale configurations do not, and stay
+listed in ``signoff/pending``.
+
+- The ECO stage now also runs on a revised database (``REVISION=scale``):
+  the patch names the earlier change's flops by their spares, takes only the
+  spares left free and offers the cells that the earlier change left idle,
+  and ``make eco-trial`` maps a patch on trial before any routing.
+- A scan link that shares an inverter with a flop's function is no longer cut
+  to insert a new flop, after one build moved the register read path onto a
+  new flop (design review DR-71 and DR-75).
+- The model, the revision's bench (a patch of the base bench) and the
+  decoder unit bench cover the field's reset value, read-back, each value,
+  a write while a frame is decoded, and saturation at both ends of E with
+  its most negative value, -382 (test plan). The frame error rate of each
+  value at 4.25 and 4.75 dB is in run model_scale_01.
+- The main block's pool cannot carry the patch: its spares lie up to 1.5 mm
+  from the decoder, and the revision misses setup by 16.657 ns at 144 MHz
+  and 14.906 ns at 115 MHz (run eco_09). The compact revision misses 144 MHz
+  by 3.083 ns after three routed attempts (run eco_10). DR-60 is answered by
+  this miss.
+- A fresh review of the change added DR-71 to DR-77 to the design review.
 
 Release 1.5
 -----------

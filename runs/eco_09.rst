@@ -7,9 +7,9 @@ whose base is release 1.3's layout. Both revisions' patches are applied to a
 copy of the RTL, the ECO synthesis bars the kinds that no spare offers near
 the decoder, and the stage maps the difference between the finger-lock and
 the scale netlists onto the free spares and the dead cells of both changes.
-The figures below come from the stage runs of commit 3fb441a (build folder
-``build/scale``) and the release run signoff_16, which built the same
-layout from a clean checkout.
+The figures below come from the stage runs of commits c33b8e1 to 9ae519a
+(build folder ``build/scale``) and the release run signoff_16, which built
+the release layout from a clean checkout of commit 9ae519a.
 
 The revision misses timing at both grades. The main block's pool holds two
 spares of each grid kind within 250 um of the decoder's extrinsic registers
@@ -52,10 +52,11 @@ cells mapped worst path first           145 (under 3 ns)       186 (under 6 ns)
 dead cells and spares                   29 and 143             27 and 178
 spare distance, median, 90%, farthest   402, 886, 1,290 um     422, 1,144, 1,543 um
 new wires                               Metal2 to Metal4       Metal2 to Metal5
-mend and fanout buffers                 33                     48
+mend and fanout buffers                 33                     47 and 1
+changed nets                            378                    444
 router violations                       4,812                  0
-setup at 144 MHz, stage                 not timed              -16.019 ns
-setup at 115 MHz, stage                 not timed              -14.268 ns
+setup at 144 MHz, stage                 not timed              -16.657 ns
+setup at 115 MHz, stage                 not timed              -14.906 ns
 ======================================  =====================  =====================
 
 - Attempt 1 failed in the router with 4,812 violations, 3,304 of them
@@ -68,11 +69,21 @@ setup at 115 MHz, stage                 not timed              -14.268 ns
   (``ECO_ROUTE_TOP``), maps every cell of the path worst path first
   (``ECO_CRITICAL_SLACK`` of 6 ns, since synthesis built the path for 4 ns),
   and routes clean. With the patch cells at the middle of their pins the
-  path would have +3.62 ns at 144 MHz. On the spares it misses by 16.0 ns::
+  path would have +3.62 ns at 144 MHz. On the spares it misses by 16.0 ns
+  (commit 3fb441a, sign-off in the first release run)::
 
       setup  spare_f4_sdfrbpq_1_0/Q (extrinsic_scale) -> u_decoder.extrinsic_value[1]   -16.019 ns
       setup  u_decoder.extrinsic_difference[4] -> u_decoder.extrinsic_value[1]          -14.399 ns
       hold   u_sequencer.frame_count[1] -> u_input.estimate_load_write_data[16]/SCD     +0.157 ns
+
+  Sign-off of that build also found 242 reset endpoints 0.51 ns short of
+  recovery at 144 MHz, because the four new flops' resets hung on the core
+  reset tree's root net and gave it wire across the block. The release build
+  takes each patch input on a buffered net from the nearest copy of that net
+  with a free load (``ECO_NEAREST_COPY``), which moved 8 inputs, the resets
+  among them, onto leaves of their trees. The same spares then give
+  -16.657 ns at the stage, with the total of missed setup down from 169.9 to
+  113.0 ns.
 
 No third attempt was made. A patch mapped into the nearest dense area, 1.6 mm
 west of the decoder, would cross that distance twice, and the compact
@@ -87,7 +98,7 @@ Revision as built
 The four new flops took spare flops f13 and f4 on leaves of the decoder's
 clock gate, and f1 and f114 on leaves of the status clock gate, each with a
 free slot, and joined chains 5 and 0. The stage added, removed and moved no
-cell against the base, and changed 440 nets. Spares by kind:
+cell against the base, and changed 444 nets. Spares by kind:
 
 ======  ======  =======  ======  ========
 kind    spares  median   90%     farthest
@@ -104,7 +115,9 @@ xnor2   17      559      1038    1049
 all     178     422      1144    1543
 ======  ======  =======  ======  ========
 
-The finger-lock revision took its spares within 153 um (run eco_06).
+The finger-lock revision took its spares within 153 um (run eco_06). The
+patch takes 27 dead cells and 178 spares, and with 48 spare buffers the
+revision uses 253 cells of the pool, within the 300 of the specification.
 
 Masks
 -----
@@ -138,8 +151,12 @@ dense groups' kinds only                  785 to 807  1,803 to      2,616 to
 Sign-off
 --------
 
-See run signoff_16 for the sign-off of driftwood_demod_144_scale and
-driftwood_demod_scale. The item stays in signoff/pending.
+Sign-off in the release run signoff_16 gives -16.657 ns at 144 MHz and
+-14.906 ns at 115 MHz (slow corner), hold +0.072 ns, 43.87 and 35.11 mW,
+the same IR drop as the finger-lock revision, and 42 pins over the slew limit
+and 3 over the capacitance limit on the far spares' nets. Frozen, DRC, LVS,
+equivalence and the disturbance goals pass. The items stay in
+signoff/pending.
 
 Not run here: a third attempt, and a patch with dense spares by the decoder,
 which needs a new base.

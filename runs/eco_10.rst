@@ -5,8 +5,9 @@ The extrinsic scale revision of the compact derivative was built by ``make
 eco REVISION=scale PRODUCT=compact`` on the routed finger-lock revision of
 release 1.5 (run eco_08). The patch and its synthesis are the main block's
 (run eco_09). The figures come from the stage runs of commits c33b8e1 to
-3fb441a (build folder ``build/compact/scale``) and the release run
-signoff_16, which built the same layout from a clean checkout.
+9ae519a (build folder ``build/compact/scale``) and the release run
+signoff_16, which built the release layout from a clean checkout of commit
+9ae519a.
 
 The revision misses 144 MHz, its only grade, after three routed attempts.
 The decoder region holds many spares, but each dense group has one cell of
@@ -68,7 +69,18 @@ setup at 115 MHz, stage                -1.540 ns       -1.454 ns       -3.959 ns
   weak spares then drive their wires themselves, and the path is 2.5 ns
   worse.
 
-The release keeps attempt 2. A run before attempt 1 had its scale flop
+The release keeps attempt 2, with one fix found by sign-off on the main
+block (run eco_09): each patch input on a buffered net now takes the nearest
+copy of that net with a free load (``ECO_NEAREST_COPY``), so that the new
+flops' resets load leaves of the core reset tree and not its root. It moved
+6 inputs here, and the same spares give -3.084 ns at 144 MHz and -1.333 ns at
+115 MHz at the stage, with 26 mend and 2 fanout buffers and 455 changed nets.
+The worst path then starts at the other scale flop::
+
+    setup  spare_f9_sdfrbpq_1_0/Q (extrinsic_scale) -> u_decoder.extrinsic_value[3]   -3.084 ns
+    hold   u_decoder.llr_decoder_address[1] -> spare_f13_sdfrbpq_1_0/SCD             +0.167 ns
+
+A run before attempt 1 had its scale flop
 inserted in the scan chain after a flop whose link shared two inverters with
 the register read path, and the stage moved them onto the new flop, so that
 ``reg_rdata[6]`` read the scale bit (design review DR-71). The stage now
@@ -99,7 +111,9 @@ all     174     126      243     368
 ======  ======  =======  ======  ========
 
 The finger-lock revision took its spares within 88 um (21 um median, run
-eco_08). Of the scale revision's 450 changed nets, 24 are the finger-lock
+eco_08). The patch takes 31 dead cells and 174 spares, and with 28 spare
+buffers the revision uses 233 cells of the pool, within the 300 of the
+specification. Of attempt 2's 450 changed nets, 24 are the finger-lock
 revision's too, such as tie nets, the core reset and the inputs of dead cells
 of the finger-lock change that the patch reuses, and the router left no
 violation.
@@ -140,8 +154,10 @@ spare is left, so a later decoder change finds them only farther away.
 Sign-off
 --------
 
-See run signoff_16 for the sign-off of driftwood_demod_compact_scale. The item
-stays in signoff/pending.
+Sign-off in the release run signoff_16 gives -3.083 ns at 144 MHz (slow
+corner), hold +0.075 ns and 44.61 mW, and every electrical limit, frozen
+check, DRC, LVS, equivalence and disturbance goal passes. The item stays in
+signoff/pending.
 
 Not run here: a patch built on dense groups planned by the decoder, which needs
 a new base.

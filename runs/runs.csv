@@ -77,3 +77,7 @@ eco_08,2026-12-23,35b0b38,eco,45426,820760,0.388,0,0.075,2,0,compact revision on
 compact_03,2026-12-23,d7935c1,route,45426,820760,0.466,0,0.077,2,0,ordered compact base: port leaves at +30 ps by the tree left 27 late after routing (east stream; stopped in round 2); tree aimed at 0 ps moved 105 and the routed check passed first time; 2 tracks of overflow at inner corners routed with 0 violations
 signoff_15,2026-12-23,e8f10c9,signoff,45413,820762,0.466,0,0.077,2,0,release 1.5 from a clean checkout with --record: all six configurations SIGNOFF PASS; own checks pass (port clock both products both corners; pin order both products); exit 0; an earlier run at 35b0b38 lost the compact revision sign-off to the memory limit (exit 137)
 drc_extra_02,2026-12-23,e8f10c9,drc,,,,,,,0,the kit extra DRC rules (862 rules) pass on the GDS of the compact base and the compact revision of release 1.5
+eco_09,2026-12-23,9ae519a,eco,44028,,-16.657,-113.034,0.070,,0,main extrinsic scale revision on the finger-lock revision: trial map at 250 um left 132 of 205 patch cells without a cell; attempt 1 (172 cells at 1500 um) 4812 router violations; attempt 2 (205 cells at 2500 um and Metal5) routed clean with 178 spares up to 1543 um and missed by 16.019 ns at 144 MHz at the stage (3fb441a); with inputs from the nearest buffered copy 16.657 and 14.906 ns and no recovery miss; 0 added removed moved
+eco_10,2026-12-23,9ae519a,eco,45413,,-3.084,-20.326,0.070,,0,compact extrinsic scale revision on the finger-lock revision: trial map at 250 um left 15 of 205 cells without a cell; three routed attempts at 400 um: -3.291 (area patch) -3.205 (path synthesized for 4 ns and mapped worst path first) -5.710 ns (no mend) at 144 MHz at the stage; the second kept with inputs from the nearest buffered copy -3.084 ns; 174 spares up to 368 um; 0 added removed moved
+model_scale_01,2026-12-23,c0cc188,model,,,,,,,,frame error rate of the four extrinsic scale values at 4.25 and 4.75 dB: 60000 frames a point with 95% Wilson intervals; 5/8 lowest at 4.25 dB and overlapping 3/4 at 4.75 dB
+signoff_16,2026-12-23,9ae519a,signoff,45413,,-3.083,,0.075,,0,release 1.6 from a clean checkout with --record: the six configurations of release 1.5 SIGNOFF PASS with its figures and DEFs; the three scale configurations SIGNOFF FAIL (main -16.657 and -14.906 ns with 45 electrical pins; compact -3.083 ns); views of both scale revisions fail the views check; the compact sign-offs and last checks run again after the disk filled

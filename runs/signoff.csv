@@ -44,6 +44,21 @@ driftwood_demod_144_eco,setup_slack_ns,0.300091
 driftwood_demod_144_eco,synth_cells,31219
 driftwood_demod_144_eco,timed_endpoints,41509
 driftwood_demod_144_eco,wire_length_um,2.94326e+06
+driftwood_demod_144_scale,bench_frame_interval_cycles,29756
+driftwood_demod_144_scale,bench_frame_latency_cycles,30902
+driftwood_demod_144_scale,cell_area_um2,805427
+driftwood_demod_144_scale,core_area_um2,4.43236e+06
+driftwood_demod_144_scale,die_area_um2,4.52733e+06
+driftwood_demod_144_scale,excepted_endpoints,4618
+driftwood_demod_144_scale,exceptions,17
+driftwood_demod_144_scale,hold_slack_ns,0.07226
+driftwood_demod_144_scale,max_delays_ns,46.944
+driftwood_demod_144_scale,period_ns,6.944
+driftwood_demod_144_scale,power_mw,43.8654
+driftwood_demod_144_scale,setup_slack_ns,-16.6573
+driftwood_demod_144_scale,synth_cells,34447
+driftwood_demod_144_scale,timed_endpoints,41537
+driftwood_demod_144_scale,wire_length_um,3.15708e+06
 driftwood_demod_compact,bench_frame_interval_cycles,29756
 driftwood_demod_compact,bench_frame_latency_cycles,30902
 driftwood_demod_compact,cell_area_um2,820762
@@ -74,6 +89,21 @@ driftwood_demod_compact_eco,setup_slack_ns,0.387621
 driftwood_demod_compact_eco,synth_cells,31219
 driftwood_demod_compact_eco,timed_endpoints,41508
 driftwood_demod_compact_eco,wire_length_um,2.95819e+06
+driftwood_demod_compact_scale,bench_frame_interval_cycles,29756
+driftwood_demod_compact_scale,bench_frame_latency_cycles,30902
+driftwood_demod_compact_scale,cell_area_um2,820762
+driftwood_demod_compact_scale,core_area_um2,3.69972e+06
+driftwood_demod_compact_scale,die_area_um2,3.78658e+06
+driftwood_demod_compact_scale,excepted_endpoints,4616
+driftwood_demod_compact_scale,exceptions,17
+driftwood_demod_compact_scale,hold_slack_ns,0.075144
+driftwood_demod_compact_scale,max_delays_ns,46.944
+driftwood_demod_compact_scale,period_ns,6.944
+driftwood_demod_compact_scale,power_mw,44.6124
+driftwood_demod_compact_scale,setup_slack_ns,-3.08331
+driftwood_demod_compact_scale,synth_cells,34447
+driftwood_demod_compact_scale,timed_endpoints,41536
+driftwood_demod_compact_scale,wire_length_um,3.01907e+06
 driftwood_demod_eco,bench_frame_interval_cycles,29756
 driftwood_demod_eco,bench_frame_latency_cycles,30902
 driftwood_demod_eco,cell_area_um2,805427
@@ -89,3 +119,18 @@ driftwood_demod_eco,setup_slack_ns,2.05109
 driftwood_demod_eco,synth_cells,31219
 driftwood_demod_eco,timed_endpoints,41509
 driftwood_demod_eco,wire_length_um,2.94326e+06
+driftwood_demod_scale,bench_frame_interval_cycles,29756
+driftwood_demod_scale,bench_frame_latency_cycles,30902
+driftwood_demod_scale,cell_area_um2,805427
+driftwood_demod_scale,core_area_um2,4.43236e+06
+driftwood_demod_scale,die_area_um2,4.52733e+06
+driftwood_demod_scale,excepted_endpoints,4618
+driftwood_demod_scale,exceptions,17
+driftwood_demod_scale,hold_slack_ns,0.07226
+driftwood_demod_scale,max_delays_ns,48.695
+driftwood_demod_scale,period_ns,8.695
+driftwood_demod_scale,power_mw,35.1122
+driftwood_demod_scale,setup_slack_ns,-14.9063
+driftwood_demod_scale,synth_cells,34447
+driftwood_demod_scale,timed_endpoints,41537
+driftwood_demod_scale,wire_length_um,3.15708e+06
