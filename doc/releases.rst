@@ -12,7 +12,7 @@ signs the same six and leaves the three of its new revision open.
 =======  =======  ===========  ===========  ============================================
 release  commit   release run  figures run  configurations signed off
 =======  =======  ===========  ===========  ============================================
-1.6      v1.6     signoff_16   signoff_16   the six of release 1.5; the extrinsic scale
+1.6      e201b68  signoff_16   signoff_16   the six of release 1.5; the extrinsic scale
                                             revision not signed off on either product
 1.5      3a51be9  signoff_15   signoff_15   main: base and finger-lock, at 144 MHz and
                                             115 MHz; compact: base and finger-lock at

@@ -20,8 +20,8 @@ was freed, the three compact configurations were signed again in the same
 clone and build folder with the recipe's command (``signoff run
 signoff/NAME.toml --record``, three at a time), and the recipe's last checks
 (the port clock rule and the pin order of both products) were run with its
-make targets. Nothing was rebuilt in between. Release 1.6 is the commit of
-tag v1.6, which adds the recorded figures, the run records, the list of
+make targets. Nothing was rebuilt in between. Release 1.6 is commit
+e201b68 (tag v1.6), which adds the recorded figures, the run records, the list of
 open items (signoff/pending) and the documents to 9ae519a. The run was made
 without the pending rows, so it reports the three scale configurations as
 ``SIGNOFF FAIL``. From the release commit the sign-off command lists them as
