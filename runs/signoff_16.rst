@@ -25,7 +25,11 @@ e201b68 (tag v1.6), which adds the recorded figures, the run records, the list o
 open items (signoff/pending) and the documents to 9ae519a. The run was made
 without the pending rows, so it reports the three scale configurations as
 ``SIGNOFF FAIL``. From the release commit the sign-off command lists them as
-open instead (``SIGNOFF OPEN``), with the same failed checks.
+open instead. That was checked by signing the three again from a work tree of
+commit 4c5167c whose scale revisions' final DEFs equal this run's (by
+signoff_16/final_def.sha256): each gave ``SIGNOFF OPEN``, open on slack and
+electrical (main block) and on slack (compact derivative), with the same
+figures.
 
 An earlier release run, of commit 3fb441a, gave the same verdicts and figures
 for the six configurations of release 1.5. Its main scale revision also missed
