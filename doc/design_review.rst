@@ -928,7 +928,8 @@ finding. The testbench runs are described in the verification plan.
        range of -382 to 382 beside the decoder table's widths, and the model
        takes the value as the decoder does.
      - The revision bench's scale run and cases scale_write and
-       scale_values, ``make check-generated``.
+       scale_values, the decoder unit bench's scale_edge cases,
+       ``make check-generated``.
    * - DR-75
      - The check of DR-71 runs only where the chosen member has a follower.
        Compact chain 0 ends on ``access_read_data[14]``, on the scale

@@ -486,18 +486,44 @@ Decoder unit bench
 ``make scale-unit`` runs the decoder unit bench with
 ``eco/scale/siso_decoder_tb.patch`` on the revision's copy. The decoder takes
 its scale as a first iteration starts, so the patch drives the decoder's
-scale_setting input with bits 5 to 4 of the case's flags in a first
-iteration, and with their complement in a later pass, which must keep the
-scale that it took before. The patch also reads the case list that +cases
-names. The target runs the 18 released cases at value 0 and then the 12
-cases of ``siso_scale_cases.txt``: for each value a saturated codeword at full
-LLRs and uniform random LLRs, both first iterations, and then a model frame
-at 4.6 dB after three iterations as a later pass. Every extrinsic word,
-forward metric word and held decision is compared. The vector generator stops
-unless the random and noisy cases give other extrinsics at every other value
-and the three cases of each value saturate e at both ends and reach E = -382.
-Each value has 1,320 steps, of which 427 to 450 saturate at each end and 220
-reach -382. Both lists pass, with 432,751 and 293,773 checks.
+scale_setting input with bits 5 to 4 of the case's flags in a first iteration,
+and with their complement in a later pass, which must keep the scale that it
+took before. The patch also reads the case list that +cases names. The target
+runs the 18 released cases at value 0 and then the 15 cases of
+``siso_scale_cases.txt``. The first 12 are, for each value, a saturated
+codeword at full LLRs and uniform random LLRs, both first iterations, and then
+a model frame at 4.6 dB after three iterations as a later pass. Every
+extrinsic word, forward metric word and held decision is compared. The vector
+generator stops unless the random and noisy cases give other extrinsics at
+every other value and the three cases of each value saturate e at both ends
+and reach E = -382. Each value has 1,320 steps, of which 427 to 450 saturate
+at each end and 220 reach -382.
+
+The list ends with three scale_edge cases, which show the edge at which the
+decoder takes the value. Each changes scale_setting from 1 to 2 on a rising
+edge, as the sequencer's register does, on the load edge (the edge that
+samples decoder_start with first_iteration), one edge before it or one edge
+after it. The frame must take 1 when the change is on the load edge or after
+it, because a change on the load edge comes after the decoder samples the
+setting, and 2 when the change is one edge before. Each case runs the random
+case of that value as the first iteration and then the noisy case as a later
+pass with the setting at the other value. The bench compares the words with
+those of the value taken and checks that they are not those of the other
+value. The two values give different expected words in all 220 words of the
+first iteration and in 11 of the later pass, and the bench checks this from
+the case files before each pass. Each case takes a value other than the one
+that the case before left in the decoder.
+
+=============================  ===========  ===========  ===================================
+case                           change       value taken  later pass
+=============================  ===========  ===========  ===================================
+``scale_edge same 1 2``        load edge    1            setting 2, keeps 1
+``scale_edge before 1 2``      edge before  2            setting 1, keeps 2
+``scale_edge after 1 2``       edge after   1            setting 2, keeps 1
+=============================  ===========  ===========  ===================================
+
+Both lists pass, the 18 released cases with 432,751 checks and the 15 scale
+cases with 440,755.
 
 Model tests and netlist runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -553,6 +579,25 @@ failures below, 3,955 and 2,189 above), on the copy that takes the value in
 every pass in both lists (3,705 and 74 failures), and on the copy that
 subtracts E for values 1 and 3 in the scale list alone (902 failures).
 ``make scale-unit`` also fails when the simulator cannot run.
+
+The scale_edge cases were run once on each of four more bad copies, of the
+decoder or of the bench, with the failures in each list and a line of the
+edge case that shows the fault:
+
+=============================================  ========  ==========  =========================================================================
+bad input                                      released  scale list  edge case line
+=============================================  ========  ==========  =========================================================================
+register loads one edge late                   0         476         ``scale_edge_same_1_2: 0 extrinsic words differ from those of scale 2``
+register loads the setting of the edge before  5,427     476         ``scale_edge_before_1_2: 0 extrinsic words differ from those of scale 1``
+scale taken from scale_setting directly        3,705     1,053       ``scale_edge_after_1_2: 0 extrinsic words differ from those of scale 2``
+bench expects the new value on the load edge   0         476         ``scale_edge_same_1_2: 220 extrinsic words differ``
+=============================================  ========  ==========  =========================================================================
+
+The copy that loads one edge late passes every other case, so only the change
+on the load edge shows it. The copy that loads the setting of the edge before
+also fails the released list, whose first iterations follow a later pass at
+another setting. The copy that takes scale_setting directly fails the noisy
+cases, the same case, the after case and the later pass of the before case.
 
 Checks of the metal-only revision
 ---------------------------------

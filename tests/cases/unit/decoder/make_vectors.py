@@ -219,7 +219,12 @@ def scale_cases(rng, output):
               flush=True)
         if not (counts["high"] and counts["low"] and counts["most_negative"]):
             sys.exit(f"the cases of scale {value} do not reach both limits and the most negative E")
-    write_list(output / "siso_scale_cases.txt", decoder.names)
+
+    # Change the setting from 1 to 2 one edge before, on and one edge after the edge that loads the
+    # decoder's scale, on the random and noisy cases of both values. The value that each frame takes
+    # differs from the one that the frame before left in the decoder, so a missed load shows.
+    edges = [f"scale_edge {timing} 1 2" for timing in ("same", "before", "after")]
+    write_list(output / "siso_scale_cases.txt", decoder.names + edges)
 
 
 def main():
