@@ -550,17 +550,18 @@ record-ir:
 	$(RECORD) ir --signoff $(RECORD_SIGNOFF) --def $(RECORD_FINAL).def --out $(RECORD_DIR)/ir.txt
 
 # Whole build and sign-off: every stage to GDS at the 144 MHz grade, the finger-lock ECO on
-# the routed base, the hand-off views of both revisions, the project's own scan shift,
-# four-state, equivalence and unit checks, the same for the compact derivative, then the
-# sign-off command on each product, revision and grade, three at a time, each with its log in
-# build/signoff, the port registers' clock check on sign-off's parasitics of both bases, and
-# the pin order check of both bases.
+# the routed base and the all-layer extrinsic scale revision on the finger-lock revision, the
+# hand-off views of the three revisions, the project's own scan shift, four-state, equivalence
+# and unit checks, the same for the compact derivative, then the sign-off command on each
+# product, revision and grade, three at a time, each with its log in build/signoff, the port
+# registers' clock check on sign-off's parasitics of both bases, and the pin order check of
+# both bases.
 # Every configuration is signed even where one fails. SIGNOFF_ARGS can add --record.
 .PHONY: signoff product-checks release-1.3-def
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS = driftwood_demod_144 driftwood_demod_144_eco driftwood_demod_144_scale driftwood_demod \
-  driftwood_demod_eco driftwood_demod_scale driftwood_demod_compact driftwood_demod_compact_eco \
-  driftwood_demod_compact_scale
+SIGNOFF_CONFIGS = driftwood_demod_144 driftwood_demod_144_eco driftwood_demod_144_scale_all_layer driftwood_demod \
+  driftwood_demod_eco driftwood_demod_scale_all_layer driftwood_demod_compact driftwood_demod_compact_eco \
+  driftwood_demod_compact_scale_all_layer
 # Configurations signed side by side
 SIGNOFF_JOBS = 3
 
@@ -575,7 +576,7 @@ product-checks: layout eco
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	for check in $(SCALE_CHECKS); do \
-	  $(MAKE) $$check REVISION=scale || failed="$$failed $$check(scale)"; \
+	  $(MAKE) $$check REVISION=scale_all_layer || failed="$$failed $$check(scale_all_layer)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "product-checks: $(PRODUCT) failed:$$failed"; exit 1; fi
 
@@ -594,7 +595,8 @@ release-1.5-def:
 signoff:
 	failed=""; \
 	for step in "product-checks PRODUCT=main" release-1.3-def "product-checks PRODUCT=compact" release-1.5-def \
-	  gate-monitor eco-unit eco-gate-monitor "eco-unit REVISION=scale" "eco-gate-monitor REVISION=scale" scale-unit; do \
+	  gate-monitor eco-unit eco-gate-monitor "eco-unit REVISION=scale_all_layer" \
+	  "eco-gate-monitor REVISION=scale_all_layer" scale-unit; do \
 	  $(MAKE) $$step || failed="$$failed, $$step"; \
 	done; \
 	mkdir -p build/signoff; \
@@ -612,6 +614,32 @@ signoff:
 	$(MAKE) check-pin-order PRODUCT=main || failed="$$failed, check-pin-order PRODUCT=main"; \
 	$(MAKE) check-pin-order PRODUCT=compact || failed="$$failed, check-pin-order PRODUCT=compact"; \
 	if [ -n "$$failed" ]; then echo "signoff: own checks failed: $${failed#, }"; fi; \
+	[ $$unsigned -eq 0 ] && [ -z "$$failed" ]
+
+# The metal-only extrinsic scale revisions of release 1.6, which are not delivered: their
+# layouts on both products, checked against run signoff_16's final DEFs, their own checks and
+# their sign-off runs, three at a time. The recipe fails at the end if any of them failed.
+.PHONY: scale-metal-only
+SCALE_METAL_ONLY_CONFIGS = driftwood_demod_144_scale driftwood_demod_scale driftwood_demod_compact_scale
+
+scale-metal-only:
+	failed=""; \
+	for product in main compact; do \
+	  for check in $(SCALE_CHECKS); do \
+	    $(MAKE) $$check REVISION=scale PRODUCT=$$product || failed="$$failed, $$check($$product)"; \
+	  done; \
+	done; \
+	sha256sum -c runs/signoff_16/final_def.sha256 || failed="$$failed, final DEFs of run signoff_16"; \
+	mkdir -p build/signoff; \
+	printf '%s\n' $(SCALE_METAL_ONLY_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I{} sh -c \
+	  'signoff run signoff/{}.toml $(SIGNOFF_ARGS) > build/signoff/{}.log 2>&1; echo "scale-metal-only: {} exit $$?"'; \
+	unsigned=0; \
+	for config in $(SCALE_METAL_ONLY_CONFIGS); do \
+	  tail -n 1 build/signoff/$$config.log; \
+	  tail -n 1 build/signoff/$$config.log | grep -q '^SIGNOFF PASS' || unsigned=$$((unsigned + 1)); \
+	done; \
+	echo "scale-metal-only: $$unsigned of $(words $(SCALE_METAL_ONLY_CONFIGS)) configurations not signed off"; \
+	if [ -n "$$failed" ]; then echo "scale-metal-only: own checks failed: $${failed#, }"; fi; \
 	[ $$unsigned -eq 0 ] && [ -z "$$failed" ]
 
 # Port registers' clock against the mean arrival of their clock, each corner

@@ -33,8 +33,29 @@ ECO_SYNTH_SDC = constraints/driftwood_demod_scale.synth.sdc
 ECO_DONT_USE = sg13g2_a21o_* sg13g2_a221oi_* sg13g2_and3_* sg13g2_and4_* sg13g2_mux2_* sg13g2_mux4_* \
   sg13g2_nand2b_* sg13g2_nand3_* sg13g2_nand3b_* sg13g2_nor2b_* sg13g2_nor3_* sg13g2_nor4_* sg13g2_or2_* \
   sg13g2_or3_* sg13g2_or4_* sg13g2_xor2_*
+else ifeq ($(REVISION),scale_all_layer)
+ECO_NAME = scale_all_layer
+ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/scale/*.patch))
+LOCK_LAYOUT = $(subst /scale_all_layer/,/eco/,$(ECO_LAYOUT))
+ECO_START = $(LOCK_LAYOUT)/final
+ECO_START_NETLIST = build/eco/synth/driftwood_demod.v
+ECO_START_CHAINS = $(ECO_START)/scan_chains.txt
+ECO_START_CELLS = $(LOCK_LAYOUT)/orfs/results/ihp-sg13g2/driftwood_demod/eco/6_eco_cells.txt
+ECO_PREFIX = scale_
+# New cells stand at the middle of their pins. A dead cell or a free spare of the same
+# function serves in place of one only where it lies as near as a legalized cell would.
+ECO_SPARE_REACH = 20
+ECO_DEAD_REACH = 20
+# Tie cells and scan-enable nets are reached as far as the metal-only revision reached them
+ECO_NET_REACH = $(SCALE_SPARE_REACH)
+ECO_ROUTE_TOP = Metal5
+# The scaled extrinsic path is built short, since the area-built path missed 144 MHz by
+# 1.3 ns on the main block with its cells at their own places (run eco_11)
+ECO_SYNTH_SDC = constraints/driftwood_demod_scale.synth.sdc
+# Setup slack that the repair of the new logic aims for by its estimate
+ECO_REPAIR_MARGIN = 0.3
 else
-$(error REVISION is lock or scale, not $(REVISION))
+$(error REVISION is lock, scale or scale_all_layer, not $(REVISION))
 endif
 
 ECO_DIR = build/$(ECO_NAME)
@@ -121,8 +142,8 @@ $(ECO_PATCH_DIR)/patch.tsv: $(ECO_HASH_DIR)patch.sha256
 	  --layout $(ECO_START)/driftwood_demod.v --out $(ECO_PATCH_DIR) \
 	  $(if $(ECO_START_CELLS),--renamed $(ECO_START_CELLS) --prefix $(ECO_PREFIX))
 
-# The scale revision starts from the finger-lock revision, which its own stage brings up to date
-ifeq ($(REVISION),scale)
+# The scale revisions start from the finger-lock revision, which its own stage brings up to date
+ifneq ($(filter scale scale_all_layer,$(REVISION)),)
 $(ECO_BASE): FORCE
 	$(MAKE) --no-print-directory eco REVISION=lock
 endif
@@ -145,7 +166,7 @@ ECO_FINAL = $(ECO_LAYOUT)/final
 ECO_REPORT_DIR = $(abspath $(ECO_LAYOUT)/report)
 ECO_STAGE_INPUTS = $(ECO_START)/driftwood_demod.odb $(ECO_START)/driftwood_demod.sdc \
   $(ECO_START_CHAINS) $(LAYOUT_DIR)/place/spares.tsv $(ECO_PATCH_DIR)/patch.tsv flow/eco.mk \
-  flow/eco_edit.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_extract.tcl flow/cts.mk tools/layout.mk \
+  flow/eco_edit.tcl flow/eco_place.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_extract.tcl flow/cts.mk tools/layout.mk \
   tools/hooks/eco_route.tcl
 $(ECO_HASH_DIR)layout.sha256: INPUTS = $(ECO_STAGE_INPUTS)
 $(ECO_HASH_DIR)layout.sha256: HASH_VARS = $(ECO_VARS)
@@ -194,7 +215,9 @@ ECO_VARS = ECO_PATCH=$(abspath $(ECO_PATCH_DIR)/patch.tsv) ECO_REPORT_DIR=$(ECO_
   ECO_MEND_LIMIT=$(ECO_MEND_LIMIT) $(if $(filter-out Metal4,$(ECO_ROUTE_TOP)),ECO_ROUTE_TOP=$(ECO_ROUTE_TOP)) ECO_RC_CORNERS='$(ECO_RC_CORNERS)' ECO_ESTIMATE_CAP=$(ECO_ESTIMATE_CAP) \
   ECO_BASE_SPEF='$(call corner_spefs,base)' \
   ECO_CHAINS_IN=$(abspath $(ECO_START_CHAINS)) ECO_CHAINS_OUT=$(abspath $(ECO_FINAL)/scan_chains.txt) \
-  $(if $(filter scale,$(REVISION)),ECO_PREFIX=$(ECO_PREFIX) ECO_EARLIER=1 ECO_NEAREST_COPY=1)
+  $(if $(filter scale scale_all_layer,$(REVISION)),ECO_PREFIX=$(ECO_PREFIX) ECO_EARLIER=1 ECO_NEAREST_COPY=1) \
+  $(if $(filter scale_all_layer,$(REVISION)),ECO_ALL_LAYER=1 ECO_NET_REACH=$(ECO_NET_REACH) \
+    ECO_REPAIR_MARGIN=$(ECO_REPAIR_MARGIN))
 
 eco: $(ECO_FINAL)/driftwood_demod.gds
 

@@ -1,6 +1,7 @@
 # ECO logic edits on spare cells
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_place.tcl]
 load_design 6_eco_base.odb 6_eco_base.sdc
 set_thread_count $::env(NUM_CORES)
 set db [ord::get_db]
@@ -8,6 +9,11 @@ set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT_DIR)/edit.txt w]
 set reach [ord::microns_to_dbu $::env(ECO_SPARE_REACH)]
 set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco_"}]
+
+# An all-layer revision places the patch cells that find no dead cell or spare near their pins
+# as new cells, and reaches existing tie and scan-enable nets within ECO_NET_REACH
+set all_layer [info exists ::env(ECO_ALL_LAYER)]
+set net_reach [ord::microns_to_dbu [expr {$all_layer ? $::env(ECO_NET_REACH) : $::env(ECO_SPARE_REACH)}]]
 
 proc note { text } {
   puts "ECO: $text"
@@ -182,7 +188,8 @@ foreach row $rows {
     register {
       lassign $row - name kind master
       if { $kind eq "new" } {
-        set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] "${::prefix}new_$name"]
+        set flop_name [expr {$all_layer ? $name : "${::prefix}new_$name"}]
+        set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $flop_name]
         lappend new_flops [list $flop $name]
       } else {
         lappend changed_flops [$block findInst $name]
@@ -353,6 +360,9 @@ proc pin_middle { inst placed dead } {
     if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
       continue
     }
+    if { $::all_layer && [$iterm isInputSignal] && [llength [$net getITerms]] > $::wide_net } {
+      continue
+    }
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
       if { $other_inst eq $inst || [dict exists $dead $other_inst] || ![dict exists $placed $other_inst] } {
@@ -378,6 +388,10 @@ proc pin_middle { inst placed dead } {
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
+# A new cell's place follows the nets that it drives and its own inputs, not the reset or
+# enable trees that it joins as a load
+set wide_net 24
+
 # Give each stand-in the middle of its placed pins, three times over, so that cells behind
 # other stand-ins follow
 set placed [dict create]
@@ -392,8 +406,14 @@ foreach pair $new_flops {
   dict set placed $flop 1
 }
 set target [dict create]
+set placed_first $stand_ins
+if { $all_layer } {
+  foreach pair $new_flops {
+    lappend placed_first [lindex $pair 0]
+  }
+}
 foreach pass {1 2 3} {
-  foreach inst $stand_ins {
+  foreach inst $placed_first {
     set middle [pin_middle $inst $placed $dead]
     if { $middle ne {} } {
       dict set target $inst $middle
@@ -667,7 +687,22 @@ foreach step {nearest spares far} {
     settle $inst $candidate $distance
   }
 }
-if { [llength $stand_ins] > 0 } {
+if { [llength $stand_ins] > 0 && $all_layer } {
+  note "map: [llength $stand_ins] patch cells find no dead cell or spare near their pins and are placed as new cells"
+  set new_places $stand_ins
+  foreach pair $new_flops {
+    lappend new_places [lindex $pair 0]
+  }
+  foreach pass {1 2 3} {
+    foreach inst $new_places {
+      set middle [pin_middle $inst $placed $dead]
+      if { $middle ne {} } {
+        dict set target $inst $middle
+        $inst setLocation {*}$middle
+      }
+    }
+  }
+} elseif { [llength $stand_ins] > 0 } {
   set lacking {}
   foreach inst $stand_ins {
     lappend lacking [kind $inst]
@@ -763,6 +798,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
   if { ![dict exists $leaf_sinks $net] } {
     set sinks 0
     foreach iterm [$net getITerms] {
@@ -786,7 +824,100 @@ dict for {inst group} $spare_free {
 }
 set flop_of [dict create]
 set clocks_of [dict create]
-foreach pair $new_flops {
+
+# Hang each new flop of an all-layer revision on the leaf of its own gate with a free slot whose
+# driver lies nearest to the flop's loads, and place the flop there, so that its clock wire
+# stays short and its output reaches the logic that it drives. The flop's own hold path is left
+# out, and a new cell that it drives counts by its loads, since it was placed beside the flop.
+foreach pair [expr {$all_layer ? $new_flops : {}}] {
+  lassign $pair flop name
+  set peer [$block findInst [dict get $clock_peer $name]]
+  set root [clock_root [[$peer findITerm CLK] getNet]]
+  lassign [$flop getLocation] fx fy
+  set xs {}
+  set ys {}
+  set d_net [[$flop findITerm D] getNet]
+  foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+    set load [$iterm getInst]
+    set feedback 0
+    foreach output [$load getITerms] {
+      if { [$output isOutputSignal] && $d_net ne "NULL" && [$output getNet] eq $d_net } {
+        set feedback 1
+      }
+    }
+    if { ![$iterm isInputSignal] || [dict exists $dead $load] || $feedback } {
+      continue
+    }
+    set reached [list $iterm]
+    if { [lsearch -exact $stand_ins $load] >= 0 } {
+      set reached {}
+      foreach output [$load getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          foreach next [[$output getNet] getITerms] {
+            if { [$next isInputSignal] } {
+              lappend reached $next
+            }
+          }
+        }
+      }
+    }
+    foreach pin $reached {
+      lassign [$pin getAvgXY] found x y
+      if { $found } {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if { [llength $xs] > 0 } {
+    set fx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set fy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+  set best {}
+  dict for {leaf sinks} $leaf_sinks {
+    if { $sinks >= $leaf_limit || [clock_root $leaf] ne $root } {
+      continue
+    }
+    lassign [[[$leaf getFirstOutput] getInst] getLocation] lx ly
+    set distance [expr {abs($lx - $fx) + abs($ly - $fy)}]
+    if { $best eq {} || $distance < [lindex $best 0] } {
+      set best [list $distance $leaf]
+    }
+  }
+  if { $best eq {} } {
+    utl::error FLW 986 "No leaf of [$root getName] has a free slot for $name"
+  }
+  lassign $best distance leaf
+  set before [dict get $leaf_sinks $leaf]
+  set driver_place [[[$leaf getFirstOutput] getInst] getLocation]
+  $flop setLocation {*}$driver_place
+  dict set target $flop $driver_place
+  [$flop findITerm CLK] connect $leaf
+  dict set touched [$leaf getName] 1
+  dict set leaf_sinks $leaf [expr {$before + 1}]
+  dict set flop_of $flop $name
+  dict set clocks_of $flop [clock_port $leaf]
+  note [format "flop: %s new, placed by the driver of leaf %s of %s, %d sinks before, %.1f um from the middle of its loads" \
+    $name [$leaf getName] [$root getName] $before [ord::dbu_to_microns $distance]]
+}
+
+# Place the new cells again beside the flops where they now stand, and count them as placed
+# for the timing estimate
+foreach pass [expr {$all_layer ? {1 2 3} : {}}] {
+  foreach inst $stand_ins {
+    set middle [pin_middle $inst $placed $dead]
+    if { $middle ne {} } {
+      dict set target $inst $middle
+      $inst setLocation {*}$middle
+    }
+  }
+}
+if { $all_layer } {
+  foreach inst [concat $stand_ins [dict keys $flop_of]] {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach pair [expr {$all_layer ? {} : $new_flops}] {
   lassign $pair stand_in name
   set peer [$block findInst [dict get $clock_peer $name]]
   set root [clock_root [[$peer findITerm CLK] getNet]]
@@ -857,7 +988,7 @@ proc nearest_tie { iterm level } {
       set best_distance $distance
     }
   }
-  if { $best eq "NULL" || $best_distance > $::reach } {
+  if { $best eq "NULL" || $best_distance > $::net_reach } {
     utl::error FLW 975 "No $level tie cell with a free load lies within reach of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   return [list $best $best_distance]
@@ -943,7 +1074,7 @@ proc input_loads { net } {
 # so that a far patch cell adds no wire to a tree's root, such as the core reset's
 if { [info exists ::env(ECO_NEAREST_COPY)] } {
   set patch_cells [dict create]
-  foreach inst [concat [dict keys $used] [dict keys $reused] [dict keys $flop_of]] {
+  foreach inst [concat [dict keys $used] [dict keys $reused] [dict keys $flop_of] $stand_ins] {
     dict set patch_cells $inst 1
   }
   set moved_loads 0
@@ -1040,7 +1171,14 @@ foreach name [lsort [dict keys $touched]] {
         set buffer_distance $distance
       }
     }
-    if { $buffer eq "NULL" } {
+    if { $buffer eq "NULL" && $all_layer } {
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "${::prefix}fanout_buffer_[expr {$buffered + 1}]"]
+      $buffer setLocation $sx $sy
+      $buffer setPlacementStatus PLACED
+      dict set target $buffer [list $sx $sy]
+      set buffer_distance 0
+      lappend stand_ins $buffer
+    } elseif { $buffer eq "NULL" } {
       utl::error FLW 984 "No spare buffer lies within reach of the loads of [$net getName]"
     }
     $buffer setDoNotTouch 0
@@ -1058,9 +1196,11 @@ foreach name [lsort [dict keys $touched]] {
       unhook $iterm
       $iterm connect $output
     }
-    $buffer setDoNotTouch 1
-    dict unset spare_free $buffer
-    dict set used $buffer [kind $buffer]
+    if { [dict exists $spare_free $buffer] } {
+      $buffer setDoNotTouch 1
+      dict unset spare_free $buffer
+      dict set used $buffer [kind $buffer]
+    }
     dict set touched [$output getName] 1
     note [format "fanout: %s split by %s, %d loads moved, %.1f um from their middle" [$net getName] \
       [$buffer getName] [llength $moving] [ord::dbu_to_microns $buffer_distance]]
@@ -1337,7 +1477,7 @@ dict for {spare name} $flop_of {
       set best_distance $distance
     }
   }
-  if { $best eq "NULL" || $best_distance > $reach } {
+  if { $best eq "NULL" || $best_distance > $net_reach } {
     utl::error FLW 981 "No scan-enable net with a free load lies within reach of [$spare getName]"
   }
   set enable [$spare findITerm SCE]
@@ -1350,6 +1490,84 @@ dict for {spare name} $flop_of {
   dict set touched [$best getName] 1
   note [format "scan enable: %s on %s, %d loads after, %.1f um" [$spare getName] [$best getName] \
     [dict get $enable_loads $best] [ord::dbu_to_microns $best_distance]]
+}
+
+# Repair the new logic of an all-layer revision by sizing and buffering. Every start cell, every
+# net that the edit left alone and every clock leaf is held, and the start cells are locked,
+# so that only the new cells and the changed nets change.
+if { $all_layer } {
+  update_timing
+  note [format "repair: worst slack %.3f ns before" [sta::worst_slack -max]]
+  set held {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $base_location [$inst getName]] } {
+      continue
+    }
+    if { ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if { ([dict exists $leaf_sinks $net] || ![dict exists $touched [$net getName]]) && ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set before [llength [$block getInsts]]
+  repair_design
+  repair_timing -setup -setup_margin $::env(ECO_REPAIR_MARGIN) -skip_pin_swap -skip_last_gasp
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
+    if { ![dict exists $base_location [$inst getName]] } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } {
+          dict set touched [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  update_timing
+  note [format "repair: %d cells added, worst slack %.3f ns after" [expr {[llength [$block getInsts]] - $before}] \
+    [sta::worst_slack -max]]
+}
+
+# Legalize the new cells of an all-layer revision beside their place, with every start cell
+# locked and fill giving way
+if { $all_layer } {
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $base_location [$inst getName]] } {
+      lappend new_cells $inst
+    }
+  }
+  lassign [legalize_cells $new_cells] farthest fill_dropped
+  note [format "place: %d new cells legalized at most %.1f um from the middle of their pins, %d fill cells taken out" \
+    [llength $new_cells] [ord::dbu_to_microns $farthest] $fill_dropped]
+  set listing [open $::env(ECO_REPORT_DIR)/new_cells.tsv w]
+  puts $listing "cell\tmaster\tx\ty\tmoved"
+  foreach inst $new_cells {
+    lassign [$inst getLocation] x y
+    set moved_by 0
+    if { [dict exists $target $inst] } {
+      lassign [dict get $target $inst] tx ty
+      set moved_by [expr {abs($x - $tx) + abs($y - $ty)}]
+    }
+    puts $listing [format "%s\t%s\t%.2f\t%.2f\t%.2f" [$inst getName] [[$inst getMaster] getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $moved_by]]
+  }
+  close $listing
+  global_connect
 }
 
 # Count the cell inputs that no driver reaches: an input without a net, or on a net with
@@ -1422,7 +1640,18 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $base_location] - [dict size $found]}]
 note "cells: $added added, $removed removed, $moved moved or resized"
-if { $added + $removed + $moved > 0 } {
+if { $all_layer } {
+  set removed_fill 0
+  dict for {name entry} $base_location {
+    if { ![dict exists $found $name] && [[$db findMaster [lindex $entry 0]] isFiller] } {
+      incr removed_fill
+    }
+  }
+  note "cells: $removed_fill of the removed cells are fill"
+  if { $moved > 0 || $removed > $removed_fill } {
+    utl::error FLW 987 "The edit moved, resized or removed start cells other than fill"
+  }
+} elseif { $added + $removed + $moved > 0 } {
   utl::error FLW 978 "The edit changed the base's cells"
 }
 
@@ -1461,6 +1690,9 @@ dict for {spare name} $flop_of {
 }
 dict for {inst kind} $reused {
   puts $listing "[$inst getName] reused"
+}
+foreach inst $stand_ins {
+  puts $listing "[$inst getName] new"
 }
 close $listing
 close $report
