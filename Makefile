@@ -351,10 +351,11 @@ ci:
 	signoff run signoff/driftwood_demod_144_eco.toml --only lock,design,bench --out build/signoff/ci_144_eco
 	$(MAKE) eco-unit
 	$(MAKE) eco-gate-monitor
-	$(MAKE) eco-tree REVISION=scale
-	signoff run signoff/driftwood_demod_144_scale.toml --only lock,design,bench --out build/signoff/ci_144_scale
+	$(MAKE) eco-tree REVISION=scale_all_layer
+	signoff run signoff/driftwood_demod_144_scale_all_layer.toml --only lock,design,bench \
+	  --out build/signoff/ci_144_scale_all_layer
 	$(MAKE) scale-unit
-	$(MAKE) eco-gate-monitor REVISION=scale
+	$(MAKE) eco-gate-monitor REVISION=scale_all_layer
 	$(MAKE) ci-compact PRODUCT=compact
 	@echo "ci: 22 passed, 0 failed"
 
