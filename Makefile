@@ -155,6 +155,38 @@ doc/layout_final.png: $(LAYOUT_DIR)/final/driftwood_demod.gds flow/picture.tcl
 doc/layout_compact_final.png: FORCE
 	$(MAKE) --no-print-directory PRODUCT=compact layout-picture PICTURE_PNG=$(abspath $@)
 
+# Changed region of the all-layer scale revision of each product, with its new cells marked
+.PHONY: scale-pictures
+scale-pictures:
+	$(MAKE) --no-print-directory scale-picture PICTURE_PNG=$(abspath doc/layout_scale_all_layer.png)
+	$(MAKE) --no-print-directory PRODUCT=compact scale-picture \
+	  PICTURE_PNG=$(abspath doc/layout_compact_scale_all_layer.png)
+
+.PHONY: scale-picture
+SCALE_PICTURE_DIR = $(CHECK_WORK)/scale_all_layer/picture
+scale-picture:
+	mkdir -p $(SCALE_PICTURE_DIR)
+	python3 scripts/eco_new_cells.py --self-test --start $(LAYOUT_DIR:layout=eco/layout)/final/driftwood_demod.def \
+	  --revision $(CHECK_WORK)/scale_all_layer/layout/final/driftwood_demod.def \
+	  --list $(abspath $(SCALE_PICTURE_DIR))/new_cells.txt | tee $(SCALE_PICTURE_DIR)/new_cells.log
+	$(PYTHON_EXE) scripts/mark_picture.py --def $(CHECK_WORK)/scale_all_layer/layout/final/driftwood_demod.def \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef) \
+	  --mark $(SCALE_PICTURE_DIR)/new_cells.txt --area $(SCALE_PICTURE_DIR)/new_cells.txt.area --width 900 \
+	  --out $(PICTURE_PNG)
+
+# Layers that the all-layer scale revision changes against its product's released base, shape
+# by shape: the wiring layers from the DEFs, and every layer from the GDS files, flattened
+.PHONY: scale-masks
+SCALE_MASKS_DIR = $(CHECK_WORK)/scale_all_layer/masks
+scale-masks:
+	mkdir -p $(SCALE_MASKS_DIR)
+	python3 scripts/eco_masks.py $(LAYOUT_DIR)/final/driftwood_demod.def \
+	  $(CHECK_WORK)/scale_all_layer/layout/final/driftwood_demod.def | tee $(SCALE_MASKS_DIR)/def.txt
+	$(PYTHON_EXE) scripts/gds_layers.py --self-test --threads 4 \
+	  --names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(LAYOUT_DIR)/final/driftwood_demod.gds \
+	  $(CHECK_WORK)/scale_all_layer/layout/final/driftwood_demod.gds | tee $(SCALE_MASKS_DIR)/gds.txt
+
 .PHONY: layout-picture
 layout-picture: $(LAYOUT_DIR)/final/driftwood_demod.gds
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$$(command -v openroad) \

@@ -1551,9 +1551,9 @@ if { $all_layer } {
       lappend new_cells $inst
     }
   }
-  lassign [legalize_cells $new_cells] farthest fill_dropped
-  note [format "place: %d new cells legalized at most %.1f um from the middle of their pins, %d fill cells taken out" \
-    [llength $new_cells] [ord::dbu_to_microns $farthest] $fill_dropped]
+  lassign [legalize_cells $new_cells] farthest fill_dropped fill_gaps
+  note [format "place: %d new cells legalized at most %.1f um from the middle of their pins, %d fill cells taken out, %d new fill cells in the gaps" \
+    [llength $new_cells] [ord::dbu_to_microns $farthest] $fill_dropped $fill_gaps]
   set listing [open $::env(ECO_REPORT_DIR)/new_cells.tsv w]
   puts $listing "cell\tmaster\tx\ty\tmoved"
   foreach inst $new_cells {
@@ -1627,8 +1627,10 @@ set found [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $base_location $name] } {
-    incr added
-    puts "ECO: added [$inst getName]"
+    if { !$all_layer || ![[$inst getMaster] isFiller] } {
+      incr added
+      puts "ECO: added [$inst getName]"
+    }
     continue
   }
   dict set found $name 1
@@ -1639,7 +1641,7 @@ foreach inst [$block getInsts] {
   }
 }
 set removed [expr {[dict size $base_location] - [dict size $found]}]
-note "cells: $added added, $removed removed, $moved moved or resized"
+note "cells: $added added without fill, $removed removed, $moved moved or resized"
 if { $all_layer } {
   set removed_fill 0
   dict for {name entry} $base_location {

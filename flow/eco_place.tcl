@@ -2,7 +2,8 @@
 
 # Legalize the given cells with every other cell locked. The fill cells are taken out for it
 # and put back under their own names wherever no legalized cell took their place. Returns the
-# farthest move, in database units, and the fill cells that were not put back.
+# farthest move, in database units, the fill cells that were not put back, and the new fill
+# cells that close the gaps.
 proc legalize_cells { cells } {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -67,5 +68,11 @@ proc legalize_cells { cells } {
       incr dropped
     }
   }
-  return [list $farthest $dropped]
+
+  # Fill the sites that the new cells left free beside them, because a gap without fill
+  # leaves an NWell notch under the kit's spacing rule
+  set before [llength [$block getInsts]]
+  filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+  set gaps [expr {[llength [$block getInsts]] - $before}]
+  return [list $farthest $dropped $gaps]
 }
