@@ -55,7 +55,18 @@ the fast corner, a patch cell in the compact decoder region, the revision's
 nets where they cross the finger-lock revision's, and an unassigned address
 with the CONTROL bits above the field), which added DR-71 to DR-77. The
 reviewer read the layouts and timed them with the open timing tool, and ran no
-flow or sign-off. Some rows stay open where their fix column says so, and the
+flow or sign-off. Release 1.7 builds the change as an all-layer revision, and
+one more reviewer, given the requirements, the plan and the revision's
+description, worked five cases through it (a new cell in the decoder region
+with fill removed beside it, a new flop on an existing clock leaf, the scan
+chain that takes a new flop, the make targets after the split and the masks
+against the shape-by-shape measure), which added DR-78 to DR-82. That
+reviewer parsed the DEFs and GDS files and timed the layouts of commit
+e167ead with the open timing tool, and ran no flow or sign-off. The
+clock-leaf and scan cases found no fault: the other sinks of the four leaves
+take their clock 2.4 to 6.5 ps later at the fast corner, their hold changes
+by at most 7 ps, and the new scan links hold by 0.185 ns or more in shift
+mode at the fast corner. Some rows stay open where their fix column says so, and the
 README lists them.
 Every other finding below was fixed in the plan before its RTL was written, or
 with the RTL or the flow where the row says so, and no requirement was eased.
@@ -957,6 +968,56 @@ finding. The testbench runs are described in the verification plan.
        pass but the views check, whose timing models show the setup miss of
        DR-72 and DR-73.
      - Product checks of run signoff_16.
+   * - DR-78
+     - The all-layer revision's legalization put back only the fill cells that
+       no new cell overlapped, and left 70 gaps of 0.48 to 3.36 um beside the
+       new cells on the main block and 67 on the compact one. A gap of two
+       sites leaves 0.48 um between NWell shapes, under the 0.62 um of rule
+       NW.b (main row y = 362.88 um, x = 2,128.32 to 2,129.28 um). The kit's
+       extra rules found 12 such notches on the compact revision.
+     - major
+     - Fixed in the flow: the stage fills the free sites after legalization
+       (commit 2d47603), 95 new fill cells on the main block and 104 on the
+       compact one.
+     - Sign-off's DRC with the extra rules on both all-layer revisions (runs
+       eco_12 and signoff_17).
+   * - DR-79
+     - Every synthesis stage hashes all of ``constraints/*.sdc``, so a comment
+       in the scale revision's synthesis-only SDC makes the base and the
+       released revisions synthesize again. The stage runs of the all-layer
+       revision were made with the finger-lock revision held as built.
+     - minor
+     - Open: the hash stays as it is, because a change there would rebuild
+       every released stage. The release run built every layout from a clean
+       checkout, and the base's and release 1.5's DEFs match by hash.
+     - ``make release-1.3-def`` and ``make release-1.5-def`` in run
+       signoff_17.
+   * - DR-80
+     - The integration guide said that the new cells all stand beside the
+       decoder. On the main block six logic cells and the two scale_setting
+       flops stand by the sequencer in the west corridor, where every leaf
+       of the status registers' clock gate lies (``scale_cell_183`` at
+       189.12, 1054.62 um).
+     - minor
+     - The guide and run eco_11 say where the cells stand, and why the two
+       flops stand 537 to 576 um from their loads.
+     - Run eco_11, new flop table.
+   * - DR-81
+     - In the all-layer mode the edit report prints no count in its lines
+       "at least free candidates left within reach", and calls new fanout
+       buffers spare buffers.
+     - minor
+     - Open: the report's wording only; the run records give the counts from
+       the final DEF (``scripts/eco_new_cells.py``).
+     - None.
+   * - DR-82
+     - A dry run of ``make eco PRODUCT=compact`` in a clean clone stops at
+       ``build/compact/layout/place/scan_chains.txt``, which the place stage
+       writes without a rule of its own, so a parallel build can race.
+     - minor
+     - Open: ``make signoff`` builds serially and is not affected. The
+       finding predates the revision.
+     - Run signoff_17 (serial build from a clean checkout).
 
 Reading of DR-14
 ----------------

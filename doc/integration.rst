@@ -239,32 +239,47 @@ unchecked.
 Revisions
 ---------
 
-The two revisions share the outline, the pins, the supply straps, the macros
-and the clock tree, and their views carry the same cell name.
+The three revisions share the outline, the pins, the supply straps, the
+macros and the clock tree's cells, and their views carry the same cell name.
 
-====================  ======================  ==============================================
-revision              views                   state
-====================  ======================  ==============================================
-driftwood_demod       ``build/views/base``    release 1.3, signed off at both grades in run
-                                              signoff_11, ignores the lock bits
-driftwood_demod_eco   ``build/views/eco``     release 1.3, signed off at both grades in run
-                                              signoff_11, the finger-lock revision as a
-                                              metal-only change of the base, uses the lock
-                                              bits
-driftwood_demod       ``build/views/scale``   release 1.6, not signed off (section
-(scale revision)                              Extrinsic scale revision), the finger-lock
-                                              revision with CONTROL.extrinsic_scale
-====================  ======================  ==============================================
+=======================================  ======================================  ==============================================
+revision                                 views                                   state
+=======================================  ======================================  ==============================================
+driftwood_demod                          ``build/views/base``                    release 1.3, signed off at both grades, ignores
+                                                                                 the lock bits
+driftwood_demod_eco                      ``build/views/eco``                     release 1.3, signed off at both grades, the
+                                                                                 finger-lock revision as a metal-only change of
+                                                                                 the base, uses the lock bits
+driftwood_demod (extrinsic scale         ``build/views/scale_all_layer``         release 1.7, signed off at both grades, the
+revision)                                                                        finger-lock revision with
+                                                                                 CONTROL.extrinsic_scale, an all-layer change
+=======================================  ======================================  ==============================================
 
 Take the base revision until the front end's owner approves the lock flag.
 Because the outline, pins and straps are the same, you can then swap the
 folder without touching the chip's floorplan, grid or pin routing. With every
-lock bit set, the two revisions give the same output. ``make views-eco`` stops
-with a message while the revision's layout does not exist.
+lock bit set, the base and finger-lock revisions give the same output, and
+the scale revision gives the finger-lock revision's output while
+CONTROL.extrinsic_scale holds its reset value. ``make views-eco`` stops with a
+message while the revision's layout does not exist.
 
-From release 1.2 the revision keeps every cell of the base where it stands,
-fill included, so the base's masks below Metal1 serve it unchanged. An order of
-the revision names these masks as changed, and every other mask as the base's:
+The main block serves the 60-channel card at 144 MHz and the 48-channel card
+at 115 MHz, and the compact derivative serves the 60-channel card's next
+chip. Each card takes the newest revision that its software and front end
+are ready for:
+
+==============================  ================================  ===========================================
+card                            block                             revisions signed off for it
+==============================  ================================  ===========================================
+60-channel card, 144 MHz        main block, ``build/views``       base, finger-lock, extrinsic scale
+48-channel card, 115 MHz        main block, ``build/views``       base, finger-lock, extrinsic scale
+60-channel card's next chip     compact, ``build/views/compact``  base, finger-lock, extrinsic scale
+==============================  ================================  ===========================================
+
+From release 1.2 the finger-lock revision keeps every cell of the base where
+it stands, fill included, so the base's masks below Metal1 serve it
+unchanged. An order of the revision names these masks as changed, and every
+other mask as the base's:
 
 ==============================  ===================================================
 masks of the revision           changed
@@ -286,46 +301,50 @@ the base (run record eco_05).
 Extrinsic scale revision
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A third revision, the extrinsic scale revision, is built on the finger-lock
-revision and adds one register field, CONTROL.extrinsic_scale in bits 2 to 1.
-It selects the fraction of the decoder's extrinsic output that each frame
-passes on (3/4, 5/8, 7/8 or all of it), and the interface guide, section
-Extrinsic scale, gives when a written value takes effect. Its reset value of
-0 gives the finger-lock revision's output bit for bit, so your software
-needs no change until it writes the field. In the base and finger-lock
-revisions the two bits read as 0 and ignore writes.
+The extrinsic scale revision is built on the finger-lock revision and adds one
+register field, CONTROL.extrinsic_scale in bits 2 to 1. It selects the
+fraction of the decoder's extrinsic output that each frame passes on (3/4,
+5/8, 7/8 or all of it), and the interface guide, section Extrinsic scale,
+gives when a written value takes effect. Its reset value of 0 gives the
+finger-lock revision's output bit for bit, so your software needs no change
+until it writes the field. In the base and finger-lock revisions the two bits
+read as 0 and ignore writes.
 
-The revision is built on both products as a metal-only change of the routed
-finger-lock revision, so it keeps the base's cells, fill, outline, pins,
-straps and clock tree, and ``make views-eco REVISION=scale`` writes its views
-to ``build/views/scale`` (main block) and ``build/views/compact/scale``.
-Release 1.6 does not sign it off. The main block's revision misses setup by
-16.657 ns at 144 MHz and 14.906 ns at 115 MHz and breaks the slew and
-capacitance limits on 45 pins, and the compact one misses by 3.083 ns at
-144 MHz, because the spare pools hold too few cells of the adders'
-kinds near the decoder (runs eco_09 and eco_10, sign-off in run signoff_16).
-The timing models of both show a minimum clk period above the grade's (21.4 ns
-and 9.4 ns at the slow corner), so use the revision's views for floorplanning
-and simulation only, until a later release closes it.
+From release 1.7 the revision is an all-layer change of the routed
+finger-lock revision on both products (``REVISION=scale_all_layer``). Its
+about 200 new cells stand where fill stood, most of them beside the decoder
+and a few by the sequencer, and no cell of the base moves. The outline, pins, straps, macros and the clock tree's
+cells stay, and its four new flops join existing clock leaves. ``make
+views-eco REVISION=scale_all_layer`` writes its views to
+``build/views/scale_all_layer`` (main block) and
+``build/views/compact/scale_all_layer``. It is signed off at both grades on
+the main block and at 144 MHz on the compact one (runs eco_11, eco_12 and
+signoff_17).
 
-Measured shape by shape against the base (``scripts/eco_masks.py``), the
-revision changes the same masks as the finger-lock revision on both products:
+Because the new cells change the base layers, an order of the scale revision
+names every mask below TopVia1 as changed. Measured shape by shape against
+each product's released base, the flattened GDS files differ on these layers
+(``make scale-masks``, with ``scripts/gds_layers.py``), the same on both
+products:
 
 ==============================  ===================================================
 masks of the scale revision     changed
 ==============================  ===================================================
-Metal1 to Metal5                yes: both changes' wiring on the base's dead and
-                                spare cells. On the main block the scale change's
-                                nets cross the chip banks on Metal5 (2,621 Metal5
-                                shapes added against the finger-lock revision); on
-                                the compact block they stay on Metal2 to Metal4
-Via1 to Via4                    yes
+Activ, GatPoly, Cont, pSD,      yes: the new cells
+NWell
+Metal1, with its pin shapes      yes: the new cells and the changed wiring
+Metal2 to Metal5, Via1 to Via4  yes: the changed wiring
 TopVia1, TopMetal1, TopVia2,    no: the base's
 TopMetal2
-Cont, GatPoly, Activ, wells,    no: the same cells in the same places
-implants and every other
-layer below Metal1
+every other layer               no
 ==============================  ===================================================
+
+The supply wiring on every layer is that of the base (``make eco-wiring``).
+
+Release 1.6 built the same change as a metal-only revision on the spare
+cells. It missed timing on both products and is not delivered. ``make
+scale-metal-only`` still builds, checks and signs it, in ``build/scale`` and
+``build/views/scale``. Do not use those views.
 
 Compact derivative
 ------------------

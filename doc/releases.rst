@@ -6,12 +6,16 @@ fresh clone with ``make signoff``. Up to release 1.3 the release run
 gives ``SIGNOFF PASS`` on every configuration of the release and reproduces
 the figures of the run that recorded them for the sign-off command's record
 check. Release 1.4's leaves the compact revision open on listed items,
-release 1.5's signs all six configurations off again, and release 1.6's
-signs the same six and leaves the three of its new revision open.
+release 1.5's signs all six configurations off again, release 1.6's
+signs the same six and leaves the three of its new revision open, and
+release 1.7's signs nine configurations off.
 
 =======  =======  ===========  ===========  ============================================
 release  commit   release run  figures run  configurations signed off
 =======  =======  ===========  ===========  ============================================
+1.7      XXXXXXX  signoff_17   signoff_17   the six of release 1.5, and the all-layer
+                                            extrinsic scale revision: main at 144 MHz
+                                            and 115 MHz, compact at 144 MHz
 1.6      e201b68  signoff_16   signoff_16   the six of release 1.5; the extrinsic scale
                                             revision not signed off on either product
 1.5      3a51be9  signoff_15   signoff_15   main: base and finger-lock, at 144 MHz and
@@ -29,15 +33,47 @@ Building a release
 ------------------
 
 Clone the repository, check out the release's commit (``git checkout
-6090ae7`` for release 1.2, for example, or its tag v1.0 to v1.6 where your
+6090ae7`` for release 1.2, for example, or its tag v1.0 to v1.7 where your
 copy holds the tags), and run ``make signoff`` with an empty build folder.
-Release 1.6 builds both products' three revisions and signs nine
-configurations. Releases 1.4 and 1.5 build the main layout and the compact
+Release 1.7 builds both products' base, finger-lock and all-layer scale
+revisions and signs nine configurations, and ``make scale-metal-only`` builds
+and signs release 1.6's metal-only scale revisions. Release 1.6 builds both
+products' three revisions and signs nine configurations. Releases 1.4 and 1.5 build the main layout and the compact
 one and sign six configurations. Release 1.3 builds one layout at 144 MHz and signs off both
 revisions at both grades. Releases 1.0 to 1.2 sign off the base and the revision at 115 MHz
 only. Releases 1.0 and 1.1 build the revision with the all-layer ECO stage of
 their commit, which adds and removes cells, and from release 1.2 the stage is
 metal-only.
+
+Release 1.7
+-----------
+
+Release 1.7 builds the extrinsic scale change again, as an all-layer
+revision of each product's routed finger-lock revision
+(``REVISION=scale_all_layer``), and signs it off: at 144 MHz and 115 MHz on
+the main block and at 144 MHz on the compact derivative. The six
+configurations of release 1.5 sign off as before, with release 1.3's base DEF
+and release 1.5's three other final DEFs unchanged by sha256.
+
+- The ECO stage's all-layer mode places each patch cell at the middle of its
+  pins unless a dead cell or free spare of its function lies within 20 um,
+  hangs each new flop on the free leaf of its clock gate nearest to its
+  loads, repairs the new logic with every start cell held, and legalizes the
+  new cells with every start cell locked. Fill gives way and fills the free
+  sites again. No start cell moves or is removed, and the revisions add 201
+  (main) and 194 (compact) cells (runs eco_11 and eco_12).
+- The patch is synthesized with the base's script and library and no barred
+  kind, with the 4 ns bound on the scaled extrinsic path, because the
+  area-built path missed 144 MHz by 1.3 ns in the first routed attempt.
+- The kit's extra DRC rules run in the sign-off of both scale layouts. They
+  found NWell notches in a build that left the sites beside the new cells
+  empty, and the stage now fills them (design review DR-78).
+- ``make signoff`` no longer builds the metal-only scale revision of release
+  1.6. ``make scale-metal-only`` builds it, runs its own checks and signs it,
+  and its rows stay in ``signoff/pending``.
+- The decoder unit bench tests the edge at which a frame takes the setting,
+  with the setting changed on the load edge and one edge before and after it.
+- A fresh review of the all-layer revision added DR-78 to DR-82.
 
 Release 1.6
 -----------

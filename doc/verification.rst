@@ -624,6 +624,40 @@ sign-off's frozen check                   the same cells in the same places, fil
                                           and the top metal and clock tree unchanged
 ========================================  ================================================
 
+Checks of the all-layer scale revision
+--------------------------------------
+
+From release 1.7 the extrinsic scale revision is an all-layer change of the
+finger-lock revision (``REVISION=scale_all_layer``). ``make signoff`` runs
+``make eco-equiv``, ``make eco-scan-sim``, ``make eco-x-check``, ``make
+eco-wiring`` and ``make views-eco`` on it for both products, as above. Its
+new cells change what the checks must cover:
+
+========================================  ================================================
+check                                     what it proves
+========================================  ================================================
+placement check of ``make eco``           no start cell moves, is resized or is removed
+                                          but fill; the edit stops otherwise
+sign-off's frozen check                   no start cell moved or removed, the ports, pins,
+                                          pin order, outline, clock tree and the grid's
+                                          top layers unchanged, and only the ten listed
+                                          flops added to clock leaves
+sign-off's goals                          at most 300 cells added, none removed, at most
+                                          2% of the base's cells moved
+sign-off's DRC with the kit's extra       the new cells and the fill around them; the
+rules                                     rules first found 12 NWell notches (NW.b) in a
+                                          build without the fill in the gaps (run eco_12)
+``make scale-masks``                      the layers that change, shape by shape, against
+                                          the released base; it first finds one box added
+                                          to a copy of the base
+========================================  ================================================
+
+The sign-off configurations driftwood_demod_144_scale_all_layer and
+driftwood_demod_compact_scale_all_layer run the kit's extra DRC rules, and
+driftwood_demod_scale_all_layer, which signs the same layout at 115 MHz,
+leaves them to the first. CI runs the revision's sign-off bench and gate
+monitor on this copy of the tree.
+
 Review findings
 ---------------
 

@@ -59,6 +59,21 @@ driftwood_demod_144_scale,setup_slack_ns,-16.6573
 driftwood_demod_144_scale,synth_cells,34447
 driftwood_demod_144_scale,timed_endpoints,41537
 driftwood_demod_144_scale,wire_length_um,3.15708e+06
+driftwood_demod_144_scale_all_layer,bench_frame_interval_cycles,29756
+driftwood_demod_144_scale_all_layer,bench_frame_latency_cycles,30902
+driftwood_demod_144_scale_all_layer,cell_area_um2,807571
+driftwood_demod_144_scale_all_layer,core_area_um2,4.43236e+06
+driftwood_demod_144_scale_all_layer,die_area_um2,4.52733e+06
+driftwood_demod_144_scale_all_layer,excepted_endpoints,4618
+driftwood_demod_144_scale_all_layer,exceptions,17
+driftwood_demod_144_scale_all_layer,hold_slack_ns,0.072292
+driftwood_demod_144_scale_all_layer,max_delays_ns,46.944
+driftwood_demod_144_scale_all_layer,period_ns,6.944
+driftwood_demod_144_scale_all_layer,power_mw,43.6607
+driftwood_demod_144_scale_all_layer,setup_slack_ns,0.300152
+driftwood_demod_144_scale_all_layer,synth_cells,31363
+driftwood_demod_144_scale_all_layer,timed_endpoints,41537
+driftwood_demod_144_scale_all_layer,wire_length_um,2.96703e+06
 driftwood_demod_compact,bench_frame_interval_cycles,29756
 driftwood_demod_compact,bench_frame_latency_cycles,30902
 driftwood_demod_compact,cell_area_um2,820762
@@ -104,6 +119,21 @@ driftwood_demod_compact_scale,setup_slack_ns,-3.08331
 driftwood_demod_compact_scale,synth_cells,34447
 driftwood_demod_compact_scale,timed_endpoints,41536
 driftwood_demod_compact_scale,wire_length_um,3.01907e+06
+driftwood_demod_compact_scale_all_layer,bench_frame_interval_cycles,29756
+driftwood_demod_compact_scale_all_layer,bench_frame_latency_cycles,30902
+driftwood_demod_compact_scale_all_layer,cell_area_um2,822845
+driftwood_demod_compact_scale_all_layer,core_area_um2,3.69972e+06
+driftwood_demod_compact_scale_all_layer,die_area_um2,3.78658e+06
+driftwood_demod_compact_scale_all_layer,excepted_endpoints,4616
+driftwood_demod_compact_scale_all_layer,exceptions,17
+driftwood_demod_compact_scale_all_layer,hold_slack_ns,0.074416
+driftwood_demod_compact_scale_all_layer,max_delays_ns,46.944
+driftwood_demod_compact_scale_all_layer,period_ns,6.944
+driftwood_demod_compact_scale_all_layer,power_mw,44.564
+driftwood_demod_compact_scale_all_layer,setup_slack_ns,0.388791
+driftwood_demod_compact_scale_all_layer,synth_cells,31363
+driftwood_demod_compact_scale_all_layer,timed_endpoints,41536
+driftwood_demod_compact_scale_all_layer,wire_length_um,2.97373e+06
 driftwood_demod_eco,bench_frame_interval_cycles,29756
 driftwood_demod_eco,bench_frame_latency_cycles,30902
 driftwood_demod_eco,cell_area_um2,805427
@@ -134,3 +164,18 @@ driftwood_demod_scale,setup_slack_ns,-14.9063
 driftwood_demod_scale,synth_cells,34447
 driftwood_demod_scale,timed_endpoints,41537
 driftwood_demod_scale,wire_length_um,3.15708e+06
+driftwood_demod_scale_all_layer,bench_frame_interval_cycles,29756
+driftwood_demod_scale_all_layer,bench_frame_latency_cycles,30902
+driftwood_demod_scale_all_layer,cell_area_um2,807571
+driftwood_demod_scale_all_layer,core_area_um2,4.43236e+06
+driftwood_demod_scale_all_layer,die_area_um2,4.52733e+06
+driftwood_demod_scale_all_layer,excepted_endpoints,4618
+driftwood_demod_scale_all_layer,exceptions,17
+driftwood_demod_scale_all_layer,hold_slack_ns,0.072292
+driftwood_demod_scale_all_layer,max_delays_ns,48.695
+driftwood_demod_scale_all_layer,period_ns,8.695
+driftwood_demod_scale_all_layer,power_mw,34.9487
+driftwood_demod_scale_all_layer,setup_slack_ns,2.05115
+driftwood_demod_scale_all_layer,synth_cells,31363
+driftwood_demod_scale_all_layer,timed_endpoints,41537
+driftwood_demod_scale_all_layer,wire_length_um,2.96703e+06

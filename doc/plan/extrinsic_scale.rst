@@ -72,9 +72,11 @@ two flops of scale_setting have a reset and are clocked by the status
 registers' gated clock. The two flops of extrinsic_scale have a reset and
 stand in the decoder beside the subtracters that they steer, so only the
 setting crosses from the sequencer to the decoder. The revision is built as
-a change of the routed finger-lock revision. Its cell count, disturbance and
-timing come from its layout runs and are not given here, and the finger-lock
-revision's figures do not apply to it.
+an all-layer change of the routed finger-lock revision, with new cells at the
+middle of their pins, because neither product's spare pool holds enough cells
+of the subtracters' kinds near the decoder (design review DR-72 and DR-73).
+Its cell count, disturbance and timing come from its layout runs and are not
+given here.
 
 Decoder performance by scale
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
