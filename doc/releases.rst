@@ -13,7 +13,7 @@ release 1.7's signs nine configurations off.
 =======  =======  ===========  ===========  ============================================
 release  commit   release run  figures run  configurations signed off
 =======  =======  ===========  ===========  ============================================
-1.7      XXXXXXX  signoff_17   signoff_17   the six of release 1.5, and the all-layer
+1.7      3fc81df  signoff_17   signoff_17   the six of release 1.5, and the all-layer
                                             extrinsic scale revision: main at 144 MHz
                                             and 115 MHz, compact at 144 MHz
 1.6      e201b68  signoff_16   signoff_16   the six of release 1.5; the extrinsic scale

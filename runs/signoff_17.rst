@@ -19,7 +19,7 @@ those of the last stage runs of runs eco_11 and eco_12.
 An earlier release run, of commit 0dbe332, was stopped in its sign-off phase
 when the kit's extra DRC rules found NWell notches beside the new cells of
 the compact scale revision in a separate run (design review DR-78). Commit
-2d47603 fills those sites. Release 1.7 is commit @RELEASE@ (tag v1.7), which
+2d47603 fills those sites. Release 1.7 is commit 3fc81df (tag v1.7), which
 adds the recorded figures, the run records and the documents to 2d47603.
 
 =======================================  ===============  ===========================================
@@ -98,6 +98,14 @@ on both products, and the scaled extrinsic path has +0.965 ns (main) and
 against -16.657 ns and -3.083 ns on the metal-only revisions' spares. Hold
 through the changed nets is +0.163 ns or more at the fast corner, and the new
 flops' scan links hold by 0.185 ns or more.
+
+After the run, ``make eco REVISION=scale`` on both products in the same clone
+and build folder rebuilt release 1.6's metal-only scale revisions, and their
+final DEFs equal run signoff_16's (``sha256sum -c
+runs/signoff_16/final_def.sha256``), so ``make scale-metal-only`` builds
+what that run signed. The sign-off runs of that target were not made here.
+``HOME=<empty> bash .ci/run`` passed on commit 3fc81df ("ci: 22 passed, 0
+failed", 9 minutes).
 
 Not run here: the kit's density rules, and the extra DRC rules on the base and
 finger-lock layouts, which runs drc_extra_01 and drc_extra_02 give.
