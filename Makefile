@@ -1,5 +1,21 @@
 # driftwood-demod build
 
+# A recipe that fails, or that make stops, leaves no target behind that a later call would take
+# as up to date. The stages also write their main output last, under a temporary name that is
+# renamed when the stage is complete, so that a stage killed outright is redone too.
+.DELETE_ON_ERROR:
+
+# Stage key: the sha256 of a stage's inputs and its settings, printed by the command $(1). The
+# key file is rewritten only where its content changes, which makes the stage run again. Each
+# call writes under a name of its own, so that two make calls can check one key side by side,
+# and an input that can't be read stops the recipe with the message $(2).
+define write_key
+@mkdir -p $(@D); new=$@.$$$$; \
+if { $(1); } > $$new; then \
+  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$(2): inputs changed"; fi; \
+else rm -f $$new; echo "$(2): a stage input could not be read"; exit 1; fi
+endef
+
 include tools/tools.mk
 include tools/layout.mk
 
@@ -74,7 +90,9 @@ FLOW_SDC ?= $(basename $(SYNTH_NETLIST)).sdc
 ORFS_DIR = $(abspath $(LAYOUT_DIR))/orfs
 ORFS_RESULTS = $(ORFS_DIR)/results/ihp-sg13g2/driftwood_demod/base
 ORFS_REPORTS = $(ORFS_DIR)/reports/ihp-sg13g2/driftwood_demod/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own make runs one step at a time (-j1), since its step targets do not order one
+# another, whatever -j this make is given
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_DIR) NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC))
 
@@ -89,40 +107,50 @@ PLACE_INPUTS = $(LAYOUT_DIR)/floorplan/driftwood_demod.odb flow/place.mk flow/ba
   flow/spares.tcl flow/report_place.tcl $(PRODUCT_PLACE_INPUTS)
 
 $(LAYOUT_DIR)/%.sha256: FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(INPUTS); $(if $(STAGE_VARS),echo "$(STAGE_VARS)";) } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
-
-$(FLOW_SDC): $(SYNTH_NETLIST)
+	$(call write_key,sha256sum $(INPUTS) $(if $(STAGE_VARS),&& echo "$(STAGE_VARS)"),$*)
 
 $(LAYOUT_DIR)/floorplan.sha256: INPUTS = $(FLOORPLAN_INPUTS)
 $(LAYOUT_DIR)/floorplan.sha256: $(FLOORPLAN_INPUTS)
 $(LAYOUT_DIR)/place.sha256: INPUTS = $(PLACE_INPUTS)
 $(LAYOUT_DIR)/place.sha256: $(PLACE_INPUTS)
 
-# Export a stage's database as DEF and Verilog
+# Files of a stage's folder that later stages read: the database, its constraints, DEF and
+# netlist, made together by the stage's rule
+stage_files = $(foreach kind,odb sdc def v,$(LAYOUT_DIR)/$(1)/driftwood_demod.$(kind))
+
+# Export a stage's database as DEF and Verilog, with the database under a temporary name
 define export_stage
-	cp $(ORFS_RESULTS)/$(1).odb $(LAYOUT_DIR)/$(2)/driftwood_demod.odb
 	cp $(ORFS_RESULTS)/$(1).sdc $(LAYOUT_DIR)/$(2)/driftwood_demod.sdc
 	$(ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=$(1)_export \
 	  STAGE_ODB=$(ORFS_RESULTS)/$(1).odb STAGE_DIR=$(abspath $(LAYOUT_DIR)/$(2)) > /dev/null
+	cp $(ORFS_RESULTS)/$(1).odb $(LAYOUT_DIR)/$(2)/driftwood_demod.odb.part
 endef
+
+# The stage's database under its own name, the last step of a stage, so that a stage that was
+# stopped before it leaves no database and is redone
+commit_stage = mv -f $(LAYOUT_DIR)/$(1)/driftwood_demod.odb.part $(LAYOUT_DIR)/$(1)/driftwood_demod.odb
 
 # Floorplan, macros, scan flops and power grid
 floorplan: $(LAYOUT_DIR)/floorplan/driftwood_demod.odb
 
-$(LAYOUT_DIR)/floorplan/driftwood_demod.odb: $(LAYOUT_DIR)/floorplan.sha256
+$(call stage_files,floorplan) &: $(LAYOUT_DIR)/floorplan.sha256
 	@echo "floorplan: $(SYNTH_NETLIST)"
+	rm -f $(call stage_files,floorplan)
 	mkdir -p $(@D)
 	$(ORFS) $(LAYOUT_TOOL_VARS) do-yosys do-1_synth do-floorplan
 	$(call export_stage,2_floorplan,floorplan)
+	$(call commit_stage,floorplan)
 	@echo "floorplan: written to $(@D)"
 
 # Placement with scan chains, then timing and congestion at placement
 place: $(LAYOUT_DIR)/place/driftwood_demod.odb
 
-$(LAYOUT_DIR)/place/driftwood_demod.odb: $(LAYOUT_DIR)/place.sha256
+# The scan chains and the spare list are the stage's outputs too, which the ECO stages read
+PLACE_FILES = $(call stage_files,place) $(LAYOUT_DIR)/place/scan_chains.txt $(LAYOUT_DIR)/place/spares.tsv
+
+$(PLACE_FILES) &: $(LAYOUT_DIR)/place.sha256
 	@echo "place: $(LAYOUT_DIR)/floorplan/driftwood_demod.odb"
+	rm -f $(PLACE_FILES)
 	mkdir -p $(@D) $(ORFS_RESULTS)
 	cp $(LAYOUT_DIR)/floorplan/driftwood_demod.odb $(ORFS_RESULTS)/2_floorplan.odb
 	cp $(LAYOUT_DIR)/floorplan/driftwood_demod.sdc $(ORFS_RESULTS)/2_floorplan.sdc
@@ -135,6 +163,7 @@ $(LAYOUT_DIR)/place/driftwood_demod.odb: $(LAYOUT_DIR)/place.sha256
 	if [ -f $(ORFS_REPORTS)/3_place_congestion.rpt ]; then \
 	  cp $(ORFS_REPORTS)/3_place_congestion.rpt $(@D)/congestion.rpt; \
 	else echo "no gcell over capacity" > $(@D)/congestion.rpt; fi
+	$(call commit_stage,place)
 	@echo "place: written to $(@D)"
 
 # Placement picture, drawn by OpenROAD from the DEF
@@ -213,8 +242,9 @@ $(LAYOUT_DIR)/cts.sha256: $(CTS_INPUTS)
 
 cts: $(LAYOUT_DIR)/cts/driftwood_demod.odb
 
-$(LAYOUT_DIR)/cts/driftwood_demod.odb: $(LAYOUT_DIR)/cts.sha256
+$(call stage_files,cts) &: $(LAYOUT_DIR)/cts.sha256
 	@echo "cts: $(LAYOUT_DIR)/place/driftwood_demod.odb"
+	rm -f $(call stage_files,cts)
 	mkdir -p $(@D) $(ORFS_RESULTS)
 	cp $(LAYOUT_DIR)/place/driftwood_demod.odb $(ORFS_RESULTS)/3_place.odb
 	cp $(LAYOUT_DIR)/place/driftwood_demod.sdc $(ORFS_RESULTS)/3_place.sdc
@@ -222,6 +252,7 @@ $(LAYOUT_DIR)/cts/driftwood_demod.odb: $(LAYOUT_DIR)/cts.sha256
 	$(ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath $(REPORT_SCRIPTS)/report_cts.tcl) RUN_LOG_NAME_STEM=4_report \
 	  | tee $(@D)/report.log
 	$(call export_stage,4_cts,cts)
+	$(call commit_stage,cts)
 	@echo "cts: written to $(@D)"
 
 # Global route with repair and antenna diodes, stopped where timing is far from met
@@ -230,8 +261,9 @@ GRT_INPUTS = $(LAYOUT_DIR)/cts/driftwood_demod.odb tools/hooks/overflow.tcl flow
 $(LAYOUT_DIR)/grt.sha256: INPUTS = $(GRT_INPUTS)
 $(LAYOUT_DIR)/grt.sha256: $(GRT_INPUTS)
 
-$(LAYOUT_DIR)/grt/driftwood_demod.odb: $(LAYOUT_DIR)/grt.sha256
+$(call stage_files,grt) &: $(LAYOUT_DIR)/grt.sha256
 	@echo "grt: $(LAYOUT_DIR)/cts/driftwood_demod.odb"
+	rm -f $(call stage_files,grt)
 	mkdir -p $(@D) $(ORFS_RESULTS)
 	cp $(LAYOUT_DIR)/cts/driftwood_demod.odb $(ORFS_RESULTS)/4_cts.odb
 	cp $(LAYOUT_DIR)/cts/driftwood_demod.sdc $(ORFS_RESULTS)/4_cts.sdc
@@ -242,6 +274,7 @@ $(LAYOUT_DIR)/grt/driftwood_demod.odb: $(LAYOUT_DIR)/grt.sha256
 	$(ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath $(REPORT_SCRIPTS)/report_route.tcl) RUN_LOG_NAME_STEM=5_1_report \
 	  REPORT_STAGE=grt REPORT_ODB=5_1_grt.odb REPORT_SDC=5_1_grt.sdc | tee $(@D)/report.log
 	$(call export_stage,5_1_grt,grt)
+	$(call commit_stage,grt)
 	@echo "grt: written to $(@D)"
 
 # Detailed route with antenna repair, then fill cells
@@ -251,8 +284,9 @@ ROUTE_INPUTS = $(LAYOUT_DIR)/grt/driftwood_demod.odb flow/route.mk $(PRODUCT_ROU
 $(LAYOUT_DIR)/route.sha256: INPUTS = $(ROUTE_INPUTS)
 $(LAYOUT_DIR)/route.sha256: $(ROUTE_INPUTS)
 
-$(LAYOUT_DIR)/route/driftwood_demod.odb: $(LAYOUT_DIR)/route.sha256
+$(call stage_files,route) &: $(LAYOUT_DIR)/route.sha256
 	@echo "route: $(LAYOUT_DIR)/grt/driftwood_demod.odb"
+	rm -f $(call stage_files,route)
 	mkdir -p $(@D) $(ORFS_RESULTS)
 	cp $(LAYOUT_DIR)/grt/driftwood_demod.odb $(ORFS_RESULTS)/5_1_grt.odb
 	cp $(LAYOUT_DIR)/grt/driftwood_demod.sdc $(ORFS_RESULTS)/5_1_grt.sdc
@@ -261,6 +295,7 @@ $(LAYOUT_DIR)/route/driftwood_demod.odb: $(LAYOUT_DIR)/route.sha256
 	@violations=$$(grep -c 'violation type' $(@D)/drc.rpt || true); echo "route: $$violations router violations left"; \
 	  [ "$$violations" -eq 0 ] || { echo "route: the router left violations, the stage is not exported"; exit 1; }
 	$(call export_stage,5_route,route)
+	$(call commit_stage,route)
 	@echo "route: written to $(@D)"
 
 # Port register leaves on the routed block, before fill. Each round extracts
@@ -314,8 +349,13 @@ FINAL_INPUTS = $(LAYOUT_DIR)/route/driftwood_demod.odb flow/finish.mk flow/repor
 $(LAYOUT_DIR)/final.sha256: INPUTS = $(FINAL_INPUTS)
 $(LAYOUT_DIR)/final.sha256: $(FINAL_INPUTS)
 
-$(LAYOUT_DIR)/final/driftwood_demod.gds: $(LAYOUT_DIR)/final.sha256
+# The GDS, written last, and the final database, DEF, netlist, constraints and extraction,
+# which the ECO stages, the views and the checks read
+FINAL_FILES = $(foreach kind,gds odb def v sdc spef,$(LAYOUT_DIR)/final/driftwood_demod.$(kind))
+
+$(FINAL_FILES) &: $(LAYOUT_DIR)/final.sha256
 	@echo "final: $(LAYOUT_DIR)/route/driftwood_demod.odb"
+	rm -f $(FINAL_FILES)
 	mkdir -p $(@D) $(ORFS_RESULTS)
 	cp $(LAYOUT_DIR)/route/driftwood_demod.odb $(ORFS_RESULTS)/5_route.odb
 	cp $(LAYOUT_DIR)/route/driftwood_demod.sdc $(ORFS_RESULTS)/5_route.sdc
@@ -324,14 +364,21 @@ $(LAYOUT_DIR)/final/driftwood_demod.gds: $(LAYOUT_DIR)/final.sha256
 	$(ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath $(REPORT_SCRIPTS)/report_route.tcl) RUN_LOG_NAME_STEM=6_2_report \
 	  REPORT_STAGE=final REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc \
 	  REPORT_SPEF=$(ORFS_RESULTS)/6_final.spef | tee $(@D)/report.log
-	for kind in odb def v sdc spef; do cp $(ORFS_RESULTS)/6_final.$$kind $(@D)/driftwood_demod.$$kind; done
-	cp $(ORFS_RESULTS)/6_final.gds $@
+	for kind in odb def v sdc spef; do cp $(ORFS_RESULTS)/6_final.$$kind $(@D)/driftwood_demod.$$kind || exit 1; done
+	cp $(ORFS_RESULTS)/6_final.gds $(@D)/driftwood_demod.gds.part
+	mv -f $(@D)/driftwood_demod.gds.part $(@D)/driftwood_demod.gds
 	@echo "final: written to $(@D)"
 
 # Every layout stage from the netlist to the GDS
 layout: $(LAYOUT_DIR)/final/driftwood_demod.gds
 
 FORCE:
+
+# Every build output removed. build itself stays, as a folder or as a link to one elsewhere, and
+# what it holds is removed.
+.PHONY: clean
+clean:
+	if [ -d build ]; then find build/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +; fi
 
 # Scan shift through every chain, and control outputs after reset in four states
 # The simulator commands SIMULATE and SIMULATE_NETLIST come from the tools' make include.
@@ -445,46 +492,57 @@ views-eco:
 	  exit 1; fi
 	$(MAKE) --no-print-directory views-revision VIEW_REVISION=$(ECO_NAME) VIEW_SOURCE=$(VIEW_ECO_SOURCE)
 
-# Stop where the revision's final stage has not run
-$(VIEW_FINAL).odb $(VIEW_FINAL).def $(VIEW_FINAL).sdc $(VIEW_FINAL).spef:
-	@echo "views: $@ is missing, so the $(VIEW_REVISION) revision has no routed block to hand off"
-	@exit 1
+# The revision's final files come from the rule of the stage that writes them: the final stage
+# for the base, the ECO stage for a revision. Each view is written into VIEWS_PART and moved
+# into place when it is complete, under the same file name, which the timing models take
+# their library names from.
+VIEWS_PART = $(VIEWS_WORK)/part
 
 # Copy the GDS and the parasitics as the final stage wrote them
-$(VIEWS_DIR)/driftwood_demod.gds: $(VIEW_FINAL).odb
+$(VIEWS_DIR)/driftwood_demod.gds: $(VIEW_FINAL).gds
 	mkdir -p $(@D)
-	cp $(VIEW_FINAL).gds $@
+	cp $< $@.part
+	mv -f $@.part $@
 
 $(VIEWS_DIR)/driftwood_demod.spef: $(VIEW_FINAL).spef
 	mkdir -p $(@D)
-	cp $< $@
+	cp $< $@.part
+	mv -f $@.part $@
 
 # Abstract and netlist
 $(VIEWS_DIR)/driftwood_demod.lef $(VIEWS_DIR)/driftwood_demod.v &: $(VIEW_FINAL).odb flow/views_abstract.tcl
-	mkdir -p $(VIEWS_WORK)
+	rm -f $(VIEWS_DIR)/driftwood_demod.lef $(VIEWS_DIR)/driftwood_demod.v
+	mkdir -p $(VIEWS_PART)
 	$(ORFS) $(VIEWS_RUN) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/views_abstract.tcl) \
 	  RUN_LOG_NAME_STEM=views_abstract VIEW_ODB=$(abspath $(VIEW_FINAL).odb) \
-	  VIEW_LEF=$(abspath $(VIEWS_DIR)/driftwood_demod.lef) VIEW_NETLIST=$(abspath $(VIEWS_DIR)/driftwood_demod.v)
+	  VIEW_LEF=$(abspath $(VIEWS_PART)/driftwood_demod.lef) VIEW_NETLIST=$(abspath $(VIEWS_PART)/driftwood_demod.v)
+	mv -f $(VIEWS_PART)/driftwood_demod.v $(VIEWS_DIR)/driftwood_demod.v
+	mv -f $(VIEWS_PART)/driftwood_demod.lef $(VIEWS_DIR)/driftwood_demod.lef
 
 # Constraints of each grade and mode, resolved on the routed block
 $(VIEWS_DIR)/%.sdc: $(VIEW_FINAL).odb $(VIEW_FINAL).spef constraints/%.sdc $(wildcard constraints/*.sdc) \
   flow/views_constraints.tcl
-	mkdir -p $(VIEWS_WORK)
+	mkdir -p $(VIEWS_PART)
 	$(ORFS) $(VIEWS_RUN) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/views_constraints.tcl) \
 	  RUN_LOG_NAME_STEM=views_$* VIEW_ODB=$(abspath $(VIEW_FINAL).odb) VIEW_SPEF=$(abspath $(VIEW_FINAL).spef) \
-	  VIEW_MODE_SDC=$(abspath constraints/$*.sdc) VIEW_SDC=$(abspath $@)
+	  VIEW_MODE_SDC=$(abspath constraints/$*.sdc) VIEW_SDC=$(abspath $(VIEWS_PART)/$(@F))
+	mv -f $(VIEWS_PART)/$(@F) $@
 
 # Leave the port drivers out of the models' constraints, because the timing
 # model would count a driving cell into every arc of its port
 $(VIEWS_WORK)/model.sdc: $(VIEW_FINAL).sdc
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $< > $@.part
+	mv -f $@.part $@
 
 # Timing model of each corner, in a session of its own
 $(VIEWS_DIR)/driftwood_demod_%.lib: $(VIEW_FINAL).odb $(VIEW_FINAL).spef $(VIEWS_WORK)/model.sdc flow/views_model.tcl
+	mkdir -p $(VIEWS_PART)
 	$(ORFS) $(VIEWS_RUN) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/views_model.tcl) \
 	  RUN_LOG_NAME_STEM=views_$* VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEW_ODB=$(abspath $(VIEW_FINAL).odb) \
-	  VIEW_SDC=$(abspath $(VIEWS_WORK)/model.sdc) VIEW_SPEF=$(abspath $(VIEW_FINAL).spef) VIEW_LIB=$(abspath $@)
+	  VIEW_SDC=$(abspath $(VIEWS_WORK)/model.sdc) VIEW_SPEF=$(abspath $(VIEW_FINAL).spef) \
+	  VIEW_LIB=$(abspath $(VIEWS_PART)/$(@F))
+	mv -f $(VIEWS_PART)/$(@F) $@
 
 # Check every view of the revision against its routed block, then list them
 views-revision: $(VIEW_FILES)
@@ -623,30 +681,68 @@ release-1.3-def: build/layout/final/driftwood_demod.def
 release-1.5-def:
 	sha256sum -c runs/signoff_15/final_def.sha256
 
-# The own checks and the sign-off runs all run, and the recipe fails at the end
-# if any of them failed
+# The six delivered layouts of release 1.7 as run signoff_17 built them: release 1.3's base, whose
+# hash run signoff_11 wrote, release 1.5's main finger-lock revision and both compact layouts
+# (run signoff_15), and the all-layer scale revisions of both products (run signoff_17). The
+# layouts are brought up to date first.
+.PHONY: release-1.7-def
+RELEASE_17_DEFS = runs/signoff_11/final_def.sha256 runs/signoff_15/final_def.sha256 \
+  runs/signoff_17/final_def.sha256
+
+release-1.7-def: layouts
+	sha256sum --strict -c $(RELEASE_17_DEFS)
+	@count=$$(cat $(RELEASE_17_DEFS) | wc -l); [ $$count -eq 6 ] || \
+	  { echo "release-1.7-def: $$count final DEFs listed, not six"; exit 1; }
+	@echo "release-1.7-def: the six final DEFs are run signoff_17's"
+
+# The six delivered layouts: the base, the finger-lock revision and the all-layer scale revision
+# of each product. The netlists that both products share are made first, then each product's
+# stages in a make call of its own, so that make -j2 builds the two products side by side, each
+# stage at its pinned thread count.
+.PHONY: layouts layout-netlists layouts-main layouts-compact netlist-base netlist-lock netlist-scale
+layouts: layout-netlists .WAIT layouts-main layouts-compact
+
+layout-netlists: netlist-base netlist-lock netlist-scale
+
+netlist-base:
+	$(MAKE) --no-print-directory synth
+netlist-lock:
+	$(MAKE) --no-print-directory eco-synth REVISION=lock
+netlist-scale:
+	$(MAKE) --no-print-directory eco-synth REVISION=scale_all_layer
+
+layouts-main layouts-compact:
+	$(MAKE) --no-print-directory eco PRODUCT=$(@:layouts-%=%) REVISION=scale_all_layer
+
+# The own checks and the sign-off runs all run, and the recipe fails at the end if any of them
+# failed. The failed checks are listed in SIGNOFF_FAILED. Only the recipe lines that call make
+# run in a dry run (make -n), so the sign-off command stands on lines of its own.
+SIGNOFF_FAILED = build/signoff/failed_checks.txt
+
 signoff:
-	failed=""; \
-	for step in "product-checks PRODUCT=main" release-1.3-def "product-checks PRODUCT=compact" release-1.5-def \
+	mkdir -p build/signoff
+	rm -f $(SIGNOFF_FAILED)
+	mkdir -p build/signoff; \
+	for step in "product-checks PRODUCT=main" "product-checks PRODUCT=compact" release-1.7-def \
 	  gate-monitor eco-unit eco-gate-monitor "eco-unit REVISION=scale_all_layer" \
 	  "eco-gate-monitor REVISION=scale_all_layer" scale-unit; do \
-	  $(MAKE) $$step || failed="$$failed, $$step"; \
-	done; \
-	mkdir -p build/signoff; \
+	  $(MAKE) $$step || echo "$$step" >> $(SIGNOFF_FAILED); \
+	done
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I{} sh -c \
-	  'signoff run signoff/{}.toml $(SIGNOFF_ARGS) > build/signoff/{}.log 2>&1; echo "signoff: {} exit $$?"'; \
+	  'signoff run signoff/{}.toml $(SIGNOFF_ARGS) > build/signoff/{}.log 2>&1; echo "signoff: {} exit $$?"'
+	for config in $(SIGNOFF_CONFIGS); do cat build/signoff/$$config.log; done
+	$(MAKE) check-port-clock PRODUCT=main PORT_CLOCK_SIGNOFF=build/signoff/driftwood_demod_144 || \
+	  echo "check-port-clock PRODUCT=main" >> $(SIGNOFF_FAILED); \
+	$(MAKE) check-port-clock PRODUCT=compact || echo "check-port-clock PRODUCT=compact" >> $(SIGNOFF_FAILED); \
+	$(MAKE) check-pin-order PRODUCT=main || echo "check-pin-order PRODUCT=main" >> $(SIGNOFF_FAILED); \
+	$(MAKE) check-pin-order PRODUCT=compact || echo "check-pin-order PRODUCT=compact" >> $(SIGNOFF_FAILED)
 	unsigned=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  cat build/signoff/$$config.log; \
 	  tail -n 1 build/signoff/$$config.log | grep -q '^SIGNOFF PASS' || unsigned=$$((unsigned + 1)); \
 	done; \
 	echo "signoff: $$unsigned of $(words $(SIGNOFF_CONFIGS)) configurations not signed off"; \
-	$(MAKE) check-port-clock PRODUCT=main PORT_CLOCK_SIGNOFF=build/signoff/driftwood_demod_144 || \
-	  failed="$$failed, check-port-clock PRODUCT=main"; \
-	$(MAKE) check-port-clock PRODUCT=compact || failed="$$failed, check-port-clock PRODUCT=compact"; \
-	$(MAKE) check-pin-order PRODUCT=main || failed="$$failed, check-pin-order PRODUCT=main"; \
-	$(MAKE) check-pin-order PRODUCT=compact || failed="$$failed, check-pin-order PRODUCT=compact"; \
-	if [ -n "$$failed" ]; then echo "signoff: own checks failed: $${failed#, }"; fi; \
+	failed=$$(cat $(SIGNOFF_FAILED) 2>/dev/null | paste -sd, | sed 's/,/, /g'); \
+	if [ -n "$$failed" ]; then echo "signoff: own checks failed: $$failed"; fi; \
 	[ $$unsigned -eq 0 ] && [ -z "$$failed" ]
 
 # The metal-only extrinsic scale revisions of release 1.6, which are not delivered: their
@@ -655,24 +751,28 @@ signoff:
 .PHONY: scale-metal-only
 SCALE_METAL_ONLY_CONFIGS = driftwood_demod_144_scale driftwood_demod_scale driftwood_demod_compact_scale
 
+SCALE_METAL_ONLY_FAILED = build/signoff/scale_metal_only_failed_checks.txt
+
 scale-metal-only:
-	failed=""; \
+	mkdir -p build/signoff
+	rm -f $(SCALE_METAL_ONLY_FAILED)
+	mkdir -p build/signoff; \
 	for product in main compact; do \
 	  for check in $(SCALE_CHECKS); do \
-	    $(MAKE) $$check REVISION=scale PRODUCT=$$product || failed="$$failed, $$check($$product)"; \
+	    $(MAKE) $$check REVISION=scale PRODUCT=$$product || echo "$$check($$product)" >> $(SCALE_METAL_ONLY_FAILED); \
 	  done; \
-	done; \
-	sha256sum -c runs/signoff_16/final_def.sha256 || failed="$$failed, final DEFs of run signoff_16"; \
-	mkdir -p build/signoff; \
+	done
+	sha256sum -c runs/signoff_16/final_def.sha256 || echo "final DEFs of run signoff_16" >> $(SCALE_METAL_ONLY_FAILED)
 	printf '%s\n' $(SCALE_METAL_ONLY_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I{} sh -c \
-	  'signoff run signoff/{}.toml $(SIGNOFF_ARGS) > build/signoff/{}.log 2>&1; echo "scale-metal-only: {} exit $$?"'; \
+	  'signoff run signoff/{}.toml $(SIGNOFF_ARGS) > build/signoff/{}.log 2>&1; echo "scale-metal-only: {} exit $$?"'
 	unsigned=0; \
 	for config in $(SCALE_METAL_ONLY_CONFIGS); do \
 	  tail -n 1 build/signoff/$$config.log; \
 	  tail -n 1 build/signoff/$$config.log | grep -q '^SIGNOFF PASS' || unsigned=$$((unsigned + 1)); \
 	done; \
 	echo "scale-metal-only: $$unsigned of $(words $(SCALE_METAL_ONLY_CONFIGS)) configurations not signed off"; \
-	if [ -n "$$failed" ]; then echo "scale-metal-only: own checks failed: $${failed#, }"; fi; \
+	failed=$$(cat $(SCALE_METAL_ONLY_FAILED) 2>/dev/null | paste -sd, | sed 's/,/, /g'); \
+	if [ -n "$$failed" ]; then echo "scale-metal-only: own checks failed: $$failed"; fi; \
 	[ $$unsigned -eq 0 ] && [ -z "$$failed" ]
 
 # Port registers' clock against the mean arrival of their clock, each corner

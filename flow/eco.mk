@@ -58,6 +58,10 @@ else
 $(error REVISION is lock, scale or scale_all_layer, not $(REVISION))
 endif
 
+# The scale revisions' stages read the base's files only after the finger-lock revision's make
+# call has brought them up to date (see ECO_START_FILES)
+ECO_WAIT = $(if $(filter scale scale_all_layer,$(REVISION)),.WAIT)
+
 ECO_DIR = build/$(ECO_NAME)
 ECO_SRC = $(ECO_DIR)/src
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
@@ -71,9 +75,8 @@ ECO_NETLIST = $(ECO_SYNTH_DIR)/driftwood_demod.v
 eco-tree: $(ECO_SRC)/design.json
 
 $(ECO_DIR)/src.sha256: FORCE
-	@mkdir -p $(@D)
-	@{ git ls-tree -r HEAD -- rtl tb design.json design_144.json; sha256sum $(ECO_PATCHES) scripts/eco_tree.py; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-tree: inputs changed"; fi
+	$(call write_key,git ls-tree -r HEAD -- rtl tb design.json design_144.json && \
+	  sha256sum $(ECO_PATCHES) scripts/eco_tree.py,eco-tree)
 
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.sha256
 	python3 scripts/eco_tree.py --tree $(ECO_SRC) $(ECO_PATCHES)
@@ -94,11 +97,14 @@ ifneq ($(ECO_SYNTH_SDC),)
 $(ECO_NETLIST): SYNTH_SDC = $(ECO_SYNTH_SDC)
 endif
 
+# The synthesis key holds the patched RTL, the constraint files that the revision's synthesis
+# reads (its SDC and those that it sources) and the script
+ECO_SYNTH_SDC_READ = $(if $(ECO_SYNTH_SDC),$(ECO_SYNTH_SDC),$(SYNTH_SDC))
+
 $(ECO_SYNTH_DIR).sha256: $(ECO_SRC)/design.json FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(ECO_SYNTH_FILES) $$(cat $(ECO_SYNTH_FILES)) constraints/*.sdc tools/synth.tcl; \
-	  echo "$(ECO_DONT_USE) $(ECO_SYNTH_SDC)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-synth: inputs changed"; fi
+	$(call write_key,sdcs=$$(python3 scripts/sdc_files.py $(ECO_SYNTH_SDC_READ)) && \
+	  sha256sum $(ECO_SYNTH_FILES) $$(cat $(ECO_SYNTH_FILES)) $$sdcs tools/synth.tcl && \
+	  echo "$(ECO_DONT_USE) $(ECO_SYNTH_SDC)",eco-synth)
 
 $(ECO_NETLIST): $(ECO_SYNTH_DIR).sha256
 	rm -rf $@ $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/hints
@@ -112,17 +118,17 @@ ECO_LAYOUT ?= $(ECO_DIR)/layout
 ECO_CHECK_DIR ?= $(ECO_DIR)
 ECO_HASH_DIR = $(dir $(ECO_LAYOUT))
 
-# Stage input hashes
+# Stage input hashes, with the constraint files that a stage reads (HASH_SDCS and those that
+# they source)
 $(ECO_HASH_DIR)%.sha256: FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(INPUTS); echo "$(HASH_VARS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco $*: inputs changed"; fi
+	$(call write_key,sdcs=$$(python3 scripts/sdc_files.py $(HASH_SDCS)) && sha256sum $(INPUTS) $$sdcs && \
+	  echo "$(HASH_VARS)",eco $*)
 
 # Layout flow of the ECO, in a folder and variant of its own
 ECO_THREADS = 8
 ECO_ORFS_DIR = $(abspath $(ECO_LAYOUT))/orfs
 ECO_RESULTS = $(ECO_ORFS_DIR)/results/ihp-sg13g2/driftwood_demod/eco
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ECO_ORFS_DIR) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
   SYNTH_NETLIST=$(abspath $(ECO_NETLIST)) FLOW_SDC=$(abspath $(LAYOUT_DIR)/final/driftwood_demod.sdc)
 
@@ -135,16 +141,27 @@ ECO_PATCH_INPUTS = $(ECO_START_NETLIST) $(ECO_NETLIST) $(ECO_START)/driftwood_de
   $(ECO_START_CELLS)
 $(ECO_HASH_DIR)patch.sha256: INPUTS = $(ECO_PATCH_INPUTS)
 $(ECO_HASH_DIR)patch.sha256: HASH_VARS = $(ECO_PREFIX)
-$(ECO_HASH_DIR)patch.sha256: $(ECO_BASE) $(ECO_PATCH_INPUTS)
+$(ECO_HASH_DIR)patch.sha256: $(ECO_BASE) $(ECO_WAIT) $(ECO_PATCH_INPUTS)
 
-$(ECO_PATCH_DIR)/patch.tsv: $(ECO_HASH_DIR)patch.sha256
+# The patch and its summary, which the ECO stage copies into its report; the script writes the
+# patch last
+ECO_PATCH_FILES = $(ECO_PATCH_DIR)/patch.tsv $(ECO_PATCH_DIR)/summary.json
+
+$(ECO_PATCH_FILES) &: $(ECO_HASH_DIR)patch.sha256
+	rm -f $(ECO_PATCH_FILES)
 	python3 scripts/eco_diff.py --self-test --base $(ECO_START_NETLIST) --eco $(ECO_NETLIST) \
 	  --layout $(ECO_START)/driftwood_demod.v --out $(ECO_PATCH_DIR) \
 	  $(if $(ECO_START_CELLS),--renamed $(ECO_START_CELLS) --prefix $(ECO_PREFIX))
 
-# The scale revisions start from the finger-lock revision, which its own stage brings up to date
+# The scale revisions start from the finger-lock revision, which its own stage brings up to
+# date in a make call of its own. Every file of that revision and its netlist that a scale stage
+# reads is an output of that call. The base's files that the stages read too come after it
+# (.WAIT), so that this call never builds a base stage beside it.
 ifneq ($(filter scale scale_all_layer,$(REVISION)),)
-$(ECO_BASE): FORCE
+ECO_START_FILES = $(foreach kind,gds odb def v sdc spef,$(ECO_START)/driftwood_demod.$(kind)) \
+  $(ECO_START_CHAINS) $(ECO_START_CELLS) $(ECO_START_NETLIST)
+
+$(ECO_START_FILES) &: FORCE
 	$(MAKE) --no-print-directory eco REVISION=lock
 endif
 
@@ -170,7 +187,8 @@ ECO_STAGE_INPUTS = $(ECO_START)/driftwood_demod.odb $(ECO_START)/driftwood_demod
   tools/hooks/eco_route.tcl
 $(ECO_HASH_DIR)layout.sha256: INPUTS = $(ECO_STAGE_INPUTS)
 $(ECO_HASH_DIR)layout.sha256: HASH_VARS = $(ECO_VARS)
-$(ECO_HASH_DIR)layout.sha256: $(ECO_BASE) $(ECO_STAGE_INPUTS)
+$(ECO_HASH_DIR)layout.sha256: HASH_SDCS = $(ECO_TIMING_SDCS)
+$(ECO_HASH_DIR)layout.sha256: $(ECO_BASE) $(ECO_WAIT) $(ECO_STAGE_INPUTS)
 ECO_SPARE_REACH ?= 250
 ECO_DEAD_REACH ?= 200
 # Patch cells on paths with less slack than this are mapped first, the worst first and
@@ -221,6 +239,12 @@ ECO_VARS = ECO_PATCH=$(abspath $(ECO_PATCH_DIR)/patch.tsv) ECO_REPORT_DIR=$(ECO_
 
 eco: $(ECO_FINAL)/driftwood_demod.gds
 
+# The stage's outputs that later stages and checks read, the GDS written last: the final
+# database, DEF, netlist, constraints and extraction, the scan chains, and the list of the cells
+# that the edit took, which the scale revisions read from the finger-lock revision
+ECO_FINAL_FILES = $(foreach kind,gds odb def v sdc spef,$(ECO_FINAL)/driftwood_demod.$(kind)) \
+  $(ECO_FINAL)/scan_chains.txt $(ECO_RESULTS)/6_eco_cells.txt
+
 # Trial map of the patch onto the free spares and dead cells, before any routing: the spares
 # that each kind would take and their distances, and the patch cells that find none within
 # ECO_SPARE_REACH
@@ -241,7 +265,7 @@ eco-trial: $(ECO_BASE) $(ECO_PATCH_DIR)/patch.tsv
 	python3 scripts/trial_distances.py --used $(ECO_TRIAL_DIR)/spares_used.tsv --edit $(ECO_TRIAL_DIR)/edit.txt \
 	  | tee $(ECO_TRIAL_DIR)/distances.txt
 
-$(ECO_FINAL)/driftwood_demod.gds: $(ECO_HASH_DIR)layout.sha256
+$(ECO_FINAL_FILES) &: $(ECO_HASH_DIR)layout.sha256
 	@echo "eco: $(ECO_START)/driftwood_demod.odb"
 	rm -rf $(ECO_RESULTS) $(ECO_REPORT_DIR) $(ECO_FINAL) $(ECO_PARASITICS)
 	mkdir -p $(ECO_RESULTS) $(ECO_FINAL) $(ECO_REPORT_DIR) $(ECO_PARASITICS)/base $(ECO_PARASITICS)/eco
@@ -254,7 +278,7 @@ $(ECO_FINAL)/driftwood_demod.gds: $(ECO_HASH_DIR)layout.sha256
 	$(ECO_ORFS) $(LAYOUT_TOOL_VARS) do-6_report
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-gds
-	for kind in odb def v sdc spef gds; do \
+	for kind in odb def v sdc spef; do \
 	  cp $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL)/driftwood_demod.$$kind || exit 1; \
 	done
 	cp $(ECO_PATCH_DIR)/summary.json $(ECO_REPORT_DIR)/patch.json
@@ -262,6 +286,8 @@ $(ECO_FINAL)/driftwood_demod.gds: $(ECO_HASH_DIR)layout.sha256
 	  EXTRACT_DIR=$(ECO_PARASITICS)/eco
 	$(MAKE) --no-print-directory eco-timing
 	cp $(ECO_ORFS_DIR)/logs/ihp-sg13g2/driftwood_demod/eco/*.log $(ECO_REPORT_DIR)/
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/driftwood_demod.gds.part
+	mv -f $(ECO_FINAL)/driftwood_demod.gds.part $(ECO_FINAL)/driftwood_demod.gds
 	@echo "eco: written to $(ECO_FINAL)"
 
 # Timing of the base and the ECO at each grade and in both modes, on their extraction at each

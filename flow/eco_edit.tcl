@@ -729,16 +729,31 @@ dict for {inst choice} $use {
 }
 close $listing
 
-# Report by kind what the patch took and what stays free in reach of its cells
+# Report by kind what the patch took and what stays free in reach of its cells. In the all-layer
+# mode a cell placed as a new cell is counted too, at the middle of its pins, so that each kind
+# has a count: the free candidates of its function left within reach of that place.
 set free_candidates [concat [dict keys $dead] [dict keys $spare_free]]
 dict for {wanted_kind count} $wanted {
   set fewest {}
+  set places {}
+  set mapped 0
   dict for {inst choice} $use {
     lassign $choice candidate distance
     if { [kind $candidate] ne $wanted_kind } {
       continue
     }
-    lassign [$candidate getLocation] x y
+    incr mapped
+    lappend places [$candidate getLocation]
+  }
+  set new_cells 0
+  foreach inst [expr {$all_layer ? $stand_ins : {}}] {
+    if { [kind $inst] eq $wanted_kind } {
+      incr new_cells
+      lappend places [dict get $target $inst]
+    }
+  }
+  foreach place $places {
+    lassign $place x y
     set free 0
     foreach other $free_candidates {
       if { [kind $other] ne $wanted_kind || [dict exists $used $other] || [dict exists $reused $other] } {
@@ -753,7 +768,12 @@ dict for {wanted_kind count} $wanted {
       set fewest $free
     }
   }
-  note "  $wanted_kind: $count cells, at least $fewest free candidates left within reach of each"
+  if { $all_layer } {
+    note "  $wanted_kind: $count cells, $mapped on dead cells or spares, $new_cells new, at least\
+ $fewest free candidates left within [ord::dbu_to_microns $reach] um of each"
+  } else {
+    note "  $wanted_kind: $count cells, at least $fewest free candidates left within reach of each"
+  }
 }
 
 # Stop a trial map here, before any cell is taken over for good
@@ -1060,6 +1080,7 @@ note "unwired: $unwired nets left with one pin"
 # which takes the loads farthest from the driver
 set fanout_limit 8
 set buffered 0
+set new_buffers 0
 proc input_loads { net } {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -1171,7 +1192,9 @@ foreach name [lsort [dict keys $touched]] {
         set buffer_distance $distance
       }
     }
-    if { $buffer eq "NULL" && $all_layer } {
+    set new_buffer [expr {$buffer eq "NULL" && $all_layer}]
+    if { $new_buffer } {
+      incr new_buffers
       set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "${::prefix}fanout_buffer_[expr {$buffered + 1}]"]
       $buffer setLocation $sx $sy
       $buffer setPlacementStatus PLACED
@@ -1202,11 +1225,17 @@ foreach name [lsort [dict keys $touched]] {
       dict set used $buffer [kind $buffer]
     }
     dict set touched [$output getName] 1
-    note [format "fanout: %s split by %s, %d loads moved, %.1f um from their middle" [$net getName] \
-      [$buffer getName] [llength $moving] [ord::dbu_to_microns $buffer_distance]]
+    note [format "fanout: %s split by %s %s, %d loads moved, %.1f um from their middle" [$net getName] \
+      [expr {$new_buffer ? "new cell" : "spare"}] [$buffer getName] [llength $moving] \
+      [ord::dbu_to_microns $buffer_distance]]
   }
 }
-note "fanout: $buffered spare buffers split nets over the limit of $fanout_limit loads"
+if { $all_layer } {
+  note "fanout: $buffered splits of nets over the limit of $fanout_limit loads, by [expr {$buffered - $new_buffers}]\
+ spare buffers and $new_buffers new buffers"
+} else {
+  note "fanout: $buffered spare buffers split nets over the limit of $fanout_limit loads"
+}
 
 # Mend setup on the changed logic with spare buffers. While a path has less than
 # ECO_MEND_SLACK of slack, the stage of its path with the longest delay, among changed nets of

@@ -597,9 +597,6 @@ def main():
             row = (row[0], row[1], layout_name(row[2]))
         rows.append(row)
     os.makedirs(args.out, exist_ok=True)
-    with open(os.path.join(args.out, "patch.tsv"), "w") as handle:
-        for row in rows:
-            handle.write("\t".join(row) + "\n")
     by_master = {}
     for master in copier.new_cells.values():
         by_master[master] = by_master.get(master, 0) + 1
@@ -616,6 +613,12 @@ def main():
     with open(os.path.join(args.out, "summary.json"), "w") as handle:
         json.dump(summary, handle, indent=2)
         handle.write("\n")
+    # The patch last, under a temporary name until it is complete, since the build takes it as
+    # the stage's output
+    with open(os.path.join(args.out, "patch.tsv.part"), "w") as handle:
+        for row in rows:
+            handle.write("\t".join(row) + "\n")
+    os.replace(os.path.join(args.out, "patch.tsv.part"), os.path.join(args.out, "patch.tsv"))
     for name, pins in sorted(changed.items()):
         log(f"  changed {name} ({' '.join(pins)})")
     for name in new:

@@ -41,17 +41,24 @@ def main():
     parser.add_argument("patches", nargs="*", help="patches for patch -p1, applied in the order given")
     args = parser.parse_args()
 
-    # Copy the committed RTL, bench and design description
+    # Copy the committed RTL, bench and design description into a work folder beside the copy,
+    # which takes the copy's place once it is complete, so that a run that is stopped leaves no
+    # copy that the build would take as up to date. The files name the copy's own folder.
+    work = args.tree + ".part"
     shutil.rmtree(args.tree, ignore_errors=True)
-    os.makedirs(args.tree)
-    files = committed_files(args.tree, [*PATCHED_FOLDERS, *DESCRIPTIONS])
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    files = committed_files(work, [*PATCHED_FOLDERS, *DESCRIPTIONS])
     log(f"eco-tree: {len(files)} committed files copied to {args.tree}")
+
+    def in_work(path):
+        return work + path[len(args.tree):] if path.startswith(args.tree + "/") else path
 
     # Apply every patch, stopping on the first that does not fit
     for patch in args.patches:
         with open(patch) as handle:
             result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch",
-                                     "-r", "-", "-d", args.tree], stdin=handle, capture_output=True, text=True)
+                                     "-r", "-", "-d", work], stdin=handle, capture_output=True, text=True)
         for line in result.stdout.splitlines():
             log(f"  {line}")
         if result.returncode != 0:
@@ -63,25 +70,25 @@ def main():
     descriptions = []
     for name in DESCRIPTIONS:
         description_path = os.path.join(args.tree, name)
-        with open(description_path) as handle:
+        with open(in_work(description_path)) as handle:
             description = json.load(handle)
         for section in (description, description["bench"]):
             section["files"] = [moved(path, args.tree) for path in section["files"]]
             section["inc"] = [moved(path, args.tree) for path in section.get("inc", [])]
-        with open(description_path, "w") as handle:
+        with open(in_work(description_path), "w") as handle:
             json.dump(description, handle, indent=2)
             handle.write("\n")
         descriptions.append((description_path, description))
     file_list = os.path.join(args.tree, "rtl", "rtl.f")
-    with open(file_list) as handle:
+    with open(in_work(file_list)) as handle:
         lines = [moved(line.strip(), args.tree) for line in handle if line.strip()]
-    with open(file_list, "w") as handle:
+    with open(in_work(file_list), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
     # Stop where a listed file is missing
     for description_path, description in descriptions:
         listed = description["files"] + description["bench"]["files"] + lines
-        missing = [path for path in listed if not os.path.isfile(path)]
+        missing = [path for path in listed if not os.path.isfile(in_work(path))]
         if missing:
             log(f"eco-tree: {len(missing)} listed files are missing, first {missing[0]}")
             return 1
@@ -90,6 +97,7 @@ def main():
             return 1
         log(f"eco-tree: {description_path} lists {len(description['files'])} RTL and "
             f"{len(description['bench']['files'])} bench files in the copy")
+    os.replace(work, args.tree)
     return 0
 
 
