@@ -14,19 +14,23 @@ synth: $(SYNTH_NETLIST)
 # Synthesize at the slow corner, with the layout constraints, stages and reports beside the netlist
 $(SYNTH_NETLIST): SHELL := /bin/bash
 $(SYNTH_NETLIST): .SHELLFLAGS := -o pipefail -c
-# Redo synthesis when the content of its inputs changes, not their dates
-SYNTH_INPUTS = $(SYNTH_FILES) $(shell cat $(SYNTH_FILES) 2>/dev/null) $(wildcard constraints/*.sdc) tools/synth.tcl
+# Redo synthesis when the content of its inputs changes, not their dates: the RTL, the
+# constraint files that SYNTH_SDC reads (itself and those that it sources, which
+# scripts/sdc_files.py lists) and the script
+SYNTH_INPUTS = $(SYNTH_FILES) $(shell cat $(SYNTH_FILES) 2>/dev/null) tools/synth.tcl
 
 # Synthesis of a file list into a folder, with its run record and log
 synthesize = SYNTH_SDC=$(SYNTH_SDC) gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) 2>&1 | tee $(1)/synth.log
 
 $(SYNTH_DIR).sha256: FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_INPUTS); echo "$(SYNTH_SDC)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
+	$(call write_key,sdcs=$$(python3 scripts/sdc_files.py $(SYNTH_SDC)) && sha256sum $(SYNTH_INPUTS) $$sdcs && \
+	  echo "$(SYNTH_SDC)",synth)
 
-$(SYNTH_NETLIST): $(SYNTH_DIR).sha256
-	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+# The netlist, which the script writes last and which the synthesis tool writes whole or not at
+# all, and the layout constraints beside it
+SYNTH_OUTPUTS = $(SYNTH_NETLIST) $(SYNTH_DIR)/driftwood_demod.sdc
+$(SYNTH_OUTPUTS) &: $(SYNTH_DIR).sha256
+	rm -rf $(SYNTH_OUTPUTS) $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR),$(SYNTH_FILES))
 	cat $(SYNTH_DIR)/cells.tsv
