@@ -106,11 +106,16 @@ PLACE_INPUTS = $(LAYOUT_DIR)/floorplan/driftwood_demod.odb flow/place.mk flow/ba
   flow/pins.tcl flow/global_place_post.tcl flow/regions_release.tcl flow/scan_stitch.tcl \
   flow/spares.tcl flow/report_place.tcl $(PRODUCT_PLACE_INPUTS)
 
+# A stage's key holds the constraint files that STAGE_SDCS source too, such as the sign-off
+# command's SDC helper, which the layout constraints read
 $(LAYOUT_DIR)/%.sha256: FORCE
-	$(call write_key,sha256sum $(INPUTS) $(if $(STAGE_VARS),&& echo "$(STAGE_VARS)"),$*)
+	$(call write_key,sdcs=$$(python3 scripts/sdc_files.py $(STAGE_SDCS)) && sha256sum $(INPUTS) $$sdcs \
+	  $(if $(STAGE_VARS),&& echo "$(STAGE_VARS)"),$*)
 
 $(LAYOUT_DIR)/floorplan.sha256: INPUTS = $(FLOORPLAN_INPUTS)
+$(LAYOUT_DIR)/floorplan.sha256: STAGE_SDCS = $(FLOW_SDC)
 $(LAYOUT_DIR)/floorplan.sha256: $(FLOORPLAN_INPUTS)
+$(LAYOUT_DIR)/place.sha256: STAGE_SDCS =
 $(LAYOUT_DIR)/place.sha256: INPUTS = $(PLACE_INPUTS)
 $(LAYOUT_DIR)/place.sha256: $(PLACE_INPUTS)
 
@@ -194,6 +199,7 @@ scale-pictures:
 .PHONY: scale-picture
 SCALE_PICTURE_DIR = $(CHECK_WORK)/scale_all_layer/picture
 scale-picture:
+	$(MAKE) --no-print-directory eco REVISION=scale_all_layer
 	mkdir -p $(SCALE_PICTURE_DIR)
 	python3 scripts/eco_new_cells.py --self-test --start $(LAYOUT_DIR:layout=eco/layout)/final/driftwood_demod.def \
 	  --revision $(CHECK_WORK)/scale_all_layer/layout/final/driftwood_demod.def \
@@ -209,6 +215,7 @@ scale-picture:
 .PHONY: scale-masks
 SCALE_MASKS_DIR = $(CHECK_WORK)/scale_all_layer/masks
 scale-masks:
+	$(MAKE) --no-print-directory eco REVISION=scale_all_layer
 	mkdir -p $(SCALE_MASKS_DIR)
 	python3 scripts/eco_masks.py $(LAYOUT_DIR)/final/driftwood_demod.def \
 	  $(CHECK_WORK)/scale_all_layer/layout/final/driftwood_demod.def | tee $(SCALE_MASKS_DIR)/def.txt
@@ -237,6 +244,7 @@ check-floorplan: $(LAYOUT_DIR)/place/driftwood_demod.odb
 CTS_INPUTS = $(LAYOUT_DIR)/place/driftwood_demod.odb tools/layout.mk flow/cts.mk \
   flow/bands.tcl flow/clock_trunks.tcl flow/clock_post.tcl flow/clock_util.tcl flow/report_clock.tcl \
   flow/report_cts.tcl $(PRODUCT_CTS_INPUTS)
+$(LAYOUT_DIR)/cts.sha256: STAGE_SDCS =
 $(LAYOUT_DIR)/cts.sha256: INPUTS = $(CTS_INPUTS)
 $(LAYOUT_DIR)/cts.sha256: $(CTS_INPUTS)
 
@@ -258,6 +266,7 @@ $(call stage_files,cts) &: $(LAYOUT_DIR)/cts.sha256
 # Global route with repair and antenna diodes, stopped where timing is far from met
 GRT_INPUTS = $(LAYOUT_DIR)/cts/driftwood_demod.odb tools/hooks/overflow.tcl flow/route.mk flow/route_pre.tcl \
   flow/fastroute.tcl flow/bands.tcl flow/report_route.tcl $(PRODUCT_GRT_INPUTS)
+$(LAYOUT_DIR)/grt.sha256: STAGE_SDCS =
 $(LAYOUT_DIR)/grt.sha256: INPUTS = $(GRT_INPUTS)
 $(LAYOUT_DIR)/grt.sha256: $(GRT_INPUTS)
 
@@ -281,6 +290,7 @@ $(call stage_files,grt) &: $(LAYOUT_DIR)/grt.sha256
 route: $(LAYOUT_DIR)/route/driftwood_demod.odb
 
 ROUTE_INPUTS = $(LAYOUT_DIR)/grt/driftwood_demod.odb flow/route.mk $(PRODUCT_ROUTE_INPUTS)
+$(LAYOUT_DIR)/route.sha256: STAGE_SDCS =
 $(LAYOUT_DIR)/route.sha256: INPUTS = $(ROUTE_INPUTS)
 $(LAYOUT_DIR)/route.sha256: $(ROUTE_INPUTS)
 
@@ -314,6 +324,9 @@ PORT_ROUTE_RC_CORNERS = $(foreach corner,$(ECO_RC_CORNERS),\
 PORT_ROUTE_SPEFS = $(foreach corner,$(PORT_CLOCK_CORNERS),\
   $(firstword $(subst _, ,$(corner))):$(abspath $(PORT_ROUTE_DIR))/parasitics/$(corner).spef)
 
+# The rounds call the check through a variable, so that a dry run prints the loop and runs none of it
+PORT_CHECK = $(MAKE) --no-print-directory check-port-clock
+
 route-port-leaves:
 	mkdir -p $(PORT_ROUTE_DIR)/parasitics
 	for round in $$(seq 1 $(PORT_ROUTE_ROUNDS)); do \
@@ -323,7 +336,7 @@ route-port-leaves:
 	    RUN_LOG_NAME_STEM=5_2_port_extract_$$round EXTRACT_CORNERS='$(strip $(PORT_ROUTE_RC_CORNERS))' \
 	    EXTRACT_DEF=$(abspath $(PORT_ROUTE_DIR))/driftwood_demod.def \
 	    EXTRACT_DIR=$(abspath $(PORT_ROUTE_DIR))/parasitics > /dev/null || exit 1; \
-	  if $(MAKE) --no-print-directory check-port-clock PORT_CLOCK_ODB=$(ORFS_RESULTS)/5_2_route.odb \
+	  if $(PORT_CHECK) PORT_CLOCK_ODB=$(ORFS_RESULTS)/5_2_route.odb \
 	    PORT_CLOCK_SIGNOFF=$(PORT_ROUTE_DIR) PORT_CLOCK_DIR=$(PORT_ROUTE_DIR)/round_$$round \
 	    > $(PORT_ROUTE_DIR)/check_$$round.log 2>&1; then \
 	    grep '^port clock: PASS $(PORT_ROUTE_DIR)' $(PORT_ROUTE_DIR)/check_$$round.log; \
@@ -346,6 +359,7 @@ gds: $(LAYOUT_DIR)/final/driftwood_demod.gds
 
 FINAL_INPUTS = $(LAYOUT_DIR)/route/driftwood_demod.odb flow/finish.mk flow/report_route.tcl \
   flow/report_clock.tcl flow/clock_util.tcl $(PRODUCT_FINAL_INPUTS)
+$(LAYOUT_DIR)/final.sha256: STAGE_SDCS =
 $(LAYOUT_DIR)/final.sha256: INPUTS = $(FINAL_INPUTS)
 $(LAYOUT_DIR)/final.sha256: $(FINAL_INPUTS)
 
@@ -384,23 +398,26 @@ clean:
 # The simulator commands SIMULATE and SIMULATE_NETLIST come from the tools' make include.
 .PHONY: scan-sim x-check
 
-scan-sim: $(LAYOUT_DIR)/place/driftwood_demod.odb
+scan-sim: $(LAYOUT_DIR)/place/driftwood_demod.v $(LAYOUT_DIR)/final/driftwood_demod.v
 	python3 scripts/scan_shift.py --simulator "$(SIMULATE_NETLIST)" --chains $(LAYOUT_DIR)/place/scan_chains.txt \
-	  --work $(CHECK_WORK)/scan_sim --self-test \
-	  $(LAYOUT_DIR)/place/driftwood_demod.v $(wildcard $(LAYOUT_DIR)/final/driftwood_demod.v)
+	  --work $(CHECK_WORK)/scan_sim --self-test $^
 
-x-check: $(SYNTH_NETLIST)
+x-check: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final/driftwood_demod.v
 	python3 scripts/control_x_check.py --simulator "$(SIMULATE)" --netlist-simulator "$(SIMULATE_NETLIST)" \
-	  --work $(CHECK_WORK)/x_check --self-test $(SYNTH_NETLIST) $(wildcard $(LAYOUT_DIR)/final/driftwood_demod.v)
+	  --work $(CHECK_WORK)/x_check --self-test $^
 
 # Placement checks that stop the flow: names that match nothing, unconstrained endpoints,
 # illegal macros or cells, and supply pins on no net
 .PHONY: check-place
+CHECK_PLACE_DIR = $(LAYOUT_DIR)/place/check
+CHECK_PLACE_RESULTS = $(CHECK_PLACE_DIR)/results/ihp-sg13g2/driftwood_demod/base
+
 check-place: $(LAYOUT_DIR)/place/driftwood_demod.odb
-	cp $(LAYOUT_DIR)/place/driftwood_demod.odb $(ORFS_RESULTS)/3_place.odb
-	cp $(LAYOUT_DIR)/place/driftwood_demod.sdc $(ORFS_RESULTS)/3_place.sdc
-	$(ORFS) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=3_check \
-	  | tee $(LAYOUT_DIR)/place/check.log
+	mkdir -p $(CHECK_PLACE_RESULTS)
+	cp $(LAYOUT_DIR)/place/driftwood_demod.odb $(CHECK_PLACE_RESULTS)/3_place.odb
+	cp $(LAYOUT_DIR)/place/driftwood_demod.sdc $(CHECK_PLACE_RESULTS)/3_place.sdc
+	$(ORFS) WORK_HOME=$(abspath $(CHECK_PLACE_DIR)) $(LAYOUT_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) \
+	  RUN_LOG_NAME_STEM=3_check | tee $(LAYOUT_DIR)/place/check.log
 
 # Generated test files, each written again by its generator and compared byte for byte
 .PHONY: check-generated
@@ -810,8 +827,8 @@ pin-order: release-1.3-def
 	  --sha256-file runs/signoff_11/final_def.sha256 --out $(PIN_ORDER)
 
 # Signal pins of the final layout on release 1.3's edges and in its order
-check-pin-order:
-	python3 scripts/check_pin_order.py --self-test --order $(PIN_ORDER) $(LAYOUT_DIR)/final/driftwood_demod.def
+check-pin-order: $(LAYOUT_DIR)/final/driftwood_demod.def
+	python3 scripts/check_pin_order.py --self-test --order $(PIN_ORDER) $<
 
 # Failing paths of a layout stage by unit and class, in the functional mode at the
 # layout's grade: placement by estimate, a final stage by its extracted parasitics.

@@ -70,12 +70,18 @@ ECO_NETLIST = $(ECO_SYNTH_DIR)/driftwood_demod.v
 
 .PHONY: eco-tree eco-synth eco-equiv eco eco-scan-sim eco-timing eco-x-check eco-unit eco-gate-monitor eco-wiring
 
-# Patched copy of the committed RTL, bench and design description. The committed content is
-# hashed by its blob names, so that edits in the work tree leave the copy alone.
+# Patched copy of the committed RTL, bench and design description, keyed by the committed
+# content's blob names. The base is built from the work tree, so a change there that is not
+# committed would be left out of the revision and undone by its patch. The build stops on one.
 eco-tree: $(ECO_SRC)/design.json
 
+ECO_TREE_PATHS = rtl tb design.json design_144.json
+
 $(ECO_DIR)/src.sha256: FORCE
-	$(call write_key,git ls-tree -r HEAD -- rtl tb design.json design_144.json && \
+	@changed=$$(git status --porcelain -- $(ECO_TREE_PATHS)); [ -z "$$changed" ] || { echo "$$changed"; \
+	  echo "eco-tree: the files above differ from the commit that the revision is copied from; commit them first"; \
+	  exit 1; }
+	$(call write_key,git ls-tree -r HEAD -- $(ECO_TREE_PATHS) && \
 	  sha256sum $(ECO_PATCHES) scripts/eco_tree.py,eco-tree)
 
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.sha256
@@ -141,6 +147,7 @@ ECO_PATCH_INPUTS = $(ECO_START_NETLIST) $(ECO_NETLIST) $(ECO_START)/driftwood_de
   $(ECO_START_CELLS)
 $(ECO_HASH_DIR)patch.sha256: INPUTS = $(ECO_PATCH_INPUTS)
 $(ECO_HASH_DIR)patch.sha256: HASH_VARS = $(ECO_PREFIX)
+$(ECO_HASH_DIR)patch.sha256: HASH_SDCS =
 $(ECO_HASH_DIR)patch.sha256: $(ECO_BASE) $(ECO_WAIT) $(ECO_PATCH_INPUTS)
 
 # The patch and its summary, which the ECO stage copies into its report; the script writes the

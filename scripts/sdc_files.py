@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Constraint files that a stage reads: the given SDC files and every file that they source
-
-Prints one path a line, each once, in the order first read. A constraint file sources another
-as `source [file join [file dirname [info script]] NAME]`, relative to its own folder, or as
-`source /ABSOLUTE/PATH`, such as the sign-off command's SDC helper. Any other source line, a
-missing file or a loop stops the script with exit 1, so that a stage key is never written from
-a list that could not be read.
-"""
+"""Constraint files of a stage"""
 
 import argparse
 import os
@@ -18,6 +11,9 @@ RELATIVE = re.compile(r"^source \[file join \[file dirname \[info script\]\] (\S
 ABSOLUTE = re.compile(r"^source (/\S+)$")
 
 
+# A constraint file sources another relative to its own folder, or by an absolute path such as
+# the sign-off command's SDC helper. Any other source line, a missing file or a loop stops the
+# script, so that no stage key is written from a list that could not be read.
 def closure(paths):
     """Every file that the SDC files read, themselves first, each once"""
     order = []
@@ -81,7 +77,7 @@ def self_test():
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--self-test", action="store_true", help="check the script on known cases first")
     parser.add_argument("sdc", nargs="*", help="constraint files that the stage reads")
     args = parser.parse_args()
