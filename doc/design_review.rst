@@ -66,8 +66,16 @@ e167ead with the open timing tool, and ran no flow or sign-off. The
 clock-leaf and scan cases found no fault: the other sinks of the four leaves
 take their clock 2.4 to 6.5 ps later at the fast corner, their hold changes
 by at most 7 ps, and the new scan links hold by 0.185 ns or more in shift
-mode at the fast corner. Some rows stay open where their fix column says so, and the
-README lists them.
+mode at the fast corner. Release 1.8 makes the flow safe to rerun with
+``make -j``, after a stopped build and on another machine, and one more
+reviewer, given the README, the Makefile, the make includes and the tools
+guide, tried the block as a new user would in a clean clone of commit
+576a605, by reading and with dry runs only: every target that the README
+lists, alone and after ``make clean``, with ``-n`` and with ``-n -j2``, a stage
+stopped part way, a change to one constraint file, one RTL file and one ECO
+patch, and ``build`` as a folder and as a link. That review and the work on
+the release added DR-83 to DR-95. Some rows stay open where their fix
+column says so, and the README lists them.
 Every other finding below was fixed in the plan before its RTL was written, or
 with the RTL or the flow where the row says so, and no requirement was eased.
 The last column names the testbench run, unit test or flow run that covers the
@@ -987,11 +995,13 @@ finding. The testbench runs are described in the verification plan.
        released revisions synthesize again. The stage runs of the all-layer
        revision were made with the finger-lock revision held as built.
      - minor
-     - Open: the hash stays as it is, because a change there would rebuild
-       every released stage. The release run built every layout from a clean
-       checkout, and the base's and release 1.5's DEFs match by hash.
-     - ``make release-1.3-def`` and ``make release-1.5-def`` in run
-       signoff_17.
+     - Fixed in release 1.8: each synthesis key holds the SDC that the
+       synthesis reads and the files that it sources
+       (``scripts/sdc_files.py``), and the ECO stage's key those that its
+       timing report reads. The six DEFs are unchanged.
+     - Run build_01, section Stage keys: a comment in the scale SDC reruns
+       the scale synthesis alone, and one in the common constraints reruns
+       the base synthesis.
    * - DR-80
      - The integration guide said that the new cells all stand beside the
        decoder. On the main block six logic cells and the two scale_setting
@@ -1007,17 +1017,141 @@ finding. The testbench runs are described in the verification plan.
        "at least free candidates left within reach", and calls new fanout
        buffers spare buffers.
      - minor
-     - Open: the report's wording only; the run records give the counts from
-       the final DEF (``scripts/eco_new_cells.py``).
-     - None.
+     - Fixed in release 1.8: each kind's line gives its cells on dead cells
+       or spares, its new cells and the free candidates left within 20 um,
+       and each split names its buffer as a new cell or a spare. Runs eco_11
+       and eco_12 agree with the report.
+     - Run build_01, section Edit report.
    * - DR-82
      - A dry run of ``make eco PRODUCT=compact`` in a clean clone stops at
        ``build/compact/layout/place/scan_chains.txt``, which the place stage
        writes without a rule of its own, so a parallel build can race.
      - minor
-     - Open: ``make signoff`` builds serially and is not affected. The
-       finding predates the revision.
-     - Run signoff_17 (serial build from a clean checkout).
+     - Fixed in release 1.8: every file that a stage writes and a later rule
+       reads is an output of the stage's grouped rule, and the scale
+       revisions read the finger-lock revision's files as outputs of the one
+       make call that builds it, before any base file is checked.
+     - Run build_02 (the dry run fails before the fix and passes after it),
+       run build_01 (``make -j2 layouts`` from a clean clone).
+   * - DR-83
+     - ``make -n signoff`` and ``make -n scale-metal-only`` ran the sign-off
+       command on every configuration, because each recipe was one shell
+       line that also called make, and make runs such a line under ``-n``.
+       In a clean clone the nine runs failed at once. In a built tree they
+       would have run for an hour and rewritten ``build/signoff``.
+     - major
+     - Fixed in release 1.8: the sign-off command stands on recipe lines of
+       its own, and the failed own checks are kept in a file between lines.
+     - Run build_02, section Dry runs.
+   * - DR-84
+     - The flow's own make took the build's ``-j``, and its step targets do
+       not order one another, so under ``make -j2`` a stage's steps (for
+       instance the floorplan's synthesis read, floorplan and power grid)
+       could run side by side. A small makefile of the same form ran its two
+       goals at the same second under ``-j2``.
+     - major
+     - Fixed in release 1.8: the flow's make runs with ``-j1``, which also
+       prints make's note that it resets the job server.
+     - Run build_01 (two products side by side, the six DEFs unchanged).
+   * - DR-85
+     - A stage that was stopped outright could leave its output behind. The
+       finger-lock ECO stage copied its GDS before its timing report, and
+       after a stop in that report make took the stage as up to date, with
+       one line of six in the report and no logs. The place stage exported
+       its database before its reports, the ECO copy wrote its design
+       description before applying the patches, and the views were copied
+       in place.
+     - major
+     - Fixed in release 1.8: each stage removes its outputs first and writes
+       its main output last under a temporary name, and ``.DELETE_ON_ERROR``
+       removes the outputs of a recipe that fails or that make stops. The
+       synthesis tool writes its netlist whole or not at all, and last.
+     - Run build_02: before the fix on the finger-lock ECO stage, after it
+       with a compact build stopped twice and run again.
+   * - DR-86
+     - Every stage key was written to one temporary name (``.new``), so two
+       make calls that check the same key side by side, as both products do
+       for the shared synthesis and ECO copies, could remove each other's
+       file. An input that could not be read left a key without it.
+     - minor
+     - Fixed in release 1.8: a key is written under a name of its own
+       process, and an unreadable input stops the recipe.
+     - Run build_01.
+   * - DR-87
+     - The revisions' copy is made from the committed RTL and the base from
+       the work tree, so with an uncommitted logic change the base has it,
+       the revision's netlist does not, and the patch undoes it without a
+       check failing.
+     - major
+     - Fixed in release 1.8: the copy stops where ``rtl``, ``tb`` or a design
+       description differ from the commit.
+     - A comment added to ``rtl/combiner.sv`` stops ``make eco-tree`` (run
+       build_02, section Checks seen to fail).
+   * - DR-88
+     - ``make scan-sim`` and ``make x-check`` found the final netlist by a
+       wildcard, so they checked a stale one as it stood and left out a
+       missing one.
+     - major
+     - Fixed in release 1.8: both depend on the netlists that they read.
+     - Product checks of run signoff_18.
+   * - DR-89
+     - The patch key inherited the ECO stage's constraint files from the
+       target that needed it, so ``make eco-trial`` and ``make eco`` in turn
+       changed the key each time and reran the patch.
+     - minor
+     - Fixed in release 1.8: the patch key names no constraint file.
+     - Run build_01, section Stage keys.
+   * - DR-90
+     - A change to a constraint file that only the ECO stage's timing report
+       reads reruns both ECO stages in full, edit and route included. A
+       comment in the common constraints reruns every layout stage, because
+       the synthesis writes it into the layout constraints.
+     - minor
+     - Open: the report is part of the stage, and a rerun gives the same
+       layout in 2 to 3 minutes a revision.
+     - Run build_01, section Stage keys.
+   * - DR-91
+     - ``check-pin-order``, ``scale-masks`` and ``scale-pictures`` read
+       layouts without depending on them. ``check-port-clock``, ``classes``,
+       ``record`` and ``drc-extra`` read what is built, and
+       ``check-port-clock`` takes sign-off's parasitics from any earlier
+       sign-off run of the configuration.
+     - minor
+     - Fixed in release 1.8 for the first three, which bring their layouts up
+       to date. The others read the built layout and sign-off output by
+       design, and the README says so. ``make signoff`` runs the port clock
+       check right after the sign-off runs that it reads.
+     - Dry runs of run build_02.
+   * - DR-92
+     - ``make check-place`` copied the placed database into the flow's shared
+       results folder, which the clock tree stage reads, so
+       ``make -j2 check-place cts`` could overwrite it while it was read.
+     - minor
+     - Fixed in release 1.8: the check works in a folder of its own.
+     - ``make check-place`` in CI.
+   * - DR-93
+     - ``make -n route-port-leaves`` ran the port leaf rounds, which read the
+       flow's makefile and wrote logs into the route stage's folder, because
+       the loop called make on the same line.
+     - minor
+     - Fixed in release 1.8: the loop calls the check through a variable, so
+       a dry run prints it. A dry run of ``make signoff`` still creates an
+       empty ``build/signoff``.
+     - Dry runs of run build_02.
+   * - DR-94
+     - The layout constraints source the sign-off command's SDC helper, which
+       the synthesis key held but no layout key did.
+     - minor
+     - Fixed in release 1.8: the floorplan key holds the files that the
+       layout constraints source.
+     - Run build_01.
+   * - DR-95
+     - The README did not list ``make layouts``, ``make release-1.7-def`` or
+       ``make clean``, and did not say that the scale masks and pictures need
+       ``$PYTHON_EXE`` with the klayout module.
+     - minor
+     - Fixed in release 1.8's README.
+     - None.
 
 Reading of DR-14
 ----------------

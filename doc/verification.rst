@@ -1107,6 +1107,11 @@ port clock check                       a table with u_input.beat_data[50] 68 ps 
                                        after its clock's mean (its self-test)      at the fast corner, over the 30 ps limit
 ECO timing agreement                   its self-test's slack moved by 0.1 ns, and  five paths apart against run ecot_02, whose layout
                                        sign-off's report of a replaced layout      had been replaced (run eco_06)
+stage key, constraint files            ``constraints/none.sdc``; the self-test's   sdc-files: constraints/none.sdc is missing
+                                       missing, unfollowed and looping sources
+stage key, inputs                      ``make synth SYNTH_FILES=rtl/none.f``       synth: a stage input could not be read
+ECO copy against the commit            a comment appended to ``rtl/combiner.sv``   eco-tree: the files above differ from the commit
+                                       and not committed                           that the revision is copied from; commit them first
 =====================================  ==========================================  ====================================================
 
 The same test_mode run passed on copies without the hold of the channel LLR

@@ -31,8 +31,9 @@ Revision as built
 -----------------
 
 Of the 188 patch cells, 179 are new, 8 take spares within 19.8 um and one
-takes a dead cell of the replaced logic. The stage added buffers for nets
-over eight loads and three repair buffers, and changed 276 nets. The router
+takes a dead cell of the replaced logic. Eight new buffers and two spares
+split the ten nets over eight loads, the repair added three buffers, and the
+stage changed 276 nets. The router
 left no violation. The 47 other cells of the replaced logic stay in place
 without a load, and two of their inputs are tied.
 

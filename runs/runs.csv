@@ -81,3 +81,5 @@ eco_09,2026-12-23,9ae519a,eco,44028,,-16.657,-113.034,0.070,,0,main extrinsic sc
 eco_10,2026-12-23,9ae519a,eco,45413,,-3.084,-20.326,0.070,,0,compact extrinsic scale revision on the finger-lock revision: trial map at 250 um left 15 of 205 cells without a cell; three routed attempts at 400 um: -3.291 (area patch) -3.205 (path synthesized for 4 ns and mapped worst path first) -5.710 ns (no mend) at 144 MHz at the stage; the second kept with inputs from the nearest buffered copy -3.084 ns; 174 spares up to 368 um; 0 added removed moved
 model_scale_01,2026-12-23,c0cc188,model,,,,,,,,frame error rate of the four extrinsic scale values at 4.25 and 4.75 dB: 60000 frames a point with 95% Wilson intervals; 5/8 lowest at 4.25 dB and overlapping 3/4 at 4.75 dB
 signoff_16,2026-12-23,9ae519a,signoff,45413,,-3.083,,0.075,,0,release 1.6 from a clean checkout with --record: the six configurations of release 1.5 SIGNOFF PASS with its figures and DEFs; the three scale configurations SIGNOFF FAIL (main -16.657 and -14.906 ns with 45 electrical pins; compact -3.083 ns); views of both scale revisions fail the views check; the compact sign-offs and last checks run again after the disk filled
+build_01,2026-12-23,2abbb4e,build,,,,,,,,make -j2 layouts from a clean clone on 576a605 (7 min 39 s) and 2abbb4e (6 min 20 s) against 14 min serial: all six final DEFs equal run signoff_17's; stage keys: a comment in the scale synthesis SDC reruns that synthesis alone and one in the common constraints the base synthesis; the edit report's counts agree with runs eco_11 and eco_12
+build_02,2026-12-23,576a605,build,,,,,,,,dry runs fail on a031583 (no rule for the place stage's scan chains; make -n signoff runs nine sign-offs) and pass on 2abbb4e (168 of the README's targets); a stopped ECO stage left its GDS as up to date on a031583; on 576a605 a compact build stopped in its route stage and its ECO stage and run again gave run signoff_15's and signoff_17's compact DEFs
