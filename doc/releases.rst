@@ -8,11 +8,12 @@ the figures of the run that recorded them for the sign-off command's record
 check. Release 1.4's leaves the compact revision open on listed items,
 release 1.5's signs all six configurations off again, release 1.6's
 signs the same six and leaves the three of its new revision open, and
-release 1.7's signs nine configurations off.
+releases 1.7 and 1.8 sign nine configurations off.
 
 =======  =======  ===========  ===========  ============================================
 release  commit   release run  figures run  configurations signed off
 =======  =======  ===========  ===========  ============================================
+1.8      v1.8     signoff_18   signoff_18   as 1.7, from the same six layouts
 1.7      3fc81df  signoff_17   signoff_17   the six of release 1.5, and the all-layer
                                             extrinsic scale revision: main at 144 MHz
                                             and 115 MHz, compact at 144 MHz
@@ -33,9 +34,12 @@ Building a release
 ------------------
 
 Clone the repository, check out the release's commit (``git checkout
-6090ae7`` for release 1.2, for example, or its tag v1.0 to v1.7 where your
+6090ae7`` for release 1.2, for example, or its tag v1.0 to v1.8 where your
 copy holds the tags), and run ``make signoff`` with an empty build folder.
-Release 1.7 builds both products' base, finger-lock and all-layer scale
+From release 1.8 you can run ``make -j2 layouts`` first, which builds the six
+layouts with the two products side by side, and ``make signoff`` then takes
+them as built. Either command picks up a build that was stopped. Release 1.7
+builds both products' base, finger-lock and all-layer scale
 revisions and signs nine configurations, and ``make scale-metal-only`` builds
 and signs release 1.6's metal-only scale revisions. Release 1.6 builds both
 products' three revisions and signs nine configurations. Releases 1.4 and 1.5 build the main layout and the compact
@@ -44,6 +48,34 @@ revisions at both grades. Releases 1.0 to 1.2 sign off the base and the revision
 only. Releases 1.0 and 1.1 build the revision with the all-layer ECO stage of
 their commit, which adds and removes cells, and from release 1.2 the stage is
 metal-only.
+
+Release 1.8
+-----------
+
+Release 1.8 changes only the flow, so that the block can be rebuilt with
+``make -j``, after a stopped build and on another machine. Its six final DEFs
+are release 1.7's by sha256, and its ``make signoff`` signs the same nine
+configurations off with the same figures (run signoff_18).
+
+- Every file that a stage writes and a later stage reads is a declared output
+  of the stage's rule, and the scale revisions read the finger-lock
+  revision's files from the one make call that builds it. A dry run of every
+  target that the README lists passes in a clean clone, and ``make -j2
+  layouts`` gives the serial build's six DEFs in about 6 minutes against 14
+  (run build_01, design review DR-82 and DR-84).
+- Each stage removes its outputs first and writes its main output last
+  under a temporary name, and make removes the outputs of a recipe that
+  fails. A compact build stopped in its route stage and in its finger-lock
+  ECO stage, and then run again, gave the same DEFs (run build_02, DR-85).
+- Each synthesis and ECO stage's key holds the constraint files that it
+  reads, and no others (DR-79), keys are written under names of their own,
+  and an unreadable input stops the build (DR-86).
+- The all-layer edit report gives every count, and names new fanout buffers
+  as new cells (DR-81).
+- The sign-off command no longer runs under ``make -n`` (DR-83), the ECO copy
+  stops where the RTL differs from the commit (DR-87), and ``make
+  release-1.7-def``, ``make layouts`` and ``make clean`` are new.
+- A fresh review of the flow, by reading and dry runs, added DR-83 to DR-95.
 
 Release 1.7
 -----------

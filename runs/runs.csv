@@ -83,3 +83,5 @@ model_scale_01,2026-12-23,c0cc188,model,,,,,,,,frame error rate of the four extr
 signoff_16,2026-12-23,9ae519a,signoff,45413,,-3.083,,0.075,,0,release 1.6 from a clean checkout with --record: the six configurations of release 1.5 SIGNOFF PASS with its figures and DEFs; the three scale configurations SIGNOFF FAIL (main -16.657 and -14.906 ns with 45 electrical pins; compact -3.083 ns); views of both scale revisions fail the views check; the compact sign-offs and last checks run again after the disk filled
 build_01,2026-12-23,2abbb4e,build,,,,,,,,make -j2 layouts from a clean clone on 576a605 (7 min 39 s) and 2abbb4e (6 min 20 s) against 14 min serial: all six final DEFs equal run signoff_17's; stage keys: a comment in the scale synthesis SDC reruns that synthesis alone and one in the common constraints the base synthesis; the edit report's counts agree with runs eco_11 and eco_12
 build_02,2026-12-23,576a605,build,,,,,,,,dry runs fail on a031583 (no rule for the place stage's scan chains; make -n signoff runs nine sign-offs) and pass on 2abbb4e (168 of the README's targets); a stopped ECO stage left its GDS as up to date on a031583; on 576a605 a compact build stopped in its route stage and its ECO stage and run again gave run signoff_15's and signoff_17's compact DEFs
+signoff_17,2026-12-23,2d47603,signoff,,,0.300,0,0.072,,0,release 1.7 from a clean checkout with --record: all nine configurations SIGNOFF PASS; release 1.3's and release 1.5's DEFs unchanged and the two all-layer scale DEFs recorded; 88 minutes; worst 144 MHz setup and hold of the main scale revision
+signoff_18,2026-12-23,0d9d4ff,signoff,,,0.300,0,0.072,,0,release 1.8 from a clean checkout with --record and build as a link: all nine configurations SIGNOFF PASS with run signoff_17's figures (signoff.csv unchanged) and six final DEFs (make release-1.7-def); own checks pass; 105 minutes; worst 144 MHz setup and hold of the main scale revision
