@@ -13,7 +13,7 @@ releases 1.7 and 1.8 sign nine configurations off.
 =======  =======  ===========  ===========  ============================================
 release  commit   release run  figures run  configurations signed off
 =======  =======  ===========  ===========  ============================================
-1.8      v1.8     signoff_18   signoff_18   as 1.7, from the same six layouts
+1.8      7225232  signoff_18   signoff_18   as 1.7, from the same six layouts
 1.7      3fc81df  signoff_17   signoff_17   the six of release 1.5, and the all-layer
                                             extrinsic scale revision: main at 144 MHz
                                             and 115 MHz, compact at 144 MHz

@@ -62,6 +62,11 @@ and the views of all six layouts. The clock-gate monitor, the front pass
 unit bench on both revisions' copies, the scale revision's decoder unit
 bench, the port leaf rule and the pin order passed too.
 
+Release 1.8 is commit 7225232 (tag v1.8), which adds this record, the
+README and the release history to 0d9d4ff. ``HOME=<empty> bash .ci/run``
+passed on 2abbb4e and on 7225232 ("ci: 22 passed, 0 failed", 9 and 11
+minutes).
+
 Not run here: the kit's density rules, the extra DRC rules on the base and
 finger-lock layouts (runs drc_extra_01 and drc_extra_02), and ``make
 scale-metal-only``.
