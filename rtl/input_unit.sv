@@ -102,8 +102,10 @@ module input_unit (
 
     if (beat_taken) begin
       if (beat_first) begin
-        // A first beat ends any frame in progress, as an error.
-        error_now = in_frame | (beat_kind != KIND_ESTIMATE);
+        // A first beat ends any frame in progress, as an error. A first beat
+        // that cannot start a frame, because the input was shut when it was
+        // offered, is an error too.
+        error_now = in_frame | (beat_kind != KIND_ESTIMATE) | ~beat_may_start;
         in_frame_next = 1'b0;
         if (beat_kind == KIND_ESTIMATE && beat_may_start) begin
           start_now = 1'b1;

@@ -140,7 +140,9 @@ module register_port (
 
         STATE_CORE: begin
           if (!awaiting) begin
-            if (!request_seen) begin
+            // An access that the master withdrew before a core reset cleared
+            // its sending is not sent again.
+            if (!request_seen || withdrawn) begin
               state <= STATE_IDLE;
             end else if (ready_synced) begin
               request_toggle <= ~request_toggle;
