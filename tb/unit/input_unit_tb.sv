@@ -129,7 +129,9 @@ module input_unit_tb;
     result = '0;
     loaded = 1'b0;
     if (beat.first) begin
-      result.error = model_in_frame || beat.kind != KIND_ESTIMATE;
+      // A first beat that ends a frame, is not an estimate or cannot start a
+      // frame because the input is shut is an error.
+      result.error = model_in_frame || beat.kind != KIND_ESTIMATE || !start_ok;
       model_in_frame = 1'b0;
       if (beat.kind == KIND_ESTIMATE && start_ok) begin
         result.started = 1'b1;
@@ -516,6 +518,27 @@ module input_unit_tb;
     push_frame();
     wait_drained();
     expect_counts("first beat abandons while shut", 2, 1, 3);
+
+    // The beat that the late close lets through after an abandoning first
+    // beat is a correct first beat of the next frame: it starts nothing and
+    // counts one error.
+    for (int unsigned kind = 0; kind < 4; kind++) begin
+      push_frame(500);
+      wait_drained();
+      enable = 1'b0;
+      repeat (5) @(negedge clk);
+      push_beat(1'b1, 2'(kind));
+      push_frame();
+      repeat (2000) @(negedge clk);
+      if (beat_queue.size() != FRAME_BEATS - 1) begin
+        fail("the port did not take exactly one beat after abandoning a frame while shut");
+      end
+      flush_queue();
+      enable = 1'b1;
+      push_frame();
+      wait_drained();
+      expect_counts($sformatf("first beat of kind %0d abandons while shut, first beat behind it", kind), 2, 1, 3);
+    end
 
     $display("core reset");
     for (int unsigned trial = 0; trial < 8; trial++) begin

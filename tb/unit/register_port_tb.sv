@@ -164,6 +164,11 @@ module register_port_tb;
   bit          abandoned_valid;
   access_t     plan[$];
 
+  // Directed accesses, which the bench drives itself while the master waits
+  bit          directed;
+  int unsigned directed_epoch;
+  int unsigned directed_late_writes;
+
   // Register models
   logic [31:0] scratch_model;
   bit          enable_model;
@@ -252,7 +257,17 @@ module register_port_tb;
       end
 
       due = u_sequencer.access_due;
-      if (due) begin
+      if (due && directed) begin
+        // A directed access is counted, not matched: a write carried out
+        // after the directed test's last core reset fell is a fault.
+        core_performed++;
+        if (access_write === 1'b1 && core_epoch >= directed_epoch) begin
+          directed_late_writes++;
+        end
+        if (access_write === 1'b1 && access_address == ADDRESS_CONTROL) begin
+          enable_model = access_write_data[0];
+        end
+      end else if (due) begin
         core_performed++;
         value = core_value(access_address);
         // Until the port has taken the current access, only an abandoned one may run.
@@ -328,6 +343,9 @@ module register_port_tb;
     int unsigned waited;
     forever begin
       @(negedge reg_clk);
+      if (directed) begin
+        continue;
+      end
       if (reg_rst_n !== 1'b1 || plan.size() == 0) begin
         reg_write = 1'($urandom_range(1));
         reg_addr = 8'($urandom);
@@ -539,6 +557,152 @@ module register_port_tb;
     end
   endtask
 
+  // Interface guide, section Resets: a core access whose acknowledge a core
+  // reset took back, and whose request the master lowers once the port has
+  // sent it again, ends there. A second core reset must then leave the port
+  // free for local registers, and the dropped write must not be carried out
+  // after it.
+  task automatic dropped_access_round(int unsigned trial);
+    int unsigned waited;
+    int unsigned limit;
+    logic [7:0]  local_address;
+    wait_plan(2000);
+    directed = 1'b1;
+    directed_late_writes = 0;
+    directed_epoch = ~0;
+    local_address = (trial % 2 == 0) ? ADDRESS_SCRATCH : ADDRESS_ID;
+
+    // Write CONTROL.enable 0 and hold reg_req high after the acknowledge
+    @(negedge reg_clk);
+    reg_write = 1'b1;
+    reg_addr = ADDRESS_CONTROL;
+    reg_wdata = 32'd0;
+    reg_req = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < ACK_LIMIT) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1) begin
+      fail("directed write of CONTROL not acknowledged");
+    end
+
+    // A core reset of two clk cycles takes the acknowledge back
+    repeat (1 + $urandom_range(3)) @(negedge reg_clk);
+    wait_steps($urandom_range(99));
+    #0.05;
+    rst_n = 1'b0;
+    wait_steps(174);
+    rst_n = 1'b1;
+
+    // The port sends the access again once the core is ready; reg_req falls
+    // before its acknowledge. A sending that the port made in the cycles
+    // before it saw the core leave ready is cleared with it and not waited
+    // for.
+    waited = 0;
+    while (core_ready !== 1'b1 && waited < ACK_LIMIT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    while ((u_port.awaiting !== 1'b1 || u_port.ready_synced !== 1'b1) && waited < ACK_LIMIT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (u_port.awaiting !== 1'b1) begin
+      fail("the port did not send the access again after the core reset");
+    end
+    if (reg_ack !== 1'b0) begin
+      fail("the access sent again was acknowledged before reg_req fell");
+    end
+    reg_req = 1'b0;
+    reg_write = 1'($urandom_range(1));
+    reg_addr = 8'($urandom);
+
+    // One or two reg_clk cycles later a long core reset falls, and a local
+    // read is raised with it
+    repeat (1 + trial % 2) @(negedge reg_clk);
+    wait_steps($urandom_range(99));
+    #0.05;
+    directed_epoch = core_epoch + 1;
+    rst_n = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = local_address;
+    reg_req = 1'b1;
+    fork
+      begin
+        #43480;
+        @(negedge reg_clk);
+        wait_steps($urandom_range(99));
+        #0.05;
+        rst_n = 1'b1;
+      end
+    join_none
+
+    // The local read is answered while the core is in reset. The port first
+    // takes the answer to the access that it sent, so the bound is eight
+    // reg_clk cycles, not four.
+    limit = 8;
+    waited = 0;
+    while (reg_ack !== 1'b1 && rst_n === 1'b0) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1 || waited > limit) begin
+      fail($sformatf("local read of %h answered after %0d reg_clk cycles%s, limit %0d", local_address, waited,
+                     (rst_n === 1'b0) ? "" : ", once the core reset had ended", limit));
+      while (reg_ack !== 1'b1) begin
+        @(posedge reg_clk);
+      end
+    end
+    local_latency_last = waited;
+    if (reg_rdata !== ((local_address == ADDRESS_ID) ? ID_VALUE : scratch_model)) begin
+      fail($sformatf("local read of %h gave %h", local_address, reg_rdata));
+    end
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < ACK_LIMIT) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b0) begin
+      fail("reg_ack stuck high after the local read");
+    end
+
+    // After the core reset CONTROL holds its reset value, enable 1
+    while (rst_n !== 1'b1) begin
+      @(negedge reg_clk);
+    end
+    wait_ready();
+    repeat (2) @(negedge reg_clk);
+    reg_write = 1'b0;
+    reg_addr = ADDRESS_CONTROL;
+    reg_req = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < ACK_LIMIT) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1) begin
+      fail("read of CONTROL after the core reset not acknowledged");
+    end else if (reg_rdata !== 32'd1) begin
+      fail($sformatf("CONTROL read %h after the core reset, not its reset value 1", reg_rdata));
+    end
+    if (directed_late_writes != 0) begin
+      fail($sformatf("%0d core writes carried out after the second core reset fell", directed_late_writes));
+    end
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < ACK_LIMIT) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    $display("  round %0d: local read of %h answered in %0d reg_clk cycles",
+             trial, local_address, local_latency_last);
+    directed = 1'b0;
+  endtask
+
   task automatic report(string name);
     $display("  %s: %0d done, %0d abandoned, %0d core accesses, %0d abandoned ones carried out",
              name, accesses_done, accesses_abandoned, core_performed, stray_performed);
@@ -591,6 +755,9 @@ module register_port_tb;
     latency_model = 16'd0;
     cycle_model = 16'd0;
     open_model = 1'b0;
+    directed = 1'b0;
+    directed_epoch = 0;
+    directed_late_writes = 0;
     $display("reg_clk drifts 3 ps every %0d half periods", reg_drift_period);
     #1;
     rst_n = 1'b0;
@@ -727,6 +894,12 @@ module register_port_tb;
       wait_plan(4000);
     end
     report("mixed");
+
+    $display("core access dropped after a core reset, then a second core reset");
+    for (int unsigned trial = 0; trial < 12; trial++) begin
+      dropped_access_round(trial);
+    end
+    report("dropped, then reset");
 
     if (errors == 0) begin
       $display("register_port_tb PASS");
