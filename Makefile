@@ -424,7 +424,8 @@ check-place: $(LAYOUT_DIR)/place/driftwood_demod.odb
 check-generated:
 	python3 scripts/check_generated.py
 
-# Continuous integration: the model, the generated test files, the function checks, the
+# Continuous integration: the model, the generated test files, the control group's unit
+# benches, the function checks, the
 # flow through placement with its checks, equivalence of the placed netlist, the early
 # sign-off run, the function checks of the finger-lock revision on its patched copy,
 # with its front pass unit bench, those of the extrinsic scale revision with its decoder
@@ -433,6 +434,7 @@ check-generated:
 ci:
 	python3 -m pytest -q model
 	$(MAKE) check-generated
+	$(MAKE) control-units
 	signoff run signoff/driftwood_demod.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	signoff run signoff/driftwood_demod_144.toml --only lock,design,bench --out build/signoff/ci_144
 	$(MAKE) gate-monitor
@@ -453,7 +455,7 @@ ci:
 	$(MAKE) scale-unit
 	$(MAKE) eco-gate-monitor REVISION=scale_all_layer
 	$(MAKE) ci-compact PRODUCT=compact
-	@echo "ci: 22 passed, 0 failed"
+	@echo "ci: 23 passed, 0 failed"
 
 # The compact derivative through placement, with its checks and its early sign-off run
 .PHONY: ci-compact
@@ -740,7 +742,7 @@ signoff:
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_FAILED)
 	mkdir -p build/signoff; \
-	for step in "product-checks PRODUCT=main" "product-checks PRODUCT=compact" release-1.7-def \
+	for step in "product-checks PRODUCT=main" "product-checks PRODUCT=compact" control-units \
 	  gate-monitor eco-unit eco-gate-monitor "eco-unit REVISION=scale_all_layer" \
 	  "eco-gate-monitor REVISION=scale_all_layer" scale-unit; do \
 	  $(MAKE) $$step || echo "$$step" >> $(SIGNOFF_FAILED); \
@@ -870,6 +872,29 @@ drc-extra:
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DRC_CONFIG).toml > $(DRC_EXTRA_DIR)/$(DRC_CONFIG).toml
 	signoff run $(DRC_EXTRA_DIR)/$(DRC_CONFIG).toml --only drc --out build/signoff/drc_extra_$(DRC_CONFIG) \
 	  > $(DRC_EXTRA_DIR)/$(DRC_CONFIG).log 2>&1; status=$$?; tail -n 30 $(DRC_EXTRA_DIR)/$(DRC_CONFIG).log; exit $$status
+
+# The control group's unit benches (plan, section Unit benches), each in the simulator: the
+# input unit, the output unit, the sequencer, and the register port with its crossing, with
+# sync_2ff and with the random-delay synchronizer. A bench passes only when the simulator exits
+# 0 and the bench prints its PASS line. No revision's patches touch these units.
+CONTROL_UNIT_DIR = build/control_units
+CONTROL_BENCHES = input_unit_tb:input_unit_tb output_unit_tb:output_unit_tb sequencer_tb:sequencer_tb \
+  register_port_tb:register_port_tb register_port_random_tb:register_port_tb
+
+.PHONY: control-units
+control-units:
+	mkdir -p $(CONTROL_UNIT_DIR)
+	failed=0; \
+	for bench in $(CONTROL_BENCHES); do \
+	  list=$${bench%%:*}; top=$${bench##*:}; log=$(CONTROL_UNIT_DIR)/$$list.log; \
+	  if $(SIMULATE) -f tb/kit_models.f -f tb/unit/$$list.f --top $$top --seed 1 > $$log 2>&1 \
+	    && grep -q "^$$top PASS" $$log; then \
+	    echo "control-units: $$list PASS"; \
+	  else \
+	    tail -5 $$log; echo "control-units: $$list FAIL (log $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # Decoder unit bench of the extrinsic scale revision on its own patched copy: the released
 # cases at scale 0, then the cases of every scale value
