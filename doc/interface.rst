@@ -87,8 +87,9 @@ as one error.
 
 Every beat is accepted, errors included. An erroneous beat is dropped, the
 frame in progress is abandoned, and the block waits for the next beat with
-west_first high. Each error increments ERROR_COUNT and sets STATUS.west_error.
-An abandoned frame produces no output.
+west_first high. Each erroneous beat counts one error, also when it abandons a
+frame. Each error increments ERROR_COUNT and sets STATUS.west_error. An
+abandoned frame produces no output.
 
 When the west side opens
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -99,6 +100,10 @@ last front pass has ended. Once a frame's last beat has been transferred,
 west_ready stays low until the block can take the next frame. With CONTROL.enable
 at 0 the block takes no new frame: west_ready stays low once the frame in
 progress, if any, has been taken, and the frames already taken are completed.
+With CONTROL.enable at 0, a beat with west_first high abandons the frame in
+progress and starts none. After such a beat, or any other erroneous beat in a
+frame while CONTROL.enable is 0, west_ready stays high for one more cycle, and
+the beat transferred in that cycle is an error, whatever its kind.
 
 East stream
 -----------
@@ -112,8 +117,8 @@ A frame's 220 decided bits are sent as seven words. Word i carries bits 32i to
 32i + 31 with bit 32i in bit 0. Word 6 carries bits 192 to 219 in bits 27 to 0,
 and bits 31 to 28 are zero. east_last is high on word 6 only.
 
-Frames come out in the order they came in. With east_ready held high, the last
-word of a frame is sent at most 40,000 cycles after its first beat was
+Frames come out in the order they came in. With the source sending without gaps
+and east_ready held high, the last word of a frame is sent at most 40,000 cycles after its first beat was
 transferred, and the block takes frames back to back at least every 48,000
 cycles at 144 MHz (60 channels in 20 ms) and every 47,916 cycles at 115 MHz
 (48 channels in 20 ms).
@@ -129,11 +134,16 @@ The register port is a four-phase handshake, sampled on reg_clk.
    high, at every address.
 3. You lower reg_req. reg_write, reg_addr and reg_wdata must stay stable until
    then.
-4. The block lowers reg_ack. You may raise reg_req again after that.
+4. The block lowers reg_ack on the second reg_clk edge after the edge that
+   first samples reg_req low. You may raise reg_req again after that.
 
 The local registers are answered in the reg_clk domain within four reg_clk
-cycles. A core register is answered through the clock-domain crossing, in
-about 12 reg_clk cycles while the core is running.
+cycles. An access that follows a core access that you dropped after a core
+reset is answered within eight reg_clk cycles, because the port first takes
+the answer to the access that it sent. A core register is answered through the
+clock-domain crossing, at most 12 reg_clk cycles after reg_req rises. An
+access made during a core reset, or less than 40 clk cycles after rst_n rises,
+is answered at most 12 reg_clk cycles after that 40th cycle.
 
 ================  ===========  ======  ==========================================
 register          address      kind    function
@@ -162,7 +172,9 @@ STATUS.busy              0       0      read only, a frame is taken or being dec
 STATUS.west_error        1       0      a beat order error has occurred, write 1 to clear
 FRAME_COUNT              15:0    0      frames whose last word was transferred, wraps
 ERROR_COUNT              15:0    0      beat order errors, stops at 65,535
-LAST_LATENCY             15:0    0      first beat to last word of the last frame, in clk cycles
+LAST_LATENCY             15:0    0      of the last frame, the number of the edge that transfers
+                                        its last word less that of the edge that transfers its
+                                        first beat
 =======================  ======  =====  =======================================================
 
 Bits that the table does not name read as 0 and ignore writes. In the base and
@@ -181,7 +193,7 @@ field holds as its first decoder pass starts and keeps it for all six
 iterations, whatever you write later. That is on the later of two clk rising
 edges: the 3,216th after the edge that transfers the frame's last west beat,
 and the 3,215th after the edge that transfers the previous frame's last east
-word.
+word; the 3,185th and the 3,184th at four lanes.
 
 - A write acknowledged before, or within 3,000 clk cycles after, the transfer
   of a frame's last west beat applies to that frame and to every later frame
@@ -211,6 +223,9 @@ Requests that meet
   error leaves the bit set.
 - A read returns the register's value in the core cycle in which the crossing
   delivers it. A count that changes in that cycle is read with its old value.
+- A stream event reaches the core registers within three clk cycles of the
+  edge that transfers its beat or word, and a read returns the value of a core
+  cycle between the rise of reg_req and the rise of reg_ack.
 - Register accesses never stall or change the streams.
 
 Resets
@@ -246,6 +261,8 @@ synchronizer of its own on reg_clk, which asserts as rst_n falls and clears the
 acknowledge. reg_ack of a local register is not affected. What happens next
 depends on reg_req:
 
+- If reg_req is already low when rst_n falls, the access has ended and is not
+  carried out again.
 - If you lower reg_req while rst_n is still low, the access ends there and is
   not carried out again.
 - If you hold reg_req high, the access is carried out a second time once the
@@ -253,5 +270,6 @@ depends on reg_req:
   effect again after the reset, and a read returns the value after the reset.
 - If you lower reg_req after rst_n has risen and before reg_ack has risen
   again, the access ends there. It may still be carried out once more in the
-  core, but it is not acknowledged, reg_ack does not rise after reg_req has
-  fallen, and your next access is carried out and answered on its own.
+  core, before your next access, and never after a later core reset. It is
+  not acknowledged, reg_ack does not rise after reg_req has fallen, and your
+  next access is carried out and answered on its own.

@@ -57,10 +57,12 @@ clk rising edges, a frame therefore takes the value on the later of
 
 - the 3,216th edge after the edge that transfers its last west beat,
 - the 3,215th edge after the edge that transfers the previous frame's last
-  east word.
+  east word,
 
-These counts were measured on the revision's RTL in the simulator, at two
-lanes. A write during iteration 1's front pass, or while the frame is loaded
+and on the 3,185th and the 3,184th at four lanes. The two-lane counts were
+measured on the revision's RTL in the simulator. The four-lane counts are 31
+edges earlier, because the four-lane front pass is 31 cycles shorter (plan,
+section Front pass, Lane counts). A write during iteration 1's front pass, or while the frame is loaded
 and waits for the previous frame's words, applies to the frame.
 
 Budget

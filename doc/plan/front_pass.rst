@@ -186,8 +186,12 @@ At four lanes both readers of every finger read in slots 3 to 18, which is six
 bank reads a cycle from six different banks, and the combiner reader idles in
 the other 16 slots. A 16-cycle window cannot hold the 16-read burst and the
 loop, so the window stays at 32 cycles. The stall is 16 cycles a window,
-1,568 cycles a pass and 9,408 cycles a frame, and the frame timing at four
-lanes is the same as at two lanes.
+1,568 cycles a pass and 9,408 cycles a frame. The combiner reader and the
+transform take the last symbol in half the cycles (the reader ends in slot 18
+against 33), so every front pass is 31 cycles shorter than at two lanes. A
+frame takes 30,716 cycles from first beat to last word (30,902 at two lanes),
+and the interval at full rate is 29,570 cycles (29,756), in the workload run of
+the block's bench at each lane count (run lanes_01).
 
 Verification
 ~~~~~~~~~~~~

@@ -72,15 +72,19 @@ flops, and west_ready comes straight from a flop. The input unit therefore
 learns of a transfer one cycle after it. While the next beat may be the
 frame's last, west_ready is offered only every other cycle, so the last beat
 is never followed by an open cycle. With the source sending without gaps a
-frame still loads at one beat a cycle. The unit then stays closed until it has
-seen input_open low, which keeps it from reopening on the sequencer's stale
-input_open.
+frame still loads at one beat a cycle, except for one closed cycle after a
+first beat that meets a write of CONTROL.enable 0, or that abandons a frame in
+its last-beat slot. The frame is then taken in 4,705 cycles. The unit then
+stays closed until it has seen input_open low, which keeps it from reopening
+on the sequencer's stale input_open.
 
 The beat order checks of the interface guide act on each beat one cycle after
 its transfer, and their writes and pulses leave the unit one cycle later. Note
-that a first beat which abandons a frame while the input is shut is followed by
-one more transferred beat, because west_ready closes a cycle late. That beat
-counts as a beat order error.
+that a first beat which abandons a frame while the input is shut, or any other
+erroneous beat that ends a frame then, is followed by one more transferred
+beat, because west_ready closes a cycle late. That beat counts as a beat order
+error, whatever its kind: a first beat that cannot start a frame, because the
+input was shut when it was offered, is an error.
 
 ================  ===================================================================
 pulse             meaning
@@ -98,8 +102,8 @@ STATUS.busy is 1 while a frame is loading, waits in the banks, is decoded, or
 has words that have not been transferred. A beat order error in the same cycle
 as a write of 1 to STATUS.west_error leaves the bit set.
 
-LAST_LATENCY counts the clk edges from the one that transfers a frame's first
-beat to the one that transfers its last word. The sequencer takes it as the
+LAST_LATENCY is the number of the edge that transfers a frame's last word
+less that of the edge that transfers its first beat. The sequencer takes it as the
 difference of a free-running 16-bit cycle counter and the frame's start stamp,
 so it wraps above 65,535 cycles, which only a long east stall can reach. The
 stamp of a frame that is loading is kept apart from the stamp of the frame that
@@ -144,7 +148,9 @@ rst_n                pin       port      reset synchronizer      clears the port
 ===================  ========  ========  ======================  ==========================================
 
 reg_ack of a local register rises on the second reg_clk edge after the edge
-that first samples reg_req high. A core register takes 9 to 11 reg_clk cycles
+that first samples reg_req high. An access that follows a core access that you
+dropped after a core reset is answered within eight reg_clk cycles, because
+the port first takes the answer to the access that it sent. A core register takes 9 to 11 reg_clk cycles
 in the unit bench. After a port reset the port first samples reg_req on the third reg_clk edge
 after reg_rst_n rises, one edge after its reset synchronizer releases, and leaves its idle state
 on the fourth. With test_mode at 1 both come two edges sooner.
@@ -183,7 +189,9 @@ result is acknowledged. If the acknowledge was withdrawn before reg_req fell,
 the port runs the access again. If reg_req has already fallen, the port goes
 idle. If reg_req falls while the access is sent again, the port notes it and
 drops that sending's acknowledge, and it raises a core acknowledge only while
-reg_req is high, so the result never answers the master's next access. What
+reg_req is high, so the result never answers the master's next access. If a
+later core reset clears that sending before its acknowledge, the port goes
+idle and does not send the access again. What
 reg_ack does at the port is given once, in the interface guide's section
 Resets.
 
@@ -191,7 +199,8 @@ Unit benches
 ~~~~~~~~~~~~
 
 The benches in tb/unit check the control group on its own and run in both the
-simulator and Verilator. The register bench can replace sync_2ff with
+simulator and Verilator. ``make control-units`` runs them in the simulator, in
+CI and in ``make signoff``. The register bench can replace sync_2ff with
 register_sync_random.sv, which takes a changed input one cycle late at random,
 as a metastable first stage would.
 
@@ -200,7 +209,9 @@ bench                   checks
 ======================  ===========================================================================
 input_unit_tb           bank and estimate writes cycle by cycle against a model of the beat order
                         rules, every error case, the closed port after a loaded frame, full rate,
-                        CONTROL.enable cleared in mid-frame, core reset in mid-frame
+                        CONTROL.enable cleared in mid-frame, a first beat of each kind abandoning
+                        a frame while the input is shut with a correct first beat behind it, core
+                        reset in mid-frame
 output_unit_tb          every word in order under random and stalled east_ready, stable words
                         while stalled, full rate, last_word_sent, reset in mid-stream
 sequencer_tb            pass order, phase flags cycle by cycle with real clock gates, iteration
@@ -208,5 +219,7 @@ sequencer_tb            pass order, phase flags cycle by cycle with real clock g
                         stall longer than a frame, core registers, LAST_LATENCY, core reset
 register_port_tb        port and core side together: a port reset with both toggles at 1, a core
                         reset during core writes and reads, accesses begun in reset and in the
-                        first cycle after each reset, short reset pulses, a drifting clock phase
+                        first cycle after each reset, short reset pulses, a drifting clock phase,
+                        a core write dropped after a core reset and a second core reset with a
+                        local read
 ======================  ===========================================================================
