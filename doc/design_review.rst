@@ -75,7 +75,10 @@ lists, alone and after ``make clean``, with ``-n`` and with ``-n -j2``, a stage
 stopped part way, a change to one constraint file, one RTL file and one ECO
 patch, and ``build`` as a folder and as a link. That review and the work on
 the release added DR-83 to DR-95. Some rows stay open where their fix
-column says so, and the README lists them.
+column says so, and the README lists them. DR-96 and DR-97 are faults at the
+ports of input_unit and register_port, which every revision and both products
+share, found after release 1.8 by trials from the ports against the interface
+guide. Release 1.9 mends both and lays out every revision again.
 Every other finding below was fixed in the plan before its RTL was written, or
 with the RTL or the flow where the row says so, and no requirement was eased.
 The last column names the testbench run, unit test or flow run that covers the
@@ -1152,6 +1155,31 @@ finding. The testbench runs are described in the verification plan.
      - minor
      - Fixed in release 1.8's README.
      - None.
+   * - DR-96
+     - With CONTROL.enable at 0, a beat that ends a frame leaves west_ready
+       open for one more cycle. A correct first beat transferred in that cycle
+       started no frame and counted no error, although every transferred beat
+       that the block cannot take is an error (interface guide, section West
+       stream).
+     - minor
+     - Fixed in release 1.9: a first beat that cannot start a frame, because
+       the input was shut when it was offered, counts one beat order error.
+       Every layout was built again.
+     - input_unit_tb (``make control-units``), which fails on the unit before
+       the mend; run ports_01.
+   * - DR-97
+     - After a core reset took reg_ack back, a master that lowered reg_req
+       once the port had sent the access again left the port noting the
+       access as withdrawn. A second core reset then cleared the sending, and
+       the port took the next request for the old access: it held every
+       access, ID and SCRATCH included, until the core was ready, and then
+       carried out the dropped write again.
+     - serious
+     - Fixed in release 1.9: the port goes idle when a core reset clears the
+       sending of a withdrawn access, so the access is not sent again. Every
+       layout was built again.
+     - register_port_tb (``make control-units``), which fails on the unit
+       before the mend in all 12 rounds; run ports_01.
 
 Reading of DR-14
 ----------------

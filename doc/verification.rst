@@ -525,6 +525,36 @@ case                           change       value taken  later pass
 Both lists pass, the 18 released cases with 432,751 checks and the 15 scale
 cases with 440,755.
 
+Control group unit benches
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make control-units`` runs the benches of the plan's section Sequencing,
+Unit benches, in the simulator: input_unit_tb, output_unit_tb, sequencer_tb,
+and register_port_tb with sync_2ff and with the synchronizer that takes a
+changed input one cycle late at random. A bench passes when the simulator
+exits 0 and the bench prints its PASS line. CI and ``make signoff`` run the
+target. No revision's patches touch these units, so the benches hold for
+every revision.
+
+Two tests in them come from faults at the ports (design review DR-96 and
+DR-97):
+
+- input_unit_tb sends the first 500 beats of a frame, clears CONTROL.enable,
+  and sends a first beat of each kind, then a whole correct frame. The late close lets
+  that frame's first beat through. The bench expects 2 frames started, 1
+  loaded and 3 errors: the abandon, the first beat that cannot start a frame,
+  and the next chip beat, which stood offered when the input opened again.
+  The bench's beat order model counts a first beat that cannot start a frame
+  as an error, and is compared with the unit cycle by cycle.
+- register_port_tb, in 12 rounds, writes CONTROL.enable 0 and holds reg_req
+  through a core reset of two clk cycles. Once the port has sent the access
+  again to the ready core, it lowers reg_req, and one or two reg_clk cycles
+  later it holds rst_n low for about 5,000 clk cycles with a read of SCRATCH
+  or ID raised as rst_n falls. The read must be answered within eight reg_clk
+  cycles while the core is in reset, no core write may be carried out after
+  that reset fell, and CONTROL must read its reset value 1 afterwards. On the
+  mended RTL each read is answered in 7 reg_clk cycles (run ports_01).
+
 Model tests and netlist runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1112,6 +1142,14 @@ stage key, constraint files            ``constraints/none.sdc``; the self-test's
 stage key, inputs                      ``make synth SYNTH_FILES=rtl/none.f``       synth: a stage input could not be read
 ECO copy against the commit            a comment appended to ``rtl/combiner.sv``   eco-tree: the files above differ from the commit
                                        and not committed                           that the revision is copied from; commit them first
+input unit, late-close first beat      input_unit.sv before the mend of DR-96      first beat of kind 2 abandons while shut, first beat
+                                                                                   behind it: 2 started, 1 loaded, 2 errors; expected
+                                                                                   2, 1, 3 (all four kinds)
+register port, dropped access and a    register_port.sv before the mend of DR-97   local read of 01 answered after 2176 reg_clk cycles,
+second core reset                                                                  once the core reset had ended, limit 8; CONTROL read
+                                                                                   00000000 after the core reset (all 12 rounds)
+``make control-units``                 both units before their mends               control-units: input_unit_tb FAIL, register_port_tb
+                                                                                   FAIL and register_port_random_tb FAIL; exit 2
 =====================================  ==========================================  ====================================================
 
 The same test_mode run passed on copies without the hold of the channel LLR
