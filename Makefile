@@ -33,7 +33,7 @@ COMPACT_ARRANGEMENT ?= spine
 REPORT_SCRIPTS = flow/compact
 PRODUCT_FLOORPLAN_INPUTS = flow/compact/config.mk flow/compact/bands.tcl flow/compact/macros.tcl \
   flow/compact/regions.tcl
-PRODUCT_PLACE_INPUTS = flow/compact/bands.tcl flow/compact/pins.tcl flow/compact/pin_order.tsv \
+PRODUCT_PLACE_INPUTS = flow/compact/bands.tcl flow/compact/pins.tcl \
   flow/compact/global_place_post.tcl flow/compact/spares.tcl flow/compact/patch_trial.tsv
 PRODUCT_CTS_INPUTS = flow/compact/bands.tcl flow/compact/clock_pre.tcl flow/compact/clock_post.tcl \
   flow/compact/report_cts.tcl flow/compact/report_clock.tcl flow/port_leaves.tcl
@@ -103,7 +103,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) tools/layout.mk flow/config.mk f
   flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/bands.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl \
   $(PRODUCT_FLOORPLAN_INPUTS)
 PLACE_INPUTS = $(LAYOUT_DIR)/floorplan/driftwood_demod.odb flow/place.mk flow/bands.tcl \
-  flow/pins.tcl flow/global_place_post.tcl flow/regions_release.tcl flow/scan_stitch.tcl \
+  flow/pins.tcl flow/pin_order.tsv flow/global_place_post.tcl flow/regions_release.tcl flow/scan_stitch.tcl \
   flow/spares.tcl flow/report_place.tcl $(PRODUCT_PLACE_INPUTS)
 
 # A stage's key holds the constraint files that STAGE_SDCS source too, such as the sign-off
@@ -819,10 +819,11 @@ check-port-clock:
 	done
 	python3 scripts/check_port_clock.py --self-test $(foreach corner,$(PORT_CLOCK_CORNERS),$(PORT_CLOCK_DIR)/$(firstword $(subst _, ,$(corner))).tsv)
 
-# Release 1.3's signal pin order along each edge, which the compact derivative
-# keeps, written again from that release's final DEF
+# Release 1.3's signal pins along each edge, which the main block keeps in place and the
+# compact derivative in order, written again from that release's final DEF. Only a commit
+# whose flow builds that DEF can run pin-order, release 1.8's (7225232) the last.
 .PHONY: pin-order check-pin-order
-PIN_ORDER = flow/compact/pin_order.tsv
+PIN_ORDER = flow/pin_order.tsv
 
 pin-order: release-1.3-def
 	python3 scripts/pin_order.py build/layout/final/driftwood_demod.def \

@@ -1,50 +1,64 @@
-# Pin constraints by interface
+# Pin placement: every signal pin where release 1.3 placed it
+#
+# The chip's floorplan holds the block's pins where release 1.3's abstract
+# gives them, so each pin is placed at its position in release 1.3's final
+# DEF (pin_order.tsv), on the layer and with the size of that release:
+# Metal3 on the west and east edges, Metal2 on the north edge. The pin placer
+# that runs after this script then has no pin left to place.
 
-source [file join [file dirname [info script]] bands.tcl]
+set order_path [file join [file dirname [info script]] pin_order.tsv]
+set order_file [open $order_path]
+set reference {}
+while { [gets $order_file line] >= 0 } {
+  if { [string match "#*" $line] } {
+    continue
+  }
+  lassign [split $line \t] edge name position
+  lappend reference $edge $name $position
+}
+close $order_file
 
-set halo $::env(MACRO_HALO)
-set channel_b_bottom [expr {$row_m_y + $row_m_height + $halo}]
-set channel_b_middle [expr {($channel_b_bottom + $channel_b_top - $halo) / 2}]
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_urx [ord::dbu_to_microns [$die xMax]]
+set die_ury [ord::dbu_to_microns [$die yMax]]
+set pin_length 0.72
+set pin_width 0.2
 
-proc port_names { patterns } {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
+set placed {}
+foreach {edge name position} $reference {
+  if { [$block findBTerm $name] eq "NULL" } {
+    utl::error FLW 967 "Pin $name of release 1.3 is not a port of the netlist"
+  }
+  switch $edge {
+    west {
+      place_pin -pin_name $name -layer Metal3 -location [list [expr {$pin_length / 2}] $position] \
+        -pin_size [list $pin_length $pin_width]
+    }
+    east {
+      place_pin -pin_name $name -layer Metal3 -location [list [expr {$die_urx - $pin_length / 2}] $position] \
+        -pin_size [list $pin_length $pin_width]
+    }
+    north {
+      place_pin -pin_name $name -layer Metal2 -location [list $position [expr {$die_ury - $pin_length / 2}]] \
+        -pin_size [list $pin_width $pin_length]
+    }
+    default {
+      utl::error FLW 968 "Pin $name stands on the $edge edge, where release 1.3 has no pins"
     }
   }
-  return $names
+  lappend placed $name
 }
 
-proc span { edge low high } {
-  return [format "%s:%.2f-%.2f" $edge $low $high]
+# Stop where a signal port of the netlist has no place in release 1.3
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if { [[$bterm getNet] getSigType] in {POWER GROUND} } {
+    continue
+  }
+  incr signal_ports
+  if { [lsearch -exact $placed [$bterm getName]] < 0 } {
+    utl::error FLW 969 "Signal port [$bterm getName] has no place in release 1.3"
+  }
 }
-
-# West edge, clock and reset at the middle of channel B
-set_io_pin_constraint -pin_names [port_names {clk rst_n}] \
-  -region [span left [expr {$channel_b_middle - 15}] [expr {$channel_b_middle + 15}]]
-
-# West edge, clk scan chains and test ports below them
-set core_chains {}
-for {set chain 0} {$chain < $::env(SCAN_CHAINS) - 1} {incr chain} {
-  lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set_io_pin_constraint -pin_names [concat [port_names {test_mode scan_en}] $core_chains] \
-  -region [span left $channel_b_bottom [expr {$channel_b_middle - 25}]]
-
-# West edge, the stream beside rows F2 and F1
-set_io_pin_constraint -pin_names [port_names {west_*}] \
-  -region [span left $row_f2_y [expr {$row_f1_y + $bank_height}]]
-
-# West edge, the reg_clk chain at the north-west corner
-set port_chain [expr {$::env(SCAN_CHAINS) - 1}]
-set_io_pin_constraint -pin_names [list "scan_in\[$port_chain\]" "scan_out\[$port_chain\]"] \
-  -region [span left [expr {$core_ury - 60}] [expr {$core_ury - 10}]]
-
-# North edge, the register port above the corridor
-set_io_pin_constraint -pin_names [port_names {reg_*}] \
-  -region [span top [expr {$core_llx + 10}] [expr {$core_llx + $corridor_width - 10}]]
-
-# East edge, the stream in channel B
-set_io_pin_constraint -pin_names [port_names {east_*}] \
-  -region [span right $channel_b_bottom [expr {$channel_b_top - $halo}]]
+puts "Pins: [llength $placed] of $signal_ports signal ports placed where release 1.3 placed them"

@@ -57,7 +57,7 @@ lappend groups [port_names {reg_*}] north [expr {$free_corner_x + 10}] [expr {$f
 lappend groups [port_names {east_*}] east $channel_b_bottom [expr {$channel_b_top - $halo}] high
 
 # Read release 1.3's order of the signal pins along each edge
-set order_path [file join [file dirname [info script]] pin_order.tsv]
+set order_path [file join [file dirname [info script]] .. pin_order.tsv]
 set order_file [open $order_path]
 set reference [dict create]
 while { [gets $order_file line] >= 0 } {
