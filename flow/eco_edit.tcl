@@ -1158,84 +1158,84 @@ if { [info exists ::env(ECO_NEAREST_COPY)] } {
   }
   note "copies: $moved_loads patch inputs moved to the nearest buffered copy of their net"
 }
-foreach name [lsort [dict keys $touched]] {
-  set net [$block findNet $name]
-  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL" } {
-    continue
-  }
-  while { [llength [input_loads $net]] + [llength [$net getBTerms]] > $fanout_limit } {
-    lassign [[$net getFirstOutput] getAvgXY] - dx dy
-    set keyed {}
-    foreach iterm [input_loads $net] {
-      lassign [$iterm getAvgXY] - x y
-      lappend keyed [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+# Split the given nets where they have more loads than the limit. It runs on the changed nets
+# after the patch, and again after the scan links, which add a load to the new flops' outputs.
+proc split_fanout { names } {
+  global block db spare_free reach all_layer target stand_ins used touched buffered new_buffers fanout_limit
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL" } {
+      continue
     }
-    set moving [lrange [lsort -integer -index 0 -decreasing $keyed] 0 \
-      [expr {min($fanout_limit, [llength $keyed] - $fanout_limit + 1) - 1}]]
-    set sx 0
-    set sy 0
-    foreach entry $moving {
-      set sx [expr {$sx + [lindex $entry 2]}]
-      set sy [expr {$sy + [lindex $entry 3]}]
-    }
-    set sx [expr {$sx / [llength $moving]}]
-    set sy [expr {$sy / [llength $moving]}]
-    set buffer "NULL"
-    dict for {inst group} $spare_free {
-      if { [kind $inst] ne "sg13g2_buf" } {
-        continue
+    while { [llength [input_loads $net]] + [llength [$net getBTerms]] > $fanout_limit } {
+      lassign [[$net getFirstOutput] getAvgXY] - dx dy
+      set keyed {}
+      foreach iterm [input_loads $net] {
+        lassign [$iterm getAvgXY] - x y
+        lappend keyed [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
       }
-      lassign [$inst getLocation] bx by
-      set distance [expr {abs($bx - $sx) + abs($by - $sy)}]
-      if { $distance <= $reach && ($buffer eq "NULL" || $distance < $buffer_distance) } {
-        set buffer $inst
-        set buffer_distance $distance
+      set moving [lrange [lsort -integer -index 0 -decreasing $keyed] 0 \
+        [expr {min($fanout_limit, [llength $keyed] - $fanout_limit + 1) - 1}]]
+      set sx 0
+      set sy 0
+      foreach entry $moving {
+        set sx [expr {$sx + [lindex $entry 2]}]
+        set sy [expr {$sy + [lindex $entry 3]}]
       }
-    }
-    set new_buffer [expr {$buffer eq "NULL" && $all_layer}]
-    if { $new_buffer } {
-      incr new_buffers
-      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "${::prefix}fanout_buffer_[expr {$buffered + 1}]"]
-      $buffer setLocation $sx $sy
-      $buffer setPlacementStatus PLACED
-      dict set target $buffer [list $sx $sy]
-      set buffer_distance 0
-      lappend stand_ins $buffer
-    } elseif { $buffer eq "NULL" } {
-      utl::error FLW 984 "No spare buffer lies within reach of the loads of [$net getName]"
-    }
-    $buffer setDoNotTouch 0
-    foreach iterm [$buffer getITerms] {
-      if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
-        dict set touched [[$iterm getNet] getName] 1
+      set sx [expr {$sx / [llength $moving]}]
+      set sy [expr {$sy / [llength $moving]}]
+      set buffer "NULL"
+      dict for {inst group} $spare_free {
+        if { [kind $inst] ne "sg13g2_buf" } {
+          continue
+        }
+        lassign [$inst getLocation] bx by
+        set distance [expr {abs($bx - $sx) + abs($by - $sy)}]
+        if { $distance <= $reach && ($buffer eq "NULL" || $distance < $buffer_distance) } {
+          set buffer $inst
+          set buffer_distance $distance
+        }
+      }
+      set new_buffer [expr {$buffer eq "NULL" && $all_layer}]
+      if { $new_buffer } {
+        incr new_buffers
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "${::prefix}fanout_buffer_[expr {$buffered + 1}]"]
+        $buffer setLocation $sx $sy
+        $buffer setPlacementStatus PLACED
+        dict set target $buffer [list $sx $sy]
+        set buffer_distance 0
+        lappend stand_ins $buffer
+      } elseif { $buffer eq "NULL" } {
+        utl::error FLW 984 "No spare buffer lies within reach of the loads of [$net getName]"
+      }
+      $buffer setDoNotTouch 0
+      foreach iterm [$buffer getITerms] {
+        if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
+          dict set touched [[$iterm getNet] getName] 1
+          unhook $iterm
+        }
+      }
+      set output [odb::dbNet_create $block "${::prefix}fanout_[incr buffered]"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      foreach entry $moving {
+        set iterm [lindex $entry 1]
         unhook $iterm
+        $iterm connect $output
       }
+      if { [dict exists $spare_free $buffer] } {
+        $buffer setDoNotTouch 1
+        dict unset spare_free $buffer
+        dict set used $buffer [kind $buffer]
+      }
+      dict set touched [$output getName] 1
+      note [format "fanout: %s split by %s %s, %d loads moved, %.1f um from their middle" [$net getName] \
+        [expr {$new_buffer ? "new cell" : "spare"}] [$buffer getName] [llength $moving] \
+        [ord::dbu_to_microns $buffer_distance]]
     }
-    set output [odb::dbNet_create $block "${::prefix}fanout_[incr buffered]"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    foreach entry $moving {
-      set iterm [lindex $entry 1]
-      unhook $iterm
-      $iterm connect $output
-    }
-    if { [dict exists $spare_free $buffer] } {
-      $buffer setDoNotTouch 1
-      dict unset spare_free $buffer
-      dict set used $buffer [kind $buffer]
-    }
-    dict set touched [$output getName] 1
-    note [format "fanout: %s split by %s %s, %d loads moved, %.1f um from their middle" [$net getName] \
-      [expr {$new_buffer ? "new cell" : "spare"}] [$buffer getName] [llength $moving] \
-      [ord::dbu_to_microns $buffer_distance]]
   }
 }
-if { $all_layer } {
-  note "fanout: $buffered splits of nets over the limit of $fanout_limit loads, by [expr {$buffered - $new_buffers}]\
- spare buffers and $new_buffers new buffers"
-} else {
-  note "fanout: $buffered spare buffers split nets over the limit of $fanout_limit loads"
-}
+split_fanout [lsort [dict keys $touched]]
 
 # Mend setup on the changed logic with spare buffers. While a path has less than
 # ECO_MEND_SLACK of slack, the stage of its path with the longest delay, among changed nets of
@@ -1469,6 +1469,14 @@ dict for {spare name} $flop_of {
   dict set chains $chain [linsert $members [expr {$index + 1}] [$spare getName]]
   note [format "scan: %s in chain %d after %s, %.1f um away" [$spare getName] $chain $member_name \
     [ord::dbu_to_microns $distance]]
+}
+
+split_fanout [lsort [dict keys $touched]]
+if { $all_layer } {
+  note "fanout: $buffered splits of nets over the limit of $fanout_limit loads, by [expr {$buffered - $new_buffers}]\
+ spare buffers and $new_buffers new buffers"
+} else {
+  note "fanout: $buffered spare buffers split nets over the limit of $fanout_limit loads"
 }
 
 # Write the chain listing of the ECO
