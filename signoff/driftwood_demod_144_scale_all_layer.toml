@@ -16,12 +16,12 @@ start = "build/layout/final/driftwood_demod.def"
 keep = ["placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = [
-  "spare_f32_sdfrbpq_1_0",
-  "spare_f94_sdfrbpq_1_0",
   "spare_f34_sdfrbpq_1_0",
+  "spare_f33_sdfrbpq_1_0",
+  "spare_f94_sdfrbpq_1_0",
   "spare_f84_sdfrbpq_1_0",
   "spare_f83_sdfrbpq_1_0",
-  "spare_f35_sdfrbpq_1_0",
+  "spare_f86_sdfrbpq_1_0",
   "u_decoder.extrinsic_scale[0]$_DFFE_PP0P_",
   "u_decoder.extrinsic_scale[1]$_DFFE_PP0P_",
   "u_sequencer.scale_setting[0]$_DFFE_PP0P_",

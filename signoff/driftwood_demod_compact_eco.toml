@@ -15,12 +15,12 @@ start = "build/compact/layout/final/driftwood_demod.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = [
+  "spare_f35_sdfrbpq_1_0",
   "spare_f94_sdfrbpq_1_0",
-  "spare_f108_sdfrbpq_1_0",
-  "spare_f109_sdfrbpq_1_0",
+  "spare_f84_sdfrbpq_1_0",
+  "spare_p2_sdfrbpq_1_0",
   "spare_f83_sdfrbpq_1_0",
   "spare_f76_sdfrbpq_1_0",
-  "spare_f34_sdfrbpq_1_0",
 ]
 reason = "The compact derivative's finger-lock revision is a metal-only change of its routed base, whose cells, ports, pins, outline and clock tree the specification freezes. Its logic is made of dead cells of the replaced logic and of the base's spare cells, and its six new flops are spare flops whose clock pins join existing clock leaves that had a free slot, without a new clock cell, so the tree's cells and places stay and only these sinks are added. The router rewires the changed nets on Metal1 to Metal5 with Via1 to Via4 (run eco_08), and the top layers, which carry the power grid, stay unchanged."
 
