@@ -175,8 +175,10 @@ The chip takes the compact block in place of the main block, with the same
 neighbours, so every signal pin keeps release 1.3's edge and its order along
 that edge: south to north on the west and east edges, west to east on the
 north edge. Only the positions change. The order is generated from release
-1.3's final DEF into ``flow/compact/pin_order.tsv`` (``make pin-order``,
-which first checks the DEF against its recorded sha256), and the pin script
+1.3's final DEF into ``flow/pin_order.tsv`` (``make pin-order``,
+which first checks the DEF against its recorded sha256 and so runs only at a
+commit whose flow builds that DEF, release 1.8's 7225232 the last), and the
+pin script
 places every signal pin from it. You check a final layout against it with
 ``make check-pin-order``, which also runs in ``make signoff`` on both
 products and fails on a pin that is missing, extra, on another edge or out

@@ -112,7 +112,14 @@ Pins
 ~~~~
 
 The signal pins sit on Metal2 on the north edge and on Metal3 on the west and
-east edges.
+east edges, each 0.72 um by 0.2 um. Every signal pin stands where release 1.3
+placed it, because the chip holds the block's pins where that release's
+abstract puts them. The pin script places each pin at its position in release
+1.3's final DEF, from ``flow/pin_order.tsv``, which ``make pin-order`` wrote
+from that DEF (section Compact derivative, Pins), and stops on a port that the
+table lacks. ``make
+check-pin-order`` checks the final layout's edges and order against the table,
+in ``make signoff`` too. The interfaces stand in these places:
 
 ==========================================================  =====  ======================
 ports                                                       edge   place
