@@ -85,3 +85,6 @@ build_01,2026-12-23,2abbb4e,build,,,,,,,,make -j2 layouts from a clean clone on 
 build_02,2026-12-23,576a605,build,,,,,,,,dry runs fail on a031583 (no rule for the place stage's scan chains; make -n signoff runs nine sign-offs) and pass on 2abbb4e (168 of the README's targets); a stopped ECO stage left its GDS as up to date on a031583; on 576a605 a compact build stopped in its route stage and its ECO stage and run again gave run signoff_15's and signoff_17's compact DEFs
 signoff_17,2026-12-23,2d47603,signoff,,,0.300,0,0.072,,0,release 1.7 from a clean checkout with --record: all nine configurations SIGNOFF PASS; release 1.3's and release 1.5's DEFs unchanged and the two all-layer scale DEFs recorded; 88 minutes; worst 144 MHz setup and hold of the main scale revision
 signoff_18,2026-12-23,0d9d4ff,signoff,,,0.300,0,0.072,,0,release 1.8 from a clean checkout with --record and build as a link: all nine configurations SIGNOFF PASS with run signoff_17's figures (signoff.csv unchanged) and six final DEFs (make release-1.7-def); own checks pass; 105 minutes; worst 144 MHz setup and hold of the main scale revision
+ports_01,2026-12-24,4a2a41e,bench,,,,,,,,input unit and register port unit benches on the units before and after the mends of aba61b1: 4 input cases and 12 register rounds fail before (2 errors counted for 3; a local read answered after 2176 reg_clk cycles and CONTROL 0 after a second core reset) and pass after (read in 7 cycles); make control-units exits 2 on the old units
+lanes_01,2026-12-24,aba61b1,bench,,,,,,,,workload run of the block's bench at LANES 2 and 4 (a copy with LANES 4): frame latency 30902 and 30716 cycles and interval 29756 and 29570; LAST_LATENCY equal; all frames bit-exact
+pins_02,2026-12-24,9efddd5,layout,44749,,0.606,0,0.080,1,0,main base from the mended RTL: the pin placer swapped two pin pairs on aba61b1 (check-pin-order fails); the pin script places every signal pin at release 1.3's position; all 201 pins equal release 1.3's; make -j2 layouts 7 min 29 s; stage figures of the final stage
