@@ -501,7 +501,7 @@ def turn_macro(text):
 
 def move_pin(text):
     die_x = re.search(r"DIEAREA \( \S+ \S+ \) \( (\S+) ", text).group(1)
-    return re.sub(r"(- west_valid \+ NET west_valid.*?\+ PLACED \( )\S+", rf"\g<1>{die_x}", text, count=1, flags=re.S)
+    return re.sub(r"(- west_valid \+ NET west_valid.*?\+ (?:PLACED|FIXED) \( )\S+", rf"\g<1>{die_x}", text, count=1, flags=re.S)
 
 
 def open_halo(text):
