@@ -207,13 +207,16 @@ nominal extraction and serves every corner. For flat timing at the
 chip's sign-off, extract the block's wires afresh at each RC corner, as the
 block's own sign-off did.
 
-With the base revision's views of run signoff_11, the checks of ``make views``
-read the models' minimum clk period as 6.220 ns (slow), 3.997 ns (typical)
-and 2.685 ns (fast), and the revision's as 6.622, 4.227 and 2.849 ns, all
-below the 144 MHz grade's 6.944 ns. The block's worst setup slack in that
-run is +0.493 ns at 144 MHz and +2.244 ns at 115 MHz at the slow corner
-(the revision's +0.0025 and +1.754 ns), and its worst hold slack +0.072 ns
-at the fast corner.
+With the main block's views of release 1.9's run signoff_19, the checks of
+``make views`` read the models' minimum clk period as 6.344 ns (slow), 3.999
+ns (typical) and 2.733 ns (fast) for the base, 6.474, 4.117 and 2.809 ns for
+the finger-lock revision and 6.499, 4.130 and 2.818 ns for the scale
+revision, all below the 144 MHz grade's 6.944 ns. The compact derivative's
+read 6.454, 3.993 and 2.696 ns for its base and 6.457, 3.988 and 2.696 ns for
+both of its revisions. The main base's worst setup slack in that run is
++0.521 ns at 144 MHz and +2.272 ns at 115 MHz at the slow corner (the
+finger-lock revision's +0.318 and +2.069 ns), and its worst hold slack
++0.082 ns at the fast corner.
 The clock gates are inside the block: its models time every gated register
 and gate from the clk pin, and need nothing from you but the reset rule above
 and scan_en at 0 in operation.
@@ -361,7 +364,7 @@ are signed off at 144 MHz, so you can take either.
    :width: 420
    :alt: compact block, bank columns at the west and east edges, logic between them, row M along the south edge
 
-The abstract is a block of 2,461.265 um by 1,538.470 um (3,786,590 um2, 1.6:1).
+The abstract is a block of 2,461.265 um by 1,538.470 um (3,786,582 um2, 1.6:1).
 Place it unrotated, with its west edge towards the front end and its east
 edge towards the frame processor across the channel. The core lies about
 10 um inside the outline on every side.

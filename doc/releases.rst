@@ -8,11 +8,13 @@ the figures of the run that recorded them for the sign-off command's record
 check. Release 1.4's leaves the compact revision open on listed items,
 release 1.5's signs all six configurations off again, release 1.6's
 signs the same six and leaves the three of its new revision open, and
-releases 1.7 and 1.8 sign nine configurations off.
+releases 1.7 to 1.9 sign nine configurations off.
 
 =======  =======  ===========  ===========  ============================================
 release  commit   release run  figures run  configurations signed off
 =======  =======  ===========  ===========  ============================================
+1.9      v1.9     signoff_19   signoff_19   as 1.8, from six new layouts with the input
+                                            unit and register port mended
 1.8      7225232  signoff_18   signoff_18   as 1.7, from the same six layouts
 1.7      3fc81df  signoff_17   signoff_17   the six of release 1.5, and the all-layer
                                             extrinsic scale revision: main at 144 MHz
@@ -34,7 +36,7 @@ Building a release
 ------------------
 
 Clone the repository, check out the release's commit (``git checkout
-6090ae7`` for release 1.2, for example, or its tag v1.0 to v1.8 where your
+6090ae7`` for release 1.2, for example, or its tag v1.0 to v1.9 where your
 copy holds the tags), and run ``make signoff`` with an empty build folder.
 From release 1.8 you can run ``make -j2 layouts`` first, which builds the six
 layouts with the two products side by side, and ``make signoff`` then takes
@@ -48,6 +50,41 @@ revisions at both grades. Releases 1.0 to 1.2 sign off the base and the revision
 only. Releases 1.0 and 1.1 build the revision with the all-layer ECO stage of
 their commit, which adds and removes cells, and from release 1.2 the stage is
 metal-only.
+
+Release 1.9
+-----------
+
+Release 1.9 mends two faults at the ports, which every revision and both
+products share, and builds every layout again. Its ``make signoff`` signs
+the same nine configurations off (run signoff_19).
+
+- The input unit counts a first beat that cannot start a frame, because the
+  input was shut when it was offered, as a beat order error. Such a beat
+  follows when west_ready closes a cycle late after a beat that ends a frame
+  while CONTROL.enable is 0, and it was dropped without a count (design
+  review DR-96).
+- The register port goes idle when a core reset clears the sending of an
+  access that the master withdrew after an earlier core reset. It took the
+  next request for the withdrawn access, held every access, ID and SCRATCH
+  included, until the core was ready, and then carried the dropped write out
+  again (DR-97).
+- Tests of both are in the input unit and register port unit benches, which
+  fail on the units before the mends (run ports_01). ``make control-units``
+  runs the control group's unit benches, in CI and in ``make signoff``.
+- The flow built both bases again from the mended RTL, and the finger-lock
+  and all-layer scale revisions again on them. The main block's pin script
+  places every signal pin where release 1.3 placed it, since the pin placer
+  chose another order for the new netlist (run pins_02). The ECO stage
+  splits a new flop's output again after the scan links, which add a load,
+  and the frozen check's exceptions name the spare flops that the new
+  finger-lock revisions take (run eco_13).
+- The interface guide and the plan give the four-lane frame timing (run
+  lanes_01), the register port's bounds, the load rate, and the outcomes
+  that they had left open.
+- ``make signoff`` no longer checks the DEFs against release 1.7's.
+  ``make release-1.3-def``, ``release-1.5-def``, ``release-1.7-def``,
+  ``pin-order`` and ``scale-metal-only`` read release 1.8's layouts and run
+  at its commit, 7225232.
 
 Release 1.8
 -----------
@@ -168,7 +205,7 @@ Release 1.4
 -----------
 
 Release 1.4 adds the compact derivative, the same block laid out again for
-the smaller slot of the 60-channel card's next chip: a 1.6:1 die of 3,786,590
+the smaller slot of the 60-channel card's next chip: a 1.6:1 die of 3,786,582
 um2 (plan section Compact derivative). It keeps release 1.3's base layout
 byte for byte, and its ``make signoff`` signs six configurations:
 driftwood_demod_144, driftwood_demod_144_eco, driftwood_demod and

@@ -994,6 +994,15 @@ ECO 1.0      default       eco_02               28 of 30     20 of 20        99.
 ECO 1.0      ``--seed 2``  bench-only, beac0b5  28 of 30     20 of 20        99.7%   99.6%
 ===========  ============  ===================  ===========  ==============  ======  ========
 
+Release 1.9 mends input_unit and register_port, so its draws come from
+other RTL. In its run signoff_19 every one of the nine configurations, with
+the default draw, catches 29 of 30 and 20 of 20, with 99.7% of lines and
+99.4% (bases) or 99.5% (revisions) of branches. Its one survivor is the
+register port's done-state mutant answered below, now at line 168; the
+argument below holds on the mended port, whose withdrawn flag is clear
+in its idle and lookup states as in its core state entered from the done
+state. The ``--seed 2`` draw was not run on release 1.9's RTL.
+
 Release 1.3 leaves the survivors of release 1.1 at both grades, on the same
 RTL. In release 1.1 both revisions leave the same survivors: the register port's
 idle state in place of its core state (default draw), and with ``--seed 2``

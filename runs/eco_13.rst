@@ -90,3 +90,9 @@ to Via4, where the router trims base wires of changed nets: on Metal5, 34
 shapes added and 549 removed on the main block, and 31 and 182 on the
 compact one. The supply wiring equals the base's (``make eco-wiring``), and
 TopVia1 to TopMetal2 stay, as sign-off's frozen check shows.
+
+Against its product's base, each scale revision's flattened GDS differs on
+Activ, GatPoly, Cont, pSD, NWell, Metal1 to Metal5 and Via1 to Via4, and not
+on TopVia1, TopMetal1, TopVia2 or TopMetal2 (``make scale-masks`` on the
+build of run signoff_19), as in runs eco_11 and eco_12. The release run's
+figures of all six revisions are in run signoff_19.

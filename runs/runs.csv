@@ -88,3 +88,6 @@ signoff_18,2026-12-23,0d9d4ff,signoff,,,0.300,0,0.072,,0,release 1.8 from a clea
 ports_01,2026-12-24,4a2a41e,bench,,,,,,,,input unit and register port unit benches on the units before and after the mends of aba61b1: 4 input cases and 12 register rounds fail before (2 errors counted for 3; a local read answered after 2176 reg_clk cycles and CONTROL 0 after a second core reset) and pass after (read in 7 cycles); make control-units exits 2 on the old units
 lanes_01,2026-12-24,aba61b1,bench,,,,,,,,workload run of the block's bench at LANES 2 and 4 (a copy with LANES 4): frame latency 30902 and 30716 cycles and interval 29756 and 29570; LAST_LATENCY equal; all frames bit-exact
 pins_02,2026-12-24,9efddd5,layout,44749,,0.606,0,0.080,1,0,main base from the mended RTL: the pin placer swapped two pin pairs on aba61b1 (check-pin-order fails); the pin script places every signal pin at release 1.3's position; all 201 pins equal release 1.3's; make -j2 layouts 7 min 29 s; stage figures of the final stage
+eco_13,2026-12-24,8b0f7b8,eco,,,0.294,0,0.055,,0,finger-lock and scale revisions of both products on the new bases: first sign-off failed the main finger-lock revision on a new flop's fanout of 9 after its scan link and on the frozen exceptions (other spare flops); the split runs again after the scan links and the exceptions name the new spares; 0 cells added/removed/moved on the finger-lock revisions and 200 and 172 new cells on the scale revisions; worst sign-off setup and hold of the four revisions at 144 MHz
+signoff_19,2026-12-24,8b0f7b8,signoff,44749,,0.294,0,0.055,,0,release 1.9 from a clean checkout with --record: six new layouts from the mended input unit and register port; all nine configurations SIGNOFF PASS and own checks pass (control group unit benches included); a first attempt ran out of memory beside two extra-rule DRC runs and was started again; 99 minutes; worst 144 MHz setup (main scale revision) and hold (compact scale revision)
+drc_extra_03,2026-12-24,8b0f7b8,drc,,,,,,,0,the kit's extra DRC rules (862 rules) on the main and compact bases and finger-lock revisions of release 1.9: all four pass outside their sign-off runs

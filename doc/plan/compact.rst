@@ -24,7 +24,7 @@ rows by 5,085 sites.
 ==========  ============  ============  ================
 outline     width (um)    height (um)   area (um2)
 ==========  ============  ============  ================
-die         2,461.265     1,538.470     3,786,590
+die         2,461.265     1,538.470     3,786,582
 core        2,440.80      1,515.78      3,699,736
 ==========  ============  ============  ================
 

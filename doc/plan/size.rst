@@ -108,3 +108,8 @@ counts them. Placed, it has 39,522 cells at 54.1% of the core.
 Release 1.2 (run signoff_08) keeps that netlist and adds 2,479 spare and tie
 cells in the layout (section Spare cells). Placed, it has 42,016 cells at
 54.8% of the core.
+
+Release 1.9 (run signoff_19) synthesizes the mended RTL into 31,171 cells,
+7,224 of them flops, and 29,932 logic cells as sign-off counts them. Placed,
+it has 44,749 cells in 0.82 mm2 of standard cells, at 55.5% of the core with
+the macros.

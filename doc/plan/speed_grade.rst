@@ -50,7 +50,11 @@ run signoff_11 the base has +0.493 ns of setup at 144 MHz and +2.244 ns at
 runs from a chip bank's request register into the macro's enable, because its
 SRAM branch leads the registers by 1.701 ns at the slow corner (1.394 ns in
 run signoff_10). The run record signoff_11 gives the figures against release
-1.2 at both grades.
+1.2 at both grades. Release 1.9's base, built again from the mended input
+unit and register port, has +0.521 ns of setup at 144 MHz and +2.272 ns at
+115 MHz, +0.082 ns of hold, and draws 43.81 and 35.07 mW (run signoff_19).
+Its worst setup path runs from the core reset synchronizer into a bank's
+write clock gate.
 
 Paths at placement
 ~~~~~~~~~~~~~~~~~~
