@@ -13,7 +13,7 @@ releases 1.7 to 1.9 sign nine configurations off.
 =======  =======  ===========  ===========  ============================================
 release  commit   release run  figures run  configurations signed off
 =======  =======  ===========  ===========  ============================================
-1.9      v1.9     signoff_19   signoff_19   as 1.8, from six new layouts with the input
+1.9      89fbc3e  signoff_19   signoff_19   as 1.8, from six new layouts with the input
                                             unit and register port mended
 1.8      7225232  signoff_18   signoff_18   as 1.7, from the same six layouts
 1.7      3fc81df  signoff_17   signoff_17   the six of release 1.5, and the all-layer

@@ -93,3 +93,6 @@ with an empty HOME, passed after 575 seconds ("ci: 23 passed, 0 failed").
 
 Not run here: the kit's density rules, and ``make scale-metal-only``, which
 builds release 1.6's revision at release 1.8's commit.
+
+Release 1.9 is commit 89fbc3e (tag v1.9), which adds this record, the README
+and the release history to b852d3b, whose build inputs are 8b0f7b8's.
