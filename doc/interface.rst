@@ -102,8 +102,9 @@ at 0 the block takes no new frame: west_ready stays low once the frame in
 progress, if any, has been taken, and the frames already taken are completed.
 With CONTROL.enable at 0, a beat with west_first high abandons the frame in
 progress and starts none. After such a beat, or any other erroneous beat in a
-frame while CONTROL.enable is 0, west_ready stays high for one more cycle, and
-the beat transferred in that cycle is an error, whatever its kind.
+frame while CONTROL.enable is 0, west_ready stays high for one more cycle,
+unless that beat came where the frame's last beat was due, and the beat
+transferred in that cycle is an error, whatever its kind.
 
 East stream
 -----------
@@ -134,16 +135,17 @@ The register port is a four-phase handshake, sampled on reg_clk.
    high, at every address.
 3. You lower reg_req. reg_write, reg_addr and reg_wdata must stay stable until
    then.
-4. The block lowers reg_ack on the second reg_clk edge after the edge that
-   first samples reg_req low. You may raise reg_req again after that.
+4. The block lowers reg_ack on the reg_clk edge after the edge that first
+   samples reg_req low. You may raise reg_req again after that.
 
 The local registers are answered in the reg_clk domain within four reg_clk
-cycles. An access that follows a core access that you dropped after a core
-reset is answered within eight reg_clk cycles, because the port first takes
-the answer to the access that it sent. A core register is answered through the
-clock-domain crossing, at most 12 reg_clk cycles after reg_req rises. An
-access made during a core reset, or less than 40 clk cycles after rst_n rises,
-is answered at most 12 reg_clk cycles after that 40th cycle.
+cycles. A local access that follows a core access whose reg_ack a core reset
+took back, and that you then dropped, is answered within nine reg_clk cycles,
+or 13 if a core reset begins before it is answered, because the port first
+takes or clears the sending of the dropped access. A core register is answered
+through the clock-domain crossing, at most 12 reg_clk cycles after reg_req
+rises. An access made during a core reset, or less than 40 clk cycles after
+rst_n rises, is answered at most 13 reg_clk cycles after that 40th cycle.
 
 ================  ===========  ======  ==========================================
 register          address      kind    function

@@ -82,9 +82,10 @@ The beat order checks of the interface guide act on each beat one cycle after
 its transfer, and their writes and pulses leave the unit one cycle later. Note
 that a first beat which abandons a frame while the input is shut, or any other
 erroneous beat that ends a frame then, is followed by one more transferred
-beat, because west_ready closes a cycle late. That beat counts as a beat order
-error, whatever its kind: a first beat that cannot start a frame, because the
-input was shut when it was offered, is an error.
+beat, because west_ready closes a cycle late, unless it came where the frame's
+last beat was due, since that slot is never followed by an open cycle. That
+beat counts as a beat order error, whatever its kind: a first beat that cannot
+start a frame, because the input was shut when it was offered, is an error.
 
 ================  ===================================================================
 pulse             meaning
@@ -148,9 +149,7 @@ rst_n                pin       port      reset synchronizer      clears the port
 ===================  ========  ========  ======================  ==========================================
 
 reg_ack of a local register rises on the second reg_clk edge after the edge
-that first samples reg_req high. An access that follows a core access that you
-dropped after a core reset is answered within eight reg_clk cycles, because
-the port first takes the answer to the access that it sent. A core register takes 9 to 11 reg_clk cycles
+that first samples reg_req high. A core register takes 9 to 11 reg_clk cycles
 in the unit bench. After a port reset the port first samples reg_req on the third reg_clk edge
 after reg_rst_n rises, one edge after its reset synchronizer releases, and leaves its idle state
 on the fourth. With test_mode at 1 both come two edges sooner.
@@ -194,6 +193,50 @@ later core reset clears that sending before its acknowledge, the port goes
 idle and does not send the access again. What
 reg_ack does at the port is given once, in the interface guide's section
 Resets.
+
+Answer times
+~~~~~~~~~~~~
+
+The bounds that the interface guide gives at the register port hold when any
+synchronizer on the path resolves a cycle late, as register_sync_random.sv
+models. Count reg_clk edges from the edge S on which the port toggles
+request_toggle:
+
+- The core toggles acknowledge_toggle on its fourth clk edge after S, or its
+  fifth when its request synchronizer is late. That is within 43.5 ns, less
+  than three reg_clk periods, at 115 MHz, and within 34.7 ns, less than two,
+  at 144 MHz. The port's first acknowledge stage takes the toggle on the next
+  reg_clk edge, or one later, its second and third stages on the two edges
+  after, and the port takes the answer on the edge after them: by S + 7 at
+  115 MHz and S + 6 at 144 MHz. The master sees reg_ack one edge later.
+- A core access: the port samples reg_req on the first edge after it rises,
+  leaves idle on the second, enters its core state on the third and sends on
+  the fourth. The master sees reg_ack at most 4 + 7 + 1 = 12 edges after
+  reg_req rises, 11 at 144 MHz.
+- An access after a dropped core access: the master lowers reg_req on S at the
+  earliest and raises the next request after S + 1. The port takes the dropped
+  sending's answer by S + 7 and goes idle on that edge, leaves idle on the next
+  and answers a local access on the one after. The master sees reg_ack by
+  S + 10, nine edges after the request, eight at 144 MHz. If rst_n falls just
+  before the edge on which that answer would be taken, the ready flag's
+  synchronizer shows it low one edge later, or two. The port clears awaiting on
+  the next edge and goes idle on the one after, and the master sees the local
+  answer at most seven edges after that edge: 13 edges after the request, 12 at
+  144 MHz.
+- An access made during a core reset or within 40 clk cycles after it: the
+  core's reset synchronizer releases on the second clk edge after rst_n rises,
+  or the third, and core_ready rises 16 edges later, on the 19th at the latest.
+  The port's ready synchronizer shows the flag high on the second reg_clk edge
+  after it rises, or the third, and the port sends a waiting access on the next
+  edge, at most four reg_clk periods after the rise. If that sending is a
+  dropped access's, the next access is sent three edges after its answer is
+  taken, and the master sees reg_ack 7 + 3 + 7 + 1 = 18 edges after the
+  sending at 115 MHz and 16 at 144 MHz. That is at most 440 ns and 400 ns
+  after core_ready rises. The 40th clk edge comes 21 clk periods after the
+  19th, 182.6 ns and 145.8 ns, so reg_ack is seen at most 257.4 ns and
+  254.2 ns, 12.9 and 12.7 reg_clk periods, after the 40th clk edge. An access
+  with no dropped access ahead of it is seen at most 12 reg_clk periods after
+  the later of its request and the rise of core_ready, both before that edge.
 
 Unit benches
 ~~~~~~~~~~~~
